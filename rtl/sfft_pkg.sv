@@ -5,7 +5,7 @@
 package sfft_pkg;
 
   // Sizing parameter, 14 to 18
-  localparam int PRODUCT_W = 16;
+  localparam int PRODUCT_W = 14;
   localparam int GUARD_W   = PRODUCT_W - 14;
 
   // Sample word
@@ -34,5 +34,6 @@ package sfft_pkg;
   localparam logic [1:0] CMD_TWIDDLE = 2'd0;
   localparam logic [1:0] CMD_CONFIG  = 2'd1;
   localparam logic [1:0] CMD_BIST    = 2'd2;
+  localparam logic [1:0] CMD_LOADED  = 2'd3;
 
 endpackage
