@@ -1,0 +1,2 @@
+rtl/sfft_clock_gate.sv
+tests/unit/aon/sfft_clock_gate_tb.sv
