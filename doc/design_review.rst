@@ -1,0 +1,227 @@
+=========================
+Sorata-FFT Design Review
+=========================
+
+.. sectnum::
+   :suffix: .
+
+Scope
+=====
+
+The architecture was reviewed before any design work, independently of its
+authors and from the requirements and the architecture alone. The review worked
+concrete cases through it, recomputed its budgets and reported only faults that
+it could show with a failing case. Findings R1 to R12 came
+from that review. A second review of the corrected architecture gave cases C1
+to C6. The architecture and the Sorata-FFT Specification were corrected as
+stated, and every row names the run that covers it.
+
+The testbench runs named below are ``workload``, ``profile2048``,
+``backpressure``, ``twiddle``, ``bist``, ``power``, ``resets`` and ``events``.
+The model's schedule check proves every pass of both profiles exhaustively.
+Timing, power and IR drop are checked by the sign-off command, and the clock
+advance of every SRAM is reported by the project's skew script.
+
+First review
+============
+
+The findings of the first review are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the multiply ahead of the adds, two split pairs a cycle need four
+       products from three multipliers, so the split pass takes 1,365 cycles
+       and the transform 7,600, over the limit of 7,400.
+     - serious
+     - The datapath is ordered align, add, multiply, normalize. The split
+       pass forms D before the multiply and adds after it, so each pair
+       needs one product.
+     - ``workload`` (transform_cycles against 7,400), model's schedule check
+       of the split pass length
+   * - R2
+     - 204 of the 2,047 split pairs have both bins in one bank under the
+       digit-sum mapping, which no mapping of that kind avoids, so reading a
+       pair in one cycle conflicts.
+     - serious
+     - Same-bank pairs are read over two cycles through a pairing register,
+       interleaved so that four banks are read in every cycle.
+     - model's schedule check, RTL assertion of the 13-cycle bound in
+       ``workload`` and ``profile2048``
+   * - R3
+     - An octant has 1,025 points, so fold index 1024 (45 degrees) addresses a
+       table word that does not exist, and cos 0 = 1.0 does not fit a signed
+       16-bit word.
+     - serious
+     - The tables hold angles 1 to 1024. Angle 0 and every multiple of 90
+       degrees are made by swap and negate with no multiply.
+     - ``twiddle`` (fold at every octant boundary), ``workload`` compared
+       bit-exact with the model
+   * - R4
+     - At the line rate of one rx_samp beat in 24 cycles a receive slot lasts
+       24,576 cycles and the pair of slots 31,835, more than the symbol of
+       26,496.
+     - serious
+     - Frames move in bursts within their slot. The neighbor holds about a
+       symbol in each direction and moves each frame at one beat in 12
+       cycles or faster.
+     - ``workload`` at full rate, ``backpressure`` at one beat in 12 cycles,
+       both within the symbol
+   * - R5
+     - A twiddle write while SW is off waits for an acknowledge that is
+       clamped to 0, so hreadyout stays low and the fabric hangs until
+       hresetn.
+     - serious
+     - The bus never waits on SW that is off, clamped or in reset. Such an
+       access ends with ERROR, and so does a pending access on a power-down
+       or a pwr_good fall. hreadyout is 1 in reset.
+     - ``power`` (accesses to every region while off, powering up, powering
+       down and after a pwr_good fall)
+   * - R6
+     - BIST overwrites the twiddle tables unflagged, raises BIST_EN with MEN
+       at 1 when started mid-pass, and drops BIST_EN with BIST_MEN at 1 on
+       dsp_rst_n, so transforms after a self-test are wrong.
+     - serious
+     - TW_LOADED is cleared by power-up and by BIST and blocks transforms.
+       BIST starts only while idle. MEN and BIST_MEN are 0 for one cycle on
+       each side of a BIST_EN change.
+     - ``bist`` (transform blocked without reload, bit-exact after reload,
+       start while busy, dsp_rst_n during BIST)
+   * - R7
+     - A pwr_good fall reaches the clamps only through the hclk synchronizer,
+       2 to 6 dsp_clk cycles late, while SW counts beats that the neighbor no
+       longer sees, so frames slip for good.
+     - serious
+     - The raw pwr_good fall closes the clamps and resets SW at once. A
+       sticky fault drops pwr_req and clears only through a full power-up.
+     - ``power`` (pwr_good drop mid-frame in both directions, recovery,
+       bit-exact transform), power-off simulation of the final netlist
+   * - R8
+     - Power-down followed quickly by power-up, or hresetn followed by
+       power-up, takes the old rail's pwr_good for the new one and opens the
+       clamps on a falling rail.
+     - serious
+     - Power-down ends only once the synchronized pwr_good has been seen at
+       0, power-up waits for it, and hresetn enters that waiting state.
+     - ``power`` (back-to-back requests and hresetn then power-up, with a
+       delayed pwr_good fall)
+   * - R9
+     - In scan shift the sequencer's flops hold shift data, so the clamps
+       close on the SW chains, the SW reset clears SW flops mid-shift and
+       pwr_req toggles the load switch.
+     - serious
+     - Under test_mode the clamps are forced open, pwr_req is held at 1 and
+       the SW reset is dsp_rst_n alone. The shift mode's case analysis holds
+       these.
+     - scan shift simulation through every chain, timing in mode ``shift``
+   * - R10
+     - A one-cycle dsp_clk event reaches a 20 ns hclk synchronizer only about
+       half the time, and a multi-bit field crossing bit by bit can be read
+       torn (a scale of 0111 to 1000 read as 1111).
+     - serious
+     - Events are counted in SW and cross as counters in a four-phase
+       snapshot, commands and fields cross by four-phase handshake, and
+       configuration applies from the next fill.
+     - ``events`` (every parity error and done counted), ``resets`` (reset in
+       each cycle of a crossing)
+   * - R11
+     - Fill and drain end after 1,024 cycles of a 7,259-cycle slot, so the
+       workload's average power is 1.24 to 1.35 times below the peak, and a
+       grid that passes 1.6% on it drops 2.5 to 2.7% at 1.25 times the real
+       peak.
+     - serious
+     - Power and IR drop are taken over the overlap window of fill, drain
+       and transform, marked by FIGURE lines of the workload.
+     - sign-off power and IR drop with the window set, run record of the
+       peak window's power
+   * - R12
+     - With registers beside the macro at zero skew, the SRAM input hold of
+       about 1.0 ns on DIN fails by 0.68 ns at slow and 0.28 ns at fast on
+       about 1,900 pins.
+     - serious
+     - The macro clock is advanced by at least 0.7 ns at slow and 0.3 ns at
+       fast, and delay cells in the cell budget mend the rest.
+     - sign-off timing (hold at slow and fast), skew script
+
+Second review
+=============
+
+The cases of the second review are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A profile change applied at the next slot boundary transforms a
+       4096-point frame already in a buffer as 2048 points and drains only
+       half of a finished one, and a scale change acts alike between
+       transform and drain.
+     - serious
+     - PROFILE and the direction's scale are latched when a buffer's fill
+       starts and travel with the buffer. A change applies first to the next
+       frame filled.
+     - ``profile2048`` (profile and scale changed while frames are in
+       flight)
+   * - C2
+     - A pwr_good low pulse of 10 ns between two hclk edges resets SW unseen
+       by the hclk synchronizer, so no fault is recorded and firmware is not
+       told to reload the tables.
+     - serious
+     - Raw pwr_good low while SW is powered sets a fault flop asynchronously.
+       It holds the clamps closed and SW in reset until a full power-down
+       and power-up, and is disabled under test_mode.
+     - ``power`` (short pwr_good pulse between hclk edges)
+   * - C3
+     - On a power-down or hresetn the clamps close on hclk timing, so
+       rx_samp_ready and tx_samp_valid can fall anywhere in the dsp_clk period
+       and the neighbor samples a changing handshake.
+     - serious
+     - The stop is synchronized to dsp_clk in AON and forces the four
+       handshake outputs to 0 on a dsp_clk edge, one cycle before the data
+       clamps and the SW reset. Only the fault flop bypasses it.
+     - ``power`` and ``resets``, with a monitor that fails on a handshake
+       change away from a dsp_clk edge
+   * - C4
+     - Bins 8 and 4088, both in bank 2, are read at cycles 0 and 1, and
+       with one port B write a cycle the second result is written at cycle
+       14, one over the bound counted from the first read.
+     - serious
+     - The split pass bypasses the second add level, so the writes fall at
+       cycles 12 and 13. The bound is measured from the earliest
+       contributing read.
+     - model's schedule check, RTL assertion in ``workload`` and
+       ``profile2048``
+   * - C5
+     - After an odd number of events, a toggle returned to 0 by dsp_rst_n or
+       a clamp reports a false BIST end, done or parity event, with a result
+       read from reset registers.
+     - serious
+     - No pulse or toggle crosses. Events are counted in SW, and the counters
+       and the BIST end level cross in a snapshot, which a reset or a clamp
+       stops instead of changing the mirrors.
+     - ``events``, ``resets`` and ``bist`` (dsp_rst_n and power-down after an
+       odd number of events)
+   * - C6
+     - A twiddle write 20 ns after another finds the first still in flight,
+       where OKAY loses the word, ERROR fails a normal load, and a wait hangs
+       the bus if dsp_rst_n loses the acknowledge.
+     - serious
+     - A SW access behind one in flight gets wait states. The wait ends with
+       ERROR on any SW reset, on power-down, on a pwr_good fall and after 64
+       hclk cycles, and a command that SW never acknowledges is reported by
+       ERROR on the next access.
+     - ``twiddle`` (back-to-back writes), ``resets`` (dsp_rst_n during a
+       write)

@@ -1,0 +1,953 @@
+========================
+Sorata-FFT Specification
+========================
+
+.. sectnum::
+   :suffix: .
+
+Design
+======
+
+Sorata-FFT is the DMT transform engine of one VDSL2 line. In every symbol it
+computes one 8192-point real FFT for the receive direction and one 8192-point
+real IFFT for the transmit direction. Each real transform is carried out as a
+4096-point complex transform, in place in one buffer of four SRAM banks, in six
+radix-4 passes and one split pass that pairs bins k and M-k. The 2048-point
+profile (a 4096-point real transform) uses one radix-2 pass and five radix-4
+passes before or after its split pass.
+
+The block is implemented flat as the level ``sorata_fft`` in IHP SG13G2, with
+its datapath clock ``dsp_clk`` at 105.984 MHz, three times the 35.328 MHz line
+sample rate. The datapath and all 15 SRAMs are in power region SW on VDD_SW,
+which the board switches off while the line is idle. A strip along the south
+edge is region AON on VDD_AON. It holds the AHB-Lite registers, the power
+sequencer, the clamps and the stream stop. Both rails are 1.2 V with a common
+VSS.
+
+RTL freeze has not yet been declared. Figures marked *planned* are design
+targets, and figures marked *estimate* rest on a model that is not the final
+layout.
+
+Data flow
+---------
+
+Samples and tones arrive on two 128-bit input streams and are converted at
+the edge of the datapath into the block's floating sample word. Each frame is
+written into the buffer in the fill role. In the next slot the same buffer is
+transformed in place, and in the slot after that it is drained through a
+converter back to fixed point on an output stream. Three buffers rotate through
+these roles, so a fill, a transform and a drain run side by side in every slot.
+
+The units of the design are listed in the following table with their region
+and RTL module.
+
+=========================  ======  ====================  ===================================================
+Unit                       Region  Module                Function
+=========================  ======  ====================  ===================================================
+Stream input (2)           SW      ``sfft_stream_in``    fixed to float of rx_samp and tx_tone, fill writes
+Stream output (2)          SW      ``sfft_stream_out``   drain reads, float to fixed of rx_tone and tx_samp
+Slot controller            SW      ``sfft_slot_ctrl``    buffer roles, slot direction, frame counts
+Address generator          SW      ``sfft_addr_gen``     read addresses, lanes and twiddle indices of a pass
+Buffer crossbar            SW      ``sfft_xbar``         connects fill, transform and drain to the banks
+Datapath                   SW      ``sfft_datapath``     fold, align, butterfly, three multipliers, normalize
+Bank (12)                  SW      ``sfft_bank_ram``     2P 1024x32 macro with its read and write registers
+Twiddle table (3)          SW      ``sfft_twiddle_ram``  1P 1024x32 macro holding one octant
+Memory BIST                SW      ``sfft_mbist``        march test of all 15 macros through their BIST ports
+Command receiver           SW      ``sfft_cmd_rx``       commands from AON, counters, status snapshot
+AON region                 AON     ``sfft_aon``          AHB-Lite registers, sequencer, clamps, stream stop
+=========================  ======  ====================  ===================================================
+
+The top module ``sorata_fft`` holds only the two region instances ``u_sw``
+(``sfft_sw``) and ``u_aon`` (``sfft_aon``) and the wiring between them.
+
+Sample word and arithmetic
+==========================
+
+This section defines every result bit. A reference model that follows it
+agrees with the RTL bit for bit, and the testbench compares against such a
+model.
+
+Notation
+--------
+
+All values are two's complement integers. ``x >>> r`` is an arithmetic right
+shift, which rounds toward minus infinity. ``rnd(x, r)`` is ``(x + 2^(r-1)) >>> r``
+for r > 0 and x for r = 0, so halves round up. ``satN(x)`` clamps x to the
+range -2^(N-1) to 2^(N-1)-1. ``rsbN(x)`` is the number of redundant sign bits of
+x held in N bits, that is the number of leading bits equal to the sign bit
+minus one (so ``rsb16(0) = rsb16(-1) = 15``). P is PRODUCT_W and G = P - 14 is
+the number of guard bits.
+
+Word format
+-----------
+
+A sample word holds one complex value as two 13-bit mantissas that share a
+5-bit exponent. Its layout is given in the following table.
+
+=======  =========  ==========================================================
+Bits     Field      Meaning
+=======  =========  ==========================================================
+[12:0]   re         real mantissa, signed
+[25:13]  im         imaginary mantissa, signed
+[30:26]  e          exponent, unsigned 0 to 31
+[31]     parity     XOR of bits [30:0], so the whole word has even parity
+=======  =========  ==========================================================
+
+The word stands for the value (re + j im) 2^e in units of one input sample
+LSB. Every unit that writes a word sets its parity bit. The datapath checks the
+parity of every word that a pass reads (section 2.9).
+
+Fixed to float
+--------------
+
+The rx_samp and tx_tone converters turn a pair of 16-bit values (xr, xi) into
+one word. On rx_samp the pair is two consecutive real samples, so
+z[n] = x[2n] + j x[2n+1]. On tx_tone the pair is one tone. With
+L = min(rsb16(xr), rsb16(xi)), the exponent is e = 3 - min(L, 3), and each
+mantissa is ``sat13(rnd(x, e))``. The parity bit is then set.
+
+Float to fixed
+--------------
+
+The rx_tone and tx_samp converters turn a word back into two 16-bit values
+with a scale S from the SCALE register (RX_SCALE for rx_tone, TX_SCALE for
+tx_samp). With d = e - S, each mantissa m gives ``sat16(m * 2^d)`` for d >= 0,
+computed wide enough that every d up to 31 saturates correctly, and
+``sat16(rnd(m, -d))`` for d < 0. On rx_tone a word gives one tone (real part
+from re, imaginary part from im). On tx_samp the word z[n] gives x[2n] from re
+and x[2n+1] from im.
+
+Twiddle table
+-------------
+
+The three twiddle tables hold the same octant of the 8192-point circle. An
+octant has 1,025 points (0 to 45 degrees) and cos 0 = 1.0 does not fit a
+signed 16-bit field, so the tables hold angles 1 to 1024 and angle 0 is made
+without a table word. Word t (t = 0 to 1023) holds angle index v = t + 1, with
+``round(x) = floor(x + 0.5)``, as shown in the following table.
+
+=======  ========================================================
+Bits     Value
+=======  ========================================================
+[15:0]   c = min(32767, round(32768 cos(2 pi v / 8192)))
+[31:16]  s = round(32768 sin(2 pi v / 8192))
+=======  ========================================================
+
+Firmware computes these words and writes them after every power-up and every
+BIST run (Sorata-FFT Integration Notes, section 6).
+
+Twiddle fold
+------------
+
+A twiddle is requested by an index u from 0 to 8191 (angle 2 pi u / 8192) and
+a direction. The fold takes the octant o = u[12:10] and r = u[9:0]. For even o
+the table angle is v = r, and for odd o it is v = 1024 - r. When v = 0, which
+happens exactly when u is a multiple of 2048, the twiddle is a unit and no table
+word is read. Otherwise table word v - 1 gives (c, s), and the cosine C and
+sine S of the requested angle follow from the octant as shown in the following
+table.
+
+======  ======  ======  ======  ======  ======  ======  ======  ======
+o       0       1       2       3       4       5       6       7
+======  ======  ======  ======  ======  ======  ======  ======  ======
+C       c       s       -s      -c      -c      -s      s       c
+S       s       c       c       s       -s      -c      -c      -s
+======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The forward transform (FFT) uses W = C - jS and the inverse transform (IFFT)
+uses W = C + jS. A unit twiddle is (C, S) = (1, 0), (0, 1), (-1, 0) or (0, -1)
+for o = 0, 2, 4 or 6, and it is applied exactly by swapping and negating the
+operand, with no multiply and no rounding. Every folded value lies within
+-32767 to 32767.
+
+Butterfly
+---------
+
+One cycle of a pass presents four words x0 to x3 on lanes 0 to 3. Each word is
+aligned to the largest exponent emax of its group, ``a = (m * 2^G) >>> (emax - e)``
+for each mantissa, in P - 1 bits. In radix-4 mode the group is all four lanes.
+In radix-2 and split mode lanes 0 and 1 form one group and lanes 2 and 3
+another, and each group has its own emax and result exponents.
+
+In radix-4 mode the decimation-in-frequency butterfly forms
+t0 = a0 + a2, t1 = a0 - a2, t2 = a1 + a3 and t3 = a1 - a3, then y0 = t0 + t2 and
+y2 = t0 - t2. The FFT takes y1 = t1 - j t3 and y3 = t1 + j t3, and the IFFT takes
+y1 = t1 + j t3 and y3 = t1 - j t3. Results are P + 1 bits wide. Outputs y1, y2
+and y3 are multiplied by W(u1), W(u2) and W(u3), and y0 is not multiplied.
+
+In radix-2 mode the two groups are independent butterflies, y0 = a0 + a1,
+y1 = (a0 - a1) W(u1), y2 = a2 + a3 and y3 = (a2 - a3) W(u3).
+
+In split mode each group is one pair, with lane 0 holding bin k and lane 1
+holding bin M - k of the complex transform (M = 4096, or 2048 in the 2048-point
+profile). The pair forms E = a0 + conj(a1) and D = a0 - conj(a1), then one
+product Pr = D W(u1), and writes E + Pr to lane 0 and conj(E - Pr) to lane 1.
+Lanes 2 and 3 do the same with W(u3). Two bins have no partner and are read
+alone:
+
+* Bin 0 of the FFT feeds both lanes of its pair (a0 = a1 = Z[0]). Its one result
+  word takes re from the real part of the lane 0 result (DC) and im from the
+  real part of the lane 1 result (Nyquist), and is normalized as one complex
+  value.
+* Bin 0 of the IFFT holds DC in re and Nyquist in im. It is unpacked to
+  a0 = (DC, 0) and a1 = (Nyquist, 0), the lane 0 result is written and the lane
+  1 result is discarded.
+* Bin M/2 feeds both lanes, the lane 0 result is written and the lane 1 result
+  is discarded.
+
+No stage divides by two. The scale of a transform is carried by the exponent
+and removed by the scale S of the drain.
+
+Twiddle multiply
+----------------
+
+A non-unit twiddle W = (Cw, Sw), in Q1.15, multiplies a value (xr, xi) with
+every real product rounded on its own:
+
+* re = rnd(xr Cw, 15) - rnd(xi Sw, 15)
+* im = rnd(xr Sw, 15) + rnd(xi Cw, 15)
+
+Normalize and round
+-------------------
+
+Each result value v = (vr, vi) is held in P + 2 bits with the base exponent
+eb = emax - G, which may be negative. With L = min(rsb(vr), rsb(vi)) in P + 2
+bits, the shift is r0 = max(0, P - 11 - L) and the exponent is eb + r0. When
+that exponent is below 0 the word gets e = 0 and the shift r = -eb. When it is
+above 31 the word gets e = 31 and r = 31 - eb, and the mantissas saturate.
+Otherwise e = eb + r0 and r = r0. Each mantissa is ``sat13(rnd(v, r))``, and the
+parity bit is set.
+
+A word read with a wrong parity bit raises one parity error event and is used
+as read. Each word that a pass reads is checked once, including a word that
+feeds both lanes of its pair.
+
+Transform gain
+--------------
+
+For an input frame x[n] of the 8192-point profile, the FFT delivers on rx_tone
+about 2^(1-S) X[k], where X[k] is the unnormalized DFT of x. Tone 0 carries the
+DC bin in its real part and the Nyquist bin (k = 4096) in its imaginary part.
+The IFFT of a tone frame X[0] to X[4095] delivers on tx_samp about
+2^(-S) times the unnormalized inverse DFT over all 8192 bins of the Hermitian
+spectrum built from it. The 2048-point profile behaves alike with 4096 real
+points.
+
+Addressing and passes
+=====================
+
+Bank mapping
+------------
+
+A buffer holds one transform as 4,096 words in four banks of 1,024. A word
+address a has 12 bits in the 4096-point profile and 11 bits in the 2048-point
+profile. The bank and the address inside the bank follow the rules of the
+following table, with digits taken in base 4.
+
+========  ===============================================  ====================
+Profile   Bank                                             Address in bank
+========  ===============================================  ====================
+4096      (sum of the six digits of a) mod 4               a[11:2]
+2048      (sum of the five digits of a[9:0] + 2 a[10])      {0, a[10:2]}
+          mod 4
+========  ===============================================  ====================
+
+Under this mapping the four words of every radix-4 and radix-2 butterfly, and
+every four consecutive words of the fill and of the drain, lie in four
+different banks. Port A of every bank reads (transform and drain) and port B
+writes (fill and transform).
+
+Pass order
+----------
+
+All passes work in place. Pass p of the 4096-point profile (p = 0 to 5) is a
+radix-4 pass with stride L = 4^(5-p). A butterfly at offset j (0 to L-1) within
+its group reads the words at base + j + qL for lanes q = 0 to 3 and writes its
+results back to the same addresses. Its twiddle indices are
+u_q = (2 q j 4^p) mod 8192 for q = 1 to 3. In general, a pass over groups of
+Npass points uses u_q = (q j 8192 / Npass) mod 8192. The 2048-point profile
+starts with a radix-2 pass of stride 1024 (u = 4j for j = 0 to 1023) and
+follows with radix-4 passes of stride 256, 64, 16, 4 and 1. The radix passes
+leave their output in base-4 digit-reversed order. In the 2048-point profile
+bin k is then at address ((k & 1) << 10) | rev5(k >> 1), where rev5 reverses
+five base-4 digits.
+
+The order of the passes in each direction is given in the following table.
+
+=========  ===============  ===========================  =======================
+Transform  Fill             Passes                       Drain
+=========  ===============  ===========================  =======================
+FFT        z[n] at n        radix passes, then split     X[k] from the address
+                            (split reads and writes      of bin k in reversed
+                            each bin in place)           order, k = 0, 1, 2 ...
+IFFT       X[k] at k        split on natural addresses,  z[n] from the address
+                            then radix passes            of n in reversed order,
+                                                         n = 0, 1, 2 ...
+=========  ===============  ===========================  =======================
+
+The split pass uses u = k + 2048 in the 4096-point profile and u = 2k + 2048 in
+the 2048-point profile, for the pair of bins k and M - k. The FFT and IFFT
+twiddle directions (section 2.6) give the forward and inverse split.
+
+Fill and drain orders
+---------------------
+
+A sample beat carries eight samples, which are four words z[4b] to z[4b+3], so
+the fill writes four consecutive addresses per beat, one into each bank. A tone
+beat carries four tones, which are four words at consecutive addresses. The
+drain reads the four words of a beat from the reversed addresses of four
+consecutive indices, which also lie in four different banks. The beat formats
+are defined in Sorata-FFT Interface, section 2.
+
+Split-pass schedule
+-------------------
+
+The split pass handles two pairs (k, M - k) a cycle, with k < M/2 on lane 0 or
+2 and M - k on lane 1 or 3, and it reads four different banks in every cycle.
+Lanes 0 and 1 use multiplier 1 and lanes 2 and 3 use multiplier 3, and
+multiplier 2 is idle. Under the digit-sum mapping 204 of the 2,047 pairs of the
+4096-point profile have both bins in one bank, and no mapping of this kind
+avoids it. The pass therefore has two parts.
+
+Direct cycles read two complete pairs, (k, M - k) on lanes 0 and 1 and
+(k + 2B, M - k - 2B) on lanes 2 and 3. Adding 2B changes bit 1 of one base-4
+digit, which moves both banks by two, so the four banks differ whenever the
+banks of a pair are not b and b + 2. The direct pairs are enumerated as
+k = qQ + bB + dD with b = 0 or 1 and counters q and d.
+
+Chain cycles carry the other pairs, whose two bins lie in the same bank or in
+banks b and b + 2. They are grouped in hold sets of one or two pairs, all on even
+banks or all on odd banks. Chain cycle t reads the words M - k of hold set t into
+the pairing registers of their lane pairs (``rd_hold``), and the words k of hold
+set t - 1, which complete those pairs. The sets alternate between even and odd
+banks, so every chain cycle reads four banks. The first chain cycle reads the two
+singletons instead of completions, Z[0] on lane 0 and Z[M/2] on lane 2, each
+feeding both lanes of its pair (``rd_dup``). The last chain cycle only
+completes. The twiddle of a chain pair is given in its completion cycle.
+
+The schedule is generated by ``sfft_addr_gen`` from counters, without a table.
+The model's schedule check runs it for both profiles and both directions and
+checks exhaustively that no bank is read or written twice in a cycle, that every
+word is read and written once in each pass and never before the pass before has
+written it, that the lanes and twiddles form the transform, and that every
+result is written within 13 cycles of the earliest read that contributes to
+it. It also checks that the fill and the drain use four banks a beat. The
+lengths of the passes are given in the following table.
+
+============================  ================  ================
+Pass                          4096 points       2048 points
+============================  ================  ================
+radix-2                       none              512 cycles
+radix-4, each                 1,024 cycles      512 cycles
+radix-4 passes                6                 5
+split                         1,025 cycles      513 cycles
+chain cycles within split     206               206 (FFT), 411
+                                                (IFFT)
+============================  ================  ================
+
+The split pass takes one cycle more than M/4, and four of its read slots stay
+empty.
+
+Pipeline
+========
+
+The datapath is ordered as decimation in frequency: align, add, multiply,
+normalize. Edges are counted from the edge that presents the read address to a
+bank (edge 0), as shown in the following table.
+
+=====  ==========================================================================
+Edge   Stage
+=====  ==========================================================================
+0      bank and twiddle table read addresses at the macro pins
+1      read data captured in registers beside each macro, with no logic before them
+2      crossbar select, lane rotation, parity check, twiddle fold, exponent
+       differences
+3      alignment
+4, 5   two add levels in radix-4 mode, one (edge 4) in radix-2 and split mode
+6, 7   twiddle multiply
+8      product rounding and the add after the multiply in split mode
+9, 10  leading-sign count, shift, round, parity
+11     results loaded into the write registers beside each macro
+12     bank write
+=====  ==========================================================================
+
+The result of the word read from bank j, address A, at cycle c is written back
+to bank j, address A, at edge c + 12. In split mode the second add level is
+bypassed, so the pipeline is one stage shorter. For a same-bank pair read at
+cycles c and c + 1, the two results are then written at c + 12 and c + 13,
+because port B writes one word a cycle.
+
+The bound from bank read to result write is 13 cycles. It is measured from the
+earliest read that contributes to a result word to the write of that word, so a
+word whose partner was read a cycle earlier counts from that earlier read. The
+bound is met with one cycle to spare in every mode except for same-bank split
+pairs, which meet it exactly. It is held by an assertion in ``sfft_datapath``, which tags
+every read with its cycle and checks every bank write, and by the model's
+schedule check, which covers every pass of both profiles.
+
+A pass starts its reads only after the last write of the pass before it. The
+result of every read is written 12 cycles after it, so 12 idle cycles separate
+the passes. The length of one real transform,
+from the address generator's start to its done, is given in the following
+table.
+
+==============================================  ==============  ==============
+Item                                            4096 points     2048 points
+==============================================  ==============  ==============
+radix passes                                    6,144           3,072
+split pass                                      1,025           513
+turnaround, 12 cycles between passes            72              72
+start latency and last write                    17              17
+start to done                                   7,258           3,674
+==============================================  ==============  ==============
+
+A slot adds a few cycles of launch and end to this, so it is planned at about
+7,270 cycles against the limit of 7,400 (*planned*, until the workload measures
+it).
+
+Slots and streams
+=================
+
+Slot operation
+--------------
+
+The engine works in slots. In each slot one buffer is filled, one is
+transformed and one is drained, and a slot ends when all three are done. Slots
+alternate between the two directions as shown in the following table.
+
+==========  ==========  ==================  ==============  ====================
+Slot        Fill from   Transform           Drain to        First slot
+==========  ==========  ==================  ==============  ====================
+receive     rx_samp     IFFT of the frame   rx_tone         slot 0
+                        filled from
+                        tx_tone
+transmit    tx_tone     FFT of the frame    tx_samp         slot 1
+                        filled from
+                        rx_samp
+==========  ==========  ==================  ==============  ====================
+
+The roles rotate from fill to transform to drain and back to fill, so a frame
+filled in slot n is transformed in slot n + 1 and drained in slot n + 2. A role
+whose buffer holds no frame is done at once, which is the case in the first
+two slots after ENABLE. Each stream moves at most one beat a cycle and only
+within its slot, and a beat is never dropped or repeated.
+
+The first slot starts once ENABLE has reached SW, the octant is marked as
+loaded and no BIST run is in progress. PROFILE and the scale of the buffer's direction are latched when a
+buffer's fill starts and travel with it through its transform and drain, so a
+configuration change applies first to the next frame filled. ENABLE = 0 takes
+effect at the next slot boundary, after which the engine idles and discards the
+contents of all buffers.
+
+Throughput figure
+-----------------
+
+The workload of the testbench reports ``FIGURE transform_cycles N`` as the
+longest slot of its run, measured at the ports from the first accepted beat of
+one input frame to the first accepted beat of the next, while the neighbor
+always offers data and is always ready. A slot holds one real transform and
+its turnaround, so this is the throughput figure. It must not exceed 7,400.
+
+Duty of the neighbor
+--------------------
+
+The symbol of 250 us (the 4 kHz symbol rate) lasts 26,496 dsp_clk cycles and
+holds two slots. With transform-bound slots of at most 7,400 cycles, a symbol
+uses at most 14,800 cycles, under 56% of it. The streams carry no frame marker
+and a frame moves only in its slot, so the neighbor must offer or accept each
+frame in bursts.
+
+The neighbor must offer each input frame, and accept each output frame, at an
+average of at least one beat in 12 cycles once its slot has started. A 1,024-beat
+frame then takes at most 12,288 cycles, two slots take at most 24,576 cycles,
+and 1,920 cycles of the symbol remain for slot changes and the drain's own
+latency. The 2048-point profile has 512-beat frames and twice that margin.
+
+The neighbor therefore holds about one symbol in each direction, as given in
+the following table.
+
+=========  =========  ============  ======================  ===================
+Stream     Direction  Frame         Average line rate       Held by the
+                                                            neighbor
+=========  =========  ============  ======================  ===================
+rx_samp    in         1,024 beats   1 beat in 25.9 cycles   one frame, 16 KiB
+rx_tone    out        1,024 beats   one frame per symbol    one frame, 16 KiB
+tx_tone    in         1,024 beats   one frame per symbol    one frame, 16 KiB
+tx_samp    out        1,024 beats   1 beat in 25.9 cycles   one frame, 16 KiB
+=========  =========  ============  ======================  ===================
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+The block has two clocks, which are asynchronous to each other. They are given
+in the following table.
+
+=========  ======================  ======  ==============================================
+Clock      Period                  Region  Registers
+=========  ======================  ======  ==============================================
+dsp_clk    9.435 ns (105.984 MHz)  SW      datapath, crossbar, converters, BIST, tables
+dsp_clk    9.435 ns                AON     stream stop flops
+hclk       20 ns (50 MHz)          AON     AHB registers, sequencer, SW status
+                                           synchronizers
+=========  ======================  ======  ==============================================
+
+In scan shift both clocks run at 40 ns (25 MHz).
+
+Crossings
+---------
+
+Every control signal that crosses between hclk and dsp_clk passes a two-flop
+synchronizer (``sfft_sync``). Multi-bit fields are not synchronized. They are
+qualified by a four-phase request and acknowledge and are stable while the
+request is high. Commands from AON use the command channel. Status from SW
+(counters, RUNNING and the BIST result) is captured by a continuous snapshot
+loop into a holding register in SW, which AON copies only after it has seen the
+acknowledge, so all mirrors come from one capture.
+
+On the command channel AON holds cmd_type, cmd_addr and cmd_data stable while
+cmd_req is high. SW answers every command with cmd_ack and a result bit cmd_ok,
+which is 1 if SW carried the command out and 0 if it refused it. cmd_ok changes
+only at the dsp_clk edge at which cmd_ack rises and returns to 0 with cmd_ack,
+so AON samples it directly once its synchronizer has seen the acknowledge.
+Like every SW-to-AON net it passes a clamp, and it is 0 in reset and under
+clamp, so a SW region that is off or in reset never reads as having carried a
+command out. The commands are given in the following table.
+
+====  =============  ============================================  ========================
+Code  Command        Fields                                        Refused by SW while
+====  =============  ============================================  ========================
+0     TWIDDLE        cmd_addr table word t, cmd_data its value     a slot is active,
+                                                                   ENABLE is 1 in SW, or
+                                                                   BIST runs
+1     CONFIG         cmd_data [0] enable, [1] profile,             never
+                     [6:2] rx_scale, [11:7] tx_scale,
+                     [12] parity_inject
+2     BIST           none                                          a slot is active,
+                                                                   ENABLE is 1 in SW, or
+                                                                   BIST runs
+3     LOADED         none                                          BIST runs
+====  =============  ============================================  ========================
+
+Commands leave AON in the order of the bus writes that caused them. A SW access
+that follows a CTRL or SCALE write on the bus waits until SW has acknowledged
+the configuration, so SW never sees a table write or a BIST start ahead of an
+ENABLE change written before it. TW_LOADED is set in AON only by an
+acknowledge of LOADED with cmd_ok = 1, which orders it after the table words
+and keeps it clear while BIST overwrites the tables. AON checks ENABLE and a
+mirror of RUNNING before it sends a command, but the mirror can lag, so only SW
+can decide whether a command is safe. A refused bus command and one withdrawn
+for lack of an acknowledge are reported the same way, by ERROR on the next SW
+access, and a refusal also sets the sticky STATUS.CMD_REFUSED (Sorata-FFT
+Interface, section 4.2).
+
+No single-cycle pulse and no toggle crosses. Transform ends, parity errors and
+frames are counted in SW, and the end of a BIST run is a level held in SW until
+the next start. Only these counters and levels cross. A reset or a closed clamp
+stops the snapshot instead of changing the mirrors, so neither can make an event
+appear.
+
+Resets
+------
+
+Each clock domain has its own reset, and the sequencer adds a reset request for
+SW. The SW reset is dsp_rst_n combined with that request. It is asserted
+asynchronously and released through a two-flop reset synchronizer on dsp_clk,
+two edges after both have gone. Under test_mode the SW reset is dsp_rst_n
+alone. The effect of each reset and its minimum length are given in the
+following table.
+
+===========  ================================================  ===================
+Reset        Effect                                            Minimum length
+===========  ================================================  ===================
+hresetn      AHB registers, mirrors and TW_LOADED cleared,     3 hclk cycles
+             command channel released, sequencer in
+             WAIT_OFF. The streams then stop, SW is reset
+             and the clamps close, as on a power-down.
+dsp_rst_n    every SW register and the stream stop flops       8 dsp_clk cycles
+             cleared, so the clamps close and SW stays in      (75.5 ns)
+             reset until the stream stop has opened again.
+             AON sees SW leave, ends a waiting SW access
+             with ERROR, withdraws a command in flight and
+             sends the configuration again.
+sequencer    the SW reset of power-down, fault and hresetn     set by the
+                                                               sequencer
+===========  ================================================  ===================
+
+The minimum length of dsp_rst_n follows from what it must clear. Every SW
+register with a reset clears at once. The two flops that carry BIST_EN to the
+macros have no reset and clear within three dsp_clk edges. The AON side must
+see the SW reset through its two-flop synchronizers on hclk, which needs the
+level held across two hclk edges and the phase between the clocks, so three
+hclk periods (60 ns). Rounded up to whole dsp_clk cycles with margin, that is
+8 cycles (75.5 ns), with both clocks running. SW_READY also rises only eight
+dsp_clk cycles after the SW reset ends, so AON sees even a shorter reset. A
+command request that is still high when the SW reset ends is never taken as new,
+because the command receiver waits to see it low first.
+
+The minimum length of hresetn is three hclk cycles (60 ns). It clears every AON
+register asynchronously, and the state that it sets (WAIT_OFF) completes the
+stream stop and the SW reset on its own after the reset has ended, so no clock
+has to run during it. Three cycles leave a wide margin over the flops' minimum
+pulse width and let the fabric release hresetn on an hclk edge.
+
+Modes
+-----
+
+Timing is signed off in three modes, given in the following table.
+
+=======  ===============================================  =========================
+Mode     Case analysis                                    Clocks timed
+=======  ===============================================  =========================
+func     test_mode = 0, scan_en = 0, clamps open          dsp_clk 9.435 ns,
+                                                          hclk 20 ns
+swoff    test_mode = 0, scan_en = 0, clamps closed        hclk 20 ns, with dsp_clk
+                                                          defined so that no SW
+                                                          register is unclocked
+shift    test_mode = 1, scan_en = 1, clamps forced        dsp_clk and hclk at
+         open, pwr_req forced to 1                        40 ns
+=======  ===============================================  =========================
+
+Power sequencing
+================
+
+Sequencer
+---------
+
+The sequencer runs on hclk in AON, and its state is visible as STATUS.PSTATE.
+It drives pwr_req to the board's load switch and samples pwr_good through a
+two-flop synchronizer that resets to 1. The states are given in the following
+table.
+
+=====  ========  =======  ============================  ===========================
+Code   State     pwr_req  Clamps and SW reset           Leaves when
+=====  ========  =======  ============================  ===========================
+0      OFF       0        closed, reset                 POWER.ON is 1
+1      WAIT_OFF  0        closed, reset                 pwr_good is seen at 0
+2      UP        1        closed, reset                 pwr_good is seen at 1, or
+                                                        POWER.ON is written with 0
+3      ON        1        open, released                POWER.ON is written with 0,
+                                                        or a fault
+4      DOWN      1        stream stop, then closed      the stream stop has ended
+                          and reset
+5      FAULT     0        closed, reset                 pwr_good is seen at 0
+=====  ========  =======  ============================  ===========================
+
+The transitions are given in the following table. "Seen" means seen through
+the synchronizer.
+
+===========  ==============================================  ==========
+From         Condition                                       To
+===========  ==============================================  ==========
+any          hresetn asserted                                WAIT_OFF
+WAIT_OFF     pwr_good seen at 0                              OFF
+OFF          POWER.ON is 1                                   UP
+UP           pwr_good seen at 1                              ON
+UP, ON       POWER.ON written with 0                         DOWN
+DOWN         stream stop confirmed, or 64 hclk cycles        WAIT_OFF
+             without confirmation
+ON, DOWN     fault flop set                                  FAULT
+FAULT        pwr_good seen at 0                              OFF
+===========  ==============================================  ==========
+
+POWER.ON holds the last request. A power-up request made during DOWN, WAIT_OFF
+or FAULT is therefore acted on from OFF, after pwr_good has been seen at 0, so a
+pwr_good left high by a rail that has not yet discharged is never taken for the
+new rail. hresetn enters WAIT_OFF for the same reason, and its pwr_good
+synchronizer starts at 1. Entering ON opens the stream stop (section 7.3), and
+the SW reset is released two dsp_clk cycles after the clamps open. Entering ON
+also clears TW_LOADED, so the octant must be loaded after every power-up.
+
+The timing of each step is given in the following table. A range of edges
+covers the phase at which a synchronizer samples its input.
+
+==============================================  ============================================
+Step                                            Time
+==============================================  ============================================
+POWER write to UP or DOWN (pwr_req rises on     one hclk edge after the write's data phase
+power-up)
+pwr_good rise to ON                             3 or 4 hclk edges
+ON to clamps open                               3 or 4 dsp_clk edges
+clamps open to SW out of reset                  2 dsp_clk edges
+SW out of reset to SW_READY in SW               8 dsp_clk edges
+DOWN to handshakes at 0                         3 or 4 dsp_clk edges, data clamps and SW
+                                                reset one edge later
+data clamps closed to WAIT_OFF, pwr_req falls   3 or 4 hclk edges, or the stop timeout
+                                                when dsp_clk is stopped
+pwr_good fall to OFF, from WAIT_OFF or FAULT    3 or 4 hclk edges
+raw pwr_good fall to clamps closed, SW reset    gate delays only
+and pwr_req at 0
+fault flop set to FAULT                         3 or 4 hclk edges
+==============================================  ============================================
+
+Fault
+-----
+
+The fault flop is armed in ON and DOWN. While it is armed, a fall of the raw
+pwr_good sets it asynchronously. A low pulse of 2 ns or longer is always
+recorded, also when it falls between two hclk edges. The fault flop closes the
+clamps, asserts the SW reset and drops pwr_req at once, without waiting for
+hclk or dsp_clk. The sequencer then enters FAULT, clears POWER.ON and sets the
+sticky STATUS.FAULT, and it moves to OFF once pwr_good has been seen at 0. The
+fault flop and STATUS.FAULT are cleared only by the next power-up request in
+OFF. Under test_mode the fault flop is never set.
+
+Clamps and stream stop
+----------------------
+
+Every net from SW to AON passes one clamp gate (``sfft_clamp``, an AND with
+the open level) in the AON strip, and is 0 while the clamps are closed. Between
+a SW driver and its clamp every cell is in SW, and between the clamp and the
+port or AON register every cell is in AON. Nets from AON to SW need no clamp.
+
+The handshake outputs must never change between dsp_clk edges, because the
+neighbor samples them on dsp_clk. The sequencer's open level is therefore
+synchronized to dsp_clk in AON by two flops and one further stage. That stage
+forces rx_samp_ready, rx_tone_valid, tx_tone_ready and tx_samp_valid to 0 on a
+dsp_clk edge, and the data clamps and the SW reset request follow one dsp_clk
+cycle later. After a power-down or hresetn the handshakes therefore fall at the
+third or fourth dsp_clk edge, depending on when the synchronizer samples the
+change, and the data clamps close one edge later. When the stop opens again,
+the handshake and data clamps open at the same edge, because the SW reset
+synchronizer still holds every SW handshake output at 0.
+
+Two events bypass the stream stop. The fault flop closes the clamps at once,
+because a falling rail can no longer drive the outputs reliably. If dsp_clk is
+stopped, the stop cannot complete, and the sequencer closes the clamps itself
+after 64 hclk cycles (1.28 us). No dsp_clk edge samples the handshakes in that
+case. dsp_rst_n clears the stream stop flops asynchronously, as it clears every
+other dsp_clk register, and so closes the clamps at once.
+
+Power-off simulation
+--------------------
+
+The power-off test forces to X every net driven by a SW cell of the final
+netlist, with the set taken from the layout's supply connections rather than
+from the RTL hierarchy. With the clamps closed no block output and no AON
+register may become X. After pwr_good, the octant load and the resets, the next
+transform must be bit-exact.
+
+Memory BIST
+===========
+
+The memory BIST tests all 15 macros at once through their BIST ports. Only the
+march control (address, operation and data polarity) is broadcast from
+``sfft_mbist``. The data background and a sticky compare sit beside each macro,
+and each macro sets its own bit of the 15-bit fail map (bank j of buffer i as
+bit 4i + j, tables as bits 12 to 14).
+
+The algorithm is March C- over the 1,024 words of every macro, as given in the
+following table. Data 0 is the background 0x5555_5555 and data 1 its inverse,
+and both are inverted again at odd addresses, which gives a checkerboard.
+
+=======  =========  ======================
+Element  Order      Operations
+=======  =========  ======================
+0        up         write 0
+1        up         read 0, write 1
+2        up         read 1, write 0
+3        down       read 0, write 1
+4        down       read 1, write 0
+5        up         read 0
+=======  =========  ======================
+
+Every operation takes its own cycle, so that the single-port tables keep step
+with the banks, which read on port A and write on port B. A run therefore
+takes 10,240 march cycles and about ten cycles of entry and exit, about
+10,250 dsp_clk cycles or 97 us. BIST_DONE then stays 1 and BIST_PASS shows
+whether the fail map is clear, until the next start or SW reset.
+
+A BIST run starts only while the slot controller is idle, ENABLE is 0 in SW and
+no run is in progress. MEN and BIST_MEN of every macro are held at 0 for one
+cycle on each side of a change of BIST_EN, as the SRAM datasheet requires. A SW
+reset during a run drops MEN and BIST_MEN at once and BIST_EN two edges later,
+which keeps the same rule. BIST overwrites the twiddle tables and the buffers,
+so a BIST start clears TW_LOADED.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline follows from 52% utilization, counting standard cells and macros
+against the core area, at an aspect ratio of 1.6 with the long edge south. The
+derivation is given in the following table.
+
+=========================================  ========================================
+Item                                       Value
+=========================================  ========================================
+bank macro, 2P 1024x32                     685.49 x 385.37 um, 0.2642 mm2
+twiddle macro, 1P 1024x32                  416.64 x 336.46 um, 0.1402 mm2
+12 banks and 3 tables                      3.59 mm2
+standard cells after scan and repair       0.70 mm2 (*estimate*)
+core area, (3.59 + 0.70) / 0.52            8.25 mm2 (*estimate*)
+core at 1.6:1                              3,633 x 2,271 um (*estimate*)
+die                                        core and a 10 um margin on every side
+=========================================  ========================================
+
+The floorplan script takes the cell area from the synthesized netlist, counts
+every flop at the size of its scan flop and adds 12% for scan, repair and the
+clock tree. The first placed design therefore sets the final outline.
+
+Spine and ribs
+--------------
+
+Every SRAM pin is on the macro's long bottom edge on Metal2, and the macros
+block Metal1 to Metal4. Over a macro only Metal5 (horizontal) is free for
+signals. The floorplan is therefore a vertical spine of logic up the middle,
+with horizontal rib channels into each wing, so that no stream or crossbar wire
+has to cross a macro northward.
+
+Each wing holds two columns of macros in four rows, and each pair of rows faces
+one rib with its pin edges. The placement is given in the following table, from
+north to south.
+
+=====  =================================  ===========  ===================================
+Row    West wing                          Orientation  East wing
+=====  =================================  ===========  ===================================
+3      buffer 2, banks 0 and 1            R0           twiddle tables 0 to 2, from the
+                                                       spine outward
+       rib B                                           rib B
+2      buffer 2, banks 2 and 3            MX           free
+1      buffer 0, banks 0 and 1            R0           buffer 1, banks 0 and 1
+       rib A                                           rib A
+0      buffer 0, banks 2 and 3            MX           buffer 1, banks 2 and 3
+=====  =================================  ===========  ===================================
+
+R0 macros have their pins facing south into the rib below them, and MX macros
+have their pins facing north into the rib above them. Banks 0 and 2 of each
+buffer stand in the wing's outer column. The stream converters sit at the south
+end of the spine, the crossbar and the address generator in its middle, and the
+butterfly and multipliers at the mouth of rib B next to the twiddle tables.
+
+The main sizes follow from the outline, as given in the following table.
+
+=========================================  ========================================
+Size                                       Value
+=========================================  ========================================
+keep-out in front of a pin edge            40 um
+gap beside every other macro edge          20 um
+AON strip                                  at least 16 rows of 3.78 um (60.5 um),
+                                           more if its cells need it
+spine, 3,633 - 4 x 685.49 - 4 x 20         811 um (*estimate*)
+each rib, (2,271 - 60.5 - 3 x 20           305 um (*estimate*)
+- 4 x 385.37) / 2
+rib logic between the two keep-outs        225 um (*estimate*)
+=========================================  ========================================
+
+AON strip and pins
+------------------
+
+The AON strip runs along the whole south edge as an exclusive region. It holds
+the clamps, the AHB registers, the sequencer and the stream stop, and no other
+cell. It has an even number of rows, so that its north edge lies on a VSS rail
+shared by both regions.
+
+All 648 signal pins are on the south edge, west to east in the order of
+Sorata-FFT Interface, section 1, on Metal2. They are centred under the spine at
+a pitch of two Metal2 tracks (0.96 um), which leaves room for a via beside each
+pin and gives a band of about 620 um, inside the spine. The stream wires
+therefore run up the spine and never over a bank.
+
+Power grid and layers
+---------------------
+
+Signals use Metal1 to Metal5, and the router starts at Metal2. TopMetal1
+(vertical) and TopMetal2 (horizontal) carry power. The Metal4 supply pins of
+every SRAM are crossed by Metal5 stripes. The VDD_SW grid covers only the SW
+region and the VDD_AON grid only the AON strip, while VSS covers both and is
+joined in metal. TopMetal2 lines wider than 5 um keep 5 um apart where they run
+side by side for more than 50 um (rule TM2.bR of the PDK), in straps and rings
+too.
+
+The supply taps are TopMetal2 pins, placed as given in the following table.
+
+========  =====  ==================================================
+Supply    Taps   Edges
+========  =====  ==================================================
+VDD_SW    6      north, east and west, two on each
+VDD_AON   4      south, within the AON strip
+VSS       6      two north, one east, one west, two south
+========  =====  ==================================================
+
+The VDD_SW taps are on three edges only, so the south part of the SW region,
+next to the AON strip, is furthest from them and sets the IR drop of VDD_SW.
+
+Clocking
+========
+
+dsp_clk drives the SW region and the stream stop flops in AON, and hclk drives
+AON only. Every clock buffer is placed in the region of the registers it
+drives, so the branch to the stream stop flops stays in the strip. Clock gates
+are ``sg13g2_slgcp_1`` behind the ``sfft_clock_gate`` wrapper, with scan_en on
+their test enable.
+
+The SRAMs' read access is 7.3 to 7.6 ns at the slow corner, about 80% of the
+9.435 ns period, so read data is captured in registers beside each macro with
+no logic between. The macros' input hold is large, about 1.0 ns on DIN and
+0.85 ns on ADDR at the slow corner and 0.4 ns and 0.35 ns at the fast corner.
+With registers beside the macro at zero skew, hold would fail by about 0.68 ns
+at slow and 0.28 ns at fast. The clock pins of every macro are therefore
+advanced against the registers beside it, by at least 0.7 ns at the slow
+corner and 0.3 ns at the fast corner. The advance serves the input hold and
+gives the read capture the same time back. Any hold that the advance does not
+cover is mended with delay cells, which are counted in the cell budget. The
+project's skew script reports the advance of every macro.
+
+Budgets
+=======
+
+The main budgets are given in the following table.
+
+==============================================  ================================
+Budget                                          Figure
+==============================================  ================================
+dsp_clk and hclk uncertainty                    0.28 ns setup, 0.05 ns hold
+on-chip variation                               5% early and late
+stream port delays, input and output            3.8 ns of 9.435 ns
+time left to a stream output after uncertainty  5.35 ns, of which clamp and
+                                                output buffer about 0.6 ns
+AHB and power port delays                       10 ns of 20 ns
+bank read to result write                       12 cycles planned (13 for
+                                                same-bank split pairs), 13 at
+                                                most
+one real transform with turnaround              about 7,270 cycles planned,
+                                                7,400 at most
+SRAM clock advance over its registers           at least 0.7 ns slow,
+                                                0.3 ns fast
+static IR drop on each VDD                      2% at 1.25 times peak power,
+                                                1.6% at peak power
+cells                                           about 32,000 instances
+==============================================  ================================
+
+Peak power is estimated at 150 to 200 mW (*estimate*), mostly SRAM access at
+about 48 pJ a read and 59 pJ a write at the typical corner. The peak is the
+part of a slot in which fill, drain and transform all run, with 19 SRAM
+accesses a cycle against 11 once the bursts end. Static IR drop scales with
+current, so 2% at 1.25 times the peak is 1.6% at the peak itself, which is
+19.2 mV of 1.2 V. Power and IR drop are taken over that overlap window alone,
+which the workload marks with ``FIGURE peak_start_ns`` and
+``FIGURE peak_end_ns``, because the average over the whole slot is 1.24 to 1.35
+times lower than the peak.
+
+Sizing parameter
+================
+
+PRODUCT_W (P) sets the kept columns of the multipliers, the aligner, the adders
+of the butterfly and their registers, and it moves the cell count more than any
+other choice. Its legal range is 14 to 18. After the first synthesis it is set
+to the value within that range whose cell count comes nearest 32,000
+instances. The widths that follow from P are given in the following table.
+
+====  ======  ===========  ==============  ================  ==================
+P     Guard   Aligned      Radix-4 result  Normalize input   Status
+====  ======  ===========  ==============  ================  ==================
+14    0       13 bits      15 bits         16 bits
+15    1       14 bits      16 bits         17 bits
+16    2       15 bits      17 bits         18 bits           *planned*
+17    3       16 bits      18 bits         19 bits
+18    4       17 bits      19 bits         20 bits
+====  ======  ===========  ==============  ================  ==================
