@@ -1,0 +1,8 @@
+# ------------------------------------------------------------------
+# post_floorplan.tcl  Pins, power regions and scan flops
+# ------------------------------------------------------------------
+
+source flow/geometry.tcl
+source flow/pins.tcl
+source flow/power_regions.tcl
+source flow/scan_swap.tcl
