@@ -1,0 +1,63 @@
+# ------------------------------------------------------------------
+# gate_sim.mk  Netlist simulations and clock report of the layout
+# ------------------------------------------------------------------
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_MODELS  ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_VIEWS   ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK         ?= RM_IHPSG13_2P_1024x32_c2_bm_bist
+TABLE        ?= RM_IHPSG13_1P_1024x32_c2_bm_bist
+
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+FINAL_DEF     ?= $(RESULTS)/6_final.def
+SLOW_SPEF     ?=
+FAST_SPEF     ?=
+CHECKS        ?= build/checks
+
+GATE_LEFS = --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+            --lef $(SRAM_VIEWS)/lef/$(BANK).lef \
+            --lef $(SRAM_VIEWS)/lef/$(TABLE).lef
+
+GATE_MODELS = --models $(CELL_MODELS)/sg13g2_udp.v \
+              --models $(CELL_MODELS)/sg13g2_stdcell.v \
+              --models $(SRAM_VIEWS)/verilog/$(BANK).v \
+              --models $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+              --models $(SRAM_VIEWS)/verilog/$(TABLE).v \
+              --models $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+GATE_SIM = tools/gate_sim.sh
+
+# Sessions of the clock report run in the router's own STA
+CLOCK_STA = $(LAYPNR) -no_init -no_splash -threads 4 -exit
+
+CLOCK_VIEWS = --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(GATE_LEFS) \
+              --slow-lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+              --slow-lib $(SRAM_VIEWS)/lib/$(BANK)_slow_1p08V_125C.lib \
+              --slow-lib $(SRAM_VIEWS)/lib/$(TABLE)_slow_1p08V_125C.lib \
+              --fast-lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+              --fast-lib $(SRAM_VIEWS)/lib/$(BANK)_fast_1p32V_m55C.lib \
+              --fast-lib $(SRAM_VIEWS)/lib/$(TABLE)_fast_1p32V_m55C.lib
+
+# Given SPEF files win; without them each session extracts afresh
+CLOCK_PARASITICS = $(if $(SLOW_SPEF),--slow-spef $(SLOW_SPEF)) $(if $(FAST_SPEF),--fast-spef $(FAST_SPEF)) \
+                   --rules $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+
+.PHONY: gate-checks scan-shift power-off-sim reset-x-check clock-report
+
+gate-checks: scan-shift reset-x-check power-off-sim clock-report
+
+scan-shift:
+	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(GATE_LEFS) $(GATE_MODELS) \
+	    --simulate $(GATE_SIM) --out $(CHECKS)/scan_shift
+
+reset-x-check:
+	python3 scripts/reset_x_check.py $(FINAL_NETLIST) $(GATE_MODELS) \
+	    --simulate $(GATE_SIM) --out $(CHECKS)/reset_x
+
+power-off-sim:
+	python3 scripts/power_off_sim.py $(FINAL_NETLIST) --def $(FINAL_DEF) $(GATE_LEFS) $(GATE_MODELS) \
+	    --simulate $(GATE_SIM) --out $(CHECKS)/power_off
+
+clock-report:
+	python3 scripts/clock_report.py $(FINAL_DEF) $(CLOCK_VIEWS) $(CLOCK_PARASITICS) \
+	    --sta "$(CLOCK_STA)" --out $(CHECKS)/clock_report
