@@ -51,8 +51,12 @@ export FP_MARGIN      = 10
 # Keep-out in front of a macro's pin edge, and between other edges
 export FP_PIN_HALO    = 40
 export FP_SIDE_GAP    = 20
-# Rows of the AON strip, at least
-export FP_AON_ROWS    = 16
+# Rows of the AON strip, at least. Besides its own logic, the strip
+# carries the escape of every signal pin.
+export FP_AON_ROWS    = 24
+
+# Ties are made after global placement, one for up to eight loads
+export SKIP_REPAIR_TIE_FANOUT = 1
 
 export PRE_FLOORPLAN_TCL   = flow/floorplan.tcl
 export POST_FLOORPLAN_TCL  = flow/post_floorplan.tcl
@@ -71,6 +75,7 @@ export REMOVE_ABC_BUFFERS = 1
 # ==================================================================
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL          = flow/global_place_start.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/global_placed.tcl
 export PRE_DETAIL_PLACE_TCL          = flow/domains.tcl
 export POST_DETAIL_PLACE_TCL         = flow/detail_placed.tcl

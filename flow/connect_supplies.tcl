@@ -65,3 +65,15 @@ proc connect_supplies {} {
               [dict get $count moved]]
     return $count
 }
+
+# A cell made by script joins its region's supplies at once, since
+# one under dont_touch takes no later connection.
+proc connect_new_cell {inst region} {
+    set block [ord::get_db_block]
+    foreach iterm [$inst getITerms] {
+        switch [$iterm getSigType] {
+            POWER  { $iterm connect [$block findNet [expr {$region eq "AON" ? "VDD_AON" : "VDD_SW"}]] }
+            GROUND { $iterm connect [$block findNet VSS] }
+        }
+    }
+}

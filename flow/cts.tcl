@@ -160,4 +160,7 @@ source flow/region_check.tcl
 report_clock_latency -clocks {dsp_clk hclk}
 report_worst_slack -min -digits 3
 
+source flow/counts.tcl
+report_counts "clock tree"
+
 write_def $::env(RESULTS_DIR)/4_1_cts.def

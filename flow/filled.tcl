@@ -8,3 +8,6 @@ connect_supplies
 foreach name {VDD_SW VDD_AON VSS} {
     check_power_grid -net $name
 }
+
+source flow/counts.tcl
+report_counts "fill"

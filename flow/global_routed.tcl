@@ -13,3 +13,6 @@ detailed_placement
 global_route -end_incremental
 
 source flow/region_check.tcl
+
+source flow/counts.tcl
+report_counts "global routing"

@@ -32,19 +32,29 @@ foreach bterm [$block getBTerms] {
 set bits [lsort -integer -index 1 $bits]
 set bits [lsort -integer -index 0 $bits]
 
-# The pins are centered under the spine at a whole number of Metal2
-# tracks apart, which leaves room for a via beside each.
-set track    0.48
-set pitch    [expr {max(2, floor($spine_w / [llength $bits] / $track)) * $track}]
-set band     [expr {$pitch * ([llength $bits] - 1)}]
-set pin_x    [expr {round(($spine_lx + $spine_ux - $band) / 2 / $track) * $track}]
-
-# A pin is 1 um long and reaches the edge from inside the die
-foreach bit $bits {
-    place_pin -pin_name [lindex $bit 2] -layer Metal2 -location [list $pin_x [expr {$die_ly + 0.5}]] \
-        -pin_size {0.2 1.0}
-    set pin_x [expr {$pin_x + $pitch}]
+# Neighbouring pins alternate between the two vertical layers and
+# stand four tracks apart, so that each layer has a pin every eighth
+# track and the wires leave the edge straight. The stream pins and
+# their clock and reset are centered under the spine, and the bus,
+# test and power pins follow east of it.
+set track      0.48
+set pitch      [expr {4 * $track}]
+set pin_layers {Metal2 Metal4}
+set streams    [llength [lsearch -all -regexp [lmap bit $bits {lindex $pin_order [lindex $bit 0]}] {^(rx|tx|dsp)_}]]
+set band       [expr {$pitch * ([llength $bits] - 1)}]
+set pin_x      [expr {round(($spine_lx + $spine_ux - $pitch * ($streams - 1)) / 2 / $track) * $track}]
+if {$pin_x < $core_lx || $pin_x + $band > $core_ux} {
+    error "pins: a band of [format %.1f $band] um from x [format %.1f $pin_x] does not fit the south edge"
 }
 
-puts [format "Pins: %d on the south edge from x %.2f to %.2f um, %.2f um apart" \
-          [llength $bits] [expr {$pin_x - $pitch - $band}] [expr {$pin_x - $pitch}] $pitch]
+# A pin is 1 um long and reaches the edge from inside the die
+set index 0
+foreach bit $bits {
+    place_pin -pin_name [lindex $bit 2] -layer [lindex $pin_layers [expr {$index % 2}]] \
+        -location [list $pin_x [expr {$die_ly + 0.5}]] -pin_size {0.2 1.0}
+    set pin_x [expr {$pin_x + $pitch}]
+    incr index
+}
+
+puts [format "Pins: %d on the south edge from x %.2f to %.2f um, %.2f um apart on %s" \
+          [llength $bits] [expr {$pin_x - $pitch - $band}] [expr {$pin_x - $pitch}] $pitch [join $pin_layers " and "]]

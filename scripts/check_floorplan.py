@@ -26,6 +26,8 @@ PIN_ORDER = [
 UTILIZATION_TOLERANCE = 2.0    # percentage points either side of the target
 ASPECT_TOLERANCE = 0.05        # share of the target ratio
 SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+# Vertical signal layers, the only ones that reach a south-edge pin
+PIN_LAYERS = {"Metal2", "Metal4"}
 
 # Upright above a rib, mirrored below it (DEF orientations N and FS)
 ROW_ORIENTATION = ["FS", "N", "FS", "N"]
@@ -246,7 +248,7 @@ def main():
         if box is None or box[1] != die[1] or box[0] < die[0] or box[2] > die[2] or box[3] > die[3]:
             faults.append("pin %s is not on the south edge inside the die" % name)
             continue
-        if layer not in SIGNAL_LAYERS:
+        if layer not in PIN_LAYERS:
             faults.append("pin %s is on %s" % (name, layer))
         key = (PIN_ORDER.index(match.group(1)), int(match.group(2) or 0))
         placed.append(((box[0] + box[2]) // 2, key, name))
