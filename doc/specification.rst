@@ -500,12 +500,25 @@ Crossings
 ---------
 
 Every control signal that crosses between hclk and dsp_clk passes a two-flop
-synchronizer (``sfft_sync``). Multi-bit fields are not synchronized. They are
-qualified by a four-phase request and acknowledge and are stable while the
-request is high. Commands from AON use the command channel. Status from SW
-(counters, RUNNING and the BIST result) is captured by a continuous snapshot
-loop into a holding register in SW, which AON copies only after it has seen the
-acknowledge, so all mirrors come from one capture.
+synchronizer (``sfft_sync``), whose first stage takes the output of exactly one
+flop of the other clock. The command request cmd_req is therefore a flop of its
+own and not a decode of the channel state. Multi-bit fields are not
+synchronized. They are qualified by a four-phase request and acknowledge and
+are stable while the request is high. Commands from AON use the command
+channel. Status from SW (counters, RUNNING and the BIST result) is captured by a
+continuous snapshot loop into a holding register in SW, which AON copies only
+after it has seen the acknowledge, so all mirrors come from one capture. The
+holding register has no reset, so a SW reset during a copy cannot change it.
+
+The SW nets that AON reads on hclk (sw_ready, cmd_ack, cmd_ok, snap_ack and the
+holding register) pass status clamps whose enable is the sequencer's ON state,
+closed at once by the fault flop. These clamps close at the hclk edge that
+leaves ON, before the stream stop resets SW, and so never change between the
+edges of their readers except on a fault. AON takes cmd_ok and the holding
+register only while SW is powered (state ON, stream stop confirmed, pwr_good
+seen at 1 and no fault seen), because its synchronizers still show an
+acknowledge for up to two hclk cycles after the clamps have closed. The stream
+and scan clamps follow the stream stop on dsp_clk (section 7.3).
 
 On the command channel AON holds cmd_type, cmd_addr and cmd_data stable while
 cmd_req is high. SW answers every command with cmd_ack and a result bit cmd_ok,
@@ -548,6 +561,17 @@ frames are counted in SW, and the end of a BIST run is a level held in SW until
 the next start. Only these counters and levels cross. A reset or a closed clamp
 stops the snapshot instead of changing the mirrors, so neither can make an event
 appear.
+
+dsp_rst_n reaches only two reset synchronizers on dsp_clk: the SW reset
+synchronizer and the stream stop's own in AON. The fault flop and the stop
+timeout join dsp_rst_n ahead of the stream stop's synchronizer, so they still
+close the clamps at once, and the stream stop flops leave reset two dsp_clk
+edges after all three have gone. hresetn is the AHB-Lite bus reset, which the
+fabric releases just after an hclk edge. It clears the AON registers directly
+and its release is timed against hclk, so a transfer in the first cycle after it
+is served. The raw fall of pwr_good sets the fault flop through its
+asynchronous reset (section 7.2). Only these two paths are asynchronous by
+design.
 
 Resets
 ------

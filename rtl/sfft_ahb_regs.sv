@@ -377,37 +377,52 @@ module sfft_ahb_regs
     end
   end
 
+  // cmd_ok is stable while cmd_ack is high, so it is sampled directly once
+  // the acknowledge has passed its synchronizer. Both are taken only while
+  // SW is powered, because the status clamps close at the edge that leaves
+  // ON and the synchronizer still shows the acknowledge for two cycles.
+  assign channel_answer  = (channel_state == CH_REQ) & cmd_ack_sync & sw_powered;
+  assign channel_refusal = channel_answer & ~cmd_ok & channel_from_bus;
+
   // SW ignores a request that is high when its reset ends, so a request
   // that got no acknowledge is withdrawn after CHANNEL_LIMIT cycles
   assign channel_abort = (channel_state == CH_REQ)
-                       & ~cmd_ack_sync
+                       & ~channel_answer
                        & (~sw_link | (channel_count == 6'(CHANNEL_LIMIT - 1)));
 
+  logic [1:0]                     channel_next;
+
+  always_comb begin
+    channel_next = channel_state;
+    case (channel_state)
+      CH_IDLE: begin
+        if (twiddle_launch || bist_launch || loaded_launch || config_launch) begin
+          channel_next = CH_REQ;
+        end
+      end
+      CH_REQ: begin
+        if (channel_answer || channel_abort) begin
+          channel_next = CH_RELEASE;
+        end
+      end
+      default: begin
+        if (!cmd_ack_sync) begin
+          channel_next = CH_IDLE;
+        end
+      end
+    endcase
+  end
+
+  // cmd_req is a flop of its own, because it feeds a synchronizer in SW
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       channel_state <= CH_RELEASE;
+      cmd_req       <= 1'b0;
     end else begin
-      case (channel_state)
-        CH_IDLE: begin
-          if (twiddle_launch || bist_launch || loaded_launch || config_launch) begin
-            channel_state <= CH_REQ;
-          end
-        end
-        CH_REQ: begin
-          if (cmd_ack_sync || channel_abort) begin
-            channel_state <= CH_RELEASE;
-          end
-        end
-        default: begin
-          if (!cmd_ack_sync) begin
-            channel_state <= CH_IDLE;
-          end
-        end
-      endcase
+      channel_state <= channel_next;
+      cmd_req       <= (channel_next == CH_REQ);
     end
   end
-
-  assign cmd_req = (channel_state == CH_REQ);
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -448,11 +463,6 @@ module sfft_ahb_regs
       channel_from_bus <= 1'b0;
     end
   end
-
-  // cmd_ok is stable while cmd_ack is high, so it is sampled directly once
-  // the acknowledge has passed its synchronizer
-  assign channel_answer  = (channel_state == CH_REQ) & cmd_ack_sync;
-  assign channel_refusal = channel_answer & ~cmd_ok & channel_from_bus;
 
   // A withdrawn or refused bus command is reported by ERROR on the next SW
   // access. Configuration is sent again by itself and does not count.
@@ -499,9 +509,10 @@ module sfft_ahb_regs
   // Status snapshot
   // ==========================================================================
 
+  // Copied only while SW is powered, as the command answer is
   logic                           snap_copy;
 
-  assign snap_copy = snap_req & snap_ack_sync;
+  assign snap_copy = snap_req & snap_ack_sync & sw_powered;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin

@@ -119,13 +119,14 @@ module sfft_aon
   // A supply fault or a stop timeout resets the gate without a dsp_clk edge.
   // The clamps then stay closed until the sequencer opens them again through
   // the synchronizer.
-  logic                           gate_rst_n;
+  logic                           gate_request_n;
 
-  assign gate_rst_n = dsp_rst_n & ~((fault | forced_close) & ~test_mode);
+  assign gate_request_n = dsp_rst_n & ~((fault | forced_close) & ~test_mode);
 
   sfft_stream_gate u_stream_gate (
     .clk                          (dsp_clk),
-    .rst_n                        (gate_rst_n),
+    .rst_n                        (gate_request_n),
+    .test_mode                    (test_mode),
     .open_request                 (seq_open),
     .hs_open                      (hs_open),
     .data_open                    (data_open)
@@ -137,10 +138,16 @@ module sfft_aon
 
   logic                           hs_clamp_open;
   logic                           data_clamp_open;
+  logic                           status_clamp_open;
 
-  assign hs_clamp_open   = test_mode | hs_open;
-  assign data_clamp_open = test_mode | data_open;
-  assign seq_sw_reset    = ~test_mode & ~data_open;
+  assign hs_clamp_open     = test_mode | hs_open;
+  assign data_clamp_open   = test_mode | data_open;
+  assign seq_sw_reset      = ~test_mode & ~data_open;
+
+  // The status nets are read on hclk, so their clamps follow the sequencer's
+  // ON state. They close at the hclk edge that leaves ON, before the stream
+  // stop resets SW. Only a supply fault closes them between hclk edges.
+  assign status_clamp_open = test_mode | (seq_open & ~fault);
 
   // ==========================================================================
   // Clamps
@@ -204,25 +211,25 @@ module sfft_aon
 
   sfft_clamp #(.WIDTH(1)) u_clamp_sw_ready (
     .data_in                      (sw_ready),
-    .open                         (data_clamp_open),
+    .open                         (status_clamp_open),
     .data_out                     (sw_ready_clamped)
   );
 
   sfft_clamp #(.WIDTH(1)) u_clamp_cmd_ack (
     .data_in                      (cmd_ack),
-    .open                         (data_clamp_open),
+    .open                         (status_clamp_open),
     .data_out                     (cmd_ack_clamped)
   );
 
   sfft_clamp #(.WIDTH(1)) u_clamp_cmd_ok (
     .data_in                      (cmd_ok),
-    .open                         (data_clamp_open),
+    .open                         (status_clamp_open),
     .data_out                     (cmd_ok_clamped)
   );
 
   sfft_clamp #(.WIDTH(1)) u_clamp_snap_ack (
     .data_in                      (snap_ack),
-    .open                         (data_clamp_open),
+    .open                         (status_clamp_open),
     .data_out                     (snap_ack_clamped)
   );
 
@@ -243,7 +250,7 @@ module sfft_aon
 
   sfft_clamp #(.WIDTH(SNAP_W)) u_clamp_snap_data (
     .data_in                      (snap_data),
-    .open                         (data_clamp_open),
+    .open                         (status_clamp_open),
     .data_out                     (snap_data_clamped)
   );
 

@@ -234,18 +234,11 @@ module sfft_cmd_rx
     end
   end
 
-  // Holding register, stable while the acknowledge is high
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snap_done_count   <= '0;
-      snap_parity_count <= '0;
-      snap_frame_count  <= '0;
-      snap_running      <= 1'b0;
-      snap_bist_busy    <= 1'b0;
-      snap_bist_done    <= 1'b0;
-      snap_bist_pass    <= 1'b0;
-      snap_bist_fail    <= '0;
-    end else if (snap_capture) begin
+  // The holding register has no reset, so that a SW reset cannot change it
+  // while AON copies it. AON's synchronizer still shows the acknowledge for
+  // up to two hclk cycles after the reset.
+  always_ff @(posedge clk) begin
+    if (snap_capture) begin
       snap_done_count   <= done_count;
       snap_parity_count <= parity_count;
       snap_frame_count  <= frame_count;

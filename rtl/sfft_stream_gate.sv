@@ -5,10 +5,31 @@
 module sfft_stream_gate (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    test_mode,
   input  logic                    open_request,
   output logic                    hs_open,
   output logic                    data_open
 );
+
+  // ==========================================================================
+  // Reset
+  // ==========================================================================
+
+  // rst_n combines dsp_rst_n with the fault flop and the stop timeout, which
+  // are hclk flops. They still close the clamps at once, and only their
+  // release waits for two dsp_clk edges.
+  logic                           gate_rst_n;
+
+  sfft_reset_sync u_reset_sync (
+    .clk                          (clk),
+    .rst_n                        (rst_n),
+    .test_mode                    (test_mode),
+    .sync_rst_n                   (gate_rst_n)
+  );
+
+  // ==========================================================================
+  // Open level
+  // ==========================================================================
 
   logic                           open_sync;
 
@@ -17,7 +38,7 @@ module sfft_stream_gate (
     .RESET_VALUE                  (1'b0)
   ) u_open_sync (
     .clk                          (clk),
-    .rst_n                        (rst_n),
+    .rst_n                        (gate_rst_n),
     .d                            (open_request),
     .q                            (open_sync)
   );
@@ -29,8 +50,8 @@ module sfft_stream_gate (
   //
   // With dsp_clk stopped a stop request waits here, until the sequencer's
   // timeout resets these flops. Nothing samples the handshakes then.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge gate_rst_n) begin
+    if (!gate_rst_n) begin
       hs_open   <= 1'b0;
       data_open <= 1'b0;
     end else begin

@@ -64,6 +64,7 @@ module sfft_sw_tb;
   logic                 snap_bist_done;
   logic                 snap_bist_pass;
   logic [14:0]          snap_bist_fail;
+  logic [66:0]          snap_before;
 
   sfft_sw dut (
     .dsp_clk            (dsp_clk),
@@ -439,16 +440,19 @@ module sfft_sw_tb;
       fail($sformatf("longest slot %0d cycles, limit %0d", slot_longest, SLOT_LIMIT));
     end
 
-    // dsp_rst_n alone in mid-slot, between two clock edges
+    // dsp_rst_n alone in mid-slot, between two clock edges. The holding
+    // register keeps the last capture, which AON may still be copying.
     @(posedge dsp_clk);
     #3.0;
+    snap_before = {snap_done_count, snap_parity_count, snap_frame_count, snap_running, snap_bist_busy, snap_bist_done, snap_bist_pass, snap_bist_fail};
     dsp_rst_n = 1'b0;
     #0.5;
     if ({sw_ready, cmd_ack, cmd_ok, snap_ack, rx_samp_ready, tx_tone_ready, rx_tone_valid, tx_samp_valid} !== '0) begin
       fail("SW output not low at once in dsp_rst_n");
     end
-    if ({snap_done_count, snap_parity_count, snap_frame_count, snap_running, snap_bist_busy, snap_bist_done, snap_bist_pass, snap_bist_fail} !== '0) begin
-      fail("snapshot holding register not cleared by dsp_rst_n");
+    if ({snap_done_count, snap_parity_count, snap_frame_count, snap_running, snap_bist_busy, snap_bist_done, snap_bist_pass, snap_bist_fail} !== snap_before
+        || snap_done_count != 16'd5) begin
+      fail("snapshot holding register changed by dsp_rst_n");
     end
     repeat (3) @(posedge dsp_clk);
     dsp_rst_n <= 1'b1;
