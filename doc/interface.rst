@@ -621,7 +621,9 @@ Mirrors
 STATUS.RUNNING, the BIST bits of STATUS, the BIST fail map and the three
 counters are copied from SW by a continuous snapshot, so each follows its SW
 value within 0.5 us while SW is powered. The counters are consistent with each
-other, because one snapshot carries them all.
+other, because one snapshot carries them all. The status clamps close as soon
+as the sequencer leaves ON, so SW_READY falls then and the mirrors keep the
+last values copied before it.
 
 Requests that meet
 ------------------
@@ -672,6 +674,9 @@ in the following table.
      - ERROR at once
    * - power-down or pwr_good fall while a SW access waits
      - ERROR
+   * - power-down or pwr_good fall while a command is on the channel
+     - the command is withdrawn and not answered, and it arms the failure
+       report of section 4.2
    * - dsp_rst_n while a SW access waits or a command is on the channel
      - the wait ends with ERROR, and a command in flight is withdrawn. A
        command that SW acknowledges just before its reset can be reported as
@@ -691,8 +696,9 @@ in the following table.
 Resets at the ports
 -------------------
 
-No stream port accepts a transfer while the logic behind it is in reset. The
-state of the ports during each reset and after it is given in the following
+No stream port accepts a transfer while the logic behind it is in reset. After
+dsp_rst_n or a supply fault ends, the stream stop opens two dsp_clk edges later.
+The state of the ports during each reset and after it is given in the following
 table.
 
 .. list-table::
