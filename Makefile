@@ -1,0 +1,62 @@
+# ------------------------------------------------------------------
+# Makefile  Sorata-FFT build, checks and hand-off views
+# ------------------------------------------------------------------
+
+SHELL   := /bin/bash
+PYTHON  ?= python3
+SIGNOFF ?= signoff
+CONFIG  := signoff/sorata_fft.toml
+
+.DEFAULT_GOAL := place
+
+include tools/tools.mk
+include tools/gate_sim.mk
+
+.PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff handoff clean
+
+# ==================================================================
+# Model and documents
+# ==================================================================
+
+model:
+	$(PYTHON) model/check_schedule.py
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+docs:
+	$(PYTHON) scripts/check_docs.py doc/*.rst
+
+# ==================================================================
+# Sign-off groups run at every landing
+# ==================================================================
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/early
+
+floorplan-check: place
+	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.def
+
+ci: tools-present model docs bench place floorplan-check equivalence early
+
+# ==================================================================
+# Full sign-off from a clean build
+# ==================================================================
+
+tm2-spacing: final
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(RESULTS)/6_final.gds
+
+own-checks: gate-checks tm2-spacing
+
+# Both halves run, and either failing fails the target
+signoff: final
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+clean:
+	rm -rf build/*
