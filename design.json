@@ -79,7 +79,8 @@
       "+test=fault",
       "+test=resets",
       "+test=events"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/sorata_model.py",
