@@ -43,17 +43,23 @@ export FLOW_SDC            = constraints/flow.sdc
 # ==================================================================
 
 # Standard cells and macros over the core, width over height
-export FP_UTILIZATION = 52
-export FP_ASPECT      = 1.6
+export FP_UTILIZATION   = 52
+export FP_ASPECT        = 1.6
 # Area that scan, repair and the clock tree add to the netlist's cells
-export FP_CELL_GROWTH = 0.12
-export FP_MARGIN      = 10
+export FP_CELL_GROWTH   = 0.12
+export FP_MARGIN        = 10
 # Keep-out in front of a macro's pin edge, and between other edges
-export FP_PIN_HALO    = 40
-export FP_SIDE_GAP    = 20
+export FP_PIN_HALO      = 40
+export FP_SIDE_GAP      = 20
+# Channel between a wing's two macro columns. The crossbar logic that
+# a buffer of rib A and one of rib B share, 130 to 180 nets in the
+# west wing, crosses there on Metal2 and Metal4.
+export FP_COLUMN_GAP    = 60
 # Rows of the AON strip, at least. Besides its own logic, the strip
 # carries the escape of every signal pin.
-export FP_AON_ROWS    = 24
+export FP_AON_ROWS      = 24
+# Cell density of the register fence in front of each macro's pins
+export FP_FENCE_DENSITY = 0.5
 
 # Ties are made after global placement, one for up to eight loads
 export SKIP_REPAIR_TIE_FANOUT = 1
@@ -102,6 +108,9 @@ export CTS_CLUSTER_DIAMETER   = 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.15
 export SETUP_SLACK_MARGIN     = 0.0
+# Repair works on estimated wires, and routed scan hops came out up
+# to 11% over the capacitance limit
+export CAP_MARGIN             = 20
 
 # ==================================================================
 # Routing

@@ -16,10 +16,7 @@ detailed_placement
 # tree balances them instead, and the macros lie too far from the
 # clock pin to be fed early. So each register beside a macro that
 # lags too little is moved behind a delay cell on its leaf net, round
-# by round. Registers that also time a port stay where the tree put
-# them, since the port budgets count from the mean arrival, and hold
-# repair pads their paths into the macro instead. The targets carry
-# 50 ps and 30 ps of margin.
+# by round. The targets carry 50 ps and 30 ps of margin.
 set advance_target [dict create slow 0.75 fast 0.33]
 
 proc clock_arrival {pin corner} {
@@ -35,37 +32,8 @@ proc timer_pin {iterm} {
                 -filter "lib_pin_name == [[$iterm getMTerm] getName]"]
 }
 
-# Registers joined to a macro's data pins, directly or through buffers
-proc beside {macro} {
-    set found {}
-    foreach iterm [$macro getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} {
-            continue
-        }
-        set nets [list $net]
-        for {set level 0} {$level < 3 && [llength $nets] > 0} {incr level} {
-            set next {}
-            foreach current $nets {
-                foreach other [$current getITerms] {
-                    set inst [$other getInst]
-                    set master [[$inst getMaster] getName]
-                    if {[string match sg13g2_sdf* $master]} {
-                        lappend found $inst
-                    } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-                        foreach pin [$inst getITerms] {
-                            if {[$pin getSigType] eq "SIGNAL" && [$pin getNet] ni [list "NULL" $current]} {
-                                lappend next [$pin getNet]
-                            }
-                        }
-                    }
-                }
-            }
-            set nets $next
-        }
-    }
-    return [lsort -unique $found]
-}
+source flow/beside.tcl
+source flow/clusters.tcl
 
 # Registers on the paths of the data ports, which leaves out clocks,
 # resets and the test pins
@@ -91,15 +59,30 @@ foreach macro [$block getInsts] {
         continue
     }
     set macro_clock [timer_pin [$macro findITerm A_CLK]]
-    foreach register [beside $macro] {
+    set registers [registers_beside $macro]
+    if {[llength $registers] == 0} {
+        error "cts: no registers found beside [$macro getName]"
+    }
+    foreach register $registers {
         set pair [list $macro_clock [timer_pin [$register findITerm CLK]] [$register findITerm CLK]]
         if {[dict exists $port_registers [get_full_name [get_cells [$register getName]]]]} {
-            lappend kept $pair
+            lappend kept [$register getName]
         } else {
             lappend pairs $pair
         }
     }
 }
+
+# The scan stitch keeps these registers off the chain ends, so none
+# of them should time a port.
+if {[llength $kept] > 0} {
+    error "cts: [llength $kept] registers beside a macro also time a port: [join [lrange $kept 0 9] {, }]"
+}
+puts "SRAM clock advance: [llength $pairs] registers beside the macros"
+
+# A delay cell drives at most four clock pins, which keeps their slew
+# under the sign-off's limit at the typical corner.
+set lag_loads 4
 
 estimate_parasitics -placement
 for {set round 1} {$round <= 6} {incr round} {
@@ -111,7 +94,8 @@ for {set round 1} {$round <= 6} {incr round} {
             set advance [expr {[clock_arrival $register_clock $corner] - [clock_arrival $macro_clock $corner]}]
             dict set worst $corner [expr {min([dict get $worst $corner], $advance)}]
             if {$advance < [dict get $advance_target $corner]} {
-                dict lappend lagging [[$register_iterm getNet] getName] $register_clock
+                dict set lagging [[$register_iterm getNet] getName] $register_iterm \
+                    [concat [pin_location $register_iterm] [list $register_clock]]
             }
         }
     }
@@ -120,26 +104,21 @@ for {set round 1} {$round <= 6} {incr round} {
     if {[dict size $lagging] == 0} {
         break
     }
-    dict for {net pins} $lagging {
-        set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [lsort -unique $pins] \
-                       -buffer_name sram_lag -net_name sram_lag]
-        set_dont_touch $delay
+    if {$round == 6} {
+        error "cts: [dict size $lagging] leaf nets still short of the SRAM clock advance"
+    }
+    dict for {net loads} $lagging {
+        foreach cluster [location_clusters [dict values $loads] $lag_loads] {
+            set delay [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 \
+                           -load_pins [lmap item $cluster {lindex $item 2}] \
+                           -buffer_name sram_lag -net_name sram_lag]
+            set_dont_touch $delay
+        }
     }
     source flow/domains.tcl
     detailed_placement
     estimate_parasitics -placement
 }
-
-set worst [dict create slow 1e9 fast 1e9]
-foreach pair $kept {
-    lassign $pair macro_clock register_clock
-    foreach corner {slow fast} {
-        set advance [expr {[clock_arrival $register_clock $corner] - [clock_arrival $macro_clock $corner]}]
-        dict set worst $corner [expr {min([dict get $worst $corner], $advance)}]
-    }
-}
-puts [format "SRAM clock advance over %d port registers left balanced: least %.3f ns slow, %.3f ns fast" \
-          [llength $kept] [dict get $worst slow] [dict get $worst fast]]
 
 # ==================================================================
 # Repair against the tree

@@ -33,8 +33,9 @@ set site      [[lindex [$block getRows] 0] getSite]
 set site_w    [to_um [$site getWidth]]
 set row_h     [to_um [$site getHeight]]
 
-set pin_halo  $::env(FP_PIN_HALO)
-set side_gap  $::env(FP_SIDE_GAP)
+set pin_halo   $::env(FP_PIN_HALO)
+set side_gap   $::env(FP_SIDE_GAP)
+set column_gap $::env(FP_COLUMN_GAP)
 
 # ==================================================================
 # Macros
@@ -93,10 +94,11 @@ proc snap {value grid} {
     return [expr {round($value / $grid) * $grid}]
 }
 
-# Two macro columns on each side of the spine, side edges apart
+# Two macro columns on each side of the spine, with a routing
+# channel between them
 set west_x [list [snap [expr {$core_lx + $side_gap}] $site_w] \
-                 [snap [expr {$core_lx + 2 * $side_gap + $bank_w}] $site_w]]
-set east_x [list [snap [expr {$core_ux - 2 * $side_gap - 2 * $bank_w}] $site_w] \
+                 [snap [expr {$core_lx + $side_gap + $column_gap + $bank_w}] $site_w]]
+set east_x [list [snap [expr {$core_ux - $side_gap - $column_gap - 2 * $bank_w}] $site_w] \
                  [snap [expr {$core_ux - $side_gap - $bank_w}] $site_w]]
 set spine_lx [expr {[lindex $west_x 1] + $bank_w}]
 set spine_ux [lindex $east_x 0]
@@ -117,6 +119,6 @@ if {$rib_h < 2 * $pin_halo + 40} {
 if {$spine_w < 300} {
     error "geometry: a spine of [format %.1f $spine_w] um is too narrow"
 }
-if {3 * $table_w + 2 * $side_gap > 2 * $bank_w + $side_gap} {
+if {3 * $table_w + 2 * $side_gap > 2 * $bank_w + $column_gap} {
     error "geometry: the three tables do not fit one wing"
 }

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# global_routed.tcl  Regions of repair buffers after global routing
+# global_routed.tcl  Repair buffers' regions and overflow after global routing
 # ------------------------------------------------------------------
 
 source flow/connect_supplies.tcl
@@ -10,9 +10,29 @@ source flow/connect_supplies.tcl
 global_route -start_incremental
 source flow/domains.tcl
 detailed_placement
-global_route -end_incremental
+set congestion_file $::env(REPORTS_DIR)/congestion_routed.rpt
+file delete -force $congestion_file
+global_route -end_incremental -congestion_report_file $congestion_file
 
 source flow/region_check.tcl
 
 source flow/counts.tcl
 report_counts "global routing"
+
+# ==================================================================
+# Overflow
+# ==================================================================
+
+# Each gcell edge over the adjusted capacity is listed in the report,
+# which is left unwritten when there is none.
+set edges    0
+set overflow 0
+if {[file exists $congestion_file]} {
+    set report [open $congestion_file]
+    foreach {- tracks} [regexp -all -inline {congestion:(\d+)} [read $report]] {
+        incr edges
+        incr overflow $tracks
+    }
+    close $report
+}
+puts "Global route: $edges gcell edges over capacity by $overflow tracks"

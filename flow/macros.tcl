@@ -72,4 +72,14 @@ foreach place $places {
         [to_dbu [expr {min($core_uy, $y + $height + $above)}]]
 }
 
+# The channel between a wing's columns carries wires between rib A
+# and rib B, and is kept free of cells over its whole height.
+foreach {left right} [list [expr {[lindex $west_x 0] + $bank_w}] [lindex $west_x 1] \
+                           [expr {[lindex $east_x 0] + $bank_w}] [lindex $east_x 1]] {
+    odb::dbBlockage_create $block [to_dbu $left] [to_dbu [lindex $row_y 0]] \
+        [to_dbu $right] [to_dbu [expr {[lindex $row_y 3] + $bank_h}]]
+}
+
 puts [format "Macros: spine %.1f to %.1f um, ribs %.1f um high" $spine_lx $spine_ux $rib_h]
+
+source flow/macro_regions.tcl

@@ -33,12 +33,14 @@ set bits [lsort -integer -index 1 $bits]
 set bits [lsort -integer -index 0 $bits]
 
 # Neighbouring pins alternate between the two vertical layers and
-# stand four tracks apart, so that each layer has a pin every eighth
-# track and the wires leave the edge straight. The stream pins and
-# their clock and reset are centered under the spine, and the bus,
-# test and power pins follow east of it.
+# stand six tracks apart, so that each layer has a pin every twelfth
+# track. Each output also has its clamp and port buffer in the strip,
+# and at four tracks the strip's vertical tracks overflowed under the
+# transmit samples. The stream pins and their clock and reset are
+# centered under the spine, and the bus, test and power pins follow
+# east of it.
 set track      0.48
-set pitch      [expr {4 * $track}]
+set pitch      [expr {6 * $track}]
 set pin_layers {Metal2 Metal4}
 set streams    [llength [lsearch -all -regexp [lmap bit $bits {lindex $pin_order [lindex $bit 0]}] {^(rx|tx|dsp)_}]]
 set band       [expr {$pitch * ([llength $bits] - 1)}]

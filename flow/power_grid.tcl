@@ -36,12 +36,15 @@ set_voltage_domain -name AON  -power VDD_AON -ground VSS -region AON_GRID
 
 # TopMetal2 straps stay at 5 um, so that the kit's wide-line spacing
 # (TM2.bR) never applies, and both top layers cover about a third
-# of the area, above their density minimum of 25%.
+# of the area, above their density minimum of 25%. The via stacks
+# from the rails to TopMetal1 are two cuts wide. As wide as the
+# straps, they blocked a third of the vertical tracks of Metal2 and
+# Metal4 on every row, and global routing overflowed along them.
 define_pdn_grid -name sw_grid -voltage_domains CORE
 add_pdn_stripe  -grid sw_grid -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe  -grid sw_grid -layer TopMetal1 -width 6.0 -pitch 36.0 -spacing 12.0 -offset 9.0
 add_pdn_stripe  -grid sw_grid -layer TopMetal2 -width 5.0 -pitch 30.0 -spacing 10.0 -offset 7.5
-add_pdn_connect -grid sw_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid sw_grid -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid sw_grid -layers {TopMetal1 TopMetal2}
 
 # ==================================================================
@@ -52,7 +55,7 @@ define_pdn_grid -name aon_grid -voltage_domains AON
 add_pdn_stripe  -grid aon_grid -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe  -grid aon_grid -layer TopMetal1 -width 6.0 -pitch 36.0 -spacing 12.0 -offset 9.0
 add_pdn_stripe  -grid aon_grid -layer TopMetal2 -width 5.0 -pitch 30.0 -spacing 10.0 -offset 7.5
-add_pdn_connect -grid aon_grid -layers {Metal1 TopMetal1}
+add_pdn_connect -grid aon_grid -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid aon_grid -layers {TopMetal1 TopMetal2}
 
 # ==================================================================

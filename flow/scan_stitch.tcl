@@ -55,35 +55,109 @@ foreach inst [$block getInsts] {
 # Order by location
 # ==================================================================
 
-# Bands 40 um high, swept west to east and back, so that each chain
-# cut from the sequence covers a compact patch of the die.
-proc serpentine {insts} {
-    set band [expr {40 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-    set keyed {}
-    foreach inst $insts {
-        lassign [$inst getLocation] x y
-        set row [expr {$y / $band}]
-        lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
-    }
-    set keyed [lsort -integer -index 1 $keyed]
-    set keyed [lsort -integer -index 0 $keyed]
-    return [lmap entry $keyed {lindex $entry 2}]
+# The SW flops are cut into compact patches of equal count, each
+# patch halved across its longer side until there is one patch a
+# chain. Within a chain, each flop is followed by the nearest flop
+# not yet taken, from the one nearest the south edge. A sweep across
+# the whole die had hops of over a millimetre between the wings.
+proc location_of {inst} {
+    lassign [$inst getLocation] x y
+    return [list $x $y $inst]
 }
 
-set sw_flops [serpentine $sw_flops]
-set aon_dsp  [serpentine $aon_dsp]
-set aon_hclk [serpentine $aon_hclk]
+proc patches {items parts} {
+    if {$parts == 1} {
+        return [list $items]
+    }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+
+    set first_parts [expr {$parts / 2}]
+    set cut [expr {[llength $items] * $first_parts / $parts}]
+    return [concat [patches [lrange $sorted 0 [expr {$cut - 1}]] $first_parts] \
+                   [patches [lrange $sorted $cut end] [expr {$parts - $first_parts}]]]
+}
+
+proc nearest_order {items} {
+    if {[llength $items] == 0} {
+        return {}
+    }
+    set start 0
+    for {set k 1} {$k < [llength $items]} {incr k} {
+        if {[lindex $items $k 1] < [lindex $items $start 1]} {
+            set start $k
+        }
+    }
+    set order [list [lindex $items $start]]
+    set left  [lreplace $items $start $start]
+    while {[llength $left] > 0} {
+        lassign [lindex $order end] x y
+        set best 0
+        set best_distance Inf
+        set k 0
+        foreach item $left {
+            set distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+            if {$distance < $best_distance} {
+                set best $k
+                set best_distance $distance
+            }
+            incr k
+        }
+        lappend order [lindex $left $best]
+        set left [lreplace $left $best $best]
+    }
+    return [untangle $order]
+}
+
+proc hop {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The greedy order leaves a few stragglers for the end, which it then
+# reaches by long hops. Reversing a stretch wherever that shortens the
+# chain (2-opt, first flop kept) removes them.
+proc untangle {order} {
+    set count [llength $order]
+    for {set pass 0} {$pass < 20} {incr pass} {
+        set improved 0
+        for {set i 0} {$i < $count - 2} {incr i} {
+            set a [lindex $order $i]
+            set b [lindex $order [expr {$i + 1}]]
+            set ab [hop $a $b]
+            for {set j [expr {$i + 2}]} {$j < $count} {incr j} {
+                set c [lindex $order $j]
+                set gain [expr {$ab - [hop $a $c]}]
+                if {$j + 1 < $count} {
+                    set d [lindex $order [expr {$j + 1}]]
+                    set gain [expr {$gain + [hop $c $d] - [hop $b $d]}]
+                }
+                if {$gain > 0} {
+                    set order [concat [lrange $order 0 $i] \
+                                      [lreverse [lrange $order [expr {$i + 1}] $j]] \
+                                      [lrange $order [expr {$j + 1}] end]]
+                    set b  [lindex $order [expr {$i + 1}]]
+                    set ab [hop $a $b]
+                    set improved 1
+                }
+            }
+        }
+        if {!$improved} {
+            break
+        }
+    }
+    return [lmap item $order {lindex $item 2}]
+}
 
 set sw_chains $::env(SCAN_SW_CHAINS)
 set chains {}
-set count [llength $sw_flops]
-for {set k 0} {$k < $sw_chains} {incr k} {
-    set first [expr {$k * $count / $sw_chains}]
-    set last  [expr {($k + 1) * $count / $sw_chains - 1}]
-    lappend chains [lrange $sw_flops $first $last]
+foreach patch [patches [lmap inst $sw_flops {location_of $inst}] $sw_chains] {
+    lappend chains [nearest_order $patch]
 }
-lappend chains $aon_hclk
-lappend chains $aon_dsp
+lappend chains [nearest_order [lmap inst $aon_hclk {location_of $inst}]]
+lappend chains [nearest_order [lmap inst $aon_dsp {location_of $inst}]]
 
 # ==================================================================
 # Chain ends
@@ -123,19 +197,50 @@ proc first_stage {inst clock_of timer_name async_ports} {
     return 0
 }
 
+# A register beside a macro is kept off both ends, where a scan port
+# would time it: its clock is delayed for the macro's sake, which
+# the port budgets, counted from the mean arrival, do not allow.
+source flow/beside.tcl
+set macro_side [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        foreach register [registers_beside $inst] {
+            dict set macro_side $register 1
+        }
+    }
+}
+
+# An unfit end is mended by reversing the stretch up to the nearest
+# fit flop, which changes only one hop.
+proc reverse_range {chain first last} {
+    return [concat [lrange $chain 0 [expr {$first - 1}]] \
+                   [lreverse [lrange $chain $first $last]] \
+                   [lrange $chain [expr {$last + 1}] end]]
+}
+
 set ordered {}
 foreach chain $chains {
     if {[llength $chain] == 0} {
         error "scan_stitch: an empty chain"
     }
-    set tail [expr {[llength $chain] - 1}]
-    while {[first_stage [lindex $chain $tail] $clock_of $timer_name $async_ports]} {
-        incr tail -1
-        if {$tail < 0} {
-            error "scan_stitch: every flop of a chain is a synchronizer's first stage"
+    set head 0
+    while {[dict exists $macro_side [lindex $chain $head]]} {
+        incr head
+        if {$head == [llength $chain]} {
+            error "scan_stitch: every flop of a chain lies beside a macro"
         }
     }
-    set chain [concat [lreplace $chain $tail $tail] [list [lindex $chain $tail]]]
+    set chain [reverse_range $chain 0 $head]
+
+    set tail [expr {[llength $chain] - 1}]
+    while {[dict exists $macro_side [lindex $chain $tail]]
+           || [first_stage [lindex $chain $tail] $clock_of $timer_name $async_ports]} {
+        incr tail -1
+        if {$tail <= 0} {
+            error "scan_stitch: no flop of a chain can end it"
+        }
+    }
+    set chain [reverse_range $chain $tail [expr {[llength $chain] - 1}]]
     lappend ordered $chain
 }
 set chains $ordered
@@ -200,6 +305,16 @@ proc drive_scan_out {name net} {
     }
 }
 
+proc longest_hop {chain} {
+    set longest 0
+    for {set k 1} {$k < [llength $chain]} {incr k} {
+        lassign [[lindex $chain [expr {$k - 1}]] getLocation] x0 y0
+        lassign [[lindex $chain $k] getLocation] x1 y1
+        set longest [expr {max($longest, abs($x1 - $x0) + abs($y1 - $y0))}]
+    }
+    return [expr {double($longest) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
 set k 0
 foreach chain $chains {
     set previous [port_net "scan_in\[$k\]"]
@@ -212,7 +327,8 @@ foreach chain $chains {
         set previous [output_net $inst Q]
     }
     drive_scan_out "scan_out\[$k\]" $previous
-    puts [format "Scan chain %2d: %5d flops from %s" $k [llength $chain] [[lindex $chain 0] getName]]
+    puts [format "Scan chain %2d: %5d flops from %s, longest hop %.0f um" $k [llength $chain] \
+              [[lindex $chain 0] getName] [longest_hop $chain]]
     incr k
 }
 

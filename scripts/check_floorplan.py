@@ -29,6 +29,9 @@ SIGNAL_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
 # Vertical signal layers, the only ones that reach a south-edge pin
 PIN_LAYERS = {"Metal2", "Metal4"}
 
+# Depth beyond the pin halo within which a wrapper's registers stand
+REGISTER_REACH = 40.0
+
 # Upright above a rib, mirrored below it (DEF orientations N and FS)
 ROW_ORIENTATION = ["FS", "N", "FS", "N"]
 # Wing and row of each bank in name order, buffer by buffer
@@ -232,6 +235,26 @@ def main():
                 intruders.setdefault(zone, []).append(name)
     for zone, names in sorted(intruders.items()):
         faults.append("%d cells inside %s, such as %s" % (len(names), zone, names[0]))
+
+    # Each wrapper's registers in front of its macro's pin edge
+    reach = halo + round(REGISTER_REACH * units)
+    for name in banks + tables:
+        prefix = name[:-len("u_macro")]
+        master, x, y, orient = components[name]
+        box = footprint(master, x, y, orient, masters, units)
+        if orient == "N":
+            zone = (box[0], box[1] - reach, box[2], box[1])
+        else:
+            zone = (box[0], box[3], box[2], box[3] + reach)
+        registers = [flop for flop, c in components.items()
+                     if flop.startswith(prefix) and c[0].startswith(("sg13g2_sdf", "sg13g2_df"))]
+        strays = [flop for flop in registers
+                  if not overlaps(footprint(components[flop][0], *components[flop][1:], masters, units), zone)]
+        if not registers:
+            faults.append("no registers found for %s" % name)
+        elif strays:
+            faults.append("%d of %d registers of %s stand away from its pin edge, such as %s"
+                          % (len(strays), len(registers), prefix.rstrip("."), strays[0]))
 
     # ==============================================================
     # Pins
