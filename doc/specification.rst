@@ -24,7 +24,9 @@ edge is region AON on VDD_AON. It holds the AHB-Lite registers, the power
 sequencer, the clamps and the stream stop. Both rails are 1.2 V with a common
 VSS.
 
-RTL freeze has not yet been declared. Figures marked *planned* are design
+The RTL is frozen at commit 5338f16. A later RTL change needs a reason from a
+sign-off report, a review finding or a failing test, named in its commit.
+Figures marked *planned* are design
 targets, and figures marked *estimate* rest on a model that is not the final
 layout.
 
