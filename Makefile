@@ -32,7 +32,7 @@ docs:
 # ==================================================================
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci
 
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.def --out build/signoff/early
