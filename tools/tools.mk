@@ -21,7 +21,7 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          OPENROAD_EXE=$(shell command -v $(LAYPNR)) YOSYS_EXE=$(shell command -v yosys) \
          -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: equivalence synth layout-start floorplan global-place place cts route final placed-picture \
+.PHONY: gds equivalence synth layout-start floorplan global-place place cts route final placed-picture \
         final-picture check-floorplan eqcheck bench-sim
 
 # ==================================================================
@@ -69,6 +69,13 @@ route:
 
 final:
 	$(LAYOUT) clean_finish finish
+
+# Whole flow from the netlist to GDS, each stage after the one before
+gds: place
+	$(LAYOUT) clean_cts cts
+	$(LAYOUT) clean_route route
+	$(LAYOUT) clean_finish finish
+	$(MAKE) --no-print-directory final-picture
 
 placed-picture:
 	DEF_FILE=$(RESULTS)/3_place.def IMAGE_FILE=$(RESULTS)/placed.png QT_QPA_PLATFORM=offscreen \
