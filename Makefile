@@ -46,13 +46,13 @@ ci: tools-present model docs bench place floorplan-check equivalence early
 # Full sign-off from a clean build
 # ==================================================================
 
-tm2-spacing: final
+tm2-spacing:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $(RESULTS)/6_final.gds
 
 own-checks: gate-checks tm2-spacing
 
 # Both halves run, and either failing fails the target
-signoff: final
+signoff: gds
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
