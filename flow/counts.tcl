@@ -1,28 +1,11 @@
 # ------------------------------------------------------------------
-# counts.tcl  Instance counts and scan_en tree shape
+# counts.tcl  Instance counts and buffer tree shapes
 # ------------------------------------------------------------------
 
-proc report_counts {stage} {
-    set block [ord::get_db_block]
-    set count [dict create all 0 macros 0 buffers 0 ties 0 fill 0]
-    foreach inst [$block getInsts] {
-        set name [[$inst getMaster] getName]
-        if {[$inst isBlock]} {
-            dict incr count macros
-        } elseif {[string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} {
-            dict incr count fill
-            continue
-        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $name]} {
-            dict incr count buffers
-        } elseif {[string match sg13g2_tie* $name]} {
-            dict incr count ties
-        }
-        dict incr count all
-    }
-
-    # Levels and widest fanout of the buffers below the scan_en port
-    set nets  [list [[$block findBTerm scan_en] getNet]]
-    set depth 0
+# Levels of buffers and widest fanout below a net
+proc tree_shape {root} {
+    set nets   [list $root]
+    set depth  0
     set widest 0
     while {[llength $nets] > 0} {
         set next {}
@@ -49,8 +32,50 @@ proc report_counts {stage} {
         }
         set nets $next
     }
+    return [list $depth $widest]
+}
 
-    puts [format "Instances after %s: %d cells and %d macros, %d buffers, inverters and delay cells, %d ties; scan_en tree %d levels, fanout at most %d" \
+# Net above the last buffer of a tree whose names start with prefix
+proc tree_root {inst prefix} {
+    set net [[$inst findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [string match ${prefix}_* [[$driver getInst] getName]]} {
+        set net    [[[$driver getInst] findITerm A] getNet]
+        set driver [$net getFirstOutput]
+    }
+    return $net
+}
+
+proc report_counts {stage} {
+    set block [ord::get_db_block]
+    set count [dict create all 0 macros 0 buffers 0 ties 0 fill 0]
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[$inst isBlock]} {
+            dict incr count macros
+        } elseif {[string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} {
+            dict incr count fill
+            continue
+        } elseif {[regexp {^sg13g2_(buf|inv|dlygate)} $name]} {
+            dict incr count buffers
+        } elseif {[string match sg13g2_tie* $name]} {
+            dict incr count ties
+        }
+        dict incr count all
+    }
+
+    set scan_en [tree_shape [[$block findBTerm scan_en] getNet]]
+    set hresetn [tree_shape [[$block findBTerm hresetn] getNet]]
+    set sw_reset {0 0}
+    set leaf [$block findInst sw_reset_0_0]
+    if {$leaf ne "NULL"} {
+        set sw_reset [tree_shape [tree_root $leaf sw_reset]]
+    }
+
+    puts [format "Instances after %s: %d cells and %d macros, %d buffers, inverters and delay cells, %d ties" \
               $stage [expr {[dict get $count all] - [dict get $count macros]}] [dict get $count macros] \
-              [dict get $count buffers] [dict get $count ties] $depth $widest]
+              [dict get $count buffers] [dict get $count ties]]
+    puts [format "Trees after %s: scan_en %d levels, SW reset %d, hresetn %d, fanout at most %d, %d and %d" \
+              $stage [lindex $scan_en 0] [lindex $sw_reset 0] [lindex $hresetn 0] \
+              [lindex $scan_en 1] [lindex $sw_reset 1] [lindex $hresetn 1]]
 }
