@@ -11,8 +11,9 @@ CONFIG  := signoff/sorata_fft.toml
 
 include tools/tools.mk
 include tools/gate_sim.mk
+include tools/handoff.mk
 
-.PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff handoff clean
+.PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff clean
 
 # ==================================================================
 # Model and documents

@@ -20,30 +20,48 @@ Specification.
 Hand-off views
 ==============
 
-The Makefile builds every view from the routed database. The views are given in
-the following table.
+``make handoff`` writes every view into ``build/handoff/`` from the final
+layout, the committed constraints and the UPF. The layout must have been built
+before (``make gds``). The views are given in the following table.
 
-==================  ===========================================================
-View                Content
-==================  ===========================================================
-GDS                 merged layout with the SRAM macros and the cells
-LEF abstract        outline, signal pins on the south edge, supply pins
-                    VDD_SW, VDD_AON and VSS on TopMetal2, obstructions on
-                    Metal1 to Metal5 and over the power grid on TopMetal1 and
-                    TopMetal2
-Liberty, SW on      timing of mode func at the slow and fast corners
-Liberty, SW off     timing of mode swoff at the slow and fast corners, with
-                    every SW output clamped to 0
-UPF                 domains SW and AON, their supplies and power states
-netlist             Verilog of the routed design
-SPEF                parasitics of the routed design at each corner
-SDC                 one file for each of the modes func, swoff and shift
-pin order           the south-edge signal pins from west to east
-==================  ===========================================================
+==================================  =============================================
+File                                Content
+==================================  =============================================
+gds/sorata_fft.gds                  merged layout with the SRAM macros and cells
+lef/sorata_fft.lef                  outline, 648 signal pins on Metal2 and Metal4
+                                    at the south edge with antenna data, supply
+                                    pins VDD_SW, VDD_AON and VSS on TopMetal2,
+                                    obstructions on Metal1 to TopMetal2
+lib/sorata_fft_MODE_CORNER.lib      timing of mode func (SW on) or swoff (SW off)
+verilog/sorata_fft.v                routed netlist, without supply connections
+spef/sorata_fft.spef                parasitics of the routed design
+constraints/MODE.sdc                func, swoff and shift, each sourcing
+                                    sorata_fft.sdc
+upf/sorata_fft.upf                  domains SW and AON, supplies, power states
+sorata_fft_pins.csv                 signal pins from west to east
+==================================  =============================================
 
-The Liberty views are characterized on the routed design with the block's own
-constraints of each mode.
+The corners of the Liberty views are given in the following table.
 
+======  ===============  ===============
+Corner  Cells            SRAM macros
+======  ===============  ===============
+slow    1.08 V, 125 C    1.08 V, 125 C
+typ     1.20 V, 25 C     1.20 V, 25 C
+fast    1.32 V, -40 C    1.32 V, -55 C
+======  ===============  ===============
+
+Each view is written in a session of its own from the routed database and its
+extracted parasitics, with the block's constraints of the mode but without the
+port driving cell, whose delay would otherwise be counted into every arc. The
+port checks include the block's 5% on-chip variation derate. In the swoff views
+every SW output is clamped to 0 and has no arc. The kit's extraction rules hold
+one model, so one SPEF serves every corner. Exceptions that name inner pins
+(the crossing bounds between dsp_clk and hclk) are not carried into the timing
+models, so the models are tighter than the block there. The views carry no
+related_power_pin on their signal pins. Before the target ends, the abstract
+and each Liberty view are read back, and each view must hold the abstract's 648
+signal pins.
 Supplies
 ========
 
