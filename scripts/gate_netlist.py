@@ -235,9 +235,12 @@ def lef_directions(paths):
 
 def def_supplies(path, directions):
     """Power net of every supply pin of each component, from the
-    SPECIALNETS connections. Returns {instance: {pin: net}}, unescaped."""
+    SPECIALNETS connections and from ordinary NETS entries of the same
+    supply nets, where cells kept untouched by the layout are listed.
+    Returns {instance: {pin: net}}, unescaped."""
     components = {}
     supplies = {}
+    supply_nets = set()
     section = None
     statement = []
     with open(path) as source:
@@ -245,7 +248,7 @@ def def_supplies(path, directions):
             words = line.split()
             if not words:
                 continue
-            if words[0] in ("COMPONENTS", "SPECIALNETS") and section is None:
+            if words[0] in ("COMPONENTS", "SPECIALNETS", "NETS") and section is None:
                 section = words[0]
                 continue
             if words[0] == "END" and len(words) > 1 and words[1] == section:
@@ -255,12 +258,18 @@ def def_supplies(path, directions):
             if section is None:
                 continue
             statement.extend(words)
+            if section == "NETS" and statement[0] == "-" and statement[1:2] and statement[1] not in supply_nets:
+                if statement[-1] == ";":
+                    statement = []
+                continue
             if statement[-1] != ";":
                 continue
             if section == "COMPONENTS" and statement[0] == "-":
                 components[statement[1]] = statement[2]
-            elif section == "SPECIALNETS" and statement[0] == "-":
+            elif section in ("SPECIALNETS", "NETS") and statement[0] == "-":
                 net = statement[1]
+                if section == "SPECIALNETS":
+                    supply_nets.add(net)
                 for match in re.finditer(r"\( (\S+) (\S+) \)", " ".join(statement)):
                     instance, pin = match.groups()
                     if instance == "PIN":

@@ -16,10 +16,11 @@ CHAINS = 16
 
 # Cells a chain may pass between two scan flops, with the pin it leaves by
 PASSING = re.compile(r"^sg13g2_(buf|inv|dlygate|and2|dllrq|dlhq)")
+WITHOUT_CLAMPS = re.compile(r"^sg13g2_(buf|inv|dlygate|dllrq|dlhq)")
 INVERTING = re.compile(r"^sg13g2_inv")
 
 
-def next_stops(netlist, drivers, loads, start, inverted):
+def next_stops(netlist, drivers, loads, start, inverted, passing=PASSING):
     """Scan inputs and scan_out ports reached from a net through buffers,
     inverters, clamp gates and lockup latches."""
     stops = []
@@ -36,7 +37,7 @@ def next_stops(netlist, drivers, loads, start, inverted):
             cell, pins = netlist.instances[instance]
             if pin == "SCD":
                 stops.append(("flop", instance, parity))
-            elif PASSING.match(cell) and pin in ("A", "B", "D"):
+            elif passing.match(cell) and pin in ("A", "B", "D"):
                 for out_pin, out_net in pins.items():
                     if drivers.get(out_net) == (instance, out_pin):
                         pending.append((out_net, parity ^ bool(INVERTING.match(cell))))
@@ -49,7 +50,12 @@ def trace_chain(netlist, drivers, loads, index):
     flops = []
     on_chain = set()
     while True:
-        stops = next_stops(netlist, drivers, loads, net, parity)
+        # A flop that also drives clamp enables (the stream stop's) would
+        # reach every clamped scan_out through them, so clamps are crossed
+        # only where buffers and inverters alone reach no scan input.
+        stops = next_stops(netlist, drivers, loads, net, parity, WITHOUT_CLAMPS)
+        if len(stops) != 1:
+            stops = next_stops(netlist, drivers, loads, net, parity)
         if len(stops) != 1:
             where = f"after {flops[-1].strip()}" if flops else f"from scan_in[{index}]"
             names = ", ".join(stop[1].strip() for stop in stops) or "nothing"
