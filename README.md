@@ -38,9 +38,9 @@ with the run that gave it (runs/README.rst lists the runs).
 | scan chains | full scan, chains within one domain | 16 chains, 6,784 flops, shift passes | L4, own checks |
 | SRAM clock advance | at least 0.7 ns slow, 0.3 ns fast | at least 0.764 ns slow, 0.336 ns fast | L4, clock report |
 
-The whole sign-off run on L4 ended SIGNOFF FAIL with 28 checks passed,
-record failed only for want of recorded figures (since written), and mutants
-open at 22 of 30 caught (24 with the later tests) against 26.
+The whole sign-off run on L4, repeated with `--record` to write
+runs/signoff.csv, ended SIGNOFF OPEN: 28 checks passed, and mutants stand open
+at 24 of 30 caught against 26 (signoff/pending).
 
 The figures of the sign-off command are its own; see runs/ for the report
 lines. Run L4 was built from a clean clone of commit c194bf9 with the RTL frozen at
