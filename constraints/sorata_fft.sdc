@@ -190,9 +190,10 @@ if {$sdc_mode eq "shift"} {
 # Asynchronous inputs
 # ==================================================================
 
-# The resets assert asynchronously and are released through reset
-# synchronizers, and pwr_good is synchronized on hclk, while its raw
-# fall closes the clamps at once. Each gets a zero delay on the clock
+# The resets assert asynchronously. dsp_rst_n is released through
+# reset synchronizers, while hresetn is released by the bus system on
+# an hclk edge, as AHB-Lite defines it. pwr_good is synchronized on
+# hclk, while its raw fall closes the clamps at once. Each gets a zero delay on the clock
 # that samples it, so that its paths are timed, and a bound in place
 # of a budget.
 set_input_delay {*}$dsp_outside  0.0 [get_ports dsp_rst_n]
