@@ -138,7 +138,11 @@ set_output_delay {*}$dsp_outside -min 0.0           $stream_outputs
 # hclk: AHB-Lite and power request
 # ==================================================================
 
-set ahb_inputs  [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready}]
+# hresetn is released by the bus system's own reset synchronizer on an
+# hclk edge, as AHB-Lite defines it, so its release is timed like any
+# bus input: recovery and removal at every AON flop it clears, against
+# the bus budget.
+set ahb_inputs  [get_ports {hsel haddr* htrans* hwrite hsize* hwdata* hready hresetn}]
 set ahb_outputs [get_ports {hrdata* hreadyout hresp pwr_req}]
 
 set_input_delay  {*}$hclk_outside -max 10.0 $ahb_inputs
@@ -190,16 +194,15 @@ if {$sdc_mode eq "shift"} {
 # Asynchronous inputs
 # ==================================================================
 
-# The resets assert asynchronously. dsp_rst_n is released through
-# reset synchronizers, while hresetn is released by the bus system on
-# an hclk edge, as AHB-Lite defines it. pwr_good is synchronized on
-# hclk, while its raw fall closes the clamps at once. Each gets a zero delay on the clock
-# that samples it, so that its paths are timed, and a bound in place
-# of a budget.
+# dsp_rst_n asserts asynchronously and is released through reset
+# synchronizers. pwr_good is synchronized on hclk, while its raw fall
+# closes the clamps at once. Each gets a zero delay on the clock that
+# samples it, so that its paths are timed, and a bound in place of a
+# budget.
 set_input_delay {*}$dsp_outside  0.0 [get_ports dsp_rst_n]
-set_input_delay {*}$hclk_outside 0.0 [get_ports {hresetn pwr_good}]
+set_input_delay {*}$hclk_outside 0.0 [get_ports pwr_good]
 
-set async_inputs [get_ports {dsp_rst_n hresetn pwr_good}]
+set async_inputs [get_ports {dsp_rst_n pwr_good}]
 
 # Only the wire delay of an asynchronous input is bounded
 set_max_delay 9.4 -from $async_inputs

@@ -77,11 +77,6 @@ from   = ["pwr_good"]
 to     = ["u_aon.u_power_seq.supply_ok"]
 reason = "The raw fall of pwr_good clears the fault flop through its asynchronous reset, so that a glitch shorter than an hclk period is recorded. The reset is gated by the armed flop alone, so it cannot glitch while pwr_good is high, and it ends with D equal to Q, because the flop is only set again by a power-up request in OFF."
 
-[[crossing]]
-scheme = "other"
-from   = ["hresetn"]
-reason = "AHB-Lite bus reset, which the fabric asserts at any time and releases just after an hclk edge. Its release is timed against hclk by the constraints, and a transfer in the first cycle after it must be served, which a reset synchronizer would delay by two cycles."
-
 # ==================================================================
 # Netlist structure
 # ==================================================================
