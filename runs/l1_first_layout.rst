@@ -44,7 +44,24 @@ The sign-off command's report ends as follows::
 The layout netlist was proved equal to the RTL by the equivalence run of the
 flow on the placed and the final database.
 
-3. Diagnosis
+3. Worst paths
+--------------
+
+The worst paths of the sign-off timing reports (scripts/worst_paths.py on the
+timing folder of the run) are given below::
+
+    setup  +0.502 ns  func, slow_1p08V_125C
+           u_sw.u_datapath.op_s4[13] -> u_sw.u_datapath.g_mult[1].u_cmult.re_cos[30]/D
+    hold   +0.072 ns  func, fast_1p32V_m40C
+           u_sw.u_datapath.wr_addr[4] -> u_sw.g_bank[8].u_bank.write_addr_q[4]/D
+
+The setup path is limited by logic depth: the operation register selects the
+operand, and the 15 by 16 bit product is formed in the same cycle, 46 stages
+deep, 14 of them buffers that repair added for the operand's fanout. The hold path is limited by the clock lag of the write registers
+beside the SRAM, which the capture flop sees later than the launch. What would
+be tried next is the pin band (done in L2), since timing was met.
+
+4. Diagnosis
 ------------
 
 Global routing overflowed at the south edge, where 648 signal pins stand
@@ -61,7 +78,7 @@ for the other registers beside the macros, broke the port-skew limit, so their
 macros are advanced by only 0.039 ns at slow against the 0.7 ns that finding R12
 asks for, and hold repair pads those paths instead.
 
-4. Not checked
+5. Not checked
 --------------
 
 The TopMetal2 spacing rule was not measured on this GDS, and no power or IR

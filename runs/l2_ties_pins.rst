@@ -41,3 +41,20 @@ The sign-off command failed two groups on L2::
 
 The remaining overflow lay at the rib mouths, where the banks' write and capture
 registers sat in the spine, up to 1.5 mm from their macros.
+
+3. Worst paths
+--------------
+
+The worst paths of the sign-off timing reports (scripts/worst_paths.py on the
+timing folder of the run) are given below::
+
+    setup  +0.478 ns  func, slow_1p08V_125C
+           u_sw.u_slot_ctrl.role_xform[0] -> u_sw.g_bank[4].u_bank.u_macro/A_ADDR[8]
+    hold   +0.029 ns  func, fast_1p32V_m40C
+           u_sw.g_bank[4].u_bank.write_data_q[20] -> u_sw.g_bank[4].u_bank.u_macro/B_DIN[20]
+
+The setup path is limited by distance. The slot controller's role register
+selects the read address of every bank, and bank 4 lies at the far end of a
+rib. The hold path is limited by the SRAM's hold time on B_DIN behind write
+registers that still stood in the spine. What would be tried next is to place
+each wrapper's registers in front of its macro (done in L3).

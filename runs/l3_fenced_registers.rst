@@ -50,3 +50,19 @@ buffers that repair chained one after another, and it must reach the fenced
 registers at the far end of rib B within the 9.4 ns bound on asynchronous
 inputs. One overflow track remains at a rib mouth, so the check after global
 routing reports it without stopping the flow.
+
+3. Worst paths
+--------------
+
+The worst paths of the sign-off timing reports (scripts/worst_paths.py on the
+timing folder of the run) are given below::
+
+    recovery  -0.212 ns  shift, slow_1p08V_125C
+              dsp_rst_n -> u_sw.g_bank[9].u_bank.u_compare.fail/RESET_B
+    hold      +0.072 ns  func, fast_1p32V_m40C
+              u_sw.g_bank[1].u_bank.write_data_q[31] -> u_sw.g_bank[1].u_bank.rd_data[31]/SCD
+
+The recovery path is limited by the chain of buffers described above. The hold
+path is the scan hop between two registers of one wrapper, where the capture
+flop's clock lags behind the SRAM's. What would be tried next is a balanced
+reset tree by location (done in L4).

@@ -66,7 +66,28 @@ The project's own checks on the same layout gave::
                               and 0.336 ns fast
     PASS TopMetal2 spacing    166 shapes, none wider than 5 um
 
-3. Open and unchecked
+3. Worst paths
+--------------
+
+The worst paths of the sign-off timing reports (scripts/worst_paths.py on the
+timing folder of the run) are given below::
+
+    setup  +0.206 ns  func and swoff, slow_1p08V_125C
+           u_sw.u_slot_ctrl.role_xform[1] -> u_sw.g_bank[4].u_bank.write_addr_q[9]/D
+    hold   +0.113 ns  func, swoff and shift, fast_1p32V_m40C
+           u_sw.u_cmd_rx.tw_wr_data[11] -> u_sw.g_twiddle[0].u_twiddle.write_data_q[11]/D
+
+The setup path crosses the die from the slot controller to the write address
+register of bank 4, at the far end of a rib. Its arrival is 11.02 ns, of which
+a hold delay cell at the start takes 0.66 ns and a chain of single-strength
+inverters and an a22oi_1 driving 106 to 199 fF each take 1.3 to 1.7 ns.
+Repair stopped as soon as slack was positive, so these drivers were never
+upsized. The hold path ends at a register beside twiddle table 0, whose clock
+lags the launch by the SRAM clock advance, and is held by the hold margin.
+What would be tried next is a setup repair on the extracted routing, which
+sizes up those drivers, and the removal of the hold cell on the shared branch.
+
+4. Open and unchecked
 ---------------------
 
 Mutants stand at 22 of 30 in this run (24 after the tests added later that
