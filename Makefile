@@ -13,7 +13,7 @@ include tools/tools.mk
 include tools/gate_sim.mk
 include tools/handoff.mk
 
-.PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff clean
+.PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff release drc-extra clean
 
 # ==================================================================
 # Model and documents
@@ -52,12 +52,29 @@ tm2-spacing:
 
 own-checks: gate-checks tm2-spacing
 
-# Both halves run, and either failing fails the target
+# Both halves run, and either failing fails the target. SIGNOFF_ARGS
+# takes --record for a run whose figures are to be recorded.
+SIGNOFF_ARGS ?=
+
 signoff: gds
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# The release bars on the layout that stands, after make signoff
+release:
+	$(SIGNOFF) run $(CONFIG) --release --out build/signoff/release
+
+# The kit's extra DRC rules, which the configuration leaves out above
+# 10,000 cells, once on the layout that stands. It takes over an hour.
+build/drc_extra.toml: $(CONFIG)
+	mkdir -p build
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $< > $@
+	grep -q '^extra_rules = true$$' $@
+
+drc-extra: build/drc_extra.toml
+	$(SIGNOFF) run build/drc_extra.toml --only drc --out build/signoff/drc_extra
 
 clean:
 	rm -rf build/*

@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 include  = ["signoff/sorata_fft.limits.toml", "signoff/crossings.toml"]
+name     = "sorata_fft"
 design   = "design.json"
 patience = 3
 
