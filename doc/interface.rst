@@ -442,7 +442,8 @@ Counters
 
 The counters are given in the following table. Each is a mirror of a 16-bit SW
 counter, which SW clears on every SW reset. The mirrors are cleared by hresetn
-and by a power-up request, and keep their last value while SW is off.
+and by a power-up request, and keep their last value while SW is off, except
+after a supply fault (section on mirrors below).
 
 =============  =======  ======  =====  ==============================================
 Register       Bits     Access  Reset  Meaning
@@ -624,6 +625,12 @@ value within 0.5 us while SW is powered. The counters are consistent with each
 other, because one snapshot carries them all. The status clamps close as soon
 as the sequencer leaves ON, so SW_READY falls then and the mirrors keep the
 last values copied before it.
+
+A supply fault is the exception. The fault closes the status clamps at once,
+while the copy into the mirrors stops only two hclk edges later. A copy in
+those two edges loads zeros, and one at the edge where the clamps close can
+load some bits before the clamp and some after it. After a fault, firmware
+must take the mirrors as unknown until the next power-up request clears them.
 
 Requests that meet
 ------------------

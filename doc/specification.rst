@@ -966,14 +966,17 @@ PRODUCT_W (P) sets the kept columns of the multipliers, the aligner, the adders
 of the butterfly and their registers, and it moves the cell count more than any
 other choice. Its legal range is 14 to 18. After the first synthesis it is set
 to the value within that range whose cell count comes nearest 32,000
-instances. The widths that follow from P are given in the following table.
+instances. The trial synthesis at 14, 16 and 18 gave 53,136, 55,763 and
+58,689 instances, so P is 14, and the block stays about 21,000 instances above
+the planned size. The widths that follow from P are given in the following
+table.
 
 ====  ======  ===========  ==============  ================  ==================
 P     Guard   Aligned      Radix-4 result  Normalize input   Status
 ====  ======  ===========  ==============  ================  ==================
-14    0       13 bits      15 bits         16 bits
+14    0       13 bits      15 bits         16 bits           *chosen*
 15    1       14 bits      16 bits         17 bits
-16    2       15 bits      17 bits         18 bits           *planned*
+16    2       15 bits      17 bits         18 bits
 17    3       16 bits      18 bits         19 bits
 18    4       17 bits      19 bits         20 bits
 ====  ======  ===========  ==============  ================  ==================
