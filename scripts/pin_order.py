@@ -2,10 +2,12 @@
 # ------------------------------------------------------------------
 # pin_order.py  Signal pin order of the final layout
 # ------------------------------------------------------------------
-"""Usage: pin_order.py FINAL.def ABSTRACT.lef -o PINS.csv
+"""Usage: pin_order.py FINAL.def ABSTRACT.lef [--top TOP.sv] -o PINS.csv
 
 Writes one row a signal pin, west to east along the south edge, and
-exits 1 where a pin lies off that edge or the LEF abstract disagrees."""
+exits 1 where a pin lies off that edge, the LEF abstract disagrees, or
+the order is not that of the top module's port list (each bus from bit
+0 eastward)."""
 
 import argparse
 import csv
@@ -95,10 +97,26 @@ def read_lef_pins(path):
     return uses
 
 
+def declared_order(path):
+    """Port bits in the order of the top module's declarations."""
+    text = re.sub(r"//.*", "", open(path).read())
+    order = []
+    for width, name in re.findall(r"\b(?:input|output|inout)\s+(?:logic|wire)?\s*(\[\s*\d+\s*:\s*\d+\s*\])?\s*(\w+)", text):
+        if width:
+            high, low = [int(value) for value in re.findall(r"\d+", width)]
+            order.extend("%s[%d]" % (name, bit) for bit in range(min(low, high), max(low, high) + 1))
+        else:
+            order.append(name)
+    if not order:
+        sys.exit("pin_order.py: no ports declared in %s" % path)
+    return order
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("lef_file")
+    parser.add_argument("--top", help="top module whose port list gives the order")
     parser.add_argument("-o", "--output", required=True)
     arguments = parser.parse_args()
 
@@ -120,6 +138,17 @@ def main():
     for (x_west, name_west, *_), (x_east, name_east, *_) in zip(rows, rows[1:]):
         if x_east - x_west < 1e-6:
             faults.append("pins %s and %s share x = %.3f" % (name_west, name_east, x_west))
+
+    # Order of the port list
+    if arguments.top:
+        expected = declared_order(arguments.top)
+        placed = [name for _, name, *_ in rows]
+        if placed != expected:
+            first = next((index for index, (one, other) in enumerate(zip(placed, expected)) if one != other),
+                         min(len(placed), len(expected)))
+            faults.append("pin order departs from %s at position %d: %s where %s is declared"
+                          % (arguments.top, first, placed[first] if first < len(placed) else "no pin",
+                             expected[first] if first < len(expected) else "no port"))
 
     # Abstract against layout
     lef_uses = read_lef_pins(arguments.lef_file)
