@@ -9,24 +9,42 @@ HANDOFF_WORK = build/handoff_work
 CELL_LIBS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 TECH_LEF     = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 SRAM_LIBS    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+RCX_RULES    = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 BANK        ?= RM_IHPSG13_2P_1024x32_c2_bm_bist
 TABLE       ?= RM_IHPSG13_1P_1024x32_c2_bm_bist
 
 VIEW_MODES   = func swoff
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+SDC_MODES    = func swoff shift
+
+# Power state of the UPF that each timing view stands for
+VIEW_STATE_func  = powered
+VIEW_STATE_swoff = sw_off
 
 # The SRAMs' fast view is at -55 C, the cells' at -40 C
 SRAM_CORNER_slow_1p08V_125C = slow_1p08V_125C
 SRAM_CORNER_typ_1p20V_25C   = typ_1p20V_25C
 SRAM_CORNER_fast_1p32V_m40C = fast_1p32V_m55C
 
-TIMING_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/lib/sorata_fft_$(mode)_$(corner).lib))
-MODE_SDC     = $(addprefix $(HANDOFF)/,constraints/sorata_fft.sdc constraints/func.sdc constraints/swoff.sdc \
-                                        constraints/shift.sdc)
+# The kit's extraction rules are nominal only. The slow and fast SPEF
+# scale every capacitance by the factors that sign-off applies for its
+# max and min RC corners, so that the views see sign-off's parasitics.
+# Resistance is not scaled.
+RC_SCALE_slow_1p08V_125C = 1.12
+RC_SCALE_typ_1p20V_25C   = 1
+RC_SCALE_fast_1p32V_m40C = 0.88
 
-HANDOFF_VIEWS = $(HANDOFF)/gds/sorata_fft.gds $(HANDOFF)/lef/sorata_fft.lef $(TIMING_VIEWS) \
-                $(HANDOFF)/verilog/sorata_fft.v $(HANDOFF)/spef/sorata_fft.spef $(MODE_SDC) \
-                $(HANDOFF)/upf/sorata_fft.upf $(HANDOFF)/sorata_fft_pins.csv
+corner_libs = $(CELL_LIBS)/sg13g2_stdcell_$(1).lib \
+              $(SRAM_LIBS)/$(BANK)_$(SRAM_CORNER_$(1)).lib \
+              $(SRAM_LIBS)/$(TABLE)_$(SRAM_CORNER_$(1)).lib
+
+TIMING_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/lib/sorata_fft_$(mode)_$(corner).lib))
+SPEF_VIEWS   = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/spef/sorata_fft_$(corner).spef)
+MODE_SDC     = $(foreach mode,$(SDC_MODES),$(HANDOFF)/constraints/$(mode).sdc)
+NETLISTS     = $(HANDOFF)/verilog/sorata_fft.v $(HANDOFF)/verilog/sorata_fft_pg.v
+
+HANDOFF_VIEWS = $(HANDOFF)/gds/sorata_fft.gds $(HANDOFF)/lef/sorata_fft.lef $(TIMING_VIEWS) $(NETLISTS) \
+                $(SPEF_VIEWS) $(MODE_SDC) $(HANDOFF)/upf/sorata_fft.upf $(HANDOFF)/sorata_fft_pins.csv
 
 VIEW_SESSION = $(LAYPNR) -no_init -no_splash -threads 4 -exit flow/handoff.tcl
 
@@ -34,6 +52,7 @@ VIEW_SESSION = $(LAYPNR) -no_init -no_splash -threads 4 -exit flow/handoff.tcl
 
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-check
+	@ls -l $(HANDOFF_VIEWS) | awk '{ printf "%12d  %s\n", $$5, $$9 }'
 
 # The views are made from whatever final layout stands. Running the
 # layout is left to the gds target, since it takes minutes.
@@ -52,21 +71,12 @@ $(HANDOFF)/verilog/sorata_fft.v: $(RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-# The kit's extraction rules hold one model, so one SPEF serves every corner
-$(HANDOFF)/spef/sorata_fft.spef: $(RESULTS)/6_final.spef
-	mkdir -p $(@D)
-	cp $< $@
-
-$(HANDOFF)/constraints/%.sdc: constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
-
 $(HANDOFF)/upf/sorata_fft.upf: upf/sorata_fft.upf
 	mkdir -p $(@D)
 	cp $< $@
 
 # ==================================================================
-# Abstract and pin order
+# Layout views
 # ==================================================================
 
 $(HANDOFF)/lef/sorata_fft.lef: $(RESULTS)/6_final.odb flow/handoff.tcl
@@ -74,8 +84,35 @@ $(HANDOFF)/lef/sorata_fft.lef: $(RESULTS)/6_final.odb flow/handoff.tcl
 	VIEW=abstract ODB_FILE=$< LEF_FILE=$@ $(VIEW_SESSION) > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/abstract.log; rm -f $@; exit 1; }
 
-$(HANDOFF)/sorata_fft_pins.csv: $(RESULTS)/6_final.def $(HANDOFF)/lef/sorata_fft.lef scripts/pin_order.py
-	python3 scripts/pin_order.py $(RESULTS)/6_final.def $(HANDOFF)/lef/sorata_fft.lef -o $@ || { rm -f $@; exit 1; }
+# West to east in the order of the top module's port list
+$(HANDOFF)/sorata_fft_pins.csv: $(RESULTS)/6_final.def $(HANDOFF)/lef/sorata_fft.lef rtl/sorata_fft.sv scripts/pin_order.py
+	python3 scripts/pin_order.py $(RESULTS)/6_final.def $(HANDOFF)/lef/sorata_fft.lef --top rtl/sorata_fft.sv -o $@ \
+	    || { rm -f $@; exit 1; }
+
+$(HANDOFF)/verilog/sorata_fft_pg.v: $(RESULTS)/6_final.odb flow/handoff.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	VIEW=netlist ODB_FILE=$< NETLIST_FILE=$@ $(VIEW_SESSION) > $(HANDOFF_WORK)/netlist.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/netlist.log; rm -f $@; exit 1; }
+
+$(HANDOFF_WORK)/supplies.txt: $(RESULTS)/6_final.odb flow/handoff.tcl
+	mkdir -p $(@D)
+	VIEW=supplies ODB_FILE=$< SUPPLY_FILE=$@ $(VIEW_SESSION) > $(HANDOFF_WORK)/supplies.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/supplies.log; rm -f $@; exit 1; }
+
+# ==================================================================
+# Parasitics, one file for each corner
+# ==================================================================
+
+$(HANDOFF_WORK)/nominal.spef: $(RESULTS)/6_final.odb flow/handoff.tcl
+	mkdir -p $(@D)
+	VIEW=parasitics ODB_FILE=$< RCX_RULES=$(RCX_RULES) SPEF_FILE=$@ $(VIEW_SESSION) > $(HANDOFF_WORK)/parasitics.log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/parasitics.log; rm -f $@; exit 1; }
+	grep -q '^\*C_UNIT 1 PF$$' $@ || { echo "$@: capacitance unit is not 1 PF"; rm -f $@; exit 1; }
+
+$(HANDOFF)/spef/sorata_fft_%.spef: $(HANDOFF_WORK)/nominal.spef
+	mkdir -p $(@D)
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(RC_SCALE_$*) PF/' $< > $@
+	grep -q '^\*C_UNIT $(RC_SCALE_$*) PF$$' $@ || { echo "$@: no corner scale"; rm -f $@; exit 1; }
 
 # ==================================================================
 # Timing views, one session each
@@ -88,30 +125,74 @@ $(HANDOFF_WORK)/views.sdc: constraints/sorata_fft.sdc
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
 
+.PRECIOUS: $(HANDOFF_WORK)/raw_%.lib
+
 view_mode   = $(word 1,$(subst _, ,$*))
 view_corner = $(patsubst $(view_mode)_%,%,$*)
-view_libs   = $(CELL_LIBS)/sg13g2_stdcell_$(view_corner).lib \
-              $(SRAM_LIBS)/$(BANK)_$(SRAM_CORNER_$(view_corner)).lib \
-              $(SRAM_LIBS)/$(TABLE)_$(SRAM_CORNER_$(view_corner)).lib
 
-$(HANDOFF)/lib/sorata_fft_%.lib: $(RESULTS)/6_final.odb $(RESULTS)/6_final.spef $(HANDOFF_WORK)/views.sdc flow/handoff.tcl
-	mkdir -p $(@D)
-	VIEW=timing ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(RESULTS)/6_final.spef LIB_FILES="$(view_libs)" \
-	    MODE=$(view_mode) VIEW_SDC=$(HANDOFF_WORK)/views.sdc LIBRARY_NAME=sorata_fft_$* TIMING_FILE=$@ \
+$(HANDOFF_WORK)/raw_%.lib: $(RESULTS)/6_final.odb $(SPEF_VIEWS) $(HANDOFF_WORK)/views.sdc flow/handoff.tcl
+	VIEW=timing ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(HANDOFF)/spef/sorata_fft_$(view_corner).spef \
+	    LIB_FILES="$(call corner_libs,$(view_corner))" MODE=$(view_mode) VIEW_SDC=$(HANDOFF_WORK)/views.sdc \
+	    LIBRARY_NAME=sorata_fft_$* TIMING_FILE=$@ \
 	    $(VIEW_SESSION) > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/timing_$*.log; rm -f $@; exit 1; }
 	grep -h "^tns\|^wns" $(HANDOFF_WORK)/timing_$*.log | sed 's/^/$*: /'
+
+# Supply pins and relations come from the layout's supply table and
+# the power state of the UPF
+$(HANDOFF)/lib/sorata_fft_%.lib: $(HANDOFF_WORK)/raw_%.lib $(HANDOFF_WORK)/supplies.txt upf/sorata_fft.upf \
+                                 scripts/liberty_supplies.py scripts/pin_supplies.py
+	mkdir -p $(@D)
+	python3 scripts/liberty_supplies.py $< $(HANDOFF_WORK)/supplies.txt upf/sorata_fft.upf \
+	    $(VIEW_STATE_$(view_mode)) -o $@ || { rm -f $@; exit 1; }
+
+# ==================================================================
+# Constraints of each mode, resolved
+# ==================================================================
+
+# Port budgets and clamp pins are resolved on the layout at the slow
+# corner, so that the files need nothing but the block's netlist. The
+# resolved file, read back alone, must give the committed file's slack.
+$(HANDOFF)/constraints/%.sdc: constraints/%.sdc constraints/sorata_fft.sdc $(RESULTS)/6_final.odb \
+                              $(HANDOFF)/spef/sorata_fft_slow_1p08V_125C.spef flow/handoff.tcl
+	mkdir -p $(@D) $(HANDOFF_WORK)
+	for view in constraints resolved; do \
+	    VIEW=$$view ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(HANDOFF)/spef/sorata_fft_slow_1p08V_125C.spef \
+	        LIB_FILES="$(call corner_libs,slow_1p08V_125C)" MODE_SDC=$< \
+	        RESOLVED_SDC=$(HANDOFF_WORK)/resolved_$*.sdc \
+	        $(VIEW_SESSION) > $(HANDOFF_WORK)/$${view}_$*.log 2>&1 \
+	        || { tail -20 $(HANDOFF_WORK)/$${view}_$*.log; rm -f $@; exit 1; }; \
+	    grep '^worst slack' $(HANDOFF_WORK)/$${view}_$*.log > $(HANDOFF_WORK)/$${view}_$*.slack; \
+	done
+	sed 's/^/$*: /' $(HANDOFF_WORK)/constraints_$*.slack
+	test -s $(HANDOFF_WORK)/constraints_$*.slack
+	cmp $(HANDOFF_WORK)/constraints_$*.slack $(HANDOFF_WORK)/resolved_$*.slack
+	{ sed -n '1,/^$$/p' $<; \
+	  echo "# Written by make handoff from $< on the final layout. The port"; \
+	  echo "# budgets refer to the register nearest the mean clock arrival at the"; \
+	  echo "# slow corner, and case analysis names the pins found there."; \
+	  echo; \
+	  cat $(HANDOFF_WORK)/resolved_$*.sdc; } > $@
+	if grep -n '^ *source\|/opt/' $@; then rm -f $@; exit 1; fi
 
 # ==================================================================
 # Checks
 # ==================================================================
 
-# The abstract and every Liberty view are read back by OpenROAD and
-# its timer, and each view must hold the abstract's signal pins
+# The timer reads back the abstract and every Liberty view. The script
+# then holds the views to the layout: supply pins and relations of each
+# Liberty, pin order, supply pins and obstructions of the abstract,
+# supply connections of the netlist, and the corner scale of each SPEF.
 handoff-check:
 	VIEW=check TECH_LEF=$(TECH_LEF) LEF_FILE=$(HANDOFF)/lef/sorata_fft.lef TIMING_FILES="$(TIMING_VIEWS)" \
 	    openroad -no_init -no_splash -exit flow/handoff.tcl > $(HANDOFF_WORK)/check.log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK)/check.log; exit 1; }
+	    || { grep -v STA-1111 $(HANDOFF_WORK)/check.log | tail -20; exit 1; }
 	grep -h "^Supply pin\|^Signal pins\|^Liberty" $(HANDOFF_WORK)/check.log
 	test $$(($$(wc -l < $(HANDOFF)/sorata_fft_pins.csv) - 1)) -eq \
 	     $$(sed -n 's/^Signal pins in the abstract: //p' $(HANDOFF_WORK)/check.log)
+	python3 scripts/check_views.py --supplies $(HANDOFF_WORK)/supplies.txt --upf upf/sorata_fft.upf \
+	    --def $(RESULTS)/6_final.def --lef $(HANDOFF)/lef/sorata_fft.lef --pins $(HANDOFF)/sorata_fft_pins.csv \
+	    --netlist $(HANDOFF)/verilog/sorata_fft_pg.v \
+	    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
+	        --liberty $(VIEW_STATE_$(mode)) $(HANDOFF)/lib/sorata_fft_$(mode)_$(corner).lib)) \
+	    $(foreach corner,$(VIEW_CORNERS),--spef $(RC_SCALE_$(corner)) $(HANDOFF)/spef/sorata_fft_$(corner).spef)
