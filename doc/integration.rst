@@ -8,38 +8,556 @@ Sorata-FFT Integration Notes
 Block
 =====
 
-Sorata-FFT is a flat hard block for one line of the transceiver. It sits with
-its long edge to the south, where it abuts the line's stream neighbor, and it
-takes three supplies: VDD_SW for the datapath and all SRAMs, VDD_AON for the
-south strip with the bus registers and the power sequencer, and a common VSS.
-VDD_SW is switched off at the board's load switch while the line is idle, and
-VDD_AON stays on. Both rails are 1.2 V. The behaviour at the ports and
-registers is specified in Sorata-FFT Interface, and the design in Sorata-FFT
-Specification.
+Sorata-FFT is a flat hard block in IHP SG13G2 that computes the receive FFT and
+the transmit IFFT of one VDSL2 line. Its long edge faces south and carries all
+648 signal pins, where the block abuts the line's stream neighbor. The datapath
+and the 15 SRAMs are in power region SW on VDD_SW, which the board's load
+switch turns off while the line is idle. A strip along the south edge is
+region AON on VDD_AON. It holds the AHB-Lite registers, the power sequencer,
+the clamps and the stream stop. The behaviour at the ports and registers is
+specified in Sorata-FFT Interface, and the design in Sorata-FFT Specification.
+
+Figures measured on a layout are those of run L4, named as in the table of
+runs. Run L4 is not signed off, because the mutant score of its testbench is
+still open, and it was timed before hresetn was given the bus input budget
+(section 3.3). Section 11 lists the file that each figure was read from, so
+that the figures of a later run can replace them.
+
+The outline of run L4 is given in the following table.
+
+==========================  ============================
+Item                        Run L4
+==========================  ============================
+die                         3,762.72 x 2,362.50 um
+core                        3,742.56 x 2,339.82 um
+macros                      12 two-port and 3 single-port
+                            SRAMs of 1024x32
+placed instances            61,809
+utilization                 51.7%
+==========================  ============================
+
+Supplies and power sequencing
+=============================
+
+Supply pins
+-----------
+
+The block has three supply pins, all on TopMetal2 at the outline. Both rails
+are 1.2 V. The SRAM macros take both their supplies (VDD and VDDARRAY) from
+VDD_SW. The taps are given in the following table, with the centre of each tap
+along its edge as placed in run L4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 18 10 38
+
+   * - Supply
+     - Region
+     - Edge
+     - Taps
+     - Tap centres (um)
+   * - VDD_SW
+     - SW, switched
+     - west and east
+     - 2 each
+     - y = 843.8 and 1,623.8
+   * -
+     -
+     - north
+     - 2
+     - x = 1,242 and 2,521
+   * - VDD_AON
+     - AON
+     - south
+     - 4
+     - x = 452, 1,392, 2,371 and 3,311
+   * - VSS
+     - both
+     - west and east
+     - 1 each
+     - y = 1,218.8
+   * -
+     -
+     - north
+     - 2
+     - x = 640 and 3,123
+   * -
+     -
+     - south
+     - 2
+     - x = 941 and 2,822
+
+The chip grid must connect to every tap. Chip TopMetal2 lines that are wider
+than 5 um and run beside a tap for more than 50 um must keep 5 um from it
+(rule TM2.bR of the PDK). The static IR drop limit of the block (Sorata-FFT
+Specification, section 11) is measured from these taps, and the drop of the
+chip grid up to them adds to it (section 5).
+
+Power states
+------------
+
+The UPF defines two power states, given in the following table. A state with
+VDD_SW on and VDD_AON off is not legal, so the load switch must treat a low or
+unpowered pwr_req as off.
+
+=========  ========  =======  ======================================
+State      VDD_AON   VDD_SW   Block
+=========  ========  =======  ======================================
+powered    1.2 V     1.2 V    engine can run
+sw_off     1.2 V     off      registers answer, SW outputs clamped
+=========  ========  =======  ======================================
+
+Every net from SW into AON passes one clamp (an AND gate in the AON strip) that
+holds it at 0 while the clamps are closed. No isolation cell is to be added,
+and no level shifter is needed because both rails are at one voltage. The
+power-off check of run L4 forced all nets that SW cells drive in the final
+netlist to an unknown value. No block output and no AON register became
+unknown in 314 hclk and 666 dsp_clk checks, and after power-up and the octant
+load, 1,024 beats each way were bit-exact. The inputs that lead into SW are
+listed in section 9.2.
+
+Load switch and pwr_good
+------------------------
+
+The board's load switch on VDD_SW is driven by pwr_req and answers with
+pwr_good. pwr_good is asynchronous to both clocks, and only its wire inside the
+block is timed (section 4.1). The switch must follow the rules of the
+following table.
+
+=========================  ====================================================
+Event                      Rule
+=========================  ====================================================
+pwr_req rises              rise only once VDD_SW is within its operating range
+                           and settled, because the block opens its clamps
+                           3 or 4 hclk edges later. The block waits without a
+                           time limit.
+VDD_SW powered             stay high with no glitch. A low pulse of 2 ns or
+                           longer is always taken as a supply fault, and a
+                           shorter one may be.
+rail fault                 fall no later than VDD_SW leaves its operating
+                           range, because the raw fall closes the clamps
+pwr_req falls              fall once the rail is off or discharging. It may
+                           stay high until then, and the block does not power
+                           up again before it has seen pwr_good at 0.
+pwr_req low                stay low until pwr_req rises again
+test_mode = 1              pwr_req is held at 1 and faults are ignored, so
+                           VDD_SW stays on for the whole test
+=========================  ====================================================
+
+Power-up and power-down
+-----------------------
+
+The sequencer runs on hclk and shows its state in STATUS.PSTATE (Sorata-FFT
+Specification, section 7.1). The steps of a power-up are given in the
+following table, with their time at the nominal clock periods.
+
+==============================================  ==================================
+Step                                            Time
+==============================================  ==================================
+POWER.ON written with 1, pwr_req rises          one hclk edge after the write's
+                                                data phase
+pwr_req rise to pwr_good rise                   load switch ramp
+pwr_good rise to state ON                       3 or 4 hclk edges (60 to 80 ns)
+ON to clamps open                               3 or 4 dsp_clk edges (28 to 38 ns)
+clamps open to SW out of reset                  2 dsp_clk edges (19 ns)
+SW out of reset to SW_READY in SW               8 dsp_clk edges (75.5 ns)
+SW_READY in SW to STATUS.SW_READY               2 or 3 hclk edges (40 to 60 ns)
+==============================================  ==================================
+
+STATUS.SW_READY therefore reads 1 within about 0.3 us after pwr_good rises.
+The steps of a power-down are given in the following table.
+
+==============================================  ==================================
+Step                                            Time
+==============================================  ==================================
+POWER.ON written with 0, state DOWN             one hclk edge after the write's
+                                                data phase
+DOWN to stream handshakes at 0                  3 or 4 dsp_clk edges
+handshakes to data clamps closed and SW reset   1 dsp_clk edge
+data clamps closed to pwr_req fall              3 or 4 hclk edges
+pwr_good fall to state OFF                      3 or 4 hclk edges
+==============================================  ==================================
+
+With dsp_clk running, pwr_req falls within about 150 ns of the write. If
+dsp_clk is stopped, the stream stop cannot complete, and the sequencer closes
+the clamps and drops pwr_req after 64 hclk cycles (1.28 us) instead.
+
+A fall of the raw pwr_good while the sequencer is in ON or DOWN is a supply
+fault (Sorata-FFT Specification, section 7.2). It closes the clamps, asserts
+the SW reset and drops pwr_req through gates alone, without waiting for a clock
+edge. The sequencer enters FAULT 3 or 4 hclk edges later and moves to OFF once
+pwr_good has been seen at 0. Only a new power-up request clears the fault.
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+The two clocks are asynchronous to each other and need no phase relation. They
+are given in the following table, with the register count of each and the mean
+clock arrival at its port registers in run L4. Sign-off computes the arrival
+with the constraints' sg13g2_buf_4 driving the clock pin.
+
+=======  ========================  ===========  ===================================
+Clock    Period                    Registers    Mean arrival slow, typ, fast (ns)
+=======  ========================  ===========  ===================================
+dsp_clk  9.4354 ns (105.984 MHz)   6,587        2.060, 1.348, 0.946
+hclk     20 ns (50 MHz)            197          0.667, 0.428, 0.291
+=======  ========================  ===========  ===================================
+
+dsp_clk is shared with the stream neighbor and hclk comes from the bus fabric.
+In scan shift both run at 40 ns (25 MHz). Sign-off uses a setup uncertainty of
+0.28 ns, a hold uncertainty of 0.05 ns and a 5% on-chip variation derate, early
+and late. The port budgets count from the mean clock arrival at the port
+registers, so the chip's clock tree must balance the neighbor's stream
+registers against that arrival rather than against the clock pin. In run L4 the
+port registers of dsp_clk lie within 0.214 ns of their mean and those of hclk
+within 0.012 ns, at the slow corner. The worst clock-pin slew is 103.9 ps at
+the typical corner.
+
+hclk must run while VDD_AON is up, so that the sequencer and the bus can act.
+dsp_clk must run from a power-up request until the power-down has completed,
+and during a dsp_rst_n. Sign-off assumes a 50% duty cycle on both clocks.
+
+dsp_rst_n
+---------
+
+dsp_rst_n is the reset of the dsp_clk logic. It is asserted asynchronously and
+may be released at any time, because it reaches only two reset synchronizers on
+dsp_clk, the SW reset synchronizer and the stream stop's. Its minimum length is
+8 dsp_clk cycles (75.5 ns) with both clocks running (Sorata-FFT Specification,
+section 6.3). Only the wire from the pin is bounded, to 9.4 ns.
+
+dsp_rst_n drops the stream handshakes at once. If the neighbor is not reset
+with the block, dsp_rst_n must be asserted just after a dsp_clk edge, so that
+the neighbor does not sample a handshake that changes between edges. The ports
+during and after each reset are specified in Sorata-FFT Interface, section 4.9.
+
+hresetn
+-------
+
+hresetn is the AHB-Lite bus reset. It can be asserted at any time, and it must
+be released synchronously by the bus system's reset synchronizer, so that the
+release arrives at the pin within the bus input budget of 0 to 10 ns after an
+hclk edge. The constraints time it like any bus input, with recovery and
+removal checks at each of the 197 AON flops that it clears. Its minimum length
+is 3 hclk cycles (60 ns), and no clock needs to run while it is asserted. A
+transfer in the first hclk cycle after the release is served.
+
+hresetn must be held asserted while VDD_AON and hclk come up. pwr_req is 0
+during hresetn (1 under test_mode). After hresetn the sequencer is in
+WAIT_OFF, the streams stop on dsp_clk edges and SW is reset. Firmware then
+starts with a power-up.
+
+Timed with these constraints on the layout of run L4, the release of hresetn
+has a worst recovery slack of +8.55 ns at the slow corner and a worst removal
+slack of +0.19 ns at the fast corner, in every mode. The reset check
+of run L4 found no control output unknown after reset in 412 hclk and 874
+dsp_clk checks.
+
+Ports and the neighbor
+======================
+
+Port budgets
+------------
+
+The port budgets are given in the following table. Each delay counts from the
+mean clock arrival at the port registers (section 3.1). Every input is driven
+by an sg13g2_buf_4 in the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 20 20 10
+
+   * - Ports
+     - Clock
+     - Input delay (ns)
+     - Output delay (ns)
+     - Load
+   * - rx_samp, rx_tone, tx_tone and tx_samp (data, valid, ready)
+     - dsp_clk
+     - 0 to 3.8
+     - 0 to 3.8
+     - 10 fF
+   * - hsel, haddr, htrans, hwrite, hsize, hwdata, hready, hresetn
+     - hclk
+     - 0 to 10
+     -
+     -
+   * - hrdata, hreadyout, hresp, pwr_req
+     - hclk
+     -
+     - 0 to 10
+     - 20 fF
+   * - scan_in, scan_out, scan_en
+     - note 1
+     - 0 to 25% of the period
+     - 0 to 25% of the period
+     - 10 fF
+   * - dsp_rst_n
+     - dsp_clk
+     - 0, wire bounded to 9.4
+     -
+     -
+   * - pwr_good
+     - hclk
+     - 0, wire bounded to 9.4
+     -
+     -
+   * - test_mode
+     - static
+     - 10 in shift only
+     -
+     -
+
+Note 1: scan_in[14] and scan_out[14] are on hclk, and the other scan ports and
+scan_en on dsp_clk. In the shift mode all functional ports have a budget of
+10 ns.
+
+The stream budgets leave the neighbor 3.8 ns of the dsp_clk period for its
+clock-to-output or setup and the abutting wire. It must therefore launch the
+stream inputs from registers and capture the stream outputs in registers. The
+output margins of run L4 in mode func are given in the following table.
+
+=========================  ========  ========  ========  =====================
+Check                      slow      typ       fast      Worst port
+=========================  ========  ========  ========  =====================
+output setup slack         1.170 ns  2.886 ns  3.834 ns  rx_tone_data[14]
+output hold slack          0.775 ns  0.462 ns  0.285 ns  pwr_req
+=========================  ========  ========  ========  =====================
+
+Duty of the neighbor
+--------------------
+
+The streams carry no frame marker, and a frame moves only within its slot. The
+neighbor must offer each input frame and accept each output frame at an
+average of at least one beat in 12 dsp_clk cycles once its slot has started,
+and it holds about one frame on each stream (Sorata-FFT Specification,
+section 5.3). The stream handshake outputs change only on dsp_clk edges, except
+that they fall at once on dsp_rst_n and on a supply fault. After either, the
+neighbor restarts its frames with the first slot after ENABLE.
+
+The throughput figures measured by the testbench in the sign-off run of L4 are
+given in the following table.
+
+===========================================  ===============  ===============
+Figure                                       Limit            Measured
+===========================================  ===============  ===============
+longest slot, neighbor at full rate          7,400 cycles     7,260 cycles
+two slots, neighbor at one beat in 12        26,496 cycles    24,591 cycles
+===========================================  ===============  ===============
+
+Power and IR drop
+=================
+
+Power and static IR drop are taken over the overlap window of fill, transform
+and drain, in which the engine runs its peak workload (388.8 to 398.4 us of
+the workload run). The power of that window in run L4, at the typical corner in
+mode func, is given in the following table.
+
+==========================  ===========
+Group                       Power (mW)
+==========================  ===========
+SRAM macros                 101.8
+sequential cells            38.0
+combinational cells         24.3
+clock tree                  12.6
+total                       176.7
+of which leakage            0.02
+==========================  ===========
+
+The activity comes from a simulation without cell delays, so glitch power is
+not included. The power of the block with VDD_SW off has not been measured.
+
+The static IR drop limit is 2% at 1.25 times the peak power, which is 1.6%
+(19.2 mV) at the power of the peak window (Sorata-FFT Specification,
+section 11). The drop is computed with ideal supplies at the taps, and the chip
+grid's drop up to the taps adds to it. The power and drop of each rail in
+run L4, and what remains of the limit for the chip grid at the block's peak
+power, are given in the following table.
+
+========  ==========  ================  ======  =================
+Rail      Power (mW)  Worst drop        Limit   Left to the chip
+                                                grid
+========  ==========  ================  ======  =================
+VDD_SW    175         0.877% (10.5 mV)  1.6%    0.72% (8.7 mV)
+VDD_AON   1.35        0.084% (1.0 mV)   1.6%    1.52% (18.2 mV)
+VSS       177         1.068% (12.8 mV)  1.6%    0.53% (6.4 mV)
+========  ==========  ================  ======  =================
+
+Firmware
+========
+
+Power-up and twiddle load
+-------------------------
+
+The three twiddle tables lose their contents whenever VDD_SW is off and are
+overwritten by a BIST run. STATUS.TW_LOADED is cleared by each power-up, BIST
+start and fault, and no slot starts while it is 0. Firmware brings the engine
+up as follows:
+
+#. Write POWER.ON = 1.
+#. Poll STATUS until PSTATE is ON (3) and SW_READY is 1.
+#. Write the 1,024 words of the octant (Sorata-FFT Specification, section 2.5)
+   to the twiddle window at 0x1000 + 4t, in any order. Each write can take a
+   few wait states while the previous word is on the command channel.
+#. Write TWCTRL.LOADED = 1, poll STATUS until CMD_BUSY is 0, and check that
+   TW_LOADED is 1 and CMD_REFUSED is 0.
+#. Write SCALE.
+#. Write CTRL with PROFILE and ENABLE = 1.
+
+The engine starts with a receive slot. Writes of ENABLE, PROFILE and the scales
+apply from the next slot boundary or the next frame filled (Sorata-FFT
+Interface, section 4.3).
+
+Power-down
+----------
+
+Firmware takes the engine down as follows:
+
+#. Write CTRL.ENABLE = 0 and wait until STATUS.RUNNING is 0, which follows the
+   end of the slot in progress.
+#. Write POWER.ON = 0.
+#. Poll STATUS until PSTATE is OFF (0).
+
+The first step may be left out. The frames in the buffers are then lost, and
+the streams stop on a dsp_clk edge.
+
+After a fault
+-------------
+
+A supply fault sets STATUS.FAULT, clears POWER.ON and takes the sequencer to
+FAULT (5) and, once pwr_good has been seen at 0, to OFF (0). Firmware recovers
+with the whole power-up of section 6.1, since the octant is lost. The frames in
+flight are lost too. The status mirrors read after a fault are not reliable
+(section 10).
+
+Memory BIST
+-----------
+
+The memory BIST runs a March C- test on all 15 macros at once and is started
+through the registers in mission mode. Firmware runs it as follows:
+
+#. Write CTRL.ENABLE = 0 and wait until STATUS.RUNNING is 0.
+#. Write BIST.START = 1. The write ends with ERROR if SW is not ready, or if
+   ENABLE or RUNNING is 1.
+#. Poll STATUS until CMD_BUSY is 0 and check that CMD_REFUSED is 0.
+#. Wait at least 0.5 us, so that the status mirrors show the new run, then poll
+   STATUS until BIST_DONE is 1. A run takes about 10,250 dsp_clk cycles
+   (97 us).
+#. Read STATUS.BIST_PASS and the fail map in BIST, with bank j of buffer i at
+   bit 4i + j and the twiddle tables at bits 12 to 14.
+#. Load the octant again (steps 3 and 4 of section 6.1) and enable the engine.
+
+Test
+====
+
+Test mode
+---------
+
+test_mode is static and is held at 1 for the whole test. It forces the clamps
+open, holds pwr_req at 1, disables the supply fault and takes the SW reset
+from dsp_rst_n alone. Both supplies must be on, and dsp_rst_n and hresetn must
+be held at 1 except where a test pattern drives them. scan_en = 1 selects shift
+and also opens the clock gates. Both clocks shift at 40 ns (25 MHz), and the
+scan ports have a quarter of that period as their budget. The SRAMs are not on
+the chains, since the memory BIST tests them.
+
+Scan chains
+-----------
+
+There are 16 chains, each within one region and on one clock. The outputs of
+chains 0 to 13 pass the clamps in the AON strip. The chains of run L4 are given
+in the following table, as traced on its final netlist by the scan shift check.
+
+=========  ======  =======  ==================
+Chains     Region  Clock    Length (flops)
+=========  ======  =======  ==================
+0 to 12    SW      dsp_clk  470 each
+13         SW      dsp_clk  471
+14         AON     hclk     197
+15         AON     dsp_clk  6
+total                       6,784
+=========  ======  =======  ==================
+
+Chain 15 holds the stream stop flops, which are in AON but run on dsp_clk. The
+chains are stitched by location after placement, so their order and lengths
+change from one layout to the next and must be taken from the netlist of the
+same run. The scan shift check shifts a pattern through each chain in a
+simulation without cell delays. The shift mode of run L4 has a setup slack of
+3.41 ns at the slow corner (a recovery check of dsp_rst_n) and a hold slack of
+0.113 ns at the fast corner.
+
+Pin order
+=========
+
+``make handoff`` writes the pin order from the final layout as
+``build/handoff/sorata_fft_pins.csv``. It has one row for each signal pin from
+west to east, with the columns name, direction, edge, layer, x_um and y_um,
+and its writer fails where a pin lies off the south edge, disagrees with the
+LEF abstract, or stands out of the order of the top module's port list.
+
+In run L4 the 648 signal pins have their centres 0.5 um above the south edge at
+a pitch of 2.88 um, on Metal2 and Metal4 in turn, starting with Metal2 at
+rx_samp_data[0]. Within a bus, bit 0 is the westmost pin. The groups of pins
+are given in the following table, in the order of Sorata-FFT Interface,
+section 1.
+
+===========================================  =====  ====================
+Group                                        Pins   x of the first and
+                                                    last pin (um)
+===========================================  =====  ====================
+rx_samp_data, rx_samp_valid, rx_samp_ready   130    1,131.36 to 1,502.88
+rx_tone_data, rx_tone_valid, rx_tone_ready   130    1,505.76 to 1,877.28
+tx_tone_data, tx_tone_valid, tx_tone_ready   130    1,880.16 to 2,251.68
+tx_samp_data, tx_samp_valid, tx_samp_ready   130    2,254.56 to 2,626.08
+dsp_clk, dsp_rst_n, hclk, hresetn            4      2,628.96 to 2,637.60
+hsel to hresp (AHB-Lite)                     88     2,640.48 to 2,891.04
+test_mode, scan_en, scan_in, scan_out        34     2,893.92 to 2,988.96
+pwr_req, pwr_good                            2      2,991.84 to 2,994.72
+===========================================  =====  ====================
 
 Hand-off views
 ==============
 
-``make handoff`` writes every view into ``build/handoff/`` from the final
-layout, the committed constraints and the UPF. The layout must have been built
-before (``make gds``). The views are given in the following table.
+Views
+-----
 
-==================================  =============================================
+``make handoff`` writes the views into ``build/handoff/`` from the final
+layout, the committed constraints and the UPF, after ``make gds`` has built the
+layout. The views are given in the following table.
+
+==================================  ============================================
 File                                Content
-==================================  =============================================
+==================================  ============================================
 gds/sorata_fft.gds                  merged layout with the SRAM macros and cells
-lef/sorata_fft.lef                  outline, 648 signal pins on Metal2 and Metal4
-                                    at the south edge with antenna data, supply
-                                    pins VDD_SW, VDD_AON and VSS on TopMetal2,
-                                    obstructions on Metal1 to TopMetal2
-lib/sorata_fft_MODE_CORNER.lib      timing of mode func (SW on) or swoff (SW off)
-verilog/sorata_fft.v                routed netlist, without supply connections
-spef/sorata_fft.spef                parasitics of the routed design
-constraints/MODE.sdc                func, swoff and shift, each sourcing
-                                    sorata_fft.sdc
+lef/sorata_fft.lef                  abstract of class BLOCK with the outline,
+                                    the 648 signal pins in pin order on the
+                                    south edge, the supply pins VDD_SW, VDD_AON
+                                    and VSS on TopMetal2, and obstructions on
+                                    each layer that the block uses (Metal1 to
+                                    TopMetal2)
+lib/sorata_fft_MODE_CORNER.lib      timing model of power state func (SW on)
+                                    or swoff (SW off) at one corner
+verilog/sorata_fft.v                final netlist without supply connections
+verilog/sorata_fft_pg.v             final netlist with the supply ports VDD_SW,
+                                    VDD_AON and VSS connected to the supply pins
+                                    of each cell and macro as in the layout
+spef/sorata_fft_CORNER.spef         parasitics of the routed design at one
+                                    corner (section 9.3)
+constraints/MODE.sdc                func, swoff and shift, each complete in
+                                    itself, with the port budgets of section 4.1
 upf/sorata_fft.upf                  domains SW and AON, supplies, power states
-sorata_fft_pins.csv                 signal pins from west to east
-==================================  =============================================
+sorata_fft_pins.csv                 pin order (section 8)
+==================================  ============================================
+
+Before the target ends, the abstract and each Liberty view are read back. Each
+view must hold the abstract's 648 signal pins, and the supply pins of each
+Liberty view must agree with the layout.
+
+Timing models
+-------------
 
 The corners of the Liberty views are given in the following table.
 
@@ -51,157 +569,182 @@ typ     1.20 V, 25 C     1.20 V, 25 C
 fast    1.32 V, -40 C    1.32 V, -55 C
 ======  ===============  ===============
 
+Each library has pg_pin groups for VDD_SW, VDD_AON and VSS with their voltage
+maps. Every signal pin carries a related_power_pin and a related_ground_pin,
+which a script takes from the supply of the first cell behind the pin in the
+routed layout. In the swoff libraries the VDD_SW pg_pin is present but off,
+each output holds its clamp value, and the pins into SW have no arcs or checks.
+The supplies that the signal pins relate to in the views of run L4 are given in
+the following table.
+
+==========  =================================================================
+Supply      Signal pins
+==========  =================================================================
+VDD_SW      rx_samp_data, rx_samp_valid, rx_tone_ready, tx_tone_data,
+            tx_tone_valid, tx_samp_ready, scan_in[0] to scan_in[13]
+VDD_AON     all outputs, and the inputs dsp_clk, dsp_rst_n, hclk, hresetn,
+            the AHB-Lite inputs, test_mode, scan_en, scan_in[14],
+            scan_in[15] and pwr_good
+==========  =================================================================
+
+Three cases follow a rule of their own. An antenna diode on a port net is
+passed over where a logic cell is also on the net. scan_en meets buffers on
+both supplies, and takes the supply that every power state of the UPF keeps
+on, VDD_AON. htrans[0], which the block does not read, takes the supply of the
+nearest cell, a filler on VDD_AON. Any other pin whose supply is not clear
+stops the target.
+
+The stream inputs therefore lead straight into the switched region, and the UPF
+places no isolation on them. Whether a high level on them while VDD_SW is off
+is harmless has not been checked, so the neighbor should hold them at 0 then.
+
 Each view is written in a session of its own from the routed database and its
-extracted parasitics, with the block's constraints of the mode but without the
-port driving cell, whose delay would otherwise be counted into every arc. The
-port checks include the block's 5% on-chip variation derate. In the swoff views
-every SW output is clamped to 0 and has no arc. The kit's extraction rules hold
-one model, so one SPEF serves every corner. Exceptions that name inner pins
-(the crossing bounds between dsp_clk and hclk) are not carried into the timing
-models, so the models are tighter than the block there. The views carry no
-related_power_pin on their signal pins. Before the target ends, the abstract
-and each Liberty view are read back, and each view must hold the abstract's 648
-signal pins.
-Supplies
-========
+parasitics, with the constraints of its mode but without the port driving
+cell, whose delay would otherwise be counted into every arc. The port checks
+include the 5% on-chip variation derate.
 
-Supply taps
------------
+The models leave out the exceptions that name registers inside the block.
+These are the crossing bounds between dsp_clk and hclk and the hold checks
+that they remove. The paths that they cover start and end inside the block, so
+a model has no arc for them, and sign-off has closed them on the block. Where a
+port path would cross between the clocks, a model times it against the full
+relation of the two clocks, which is tighter than the bound. On these paths
+the models are therefore tighter than the block, not looser.
 
-The supply pins are TopMetal2 shapes at the outline, six for VDD_SW on the
-north, east and west edges, four for VDD_AON on the south edge and six for VSS,
-as placed in Sorata-FFT Specification, section 9.4. The chip grid must connect
-to every tap. TopMetal2 lines of the chip grid that are wider than 5 um and run
-beside the block's taps for more than 50 um must keep 5 um from them.
-
-The block's static IR drop limit (Sorata-FFT Specification, section 11) is
-measured from its taps. The drop of the chip grid up to the taps is not part of
-it and adds to it.
-
-Load switch
------------
-
-The board's load switch on VDD_SW is driven by pwr_req and answers with
-pwr_good, which the block synchronizes to hclk. The switch must meet the rules
-of the following table.
-
-========================  ======================================================
-Event                     Rule
-========================  ======================================================
-pwr_req rises             raise pwr_good only once VDD_SW is within its operating
-                          range and settled. The block waits for it without a
-                          time limit.
-pwr_req falls             drop pwr_good no later than VDD_SW leaves its operating
-                          range, and keep it low until pwr_req rises again
-rail fault while powered  drop pwr_good at once. The block takes even a short
-                          low pulse as a fault (Sorata-FFT Specification,
-                          section 7.2).
-pwr_req low               pwr_good may stay high until the rail has discharged.
-                          The block does not power up again until it has seen
-                          pwr_good at 0.
-========================  ======================================================
-
-The SRAM macros take both their supplies (VDD and VDDARRAY) from VDD_SW.
-
-Neighbor and streams
-====================
-
-The four streams connect to the neighbor by abutment on the south edge. Their
-pins lie under the spine of the block in the order of Sorata-FFT Interface,
-section 1. Each stream port has 3.8 ns of the 9.435 ns dsp_clk period outside
-the block, so the neighbor must drive every stream input from a register and
-capture every stream output in a register, with its clock-to-output and setup
-time and the abutting wire within 3.8 ns. The port delays are referred to
-dsp_clk at the block's pin. The block's clock insertion delay is given in its
-Liberty views, and the chip's clock tree must balance it against the
-neighbor's.
-
-The neighbor buffers about one frame on each stream and moves each frame in a
-burst within its slot, at the minimum rate derived in Sorata-FFT Specification,
-section 5.3.
-
-Clocks and resets
-=================
-
-The boundary clocks and resets are given in the following table.
-
-==========  ========================================================================
-Port        Requirement
-==========  ========================================================================
-dsp_clk     105.984 MHz, shared with the neighbor, 40 ns in scan shift
-hclk        50 MHz from the fabric, asynchronous to dsp_clk, 40 ns in scan shift
-dsp_rst_n   asserted asynchronously, released on a dsp_clk edge, with both clocks
-            running
-hresetn     asserted asynchronously, released on an hclk edge
-==========  ========================================================================
-
-The minimum length of each reset is given in Sorata-FFT Specification, section
-6.3. dsp_rst_n drops the stream handshakes at once. Where the neighbor is not reset
-with it, dsp_rst_n should be asserted on a dsp_clk edge, so that the neighbor
-never samples a handshake that changes between edges. hresetn alone stops the
-streams on dsp_clk edges.
-
-Firmware
-========
-
-Power-up
---------
-
-Firmware brings the engine up as follows:
-
-#. Write POWER.ON = 1.
-#. Poll STATUS until PSTATE is ON (3) and SW_READY is 1.
-#. Write the 1,024 words of the octant to the twiddle window, in any order.
-#. Write TWCTRL.LOADED = 1, and check that STATUS.TW_LOADED is 1.
-#. Write SCALE.
-#. Write CTRL with PROFILE and ENABLE = 1.
-
-The engine starts with a receive slot, and the first ready on rx_samp follows
-the CTRL write within 1 us.
-
-Power-down
+Parasitics
 ----------
 
-Firmware takes the engine down as follows:
+The kit's extraction rules hold a single nominal model, and the routed design
+is extracted once. The SPEF of each corner is that extraction with its
+capacitance unit scaled, as sign-off derives its own corners, and the files
+differ in nothing else. The scales are given in the following table.
 
-#. Write CTRL.ENABLE = 0 and wait for STATUS.RUNNING = 0, which comes at the
-   end of the slot in progress.
-#. Write POWER.ON = 0.
-#. Poll STATUS until PSTATE is OFF (0).
+======  ====================
+Corner  Capacitance scale
+======  ====================
+slow    1.12
+typ     1.00
+fast    0.88
+======  ====================
 
-Skipping the first step is allowed. The frames in the buffers are then lost, and
-the streams stop on a dsp_clk edge.
+Each timing view is written with the SPEF of its corner.
 
-After a fault
--------------
+Known limitations
+=================
 
-A fault sets STATUS.FAULT and takes the sequencer to FAULT (5) and then, once
-pwr_good has been seen at 0, to OFF (0). Firmware clears it with a power-up
-request and then repeats the whole power-up sequence, because the octant is
-lost. The frames that were in flight are lost, and the neighbor restarts its
-frames with the first slot after ENABLE.
+Two limitations of the register interface are known. They are given in the
+following table, each with what firmware must do.
 
-Memory BIST
------------
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
 
-Firmware runs the memory BIST as follows:
+   * - Limitation
+     - Cause
+     - What firmware must do
+   * - A SW command can be reported as refused although SW carried it out
+       (STATUS.CMD_REFUSED set, and ERROR on the next SW access).
+     - dsp_rst_n falls just after SW has acknowledged the command. The reset
+       clears the acknowledge and the result bit at once, while AON's
+       synchronizer still shows the acknowledge for up to two hclk cycles, so
+       AON reads the cleared result bit as a refusal (Sorata-FFT Interface,
+       section 4.8).
+     - After a dsp_rst_n with a SW command in flight, treat the outcome of
+       that command as unknown. Wait for STATUS.SW_READY, clear CMD_REFUSED,
+       accept one ERROR on the next SW access and repeat the command, or the
+       whole octant load if the reset fell during one. A repeated table write,
+       LOADED or BIST start has the same effect as the first.
+   * - After a supply fault, the status mirrors (RUNNING, the BIST bits, the
+       fail map and the three counters) can hold zeros or a mix of old bits
+       and zeros.
+     - The fault closes the status clamps at once, while AON still copies the
+       snapshot for up to two hclk cycles, until its synchronizer shows the
+       fault.
+     - Once STATUS.FAULT is 1, ignore the mirrors until the next power-up
+       clears them. Counts that must survive a fault are taken from the last
+       reads made while PSTATE was ON and FAULT was 0.
 
-#. Write CTRL.ENABLE = 0 and wait for STATUS.RUNNING = 0.
-#. Write BIST.START = 1.
-#. Wait 1 us, so that the status mirrors show the new run, then poll STATUS
-   until BIST_DONE is 1.
-#. Read STATUS.BIST_PASS and the fail map in BIST.
-#. Load the octant again, write TWCTRL.LOADED = 1 and enable the engine.
+The following checks that concern the integration were not run on L4:
 
-Test modes
-==========
+* The kit's density rules and its extra DRC rules were not checked on the
+  block.
+* Scan capture is not a sign-off mode of its own, and no test patterns are
+  delivered.
+* The power of the block with VDD_SW off has not been measured.
 
-Scan uses 16 chains. Chains 0 to 13 are in SW on dsp_clk and chains 14 and 15
-are in AON on hclk, and no chain crosses a region. The tester sets
-test_mode = 1, which forces the clamps open, holds pwr_req at 1, disables the
-fault flop and takes the SW reset from dsp_rst_n alone. VDD_SW must therefore
-be on for the whole test, and scan_en selects shift. Both clocks shift at
-25 MHz. The scan outputs of chains 0 to 13 pass the clamps in the AON strip.
+Sources of the figures
+======================
 
-The memory BIST runs in mission mode through the registers (section 6.4) and
-tests all 15 macros at once.
+Every figure of these notes that was measured on a layout comes from run L4.
+The file that each was read from, under ``build/``, is given in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - Figure
+     - Section
+     - File and entry
+   * - die, core, placed instances, utilization
+     - 1
+     - signoff/sorata_fft/report.json, figures die_width_um, die_height_um,
+       core_width_um, core_height_um, placed_cells, utilisation_pct
+   * - tap centres
+     - 2.1
+     - handoff/lef/sorata_fft.lef, PIN VDD_SW, VDD_AON and VSS
+   * - power-off checks
+     - 2.2
+     - checks/power_off/simulation.log
+   * - registers of each clock
+     - 3.1
+     - checks/clock_report/slow_func.log, CLOCK lines
+   * - mean clock arrival
+     - 3.1
+     - signoff/sorata_fft/report.json, figures
+       clock_arrival_CLOCK_func_CORNER_ns
+   * - port register skew, clock slew
+     - 3.1
+     - signoff/sorata_fft/report.json, check clocks, items
+       port_skew/func/slow_1p08V_125C/CLOCK and slew/func/typ_1p20V_25C
+   * - reset checks
+     - 3.3
+     - checks/reset_x/simulation.log
+   * - output setup and hold slack
+     - 4.1
+     - signoff/sorata_fft/report.json, check slack, items
+       output_setup/func/CORNER and output_hold/func/CORNER
+   * - slot and symbol cycles
+     - 4.2
+     - signoff/sorata_fft/report.json, figures bench_transform_cycles and
+       bench_symbol_cycles
+   * - peak window
+     - 5
+     - signoff/sorata_fft/report.json, figures bench_peak_start_ns and
+       bench_peak_end_ns
+   * - power by group
+     - 5
+     - signoff/sorata_fft/report.json, figures power_mw, macro_power_mw,
+       sequential_power_mw, combinational_power_mw, clock_power_mw and
+       leakage_power_mw
+   * - power of each rail
+     - 5
+     - signoff/sorata_fft/ir/RAIL.log, line Total power
+   * - IR drop
+     - 5
+     - signoff/sorata_fft/report.json, check ir, items drop/RAIL
+   * - chain lengths
+     - 7.2
+     - checks/scan_shift/simulation.log
+   * - shift slack
+     - 7.2
+     - signoff/sorata_fft/report.json, figures
+       setup_slack_shift_slow_1p08V_125C_ns and
+       hold_slack_shift_fast_1p32V_m40C_ns
+   * - pin positions and layers
+     - 8
+     - handoff/sorata_fft_pins.csv
+   * - supply of each signal pin
+     - 9.2
+     - handoff/lib/sorata_fft_func_slow_1p08V_125C.lib, related_power_pin
+       of each pin
