@@ -60,6 +60,10 @@ export FP_COLUMN_GAP    = 60
 export FP_AON_ROWS      = 24
 # Cell density of the register fence in front of each macro's pins
 export FP_FENCE_DENSITY = 0.5
+# Cell density, in percent, within this reach of the spine's edges
+# at the mouth of each rib
+export FP_MOUTH_REACH   = 100
+export FP_MOUTH_DENSITY = 35
 
 # Ties are made after global placement, one for up to eight loads
 export SKIP_REPAIR_TIE_FANOUT = 1
@@ -119,6 +123,10 @@ export CAP_MARGIN             = 20
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
+# The first routes' negotiation was still falling at the stock 30
+# iterations (8 tracks over at the last), so it gets 100.
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export PRE_GLOBAL_ROUTE_TCL  = flow/global_route_start.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/global_routed.tcl
 export POST_FILLCELL_TCL     = flow/filled.tcl
 

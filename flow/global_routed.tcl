@@ -12,6 +12,8 @@ source flow/domains.tcl
 detailed_placement
 set congestion_file $::env(REPORTS_DIR)/congestion_routed.rpt
 file delete -force $congestion_file
+source flow/overflow.tcl
+clear_overflow_markers
 global_route -end_incremental -congestion_report_file $congestion_file
 
 source flow/region_check.tcl
@@ -23,16 +25,4 @@ report_counts "global routing"
 # Overflow
 # ==================================================================
 
-# Each gcell edge over the adjusted capacity is listed in the report,
-# which is left unwritten when there is none.
-set edges    0
-set overflow 0
-if {[file exists $congestion_file]} {
-    set report [open $congestion_file]
-    foreach {- tracks} [regexp -all -inline {congestion:(\d+)} [read $report]] {
-        incr edges
-        incr overflow $tracks
-    }
-    close $report
-}
-puts "Global route: $edges gcell edges over capacity by $overflow tracks"
+stop_on_overflow $congestion_file

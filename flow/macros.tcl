@@ -80,6 +80,22 @@ foreach {left right} [list [expr {[lindex $west_x 0] + $bank_w}] [lindex $west_x
         [to_dbu $right] [to_dbu [expr {[lindex $row_y 3] + $bank_h}]]
 }
 
+# The crossbar and the stream converters crowd both sides of each
+# rib's mouth, and every wire between them crosses the spine's edge
+# there. Capping the cell density across each mouth spreads that
+# logic, so that fewer wires cross each row of gcells, where every
+# TopMetal1 strap's via stacks already take four tracks of 25.
+set mouth_reach   $::env(FP_MOUTH_REACH)
+set mouth_density $::env(FP_MOUTH_DENSITY)
+foreach rib {0 2} {
+    set low  [expr {[lindex $row_y $rib] + $bank_h + $pin_halo}]
+    set high [expr {[lindex $row_y [expr {$rib + 1}]] - $pin_halo}]
+    foreach edge [list $spine_lx $spine_ux] {
+        create_blockage -region [list [expr {$edge - $mouth_reach}] $low [expr {$edge + $mouth_reach}] $high] \
+            -max_density $mouth_density
+    }
+}
+
 puts [format "Macros: spine %.1f to %.1f um, ribs %.1f um high" $spine_lx $spine_ux $rib_h]
 
 source flow/macro_regions.tcl

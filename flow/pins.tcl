@@ -36,15 +36,15 @@ set bits [lsort -integer -index 0 $bits]
 # stand six tracks apart, so that each layer has a pin every twelfth
 # track. Each output also has its clamp and port buffer in the strip,
 # and at four tracks the strip's vertical tracks overflowed under the
-# transmit samples. The stream pins and their clock and reset are
-# centered under the spine, and the bus, test and power pins follow
-# east of it.
+# transmit samples. The whole band is centered under the spine.
+# With only the stream pins centered, the bus, test and power pins
+# all lay east of the spine, and about 290 wires ran east along the
+# strip past its corner, where global routing overflowed.
 set track      0.48
 set pitch      [expr {6 * $track}]
 set pin_layers {Metal2 Metal4}
-set streams    [llength [lsearch -all -regexp [lmap bit $bits {lindex $pin_order [lindex $bit 0]}] {^(rx|tx|dsp)_}]]
 set band       [expr {$pitch * ([llength $bits] - 1)}]
-set pin_x      [expr {round(($spine_lx + $spine_ux - $pitch * ($streams - 1)) / 2 / $track) * $track}]
+set pin_x      [expr {round(($spine_lx + $spine_ux - $band) / 2 / $track) * $track}]
 if {$pin_x < $core_lx || $pin_x + $band > $core_ux} {
     error "pins: a band of [format %.1f $band] um from x [format %.1f $pin_x] does not fit the south edge"
 }

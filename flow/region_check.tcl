@@ -29,7 +29,7 @@ foreach name {VDD_SW VDD_AON VSS} {
     check_power_grid -net $name
 }
 
-# Slow-corner setup
-report_checks -path_delay max -corner slow -group_path_count 2 -format end
+# Slow-corner setup, in every mode that the session holds
+report_checks -path_delay max -scenes [get_scenes *slow*] -group_path_count 2 -format end
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
