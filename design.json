@@ -75,6 +75,7 @@
       "+test=backpressure",
       "+test=twiddle",
       "+test=bist",
+      "+test=bist_fault +stuck_cell",
       "+test=power",
       "+test=fault",
       "+test=resets",

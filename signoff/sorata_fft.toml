@@ -37,11 +37,15 @@ sdc  = ["constraints/shift.sdc"]
 # Macros
 # ==================================================================
 
+# Own behavioural models, equal to the PDK's on every pin, which can carry
+# a stuck cell for the BIST fault run
 [[macro]]
-name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+name  = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+model = ["tb/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv", "tb/sfft_sram_model.sv", "tb/sfft_stuck_cell.sv"]
 
 [[macro]]
-name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+name  = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+model = ["tb/RM_IHPSG13_1P_1024x32_c2_bm_bist.sv", "tb/sfft_sram_model.sv", "tb/sfft_stuck_cell.sv"]
 
 # ==================================================================
 # Power: the overlap window of fill, drain and transform
