@@ -21,7 +21,7 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          OPENROAD_EXE=$(shell command -v $(LAYPNR)) YOSYS_EXE=$(shell command -v yosys) \
          -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: gds equivalence synth layout-start floorplan global-place place cts route final placed-picture \
+.PHONY: gds equivalence synth layout-start floorplan global-place place cts route eco final placed-picture \
         final-picture check-floorplan eqcheck bench-sim
 
 # ==================================================================
@@ -67,6 +67,16 @@ cts:
 route:
 	$(LAYOUT) clean_route route
 
+# Post-route ECO. It starts from the filled routed database each time
+# and its result takes the place of 5_route.odb, which the finishing
+# stages read. The flow's run target hides the tool's exit status, so
+# the database it writes last is the test of success.
+eco:
+	rm -f $(RESULTS)/5_4_eco.odb
+	$(LAYOUT) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(RESULTS)/5_4_eco.odb || { echo "eco: no database written, see $(LOGS)/5_4_eco.log"; exit 1; }
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+
 final:
 	$(LAYOUT) clean_finish finish
 
@@ -74,6 +84,7 @@ final:
 gds: place
 	$(LAYOUT) clean_cts cts
 	$(LAYOUT) clean_route route
+	$(MAKE) --no-print-directory eco
 	$(LAYOUT) clean_finish finish
 	$(MAKE) --no-print-directory final-picture
 
@@ -122,22 +133,23 @@ eqcheck:
 # Simulation
 # ==================================================================
 
-# The top-level bench in four states, on the RTL and the kit's
-# models of the cells and SRAMs, one run for each TEST
-KIT_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
-             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
-             $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_*P_core_behavioral_bm_bist*.v) \
-             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
-             $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x32_c2_bm_bist.v
+# The top-level bench in four states, on the RTL, the kit's cell
+# models and the project's SRAM models, one run for each TEST (with
+# PLUSARGS such as +stuck_cell for the BIST fault run)
+KIT_MODELS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+              $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SRAM_MODELS = tb/sfft_sram_model.sv tb/sfft_stuck_cell.sv \
+              tb/RM_IHPSG13_2P_1024x32_c2_bm_bist.sv tb/RM_IHPSG13_1P_1024x32_c2_bm_bist.sv
 BENCH_TOP   ?= $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-TEST ?= workload
-SEED ?= 1
+TEST     ?= workload
+PLUSARGS ?=
+SEED     ?= 1
 
 bench-sim:
 	mkdir -p build/sim
-	$(POPPY) sim $(KIT_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED) \
-	    +test=$(TEST) +period_ns=9.4354 > build/sim/$(TEST).log 2>&1 || { tail -20 build/sim/$(TEST).log; exit 1; }
+	$(POPPY) sim $(KIT_MODELS) $(SRAM_MODELS) $(RTL_FILES) $(BENCH_FILES) --top $(BENCH_TOP) --seed $(SEED) \
+	    +test=$(TEST) $(PLUSARGS) +period_ns=9.4354 > build/sim/$(TEST).log 2>&1 || { tail -20 build/sim/$(TEST).log; exit 1; }
 	tail -3 build/sim/$(TEST).log
 
 # ==================================================================
