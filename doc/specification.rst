@@ -873,10 +873,12 @@ cell. It has an even number of rows, so that its north edge lies on a VSS rail
 shared by both regions.
 
 All 648 signal pins are on the south edge, west to east in the order of
-Sorata-FFT Interface, section 1, on Metal2. They are centred under the spine at
-a pitch of two Metal2 tracks (0.96 um), which leaves room for a via beside each
-pin and gives a band of about 620 um, inside the spine. The stream wires
-therefore run up the spine and never over a bank.
+Sorata-FFT Interface, section 1. Neighbouring pins stand six tracks (2.88 um)
+apart and alternate between Metal2 and Metal4, so that each layer has a pin on
+every twelfth track. At a closer pitch the strip's vertical tracks overflowed
+under the clamps and port buffers of the outputs. The band is about 1,863 um
+long and centred under the spine, so that the wires of the bus, test and power
+pins do not all run along the strip past one corner of it.
 
 Power grid and layers
 ---------------------
