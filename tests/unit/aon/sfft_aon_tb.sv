@@ -37,6 +37,9 @@ module sfft_aon_tb;
   localparam int PS_DOWN     = 4;
   localparam int PS_FAULT    = 5;
 
+  localparam int ST_SW_READY = 3;
+  localparam int ST_LOADED   = 4;
+  localparam int ST_FAULT    = 5;
   localparam int ST_CMD_BUSY = 10;
   localparam int ST_REFUSED  = 11;
   localparam int WAIT_CHECK  = 40;
@@ -536,15 +539,24 @@ module sfft_aon_tb;
     bus_read(A_STATUS, status, resp);
   endtask
 
-  task automatic wait_state(input int state, input int limit_us);
-    logic [31:0] status;
+  // Reads STATUS until its masked bits equal the value, or the tries run out.
+  // A paced poll waits 100 ns between reads.
+  task automatic poll_status(input logic [31:0] mask, input logic [31:0] value, input int limit,
+                             input bit paced, output logic [31:0] status);
     int tries = 0;
     read_status(status);
-    while (int'(status[2:0]) != state && tries < limit_us * 10) begin
-      #100;
+    while ((status & mask) != value && tries < limit) begin
+      if (paced) begin
+        #100;
+      end
       read_status(status);
       tries++;
     end
+  endtask
+
+  task automatic wait_state(input int state, input int limit_us);
+    logic [31:0] status;
+    poll_status(32'h7, 32'(state), limit_us * 10, 1'b1, status);
     if (int'(status[2:0]) != state) begin
       fail($sformatf("power state %0d, expected %0d", status[2:0], state));
     end
@@ -552,14 +564,8 @@ module sfft_aon_tb;
 
   task automatic wait_sw_ready();
     logic [31:0] status;
-    int tries = 0;
-    read_status(status);
-    while (!status[3] && tries < 100) begin
-      #100;
-      read_status(status);
-      tries++;
-    end
-    if (!status[3]) begin
+    poll_status(32'h1 << ST_SW_READY, 32'h1 << ST_SW_READY, 100, 1'b1, status);
+    if (!status[ST_SW_READY]) begin
       fail("SW_READY never set");
     end
   endtask
@@ -567,19 +573,17 @@ module sfft_aon_tb;
   // CMD_BUSY falls only after the acknowledge of the last command was seen
   task automatic wait_channel_idle();
     logic [31:0] status;
-    int tries = 0;
-    read_status(status);
-    while (status[ST_CMD_BUSY] && tries < 50) begin
-      read_status(status);
-      tries++;
-    end
+    poll_status(32'h1 << ST_CMD_BUSY, '0, 50, 1'b0, status);
     if (status[ST_CMD_BUSY]) begin
       fail("command channel stays busy");
     end
   endtask
 
-  task automatic wait_dsp_edges(input int count);
-    repeat (count) @(posedge dsp_clk);
+  // One STATUS read with one flag checked
+  task automatic expect_flag(input string name, input int index, input logic expected);
+    logic [31:0] status;
+    read_status(status);
+    expect_equal(name, status[index], expected);
   endtask
 
   task automatic pulse_dsp_reset(input int cycles);
@@ -739,7 +743,7 @@ module sfft_aon_tb;
       expect_equal("command after the burst", rx_type[received + 16], CMD_LOADED);
     end
     read_status(status);
-    expect_equal("TW_LOADED after the burst", status[4], 1'b1);
+    expect_equal("TW_LOADED after the burst", status[ST_LOADED], 1'b1);
     expect_equal("CMD_REFUSED after the burst", status[ST_REFUSED], 1'b0);
 
     // A write of 0 sends nothing
@@ -753,7 +757,6 @@ module sfft_aon_tb;
   // the bus
   task automatic test_config_order();
     int received;
-    logic [31:0] status;
     write_okay(A_CTRL, 32'h1);
     wait_channel_idle();
     expect_equal("SW copy of ENABLE", sw_enable, 1'b1);
@@ -807,8 +810,7 @@ module sfft_aon_tb;
       expect_equal("mixed burst, third", rx_type[received + 2], CMD_TWIDDLE);
       expect_equal("mixed burst, third data", rx_data[received + 2], 32'h0000_5555);
     end
-    read_status(status);
-    expect_equal("CMD_REFUSED after ordered commands", status[ST_REFUSED], 1'b0);
+    expect_flag("CMD_REFUSED after ordered commands", ST_REFUSED, 1'b0);
 
     // CMD_BUSY covers the unsent configuration
     transfer_count = 0;
@@ -823,16 +825,13 @@ module sfft_aon_tb;
   // OKAY, so the next SW access ends with ERROR and the flag stays set.
   task automatic test_refusal();
     int received;
-    logic [31:0] status;
-    read_status(status);
-    expect_equal("CMD_REFUSED before the refusal", status[ST_REFUSED], 1'b0);
+    expect_flag("CMD_REFUSED before the refusal", ST_REFUSED, 1'b0);
 
     // Slot still active in SW
     sw_slot_busy = 1'b1;
     write_okay(A_TWIDDLE + 14'h40, 32'h66);
     wait_channel_idle();
-    read_status(status);
-    expect_equal("CMD_REFUSED after a refused twiddle", status[ST_REFUSED], 1'b1);
+    expect_flag("CMD_REFUSED after a refused twiddle", ST_REFUSED, 1'b1);
     sw_slot_busy = 1'b0;
     received = rx_type.size();
     write_error(A_TWIDDLE + 14'h40, 32'h66);
@@ -840,16 +839,13 @@ module sfft_aon_tb;
     write_okay(A_TWIDDLE + 14'h40, 32'h66);
     wait_channel_idle();
     expect_equal("twiddle after the reported refusal", rx_ok[$], 1'b1);
-    read_status(status);
-    expect_equal("CMD_REFUSED is sticky", status[ST_REFUSED], 1'b1);
+    expect_flag("CMD_REFUSED is sticky", ST_REFUSED, 1'b1);
 
     // Write 1 to clear, 0 has no effect
     write_okay(A_STATUS, 32'hFFFF_F7FF);
-    read_status(status);
-    expect_equal("CMD_REFUSED after writing 0", status[ST_REFUSED], 1'b1);
+    expect_flag("CMD_REFUSED after writing 0", ST_REFUSED, 1'b1);
     write_okay(A_STATUS, 32'h1 << ST_REFUSED);
-    read_status(status);
-    expect_equal("CMD_REFUSED after writing 1", status[ST_REFUSED], 1'b0);
+    expect_flag("CMD_REFUSED after writing 1", ST_REFUSED, 1'b0);
 
     // The access waiting behind a refused command takes the ERROR
     sw_slot_busy = 1'b1;
@@ -879,8 +875,7 @@ module sfft_aon_tb;
     write_okay(A_BIST, 32'h1);
     wait_channel_idle();
     sw_bist_busy = 1'b0;
-    read_status(status);
-    expect_equal("CMD_REFUSED after a refused BIST start", status[ST_REFUSED], 1'b1);
+    expect_flag("CMD_REFUSED after a refused BIST start", ST_REFUSED, 1'b1);
     write_error(A_TWIDDLE, 32'h0);
     write_okay(A_STATUS, 32'h1 << ST_REFUSED);
   endtask
@@ -888,13 +883,12 @@ module sfft_aon_tb;
   // LOADED is a command, refused while BIST runs
   task automatic test_loaded_command();
     logic [31:0] status;
-    read_status(status);
-    expect_equal("TW_LOADED before LOADED", status[4], 1'b0);
+    expect_flag("TW_LOADED before LOADED", ST_LOADED, 1'b0);
     sw_bist_busy = 1'b1;
     write_okay(A_TWCTRL, 32'h1);
     wait_channel_idle();
     read_status(status);
-    expect_equal("TW_LOADED after LOADED during BIST", status[4], 1'b0);
+    expect_equal("TW_LOADED after LOADED during BIST", status[ST_LOADED], 1'b0);
     expect_equal("CMD_REFUSED after LOADED during BIST", status[ST_REFUSED], 1'b1);
     write_error(A_TWCTRL, 32'h1);
     sw_bist_busy = 1'b0;
@@ -912,7 +906,7 @@ module sfft_aon_tb;
     expect_equal("command before LOADED", rx_type[$ - 1], CMD_CONFIG);
     expect_equal("LOADED command", rx_type[$], CMD_LOADED);
     read_status(status);
-    expect_equal("TW_LOADED after LOADED", status[4], 1'b1);
+    expect_equal("TW_LOADED after LOADED", status[ST_LOADED], 1'b1);
     expect_equal("CMD_REFUSED after LOADED", status[ST_REFUSED], 1'b0);
     write_okay(A_CTRL, 32'h0);
     wait_channel_idle();
@@ -923,8 +917,7 @@ module sfft_aon_tb;
     wait_channel_idle();
     sw_slot_busy = 1'b0;
     write_error(A_TWIDDLE, 32'h0);
-    read_status(status);
-    expect_equal("CMD_REFUSED left set", status[ST_REFUSED], 1'b1);
+    expect_flag("CMD_REFUSED left set", ST_REFUSED, 1'b1);
   endtask
 
   task automatic test_snapshot();
@@ -939,7 +932,6 @@ module sfft_aon_tb;
 
   task automatic test_sw_rules();
     int received;
-    logic [31:0] status;
     // ENABLE and RUNNING forbid table writes and BIST starts
     write_okay(A_CTRL, 32'h1);
     write_error(A_TWIDDLE, 32'h0);
@@ -959,8 +951,7 @@ module sfft_aon_tb;
     if (rx_type.size() != received + 1 || rx_type[$] != CMD_BIST) begin
       fail("BIST start not sent");
     end
-    read_status(status);
-    expect_equal("TW_LOADED after BIST start", status[4], 1'b0);
+    expect_flag("TW_LOADED after BIST start", ST_LOADED, 1'b0);
   endtask
 
   task automatic test_channel_timeout();
@@ -1024,7 +1015,6 @@ module sfft_aon_tb;
   endtask
 
   task automatic test_power_down();
-    logic [31:0] status;
     #300;
     transfer_count = 0;
     queue_transfer(A_POWER, 1'b1, 32'h0);
@@ -1043,8 +1033,7 @@ module sfft_aon_tb;
   task automatic test_glitch();
     logic [31:0] status;
     power_up();
-    read_status(status);
-    expect_equal("CMD_REFUSED after power-up", status[ST_REFUSED], 1'b0);
+    expect_flag("CMD_REFUSED after power-up", ST_REFUSED, 1'b0);
     write_okay(A_TWCTRL, 32'h1);
     #500;
     if (rx_samp_ready !== 1'b1 || rx_tone_data === '0) begin
@@ -1068,23 +1057,21 @@ module sfft_aon_tb;
     end
     read_status(status);
     expect_equal("state after the glitch", status[2:0], PS_FAULT);
-    expect_equal("FAULT after the glitch", status[5], 1'b1);
-    expect_equal("TW_LOADED after the glitch", status[4], 1'b0);
+    expect_equal("FAULT after the glitch", status[ST_FAULT], 1'b1);
+    expect_equal("TW_LOADED after the glitch", status[ST_LOADED], 1'b0);
     read_expect(A_POWER, 32'h0);
     write_error(A_TWIDDLE, 32'h0);
 
     // Left only through a full power-down and a new request
     wait_state(PS_OFF, 5);
-    read_status(status);
-    expect_equal("FAULT in OFF", status[5], 1'b1);
+    expect_flag("FAULT in OFF", ST_FAULT, 1'b1);
     async_close_allowed = 1'b0;
 
     // A rail that comes back by itself is taken once the fault has cleared
     rail = 1'b1;
     #100;
     power_up();
-    read_status(status);
-    expect_equal("FAULT after power-up", status[5], 1'b0);
+    expect_flag("FAULT after power-up", ST_FAULT, 1'b0);
     #500;
     if (rx_samp_ready !== 1'b1) begin
       fail("streams not open after recovery");
@@ -1092,7 +1079,6 @@ module sfft_aon_tb;
   endtask
 
   task automatic test_rail_loss();
-    logic [31:0] status;
     #300;
     async_close_allowed = 1'b1;
     rail = 1'b0;
@@ -1101,8 +1087,7 @@ module sfft_aon_tb;
       fail("rail loss did not close the clamps at once");
     end
     wait_state(PS_OFF, 5);
-    read_status(status);
-    expect_equal("FAULT after rail loss", status[5], 1'b1);
+    expect_flag("FAULT after rail loss", ST_FAULT, 1'b1);
     async_close_allowed = 1'b0;
     power_up();
   endtask
@@ -1155,7 +1140,6 @@ module sfft_aon_tb;
   endtask
 
   task automatic test_scan_mode();
-    logic [31:0] status;
     #500;
     async_close_allowed = 1'b1;
     test_mode = 1'b1;
@@ -1171,8 +1155,7 @@ module sfft_aon_tb;
     if (pwr_req !== 1'b1 || rx_samp_ready !== 1'b1) begin
       fail("pwr_good fall acted in test_mode");
     end
-    read_status(status);
-    expect_equal("FAULT in test_mode", status[5], 1'b0);
+    expect_flag("FAULT in test_mode", ST_FAULT, 1'b0);
 
     // Clamps stay open with the sequencer powered down
     write_okay(A_POWER, 32'h0);

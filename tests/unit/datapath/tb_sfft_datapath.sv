@@ -33,18 +33,6 @@ module tb_sfft_datapath #(
 
   logic                     clk;
   logic                     rst_n;
-  logic [3:0]               rd_en;
-  logic [3:0][9:0]          rd_addr;
-  logic [3:0][1:0]          rd_lane;
-  logic [3:0]               rd_hold;
-  logic [3:0]               rd_dup;
-  logic [3:0]               rd_pack;
-  logic                     op_valid;
-  logic [1:0]               op_mode;
-  logic                     op_inverse;
-  logic [2:0][12:0]         tw_u;
-  logic [3:0][31:0]         rd_data;
-  logic [2:0][31:0]         tw_data;
   logic [3:0]               wr_en;
   logic [3:0][9:0]          wr_addr;
   logic [3:0][31:0]         wr_data;
@@ -58,23 +46,24 @@ module tb_sfft_datapath #(
   int                       cycle;
   int                       last_cycle;
 
+  // Control of cycle c and read data of cycle c-1 are driven together
   sfft_datapath #(
     .PRODUCT_W (PRODUCT_W)
   ) dut (
     .clk           (clk),
     .rst_n         (rst_n),
-    .rd_en         (rd_en),
-    .rd_addr       (rd_addr),
-    .rd_lane       (rd_lane),
-    .rd_hold       (rd_hold),
-    .rd_dup        (rd_dup),
-    .rd_pack       (rd_pack),
-    .op_valid      (op_valid),
-    .op_mode       (op_mode),
-    .op_inverse    (op_inverse),
-    .tw_u          (tw_u),
-    .rd_data       (rd_data),
-    .tw_data       (tw_data),
+    .rd_en         (current.rd_en),
+    .rd_addr       (current.rd_addr),
+    .rd_lane       (current.rd_lane),
+    .rd_hold       (current.rd_hold),
+    .rd_dup        (current.rd_dup),
+    .rd_pack       (current.rd_pack),
+    .op_valid      (current.op_valid),
+    .op_mode       (current.op_mode),
+    .op_inverse    (current.op_inverse),
+    .tw_u          (current.tw_u),
+    .rd_data       (previous.rd_data),
+    .tw_data       (previous.tw_data),
     .wr_en         (wr_en),
     .wr_addr       (wr_addr),
     .wr_data       (wr_data),
@@ -122,22 +111,6 @@ module tb_sfft_datapath #(
   // ==========================================================================
   // Drive and record
   // ==========================================================================
-
-  // Control of cycle c and read data of cycle c-1 are driven together
-  always_comb begin
-    rd_en      = current.rd_en;
-    rd_addr    = current.rd_addr;
-    rd_lane    = current.rd_lane;
-    rd_hold    = current.rd_hold;
-    rd_dup     = current.rd_dup;
-    rd_pack    = current.rd_pack;
-    op_valid   = current.op_valid;
-    op_mode    = current.op_mode;
-    op_inverse = current.op_inverse;
-    tw_u       = current.tw_u;
-    rd_data    = previous.rd_data;
-    tw_data    = previous.tw_data;
-  end
 
   initial begin
     current  = '0;

@@ -21,6 +21,7 @@ TABLE_MODEL := $(SRAM_MODELS)/RM_IHPSG13_1P_1024x32_c2_bm_bist.v \
 
 CONVERT_SRC := $(RTL)/sfft_float_pack.sv $(RTL)/sfft_float_unpack.sv $(RTL)/sfft_frame_addr.sv
 MEMORY_SRC  := $(RTL)/sfft_mbist_compare.sv $(RTL)/sfft_bank_ram.sv $(RTL)/sfft_twiddle_ram.sv
+BUFFER_SRC  := $(BANK_MODEL) $(MEMORY_SRC) $(RTL)/sfft_xbar.sv buffer_harness.sv
 
 # The kit's models are read with FUNCTIONAL, without their timing checks
 VFLAGS      := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
@@ -35,9 +36,8 @@ TESTS       := convert bank mbist xbar stream
 convert_SRC := $(CONVERT_SRC)
 bank_SRC    := $(BANK_MODEL) $(TABLE_MODEL) $(MEMORY_SRC)
 mbist_SRC   := $(BANK_MODEL) $(TABLE_MODEL) $(MEMORY_SRC) $(RTL)/sfft_mbist.sv
-xbar_SRC    := $(BANK_MODEL) $(MEMORY_SRC) $(RTL)/sfft_xbar.sv
-stream_SRC  := $(BANK_MODEL) $(MEMORY_SRC) $(CONVERT_SRC) $(RTL)/sfft_xbar.sv \
-               $(RTL)/sfft_stream_in.sv $(RTL)/sfft_stream_out.sv
+xbar_SRC    := $(BUFFER_SRC)
+stream_SRC  := $(BUFFER_SRC) $(CONVERT_SRC) $(RTL)/sfft_stream_in.sv $(RTL)/sfft_stream_out.sv
 
 # ============================================================================
 # Rules

@@ -50,70 +50,35 @@ module tb_mbist;
   initial clk = 1'b0;
   always #(PERIOD / 2) clk = ~clk;
 
-  sfft_mbist u_mbist (
-    .clk                 (clk),
-    .rst_n               (rst_n),
-    .start               (start),
-    .busy                (busy),
-    .done                (done),
-    .pass                (pass),
-    .fail_map            (fail_map),
-    .macro_fail          (macro_fail),
-    .bist_en             (bist_en),
-    .bist_guard          (bist_guard),
-    .bist_read           (bist_read),
-    .bist_write          (bist_write),
-    .bist_addr           (bist_addr),
-    .bist_data_invert    (bist_data_invert),
-    .bist_compare        (bist_compare),
-    .bist_expect_invert  (bist_expect_invert),
-    .bist_clear          (bist_clear)
-  );
+  sfft_mbist u_mbist (.*);
 
-  // Macro i compares against the wrong background while corrupt[i] is set
+  // Every macro takes the BIST bus by name. Macro i compares against the
+  // wrong background while corrupt[i] is set.
   for (genvar i = 0; i < BANKS; i++) begin : g_bank
     sfft_bank_ram u_bank (
-      .clk                 (clk),
-      .rst_n               (rst_n),
       .rd_en               (func_rd_en),
       .rd_addr             (func_addr),
       .rd_data             (bank_rd_data[i]),
       .wr_en               (func_wr_en),
       .wr_addr             (func_addr),
       .wr_data             (func_wr_data ^ 32'(i)),
-      .bist_en             (bist_en),
-      .bist_guard          (bist_guard),
-      .bist_read           (bist_read),
-      .bist_write          (bist_write),
-      .bist_addr           (bist_addr),
-      .bist_data_invert    (bist_data_invert),
-      .bist_compare        (bist_compare),
       .bist_expect_invert  (bist_expect_invert ^ corrupt[i]),
-      .bist_clear          (bist_clear),
-      .bist_fail           (macro_fail[i])
+      .bist_fail           (macro_fail[i]),
+      .*
     );
   end
 
   for (genvar i = BANKS; i < MACROS; i++) begin : g_table
     sfft_twiddle_ram u_table (
-      .clk                 (clk),
-      .rst_n               (rst_n),
       .rd_en               (1'b0),
       .rd_addr             ('0),
       .rd_data             (),
       .wr_en               (1'b0),
       .wr_addr             ('0),
       .wr_data             ('0),
-      .bist_en             (bist_en),
-      .bist_guard          (bist_guard),
-      .bist_read           (bist_read),
-      .bist_write          (bist_write),
-      .bist_addr           (bist_addr),
-      .bist_data_invert    (bist_data_invert),
-      .bist_compare        (bist_compare),
       .bist_expect_invert  (bist_expect_invert ^ corrupt[i]),
-      .bist_clear          (bist_clear),
-      .bist_fail           (macro_fail[i])
+      .bist_fail           (macro_fail[i]),
+      .*
     );
   end
 
@@ -289,10 +254,8 @@ module tb_mbist;
     fork
       run_bist(cycles);
       begin
-        repeat (100) @(negedge clk);
-        start = 1'b1;
-        @(negedge clk);
-        start = 1'b0;
+        repeat (99) @(negedge clk);
+        pulse_start();
       end
     join
     $display("BIST run with wrong background: pass %b, fail map %015b", pass, fail_map);

@@ -8,7 +8,6 @@ module tb_stream;
 
   localparam real PERIOD  = 10.0;
   localparam int  BANKS   = 4;
-  localparam int  BUFFERS = 3;
   localparam int  FRAMES  = 3;
 
   logic                                 clk;
@@ -42,13 +41,6 @@ module tb_stream;
   logic [BANKS-1:0]                     drain_rd_en;
   logic [BANKS-1:0][9:0]                drain_rd_addr;
   logic [BANKS-1:0][31:0]               drain_rd_data;
-
-  logic [BUFFERS*BANKS-1:0]             bank_rd_en;
-  logic [BUFFERS*BANKS-1:0][9:0]        bank_rd_addr;
-  logic [BUFFERS*BANKS-1:0][31:0]       bank_rd_data;
-  logic [BUFFERS*BANKS-1:0]             bank_wr_en;
-  logic [BUFFERS*BANKS-1:0][9:0]        bank_wr_addr;
-  logic [BUFFERS*BANKS-1:0][31:0]       bank_wr_data;
 
   string          vector_dir;
   logic [127:0]   frame_in  [FRAMES][$];
@@ -105,54 +97,15 @@ module tb_stream;
     .stream_ready   (out_ready)
   );
 
-  sfft_xbar u_xbar (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .role_xform     (role_xform),
-    .role_fill      (role_fill),
-    .role_drain     (role_drain),
+  buffer_harness u_buffers (
     .xform_rd_en    ('0),
     .xform_rd_addr  ('0),
     .xform_rd_data  (),
     .xform_wr_en    ('0),
     .xform_wr_addr  ('0),
     .xform_wr_data  ('0),
-    .fill_wr_en     (fill_wr_en),
-    .fill_wr_addr   (fill_wr_addr),
-    .fill_wr_data   (fill_wr_data),
-    .drain_rd_en    (drain_rd_en),
-    .drain_rd_addr  (drain_rd_addr),
-    .drain_rd_data  (drain_rd_data),
-    .bank_rd_en     (bank_rd_en),
-    .bank_rd_addr   (bank_rd_addr),
-    .bank_rd_data   (bank_rd_data),
-    .bank_wr_en     (bank_wr_en),
-    .bank_wr_addr   (bank_wr_addr),
-    .bank_wr_data   (bank_wr_data)
+    .*
   );
-
-  for (genvar i = 0; i < BUFFERS * BANKS; i++) begin : g_bank
-    sfft_bank_ram u_bank (
-      .clk                 (clk),
-      .rst_n               (rst_n),
-      .rd_en               (bank_rd_en[i]),
-      .rd_addr             (bank_rd_addr[i]),
-      .rd_data             (bank_rd_data[i]),
-      .wr_en               (bank_wr_en[i]),
-      .wr_addr             (bank_wr_addr[i]),
-      .wr_data             (bank_wr_data[i]),
-      .bist_en             (1'b0),
-      .bist_guard          (1'b0),
-      .bist_read           (1'b0),
-      .bist_write          (1'b0),
-      .bist_addr           ('0),
-      .bist_data_invert    (1'b0),
-      .bist_compare        (1'b0),
-      .bist_expect_invert  (1'b0),
-      .bist_clear          (1'b0),
-      .bist_fail           ()
-    );
-  end
 
   // ==========================================================================
   // Tasks
@@ -178,25 +131,6 @@ module tb_stream;
     end
     $fclose(handle);
   endtask
-
-  function automatic logic [31:0] peek(input int buffer, input int bank, input int address);
-    logic [31:0] word;
-    case (buffer * BANKS + bank)
-      0:  word = g_bank[0].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      1:  word = g_bank[1].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      2:  word = g_bank[2].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      3:  word = g_bank[3].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      4:  word = g_bank[4].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      5:  word = g_bank[5].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      6:  word = g_bank[6].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      7:  word = g_bank[7].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      8:  word = g_bank[8].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      9:  word = g_bank[9].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      10: word = g_bank[10].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      default: word = g_bank[11].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-    endcase
-    return word;
-  endfunction
 
   task automatic set_roles(input int fill, input int xform, input int drain);
     @(negedge clk);
@@ -302,7 +236,7 @@ module tb_stream;
     wrong = 0;
     for (int index = 0; index < words; index++) begin
       logic odd;
-      odd = ^peek(buffer, bank_of(index, profile), index / 4);
+      odd = ^u_buffers.peek(buffer, bank_of(index, profile), index / 4);
       if (odd !== (inject && (index % 4 == 0))) begin
         wrong++;
       end

@@ -29,13 +29,6 @@ module tb_xbar;
   logic [BANKS-1:0][9:0]                drain_rd_addr;
   logic [BANKS-1:0][31:0]               drain_rd_data;
 
-  logic [BUFFERS*BANKS-1:0]             bank_rd_en;
-  logic [BUFFERS*BANKS-1:0][9:0]        bank_rd_addr;
-  logic [BUFFERS*BANKS-1:0][31:0]       bank_rd_data;
-  logic [BUFFERS*BANKS-1:0]             bank_wr_en;
-  logic [BUFFERS*BANKS-1:0][9:0]        bank_wr_addr;
-  logic [BUFFERS*BANKS-1:0][31:0]       bank_wr_data;
-
   int  errors;
   int  reads_checked;
   int  writes_checked;
@@ -47,54 +40,7 @@ module tb_xbar;
   // Design
   // ==========================================================================
 
-  sfft_xbar u_xbar (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .role_xform     (role_xform),
-    .role_fill      (role_fill),
-    .role_drain     (role_drain),
-    .xform_rd_en    (xform_rd_en),
-    .xform_rd_addr  (xform_rd_addr),
-    .xform_rd_data  (xform_rd_data),
-    .xform_wr_en    (xform_wr_en),
-    .xform_wr_addr  (xform_wr_addr),
-    .xform_wr_data  (xform_wr_data),
-    .fill_wr_en     (fill_wr_en),
-    .fill_wr_addr   (fill_wr_addr),
-    .fill_wr_data   (fill_wr_data),
-    .drain_rd_en    (drain_rd_en),
-    .drain_rd_addr  (drain_rd_addr),
-    .drain_rd_data  (drain_rd_data),
-    .bank_rd_en     (bank_rd_en),
-    .bank_rd_addr   (bank_rd_addr),
-    .bank_rd_data   (bank_rd_data),
-    .bank_wr_en     (bank_wr_en),
-    .bank_wr_addr   (bank_wr_addr),
-    .bank_wr_data   (bank_wr_data)
-  );
-
-  for (genvar i = 0; i < BUFFERS * BANKS; i++) begin : g_bank
-    sfft_bank_ram u_bank (
-      .clk                 (clk),
-      .rst_n               (rst_n),
-      .rd_en               (bank_rd_en[i]),
-      .rd_addr             (bank_rd_addr[i]),
-      .rd_data             (bank_rd_data[i]),
-      .wr_en               (bank_wr_en[i]),
-      .wr_addr             (bank_wr_addr[i]),
-      .wr_data             (bank_wr_data[i]),
-      .bist_en             (1'b0),
-      .bist_guard          (1'b0),
-      .bist_read           (1'b0),
-      .bist_write          (1'b0),
-      .bist_addr           ('0),
-      .bist_data_invert    (1'b0),
-      .bist_compare        (1'b0),
-      .bist_expect_invert  (1'b0),
-      .bist_clear          (1'b0),
-      .bist_fail           ()
-    );
-  end
+  buffer_harness u_buffers (.*);
 
   // ==========================================================================
   // Tasks
@@ -103,25 +49,6 @@ module tb_xbar;
   // Preloaded word: buffer, bank and address in separate fields
   function automatic logic [31:0] pattern(input int buffer, input int bank, input int address);
     return {8'(buffer + 1), 8'(bank), 16'(address)};
-  endfunction
-
-  function automatic logic [31:0] peek(input int index, input int address);
-    logic [31:0] word;
-    case (index)
-      0:  word = g_bank[0].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      1:  word = g_bank[1].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      2:  word = g_bank[2].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      3:  word = g_bank[3].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      4:  word = g_bank[4].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      5:  word = g_bank[5].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      6:  word = g_bank[6].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      7:  word = g_bank[7].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      8:  word = g_bank[8].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      9:  word = g_bank[9].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      10: word = g_bank[10].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      default: word = g_bank[11].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-    endcase
-    return word;
   endfunction
 
   task automatic fail(input string text);
@@ -154,6 +81,7 @@ module tb_xbar;
 
   // Preload through the fill port, one buffer after another
   task automatic preload(input int words);
+    logic [31:0] word;
     for (int buffer = 0; buffer < BUFFERS; buffer++) begin
       for (int address = 0; address < words; address++) begin
         @(negedge clk);
@@ -172,8 +100,9 @@ module tb_xbar;
     repeat (2) @(negedge clk);
     for (int index = 0; index < BUFFERS * BANKS; index++) begin
       for (int address = 0; address < words; address++) begin
-        if (peek(index, address) !== pattern(index / BANKS, index % BANKS, address)) begin
-          fail($sformatf("preload of bank %0d word %0d holds %08h", index, address, peek(index, address)));
+        word = u_buffers.peek(index / BANKS, index % BANKS, address);
+        if (word !== pattern(index / BANKS, index % BANKS, address)) begin
+          fail($sformatf("preload of bank %0d word %0d holds %08h", index, address, word));
         end
       end
     end
@@ -229,7 +158,7 @@ module tb_xbar;
       xform_wr_en = '1;
       fill_wr_en  = '1;
       for (int bank = 0; bank < BANKS; bank++) begin
-        untouched[bank]     = peek(role_drain * BANKS + bank, address);
+        untouched[bank]     = u_buffers.peek(role_drain, bank, address);
         xform_wr_addr[bank] = 10'(address);
         xform_wr_data[bank] = {8'hee, 8'(role_xform), 16'(address + bank)};
         fill_wr_addr[bank]  = 10'(address);
@@ -240,13 +169,13 @@ module tb_xbar;
       @(negedge clk);
       for (int bank = 0; bank < BANKS; bank++) begin
         writes_checked++;
-        if (peek(role_xform * BANKS + bank, address) !== {8'hee, 8'(role_xform), 16'(address + bank)}) begin
+        if (u_buffers.peek(role_xform, bank, address) !== {8'hee, 8'(role_xform), 16'(address + bank)}) begin
           fail($sformatf("transform write missed buffer %0d bank %0d", role_xform, bank));
         end
-        if (peek(role_fill * BANKS + bank, address) !== {8'hff, 8'(role_fill), 16'(address + bank)}) begin
+        if (u_buffers.peek(role_fill, bank, address) !== {8'hff, 8'(role_fill), 16'(address + bank)}) begin
           fail($sformatf("fill write missed buffer %0d bank %0d", role_fill, bank));
         end
-        if (peek(role_drain * BANKS + bank, address) !== untouched[bank]) begin
+        if (u_buffers.peek(role_drain, bank, address) !== untouched[bank]) begin
           fail($sformatf("drain buffer %0d bank %0d written", role_drain, bank));
         end
       end
