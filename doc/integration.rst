@@ -17,23 +17,22 @@ region AON on VDD_AON. It holds the AHB-Lite registers, the power sequencer,
 the clamps and the stream stop. The behaviour at the ports and registers is
 specified in Sorata-FFT Interface, and the design in Sorata-FFT Specification.
 
-Figures measured on a layout are those of run L4, named as in the table of
-runs. Run L4 is not signed off, because the mutant score of its testbench is
-still open, and it was timed before hresetn was given the bus input budget
-(section 3.3). Section 11 lists the file that each figure was read from, so
-that the figures of a later run can replace them.
+Figures measured on a layout are those of run L5, the release candidate,
+named as in the table of runs. Run L5 passed sign-off and the project's own
+checks. Section 11 lists the file that each figure was read from, so that the
+figures of a later run can replace them.
 
-The outline of run L4 is given in the following table.
+The outline of run L5 is given in the following table.
 
 ==========================  ============================
-Item                        Run L4
+Item                        Run L5
 ==========================  ============================
-die                         3,762.72 x 2,362.50 um
-core                        3,742.56 x 2,339.82 um
+die                         3,762.24 x 2,362.50 um
+core                        3,742.08 x 2,339.82 um
 macros                      12 two-port and 3 single-port
                             SRAMs of 1024x32
-placed instances            61,809
-utilization                 51.7%
+placed instances            62,517
+utilization                 51.8%
 ==========================  ============================
 
 Supplies and power sequencing
@@ -45,7 +44,7 @@ Supply pins
 The block has three supply pins, all on TopMetal2 at the outline. Both rails
 are 1.2 V. The SRAM macros take both their supplies (VDD and VDDARRAY) from
 VDD_SW. The taps are given in the following table, with the centre of each tap
-along its edge as placed in run L4.
+along its edge as placed in run L5.
 
 .. list-table::
    :header-rows: 1
@@ -70,7 +69,7 @@ along its edge as placed in run L4.
      - AON
      - south
      - 4
-     - x = 452, 1,392, 2,371 and 3,311
+     - x = 451, 1,392, 2,370 and 3,311
    * - VSS
      - both
      - west and east
@@ -110,7 +109,7 @@ sw_off     1.2 V     off      registers answer, SW outputs clamped
 Every net from SW into AON passes one clamp (an AND gate in the AON strip) that
 holds it at 0 while the clamps are closed. No isolation cell is to be added,
 and no level shifter is needed because both rails are at one voltage. The
-power-off check of run L4 forced all nets that SW cells drive in the final
+power-off check of run L5 forced all nets that SW cells drive in the final
 netlist to an unknown value. No block output and no AON register became
 unknown in 314 hclk and 666 dsp_clk checks, and after power-up and the octant
 load, 1,024 beats each way were bit-exact. The inputs that lead into SW are
@@ -196,14 +195,14 @@ Clocks
 
 The two clocks are asynchronous to each other and need no phase relation. They
 are given in the following table, with the register count of each and the mean
-clock arrival at its port registers in run L4. Sign-off computes the arrival
+clock arrival at its port registers in run L5. Sign-off computes the arrival
 with the constraints' sg13g2_buf_4 driving the clock pin.
 
 =======  ========================  ===========  ===================================
 Clock    Period                    Registers    Mean arrival slow, typ, fast (ns)
 =======  ========================  ===========  ===================================
-dsp_clk  9.4354 ns (105.984 MHz)   6,587        2.060, 1.348, 0.946
-hclk     20 ns (50 MHz)            197          0.667, 0.428, 0.291
+dsp_clk  9.4354 ns (105.984 MHz)   6,587        2.391, 1.534, 1.048
+hclk     20 ns (50 MHz)            197          0.707, 0.445, 0.299
 =======  ========================  ===========  ===================================
 
 dsp_clk is shared with the stream neighbor and hclk comes from the bus fabric.
@@ -211,9 +210,9 @@ In scan shift both run at 40 ns (25 MHz). Sign-off uses a setup uncertainty of
 0.28 ns, a hold uncertainty of 0.05 ns and a 5% on-chip variation derate, early
 and late. The port budgets count from the mean clock arrival at the port
 registers, so the chip's clock tree must balance the neighbor's stream
-registers against that arrival rather than against the clock pin. In run L4 the
-port registers of dsp_clk lie within 0.214 ns of their mean and those of hclk
-within 0.012 ns, at the slow corner. The worst clock-pin slew is 103.9 ps at
+registers against that arrival rather than against the clock pin. In run L5 the
+port registers of dsp_clk lie within 0.275 ns of their mean and those of hclk
+within 0.009 ns, at the slow corner. The worst clock-pin slew is 110.7 ps at
 the typical corner.
 
 hclk must run while VDD_AON is up, so that the sequencer and the bus can act.
@@ -241,20 +240,20 @@ hresetn is the AHB-Lite bus reset. It can be asserted at any time, and it must
 be released synchronously by the bus system's reset synchronizer, so that the
 release arrives at the pin within the bus input budget of 0 to 10 ns after an
 hclk edge. The constraints time it like any bus input, with recovery and
-removal checks at each of the 197 AON flops that it clears. Its minimum length
-is 3 hclk cycles (60 ns), and no clock needs to run while it is asserted. A
-transfer in the first hclk cycle after the release is served.
+removal checks at each of the 196 AON flops that it resets directly. Its
+minimum length is 3 hclk cycles (60 ns), and no clock needs to run while it is
+asserted. A transfer in the first hclk cycle after the release is served.
 
 hresetn must be held asserted while VDD_AON and hclk come up. pwr_req is 0
 during hresetn (1 under test_mode). After hresetn the sequencer is in
 WAIT_OFF, the streams stop on dsp_clk edges and SW is reset. Firmware then
 starts with a power-up.
 
-Timed with these constraints on the layout of run L4, the release of hresetn
-has a worst recovery slack of +8.55 ns at the slow corner and a worst removal
-slack of +0.19 ns at the fast corner, in every mode. The reset check
-of run L4 found no control output unknown after reset in 412 hclk and 874
-dsp_clk checks.
+In the sign-off timing of run L5, the release of hresetn has a worst recovery
+slack of +8.31 ns at the slow corner in modes func and swoff (+28.31 ns in
+shift) and a worst removal slack of +0.26 ns at the fast corner in every mode.
+The reset check of run L5 found no control output unknown after reset in
+412 hclk and 874 dsp_clk checks.
 
 Ports and the neighbor
 ======================
@@ -318,14 +317,17 @@ scan_en on dsp_clk. In the shift mode all functional ports have a budget of
 The stream budgets leave the neighbor 3.8 ns of the dsp_clk period for its
 clock-to-output or setup and the abutting wire. It must therefore launch the
 stream inputs from registers and capture the stream outputs in registers. The
-output margins of run L4 in mode func are given in the following table.
+output margins of run L5 in mode func are given in the following table.
 
 =========================  ========  ========  ========  =====================
 Check                      slow      typ       fast      Worst port
 =========================  ========  ========  ========  =====================
-output setup slack         1.170 ns  2.886 ns  3.834 ns  rx_tone_data[14]
-output hold slack          0.775 ns  0.462 ns  0.285 ns  pwr_req
+output setup slack         3.100 ns  4.047 ns  4.572 ns  tx_samp_data[13]
+output hold slack          0.714 ns  0.408 ns  0.235 ns  scan_out[14] (note 2)
 =========================  ========  ========  ========  =====================
+
+Note 2: the worst output hold slack at the fast corner is at tx_samp_data[44],
+and at the slow and typical corners at scan_out[14].
 
 Duty of the neighbor
 --------------------
@@ -338,14 +340,14 @@ section 5.3). The stream handshake outputs change only on dsp_clk edges, except
 that they fall at once on dsp_rst_n and on a supply fault. After either, the
 neighbor restarts its frames with the first slot after ENABLE.
 
-The throughput figures measured by the testbench in the sign-off run of L4 are
+The throughput figures measured by the testbench in the sign-off run of L5 are
 given in the following table.
 
 ===========================================  ===============  ===============
 Figure                                       Limit            Measured
 ===========================================  ===============  ===============
 longest slot, neighbor at full rate          7,400 cycles     7,260 cycles
-two slots, neighbor at one beat in 12        26,496 cycles    24,591 cycles
+two slots, neighbor at one beat in 12        26,496 cycles    24,590 cycles
 ===========================================  ===============  ===============
 
 Power and IR drop
@@ -353,17 +355,17 @@ Power and IR drop
 
 Power and static IR drop are taken over the overlap window of fill, transform
 and drain, in which the engine runs its peak workload (388.8 to 398.4 us of
-the workload run). The power of that window in run L4, at the typical corner in
+the workload run). The power of that window in run L5, at the typical corner in
 mode func, is given in the following table.
 
 ==========================  ===========
 Group                       Power (mW)
 ==========================  ===========
 SRAM macros                 101.8
-sequential cells            38.0
-combinational cells         24.3
-clock tree                  12.6
-total                       176.7
+sequential cells            38.6
+combinational cells         24.7
+clock tree                  13.9
+total                       179.0
 of which leakage            0.02
 ==========================  ===========
 
@@ -374,16 +376,16 @@ The static IR drop limit is 2% at 1.25 times the peak power, which is 1.6%
 (19.2 mV) at the power of the peak window (Sorata-FFT Specification,
 section 11). The drop is computed with ideal supplies at the taps, and the chip
 grid's drop up to the taps adds to it. The power and drop of each rail in
-run L4, and what remains of the limit for the chip grid at the block's peak
+run L5, and what remains of the limit for the chip grid at the block's peak
 power, are given in the following table.
 
 ========  ==========  ================  ======  =================
 Rail      Power (mW)  Worst drop        Limit   Left to the chip
                                                 grid
 ========  ==========  ================  ======  =================
-VDD_SW    175         0.877% (10.5 mV)  1.6%    0.72% (8.7 mV)
-VDD_AON   1.35        0.084% (1.0 mV)   1.6%    1.52% (18.2 mV)
-VSS       177         1.068% (12.8 mV)  1.6%    0.53% (6.4 mV)
+VDD_SW    178         0.949% (11.4 mV)  1.6%    0.65% (7.8 mV)
+VDD_AON   1.35        0.095% (1.1 mV)   1.6%    1.50% (18.1 mV)
+VSS       179         1.069% (12.8 mV)  1.6%    0.53% (6.4 mV)
 ========  ==========  ================  ======  =================
 
 Firmware
@@ -468,7 +470,7 @@ Scan chains
 -----------
 
 There are 16 chains, each within one region and on one clock. The outputs of
-chains 0 to 13 pass the clamps in the AON strip. The chains of run L4 are given
+chains 0 to 13 pass the clamps in the AON strip. The chains of run L5 are given
 in the following table, as traced on its final netlist by the scan shift check.
 
 =========  ======  =======  ==================
@@ -485,9 +487,9 @@ Chain 15 holds the stream stop flops, which are in AON but run on dsp_clk. The
 chains are stitched by location after placement, so their order and lengths
 change from one layout to the next and must be taken from the netlist of the
 same run. The scan shift check shifts a pattern through each chain in a
-simulation without cell delays. The shift mode of run L4 has a setup slack of
-3.41 ns at the slow corner (a recovery check of dsp_rst_n) and a hold slack of
-0.113 ns at the fast corner.
+simulation without cell delays. The shift mode of run L5 has a setup slack of
+3.84 ns at the slow corner (a recovery check of dsp_rst_n) and a hold slack of
+0.103 ns at the fast corner.
 
 Pin order
 =========
@@ -498,24 +500,25 @@ west to east, with the columns name, direction, edge, layer, x_um and y_um,
 and its writer fails where a pin lies off the south edge, disagrees with the
 LEF abstract, or stands out of the order of the top module's port list.
 
-In run L4 the 648 signal pins have their centres 0.5 um above the south edge at
-a pitch of 2.88 um, on Metal2 and Metal4 in turn, starting with Metal2 at
-rx_samp_data[0]. Within a bus, bit 0 is the westmost pin. The groups of pins
-are given in the following table, in the order of Sorata-FFT Interface,
-section 1.
+In run L5 the 648 signal pins form a band centred under the logic spine
+(Sorata-FFT Specification, section 9.2), from x = 949.44 to 2,812.80 um. Their
+centres are 0.5 um above the south edge at a pitch of 2.88 um, on Metal2 and
+Metal4 in turn, starting with Metal2 at rx_samp_data[0]. Within a bus, bit 0
+is the westmost pin. The groups of pins are given in the following table, in
+the order of Sorata-FFT Interface, section 1.
 
 ===========================================  =====  ====================
 Group                                        Pins   x of the first and
                                                     last pin (um)
 ===========================================  =====  ====================
-rx_samp_data, rx_samp_valid, rx_samp_ready   130    1,131.36 to 1,502.88
-rx_tone_data, rx_tone_valid, rx_tone_ready   130    1,505.76 to 1,877.28
-tx_tone_data, tx_tone_valid, tx_tone_ready   130    1,880.16 to 2,251.68
-tx_samp_data, tx_samp_valid, tx_samp_ready   130    2,254.56 to 2,626.08
-dsp_clk, dsp_rst_n, hclk, hresetn            4      2,628.96 to 2,637.60
-hsel to hresp (AHB-Lite)                     88     2,640.48 to 2,891.04
-test_mode, scan_en, scan_in, scan_out        34     2,893.92 to 2,988.96
-pwr_req, pwr_good                            2      2,991.84 to 2,994.72
+rx_samp_data, rx_samp_valid, rx_samp_ready   130    949.44 to 1,320.96
+rx_tone_data, rx_tone_valid, rx_tone_ready   130    1,323.84 to 1,695.36
+tx_tone_data, tx_tone_valid, tx_tone_ready   130    1,698.24 to 2,069.76
+tx_samp_data, tx_samp_valid, tx_samp_ready   130    2,072.64 to 2,444.16
+dsp_clk, dsp_rst_n, hclk, hresetn            4      2,447.04 to 2,455.68
+hsel to hresp (AHB-Lite)                     88     2,458.56 to 2,709.12
+test_mode, scan_en, scan_in, scan_out        34     2,712.00 to 2,807.04
+pwr_req, pwr_good                            2      2,809.92 to 2,812.80
 ===========================================  =====  ====================
 
 Hand-off views
@@ -574,7 +577,7 @@ maps. Every signal pin carries a related_power_pin and a related_ground_pin,
 which a script takes from the supply of the first cell behind the pin in the
 routed layout. In the swoff libraries the VDD_SW pg_pin is present but off,
 each output holds its clamp value, and the pins into SW have no arcs or checks.
-The supplies that the signal pins relate to in the views of run L4 are given in
+The supplies that the signal pins relate to in the views of run L5 are given in
 the following table.
 
 ==========  =================================================================
@@ -664,10 +667,10 @@ following table, each with what firmware must do.
        clears them. Counts that must survive a fault are taken from the last
        reads made while PSTATE was ON and FAULT was 0.
 
-The following checks that concern the integration were not run on L4:
+The following checks that concern the integration were not run on L5:
 
-* The kit's density rules and its extra DRC rules were not checked on the
-  block.
+* The kit's density rules were not checked, and the block carries no metal
+  fill. The kit's extra DRC rules were run once on L5 and found nothing.
 * Scan capture is not a sign-off mode of its own, and no test patterns are
   delivered.
 * The power of the block with VDD_SW off has not been measured.
@@ -675,7 +678,7 @@ The following checks that concern the integration were not run on L4:
 Sources of the figures
 ======================
 
-Every figure of these notes that was measured on a layout comes from run L4.
+Every figure of these notes that was measured on a layout comes from run L5.
 The file that each was read from, under ``build/``, is given in the following
 table.
 
@@ -707,6 +710,10 @@ table.
      - 3.1
      - signoff/sorata_fft/report.json, check clocks, items
        port_skew/func/slow_1p08V_125C/CLOCK and slew/func/typ_1p20V_25C
+   * - hresetn recovery and removal slack
+     - 3.3
+     - signoff/sorata_fft/timing/MODE/CORNER/sta.tsv, rows slack max
+       recovery and slack min removal that start at hresetn
    * - reset checks
      - 3.3
      - checks/reset_x/simulation.log

@@ -10,9 +10,9 @@ own. Slacks are the sign-off command's, read from extracted parasitics, and are
 the worst over the modes func, swoff and shift, so L3's figures are those of the
 shift mode's recovery check (func and swoff had +0.519 ns there). Overflow is
 the global router's before detailed routing, in edges for L1 and L2 and in
-tracks after. DRC counts the router's violations; the kit's deck passed on L1
-and L4. Area is the standard-cell area without fill, on a core of 8.75 mm2 in
-every run.
+tracks after. DRC counts the router's violations; the kit's deck passed on L1,
+L4 and L5. L5 is the release candidate, signed off with SIGNOFF PASS. Area is
+the standard-cell area without fill, on a core of 8.75 mm2 in every run.
 
 =====  ============  ===========  ==========  ==========  ===========  ==========  =====  ===========  =========================
 Run    Date          Stage        WNS (ns)    TNS (ns)    Hold (ns)    Overflow    DRC    Cell area    Record
@@ -22,4 +22,5 @@ L1     2026-12-25    GDS          +0.502      0           +0.072       5,528    
 L2     2026-12-25    GDS          +0.478      0           +0.029       2,974       0      0.965 mm2    l2_ties_pins.rst
 L3     2026-12-25    GDS          -0.212      -0.366      +0.072       1           0      0.947 mm2    l3_fenced_registers.rst
 L4     2026-12-25    sign-off     +0.206      0           +0.113       4           0      0.941 mm2    l4_signoff.rst
+L5     2026-12-25    release      +0.939      0           +0.103       0           0      0.948 mm2    l5_release.rst
 =====  ============  ===========  ==========  ==========  ===========  ==========  =====  ===========  =========================
