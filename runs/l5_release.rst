@@ -79,6 +79,14 @@ and after::
     shift_slow   5.623        0.307       3.983           0.751
     shift_fast   8.049        0.103 -> 0.114   7.109      0.262
 
+The release run (``make release``, that is ``signoff run
+signoff/sorata_fft.toml --release``) on the same build, from commit ddfdace
+with the figures above recorded, gave::
+
+    PASS  record       19 of 19 items passed
+    SIGNOFF PASS sorata_fft: 30 passed; not applicable: frozen, rebuilt,
+          levels, faults
+
 The project's own checks on the same layout gave::
 
     SCAN SHIFT PASS           16 chains, 6,784 scan flops
