@@ -381,7 +381,8 @@ STATUS
 
 STATUS is given in the following table. RUNNING and the BIST bits are mirrors
 of SW state (section 4.7). A write to STATUS ends with OKAY and zero wait
-states, clears CMD_REFUSED if bit 11 of the data is 1 and changes nothing else.
+states, clears CMD_REFUSED if bit 11 of the data is 1 and CMD_LOST if bit 12 is
+1, and changes nothing else.
 
 =======  ===========  ======  =====  =========================================
 Bits     Field        Access  Reset  Meaning
@@ -402,13 +403,18 @@ Bits     Field        Access  Reset  Meaning
 [11]     CMD_REFUSED  R/W1C   0      sticky, SW has refused a command.
                                      Cleared by writing 1 and by every
                                      power-up (entering ON)
+[12]     CMD_LOST     R/W1C   0      sticky, a bus command was withdrawn
+                                     without an answer from SW, so its
+                                     outcome is unknown. Cleared by writing 1
+                                     and by every power-up (entering ON)
 =======  ===========  ======  =====  =========================================
 
 CMD_BUSY is 1 during hresetn and falls within three hclk cycles after it while
 SW is off. A STATUS read whose address phase follows the end of a SW access, or
 of a CTRL or SCALE write, reads CMD_BUSY = 1 until SW has acknowledged that
-command and every command before it. When CMD_BUSY reads 0 again, TW_LOADED and
-CMD_REFUSED already show the outcome of those commands.
+command and every command before it. When CMD_BUSY reads 0 again, TW_LOADED,
+CMD_REFUSED and CMD_LOST already show the outcome of those commands. Release 1.0
+has no CMD_LOST, and bit 12 reads 0 there.
 
 TWCTRL
 ------
@@ -540,17 +546,20 @@ configuration  CTRL or SCALE write, and SW      never
 The checks of section 4.1 use ENABLE and the RUNNING mirror in AON, which can
 lag SW by up to 0.5 us, so a command can pass them and still be refused. A
 refusal sets STATUS.CMD_REFUSED and arms a failure report. A command that SW
-has not acknowledged within 64 hclk cycles, or when SW stops being ready, is
-withdrawn. It may or may not have taken effect, and it arms the same report
-without setting CMD_REFUSED. In both cases the bus transfer of the command has
-already ended with OKAY.
+has not answered within 64 hclk cycles, or when SW stops being ready, is
+withdrawn. It may or may not have taken effect. It sets STATUS.CMD_LOST and arms
+the same report, without setting CMD_REFUSED. In both cases the bus transfer of
+the command has already ended with OKAY. A command that SW has carried out is
+never reported as refused, and one that is reported neither refused nor lost
+has taken effect in SW. Every bus command has the same effect when it is
+repeated, so firmware repeats a lost command.
 
 A pending failure report makes the next SW access end with ERROR. That access
 is not carried out, and its ERROR clears the report. If that access is already
 waiting behind the failed command, it ends with ERROR as soon as the failure is
 seen. hresetn and every power-up (entering ON) also clear the report. Writing 1
-to CMD_REFUSED clears only the status bit, so the ERROR of the next SW access
-still follows.
+to CMD_REFUSED or CMD_LOST clears only the status bit, so the ERROR of the next
+SW access still follows.
 
 Configuration
 -------------
@@ -626,11 +635,13 @@ other, because one snapshot carries them all. The status clamps close as soon
 as the sequencer leaves ON, so SW_READY falls then and the mirrors keep the
 last values copied before it.
 
-A supply fault is the exception. The fault closes the status clamps at once,
-while the copy into the mirrors stops only two hclk edges later. A copy in
-those two edges loads zeros, and one at the edge where the clamps close can
-load some bits before the clamp and some after it. After a fault, firmware
-must take the mirrors as unknown until the next power-up request clears them.
+A supply fault closes the status clamps at once, between hclk edges. Each
+snapshot is therefore held in AON for three hclk edges before it reaches the
+mirrors, and it is dropped if a fault or a power-down is seen in that time.
+After a fault the mirrors hold exactly the last snapshot that reached them, and
+that snapshot was copied whole before the fault. They keep it until the next
+power-up request clears them. In release 1.0 a fault during a copy can leave
+zeros or a mix of old bits and zeros in the mirrors.
 
 Requests that meet
 ------------------
@@ -682,12 +693,14 @@ in the following table.
    * - power-down or pwr_good fall while a SW access waits
      - ERROR
    * - power-down or pwr_good fall while a command is on the channel
-     - the command is withdrawn and not answered, and it arms the failure
-       report of section 4.2
+     - the command is withdrawn and not answered, it sets CMD_LOST and it
+       arms the failure report of section 4.2
    * - dsp_rst_n while a SW access waits or a command is on the channel
-     - the wait ends with ERROR, and a command in flight is withdrawn. A
-       command that SW acknowledges just before its reset can be reported as
-       refused although it was carried out
+     - the wait ends with ERROR. A command whose answer AON has seen keeps
+       that outcome. Any other command in flight is withdrawn and sets
+       CMD_LOST, whether or not SW carried it out. A reset asserted within
+       0.3 ns of the dsp_clk edge at which a table write reaches the macros
+       can leave that write and its answer resolved differently
    * - dsp_rst_n during a BIST run
      - the run stops, BIST_BUSY, BIST_DONE and BIST_PASS read 0 and the fail map
        is clear, and TW_LOADED stays 0

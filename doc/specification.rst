@@ -26,7 +26,9 @@ VSS.
 
 The RTL is frozen at commit 5338f16. A later RTL change needs a reason from a
 sign-off report, a review finding or a failing test, named in its commit.
-Figures marked *planned* are design
+Release 1.1 keeps that RTL and applies one functional ECO to it as a patch
+(Sorata-FFT Release 1.1 ECO Plan). This document describes release 1.1 and
+names what release 1.0 does differently. Figures marked *planned* are design
 targets, and figures marked *estimate* rest on a model that is not the final
 layout.
 
@@ -511,25 +513,36 @@ channel. Status from SW (counters, RUNNING and the BIST result) is captured by a
 continuous snapshot loop into a holding register in SW, which AON copies only
 after it has seen the acknowledge, so all mirrors come from one capture. The
 holding register has no reset, so a SW reset during a copy cannot change it.
+AON copies it into a holding register of its own, snap_hold, and commits that
+to the mirrors three hclk edges later if SW is still powered then. A commit
+needs the fault synchronizer to show 0, and its output at the commit edge is
+the value its first stage took one edge after the copy, so every committed copy
+was taken with the clamps open. A copy that is not committed is dropped, and no
+new copy starts while one is held.
 
-The SW nets that AON reads on hclk (sw_ready, cmd_ack, cmd_ok, snap_ack and the
+The SW nets that AON reads on hclk (sw_ready, cmd_ack, cmd_nak, snap_ack and the
 holding register) pass status clamps whose enable is the sequencer's ON state,
 closed at once by the fault flop. These clamps close at the hclk edge that
 leaves ON, before the stream stop resets SW, and so never change between the
-edges of their readers except on a fault. AON takes cmd_ok and the holding
+edges of their readers except on a fault. AON takes an answer and the holding
 register only while SW is powered (state ON, stream stop confirmed, pwr_good
 seen at 1 and no fault seen), because its synchronizers still show an
 acknowledge for up to two hclk cycles after the clamps have closed. The stream
 and scan clamps follow the stream stop on dsp_clk (section 7.3).
 
 On the command channel AON holds cmd_type, cmd_addr and cmd_data stable while
-cmd_req is high. SW answers every command with cmd_ack and a result bit cmd_ok,
-which is 1 if SW carried the command out and 0 if it refused it. cmd_ok changes
-only at the dsp_clk edge at which cmd_ack rises and returns to 0 with cmd_ack,
-so AON samples it directly once its synchronizer has seen the acknowledge.
-Like every SW-to-AON net it passes a clamp, and it is 0 in reset and under
-clamp, so a SW region that is off or in reset never reads as having carried a
-command out. The commands are given in the following table.
+cmd_req is high. SW executes each request once and answers it on one of two
+lines. cmd_ack rises two dsp_clk edges after a command that SW carries out
+has executed, at the edge at which a table write reaches the macros, and cmd_nak
+rises at the edge at which SW refuses a command. Both fall once SW has seen
+cmd_req low. Each has its own clamp and its own synchronizer in AON, and AON
+leaves the answer state once both show 0. A reset or a closed clamp only lowers
+the lines, so it can make an answer lost but never turn one answer into the
+other. A bus command that gets no answer is withdrawn and sets STATUS.CMD_LOST
+(Sorata-FFT Interface, section 4.2). In release 1.0 SW answered with cmd_ack
+and a result bit cmd_ok, and a SW reset just after the acknowledge could make
+a carried-out command read as refused. The commands are given in the following
+table.
 
 ====  =============  ============================================  ========================
 Code  Command        Fields                                        Refused by SW while
@@ -549,14 +562,14 @@ Code  Command        Fields                                        Refused by SW
 Commands leave AON in the order of the bus writes that caused them. A SW access
 that follows a CTRL or SCALE write on the bus waits until SW has acknowledged
 the configuration, so SW never sees a table write or a BIST start ahead of an
-ENABLE change written before it. TW_LOADED is set in AON only by an
-acknowledge of LOADED with cmd_ok = 1, which orders it after the table words
+ENABLE change written before it. TW_LOADED is set in AON only by a cmd_ack
+answer to LOADED, which orders it after the table words
 and keeps it clear while BIST overwrites the tables. AON checks ENABLE and a
 mirror of RUNNING before it sends a command, but the mirror can lag, so only SW
 can decide whether a command is safe. A refused bus command and one withdrawn
-for lack of an acknowledge are reported the same way, by ERROR on the next SW
-access, and a refusal also sets the sticky STATUS.CMD_REFUSED (Sorata-FFT
-Interface, section 4.2).
+for lack of an answer are both reported by ERROR on the next SW access. A
+refusal also sets the sticky STATUS.CMD_REFUSED, and a withdrawal the sticky
+STATUS.CMD_LOST (Sorata-FFT Interface, section 4.2).
 
 No single-cycle pulse and no toggle crosses. Transform ends, parity errors and
 frames are counted in SW, and the end of a BIST run is a level held in SW until
