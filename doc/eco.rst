@@ -51,9 +51,9 @@ its own outcome:
 ==========  ====================================================================
 Line        Meaning
 ==========  ====================================================================
-cmd_ack     SW has carried the command out. It rises two dsp_clk edges after the
-            command executes, at the edge at which a table write reaches the
-            macro and a BIST start has started the run.
+cmd_ack     SW has carried the command out. It rises three dsp_clk edges after
+            the command executes, one edge after a table write has reached the
+            macros and a BIST start has started the run.
 cmd_nak     SW has refused the command. It rises at the edge at which the
             command executes and has no effect.
 ==========  ====================================================================
@@ -68,13 +68,32 @@ outcome, so a refusal is reported only if SW raised cmd_nak.
 
 SW executes each request once. cmd_armed is set while the request is seen low
 and cleared by the execution, in place of the release 1.0 rule that took the
-high acknowledge as the end of the command. Two flops, cmd_accepted, carry an
-accepted command to its acknowledge.
+high acknowledge as the end of the command. It resets to 0, and SW's request
+synchronizer resets to 1, so a request that is still high when a SW reset ends
+is never executed. Three flops, cmd_accepted, carry an accepted command to its
+acknowledge. The extra edge after the table write is there because the reset
+reaches the write enable beside the macros and cmd_ack in the spine at
+different times: a reset that stops the write has reached cmd_accepted long
+before the edge that would raise cmd_ack.
+
+AON takes an answer, and withdraws a command, only in state REQ. An answer
+seen in the same cycle as a withdrawal wins. sw_powered and the SW ready level
+are read straight from the second stage of their synchronizers, which have the
+same depth as the answer synchronizers.
 
 A bus command that gets no answer is withdrawn as in release 1.0 (SW stops
-being ready, or 64 hclk cycles pass). It arms ERROR for the next SW access and
-now also sets the sticky STATUS.CMD_LOST. A power-up and a write of 1 to bit
-12 of STATUS clear it.
+being ready, the sequencer leaves ON, or 64 hclk cycles pass). It arms ERROR
+for the next SW access and now also sets the sticky STATUS.CMD_LOST. A power-up
+and a write of 1 to bit 12 of STATUS clear it, and a withdrawal in the cycle of
+that write wins. A configuration command that AON sends by itself is never
+reported. It is sent again once SW is ready. An answer that is already in a
+synchronizer when the sequencer leaves ON is not taken.
+
+The 64-cycle withdrawal serves a request that was high when a SW reset ended,
+which SW ignores. dsp_clk must run whenever PSTATE is UP or ON, as for the
+datapath. If it stops between the execution and the acknowledge, the late
+acknowledge can reach the next request after it starts again. The interface
+states this rule.
 
 Cases
 -----
@@ -94,11 +113,16 @@ executes the command.
      - none
      - withdrawn when SW_READY falls: CMD_LOST, ERROR on the next SW access
    * - after E, before E + 2 (accepted command)
-     - none, because the reset clears the table write, the BIST start and
-       cmd_accepted before they take effect. A configuration is applied at E,
-       is cleared by the reset and is sent again
+     - none, because the reset clears the table write's enable flops, the BIST
+       start and cmd_accepted, all of which have a reset, before they take
+       effect. A configuration is applied at E and cleared by the reset
+     - withdrawn: CMD_LOST and ERROR for a bus command. A configuration is
+       not reported and is sent again
+   * - after E + 2, before E + 3
+     - a table write is done, a BIST start has started the run (which the
+       reset then stops), LOADED has no effect in SW
      - withdrawn: CMD_LOST, ERROR on the next SW access
-   * - after E + 2 (cmd_ack high)
+   * - after E + 3 (cmd_ack high)
      - carried out
      - carried out if an hclk edge samples cmd_ack high, which is certain
        when cmd_ack stays high for an hclk period. Otherwise withdrawn:
@@ -110,21 +134,22 @@ executes the command.
 
 The outcome of a command reported as lost is therefore unknown to firmware,
 and every command that can be lost has the same effect when it is repeated.
+The effect of LOADED is in AON: TW_LOADED is set only by its cmd_ack answer,
+and SW reads that level again after its reset.
 An acknowledge seen by AON is taken ahead of a withdrawal in the same cycle.
 The SW ready synchronizer and the answer synchronizers have the same depth,
 and the reset lowers sw_ready and the answer lines together, so an answer
 sampled before the reset reaches AON no later than the fall of SW_READY.
 
-A dsp_rst_n whose assertion falls within the setup or hold window of edge E + 2
-at the macro can leave the table write and cmd_ack resolved differently. The
-window is the macro's setup and hold time at A_WEN, under 0.3 ns, and it is the
-one residual case. It is stated in the interface.
+A dsp_rst_n asserted near edge E + 2 can meet the macro's hold window at
+A_WEN and leave the word unknown. cmd_accepted is then cleared before edge
+E + 3, so the command is reported lost, never carried out.
 
 Status snapshot
 ===============
 
 Design
-----------
+------
 
 In release 1.0 AON copies the snapshot straight from the status clamps into
 the mirrors at the hclk edge at which its snap_ack synchronizer shows the
@@ -135,7 +160,9 @@ synchronizer.
 In release 1.1 the copy goes to a holding register in AON, snap_hold, and
 reaches the mirrors three hclk edges later (commit), if SW is still powered
 then. snap_age counts the three edges and is cleared whenever SW is not
-powered, which drops the copy. No new copy starts while one is held.
+powered, which drops the copy. No new copy starts while one is held. Both
+registers reset to 0 on hresetn, and the commit reads sw_powered, which is
+formed from the second stages of the synchronizers without a register.
 
 A commit at edge C + 3, where C is the copy edge, needs the fault synchronizer
 to show 0 at C + 3. Its output at C + 3 is the value that its first stage took
@@ -162,21 +189,24 @@ following table.
    * - in the three hclk cycles before C, or at C
      - the copy can be torn and is dropped, the last commit stays
    * - after C, before C + 1
-     - the copy is whole and is dropped (the fault is seen by C + 3)
+     - the copy is whole. It is dropped, unless the first stage resolves to 0
+       at C + 1, and then it is committed
    * - after C + 1
-     - the copy is whole and may be committed at C + 3, or dropped if the
-       fault is seen first
-   * - after C + 3
-     - the copy is committed
+     - the copy is whole and is committed at C + 3, because the fault reaches
+       the synchronizer's output at C + 3 at the earliest
 
 A normal power-down also drops a copy that is not yet committed, and the
-mirrors keep the last commit.
+mirrors keep the last commit. The commit adds 60 ns to the time in which a
+mirror follows SW, which becomes 0.6 us. As before, a pwr_good low pulse must
+be long enough to clear the fault flop, and pwr_good must fall before VDD_SW
+is too low to hold SW's state.
 
 Register change
 ===============
 
-STATUS gains bit 12, CMD_LOST, given in the following table. Every other
-register is unchanged.
+STATUS gains bit 12, CMD_LOST, given in the following table. The ID register
+reads 0x5F0F1101 in release 1.1, so that firmware can tell the releases apart.
+Every other register is unchanged.
 
 =======  ===========  ======  =====  =========================================
 Bits     Field        Access  Reset  Meaning
@@ -201,9 +231,13 @@ fan-in cone changed, and every new register, gets its cone from the patched
 netlist, connected to the existing nets of the routed database. Cells that
 only fed the old cones are removed, and so are removed registers. New flops
 are scan flops and join a chain of their own clock. The new cells are placed in
-their own power region with every start cell fixed, the changed nets are routed
-incrementally, and all four modes (func, swoff, shift and capture) are repaired
-at the slow and fast corners before extraction and the GDS.
+their own power region with every start cell fixed (new AON flops join an
+AON chain on hclk, new SW flops a SW chain), the changed nets are routed
+incrementally, and all four modes (func, swoff, shift and capture, which is
+test_mode 1 with scan_en 0 and both clocks at 40 ns) are repaired at the slow
+and fast corners before extraction and the GDS. The crossing list of the ECO
+replaces the qualified cmd_ok entry by a synchronizer entry for cmd_nak. The
+constraints have no exception on these nets, so they are unchanged.
 
 The ECO has its own sign-off configuration, with the locked limits and a frozen
 table whose start is the final database of release 1.0. It keeps the ports,

@@ -296,7 +296,9 @@ hreadyout = 0 and the second with hreadyout = 1, and hresp = 1 in both. The bus
 never waits on SW that is off, clamped or in reset.
 
 Registers in AON (ID, CTRL, SCALE, POWER, STATUS, the counters and reads of
-BIST) always answer with zero wait states. Writes to TWIDDLE, TWCTRL and BIST
+BIST) always answer with zero wait states. dsp_clk must run whenever PSTATE is
+UP or ON, because SW answers commands on it. A clock stopped there can make the
+answer of a withdrawn command reach the next one. Writes to TWIDDLE, TWCTRL and BIST
 are SW accesses, which are sent to SW as commands on a command channel and
 follow the rules of section 4.
 
@@ -333,7 +335,7 @@ ID is given in the following table.
 =======  ======  ===========  ===========  =====================================
 Bits     Field   Access       Reset        Meaning
 =======  ======  ===========  ===========  =====================================
-[31:0]   ID      R            0x5F0F1001   block identifier
+[31:0]   ID      R            0x5F0F1101   block identifier, 0x5F0F1001 in release 1.0
 =======  ======  ===========  ===========  =====================================
 
 CTRL
@@ -544,7 +546,7 @@ configuration  CTRL or SCALE write, and SW      never
 =============  ===============================  ===================================
 
 The checks of section 4.1 use ENABLE and the RUNNING mirror in AON, which can
-lag SW by up to 0.5 us, so a command can pass them and still be refused. A
+lag SW by up to 0.6 us, so a command can pass them and still be refused. A
 refusal sets STATUS.CMD_REFUSED and arms a failure report. A command that SW
 has not answered within 64 hclk cycles, or when SW stops being ready, is
 withdrawn. It may or may not have taken effect. It sets STATUS.CMD_LOST and arms
@@ -630,7 +632,7 @@ Mirrors
 
 STATUS.RUNNING, the BIST bits of STATUS, the BIST fail map and the three
 counters are copied from SW by a continuous snapshot, so each follows its SW
-value within 0.5 us while SW is powered. The counters are consistent with each
+value within 0.6 us while SW is powered. The counters are consistent with each
 other, because one snapshot carries them all. The status clamps close as soon
 as the sequencer leaves ON, so SW_READY falls then and the mirrors keep the
 last values copied before it.
@@ -686,6 +688,9 @@ in the following table.
    * - STATUS write clearing CMD_REFUSED in the cycle in which a refusal is
        seen
      - CMD_REFUSED stays 1
+   * - STATUS write clearing CMD_LOST in the cycle in which a withdrawal is
+       seen
+     - CMD_LOST stays 1
    * - POWER write during a power change
      - as in section 4.4
    * - SW access while SW is off, powering up, powering down or after a fault
@@ -697,10 +702,9 @@ in the following table.
        arms the failure report of section 4.2
    * - dsp_rst_n while a SW access waits or a command is on the channel
      - the wait ends with ERROR. A command whose answer AON has seen keeps
-       that outcome. Any other command in flight is withdrawn and sets
-       CMD_LOST, whether or not SW carried it out. A reset asserted within
-       0.3 ns of the dsp_clk edge at which a table write reaches the macros
-       can leave that write and its answer resolved differently
+       that outcome. Any other bus command in flight is withdrawn and sets
+       CMD_LOST, whether or not SW carried it out. A configuration command
+       is sent again and not reported
    * - dsp_rst_n during a BIST run
      - the run stops, BIST_BUSY, BIST_DONE and BIST_PASS read 0 and the fail map
        is clear, and TW_LOADED stays 0

@@ -498,7 +498,8 @@ hclk       20 ns (50 MHz)          AON     AHB registers, sequencer, SW status
                                            synchronizers
 =========  ======================  ======  ==============================================
 
-In scan shift both clocks run at 40 ns (25 MHz).
+In scan shift and scan capture both clocks run at 40 ns (25 MHz). Capture is
+test_mode 1 with scan_en 0, and shift is test_mode 1 with scan_en 1.
 
 Crossings
 ---------
