@@ -7,7 +7,6 @@ import argparse
 import os
 import random
 import re
-import subprocess
 import sys
 
 MODE_R4        = 0
@@ -20,8 +19,6 @@ PARITY_LATENCY = 3
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
-RTL  = ["sfft_pkg.sv", "sfft_twiddle_fold.sv", "sfft_align.sv", "sfft_butterfly.sv",
-       "sfft_cmult.sv", "sfft_normalize.sv", "sfft_datapath.sv"]
 
 
 # ============================================================================
@@ -456,56 +453,36 @@ def check(generator, log_text):
     return failures == 0 and len(seen_writes) > 0
 
 
-def build_verilator(width, build_dir):
-    sources = [os.path.join(ROOT, "rtl", name) for name in RTL] + [os.path.join(HERE, "tb_sfft_datapath.sv")]
-    command = ["verilator", "--binary", "--timing", "--assert", "--timescale", "1ns/1ps",
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "tb_sfft_datapath",
-               "-GPRODUCT_W=%d" % width, "-Mdir", build_dir, "-o", "tb_sfft_datapath"] + sources
-    result = subprocess.run(command, capture_output=True, text=True)
-    if result.returncode != 0:
-        print(result.stdout + result.stderr)
-        raise SystemExit("verilator build failed")
-    return os.path.join(build_dir, "tb_sfft_datapath")
-
-
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("action", choices=["generate", "check", "run"])
+    parser.add_argument("action", choices=["generate", "check"])
     parser.add_argument("--width", type=int, default=16, help="PRODUCT_W, 14 to 18")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--passes", type=int, default=60)
     parser.add_argument("--bad-parity", type=float, default=0.03)
-    parser.add_argument("--out", required=True, help="folder for the cycle file, build and log")
+    parser.add_argument("--out", help="folder for the cycle file")
     parser.add_argument("--log", help="simulation log to check")
     args = parser.parse_args()
 
     generator = Generator(args.seed, args.width, args.bad_parity)
     generator.run(args.passes)
-    os.makedirs(args.out, exist_ok=True)
-    cycle_file = os.path.join(args.out, "cycles.hex")
-    with open(cycle_file, "w") as handle:
-        for cycle in generator.cycles:
-            handle.write(cycle.line() + "\n")
 
     if args.action == "generate":
+        if not args.out:
+            parser.error("generate needs --out")
+        os.makedirs(args.out, exist_ok=True)
+        cycle_file = os.path.join(args.out, "cycles.hex")
+        with open(cycle_file, "w") as handle:
+            for cycle in generator.cycles:
+                handle.write(cycle.line() + "\n")
         print("%d cycles in %s" % (len(generator.cycles), cycle_file))
         return 0
-    if args.action == "run":
-        binary = build_verilator(args.width, os.path.join(args.out, "verilator_%d" % args.width))
-        result = subprocess.run([binary, "+cycles=" + cycle_file], capture_output=True, text=True)
-        log_text = result.stdout + result.stderr
-        log_file = os.path.join(args.out, "sim_%d.log" % args.width)
-        with open(log_file, "w") as handle:
-            handle.write(log_text)
-        if result.returncode != 0:
-            print("simulation failed, see %s" % log_file)
-            return 1
-    else:
-        if not args.log:
-            parser.error("check needs --log")
-        with open(args.log) as handle:
-            log_text = handle.read()
-    if re.search(r"assertion failed|\$error|%Error|^ERROR", log_text, re.I | re.M):
+
+    if not args.log:
+        parser.error("check needs --log")
+    with open(args.log) as handle:
+        log_text = handle.read()
+    if re.search(r"assertion failed|\$error|%Error|^ERROR|^FATAL", log_text, re.I | re.M):
         print("assertion failure in the log")
         return 1
     match = re.search(r"^WIDTH (\d+)", log_text, re.M)

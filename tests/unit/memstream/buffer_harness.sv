@@ -68,18 +68,18 @@ module buffer_harness
   function automatic logic [WORD_W-1:0] peek(input int buffer, input int bank, input int address);
     logic [WORD_W-1:0] word;
     case (buffer * BANKS + bank)
-      0:  word = g_bank[0].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      1:  word = g_bank[1].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      2:  word = g_bank[2].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      3:  word = g_bank[3].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      4:  word = g_bank[4].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      5:  word = g_bank[5].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      6:  word = g_bank[6].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      7:  word = g_bank[7].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      8:  word = g_bank[8].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      9:  word = g_bank[9].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      10: word = g_bank[10].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
-      default: word = g_bank[11].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+      0:  word = g_bank[0].u_bank.u_macro.u_array.memory[address];
+      1:  word = g_bank[1].u_bank.u_macro.u_array.memory[address];
+      2:  word = g_bank[2].u_bank.u_macro.u_array.memory[address];
+      3:  word = g_bank[3].u_bank.u_macro.u_array.memory[address];
+      4:  word = g_bank[4].u_bank.u_macro.u_array.memory[address];
+      5:  word = g_bank[5].u_bank.u_macro.u_array.memory[address];
+      6:  word = g_bank[6].u_bank.u_macro.u_array.memory[address];
+      7:  word = g_bank[7].u_bank.u_macro.u_array.memory[address];
+      8:  word = g_bank[8].u_bank.u_macro.u_array.memory[address];
+      9:  word = g_bank[9].u_bank.u_macro.u_array.memory[address];
+      10: word = g_bank[10].u_bank.u_macro.u_array.memory[address];
+      default: word = g_bank[11].u_bank.u_macro.u_array.memory[address];
     endcase
     return word;
   endfunction

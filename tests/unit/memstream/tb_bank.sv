@@ -118,7 +118,7 @@ module tb_bank;
     logic [31:0] old_word;
 
     // Write: register loaded at the first edge, macro written at the second
-    old_word = u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[10'd100];
+    old_word = u_bank.u_macro.u_array.memory[10'd100];
     @(negedge clk);
     bank_wr_en   = 1'b1;
     bank_wr_addr = 10'd100;
@@ -126,12 +126,12 @@ module tb_bank;
     @(posedge clk);
     #1;
     bank_wr_en = 1'b0;
-    if (u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[10'd100] !== old_word) begin
+    if (u_bank.u_macro.u_array.memory[10'd100] !== old_word) begin
       fail("bank written at the edge that loads the write register");
     end
     @(posedge clk);
     #1;
-    if (u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[10'd100] !== 32'h0bad_f00d) begin
+    if (u_bank.u_macro.u_array.memory[10'd100] !== 32'h0bad_f00d) begin
       fail("bank not written at the second edge");
     end
     bank_shadow[100] = 32'h0bad_f00d;

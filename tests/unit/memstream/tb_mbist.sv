@@ -163,9 +163,9 @@ module tb_mbist;
     logic [31:0] stored;
     expected = 32'h5555_5555 ^ {32{address[0]}};
     if (macro_index < BANKS) begin
-      stored = g_bank[0].u_bank.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[address];
+      stored = g_bank[0].u_bank.u_macro.u_array.memory[address];
     end else begin
-      stored = g_table[BANKS].u_table.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[address];
+      stored = g_table[BANKS].u_table.u_macro.u_array.memory[address];
     end
     if (stored !== expected) begin
       fail($sformatf("macro %0d word %0d holds %08h after the march, expected %08h", macro_index, address, stored, expected));

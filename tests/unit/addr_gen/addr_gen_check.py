@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# run_addr_gen.py  Compares the address generator with the model schedule
+# addr_gen_check.py  Address generator log against the model schedule
 # ----------------------------------------------------------------------------
 
 import argparse
 import os
-import subprocess
 import sys
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -13,23 +12,6 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(HERE)))
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 import schedule as sched
-
-SOURCES = ["rtl/sfft_pkg.sv", "rtl/sfft_addr_gen.sv", "tests/unit/addr_gen/tb_addr_gen.sv"]
-
-
-def simulate(build):
-    os.makedirs(build, exist_ok=True)
-    command = ["verilator", "--binary", "--timing", "--assert", "-j", "4",
-               "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "--top-module", "tb_addr_gen",
-               "--Mdir", build, "-o", "tb_addr_gen"]
-    command += [os.path.join(ROOT, source) for source in SOURCES]
-    subprocess.run(command, check=True, stdout=subprocess.DEVNULL)
-    result = subprocess.run([os.path.join(build, "tb_addr_gen")],
-                            capture_output=True, text=True)
-    if result.returncode:
-        print("\n".join(result.stdout.splitlines()[-5:] + result.stderr.splitlines()[-5:]))
-        print("FAIL: simulation exited with status %d" % result.returncode)
-    return result.stdout.splitlines(), result.returncode
 
 
 def parse(lines):
@@ -75,17 +57,10 @@ def compare(cases):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", default=os.path.join(ROOT, "build", "unit", "addr_gen"))
-    parser.add_argument("--log", help="compare a saved simulation log instead")
+    parser.add_argument("log", help="simulation log of tb_addr_gen")
     args = parser.parse_args()
-    if args.log:
-        with open(args.log) as handle:
-            lines = handle.read().splitlines()
-    else:
-        lines, status = simulate(args.build)
-        if status:
-            print("addr_gen unit test FAIL")
-            return 1
+    with open(args.log) as handle:
+        lines = handle.read().splitlines()
     failures = compare(parse(lines))
     print("addr_gen unit test %s" % ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
