@@ -2,16 +2,17 @@
 # sorata_fft.sdc  Constraints of all modes, by clock and interface
 # ------------------------------------------------------------------
 
-# Set by func.sdc, swoff.sdc, shift.sdc or flow.sdc
-if {![info exists sdc_mode] || $sdc_mode ni {func swoff shift flow}} {
-    error "sorata_fft.sdc: set sdc_mode to func, swoff, shift or flow before sourcing"
+# Set by func.sdc, swoff.sdc, shift.sdc, capture.sdc or flow.sdc
+if {![info exists sdc_mode] || $sdc_mode ni {func swoff shift capture flow}} {
+    error "sorata_fft.sdc: set sdc_mode to func, swoff, shift, capture or flow before sourcing"
 }
 
 # ==================================================================
 # Clocks
 # ==================================================================
 
-if {$sdc_mode eq "shift"} {
+# Shift and capture both run from the tester at 25 MHz
+if {$sdc_mode in {shift capture}} {
     set dsp_period  40.0
     set hclk_period 40.0
 } else {
@@ -51,6 +52,10 @@ switch $sdc_mode {
     shift {
         set_case_analysis 1 [get_ports test_mode]
         set_case_analysis 1 [get_ports scan_en]
+    }
+    capture {
+        set_case_analysis 1 [get_ports test_mode]
+        set_case_analysis 0 [get_ports scan_en]
     }
 }
 
@@ -121,9 +126,9 @@ set stream_inputs [get_ports {rx_samp_data* rx_samp_valid rx_tone_ready
 set stream_outputs [get_ports {rx_samp_ready rx_tone_data* rx_tone_valid
                                tx_tone_ready tx_samp_data* tx_samp_valid}]
 
-# The neighbor abuts on the south edge. In shift the tester holds
-# every functional port to its own 10 ns budget.
-if {$sdc_mode eq "shift"} {
+# The neighbor abuts on the south edge. In shift and capture the
+# tester holds every functional port to its own 10 ns budget.
+if {$sdc_mode in {shift capture}} {
     set stream_delay 10.0
 } else {
     set stream_delay 3.8
@@ -183,9 +188,10 @@ set_output_delay {*}$hclk_outside -min 0.0        $hclk_scan_out
 set_input_delay {*}$dsp_outside -max $dsp_scan [get_ports scan_en]
 set_input_delay {*}$dsp_outside -min 0.0       [get_ports scan_en]
 
-# test_mode is static, so only the tester's budget in shift is given.
-# Left without a delay elsewhere, its paths are not timed.
-if {$sdc_mode eq "shift"} {
+# test_mode is static, so only the tester's budget in shift and
+# capture is given. Left without a delay elsewhere, its paths are not
+# timed.
+if {$sdc_mode in {shift capture}} {
     set_input_delay {*}$dsp_outside -max 10.0 [get_ports test_mode]
     set_input_delay {*}$dsp_outside -min 0.0  [get_ports test_mode]
 }

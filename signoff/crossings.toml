@@ -77,6 +77,12 @@ from   = ["pwr_good"]
 to     = ["u_aon.u_power_seq.supply_ok"]
 reason = "The raw fall of pwr_good clears the fault flop through its asynchronous reset, so that a glitch shorter than an hclk period is recorded. The reset is gated by the armed flop alone, so it cannot glitch while pwr_good is high, and it ends with D equal to Q, because the flop is only set again by a power-up request in OFF."
 
+[[crossing]]
+scheme = "other"
+from   = ["dsp_rst_n"]
+modes  = ["capture"]
+reason = "Under test_mode the SW and stream stop resets are dsp_rst_n alone, bypassing both reset synchronizers. The tester changes dsp_rst_n only while the clocks are stopped, and its release is timed as recovery against dsp_clk in this mode."
+
 # ==================================================================
 # Netlist structure
 # ==================================================================

@@ -33,6 +33,10 @@ sdc  = ["constraints/swoff.sdc"]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc  = ["constraints/capture.sdc"]
+
 # ==================================================================
 # Macros
 # ==================================================================
