@@ -15,7 +15,7 @@ TABLE       ?= RM_IHPSG13_1P_1024x32_c2_bm_bist
 
 VIEW_MODES   = func swoff
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-SDC_MODES    = func swoff shift
+SDC_MODES    = func swoff shift capture
 
 # Power state of the UPF that each timing view stands for
 VIEW_STATE_func  = powered
@@ -42,13 +42,15 @@ TIMING_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(H
 SPEF_VIEWS   = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/spef/sorata_fft_$(corner).spef)
 MODE_SDC     = $(foreach mode,$(SDC_MODES),$(HANDOFF)/constraints/$(mode).sdc)
 NETLISTS     = $(HANDOFF)/verilog/sorata_fft.v $(HANDOFF)/verilog/sorata_fft_pg.v
+SCAN_VIEW    = $(HANDOFF)/sorata_fft_scan_chains.txt
 
 HANDOFF_VIEWS = $(HANDOFF)/gds/sorata_fft.gds $(HANDOFF)/lef/sorata_fft.lef $(TIMING_VIEWS) $(NETLISTS) \
-                $(SPEF_VIEWS) $(MODE_SDC) $(HANDOFF)/upf/sorata_fft.upf $(HANDOFF)/sorata_fft_pins.csv
+                $(SPEF_VIEWS) $(MODE_SDC) $(HANDOFF)/upf/sorata_fft.upf $(HANDOFF)/sorata_fft_pins.csv \
+                $(SCAN_VIEW)
 
 VIEW_SESSION = $(LAYPNR) -no_init -no_splash -threads 4 -exit flow/handoff.tcl
 
-.PHONY: handoff handoff-check
+.PHONY: handoff handoff-check scan-view-check
 
 handoff: $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory handoff-check
@@ -93,6 +95,13 @@ $(HANDOFF)/verilog/sorata_fft_pg.v: $(RESULTS)/6_final.odb flow/handoff.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	VIEW=netlist ODB_FILE=$< NETLIST_FILE=$@ $(VIEW_SESSION) > $(HANDOFF_WORK)/netlist.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/netlist.log; rm -f $@; exit 1; }
+
+# Chains traced in the final netlist, with each flop's place in the layout
+$(SCAN_VIEW): $(RESULTS)/6_final.v $(RESULTS)/6_final.def scripts/scan_chains.py scripts/scan_shift.py \
+              scripts/gate_netlist.py
+	mkdir -p $(@D)
+	python3 scripts/scan_chains.py write $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def $(GATE_LEFS) -o $@ \
+	    || { rm -f $@; exit 1; }
 
 $(HANDOFF_WORK)/supplies.txt: $(RESULTS)/6_final.odb flow/handoff.tcl
 	mkdir -p $(@D)
@@ -183,7 +192,7 @@ $(HANDOFF)/constraints/%.sdc: constraints/%.sdc constraints/sorata_fft.sdc $(RES
 # then holds the views to the layout: supply pins and relations of each
 # Liberty, pin order, supply pins and obstructions of the abstract,
 # supply connections of the netlist, and the corner scale of each SPEF.
-handoff-check:
+handoff-check: scan-view-check scan-view-test
 	VIEW=check TECH_LEF=$(TECH_LEF) LEF_FILE=$(HANDOFF)/lef/sorata_fft.lef TIMING_FILES="$(TIMING_VIEWS)" \
 	    openroad -no_init -no_splash -exit flow/handoff.tcl > $(HANDOFF_WORK)/check.log 2>&1 \
 	    || { grep -v STA-1111 $(HANDOFF_WORK)/check.log | tail -20; exit 1; }
@@ -196,3 +205,10 @@ handoff-check:
 	    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
 	        --liberty $(VIEW_STATE_$(mode)) $(HANDOFF)/lib/sorata_fft_$(mode)_$(corner).lib)) \
 	    $(foreach corner,$(VIEW_CORNERS),--spef $(RC_SCALE_$(corner)) $(HANDOFF)/spef/sorata_fft_$(corner).spef)
+
+# The scan view, held to the netlist that is handed off
+scan-view-check: $(SCAN_VIEW) $(HANDOFF)/verilog/sorata_fft.v
+	python3 scripts/scan_chains.py check $(SCAN_VIEW) $(HANDOFF)/verilog/sorata_fft.v \
+	    --def $(RESULTS)/6_final.def $(GATE_LEFS)
+
+include tests/scan/scan_view.mk
