@@ -13,6 +13,8 @@ include tools/tools.mk
 include tools/gate_sim.mk
 include tools/handoff.mk
 include tools/units.mk
+include tools/sram.mk
+include tests/sram/sram.mk
 
 .PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff release drc-extra clean
 
@@ -42,7 +44,7 @@ early: place
 floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.def
 
-ci: tools-present model docs units bench place floorplan-check equivalence early
+ci: tools-present model docs units sram-lockstep sram-lockstep-bad bench place floorplan-check equivalence early
 
 # ==================================================================
 # Full sign-off from a clean build
