@@ -15,6 +15,8 @@ include tools/handoff.mk
 include tools/units.mk
 include tools/sram.mk
 include tests/sram/sram.mk
+include tools/shelf_power.mk
+include tools/eco_bench.mk
 
 .PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff release drc-extra clean
 
