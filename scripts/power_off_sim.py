@@ -66,6 +66,7 @@ def main():
     parser.add_argument("--models", action="append", required=True, help="cell and macro models")
     parser.add_argument("--simulate", required=True, help="command that runs a file list")
     parser.add_argument("--cases", default=str(ROOT / "tests/cases"))
+    parser.add_argument("--id", required=True, help="ID register value of the RTL, in hex")
     parser.add_argument("--out", default="build/checks/power_off")
     arguments = parser.parse_args()
 
@@ -111,7 +112,8 @@ def main():
     file_list.write_text("\n".join(str(Path(source).resolve()) for source in sources) + "\n")
     passed, log = gate_netlist.run_simulation(arguments.simulate.split(), file_list, "power_off_tb", 1,
                                              out / "simulation.log", "POWER OFF PASS",
-                                             [f"+cases={Path(arguments.cases).resolve()}"])
+                                             [f"+cases={Path(arguments.cases).resolve()}",
+                                              f"+id={int(arguments.id, 16):08x}"])
     for line in log.splitlines():
         if line.startswith(("ERROR", "  AON", "SW ", "octant", "rx_tone", "POWER OFF")):
             print(line)
