@@ -14,6 +14,10 @@ SLOW_SPEF     ?=
 FAST_SPEF     ?=
 CHECKS        ?= build/checks
 
+# ID register value of the RTL that the netlist was built from
+ID_SOURCE     ?= rtl/sfft_ahb_regs.sv
+BLOCK_ID      ?= $(shell sed -n "s/.*ID_VALUE = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" $(ID_SOURCE) | tr -d _)
+
 GATE_LEFS = --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
             --lef $(SRAM_VIEWS)/lef/$(BANK).lef \
             --lef $(SRAM_VIEWS)/lef/$(TABLE).lef
@@ -55,7 +59,7 @@ reset-x-check:
 	    --simulate $(GATE_SIM) --out $(CHECKS)/reset_x
 
 power-off-sim:
-	python3 scripts/power_off_sim.py $(FINAL_NETLIST) --def $(FINAL_DEF) $(GATE_LEFS) $(GATE_MODELS) \
+	python3 scripts/power_off_sim.py $(FINAL_NETLIST) --def $(FINAL_DEF) $(GATE_LEFS) $(GATE_MODELS) --id $(BLOCK_ID) \
 	    --simulate $(GATE_SIM) --out $(CHECKS)/power_off
 
 clock-report:
