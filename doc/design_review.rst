@@ -225,3 +225,123 @@ The cases of the second review are given in the following table.
        ERROR on the next access.
      - ``twiddle`` (back-to-back writes), ``resets`` (dsp_rst_n during a
        write)
+
+Review of the release 1.1 ECO
+=============================
+
+The plan of the release 1.1 ECO (Sorata-FFT Release 1.1 ECO Plan) was reviewed
+before it was implemented, independently of its authors and from the
+requirements, this specification, the interface and the plan alone. The review
+worked dsp_rst_n, hresetn, power-down and a supply fault through each cycle of
+the command handshake and of a snapshot copy. Its findings E1 to E14 are given
+in the following table, and the plan, the interface and the specification
+were corrected as stated. ``eco_sweeps`` is the bench run that the ECO's bench
+patch adds (command sweep and snapshot sweep). The ECO sign-off and the
+project's own checks run on the patched layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The reset tree can clear the table write enable beside the macros
+       before edge E + 2 and reach cmd_ack in the spine only after it. With
+       cmd_ack rising at E + 2, a short acknowledge with no table write is
+       then reported as carried out.
+     - serious
+     - cmd_ack rises at E + 3, one edge after the write, so a reset that
+       stops the write has cleared cmd_accepted long before.
+     - ``eco_sweeps`` (sub-cycle reset points; cmd_ack at E + 1 was seen to
+       fail it). Reset skew itself is not simulated.
+   * - E2
+     - With dsp_clk stopped between the execution and the acknowledge, the
+       64-cycle withdrawal lets the late acknowledge answer the next request.
+     - serious
+     - Interface rule: dsp_clk runs whenever PSTATE is UP or ON.
+     - none, the rule is stated in the interface
+   * - E3
+     - The plan gave no reset for snap_hold and snap_age, so the mirrors could
+       hold unknowns in the power-off simulation.
+     - minor
+     - Both reset to 0 on hresetn.
+     - power-off simulation and reset X check on the patched layout
+   * - E4
+     - The snapshot case table was wrong after C + 1, where a whole copy is
+       always committed, and silent on a first stage that resolves to 0.
+     - minor
+     - Table corrected, and the commit rule is stated in terms of the first
+       stage's sample at C + 1.
+     - ``eco_sweeps`` (36 fault points; both a dropped copy and a copy
+       committed after the fault must occur)
+   * - E5
+     - A configuration command that AON sends by itself was listed as
+       setting CMD_LOST.
+     - minor
+     - Only bus commands are reported. A configuration is sent again.
+     - none beyond the existing ``resets`` run
+   * - E6
+     - The plan did not say that an answer and a withdrawal are both taken
+       only in state REQ, that an answer wins a tie, or that an answer already
+       in a synchronizer when the sequencer leaves ON is not taken.
+     - minor
+     - Stated in the plan and the specification.
+     - ``eco_sweeps`` (reset points in the answer window), ``power``
+   * - E7
+     - The reset values of cmd_armed and of SW's request synchronizer were not
+       given, and a request still high after a SW reset could run twice.
+     - minor
+     - cmd_armed resets to 0 and the synchronizer to 1, as in release 1.0.
+     - ``eco_sweeps`` (points before the request), ``resets``
+   * - E8
+     - The ID register was unchanged, so firmware could not tell the releases
+       apart. The priority of a withdrawal over a write clearing CMD_LOST was
+       not given.
+     - minor
+     - ID 0x5F0F1101. A withdrawal in the cycle of the write wins.
+     - every bench run (first access reads the ID). The tie is not tested.
+   * - E9
+     - The true outcome of LOADED after a reset was undefined.
+     - minor
+     - TW_LOADED, in AON, is the effect of LOADED. SW reads it again after
+       its reset.
+     - ``eco_sweeps`` (LOADED points)
+   * - E10
+     - A pwr_good pulse too short to clear the fault flop, or VDD_SW sagging
+       before pwr_good falls, is not covered.
+     - minor
+     - Stated as assumptions of the board, as in release 1.0.
+     - none
+   * - E11
+     - The commit adds 60 ns to the time in which a mirror follows SW.
+     - minor
+     - The interface gives 0.6 us.
+     - none
+   * - E12
+     - The plan repairs a capture mode that the specification did not define.
+     - minor
+     - Capture (test_mode 1, scan_en 0, both clocks at 40 ns) is defined in
+       the specification and is a sign-off mode of both releases.
+     - sign-off slack, sdc and crossings in capture
+   * - E13
+     - The plan did not say which chains new flops join.
+     - minor
+     - New AON flops join an AON chain on hclk, new SW flops a SW chain.
+     - scan shift check and the scan chain view of the patched layout
+   * - E14
+     - The plan did not cover the crossing list, equivalence with the
+       patched RTL or the reruns of the netlist checks.
+     - minor
+     - The ECO has its own crossing list and sign-off configuration, whose
+       equiv check compares with the synthesized patched RTL.
+     - ECO sign-off (crossings, equiv, rtl) and the project's own checks
+
+The sweeps step the reset in thirds of a dsp_clk cycle at four phases of the
+request, but a simulation without delays cannot show a synchronizer's first
+stage resolving late. That part of E1 and E4 rests on the argument in the
+plan. The snapshot sweep can see a mix of two snapshots only in PARITY_COUNT,
+the only counter that changes between snapshots in that run.
