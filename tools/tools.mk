@@ -21,7 +21,7 @@ LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
          OPENROAD_EXE=$(shell command -v $(LAYPNR)) YOSYS_EXE=$(shell command -v yosys) \
          -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: gds equivalence synth layout-start floorplan global-place place cts route eco final placed-picture \
+.PHONY: gds equivalence synth layout-start floorplan global-place place cts route route-eco final placed-picture \
         final-picture check-floorplan eqcheck bench-sim
 
 # ==================================================================
@@ -71,10 +71,10 @@ route:
 # and its result takes the place of 5_route.odb, which the finishing
 # stages read. The flow's run target hides the tool's exit status, so
 # the database it writes last is the test of success.
-eco:
+route-eco:
 	rm -f $(RESULTS)/5_4_eco.odb
 	$(LAYOUT) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	test -f $(RESULTS)/5_4_eco.odb || { echo "eco: no database written, see $(LOGS)/5_4_eco.log"; exit 1; }
+	test -f $(RESULTS)/5_4_eco.odb || { echo "route-eco: no database written, see $(LOGS)/5_4_eco.log"; exit 1; }
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 
 final:
@@ -84,7 +84,7 @@ final:
 gds: place
 	$(LAYOUT) clean_cts cts
 	$(LAYOUT) clean_route route
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory route-eco
 	$(LAYOUT) clean_finish finish
 	$(MAKE) --no-print-directory final-picture
 
