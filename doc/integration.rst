@@ -370,7 +370,29 @@ of which leakage            0.02
 ==========================  ===========
 
 The activity comes from a simulation without cell delays, so glitch power is
-not included. The power of the block with VDD_SW off has not been measured.
+not included.
+
+The power of the block outside the workload was measured on the layout of
+run L5 by ``make shelf-power`` (runs/shelf_power.rst), with activity from
+simulations of the final netlist. It is given at the typical corner in the
+following table, beside the peak window. STATUS is polled once every 16 hclk
+cycles. With VDD_SW off, SW cells and SRAMs are taken to draw nothing.
+
+==================================  ============  ===========  ===========
+State                               VDD_AON (mW)  VDD_SW (mW)  Total (mW)
+==================================  ============  ===========  ===========
+peak workload window (sign-off)     1.35          178          179.0
+powered, idle, clocks running       1.06          14.92        15.98
+VDD_SW off, bus idle                1.05          0            1.05
+VDD_SW off, STATUS polled           1.05          0            1.05
+VDD_SW off, dsp_clk stopped         0.65          0            0.65
+==================================  ============  ===========  ===========
+
+At the slow corner the same states draw 12.86, 0.86, 0.86 and 0.52 mW. Most of
+the shelf power is clock power. Thirteen buffers of the dsp_clk tree lie in the
+AON strip and draw 0.38 mW while dsp_clk runs, so the board saves that by
+stopping dsp_clk to a shelved line. The 197 AON flops on hclk have no clock
+gate and draw 0.42 mW whether or not the bus is used.
 
 The static IR drop limit is 2% at 1.25 times the peak power, which is 1.6%
 (19.2 mV) at the power of the peak window (Sorata-FFT Specification,
@@ -462,9 +484,14 @@ test_mode is static and is held at 1 for the whole test. It forces the clamps
 open, holds pwr_req at 1, disables the supply fault and takes the SW reset
 from dsp_rst_n alone. Both supplies must be on, and dsp_rst_n and hresetn must
 be held at 1 except where a test pattern drives them. scan_en = 1 selects shift
-and also opens the clock gates. Both clocks shift at 40 ns (25 MHz), and the
-scan ports have a quarter of that period as their budget. The SRAMs are not on
-the chains, since the memory BIST tests them.
+and also opens the clock gates, and scan_en = 0 selects capture. Both clocks
+run at 40 ns (25 MHz) in shift and in capture, the scan ports have a quarter of
+that period as their budget, and every other port has 10 ns. Shift and capture
+are both sign-off modes. In capture dsp_rst_n reaches the registers without its
+synchronizers, so the tester must change it only while the clocks are stopped.
+The SRAMs are not on the chains, since the memory BIST tests them. No
+test-pattern generator is installed, so no patterns and no fault coverage are
+delivered.
 
 Scan chains
 -----------
@@ -486,8 +513,13 @@ total                       6,784
 Chain 15 holds the stream stop flops, which are in AON but run on dsp_clk. The
 chains are stitched by location after placement, so their order and lengths
 change from one layout to the next and must be taken from the netlist of the
-same run. The scan shift check shifts a pattern through each chain in a
-simulation without cell delays. The shift mode of run L5 has a setup slack of
+same run. ``make handoff`` writes them as
+``build/handoff/sorata_fft_scan_chains.txt``, traced from the final netlist and
+checked against the netlist that is handed off. It gives the scan enable and,
+for each chain, its scan-in and scan-out port, clock port, edge and length,
+and each flop's instance, cell and place in order from scan-in. The scan shift
+check shifts a pattern through each chain in a simulation without cell
+delays. The shift mode of run L5 has a setup slack of
 3.84 ns at the slow corner (a recovery check of dsp_rst_n) and a hold slack of
 0.103 ns at the fast corner.
 
@@ -549,10 +581,12 @@ verilog/sorata_fft_pg.v             final netlist with the supply ports VDD_SW,
                                     of each cell and macro as in the layout
 spef/sorata_fft_CORNER.spef         parasitics of the routed design at one
                                     corner (section 9.3)
-constraints/MODE.sdc                func, swoff and shift, each complete in
-                                    itself, with the port budgets of section 4.1
+constraints/MODE.sdc                func, swoff, shift and capture, each
+                                    complete in itself, with the port budgets
+                                    of section 4.1
 upf/sorata_fft.upf                  domains SW and AON, supplies, power states
 sorata_fft_pins.csv                 pin order (section 8)
+sorata_fft_scan_chains.txt          scan chains (section 7.2)
 ==================================  ============================================
 
 Before the target ends, the abstract and each Liberty view are read back. Each
@@ -635,45 +669,47 @@ Each timing view is written with the SPEF of its corner.
 Known limitations
 =================
 
-Two limitations of the register interface are known. They are given in the
-following table, each with what firmware must do.
+Release 1.0 has two limitations of the register interface, which release 1.1
+removes (Sorata-FFT Release 1.1 ECO Plan). They are given in the following
+table, each with what firmware must do on release 1.0. Firmware tells the
+releases apart by the ID register (0x5F0F1001 for release 1.0, 0x5F0F1101 for
+release 1.1).
 
 .. list-table::
    :header-rows: 1
    :widths: 30 35 35
 
-   * - Limitation
+   * - Limitation of release 1.0
      - Cause
-     - What firmware must do
+     - What firmware must do on release 1.0
    * - A SW command can be reported as refused although SW carried it out
        (STATUS.CMD_REFUSED set, and ERROR on the next SW access).
      - dsp_rst_n falls just after SW has acknowledged the command. The reset
        clears the acknowledge and the result bit at once, while AON's
-       synchronizer still shows the acknowledge for up to two hclk cycles, so
-       AON reads the cleared result bit as a refusal (Sorata-FFT Interface,
-       section 4.8).
+       synchronizer still shows the acknowledge for up to two hclk cycles.
      - After a dsp_rst_n with a SW command in flight, treat the outcome of
-       that command as unknown. Wait for STATUS.SW_READY, clear CMD_REFUSED,
-       accept one ERROR on the next SW access and repeat the command, or the
-       whole octant load if the reset fell during one. A repeated table write,
-       LOADED or BIST start has the same effect as the first.
-   * - After a supply fault, the status mirrors (RUNNING, the BIST bits, the
-       fail map and the three counters) can hold zeros or a mix of old bits
-       and zeros.
+       that command as unknown and repeat it.
+   * - After a supply fault, the status mirrors can hold zeros or a mix of
+       old bits and zeros.
      - The fault closes the status clamps at once, while AON still copies the
-       snapshot for up to two hclk cycles, until its synchronizer shows the
-       fault.
+       snapshot for up to two hclk cycles.
      - Once STATUS.FAULT is 1, ignore the mirrors until the next power-up
-       clears them. Counts that must survive a fault are taken from the last
-       reads made while PSTATE was ON and FAULT was 0.
+       clears them.
 
-The following checks that concern the integration were not run on L5:
+In release 1.1 a refusal is reported only when SW refused the command, and a
+command whose answer is lost to a reset, a power-down or a fault sets the new
+STATUS.CMD_LOST, so that firmware repeats it. After a fault the mirrors hold
+exactly the last snapshot that reached them whole. Release 1.1 needs dsp_clk
+to run whenever PSTATE is UP or ON (Sorata-FFT Interface, section 3.1).
+
+The following checks that concern the integration were not run:
 
 * The kit's density rules were not checked, and the block carries no metal
-  fill. The kit's extra DRC rules were run once on L5 and found nothing.
-* Scan capture is not a sign-off mode of its own, and no test patterns are
-  delivered.
-* The power of the block with VDD_SW off has not been measured.
+  fill. The kit's extra DRC rules were run once on run L5 and found nothing.
+* No test-pattern generator is installed, so no scan patterns and no fault
+  coverage are delivered. Scan capture is timed, and the chains are shifted
+  in simulation (section 7).
+* Shelf power was measured on the layout of release 1.0 only (section 5).
 
 Sources of the figures
 ======================
