@@ -3,6 +3,9 @@
 # ------------------------------------------------------------------
 
 HANDOFF      = build/handoff
+
+# The layout whose views are written, the standing one unless given
+HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_WORK = build/handoff_work
 
 # Run-time views of the kit, read in place
@@ -58,18 +61,18 @@ handoff: $(HANDOFF_VIEWS)
 
 # The views are made from whatever final layout stands. Running the
 # layout is left to the gds target, since it takes minutes.
-$(RESULTS)/6_final.%:
+$(HANDOFF_RESULTS)/6_final.%:
 	@echo "$@ is missing: run make gds first"; exit 1
 
 # ==================================================================
 # Copies
 # ==================================================================
 
-$(HANDOFF)/gds/sorata_fft.gds: $(RESULTS)/6_final.gds
+$(HANDOFF)/gds/sorata_fft.gds: $(HANDOFF_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/verilog/sorata_fft.v: $(RESULTS)/6_final.v
+$(HANDOFF)/verilog/sorata_fft.v: $(HANDOFF_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -81,29 +84,29 @@ $(HANDOFF)/upf/sorata_fft.upf: upf/sorata_fft.upf
 # Layout views
 # ==================================================================
 
-$(HANDOFF)/lef/sorata_fft.lef: $(RESULTS)/6_final.odb flow/handoff.tcl
+$(HANDOFF)/lef/sorata_fft.lef: $(HANDOFF_RESULTS)/6_final.odb flow/handoff.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	VIEW=abstract ODB_FILE=$< LEF_FILE=$@ $(VIEW_SESSION) > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/abstract.log; rm -f $@; exit 1; }
 
 # West to east in the order of the top module's port list
-$(HANDOFF)/sorata_fft_pins.csv: $(RESULTS)/6_final.def $(HANDOFF)/lef/sorata_fft.lef rtl/sorata_fft.sv scripts/pin_order.py
-	python3 scripts/pin_order.py $(RESULTS)/6_final.def $(HANDOFF)/lef/sorata_fft.lef --top rtl/sorata_fft.sv -o $@ \
+$(HANDOFF)/sorata_fft_pins.csv: $(HANDOFF_RESULTS)/6_final.def $(HANDOFF)/lef/sorata_fft.lef rtl/sorata_fft.sv scripts/pin_order.py
+	python3 scripts/pin_order.py $(HANDOFF_RESULTS)/6_final.def $(HANDOFF)/lef/sorata_fft.lef --top rtl/sorata_fft.sv -o $@ \
 	    || { rm -f $@; exit 1; }
 
-$(HANDOFF)/verilog/sorata_fft_pg.v: $(RESULTS)/6_final.odb flow/handoff.tcl
+$(HANDOFF)/verilog/sorata_fft_pg.v: $(HANDOFF_RESULTS)/6_final.odb flow/handoff.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	VIEW=netlist ODB_FILE=$< NETLIST_FILE=$@ $(VIEW_SESSION) > $(HANDOFF_WORK)/netlist.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/netlist.log; rm -f $@; exit 1; }
 
 # Chains traced in the final netlist, with each flop's place in the layout
-$(SCAN_VIEW): $(RESULTS)/6_final.v $(RESULTS)/6_final.def scripts/scan_chains.py scripts/scan_shift.py \
+$(SCAN_VIEW): $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_RESULTS)/6_final.def scripts/scan_chains.py scripts/scan_shift.py \
               scripts/gate_netlist.py
 	mkdir -p $(@D)
-	python3 scripts/scan_chains.py write $(RESULTS)/6_final.v --def $(RESULTS)/6_final.def $(GATE_LEFS) -o $@ \
+	python3 scripts/scan_chains.py write $(HANDOFF_RESULTS)/6_final.v --def $(HANDOFF_RESULTS)/6_final.def $(GATE_LEFS) -o $@ \
 	    || { rm -f $@; exit 1; }
 
-$(HANDOFF_WORK)/supplies.txt: $(RESULTS)/6_final.odb flow/handoff.tcl
+$(HANDOFF_WORK)/supplies.txt: $(HANDOFF_RESULTS)/6_final.odb flow/handoff.tcl
 	mkdir -p $(@D)
 	VIEW=supplies ODB_FILE=$< SUPPLY_FILE=$@ $(VIEW_SESSION) > $(HANDOFF_WORK)/supplies.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/supplies.log; rm -f $@; exit 1; }
@@ -112,7 +115,7 @@ $(HANDOFF_WORK)/supplies.txt: $(RESULTS)/6_final.odb flow/handoff.tcl
 # Parasitics, one file for each corner
 # ==================================================================
 
-$(HANDOFF_WORK)/nominal.spef: $(RESULTS)/6_final.odb flow/handoff.tcl
+$(HANDOFF_WORK)/nominal.spef: $(HANDOFF_RESULTS)/6_final.odb flow/handoff.tcl
 	mkdir -p $(@D)
 	VIEW=parasitics ODB_FILE=$< RCX_RULES=$(RCX_RULES) SPEF_FILE=$@ $(VIEW_SESSION) > $(HANDOFF_WORK)/parasitics.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/parasitics.log; rm -f $@; exit 1; }
@@ -139,8 +142,8 @@ $(HANDOFF_WORK)/views.sdc: constraints/sorata_fft.sdc
 view_mode   = $(word 1,$(subst _, ,$*))
 view_corner = $(patsubst $(view_mode)_%,%,$*)
 
-$(HANDOFF_WORK)/raw_%.lib: $(RESULTS)/6_final.odb $(SPEF_VIEWS) $(HANDOFF_WORK)/views.sdc flow/handoff.tcl
-	VIEW=timing ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(HANDOFF)/spef/sorata_fft_$(view_corner).spef \
+$(HANDOFF_WORK)/raw_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(SPEF_VIEWS) $(HANDOFF_WORK)/views.sdc flow/handoff.tcl
+	VIEW=timing ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb SPEF_FILE=$(HANDOFF)/spef/sorata_fft_$(view_corner).spef \
 	    LIB_FILES="$(call corner_libs,$(view_corner))" MODE=$(view_mode) VIEW_SDC=$(HANDOFF_WORK)/views.sdc \
 	    LIBRARY_NAME=sorata_fft_$* TIMING_FILE=$@ \
 	    $(VIEW_SESSION) > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
@@ -162,11 +165,11 @@ $(HANDOFF)/lib/sorata_fft_%.lib: $(HANDOFF_WORK)/raw_%.lib $(HANDOFF_WORK)/suppl
 # Port budgets and clamp pins are resolved on the layout at the slow
 # corner, so that the files need nothing but the block's netlist. The
 # resolved file, read back alone, must give the committed file's slack.
-$(HANDOFF)/constraints/%.sdc: constraints/%.sdc constraints/sorata_fft.sdc $(RESULTS)/6_final.odb \
+$(HANDOFF)/constraints/%.sdc: constraints/%.sdc constraints/sorata_fft.sdc $(HANDOFF_RESULTS)/6_final.odb \
                               $(HANDOFF)/spef/sorata_fft_slow_1p08V_125C.spef flow/handoff.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	for view in constraints resolved; do \
-	    VIEW=$$view ODB_FILE=$(RESULTS)/6_final.odb SPEF_FILE=$(HANDOFF)/spef/sorata_fft_slow_1p08V_125C.spef \
+	    VIEW=$$view ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb SPEF_FILE=$(HANDOFF)/spef/sorata_fft_slow_1p08V_125C.spef \
 	        LIB_FILES="$(call corner_libs,slow_1p08V_125C)" MODE_SDC=$< \
 	        RESOLVED_SDC=$(HANDOFF_WORK)/resolved_$*.sdc \
 	        $(VIEW_SESSION) > $(HANDOFF_WORK)/$${view}_$*.log 2>&1 \
@@ -200,7 +203,7 @@ handoff-check: scan-view-check scan-view-test
 	test $$(($$(wc -l < $(HANDOFF)/sorata_fft_pins.csv) - 1)) -eq \
 	     $$(sed -n 's/^Signal pins in the abstract: //p' $(HANDOFF_WORK)/check.log)
 	python3 scripts/check_views.py --supplies $(HANDOFF_WORK)/supplies.txt --upf upf/sorata_fft.upf \
-	    --def $(RESULTS)/6_final.def --lef $(HANDOFF)/lef/sorata_fft.lef --pins $(HANDOFF)/sorata_fft_pins.csv \
+	    --def $(HANDOFF_RESULTS)/6_final.def --lef $(HANDOFF)/lef/sorata_fft.lef --pins $(HANDOFF)/sorata_fft_pins.csv \
 	    --netlist $(HANDOFF)/verilog/sorata_fft_pg.v \
 	    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
 	        --liberty $(VIEW_STATE_$(mode)) $(HANDOFF)/lib/sorata_fft_$(mode)_$(corner).lib)) \
@@ -209,6 +212,6 @@ handoff-check: scan-view-check scan-view-test
 # The scan view, held to the netlist that is handed off
 scan-view-check: $(SCAN_VIEW) $(HANDOFF)/verilog/sorata_fft.v
 	python3 scripts/scan_chains.py check $(SCAN_VIEW) $(HANDOFF)/verilog/sorata_fft.v \
-	    --def $(RESULTS)/6_final.def $(GATE_LEFS)
+	    --def $(HANDOFF_RESULTS)/6_final.def $(GATE_LEFS)
 
 include tests/scan/scan_view.mk
