@@ -9,6 +9,10 @@ CONFIG  := signoff/sorata_fft.toml
 
 .DEFAULT_GOAL := place
 
+# Hand-off views are those of release 1.1, the ECO's layout. Those of
+# release 1.0 are written with HANDOFF_RESULTS=$(RESULTS).
+HANDOFF_RESULTS ?= build/results/ihp-sg13g2/sorata_fft/eco
+
 include tools/tools.mk
 include tools/gate_sim.mk
 include tools/handoff.mk
@@ -17,8 +21,10 @@ include tools/sram.mk
 include tests/sram/sram.mk
 include tools/shelf_power.mk
 include tools/eco_bench.mk
+include tools/eco.mk
 
-.PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff release drc-extra clean
+.PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff release drc-extra clean \
+        eco eco-own-checks eco-release
 
 # ==================================================================
 # Model and documents
@@ -70,6 +76,29 @@ signoff: gds
 # The release bars on the layout that stands, after make signoff
 release:
 	$(SIGNOFF) run $(CONFIG) --release --out build/signoff/release
+
+# ==================================================================
+# Release 1.1: the functional ECO on the layout of release 1.0
+# ==================================================================
+
+ECO_CONFIG := signoff/sorata_fft_eco.toml
+ECO_CHECKS  = build/checks_eco
+
+# Rebuilds release 1.0, applies the ECO to its routed database, and
+# signs off the patched layout with the own checks run on it too
+eco: gds
+	$(MAKE) --no-print-directory eco-build
+	status=0; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	exit $$status
+
+eco-own-checks:
+	$(MAKE) --no-print-directory own-checks RESULTS=$(ECO_RESULTS) CHECKS=$(ECO_CHECKS) \
+	    ID_SOURCE=$(ECO_SRC)/rtl/sfft_ahb_regs.sv
+
+eco-release:
+	$(SIGNOFF) run $(ECO_CONFIG) --release --out build/signoff/eco_release
 
 # The kit's extra DRC rules, which the configuration leaves out above
 # 10,000 cells, once on the layout that stands. It takes over an hour.
