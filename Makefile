@@ -37,7 +37,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 docs:
-	$(PYTHON) scripts/check_docs.py doc/*.rst
+	$(PYTHON) scripts/check_docs.py doc/*.rst eco/*.rst runs/*.rst tb/*.rst tests/unit/README.rst tools/README.rst
 
 # ==================================================================
 # Sign-off groups run at every landing
@@ -52,7 +52,7 @@ early: place
 floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.def
 
-ci: tools-present model docs units sram-lockstep sram-lockstep-bad bench place floorplan-check equivalence early
+ci: tools-present model docs units sram-lockstep sram-lockstep-bad eco-bench bench place floorplan-check equivalence early
 
 # ==================================================================
 # Full sign-off from a clean build
