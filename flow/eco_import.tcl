@@ -59,6 +59,21 @@ global_route -start_incremental
 # Connections that keep dont_touch
 # ==================================================================
 
+# The database keeps a bracket inside a cell or net name escaped, as
+# the netlist reader stores it, while the edit list has the plain form.
+proc eco::db_name {name} {
+    set plain [string map {"\\[" "[" "\\]" "]"} $name]
+    return [string map {"[" "\\[" "]" "\\]"} $plain]
+}
+
+proc eco::find_inst {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        set inst [[ord::get_db_block] findInst [eco::db_name $name]]
+    }
+    return $inst
+}
+
 # A net or cell under dont_touch takes no new connection, so the mark
 # is lifted for the edit and set again after it.
 proc eco::with_touch {objects body} {
@@ -178,7 +193,7 @@ foreach line $edit_lines {
     if {[lindex $line 0] ne "remove_register"} {
         continue
     }
-    set inst [$block findInst [lindex $line 1]]
+    set inst [eco::find_inst [lindex $line 1]]
     if {$inst eq "NULL"} {
         error "eco: register [lindex $line 1] is not in the layout"
     }
@@ -198,7 +213,7 @@ foreach line $edit_lines {
     if {[lindex $line 0] ne "remove"} {
         continue
     }
-    set inst [$block findInst [lindex $line 1]]
+    set inst [eco::find_inst [lindex $line 1]]
     if {$inst eq "NULL"} {
         error "eco: cell [lindex $line 1] is not in the layout"
     }
@@ -314,7 +329,7 @@ foreach line $edit_lines {
         continue
     }
     lassign $line - target_name pin kind source_name source_pin
-    set target [$block findInst $target_name]
+    set target [eco::find_inst $target_name]
     if {$target eq "NULL"} {
         error "eco: no cell $target_name to connect"
     }
@@ -325,7 +340,7 @@ foreach line $edit_lines {
     set target_new [dict exists $new_cells $target_name]
     switch $kind {
         new {
-            set source [$block findInst $source_name]
+            set source [eco::find_inst $source_name]
             if {$source eq "NULL"} {
                 error "eco: no new cell $source_name"
             }
@@ -338,7 +353,7 @@ foreach line $edit_lines {
         }
         pin - port {
             if {$kind eq "pin"} {
-                set source [$block findInst $source_name]
+                set source [eco::find_inst $source_name]
                 if {$source eq "NULL" || [$source findITerm $source_pin] eq "NULL"} {
                     error "eco: no source $source_name/$source_pin"
                 }
@@ -574,7 +589,7 @@ proc eco::hierarchy {iterms} {
 proc eco::fresh_name {prefix kind} {
     set block [ord::get_db_block]
     set k 0
-    while {[$block findInst "$prefix.eco_${kind}_$k"] ne "NULL"} {
+    while {[eco::find_inst "$prefix.eco_${kind}_$k"] ne "NULL"} {
         incr k
     }
     return "$prefix.eco_${kind}_$k"
@@ -1013,6 +1028,26 @@ if {[llength $faults] > 0} {
 # ==================================================================
 
 set rerouted [eco::route_touched $nets_before import]
+
+# New cells and nets take the database's form of their names. Named
+# otherwise, they would not match their own names in the written
+# netlist, and their nets would lose their parasitics at sign-off.
+set renamed 0
+dict for {name inst} $new_cells {
+    set stored [eco::db_name [$inst getName]]
+    if {$stored ne [$inst getName]} {
+        $inst rename $stored
+        incr renamed
+    }
+}
+foreach net [$block getNets] {
+    set stored [eco::db_name [$net getName]]
+    if {![dict exists $nets_before [$net getName]] && $stored ne [$net getName]} {
+        $net rename $stored
+        incr renamed
+    }
+}
+puts "ECO import: $renamed names escaped"
 
 write_db $out_db
 
