@@ -24,7 +24,7 @@ include tools/eco_bench.mk
 include tools/eco.mk
 
 .PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff release drc-extra clean \
-        eco eco-own-checks eco-release
+        eco eco-own-checks eco-release eco-frozen
 
 # ==================================================================
 # Model and documents
@@ -96,6 +96,11 @@ eco: gds
 eco-own-checks:
 	$(MAKE) --no-print-directory own-checks RESULTS=$(ECO_RESULTS) CHECKS=$(ECO_CHECKS) \
 	    ID_SOURCE=$(ECO_SRC)/rtl/sfft_ahb_regs.sv
+
+# The frozen table of the ECO lists each start cell that the ECO
+# removes, written from the ECO's record
+eco-frozen:
+	python3 scripts/eco_frozen.py $(ECO_REPORTS)/eco_record.txt -o signoff/sorata_fft_eco_frozen.toml
 
 eco-release:
 	$(SIGNOFF) run $(ECO_CONFIG) --release --out build/signoff/eco_release

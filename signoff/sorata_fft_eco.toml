@@ -2,7 +2,7 @@
 # sorata_fft_eco.toml  Sign-off of release 1.1, the functional ECO
 # ------------------------------------------------------------------
 
-include  = ["signoff/sorata_fft.limits.toml", "signoff/crossings_eco.toml"]
+include  = ["signoff/sorata_fft.limits.toml", "signoff/crossings_eco.toml", "signoff/sorata_fft_eco_frozen.toml"]
 name     = "sorata_fft_eco"
 design   = "$eco/design.json"
 patience = 3
@@ -79,28 +79,6 @@ reason = "scan flops are swapped after the floorplan and stitched after placemen
 
 [decks]
 extra_rules = false
-
-# ==================================================================
-# Frozen layout of release 1.0
-# ==================================================================
-
-# The ECO starts from the signed-off 1.0 layout and may only add cells
-# and wires. Every start cell keeps its place, except those that the
-# patch takes away:
-#   u_sw.u_cmd_rx.cmd_ok     the register that the patch removes
-#   u_aon.u_clamp_cmd_ok.*   its clamp, which the patch renames to
-#                            u_clamp_cmd_nak and which is made anew
-#   _0*_ and the repair's    gates and buffers that only the old
-#   buffer families          cones used, removed as dead
-# The goals below hold the count of removed cells and keep every
-# other start cell where it was, so the wide patterns excuse nothing
-# but removals.
-[frozen]
-start  = "$base/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_sw.u_cmd_rx.cmd_ok*", "u_aon.u_clamp_cmd_ok.*",
-          "_0*_", "rebuffer*", "max_cap*", "load_slew*", "fanout*"]
-reason = "Each is removed by the patch or left dead by it, as the comment above the table gives."
 
 # ==================================================================
 # ECO targets
