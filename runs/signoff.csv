@@ -16,3 +16,20 @@ sorata_fft,setup_slack_ns,0.938701
 sorata_fft,synth_cells,53009
 sorata_fft,timed_endpoints,66249
 sorata_fft,wire_length_um,5.40221e+06
+sorata_fft_eco,bench_peak_end_ns,430866
+sorata_fft_eco,bench_peak_start_ns,421260
+sorata_fft_eco,bench_symbol_cycles,24586
+sorata_fft_eco,bench_transform_cycles,7260
+sorata_fft_eco,cell_area_um2,954541
+sorata_fft_eco,core_area_um2,8.75579e+06
+sorata_fft_eco,die_area_um2,8.88829e+06
+sorata_fft_eco,excepted_endpoints,4794
+sorata_fft_eco,exceptions,13
+sorata_fft_eco,hold_slack_ns,0.10357
+sorata_fft_eco,max_delays_ns,9.4
+sorata_fft_eco,period_ns,9.4354
+sorata_fft_eco,power_mw,179.206
+sorata_fft_eco,setup_slack_ns,0.942188
+sorata_fft_eco,synth_cells,53113
+sorata_fft_eco,timed_endpoints,67148
+sorata_fft_eco,wire_length_um,5.47037e+06
