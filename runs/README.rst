@@ -13,6 +13,13 @@ the global router's before detailed routing, in edges for L1 and L2 and in
 tracks after. DRC counts the router's violations; the kit's deck passed on L1,
 L4 and L5. L5 is the release candidate, signed off with SIGNOFF PASS. Area is
 the standard-cell area without fill, on a core of 8.75 mm2 in every run.
+L6 and L7 rebuild release 1.0 with the capture mode, whose slack is counted
+from L6 on, and give the same layout as L5. E1 and E2 are the functional ECO of
+release 1.1 on that layout, which routes incrementally with no global-route
+stage of its own. E1 failed sign-off on a naming fault of the ECO stage, and E2
+is release 1.1, signed off with SIGNOFF PASS. Other records: kit_models.rst
+(the SRAM models against the kit's) and shelf_power.rst (power with VDD_SW off
+and idle).
 
 =====  ============  ===========  ==========  ==========  ===========  ==========  =====  ===========  =========================
 Run    Date          Stage        WNS (ns)    TNS (ns)    Hold (ns)    Overflow    DRC    Cell area    Record
@@ -23,4 +30,8 @@ L2     2026-12-25    GDS          +0.478      0           +0.029       2,974    
 L3     2026-12-25    GDS          -0.212      -0.366      +0.072       1           0      0.947 mm2    l3_fenced_registers.rst
 L4     2026-12-25    sign-off     +0.206      0           +0.113       4           0      0.941 mm2    l4_signoff.rst
 L5     2026-12-25    release      +0.939      0           +0.103       0           0      0.948 mm2    l5_release.rst
+L6     2026-12-25    sign-off     +0.939      0           +0.103       0           0      0.948 mm2    eco_release.rst
+E1     2026-12-26    ECO          +0.942      0           +0.104       n/a         0      0.955 mm2    eco_release.rst
+L7     2026-12-26    release 1.0  +0.939      0           +0.103       0           0      0.948 mm2    eco_release.rst
+E2     2026-12-26    release 1.1  +0.942      0           +0.104       n/a         0      0.955 mm2    eco_release.rst
 =====  ============  ===========  ==========  ==========  ===========  ==========  =====  ===========  =========================
