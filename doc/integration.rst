@@ -17,10 +17,14 @@ region AON on VDD_AON. It holds the AHB-Lite registers, the power sequencer,
 the clamps and the stream stop. The behaviour at the ports and registers is
 specified in Sorata-FFT Interface, and the design in Sorata-FFT Specification.
 
-Figures measured on a layout are those of run L5, the release candidate,
-named as in the table of runs. Run L5 passed sign-off and the project's own
-checks. Section 11 lists the file that each figure was read from, so that the
-figures of a later run can replace them.
+Release 1.1 is the layout of release 1.0 with one functional ECO in the
+crossing between SW and AON (Sorata-FFT Release 1.1 ECO Plan). Figures
+measured on a layout are those of run L5, release 1.0, named as in the table
+of runs, except where run E2, release 1.1, is named. Both passed sign-off and
+the project's own checks. The ECO changed no pin, macro, outline or start
+cell's place, so every figure of the outline and the pins holds for both.
+Section 11 lists the file that each figure was read from, so that the figures
+of a later run can replace them.
 
 The outline of run L5 is given in the following table.
 
@@ -34,6 +38,31 @@ macros                      12 two-port and 3 single-port
 placed instances            62,517
 utilization                 51.8%
 ==========================  ============================
+
+The figures that the ECO changed are given in the following table, for run E2
+beside run L5.
+
+==============================================  ==================  ==================
+Figure                                          Run L5 (1.0)        Run E2 (1.1)
+==============================================  ==================  ==================
+placed instances                                62,517              62,698
+utilization                                     51.8%               51.9%
+registers on hclk, on dsp_clk                   197, 6,587          269, 6,590
+scan flops (chain 9, chain 14)                  6,784 (470, 197)    6,859 (473, 269)
+setup slack, func, slow                         +0.939 ns           +0.942 ns
+hold slack, fast                                +0.103 ns           +0.104 ns
+setup slack, shift and capture, slow            +3.841 ns           +3.648 ns
+hresetn recovery (slow), removal (fast)         +8.31, +0.26 ns     +7.70, +0.19 ns
+hclk mean arrival slow, typ, fast               0.707, 0.445,       0.728, 0.459,
+                                                0.299 ns            0.308 ns
+output setup slack, func, slow                  +3.10 ns            +2.94 ns
+power, peak window                              178.95 mW           179.21 mW
+IR drop VDD_SW, VDD_AON, VSS                    0.95, 0.10,         0.95, 0.10,
+                                                1.07%               1.07%
+==============================================  ==================  ==================
+
+The peak window of the workload run moves from 388.8 us to 421.3 us in
+release 1.1, because each command is acknowledged three dsp_clk edges later.
 
 Supplies and power sequencing
 =============================
@@ -714,9 +743,11 @@ The following checks that concern the integration were not run:
 Sources of the figures
 ======================
 
-Every figure of these notes that was measured on a layout comes from run L5.
-The file that each was read from, under ``build/``, is given in the following
-table.
+Every figure of these notes that was measured on a layout comes from run L5,
+except the run E2 column of section 1. The file that each was read from, under
+``build/``, is given in the following table. The figures of run E2 come from
+the same entries of ``signoff/sorata_fft_eco/report.json`` and of
+``checks_eco/``, which ``make eco`` writes.
 
 .. list-table::
    :header-rows: 1
