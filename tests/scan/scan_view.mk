@@ -13,24 +13,24 @@ SCAN_CHECK     = python3 scripts/scan_chains.py check
 # scan input of flop 2 of chain 1 tied to scan_in[2]. Each bad input
 # is compared with its source first, so that an edit which finds
 # nothing to change fails the test.
-scan-view-test: $(SCAN_VIEW) $(RESULTS)/6_final.v scripts/scan_chains.py
+scan-view-test: $(SCAN_VIEW) $(HANDOFF_RESULTS)/6_final.v scripts/scan_chains.py
 	mkdir -p $(SCAN_VIEW_TEST)
-	$(SCAN_CHECK) $(SCAN_VIEW) $(RESULTS)/6_final.v $(GATE_LEFS) > $(SCAN_VIEW_TEST)/good.log \
+	$(SCAN_CHECK) $(SCAN_VIEW) $(HANDOFF_RESULTS)/6_final.v $(GATE_LEFS) > $(SCAN_VIEW_TEST)/good.log \
 	    || { cat $(SCAN_VIEW_TEST)/good.log; exit 1; }
 
 	awk 'NF == 6 && $$1 == "0" && $$2 == "3" { held = $$0; next } \
 	     NF == 6 && $$1 == "0" && $$2 == "4" { $$2 = "3"; print; $$0 = held; $$2 = "4" } { print }' \
 	    $(SCAN_VIEW) > $(SCAN_VIEW_TEST)/swapped.txt
 	! cmp -s $(SCAN_VIEW) $(SCAN_VIEW_TEST)/swapped.txt
-	! $(SCAN_CHECK) $(SCAN_VIEW_TEST)/swapped.txt $(RESULTS)/6_final.v $(GATE_LEFS) > $(SCAN_VIEW_TEST)/swapped.log
+	! $(SCAN_CHECK) $(SCAN_VIEW_TEST)/swapped.txt $(HANDOFF_RESULTS)/6_final.v $(GATE_LEFS) > $(SCAN_VIEW_TEST)/swapped.log
 	grep '^FAIL chain 0 position 3: ' $(SCAN_VIEW_TEST)/swapped.log
 
 	flop=$$(awk 'NF == 6 && $$1 == "1" && $$2 == "2" { print $$3 }' $(SCAN_VIEW)); \
 	test -n "$$flop" && FLOP="$$flop" awk 'BEGIN { name = "\\" ENVIRON["FLOP"] " " } \
 	    index($$0, name) { inside = 1 } \
 	    inside && sub(/\.SCD\([^)]*\)/, ".SCD(scan_in[2])") { inside = 0; done++ } { print } \
-	    END { exit done != 1 }' $(RESULTS)/6_final.v > $(SCAN_VIEW_TEST)/rewired.v
-	! cmp -s $(RESULTS)/6_final.v $(SCAN_VIEW_TEST)/rewired.v
+	    END { exit done != 1 }' $(HANDOFF_RESULTS)/6_final.v > $(SCAN_VIEW_TEST)/rewired.v
+	! cmp -s $(HANDOFF_RESULTS)/6_final.v $(SCAN_VIEW_TEST)/rewired.v
 	! $(SCAN_CHECK) $(SCAN_VIEW) $(SCAN_VIEW_TEST)/rewired.v $(GATE_LEFS) > $(SCAN_VIEW_TEST)/rewired.log
 	grep '^FAIL chain 1 position 2: ' $(SCAN_VIEW_TEST)/rewired.log
 	grep '^FAIL chain 2 position 1: ' $(SCAN_VIEW_TEST)/rewired.log
