@@ -401,27 +401,30 @@ of which leakage            0.02
 The activity comes from a simulation without cell delays, so glitch power is
 not included.
 
-The power of the block outside the workload was measured on the layout of
-run L5 by ``make shelf-power`` (runs/shelf_power.rst), with activity from
-simulations of the final netlist. It is given at the typical corner in the
-following table, beside the peak window. STATUS is polled once every 16 hclk
-cycles. With VDD_SW off, SW cells and SRAMs are taken to draw nothing.
+The power of the block outside the workload was measured on the layouts of
+run L5 and run E2 by ``make shelf-power`` (runs/shelf_power.rst), with
+activity from simulations of the final netlist. It is given at the typical
+corner in the following table, beside the peak window. STATUS is polled once
+every 16 hclk cycles. With VDD_SW off, SW cells and SRAMs are taken to draw
+nothing.
 
-==================================  ============  ===========  ===========
-State                               VDD_AON (mW)  VDD_SW (mW)  Total (mW)
-==================================  ============  ===========  ===========
-peak workload window (sign-off)     1.35          178          179.0
-powered, idle, clocks running       1.06          14.92        15.98
-VDD_SW off, bus idle                1.05          0            1.05
-VDD_SW off, STATUS polled           1.05          0            1.05
-VDD_SW off, dsp_clk stopped         0.65          0            0.65
-==================================  ============  ===========  ===========
+==================================  ============  ===========  ===========  ===========
+State                               VDD_AON (mW)  VDD_SW (mW)  Total (mW)   Total (mW)
+                                    E2            E2           E2 (1.1)     L5 (1.0)
+==================================  ============  ===========  ===========  ===========
+peak workload window (sign-off)     1.57          178          179.2        179.0
+powered, idle, clocks running       1.28          14.94        16.22        15.98
+VDD_SW off, bus idle                1.25          0            1.25         1.05
+VDD_SW off, STATUS polled           1.26          0            1.26         1.05
+VDD_SW off, dsp_clk stopped         0.85          0            0.85         0.65
+==================================  ============  ===========  ===========  ===========
 
-At the slow corner the same states draw 12.86, 0.86, 0.86 and 0.52 mW. Most of
-the shelf power is clock power. Thirteen buffers of the dsp_clk tree lie in the
-AON strip and draw 0.38 mW while dsp_clk runs, so the board saves that by
-stopping dsp_clk to a shelved line. The 197 AON flops on hclk have no clock
-gate and draw 0.42 mW whether or not the bus is used.
+At the slow corner the same states of run E2 draw 13.05, 1.02, 1.02 and
+0.68 mW. Most of the shelf power is clock power. Thirteen buffers of the
+dsp_clk tree lie in the AON strip and draw 0.38 mW while dsp_clk runs, so the
+board saves that by stopping dsp_clk to a shelved line. The AON flops on hclk
+(197 in release 1.0, 269 in release 1.1) have no clock gate and are clocked
+whether or not the bus is used.
 
 The static IR drop limit is 2% at 1.25 times the peak power, which is 1.6%
 (19.2 mV) at the power of the peak window (Sorata-FFT Specification,
@@ -738,7 +741,6 @@ The following checks that concern the integration were not run:
 * No test-pattern generator is installed, so no scan patterns and no fault
   coverage are delivered. Scan capture is timed, and the chains are shifted
   in simulation (section 7).
-* Shelf power was measured on the layout of release 1.0 only (section 5).
 
 Sources of the figures
 ======================

@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. shelf_power.rst  Shelf and idle power of release 1.0
+.. shelf_power.rst  Shelf and idle power of releases 1.0 and 1.1
 .. ---------------------------------------------------------------------------
 
-Shelf and idle power of release 1.0
-===================================
+Shelf and idle power of releases 1.0 and 1.1
+============================================
 
 1. Purpose and method
 ---------------------
@@ -105,6 +105,33 @@ off at typ were::
 With dsp_clk stopped, the remaining 0.65 mW is the hclk tree (0.22 mW) and
 the 197 AON flops on hclk (0.42 mW). The AON strip has no clock gate, so these
 flops are clocked at 50 MHz whether the bus is used or not.
+
+Release 1.1 was measured in the same way on the layout of run E2, from the
+clean clone of commit 2570bb8 after ``make eco`` and ``make handoff``::
+
+    make shelf-power SHELF_RESULTS=build/results/ihp-sg13g2/sorata_fft/eco \
+                     SHELF_SPEF=build/handoff/spef SHELF_OUT=build/checks_eco/shelf_power \
+                     ID_SOURCE=build/eco/src/rtl/sfft_ahb_regs.sv
+
+Its figures are given in the table, in mW.
+
+======  =================  =======  ========  =========  =======  ======  ======
+Corner  State              Leakage  Internal  Switching  VDD_AON  VDD_SW  Total
+======  =================  =======  ========  =========  =======  ======  ======
+typ     off                0.0004   0.882     0.372      1.254    0       1.254
+typ     off, polled        0.0004   0.883     0.375      1.258    0       1.258
+typ     off, no dsp_clk    0.0004   0.708     0.138      0.847    0       0.847
+typ     idle               0.0004   0.888     0.393      1.281    14.94   16.22
+slow    off                0.0018   0.698     0.320      1.019    0       1.019
+slow    off, polled        0.0018   0.698     0.322      1.022    0       1.022
+slow    off, no dsp_clk    0.0019   0.561     0.114      0.677    0       0.677
+slow    idle               0.0019   0.703     0.337      1.042    12.01   13.05
+======  =================  =======  ========  =========  =======  ======  ======
+
+The ECO adds 0.20 mW on VDD_AON with SW off at typ. Its 72 new flops on hclk
+(the snapshot holding register, snap_age, CMD_LOST and the cmd_nak
+synchronizer) are clocked at 50 MHz like the other AON flops, and the holding
+register has no clock gate.
 
 3. Assumptions
 --------------
