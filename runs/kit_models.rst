@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. kit_models.rst  Release 1.0 netlists on the kit's SRAM models
+.. kit_models.rst  Final netlists on the kit's SRAM models
 .. ---------------------------------------------------------------------------
 
-Release 1.0 netlists on the kit's SRAM models
-=============================================
+Final netlists on the kit's SRAM models
+=======================================
 
 1. Purpose
 ----------
@@ -90,10 +90,21 @@ Memory BIST, final         pass                   pass
 BIST fault run             pass                   not run
 =========================  =====================  =====================
 
+The final netlist of release 1.1 (run E2) ran the same way through ``make
+kit-models-gatesim-eco`` in the clean clone where ``make eco`` had built it.
+Its configuration copy, ``build/eco/kit_models.toml``, adds the project's
+array model file for the package of its write record, which the patched bench
+imports, and leaves out the ECO's sweep run with the BIST fault run, since
+both carry a stuck cell and the sweep needs the write record. Its verdict
+was::
+
+    PASS  gatesim      20 of 20 items passed, 572 s
+    SIGNOFF PARTIAL sorata_fft_eco (not signed off): 1 passed; not run: lock, ...
+
 4. Not checked
 --------------
 
 The BIST fault run cannot run on the PDK's models, so the stuck cell is
-checked on the project's models only. Two-port writes to one word at one edge
+checked on the project's models only, and so is the ECO's sweep run. Two-port writes to one word at one edge
 are not compared. Timing of the macros is not part of either run, since both
 run the functional views with no delay.

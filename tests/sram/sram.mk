@@ -7,7 +7,7 @@ KIT_MODELS_OUT   ?= build/signoff/kit_models
 KIT_MODELS_CORES ?= 4
 KIT_MODELS_ARGS  ?=
 
-.PHONY: kit-models-gatesim
+.PHONY: kit-models-gatesim kit-models-gatesim-eco
 
 # ==================================================================
 # Configuration with the kit's models
@@ -44,3 +44,38 @@ build/kit_models.toml: $(CONFIG) build/kit_models.json
 kit-models-gatesim: build/kit_models.toml
 	$(SIGNOFF) run build/kit_models.toml --only gatesim -j $(KIT_MODELS_CORES) $(KIT_MODELS_ARGS) \
 	    --out $(KIT_MODELS_OUT)
+
+# ==================================================================
+# The same on the ECO's layout
+# ==================================================================
+
+# The patched bench reads the write record of the project's array
+# model, which is compiled for its package alone. Its sweep run needs
+# that record, and carries +stuck_cell, so it is left out with the
+# BIST fault run.
+ECO_KIT_OUT    ?= build/signoff/kit_models_eco
+ECO_KIT_CONFIG ?= signoff/sorata_fft_eco.toml
+
+build/eco/kit_models.json: build/eco/design.json
+	python3 -c 'import json, sys; \
+	    design = json.load(open(sys.argv[1])); \
+	    runs = design["bench"]["plusargs"]; \
+	    left = [run for run in runs if "+stuck_cell" not in run.split()]; \
+	    assert len(left) < len(runs), "no run with a stuck cell to leave out"; \
+	    design["bench"]["plusargs"] = left; \
+	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
+
+build/eco/kit_models.toml: $(ECO_KIT_CONFIG) build/eco/kit_models.json
+	python3 -c 'import re, sys; \
+	    text = open(sys.argv[1]).read(); \
+	    kit = "$(KIT_SRAM_MODELS)"; \
+	    text, designs = re.subn(r"(?m)^design *= *\"\$$eco/design.json\"$$", "design   = \"$$eco/kit_models.json\"", text); \
+	    text, models = re.subn(r"model = \[\"\$$eco/src/tb/RM_IHPSG13_(\w+)_1024x32_c2_bm_bist.sv\"[^]]*\]", \
+	        lambda m: "model = [\"%s/RM_IHPSG13_%s_1024x32_c2_bm_bist.v\", \"%s/RM_IHPSG13_%s_core_behavioral_bm_bist%s.v\", \"$$eco/src/tb/sfft_sram_model.sv\"]" \
+	            % (kit, m.group(1), kit, m.group(1), "_ideal" if m.group(1) == "2P" else ""), text); \
+	    assert designs == 1 and models == 2, (designs, models); \
+	    open(sys.argv[2], "w").write(text)' $< $@
+
+kit-models-gatesim-eco: build/eco/kit_models.toml
+	$(SIGNOFF) run build/eco/kit_models.toml --only gatesim -j $(KIT_MODELS_CORES) $(KIT_MODELS_ARGS) \
+	    --out $(ECO_KIT_OUT)
