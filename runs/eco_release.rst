@@ -61,7 +61,9 @@ committed a whole copy after the fault.
 3. Runs
 -------
 
-All three runs were made from clean clones. The runs are given in the table.
+All three builds were made from clean clones, and the release runs in the
+clone of L7 and E2 after their figures had been recorded in runs/signoff.csv.
+The runs are given in the table.
 
 ======  ========  ======================================  ==========================================
 Run     Commit    Command                                 Outcome
@@ -69,6 +71,8 @@ Run     Commit    Command                                 Outcome
 E1      b788115   ``make eco SIGNOFF_ARGS=--record``      SIGNOFF FAIL: parasitics, power and ir
 L7      2570bb8   ``make signoff SIGNOFF_ARGS=--record``  SIGNOFF PASS (29 passed), own checks pass
 E2      2570bb8   ``make eco SIGNOFF_ARGS=--record``      SIGNOFF PASS (30 passed), own checks pass
+L7      cfba242   ``make release``                        SIGNOFF PASS (30 passed, record included)
+E2      cfba242   ``make eco-release``                    SIGNOFF PASS (31 passed, record included)
 ======  ========  ======================================  ==========================================
 
 E1 failed because the import stored the names of new cells and nets with

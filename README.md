@@ -9,51 +9,81 @@ single-port 1024x32 SRAMs. The datapath and all SRAMs are on the switched supply
 VDD_SW, and a strip along the south edge holds the AHB-Lite registers, the power
 sequencer and the output clamps on VDD_AON.
 
+## Release 1.1
+
+Release 1.1 is release 1.0 with one functional ECO in the crossing between SW
+and AON, which removes the two limitations of the register interface that
+release 1.0 documents (doc/eco.rst gives the design, its review findings are
+in doc/design_review.rst). A SW reset can no longer make a carried-out command
+read as refused: SW answers on one of two lines, acknowledges a command one
+edge after its table write, and a command whose answer is lost sets the new
+STATUS.CMD_LOST. A supply fault can no longer tear the status mirrors: each
+snapshot is held in AON and committed three hclk edges after the copy, only
+while no fault has been seen. The ID register reads 0x5F0F1101.
+
+The ECO is kept as eco/rtl.patch and eco/bench.patch, so that the frozen RTL
+and layout scripts still rebuild release 1.0 exactly. `make eco` rebuilds
+release 1.0, applies both patches to a copy under build/eco/, synthesizes it,
+imports the changed logic into the routed database of release 1.0, places the
+new cells with every start cell fixed, routes incrementally, repairs, extracts
+and writes the GDS, then runs the ECO's own sign-off configuration
+(signoff/sorata_fft_eco.toml, with a frozen table from the release 1.0 layout)
+and the project's own checks on the patched layout.
+
+From a clean clone of commit 2570bb8, `make signoff SIGNOFF_ARGS=--record`
+(run L7, release 1.0) ended **SIGNOFF PASS** (29 passed) and `make eco
+SIGNOFF_ARGS=--record` (run E2, release 1.1) ended **SIGNOFF PASS** (30
+passed, frozen and the ECO's targets included), each with the own checks
+passing (scan shift, reset X, power-off simulation, clock report, TopMetal2
+spacing). With their figures recorded, `make release` and `make eco-release`
+(`signoff run --release` on each configuration) both ended SIGNOFF PASS, with
+the record check included. runs/eco_release.rst records all of these. The ECO added 561 cells and removed 380, resized none,
+moved no start cell and rerouted 1,440 nets, against the targets of 1,500,
+400, 50, 0 and 2,000 set before its first run. The block has no spare cells,
+so a metal-only change was not possible.
+
+![Routed layout of run E2, new cells in yellow](runs/layout_e2.png)
+
 ## Release 1.0
 
 Release 1.0 is run L5, built from a clean clone of commit 5c81caf with the RTL
-frozen at commit 5338f16. On it `make signoff SIGNOFF_ARGS=--record` ended
-**SIGNOFF PASS** (29 checks passed, none open), the project's own checks passed
-(scan shift, reset X, power-off simulation, clock report, TopMetal2 spacing),
-and the memory BIST and power-off simulations passed on the final netlist.
-The release run `signoff run signoff/sorata_fft.toml --release` on the same
-layout, from commit ddfdace with its figures recorded, also ended SIGNOFF PASS
-(30 checks passed, record included). The kit's extra DRC rules, which a
-release leaves out at this size, were run once with `make drc-extra` and found
-nothing. runs/l5_release.rst holds the record and the report lines.
-
-![Routed layout of run L5](runs/layout_l5.png)
+frozen at commit 5338f16, and signed off with SIGNOFF PASS with its release run
+passing. It was rebuilt for release 1.1 with scan capture as a fourth sign-off
+mode (runs L6 and L7, the same layout). runs/l5_release.rst holds its record.
 
 ## Targets and measured results
 
 The table gives each target of the requirements against the figure measured
-on run L5 (runs/README.rst lists the runs).
+on run E2, release 1.1 (runs/README.rst lists the runs).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| dsp_clk setup, slow corner | 105.984 MHz, 0.28 ns uncertainty, 5% OCV | +0.939 ns slack | sign-off slack |
-| hold, every corner | 0.05 ns uncertainty | +0.103 ns slack | sign-off slack |
+| dsp_clk setup, slow corner | 105.984 MHz, 0.28 ns uncertainty, 5% OCV | +0.942 ns slack | sign-off slack |
+| hold, every corner | 0.05 ns uncertainty | +0.104 ns slack | sign-off slack |
 | hclk | 50 MHz, asynchronous | met (inside the slack above) | sign-off slack |
-| hresetn release | on an hclk edge, within the bus budget | recovery +8.31 ns, removal +0.26 ns | sign-off slack |
-| scan shift | 25 MHz | met, +3.84 ns in shift at slow | sign-off slack |
+| hresetn release | on an hclk edge, within the bus budget | recovery +7.70 ns, removal +0.19 ns | sign-off slack |
+| scan shift and capture | 25 MHz, tester budgets | met, +3.65 ns in shift and capture at slow | sign-off slack |
 | port budgets | 3.8 ns streams, 10 ns AHB | held by the constraints, sdc check passes | sign-off sdc |
-| modes | func, swoff, shift | all three timed at slow, typical and fast | sign-off corners |
+| modes | func, swoff, shift, capture | all four timed at slow, typical and fast | sign-off corners |
 | bank read to result write | at most 13 cycles | 13 cycles worst, every pass of both profiles | model's schedule check; RTL assertion in every bench run |
 | throughput | one real transform in at most 7,400 cycles | 7,260 cycles a slot | bench, workload |
-| static IR drop, each VDD | 2% at 1.25 times peak power (1.6% at peak) | 0.95% VDD_SW, 0.10% VDD_AON, 1.07% VSS at 179.0 mW | sign-off ir and power |
-| utilization | 52% | 51.8% | clock report |
+| static IR drop, each VDD | 2% at 1.25 times peak power (1.6% at peak) | 0.95% VDD_SW, 0.10% VDD_AON, 1.07% VSS at 179.2 mW | sign-off ir and power |
+| utilization | 52% | 51.9% | sign-off placement |
 | outline | about 1.6:1, long edge south | 3,742.1 x 2,339.8 um core (1.60:1), die 8.89 mm2 | sign-off placement |
-| instances | about 32,000 | 53,009 after synthesis, 62,517 after layout | see below |
+| instances | about 32,000 | 53,113 after synthesis, 62,698 after layout | see below |
 | signal layers | Metal1 to Metal5 | routing check passes with Metal5 as top layer | sign-off routing |
 | DRC and LVS | clean, no waiver | both pass, the kit's extra rules too | sign-off drc, lvs; make drc-extra |
 | power-off simulation | no output or AON register unknown, then bit-exact | passes on the final netlist | own checks |
-| memory BIST on the final netlist | passes, and sees a fault | passes from three random starts and all ones; a stuck cell in each macro is reported | sign-off gatesim, bench |
-| scan chains | full scan, chains within one domain | 16 chains, 6,784 flops, shift passes | own checks |
+| memory BIST on the final netlist | passes, and sees a fault | passes from three random starts and all ones; a stuck cell in each macro is reported; passes on the kit's SRAM models too (runs L5 and E2) | sign-off gatesim, bench; runs/kit_models.rst |
+| scan chains | full scan, chains within one domain | 16 chains, 6,859 flops, shift passes, view handed off | own checks, scan chain view |
 | SRAM clock advance | at least 0.7 ns slow, 0.3 ns fast | at least 0.851 ns slow, 0.371 ns fast | clock report |
+| command outcome after dsp_rst_n | never reported refused when carried out | 0 of 390 sweep points contradict the outcome | bench eco_sweeps |
+| mirrors after a supply fault | the last snapshot copied whole | 0 of 36 fault points torn | bench eco_sweeps |
+| shelf power | measured | 1.25 mW with VDD_SW off, 16.22 mW powered but idle, at typ | runs/shelf_power.rst |
 
-The requirements estimate about 32,000 instances. The block has 53,009 after
-synthesis and 62,517 after layout, with PRODUCT_W already at the lowest value
-of its range. runs/sizing.rst gives the sizing runs and why the estimate does
+The requirements estimate about 32,000 instances. The block has 53,113 after
+synthesis and 62,698 after layout in release 1.1 (53,009 and 62,517 in
+release 1.0), with PRODUCT_W already at the lowest value of its range. runs/sizing.rst gives the sizing runs and why the estimate does
 not hold: the butterfly datapath alone takes about 22,500 instances and the
 four stream converters about 18,000. The count lies within the specification's
 ceiling of 64,000 cells, which the size check holds, and function was neither
@@ -62,7 +92,9 @@ padded nor cut to move it.
 ## Hand-off views
 
 `make handoff` writes the views below into `build/handoff/` from the final
-layout, and then checks them against it. doc/integration.rst describes them.
+layout of release 1.1, the ECO's, after `make eco`, and then checks them
+against it (`HANDOFF_RESULTS=build/results/ihp-sg13g2/sorata_fft/base` gives
+those of release 1.0). doc/integration.rst describes them.
 
 | View | Files |
 |---|---|
@@ -71,45 +103,72 @@ layout, and then checks them against it. doc/integration.rst describes them.
 | Liberty | lib/sorata_fft_MODE_CORNER.lib for the power states func and swoff at slow, typ and fast, with pg_pins and related supplies taken from the layout |
 | Netlist | verilog/sorata_fft.v, and verilog/sorata_fft_pg.v with supply ports |
 | SPEF | spef/sorata_fft_CORNER.spef, one for each corner |
-| SDC | constraints/func.sdc, swoff.sdc and shift.sdc, with the port budgets |
+| SDC | constraints/func.sdc, swoff.sdc, shift.sdc and capture.sdc, with the port budgets |
 | UPF | upf/sorata_fft.upf |
 | Pin order | sorata_fft_pins.csv, generated from the layout |
+| Scan chains | sorata_fft_scan_chains.txt: each chain's scan-in and scan-out port, clock, length and flop order, traced from the final netlist and checked against it |
+
+No test-pattern generator is installed, so no scan patterns and no fault
+coverage are delivered.
 
 ## Closed and open
 
-Closed in this release: the mutant bar (26 of 30, from 24), global-route
-overflow before detailed routing (0, from 4 tracks, and the flow now stops on
-any), hresetn timed as an hclk input with recovery and removal checked, a
-scripted post-route ECO stage in `make gds`, the kit's extra DRC rules run
-once, and the supply-aware hand-off views.
+Closed in release 1.1:
+
+- The two limitations of the register interface, by the ECO (section above).
+  The bench's command and snapshot sweeps fail on the release 1.0 RTL and pass
+  on the patched RTL (`make eco-bench`).
+- Scan capture is a sign-off mode of both configurations, and passes on both.
+- The scan chains are handed off as a view generated from the final layout and
+  checked against its netlist.
+- The project's SRAM models run in lockstep with the kit's functional models
+  in CI (no difference found; a wrong copy of the model fails), and the final
+  netlists' bench runs of both releases passed on the kit's models
+  (runs/kit_models.rst).
+- Shelf and idle power are measured (runs/shelf_power.rst): on run E2,
+  1.25 mW with VDD_SW off and 16.22 mW powered but idle at typ, against
+  179.2 mW at peak (1.05 and 15.98 mW on release 1.0).
+- The unit benches under tests/unit run in CI (`make units`, 41 s) on the
+  project's SRAM models, and all pass.
+- The control mutants that survive (bank 8 guard, beat_valid_q and busy of the
+  receive fill) have reasons in tb/README.rst why no input changes an output.
 
 Open, and weaknesses known:
 
 - The instance count misses the estimate of about 32,000, as stated above.
-- The kit's density rules were not run, and the block has no metal fill.
-- Four mutants of the draw change no output under any input (tb/README.rst).
-- pwr_good's asynchronous fault capture is listed in the crossings as scheme
-  other, which the sign-off command prints as not verified.
-- A command can be reported as refused after a dsp_rst_n in the acknowledge
-  window, and the status mirrors can be torn by a supply fault
-  (doc/integration.rst gives what firmware must do).
-- The ECO stage times all modes and corners in one session, which is sound
-  only while the block has no generated clock.
+- The kit's density rules were not run, and the block has no metal fill. The
+  kit's extra DRC rules were run on run L5, not on run E2.
+- dsp_clk must run whenever PSTATE is UP or ON. If it stops between a
+  command's execution and its acknowledge, the late acknowledge can answer the
+  next request (doc/interface.rst, section 3.1).
+- A synchronizer's first stage resolving late is not simulated, so that part
+  of the ECO rests on the argument in doc/eco.rst. The snapshot sweep sees a
+  mix of two snapshots only in PARITY_COUNT.
+- Legalization placed 172 new cells more than 12 rows from their connections
+  (up to 226.6 um), because the rows around the AON register block and the
+  command receiver are full. Timing is met.
+- pwr_good's asynchronous fault capture and dsp_rst_n in capture are listed in
+  the crossings as scheme other, which the sign-off command prints as not
+  verified.
+- The post-route hold repair of release 1.0 (`route-eco`) and the ECO's repair
+  time all modes and corners in one session, sound only while the block has no
+  generated clock.
 
 ## Repository
 
 | Folder | Content |
 |---|---|
 | rtl/ | SystemVerilog RTL, one module per file, top `sorata_fft` |
-| tb/ | self-checking top-level testbench (eleven runs) and the SRAM models |
+| tb/ | self-checking top-level testbench (eleven runs; twelve with the ECO's bench patch) and the SRAM models |
 | model/ | bit-exact reference model, schedule check, vector generator |
-| tests/ | generated vectors (tests/cases), unit tests, netlist-level testbenches |
-| constraints/ | SDC of the modes func, swoff and shift |
+| tests/ | generated vectors (tests/cases), unit tests, netlist-level testbenches, SRAM lockstep bench, scan view test |
+| constraints/ | SDC of the modes func, swoff, shift and capture |
 | upf/ | power intent |
 | flow/ | floorplan, macro and pin placement, power grid, scan, clock tree and routing hooks |
 | scripts/ | the project's own checks of what sign-off does not measure |
-| signoff/ | sign-off configuration, the specification's limits, crossings |
-| doc/ | specification, interface, review table, integration notes |
+| signoff/ | sign-off configurations of release 1.0 and of the ECO, the specification's limits, crossings, the ECO's frozen table |
+| eco/ | the release 1.1 ECO as an RTL patch and a bench patch |
+| doc/ | specification, interface, ECO plan, review table, integration notes |
 | runs/ | table of runs, run records and layout pictures |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
 
@@ -127,15 +186,21 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's schedule check, the document check, the sign-off groups
-lock, design, bench, coverage and mutants, synthesis and the flow through
-placement with its floorplan check, equivalence of the placed netlist with the
-RTL, and the early sign-off run on the placed design.
+It runs the model's schedule check, the document check, the unit benches, the
+SRAM lockstep bench and its wrong-model check, the ECO's bench sweeps on both
+RTLs, the sign-off groups lock, design, bench, coverage and mutants, synthesis
+and the flow through placement with its floorplan check, equivalence of the
+placed netlist with the RTL, and the early sign-off run on the placed design.
 
-`make signoff` builds from a clean checkout to GDS, runs the whole sign-off and
-then the project's own checks (scan shift, power-off, reset and clock
-simulations and reports, TopMetal2 spacing); `SIGNOFF_ARGS=--record` records
-its figures in runs/signoff.csv. After it, `make release` runs the sign-off
-command's release bars, `make drc-extra` the kit's extra DRC rules (over half an
-hour), and `make handoff` writes the hand-off views. `make gds` stops at GDS,
-and `make cases` generates the vectors again after a change of PRODUCT_W.
+`make signoff` builds release 1.0 from a clean checkout to GDS, runs the whole
+sign-off and then the project's own checks (scan shift, power-off, reset and
+clock simulations and reports, TopMetal2 spacing); `SIGNOFF_ARGS=--record`
+records its figures in runs/signoff.csv. `make eco` does the same for release
+1.1: it rebuilds release 1.0, applies the ECO and signs off the patched
+layout with its own configuration and the own checks. After them, `make
+release` and `make eco-release` run the sign-off command's release bars on
+each, `make handoff` writes the hand-off views of release 1.1, `make
+shelf-power` measures the shelf power of a layout, and `make drc-extra` runs
+the kit's extra DRC rules (over half an hour). `make gds` stops at the GDS of
+release 1.0, and `make cases` generates the vectors again after a change of
+PRODUCT_W.
