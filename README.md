@@ -37,10 +37,12 @@ passed, frozen and the ECO's targets included), each with the own checks
 passing (scan shift, reset X, power-off simulation, clock report, TopMetal2
 spacing). With their figures recorded, `make release` and `make eco-release`
 (`signoff run --release` on each configuration) both ended SIGNOFF PASS, with
-the record check included. runs/eco_release.rst records all of these. The ECO added 561 cells and removed 380, resized none,
-moved no start cell and rerouted 1,440 nets, against the targets of 1,500,
-400, 50, 0 and 2,000 set before its first run. The block has no spare cells,
-so a metal-only change was not possible.
+the record check included. runs/eco_release.rst records all of these.
+
+The ECO added 561 cells and removed 380, resized none, moved no start cell and
+rerouted 1,440 nets, against the targets of 1,500, 400, 50, 0 and 2,000 set
+before its first run. The block has no spare cells, so a metal-only change was
+not possible.
 
 ![Routed layout of run E2, new cells in yellow](runs/layout_e2.png)
 
