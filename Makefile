@@ -24,7 +24,7 @@ include tools/eco_bench.mk
 include tools/eco.mk
 
 .PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff release drc-extra clean \
-        eco eco-own-checks eco-release eco-frozen
+        eco eco-own-checks eco-release eco-frozen eco-drc-extra
 
 # ==================================================================
 # Model and documents
@@ -114,6 +114,15 @@ build/drc_extra.toml: $(CONFIG)
 
 drc-extra: build/drc_extra.toml
 	$(SIGNOFF) run build/drc_extra.toml --only drc --out build/signoff/drc_extra
+
+# The same on the ECO's layout, after make eco
+build/drc_extra_eco.toml: $(ECO_CONFIG)
+	mkdir -p build
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $< > $@
+	grep -q '^extra_rules = true$$' $@
+
+eco-drc-extra: build/drc_extra_eco.toml
+	$(SIGNOFF) run build/drc_extra_eco.toml --only drc --out build/signoff/eco_drc_extra
 
 clean:
 	rm -rf build/*
