@@ -62,7 +62,7 @@ handoff: $(HANDOFF_VIEWS)
 # The views are made from whatever final layout stands. Running the
 # layout is left to the gds target, since it takes minutes.
 $(HANDOFF_RESULTS)/6_final.%:
-	@echo "$@ is missing: run make gds first"; exit 1
+	@echo "$@ is missing: run make eco first, or make gds with HANDOFF_RESULTS=$(RESULTS)"; exit 1
 
 # ==================================================================
 # Copies
