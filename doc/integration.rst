@@ -737,7 +737,8 @@ to run whenever PSTATE is UP or ON (Sorata-FFT Interface, section 3.1).
 The following checks that concern the integration were not run:
 
 * The kit's density rules were not checked, and the block carries no metal
-  fill. The kit's extra DRC rules were run once on run L5 and found nothing.
+  fill. The kit's extra DRC rules were run on runs L5 and E2 and found
+  nothing.
 * No test-pattern generator is installed, so no scan patterns and no fault
   coverage are delivered. Scan capture is timed, and the chains are shifted
   in simulation (section 7).

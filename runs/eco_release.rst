@@ -73,6 +73,7 @@ L7      2570bb8   ``make signoff SIGNOFF_ARGS=--record``  SIGNOFF PASS (29 passe
 E2      2570bb8   ``make eco SIGNOFF_ARGS=--record``      SIGNOFF PASS (30 passed), own checks pass
 L7      cfba242   ``make release``                        SIGNOFF PASS (30 passed, record included)
 E2      cfba242   ``make eco-release``                    SIGNOFF PASS (31 passed, record included)
+E2      6a87d66   ``make eco-drc-extra``                  drc PASS with the kit's extra rules (1,803 s)
 ======  ========  ======================================  ==========================================
 
 E1 failed because the import stored the names of new cells and nets with
@@ -152,7 +153,8 @@ The sign-off command's verdict on E2 was::
 5. Not checked
 --------------
 
-The kit's extra DRC rules and its density rules were not run on E2. A
+The kit's density rules were not run on E2, and the SRAM macros are black
+boxes to the DRC deck. A
 simulation without delays cannot show a synchronizer's first stage resolving
 late, so that part of the plan rests on its argument. dsp_clk stopping between
 a command's execution and its acknowledge is excluded by an interface rule, not

@@ -139,7 +139,8 @@ Open, and weaknesses known:
 
 - The instance count misses the estimate of about 32,000, as stated above.
 - The kit's density rules were not run, and the block has no metal fill. The
-  kit's extra DRC rules were run on run L5, not on run E2.
+  kit's extra DRC rules passed on runs L5 and E2 (`make drc-extra`, `make
+  eco-drc-extra`).
 - dsp_clk must run whenever PSTATE is UP or ON. If it stops between a
   command's execution and its acknowledge, the late acknowledge can answer the
   next request (doc/interface.rst, section 3.1).
