@@ -88,8 +88,11 @@ synthesis and 62,698 after layout in release 1.1 (53,009 and 62,517 in
 release 1.0), with PRODUCT_W already at the lowest value of its range. runs/sizing.rst gives the sizing runs and why the estimate does
 not hold: the butterfly datapath alone takes about 22,500 instances and the
 four stream converters about 18,000. The count lies within the specification's
-ceiling of 64,000 cells, which the size check holds, and function was neither
-padded nor cut to move it.
+ceiling of 64,000 cells, which the size check holds: since the limits set
+size_ratio = 1.0 the check allows 64,000 rather than 96,000, and on the
+netlists of runs L7 and E2 it passed with 49,882 and 50,021 cells, buffers and
+ties aside (`signoff run --only size` on 2026-12-26). Function was neither
+padded nor cut to move the count.
 
 ## Hand-off views
 
