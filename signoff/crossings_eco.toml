@@ -85,7 +85,7 @@ reason = "Under test_mode the SW and stream stop resets are dsp_rst_n alone, byp
 [[allow]]
 what   = "constant_output"
 names  = ["hrdata[20]", "hrdata[21]", "hrdata[22]", "hrdata[23]", "hrdata[29]", "hrdata[31]"]
-reason = "These bits are 0 in the ID value 5F0F1001h and unused in every other register, so every read returns 0 on them."
+reason = "These bits are 0 in the ID value 5F0F1101h of release 1.1 and unused in every other register, so every read returns 0 on them."
 
 [[allow]]
 what   = "unread_input"
