@@ -147,6 +147,10 @@ Open, and weaknesses known:
 - dsp_clk must run whenever PSTATE is UP or ON. If it stops between a
   command's execution and its acknowledge, the late acknowledge can answer the
   next request (doc/interface.rst, section 3.1).
+- Shelf power with VDD_SW off rose by a fifth from release 1.0 to 1.1
+  (1.05 to 1.25 mW at typ), because the 72 AON flops that the ECO added are
+  clocked at all times (AON has no clock gate of its own). Release 2.0 carries
+  1.1's function, so the rise stays and is measured again there.
 - A synchronizer's first stage resolving late is not simulated, so that part
   of the ECO rests on the argument in doc/eco.rst. The snapshot sweep sees a
   mix of two snapshots only in PARITY_COUNT.
