@@ -22,6 +22,7 @@ include tests/sram/sram.mk
 include tools/shelf_power.mk
 include tools/eco_bench.mk
 include tools/eco.mk
+include tools/r20.mk
 
 .PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff release drc-extra clean \
         eco eco-own-checks eco-release eco-frozen eco-drc-extra
