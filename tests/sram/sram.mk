@@ -7,7 +7,7 @@ KIT_MODELS_OUT   ?= build/signoff/kit_models
 KIT_MODELS_CORES ?= 4
 KIT_MODELS_ARGS  ?=
 
-.PHONY: kit-models-gatesim kit-models-gatesim-eco
+.PHONY: kit-models-gatesim
 
 # ==================================================================
 # Configuration with the kit's models
@@ -46,17 +46,23 @@ kit-models-gatesim: build/kit_models.toml
 	    --out $(KIT_MODELS_OUT)
 
 # ==================================================================
-# The same on the ECO's layout
+# The same on the layouts of later releases
 # ==================================================================
 
 # The patched bench reads the write record of the project's array
 # model, which is compiled for its package alone. Its sweep run needs
 # that record, and carries +stuck_cell, so it is left out with the
-# BIST fault run.
-ECO_KIT_OUT    ?= build/signoff/kit_models_eco
-ECO_KIT_CONFIG ?= signoff/sorata_fft_eco.toml
+# BIST fault run. Each later release keeps its sources and design file in a folder of
+# build/ named like the variable of its configuration (eco for 1.1,
+# r20 for 2.0, r21 for 2.1).
+RELEASE_KIT_CONFIG_eco = signoff/sorata_fft_eco.toml
+RELEASE_KIT_CONFIG_r20 = signoff/sorata_fft_r20.toml
+RELEASE_KIT_CONFIG_r21 = signoff/sorata_fft_r21.toml
 
-build/eco/kit_models.json: build/eco/design.json
+# The signoff run reads both copies, so make must not delete them
+.PRECIOUS: build/%/kit_models.json build/%/kit_models.toml
+
+build/%/kit_models.json: build/%/design.json
 	python3 -c 'import json, sys; \
 	    design = json.load(open(sys.argv[1])); \
 	    runs = design["bench"]["plusargs"]; \
@@ -65,17 +71,20 @@ build/eco/kit_models.json: build/eco/design.json
 	    design["bench"]["plusargs"] = left; \
 	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
 
-build/eco/kit_models.toml: $(ECO_KIT_CONFIG) build/eco/kit_models.json
+.SECONDEXPANSION:
+build/%/kit_models.toml: $$(RELEASE_KIT_CONFIG_$$*) build/%/kit_models.json
+	test -n "$(RELEASE_KIT_CONFIG_$*)" || { echo "no configuration for release folder $*"; exit 1; }
 	python3 -c 'import re, sys; \
 	    text = open(sys.argv[1]).read(); \
 	    kit = "$(KIT_SRAM_MODELS)"; \
-	    text, designs = re.subn(r"(?m)^design *= *\"\$$eco/design.json\"$$", "design   = \"$$eco/kit_models.json\"", text); \
-	    text, models = re.subn(r"model = \[\"\$$eco/src/tb/RM_IHPSG13_(\w+)_1024x32_c2_bm_bist.sv\"[^]]*\]", \
-	        lambda m: "model = [\"%s/RM_IHPSG13_%s_1024x32_c2_bm_bist.v\", \"%s/RM_IHPSG13_%s_core_behavioral_bm_bist%s.v\", \"$$eco/src/tb/sfft_sram_model.sv\"]" \
-	            % (kit, m.group(1), kit, m.group(1), "_ideal" if m.group(1) == "2P" else ""), text); \
+	    var = "$*"; \
+	    text, designs = re.subn(r"(?m)^design *= *\"\$$%s/design.json\"$$" % var, "design   = \"$$%s/kit_models.json\"" % var, text); \
+	    text, models = re.subn(r"model = \[\"\$$%s/src/tb/RM_IHPSG13_(\w+)_1024x32_c2_bm_bist.sv\"[^]]*\]" % var, \
+	        lambda m: "model = [\"%s/RM_IHPSG13_%s_1024x32_c2_bm_bist.v\", \"%s/RM_IHPSG13_%s_core_behavioral_bm_bist%s.v\", \"$$%s/src/tb/sfft_sram_model.sv\"]" \
+	            % (kit, m.group(1), kit, m.group(1), "_ideal" if m.group(1) == "2P" else "", var), text); \
 	    assert designs == 1 and models == 2, (designs, models); \
 	    open(sys.argv[2], "w").write(text)' $< $@
 
-kit-models-gatesim-eco: build/eco/kit_models.toml
-	$(SIGNOFF) run build/eco/kit_models.toml --only gatesim -j $(KIT_MODELS_CORES) $(KIT_MODELS_ARGS) \
-	    --out $(ECO_KIT_OUT)
+kit-models-gatesim-%: build/%/kit_models.toml
+	$(SIGNOFF) run build/$*/kit_models.toml --only gatesim -j $(KIT_MODELS_CORES) $(KIT_MODELS_ARGS) \
+	    --out build/signoff/kit_models_$*
