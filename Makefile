@@ -23,9 +23,11 @@ include tools/shelf_power.mk
 include tools/eco_bench.mk
 include tools/eco.mk
 include tools/r20.mk
+include tools/r20_layout.mk
 
 .PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff release drc-extra clean \
-        eco eco-own-checks eco-release eco-frozen eco-drc-extra
+        eco eco-own-checks eco-release eco-frozen eco-drc-extra \
+        r20 r20-build r20-own-checks r20-release r20-drc-extra
 
 # ==================================================================
 # Model and documents
@@ -124,6 +126,45 @@ build/drc_extra_eco.toml: $(ECO_CONFIG)
 
 eco-drc-extra: build/drc_extra_eco.toml
 	$(SIGNOFF) run build/drc_extra_eco.toml --only drc --out build/signoff/eco_drc_extra
+
+# ==================================================================
+# Release 2.0: the base with spare cells
+# ==================================================================
+
+R20_CONFIG := signoff/sorata_fft_r20.toml
+R20_CHECKS  = build/checks_r20
+
+# Its frozen table compares with release 1.0's final layout, which is
+# built first if it is missing. Run after make eco, whose rebuild of
+# release 1.0 clears every layout variant.
+$(RESULTS)/6_final.def:
+	$(MAKE) --no-print-directory gds
+
+r20-build: r20-synth
+	$(MAKE) --no-print-directory r20-gds
+	$(MAKE) --no-print-directory r20-spare-check r20-utilization
+
+r20: $(RESULTS)/6_final.def
+	$(MAKE) --no-print-directory r20-build
+	status=0; \
+	$(SIGNOFF) run $(R20_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory r20-own-checks || status=1; \
+	exit $$status
+
+r20-own-checks:
+	$(MAKE) --no-print-directory own-checks RESULTS=$(R20_RESULTS) CHECKS=$(R20_CHECKS) \
+	    ID_SOURCE=$(R20_SRC)/rtl/sfft_ahb_regs.sv
+
+r20-release:
+	$(SIGNOFF) run $(R20_CONFIG) --release --out build/signoff/r20_release
+
+build/drc_extra_r20.toml: $(R20_CONFIG)
+	mkdir -p build
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $< > $@
+	grep -q '^extra_rules = true$$' $@
+
+r20-drc-extra: build/drc_extra_r20.toml
+	$(SIGNOFF) run build/drc_extra_r20.toml --only drc --out build/signoff/r20_drc_extra
 
 clean:
 	rm -rf build/*
