@@ -345,3 +345,73 @@ request, but a simulation without delays cannot show a synchronizer's first
 stage resolving late. That part of E1 and E4 rests on the argument in the
 plan. The snapshot sweep can see a mix of two snapshots only in PARITY_COUNT,
 the only counter that changes between snapshots in that run.
+
+Review of the plan for releases 2.0 and 2.1
+===========================================
+
+The plan for releases 2.0 and 2.1 (a new base with spare cells and a
+metal-programmable ID revision, and a metal-only ECO on it) was reviewed by
+reading before any work, from the requirements, the plan, the project at
+release 1.1 and the sign-off command's documentation. Its findings S1 to S5 are
+given in the following table, with the fix that the plan took and the run or
+test that covers each. The records of the 2.0 and 2.1 runs give the results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A spare flop off a chain fails the scan checks, one with a tied clock
+       breaks the shift and the scan chain view, and an unclocked AON spare
+       stays unknown in the power-off simulation.
+     - serious
+     - Every spare flop is connected except D (tied) and Q (open but for the
+       chain). Its clock is on a leaf of a clock of its domain, its reset on
+       that domain's reset tree, and its scan pins on a chain of that clock
+       within the domain.
+     - spare check of the 2.0 layout (``make r20-spare-check``, every spare
+       flop walked to a scan output); scan shift, scan chain view and
+       power-off four-state simulation on the 2.0 and 2.1 final netlists
+   * - S2
+     - One tie cell per ID bit cannot be changed in metal, and the layout's
+       tie step regroups shared ties, so a per-bit tie does not survive.
+     - serious
+     - Each revision bit has a tie-high and a tie-low beside its read gate,
+       dont_touch and kept out of the tie step, with Via1 landings on Metal2
+       for both, in the 2.0 flow configuration only.
+     - ID read in every bench run and netlist run of 2.0 (0x5F0F2001) and
+       2.1 (0x5F0F2101); revision check of the 2.0 layout (``make
+       r20-id-check``); the 2.1 record's list of layers changed for the ID
+   * - S3
+     - A metal-only change can add no cell, and under the fanout limit of 8
+       the reset, scan-enable and clamp-enable nets have no room for a new
+       load.
+     - serious
+     - Spare flops are already on their reset trees, and every cluster has a
+       tap buffer with an open output on each reset, scan_en and (in AON) each
+       clamp enable.
+     - 2.1 sign-off electrical and slack with no cell added; the 2.1 record's
+       list of each net tapped
+   * - S4
+     - base_layers holds cells and fill, not wires, so without a layers key a
+       change on TopMetal1 or TopMetal2 would pass the frozen check.
+     - serious
+     - The 2.1 frozen table keeps TopVia1, TopMetal1, TopVia2 and TopMetal2
+       under layers.
+     - 2.1 sign-off frozen
+   * - S5
+     - equiv judges every register of the final netlist and has no key for
+       spare registers, so spares only in the layout fail, and used spares
+       fail if matched by name against unused copies.
+     - serious
+     - The spares are kit cells in the RTL, so the synthesized netlist holds
+       them and the size check counts them. The 2.1 RTL leaves out the spares
+       that its change takes (USED masks), so its reference holds only the
+       unused ones. Both were tried on a trial netlist before the 2.0 layout.
+     - spare trial (runs/spare_trial.rst: unused and used spares pass, two
+       wrong rewirings fail); equiv and rtl in the 2.0 and 2.1 sign-offs

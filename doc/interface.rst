@@ -335,8 +335,20 @@ ID is given in the following table.
 =======  ======  ===========  ===========  =====================================
 Bits     Field   Access       Reset        Meaning
 =======  ======  ===========  ===========  =====================================
-[31:0]   ID      R            0x5F0F1101   block identifier, 0x5F0F1001 in release 1.0
+[31:0]   ID      R            0x5F0F2001   block identifier of the release
 =======  ======  ===========  ===========  =====================================
+
+The ID of each release is given in the following table. Bits [15:8] hold the
+revision, which from release 2.0 on comes from one pair of tie cells per bit,
+so that a metal-only release can change it.
+
+=======  ==========
+Release  ID
+=======  ==========
+1.0      0x5F0F1001
+1.1      0x5F0F1101
+2.0      0x5F0F2001
+=======  ==========
 
 CTRL
 ----

@@ -894,6 +894,78 @@ under the clamps and port buffers of the outputs. The band is about 1,863 um
 long and centred under the spine, so that the wires of the bus, test and power
 pins do not all run along the strip past one corner of it.
 
+Spare cells
+-----------
+
+From release 2.0 the block carries spare cells, so that a later change can be
+made in metal alone. They are kit cells instantiated in the RTL
+(``sfft_spare_cluster``), so synthesis, the equivalence checks and the size
+check all see them. Each domain has one cluster type, whose cells are given in
+the following table.
+
+=====================  ===  ===  =============================================
+Cell                   SW   AON  Connection
+=====================  ===  ===  =============================================
+sg13g2_nand2_1         2    2    inputs tied low, output open
+sg13g2_nor2_1          2    2    inputs tied low, output open
+sg13g2_and2_1          1    1    inputs tied low, output open (a clamp in AON)
+sg13g2_xor2_1          1    1    inputs tied low, output open
+sg13g2_mux2_1          1    1    inputs tied low, output open
+sg13g2_a21oi_1         1    1    inputs tied low, output open
+sg13g2_o21ai_1         1    1    inputs tied low, output open
+sg13g2_inv_1, inv_4    2    2    input tied low, output open
+sg13g2_buf_1, buf_4    2    2    input tied low, output open
+sg13g2_dlygate4sd3_1   1    1    input tied low, output open (hold repair)
+scan flop, dsp_clk     3    2    D tied low, clock, reset and scan connected
+scan flop, hclk        0    2    D tied low, clock, reset and scan connected
+sg13g2_buf_2 taps      2    6    input on a reset, scan_en or clamp enable
+=====================  ===  ===  =============================================
+
+The scan flops are sg13g2_sdfrbpq_1 and sg13g2_sdfrbpq_2, the two kinds that
+the block uses, and enter the netlist as their non-scan twins like every other
+flop. A spare flop's clock pin is on a leaf of the clock tree of dsp_clk (SW,
+ungated) or of hclk or dsp_clk (AON), its reset pin on the reset tree that the
+domain's flops of that clock use, and its scan pins on a chain of that clock
+within the domain. Its Q drives only the next scan input. The kit's fanout
+limit of 8 leaves no room for a new load on a reset, scan_en or clamp enable
+net, so each cluster has a tap buffer on each of them, whose open output can
+take up to eight new loads.
+
+The clusters are placed before global placement by one rule. Each
+standard-cell region of a domain (the AON strip, the spine, and the west and
+east halves of rib A and rib B, where east rib B reaches down into the free
+slot of row 2) is cut into the fewest equal rectangles no larger than
+300 x 300 um, and one cluster of the region's domain stands at the centre of
+each. Every placed logic cell therefore lies within 300 um (Manhattan) of a
+cluster of its own domain. No cluster is placed for a known change. The
+clusters of each region are given in the following table.
+
+===========================  ========  ========
+Region                       Domain    Clusters
+===========================  ========  ========
+spine                        SW        24
+rib A, west and east         SW        5 and 5
+rib B, west                  SW        5
+rib B, east with row 2 slot  SW        15
+AON strip                    AON       13
+===========================  ========  ========
+
+Every spare cell is fixed and dont_touch through repair, the tie step and
+fill. It lies in its region's power domain and on that region's supply, within
+the UPF elements ``u_sw`` or ``u_aon`` of its domain. Gate inputs share the
+layout's tie cells, up to eight loads a tie.
+
+The AON strip keeps room for its spares and for later change. During global
+placement the part of the strip under the spine is held to a cell density of
+40%, so that the rows around the AHB registers and the command receiver are
+not filled.
+
+The eight bits of the ID revision field each have a tie-high and a tie-low
+cell beside the read gate of that bit, fixed, dont_touch and left out of the
+tie step's sharing. The driving tie is reached from Metal2 through Via1, and
+the open tie has its own Via1 and a Metal2 stub 1.92 um away, so that a bit is
+set by a change of Metal2 alone.
+
 Power grid and layers
 ---------------------
 
