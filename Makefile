@@ -9,9 +9,9 @@ CONFIG  := signoff/sorata_fft.toml
 
 .DEFAULT_GOAL := place
 
-# Hand-off views are those of release 1.1, the ECO's layout. Those of
-# release 1.0 are written with HANDOFF_RESULTS=$(RESULTS).
-HANDOFF_RESULTS ?= build/results/ihp-sg13g2/sorata_fft/eco
+# Hand-off views are those of release 2.0. Those of releases 1.1 and
+# 1.0 are written with HANDOFF_RESULTS set to their results folder.
+HANDOFF_RESULTS ?= build/results/ihp-sg13g2/sorata_fft/r20
 
 include tools/tools.mk
 include tools/gate_sim.mk

@@ -23,8 +23,10 @@ measured on a layout are those of run L5, release 1.0, named as in the table
 of runs, except where run E2, release 1.1, is named. Both passed sign-off and
 the project's own checks. The ECO changed no pin, macro, outline or start
 cell's place, so every figure of the outline and the pins holds for both.
-Section 11 lists the file that each figure was read from, so that the figures
-of a later run can replace them.
+Section 12 lists the file that each figure was read from, so that the figures
+of a later run can replace them. Release 2.0 (run R1) is a new layout with
+spare cells, whose figures are given in runs/r20_release.rst and in the
+section on releases and spare cells.
 
 The outline of run L5 is given in the following table.
 
@@ -487,7 +489,7 @@ A supply fault sets STATUS.FAULT, clears POWER.ON and takes the sequencer to
 FAULT (5) and, once pwr_good has been seen at 0, to OFF (0). Firmware recovers
 with the whole power-up of section 6.1, since the octant is lost. The frames in
 flight are lost too. The status mirrors read after a fault are not reliable
-(section 10).
+(section 11).
 
 Memory BIST
 -----------
@@ -698,6 +700,37 @@ fast    0.88
 
 Each timing view is written with the SPEF of its corner.
 
+Releases and spare cells
+========================
+
+Firmware tells the releases apart by the ID register, whose values are given
+in the following table. Bits [15:8] are the revision.
+
+=======  ==========  ====================================================
+Release  ID          Change
+=======  ==========  ====================================================
+1.0      0x5F0F1001  first release
+1.1      0x5F0F1101  functional ECO of the command and snapshot crossing
+2.0      0x5F0F2001  new layout with spare cells, function of 1.1
+=======  ==========  ====================================================
+
+Release 2.0 is a drop-in for 1.0 and 1.1: its ports, pins, pin order and
+outline are release 1.0's, and its sign-off checks them against release 1.0's
+final layout. It carries spare cells so that a later change can be made in
+metal alone (Sorata-FFT Specification, Floorplan). 54 clusters in SW and 13 in
+the AON strip sit on a grid of at most 300 um, so that every logic cell lies
+within 300 um of a cluster of its own domain. Each holds scan flops on the
+domain's clocks and resets and on its scan chains, simple gates with tied
+inputs, buffers, inverters, a delay cell and tap buffers on the reset,
+scan-enable and clamp-enable nets. Each bit of the ID revision has a tie-high
+and a tie-low cell, so that a change of Metal2 sets it.
+
+The spares are part of the hand-off netlist and of the scan chains (7,073 scan
+flops in release 2.0, 214 of them spares). They draw 1.00 mW of clock power at
+typ when the clocks run, and the AON clock trees that reach them along the
+strip raise the power with VDD_SW off from 1.25 to 1.82 mW at typ (run R1,
+runs/r20_release.rst).
+
 Known limitations
 =================
 
@@ -731,13 +764,14 @@ release 1.1).
 In release 1.1 a refusal is reported only when SW refused the command, and a
 command whose answer is lost to a reset, a power-down or a fault sets the new
 STATUS.CMD_LOST, so that firmware repeats it. After a fault the mirrors hold
-exactly the last snapshot that reached them whole. Release 1.1 needs dsp_clk
-to run whenever PSTATE is UP or ON (Sorata-FFT Interface, section 3.1).
+exactly the last snapshot that reached them whole. Releases 1.1 and 2.0 need
+dsp_clk to run whenever PSTATE is UP or ON (Sorata-FFT Interface, section
+3.1).
 
 The following checks that concern the integration were not run:
 
 * The kit's density rules were not checked, and the block carries no metal
-  fill. The kit's extra DRC rules were run on runs L5 and E2 and found
+  fill. The kit's extra DRC rules were run on runs L5, E2 and R1 and found
   nothing.
 * No test-pattern generator is installed, so no scan patterns and no fault
   coverage are delivered. Scan capture is timed, and the chains are shifted

@@ -17,7 +17,9 @@ L6 and L7 rebuild release 1.0 with the capture mode, whose slack is counted
 from L6 on, and give the same layout as L5. E1 and E2 are the functional ECO of
 release 1.1 on that layout, which routes incrementally with no global-route
 stage of its own. E1 failed sign-off on a naming fault of the ECO stage, and E2
-is release 1.1, signed off with SIGNOFF PASS. Other records: kit_models.rst
+is release 1.1, signed off with SIGNOFF PASS. P1 is the trial of spare cells
+under the equivalence checks on a synthesized netlist, and R1 is release 2.0,
+a new layout with spare cells, signed off with SIGNOFF PASS. Other records: kit_models.rst
 (the SRAM models against the kit's) and shelf_power.rst (power with VDD_SW off
 and idle).
 
@@ -34,4 +36,6 @@ L6     2026-12-25    sign-off     +0.939      0           +0.103       0        
 E1     2026-12-26    ECO          +0.942      0           +0.104       n/a         0      0.955 mm2    eco_release.rst
 L7     2026-12-26    release 1.0  +0.939      0           +0.103       0           0      0.948 mm2    eco_release.rst
 E2     2026-12-26    release 1.1  +0.942      0           +0.104       n/a         0      0.955 mm2    eco_release.rst
+P1     2026-12-26    trial        n/a         n/a         n/a          n/a         n/a    n/a          spare_trial.rst
+R1     2026-12-26    release 2.0  +0.452      0           +0.118       0           0      0.983 mm2    r20_release.rst
 =====  ============  ===========  ==========  ==========  ===========  ==========  =====  ===========  =========================

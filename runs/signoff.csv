@@ -33,3 +33,20 @@ sorata_fft_eco,setup_slack_ns,0.942188
 sorata_fft_eco,synth_cells,53113
 sorata_fft_eco,timed_endpoints,67148
 sorata_fft_eco,wire_length_um,5.47037e+06
+sorata_fft_r20,bench_peak_end_ns,430866
+sorata_fft_r20,bench_peak_start_ns,421260
+sorata_fft_r20,bench_symbol_cycles,24586
+sorata_fft_r20,bench_transform_cycles,7260
+sorata_fft_r20,cell_area_um2,983147
+sorata_fft_r20,core_area_um2,8.75579e+06
+sorata_fft_r20,die_area_um2,8.88829e+06
+sorata_fft_r20,excepted_endpoints,5814
+sorata_fft_r20,exceptions,13
+sorata_fft_r20,hold_slack_ns,0.118537
+sorata_fft_r20,max_delays_ns,9.4
+sorata_fft_r20,period_ns,9.4354
+sorata_fft_r20,power_mw,180.816
+sorata_fft_r20,setup_slack_ns,0.45236
+sorata_fft_r20,synth_cells,54854
+sorata_fft_r20,timed_endpoints,68994
+sorata_fft_r20,wire_length_um,5.57093e+06

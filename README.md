@@ -9,6 +9,37 @@ single-port 1024x32 SRAMs. The datapath and all SRAMs are on the switched supply
 VDD_SW, and a strip along the south edge holds the AHB-Lite registers, the power
 sequencer and the output clamps on VDD_AON.
 
+## Release 2.0
+
+Release 2.0 has the function of release 1.1 and a new layout with spare cells,
+so that a later change can be made in metal alone. 54 clusters in SW and 13 in
+the AON strip, placed by one grid rule, hold scan flops of each clock of their
+domain, simple gates, buffers and inverters in two strengths, a delay cell and
+tap buffers on the reset, scan-enable and clamp-enable nets (Sorata-FFT
+Specification, Floorplan). Each bit of the ID register's revision field has a
+tie-high and a tie-low cell beside its read gate, reachable by a change of
+Metal2, and the ID reads 0x5F0F2001. Ports, pins, pin order and outline are
+those of release 1.0, which the 2.0 sign-off checks with a frozen table.
+
+The sources are made by r20/rtl.patch and r20/bench.patch on top of the 1.1
+patches, and the layout by its own flow configuration (flow/r20/), so that the
+frozen RTL and scripts of release 1.0 stay as they are. `make r20` builds
+release 1.0 if its layout is missing, then the 2.0 sources, netlist and layout,
+and runs signoff/sorata_fft_r20.toml and the own checks on it. Run it after
+`make eco`, whose rebuild of release 1.0 clears every layout variant.
+
+From a clean clone of commit 5f0b502, `make r20 SIGNOFF_ARGS=--record` (run
+R1) ended **SIGNOFF PASS** (30 passed, frozen included), with the own checks
+passing (scan shift, reset X, power-off simulation, clock report, TopMetal2
+spacing), and `make r20-release` (`signoff run --release`) ended SIGNOFF PASS (31
+passed, the record check included).
+runs/r20_release.rst records R1 with its spare figures. R1 has +0.452 ns of
+setup slack and +0.118 ns of hold slack, 64,502 instances and 180.8 mW at peak.
+The spares cost 1.00 mW of clock power at typ, and the longer AON clock trees
+raise shelf power with VDD_SW off from 1.25 to 1.82 mW.
+
+![Routed layout of run R1, spare clusters in yellow](runs/layout_r20.png)
+
 ## Release 1.1
 
 Release 1.1 is release 1.0 with one functional ECO in the crossing between SW
@@ -56,50 +87,54 @@ mode (runs L6 and L7, the same layout). runs/l5_release.rst holds its record.
 ## Targets and measured results
 
 The table gives each target of the requirements against the figure measured
-on run E2, release 1.1 (runs/README.rst lists the runs).
+on run R1, release 2.0 (runs/README.rst lists the runs).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| dsp_clk setup, slow corner | 105.984 MHz, 0.28 ns uncertainty, 5% OCV | +0.942 ns slack | sign-off slack |
-| hold, every corner | 0.05 ns uncertainty | +0.104 ns slack | sign-off slack |
+| dsp_clk setup, slow corner | 105.984 MHz, 0.28 ns uncertainty, 5% OCV | +0.452 ns slack | sign-off slack |
+| hold, every corner | 0.05 ns uncertainty | +0.118 ns slack | sign-off slack |
 | hclk | 50 MHz, asynchronous | met (inside the slack above) | sign-off slack |
-| hresetn release | on an hclk edge, within the bus budget | recovery +7.70 ns, removal +0.19 ns | sign-off slack |
-| scan shift and capture | 25 MHz, tester budgets | met, +3.65 ns in shift and capture at slow | sign-off slack |
+| hresetn release | on an hclk edge, within the bus budget | recovery +6.71 ns, removal +0.18 ns | sign-off slack |
+| scan shift and capture | 25 MHz, tester budgets | met, +0.94 ns in shift and capture at slow (a spare tap's open output under the dsp_rst_n bound) | sign-off slack |
 | port budgets | 3.8 ns streams, 10 ns AHB | held by the constraints, sdc check passes | sign-off sdc |
 | modes | func, swoff, shift, capture | all four timed at slow, typical and fast | sign-off corners |
 | bank read to result write | at most 13 cycles | 13 cycles worst, every pass of both profiles | model's schedule check; RTL assertion in every bench run |
 | throughput | one real transform in at most 7,400 cycles | 7,260 cycles a slot | bench, workload |
-| static IR drop, each VDD | 2% at 1.25 times peak power (1.6% at peak) | 0.95% VDD_SW, 0.10% VDD_AON, 1.07% VSS at 179.2 mW | sign-off ir and power |
-| utilization | 52% | 51.9% | sign-off placement |
+| static IR drop, each VDD | 2% at 1.25 times peak power (1.6% at peak) | 0.93% VDD_SW, 0.11% VDD_AON, 1.07% VSS at 180.8 mW | sign-off ir and power |
+| utilization | 52% | 52.2% | sign-off placement |
 | outline | about 1.6:1, long edge south | 3,742.1 x 2,339.8 um core (1.60:1), die 8.89 mm2 | sign-off placement |
-| instances | about 32,000 | 53,113 after synthesis, 62,698 after layout | see below |
+| instances | about 32,000 | 54,854 after synthesis, 64,502 after layout | see below |
 | signal layers | Metal1 to Metal5 | routing check passes with Metal5 as top layer | sign-off routing |
 | DRC and LVS | clean, no waiver | both pass, the kit's extra rules too | sign-off drc, lvs; make drc-extra |
 | power-off simulation | no output or AON register unknown, then bit-exact | passes on the final netlist | own checks |
-| memory BIST on the final netlist | passes, and sees a fault | passes from three random starts and all ones; a stuck cell in each macro is reported; passes on the kit's SRAM models too (runs L5 and E2) | sign-off gatesim, bench; runs/kit_models.rst |
-| scan chains | full scan, chains within one domain | 16 chains, 6,859 flops, shift passes, view handed off | own checks, scan chain view |
-| SRAM clock advance | at least 0.7 ns slow, 0.3 ns fast | at least 0.851 ns slow, 0.371 ns fast | clock report |
+| memory BIST on the final netlist | passes, and sees a fault | passes from three random starts and all ones; a stuck cell in each macro is reported; passes on the kit's SRAM models too (runs L5, E2 and R1) | sign-off gatesim, bench; runs/kit_models.rst |
+| scan chains | full scan, chains within one domain | 16 chains, 7,073 flops (214 spares), shift passes, view handed off | own checks, scan chain view |
+| SRAM clock advance | at least 0.7 ns slow, 0.3 ns fast | at least 0.763 ns slow, 0.334 ns fast | clock report |
 | command outcome after dsp_rst_n | never reported refused when carried out | 0 of 390 sweep points contradict the outcome | bench eco_sweeps |
 | mirrors after a supply fault | the last snapshot copied whole | 0 of 36 fault points torn | bench eco_sweeps |
-| shelf power | measured | 1.25 mW with VDD_SW off, 16.22 mW powered but idle, at typ | runs/shelf_power.rst |
+| shelf power | measured | 1.82 mW with VDD_SW off, 18.05 mW powered but idle, at typ | runs/r20_release.rst |
 
-The requirements estimate about 32,000 instances. The block has 53,113 after
-synthesis and 62,698 after layout in release 1.1 (53,009 and 62,517 in
-release 1.0), with PRODUCT_W already at the lowest value of its range. runs/sizing.rst gives the sizing runs and why the estimate does
-not hold: the butterfly datapath alone takes about 22,500 instances and the
-four stream converters about 18,000. The count lies within the specification's
+The requirements estimate about 32,000 instances. The block has 54,854 after
+synthesis and 64,502 after layout in release 2.0, of which 1,338 are spare
+cells and 16 revision ties (53,113 and 62,698 in release 1.1, 53,009 and
+62,517 in release 1.0), with PRODUCT_W already at the lowest value of its
+range. runs/sizing.rst gives the sizing runs and why the estimate does not
+hold: the butterfly datapath alone takes about 22,500 instances and the four
+stream converters about 18,000. The count lies within the specification's
 ceiling of 64,000 cells, which the size check holds: since the limits set
-size_ratio = 1.0 the check allows 64,000 rather than 96,000, and on the
-netlists of runs L7 and E2 it passed with 49,882 and 50,021 cells, buffers and
-ties aside (`signoff run --only size` on 2026-12-26). Function was neither
-padded nor cut to move the count.
+size_ratio = 1.0 the check allows 64,000 rather than 96,000. On the netlists
+of runs L7 and E2 it passed with 49,882 and 50,021 cells, buffers and ties
+aside (`signoff run --only size` on 2026-12-26), and on that of R1 with 51,445,
+1,018 of them spares. Function was neither padded nor cut to move the count.
 
 ## Hand-off views
 
 `make handoff` writes the views below into `build/handoff/` from the final
-layout of release 1.1, the ECO's, after `make eco`, and then checks them
-against it (`HANDOFF_RESULTS=build/results/ihp-sg13g2/sorata_fft/base` gives
-those of release 1.0). doc/integration.rst describes them.
+layout of release 2.0, after `make r20`, and then checks them against it
+(`HANDOFF_RESULTS=build/results/ihp-sg13g2/sorata_fft/eco` gives those of
+release 1.1, and `.../base` those of release 1.0). doc/integration.rst
+describes them. On the layout of run R1 the target passed, with 16 chains and
+7,073 scan flops in the scan chain view.
 
 | View | Files |
 |---|---|
@@ -117,6 +152,15 @@ No test-pattern generator is installed, so no scan patterns and no fault
 coverage are delivered.
 
 ## Closed and open
+
+Closed in release 2.0:
+
+- The block has spare cells for metal-only changes, placed by one rule in
+  every region, connected so that sign-off's scan, equivalence and power-off
+  checks hold (runs/r20_release.rst), and a metal-programmable ID revision.
+- The AON strip has room: no 100 um window under the spine is above 38.4%
+  (51% in release 1.0).
+- The size check holds the synthesized count to 64,000 itself.
 
 Closed in release 1.1:
 
@@ -143,20 +187,26 @@ Open, and weaknesses known:
 - The instance count misses the estimate of about 32,000, as stated above.
 - The kit's density rules were not run, and the block has no metal fill. The
   kit's extra DRC rules passed on runs L5 and E2 (`make drc-extra`, `make
-  eco-drc-extra`).
+  eco-drc-extra`) and on R1 (`make r20-drc-extra`).
 - dsp_clk must run whenever PSTATE is UP or ON. If it stops between a
   command's execution and its acknowledge, the late acknowledge can answer the
   next request (doc/interface.rst, section 3.1).
 - Shelf power with VDD_SW off rose by a fifth from release 1.0 to 1.1
   (1.05 to 1.25 mW at typ), because the 72 AON flops that the ECO added are
   clocked at all times (AON has no clock gate of its own). Release 2.0 carries
-  1.1's function, so the rise stays and is measured again there.
+  1.1's function, so the rise stays, and its AON spare flops and the clock
+  trees that reach them along the whole strip add another 0.57 mW (1.82 mW).
+- The slot_transmit flag still drives the write data of every bank through an
+  inv_1 on 235 fF (runs/r20_release.rst). The path meets timing by 0.60 ns.
+- The AON dsp_clk reset reaches the strip's end clusters through about 20
+  repair buffers, and the hresetn tree is 10 levels deep in release 2.0.
 - A synchronizer's first stage resolving late is not simulated, so that part
   of the ECO rests on the argument in doc/eco.rst. The snapshot sweep sees a
   mix of two snapshots only in PARITY_COUNT.
-- Legalization placed 172 new cells more than 12 rows from their connections
-  (up to 226.6 um), because the rows around the AON register block and the
-  command receiver are full. Timing is met.
+- In release 1.1, legalization placed 172 new cells more than 12 rows from
+  their connections (up to 226.6 um), because the rows around the AON register
+  block and the command receiver were full. Release 2.0 is a new layout with
+  room there.
 - pwr_good's asynchronous fault capture and dsp_rst_n in capture are listed in
   the crossings as scheme other, which the sign-off command prints as not
   verified.
@@ -176,8 +226,9 @@ Open, and weaknesses known:
 | upf/ | power intent |
 | flow/ | floorplan, macro and pin placement, power grid, scan, clock tree and routing hooks |
 | scripts/ | the project's own checks of what sign-off does not measure |
-| signoff/ | sign-off configurations of release 1.0 and of the ECO, the specification's limits, crossings, the ECO's frozen table |
+| signoff/ | sign-off configurations of releases 1.0, 1.1 and 2.0, the specification's limits, crossings, the ECO's frozen table |
 | eco/ | the release 1.1 ECO as an RTL patch and a bench patch |
+| r20/ | release 2.0 as an RTL patch and a bench patch on top of release 1.1 (spares, revision field) |
 | doc/ | specification, interface, ECO plan, review table, integration notes |
 | runs/ | table of runs, run records and layout pictures |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -209,8 +260,10 @@ records its figures in runs/signoff.csv. `make eco` does the same for release
 1.1: it rebuilds release 1.0, applies the ECO and signs off the patched
 layout with its own configuration and the own checks. After them, `make
 release` and `make eco-release` run the sign-off command's release bars on
-each, `make handoff` writes the hand-off views of release 1.1, `make
-shelf-power` measures the shelf power of a layout, and `make drc-extra` runs
-the kit's extra DRC rules (over half an hour). `make gds` stops at the GDS of
+each. `make r20` builds and signs off release 2.0 (after `make eco`), and
+`make r20-release` runs its release bars. `make handoff` writes the hand-off
+views of release 2.0, `make shelf-power` measures the shelf power of a layout,
+and `make drc-extra` runs the kit's extra DRC rules (over half an hour,
+`eco-drc-extra` and `r20-drc-extra` on the later releases). `make gds` stops at the GDS of
 release 1.0, and `make cases` generates the vectors again after a change of
 PRODUCT_W.
