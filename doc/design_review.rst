@@ -415,3 +415,145 @@ test that covers each. The records of the 2.0 and 2.1 runs give the results.
        unused ones. Both were tried on a trial netlist before the 2.0 layout.
      - spare trial (runs/spare_trial.rst: unused and used spares pass, two
        wrong rewirings fail); equiv and rtl in the 2.0 and 2.1 sign-offs
+
+Review of the release 2.1 plan
+==============================
+
+The plan of release 2.1 (Sorata-FFT Release 2.1 ECO Plan) and the changes to the
+interface and the specification were reviewed before the bench sweep and the
+RTL change were written, independently of their authors and from the
+requirements, the specification, the interface, the release 1.1 plan and the
+plan alone. The review worked dsp_clk stops, dsp_rst_n, hresetn, pwr_good and
+power-down through each cycle of the command handshake. Its findings T1 to T13
+are given in the following table, and the plan, the interface and the
+specification were corrected as stated. ``eco_sweeps`` holds the clock stop
+sweep of the 2.1 bench patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - Code 3 never occurs in release 2.0, so its netlist may decode REQ as
+       s0 alone. A refused command withdrawn during a stop then has its
+       cmd_nak seen in WITHDRAWN at the restart, which sets CMD_REFUSED for a
+       command already lost and re-arms the report, so a later good SW
+       access ends with ERROR. A late LOADED answer sets TW_LOADED in the
+       same way.
+     - serious
+     - The plan requires every reused decode of channel_state to be exact
+       for code 3, read from the 2.0 netlist, and lists the failure of each
+       loose decode.
+     - sign-off equiv of the 2.1 layout, which compares the next state of
+       every register for all four codes of channel_state.
+       ``eco_sweeps`` (clock stop sweep, kinds TWIDDLE write while BIST
+       runs and dsp_rst_n, which fail with REQ decoded as s0, and LOADED) on
+       RTL and on the final netlist. Three loose decodes put into the RTL
+       each fail the sweep
+   * - T2
+     - A stop between d_s and E leaves cmd_busy at 0, so the channel stays in
+       WITHDRAWN, not RELEASE. Every withdrawal passes through WITHDRAWN, so
+       cmd_req falls one cycle later, not at once. A refused command has no
+       row 2, and a command answered before the stop is not withdrawn.
+     - minor
+     - The clock stop table, the resets table and the interface's row for a
+       stopped dsp_clk are corrected to the edge.
+     - ``eco_sweeps`` (clock stop sweep, main kind, stops at every edge of
+       the first 14)
+   * - T3
+     - SW's request synchronizer resets to 1, so cmd_busy is 1 after the
+       first two edges after every SW reset, even with no request, and stays
+       1 if dsp_clk stops there. RELEASE lasts about two cycles longer.
+     - minor
+     - Stated in the plan's design, argument and resets table, and in the
+       specification. The behaviour is safe and stays.
+     - ``eco_sweeps`` (clock stop sweep, kinds with dsp_rst_n). The stop at
+       the third edge after the reset is not a point of its own
+   * - T4
+     - After POWER.ON = 0 AON reaches IDLE while SW still runs, so SW can
+       still execute a request that its synchronizer holds. hresetn resets
+       the fields while SW can still take them, so SW can write word 0 with
+       0.
+     - minor
+     - Both cases are stated with the reason they are harmless: no launch
+       before the next power-up, and SW powered down after hresetn with the
+       tables reloaded.
+     - ``eco_sweeps`` (clock stop sweep, kinds POWER.ON = 0 and hresetn,
+       which met the word 0 write at 1 of 8 points)
+   * - T5
+     - In 2.1 every stop that catches the handshake holds the channel, so B
+       sent during the stop always ends with ERROR and is never sent, and
+       the rule on CMD_LOST fails for stops in RELEASE. The sweep proves
+       nothing.
+     - serious
+     - B is retried after every ERROR until OKAY, with dsp_clk restarted in
+       each of its wait states 1 to 63 at eight hclk phases. ERRORs are told
+       apart by latency (2 or 66 cycles), and B must end done with its word
+       in all three tables.
+     - ``eco_sweeps`` (clock stop sweep, main kind, 64 points). Fails on the
+       2.0 RTL with 15 stale points
+   * - T6
+     - The sweep has no hresetn, no POWER.ON = 0, no LOADED, BIST, CONFIG or
+       refused command, no dsp_rst_n released during the stop, and no phase
+       of dsp_clk against hclk.
+     - minor
+     - Seven kinds of 8 points each are added, with the restart at eight
+       phases against hclk.
+     - ``eco_sweeps`` (clock stop sweep, 56 points of the new kinds)
+   * - T7
+     - With dsp_clk stopped CMD_BUSY stays 1 for ever while SW_READY is 1 and
+       PSTATE is ON, so firmware that polls it hangs. The octant load and the
+       0.6 us bounds hold only while dsp_clk runs.
+     - minor
+     - The interface bounds them to a running dsp_clk, states that a long
+       CMD_BUSY means a stopped clock, and gives the recovery by restart,
+       POWER.ON = 0 or dsp_rst_n.
+     - ``eco_sweeps`` (clock stop sweep, POWER.ON = 0 kind with a 20 us stop,
+       CMD_BUSY 0 within 6 cycles)
+   * - T8
+     - The interface does not forbid a runt phase at the stop or the
+       restart, which can upset the synchronizers, cmd_accepted and the
+       SRAMs.
+     - minor
+     - The interface, the specification and the plan require no phase
+       shorter than half the period (4.7 ns).
+     - none, a rule on the clock source
+   * - T9
+     - The plan has no sign-off steps for a metal-only ECO.
+     - minor
+     - The plan lists them: equivalence with a name map, the cmd_busy
+       crossing, timing in four modes at both corners, the frozen layout
+       with base and TopMetal layers, 0 cells changed. The block has no ATPG
+       patterns, so none are regenerated.
+     - the release 2.1 sign-off run
+   * - T10
+     - The plan lets the two stages of u_cmd_busy_sync come from two
+       clusters, which shortens the resolution time.
+     - minor
+     - Both stages must come from one AON cluster, with a stage slack at
+       least that of u_cmd_ack_sync.
+     - the release 2.1 sign-off run (timing). The MTBF is not computed
+   * - T11
+     - u_cmd_busy_sync resets to 0 while the answer synchronizers reset to
+       1. After hresetn RELEASE still waits for a real sample of cmd_busy.
+     - fine
+     - none needed
+     - ``eco_sweeps`` (clock stop sweep, hresetn kind, test_mode 0 only)
+   * - T12
+     - Every stop point of the handshake was worked through and is safe,
+       given T1.
+     - fine
+     - none needed
+     - ``eco_sweeps`` (clock stop sweep)
+   * - T13
+     - Every reset, supply fault and power case was worked through and is
+       safe.
+     - fine
+     - The resets table now also covers dsp_rst_n released during a stop.
+     - ``eco_sweeps`` (command reset sweep, clock stop sweep kinds with
+       dsp_rst_n and pwr_good)

@@ -296,11 +296,17 @@ hreadyout = 0 and the second with hreadyout = 1, and hresp = 1 in both. The bus
 never waits on SW that is off, clamped or in reset.
 
 Registers in AON (ID, CTRL, SCALE, POWER, STATUS, the counters and reads of
-BIST) always answer with zero wait states. dsp_clk must run whenever PSTATE is
-UP or ON, because SW answers commands on it. A clock stopped there can make the
-answer of a withdrawn command reach the next one. Writes to TWIDDLE, TWCTRL and BIST
+BIST) always answer with zero wait states. Writes to TWIDDLE, TWCTRL and BIST
 are SW accesses, which are sent to SW as commands on a command channel and
 follow the rules of section 4.
+
+dsp_clk may stop at any time and for any length, also while a command is on
+the channel. It must stop and restart cleanly, so that no high or low phase is
+shorter than half the dsp_clk period (4.7 ns). SW answers nothing while the
+clock is stopped, and the command is withdrawn as in section 4.2. Each answer
+of SW completes only the command that it belongs to. Releases 1.1 and 2.0 need
+dsp_clk to run whenever PSTATE is UP or ON, because there a late answer to a
+withdrawn command can complete the next command.
 
 Register map
 ------------
@@ -335,7 +341,7 @@ ID is given in the following table.
 =======  ======  ===========  ===========  =====================================
 Bits     Field   Access       Reset        Meaning
 =======  ======  ===========  ===========  =====================================
-[31:0]   ID      R            0x5F0F2001   block identifier of the release
+[31:0]   ID      R            0x5F0F2101   block identifier of the release
 =======  ======  ===========  ===========  =====================================
 
 The ID of each release is given in the following table. Bits [15:8] hold the
@@ -348,6 +354,7 @@ Release  ID
 1.0      0x5F0F1001
 1.1      0x5F0F1101
 2.0      0x5F0F2001
+2.1      0x5F0F2101
 =======  ==========
 
 CTRL
@@ -426,9 +433,11 @@ Bits     Field        Access  Reset  Meaning
 CMD_BUSY is 1 during hresetn and falls within three hclk cycles after it while
 SW is off. A STATUS read whose address phase follows the end of a SW access, or
 of a CTRL or SCALE write, reads CMD_BUSY = 1 until SW has acknowledged that
-command and every command before it. When CMD_BUSY reads 0 again, TW_LOADED,
+command and every command before it, or each of them that got no answer has
+been withdrawn and seen by SW. When CMD_BUSY reads 0 again, TW_LOADED,
 CMD_REFUSED and CMD_LOST already show the outcome of those commands. Release 1.0
-has no CMD_LOST, and bit 12 reads 0 there.
+has no CMD_LOST, and bit 12 reads 0 there. While dsp_clk is stopped with a
+command on the channel, CMD_BUSY stays 1 (section 4.2).
 
 TWCTRL
 ------
@@ -527,9 +536,10 @@ is given in the following table, in order of priority.
 Every SW access that ends with ERROR clears a pending failure report.
 Back-to-back twiddle writes each get a few wait states while the previous word
 is still on the channel, so an octant load never fails while SW is ready,
-ENABLE is 0 and no slot or BIST run is active in SW. A bus transfer that ends
-with OKAY only means that its command has been sent. Whether SW carried it out
-is known from STATUS once CMD_BUSY has fallen, or from the next SW access.
+dsp_clk runs, ENABLE is 0 and no slot or BIST run is active in SW. A bus
+transfer that ends with OKAY only means that its command has been sent.
+Whether SW carried it out is known from STATUS once CMD_BUSY has fallen, or
+from the next SW access.
 
 Commands in SW
 --------------
@@ -558,15 +568,18 @@ configuration  CTRL or SCALE write, and SW      never
 =============  ===============================  ===================================
 
 The checks of section 4.1 use ENABLE and the RUNNING mirror in AON, which can
-lag SW by up to 0.6 us, so a command can pass them and still be refused. A
-refusal sets STATUS.CMD_REFUSED and arms a failure report. A command that SW
-has not answered within 64 hclk cycles, or when SW stops being ready, is
-withdrawn. It may or may not have taken effect. It sets STATUS.CMD_LOST and arms
-the same report, without setting CMD_REFUSED. In both cases the bus transfer of
-the command has already ended with OKAY. A command that SW has carried out is
-never reported as refused, and one that is reported neither refused nor lost
-has taken effect in SW. Every bus command has the same effect when it is
-repeated, so firmware repeats a lost command.
+lag SW by up to 0.6 us while dsp_clk runs, so a command can pass them and still
+be refused. A refusal sets STATUS.CMD_REFUSED and arms a failure report. A
+command that SW has not answered within 64 hclk cycles, or when SW stops being
+ready, is withdrawn. It may or may not have taken effect. It sets
+STATUS.CMD_LOST and arms the same report, without setting CMD_REFUSED. The
+channel stays busy until SW has seen the withdrawn command and can no longer
+answer it, which takes a few cycles while dsp_clk runs and lasts until it runs
+again when it is stopped. A late answer to a withdrawn command is dropped. In
+both cases the bus transfer of the command has already ended with OKAY. A
+command that SW has carried out is never reported as refused, and one that is
+reported neither refused nor lost has taken effect in SW. Every bus command has
+the same effect when it is repeated, so firmware repeats a lost command.
 
 A pending failure report makes the next SW access end with ERROR. That access
 is not carried out, and its ERROR clears the report. If that access is already
@@ -574,6 +587,28 @@ waiting behind the failed command, it ends with ERROR as soon as the failure is
 seen. hresetn and every power-up (entering ON) also clear the report. Writing 1
 to CMD_REFUSED or CMD_LOST clears only the status bit, so the ERROR of the next
 SW access still follows.
+
+While dsp_clk runs, SW answers a command and the channel is free again within
+a few hclk cycles, well inside the 64-cycle limit. While dsp_clk is stopped, a
+command on the channel is withdrawn after 64 hclk cycles and the channel then
+stays busy, so CMD_BUSY stays 1 while SW_READY reads 1 and PSTATE reads ON.
+CMD_BUSY at 1 for more than 100 hclk cycles after the last bus command
+therefore means that dsp_clk has stopped. Firmware that polls CMD_BUSY must
+bound the poll, and it recovers in one of the ways given in the following
+table.
+
+=================  ==========================================================
+Action             Outcome
+=================  ==========================================================
+dsp_clk restarted  the channel is free within 16 hclk cycles, a late answer
+                   is dropped, and CMD_LOST shows a withdrawn command
+POWER.ON = 0       CMD_BUSY reads 0 within 6 hclk cycles, and PSTATE reaches
+                   WAIT_OFF after the 64-cycle stop timeout. The tables are
+                   reloaded after the next power-up
+dsp_rst_n          SW_READY reads 0 and CMD_BUSY falls within a few hclk
+                   cycles. SW_READY rises again only after dsp_clk runs, and
+                   the configuration is then sent again
+=================  ==========================================================
 
 Configuration
 -------------
@@ -644,10 +679,10 @@ Mirrors
 
 STATUS.RUNNING, the BIST bits of STATUS, the BIST fail map and the three
 counters are copied from SW by a continuous snapshot, so each follows its SW
-value within 0.6 us while SW is powered. The counters are consistent with each
-other, because one snapshot carries them all. The status clamps close as soon
-as the sequencer leaves ON, so SW_READY falls then and the mirrors keep the
-last values copied before it.
+value within 0.6 us while SW is powered and dsp_clk runs. The counters are
+consistent with each other, because one snapshot carries them all. The status
+clamps close as soon as the sequencer leaves ON, so SW_READY falls then and the
+mirrors keep the last values copied before it.
 
 A supply fault closes the status clamps at once, between hclk edges. Each
 snapshot is therefore held in AON for three hclk edges before it reaches the
@@ -717,13 +752,31 @@ in the following table.
        that outcome. Any other bus command in flight is withdrawn and sets
        CMD_LOST, whether or not SW carried it out. A configuration command
        is sent again and not reported
+   * - dsp_clk stopped while a command is on the channel
+     - a command whose answer rose before the stop is answered as usual, and
+       CMD_LOST stays 0. Any other command is withdrawn after 64 hclk cycles
+       and sets CMD_LOST, and SW may still carry it out after the restart.
+       In both cases the channel stays busy until dsp_clk runs again, so SW
+       accesses wait and end with ERROR, and a late answer is dropped. No
+       answer ever completes another command
+   * - dsp_rst_n or pwr_good fall while dsp_clk is stopped
+     - as with the clock running. The command is withdrawn once AON sees SW
+       leave, and SW does not execute it after the reset, also when
+       dsp_rst_n ends during the stop
+   * - POWER.ON = 0 while dsp_clk is stopped
+     - CMD_BUSY reads 0 within 6 hclk cycles, a command on the channel is
+       withdrawn and sets CMD_LOST, and PSTATE reaches WAIT_OFF after the
+       64-cycle stop timeout. If dsp_clk runs again before then, SW may
+       still carry the command out
    * - dsp_rst_n during a BIST run
      - the run stops, BIST_BUSY, BIST_DONE and BIST_PASS read 0 and the fail map
        is clear, and TW_LOADED stays 0
    * - hresetn during a transfer
      - the transfer is dropped, hreadyout is 1 at once, a command on the
        channel is not reported, and CMD_REFUSED and a pending failure report
-       are cleared
+       are cleared. SW may still write word 0 of the tables with 0 before it
+       is powered down, which is harmless because the tables are reloaded
+       after the next power-up
    * - AON register access during a SW command
      - served at once, the order between the two is free
    * - the fill, transform and drain of one slot

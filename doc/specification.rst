@@ -27,8 +27,11 @@ VSS.
 The RTL is frozen at commit 5338f16. A later RTL change needs a reason from a
 sign-off report, a review finding or a failing test, named in its commit.
 Release 1.1 keeps that RTL and applies one functional ECO to it as a patch
-(Sorata-FFT Release 1.1 ECO Plan). This document describes release 1.1 and
-names what release 1.0 does differently. Figures marked *planned* are design
+(Sorata-FFT Release 1.1 ECO Plan). Release 2.0 has the function of release 1.1
+and adds spare cells and an ID revision field that can be changed in metal.
+Release 2.1 changes the command channel in metal only (Sorata-FFT Release 2.1
+ECO Plan). This document describes release 2.1 and names what earlier releases
+do differently. Figures marked *planned* are design
 targets, and figures marked *estimate* rest on a model that is not the final
 layout.
 
@@ -521,8 +524,8 @@ the value its first stage took one edge after the copy, so every committed copy
 was taken with the clamps open. A copy that is not committed is dropped, and no
 new copy starts while one is held.
 
-The SW nets that AON reads on hclk (sw_ready, cmd_ack, cmd_nak, snap_ack and the
-holding register) pass status clamps whose enable is the sequencer's ON state,
+The SW nets that AON reads on hclk (sw_ready, cmd_ack, cmd_nak, cmd_busy,
+snap_ack and the holding register) pass status clamps whose enable is the sequencer's ON state,
 closed at once by the fault flop. These clamps close at the hclk edge that
 leaves ON, before the stream stop resets SW, and so never change between the
 edges of their readers except on a fault. AON takes an answer and the holding
@@ -533,14 +536,28 @@ and scan clamps follow the stream stop on dsp_clk (section 7.3).
 
 On the command channel AON holds cmd_type, cmd_addr and cmd_data stable while
 cmd_req is high. SW executes each request once and answers it on one of two
-lines. cmd_ack rises two dsp_clk edges after a command that SW carries out
-has executed, at the edge at which a table write reaches the macros, and cmd_nak
+lines. cmd_ack rises three dsp_clk edges after a command that SW carries out
+has executed, one edge after a table write has reached the macros, and cmd_nak
 rises at the edge at which SW refuses a command. Both fall once SW has seen
-cmd_req low. Each has its own clamp and its own synchronizer in AON, and AON
-leaves the answer state once both show 0. A reset or a closed clamp only lowers
-the lines, so it can make an answer lost but never turn one answer into the
-other. A bus command that gets no answer is withdrawn and sets STATUS.CMD_LOST
-(Sorata-FFT Interface, section 4.2). In release 1.0 SW answered with cmd_ack
+cmd_req low. A third level, cmd_busy, is 1 while SW's request synchronizer shows
+the request or an accepted command is still on its way to cmd_ack. Each of the
+three has its own clamp and its own synchronizer in AON, and AON leaves the
+answer state (RELEASE) once all three show 0. A reset or a closed clamp only
+lowers cmd_ack and cmd_nak, so it can make an answer lost but never turn one
+answer into the other. cmd_busy is cleared by a SW reset, but it is 1 after
+the first two dsp_clk edges that follow the reset, because the request
+synchronizer resets to 1. That only holds RELEASE longer. In release 2.1 the
+cmd_busy flop and the two stages of u_cmd_busy_sync are spare flops, and both
+stages come from one AON cluster. A bus command that gets no answer is withdrawn and sets
+STATUS.CMD_LOST (Sorata-FFT Interface, section 4.2). The channel then keeps
+cmd_req high with the same fields (state WITHDRAWN) until it has seen cmd_busy
+at 1 or SW not ready. So SW sees every request before it is lowered, never
+executes a request whose fields are changing, and no answer of one request can
+complete the next. This holds for any stop of dsp_clk in which no high or low
+phase is shorter than half the dsp_clk period (Sorata-FFT Release 2.1 ECO Plan,
+section 3). In releases 1.1 and 2.0 the channel lowers a withdrawn
+request at once and has no cmd_busy, so dsp_clk must run whenever PSTATE is UP
+or ON. In release 1.0 SW answered with cmd_ack
 and a result bit cmd_ok, and a SW reset just after the acknowledge could make
 a carried-out command read as refused. The commands are given in the following
 table.
@@ -994,7 +1011,9 @@ Clocking
 ========
 
 dsp_clk drives the SW region and the stream stop flops in AON, and hclk drives
-AON only. Every clock buffer is placed in the region of the registers it
+AON only. In release 2.1 dsp_clk may stop and restart at any time (Sorata-FFT
+Interface, section 3.1), but never with a high or low phase shorter than half
+its period (4.7 ns). Every clock buffer is placed in the region of the registers it
 drives, so the branch to the stream stop flops stays in the strip. Clock gates
 are ``sg13g2_slgcp_1`` behind the ``sfft_clock_gate`` wrapper, with scan_en on
 their test enable.
