@@ -24,6 +24,7 @@ include tools/eco_bench.mk
 include tools/eco.mk
 include tools/r20.mk
 include tools/r20_layout.mk
+include tools/r21_bench.mk
 
 .PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff release drc-extra clean \
         eco eco-own-checks eco-release eco-frozen eco-drc-extra \
@@ -40,7 +41,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 docs:
-	$(PYTHON) scripts/check_docs.py doc/*.rst eco/*.rst runs/*.rst tb/*.rst tests/unit/README.rst tools/README.rst
+	$(PYTHON) scripts/check_docs.py doc/*.rst eco/*.rst r20/*.rst r21/*.rst runs/*.rst tb/*.rst tests/unit/README.rst tools/README.rst
 
 # ==================================================================
 # Sign-off groups run at every landing
@@ -55,7 +56,7 @@ early: place
 floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.def
 
-ci: tools-present model docs units sram-lockstep sram-lockstep-bad eco-bench bench place floorplan-check equivalence early
+ci: tools-present model docs units sram-lockstep sram-lockstep-bad eco-bench r21-bench-old r21-bench bench place floorplan-check equivalence early
 
 # ==================================================================
 # Full sign-off from a clean build
