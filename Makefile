@@ -9,9 +9,9 @@ CONFIG  := signoff/sorata_fft.toml
 
 .DEFAULT_GOAL := place
 
-# Hand-off views are those of release 2.0. Those of releases 1.1 and
-# 1.0 are written with HANDOFF_RESULTS set to their results folder.
-HANDOFF_RESULTS ?= build/results/ihp-sg13g2/sorata_fft/r20
+# Hand-off views are those of release 2.1. Those of earlier releases are
+# written with HANDOFF_RESULTS set to their results folder.
+HANDOFF_RESULTS ?= build/results/ihp-sg13g2/sorata_fft/r21
 
 include tools/tools.mk
 include tools/gate_sim.mk
@@ -24,11 +24,13 @@ include tools/eco_bench.mk
 include tools/eco.mk
 include tools/r20.mk
 include tools/r20_layout.mk
+include tools/r21.mk
 include tools/r21_bench.mk
 
 .PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff release drc-extra clean \
         eco eco-own-checks eco-release eco-frozen eco-drc-extra \
-        r20 r20-build r20-own-checks r20-release r20-drc-extra
+        r20 r20-build r20-own-checks r20-release r20-drc-extra \
+        r21 r21-own-checks r21-release
 
 # ==================================================================
 # Model and documents
@@ -166,6 +168,33 @@ build/drc_extra_r20.toml: $(R20_CONFIG)
 
 r20-drc-extra: build/drc_extra_r20.toml
 	$(SIGNOFF) run build/drc_extra_r20.toml --only drc --out build/signoff/r20_drc_extra
+
+# ==================================================================
+# Release 2.1: the metal-only change on the 2.0 layout
+# ==================================================================
+
+R21_SIGNOFF := signoff/sorata_fft_r21.toml
+R21_CHECKS   = build/checks_r21
+
+# Its frozen table compares with release 2.0's final layout, which is
+# built first if it is missing
+$(R20_RESULTS)/6_final.def:
+	$(MAKE) --no-print-directory r20-build
+
+r21: $(R20_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory r21-synth
+	$(MAKE) --no-print-directory r21-build
+	status=0; \
+	$(SIGNOFF) run $(R21_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory r21-own-checks || status=1; \
+	exit $$status
+
+r21-own-checks:
+	$(MAKE) --no-print-directory own-checks RESULTS=$(R21_RESULTS) CHECKS=$(R21_CHECKS) \
+	    ID_SOURCE=$(R21_SRC)/rtl/sfft_ahb_regs.sv
+
+r21-release:
+	$(SIGNOFF) run $(R21_SIGNOFF) --release --out build/signoff/r21_release
 
 clean:
 	rm -rf build/*
