@@ -25,8 +25,9 @@ the project's own checks. The ECO changed no pin, macro, outline or start
 cell's place, so every figure of the outline and the pins holds for both.
 Section 12 lists the file that each figure was read from, so that the figures
 of a later run can replace them. Release 2.0 (run R1) is a new layout with
-spare cells, whose figures are given in runs/r20_release.rst and in the
-section on releases and spare cells.
+spare cells, and release 2.1 (run R2) a metal-only ECO on it, whose figures
+are given in runs/r20_release.rst, runs/r21_release.rst and the section on
+releases and spare cells.
 
 The outline of run L5 is given in the following table.
 
@@ -712,6 +713,7 @@ Release  ID          Change
 1.0      0x5F0F1001  first release
 1.1      0x5F0F1101  functional ECO of the command and snapshot crossing
 2.0      0x5F0F2001  new layout with spare cells, function of 1.1
+2.1      0x5F0F2101  metal-only ECO of the command channel on 2.0
 =======  ==========  ====================================================
 
 Release 2.0 is a drop-in for 1.0 and 1.1: its ports, pins, pin order and
@@ -724,6 +726,14 @@ domain's clocks and resets and on its scan chains, simple gates with tied
 inputs, buffers, inverters, a delay cell and tap buffers on the reset,
 scan-enable and clamp-enable nets. Each bit of the ID revision has a tie-high
 and a tie-low cell, so that a change of Metal2 sets it.
+
+Release 2.1 changes the command channel in metal alone, from 16 spares of
+three clusters and one revision tie pair, and removes the rule that dsp_clk
+must run whenever PSTATE is UP or ON. dsp_clk may now stop and restart at any
+time, with no high or low phase shorter than half its period, and a command
+whose answer a stopped dsp_clk holds back is reported lost and never
+completed by a later answer (Sorata-FFT Interface, section 3.1, and section
+4.2 for how firmware recovers while dsp_clk stays stopped).
 
 The spares are part of the hand-off netlist and of the scan chains (7,073 scan
 flops in release 2.0, 214 of them spares). They draw 1.00 mW of clock power at
@@ -766,7 +776,7 @@ command whose answer is lost to a reset, a power-down or a fault sets the new
 STATUS.CMD_LOST, so that firmware repeats it. After a fault the mirrors hold
 exactly the last snapshot that reached them whole. Releases 1.1 and 2.0 need
 dsp_clk to run whenever PSTATE is UP or ON (Sorata-FFT Interface, section
-3.1).
+3.1), and release 2.1 removes that rule.
 
 The following checks that concern the integration were not run:
 

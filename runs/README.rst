@@ -19,7 +19,10 @@ release 1.1 on that layout, which routes incrementally with no global-route
 stage of its own. E1 failed sign-off on a naming fault of the ECO stage, and E2
 is release 1.1, signed off with SIGNOFF PASS. P1 is the trial of spare cells
 under the equivalence checks on a synthesized netlist, and R1 is release 2.0,
-a new layout with spare cells, signed off with SIGNOFF PASS. Other records: kit_models.rst
+a new layout with spare cells, signed off with SIGNOFF PASS. L8 and E3
+rebuild releases 1.0 and 1.1 under the limits' size_ratio of 1.0, with the
+layouts of L7 and E2, and R2 is release 2.1, the metal-only ECO on R1, which
+routes incrementally like the 1.1 ECO. Other records: kit_models.rst
 (the SRAM models against the kit's) and shelf_power.rst (power with VDD_SW off
 and idle).
 
@@ -38,4 +41,7 @@ L7     2026-12-26    release 1.0  +0.939      0           +0.103       0        
 E2     2026-12-26    release 1.1  +0.942      0           +0.104       n/a         0      0.955 mm2    eco_release.rst
 P1     2026-12-26    trial        n/a         n/a         n/a          n/a         n/a    n/a          spare_trial.rst
 R1     2026-12-26    release 2.0  +0.452      0           +0.118       0           0      0.983 mm2    r20_release.rst
+L8     2026-12-26    release 1.0  +0.939      0           +0.103       0           0      0.948 mm2    r21_release.rst
+E3     2026-12-26    release 1.1  +0.942      0           +0.104       n/a         0      0.955 mm2    r21_release.rst
+R2     2026-12-26    release 2.1  +0.452      0           +0.119       n/a         0      0.983 mm2    r21_release.rst
 =====  ============  ===========  ==========  ==========  ===========  ==========  =====  ===========  =========================

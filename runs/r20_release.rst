@@ -17,9 +17,10 @@ configuration, flow/r20/config.mk, whose hooks wrap those of release 1.0 and
 leave them as they are. The spare plan is in Sorata-FFT Specification, section
 Floorplan, Spare cells.
 
-Before the first 2.0 layout run, a trial on the synthesized 2.0 netlist showed
-that the sign-off checks equiv and rtl accept the spares both unused and used,
-and fail a wrong rewiring (runs/spare_trial.rst).
+Before the first layout of the committed 2.0 flow, a trial on the synthesized
+2.0 netlist showed that the sign-off checks equiv and rtl accept the spares
+both unused and used, and fail a wrong rewiring (runs/spare_trial.rst, which
+also gives the development layouts that ran beside it).
 
 2. Runs
 -------

@@ -50,3 +50,20 @@ sorata_fft_r20,setup_slack_ns,0.45236
 sorata_fft_r20,synth_cells,54854
 sorata_fft_r20,timed_endpoints,68994
 sorata_fft_r20,wire_length_um,5.57093e+06
+sorata_fft_r21,bench_peak_end_ns,430866
+sorata_fft_r21,bench_peak_start_ns,421260
+sorata_fft_r21,bench_symbol_cycles,24586
+sorata_fft_r21,bench_transform_cycles,7260
+sorata_fft_r21,cell_area_um2,983147
+sorata_fft_r21,core_area_um2,8.75579e+06
+sorata_fft_r21,die_area_um2,8.88829e+06
+sorata_fft_r21,excepted_endpoints,5822
+sorata_fft_r21,exceptions,13
+sorata_fft_r21,hold_slack_ns,0.118541
+sorata_fft_r21,max_delays_ns,9.4
+sorata_fft_r21,period_ns,9.4354
+sorata_fft_r21,power_mw,180.818
+sorata_fft_r21,setup_slack_ns,0.45241
+sorata_fft_r21,synth_cells,54769
+sorata_fft_r21,timed_endpoints,69006
+sorata_fft_r21,wire_length_um,5.57342e+06

@@ -13,7 +13,7 @@ reference register by register, and have no setting for spare cells. Release
 2.0 carries unused spares in its RTL, and release 2.1 takes some of them by a
 metal-only change, so both checks must accept unused spares and spares in use,
 and still reject a wrong rewiring. This was tried on the synthesized 2.0 netlist
-before the first 2.0 layout. Both checks read only the connections of the final
+before the first layout of the committed 2.0 flow (section 5). Both checks read only the connections of the final
 DEF, so a DEF written from a netlist after a bare floorplan
 (flow/r21/netlist_def.tcl) stands in for the layout.
 
@@ -101,7 +101,15 @@ The check structure, run on the unused case for information, fails only on
 the 16 scan inputs and outputs that the trial netlist leaves unstitched, and
 raises nothing on the spares.
 
-5. Not checked
+5. Order
+--------
+
+The trial ran on 2026-12-26 from about 03:00 to 03:25. Development layouts of
+the 2.0 netlist in the layout flow's own folders ran beside it, the first of
+which reached GDS at 03:22, while the first layout of the committed 2.0 flow,
+whose successor became run R1, started at 03:49, after the trial's verdicts.
+
+6. Not checked
 --------------
 
 The trial netlist itself is not laid out, and the trial takes only AON spares

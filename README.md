@@ -9,6 +9,44 @@ single-port 1024x32 SRAMs. The datapath and all SRAMs are on the switched supply
 VDD_SW, and a strip along the south edge holds the AHB-Lite registers, the power
 sequencer and the output clamps on VDD_AON.
 
+## Release 2.1
+
+Release 2.1 is a metal-only ECO on the layout of release 2.0. It removes the
+interface rule of releases 1.1 and 2.0 that dsp_clk must run while a command
+is on the channel: SW now reports a busy level through the status clamp and a
+two-flop synchronizer, and the command channel holds a withdrawn request until
+SW has seen it, so an answer of SW completes only its own request for any stop
+of dsp_clk and any dsp_rst_n or pwr_good event (Sorata-FFT Release 2.1 ECO
+Plan, its review findings T1 to T13 in doc/design_review.rst). The ID reads
+0x5F0F2101.
+
+The change was made only by rewiring 16 spare cells and two revision ties of
+the 2.0 base, in a scripted stage on its routed database (`make r21`): no cell
+was added, removed, moved or resized, fill and every layer above Metal5 stayed
+as they were, and the revision bit moved on Metal2 alone. The clock stop sweep
+fails on the 2.0 RTL and passes on 2.1 (`make r21-bench-old`, `make
+r21-bench`). The sources are r21/rtl.patch, r21/bench.patch and
+r21/spares.patch on top of the 2.0 patches, and the change is the edit list
+r21/edits.tcl.
+
+From a clean clone of commit 146ac63, `make r21 SIGNOFF_ARGS=--record` (run
+R2) ended **SIGNOFF PASS** (30 passed), with the frozen check keeping ports,
+pins, pin order, outline, placement, base layers and TopVia1 to TopMetal2 (0
+changes each), the goals at 0 cells added, removed, moved and resized and 67
+nets rerouted (at most 100), equiv proving all 7,073 registers against the
+synthesized 2.1 RTL, and the own checks passing (scan shift, reset X, power-off
+simulation, clock report, TopMetal2 spacing). `make r21-release`
+(`signoff run --release`) ended SIGNOFF PASS (31 passed, the record
+check included). R2 has +0.452 ns of setup slack, +0.119 ns of
+hold slack and 180.8 mW at peak, as R1, and the figures of this README are
+R2's. Releases 1.0 and 1.1 were signed off again from a clean clone of
+a29ea62 under the new size limit (runs L8 and E3, each SIGNOFF PASS with its
+release run passing) and 2.0 from 5f0b502 (R1); their layouts rebuild
+byte-identical at 146ac63. runs/r21_release.rst records R2 with the spares
+used, the nets and layers changed and the slack before and after.
+
+![Used spares of run R2 and their new wires](runs/layout_r21.png)
+
 ## Release 2.0
 
 Release 2.0 has the function of release 1.1 and a new layout with spare cells,
@@ -87,7 +125,8 @@ mode (runs L6 and L7, the same layout). runs/l5_release.rst holds its record.
 ## Targets and measured results
 
 The table gives each target of the requirements against the figure measured
-on run R1, release 2.0 (runs/README.rst lists the runs).
+on runs R1 (release 2.0) and R2 (release 2.1), which agree on every figure of
+the table but hold slack, +0.119 ns on R2 (runs/README.rst lists the runs).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -130,11 +169,11 @@ aside (`signoff run --only size` on 2026-12-26), and on that of R1 with 51,445,
 ## Hand-off views
 
 `make handoff` writes the views below into `build/handoff/` from the final
-layout of release 2.0, after `make r20`, and then checks them against it
-(`HANDOFF_RESULTS=build/results/ihp-sg13g2/sorata_fft/eco` gives those of
-release 1.1, and `.../base` those of release 1.0). doc/integration.rst
-describes them. On the layout of run R1 the target passed, with 16 chains and
-7,073 scan flops in the scan chain view.
+layout of release 2.1, after `make r21`, and then checks them against it
+(`HANDOFF_RESULTS` set to `build/results/ihp-sg13g2/sorata_fft/r20`, `.../eco`
+or `.../base` gives those of releases 2.0, 1.1 and 1.0). doc/integration.rst
+describes them. On the layouts of runs R1 and R2 the target passed, with 16
+chains and 7,073 scan flops in the scan chain view.
 
 | View | Files |
 |---|---|
@@ -152,6 +191,14 @@ No test-pattern generator is installed, so no scan patterns and no fault
 coverage are delivered.
 
 ## Closed and open
+
+Closed in release 2.1:
+
+- dsp_clk may stop at any time: an answer of SW completes only its own
+  request, for any stop of dsp_clk and any dsp_rst_n or pwr_good event in the
+  handshake. The interface rule of releases 1.1 and 2.0 is removed.
+- The change was made in metal alone from the spares of release 2.0, with no
+  cell added, removed, moved or resized, and the revision set on Metal2.
 
 Closed in release 2.0:
 
@@ -188,9 +235,15 @@ Open, and weaknesses known:
 - The kit's density rules were not run, and the block has no metal fill. The
   kit's extra DRC rules passed on runs L5 and E2 (`make drc-extra`, `make
   eco-drc-extra`) and on R1 (`make r20-drc-extra`).
-- dsp_clk must run whenever PSTATE is UP or ON. If it stops between a
-  command's execution and its acknowledge, the late acknowledge can answer the
-  next request (doc/interface.rst, section 3.1).
+- In releases 1.1 and 2.0, dsp_clk must run whenever PSTATE is UP or ON. If
+  it stops between a command's execution and its acknowledge, the late
+  acknowledge can answer the next request. Release 2.1 removes the rule. In
+  2.1, a command held back by a stopped dsp_clk keeps the channel busy until
+  dsp_clk runs again or firmware powers SW down (doc/interface.rst, section
+  4.2).
+- A synchronizer stage resolving late is not simulated, so the 2.1 crossing,
+  like that of 1.1, rests on the argument of its plan, and no MTBF was
+  computed for the new synchronizer.
 - Shelf power with VDD_SW off rose by a fifth from release 1.0 to 1.1
   (1.05 to 1.25 mW at typ), because the 72 AON flops that the ECO added are
   clocked at all times (AON has no clock gate of its own). Release 2.0 carries
@@ -226,9 +279,10 @@ Open, and weaknesses known:
 | upf/ | power intent |
 | flow/ | floorplan, macro and pin placement, power grid, scan, clock tree and routing hooks |
 | scripts/ | the project's own checks of what sign-off does not measure |
-| signoff/ | sign-off configurations of releases 1.0, 1.1 and 2.0, the specification's limits, crossings, the ECO's frozen table |
+| signoff/ | sign-off configurations of releases 1.0, 1.1, 2.0 and 2.1, the specification's limits, crossings, the ECO's frozen table |
 | eco/ | the release 1.1 ECO as an RTL patch and a bench patch |
 | r20/ | release 2.0 as an RTL patch and a bench patch on top of release 1.1 (spares, revision field) |
+| r21/ | release 2.1 as RTL, bench and spare-mask patches on top of release 2.0, the metal edit list, and the spare trial |
 | doc/ | specification, interface, ECO plan, review table, integration notes |
 | runs/ | table of runs, run records and layout pictures |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -249,7 +303,8 @@ The test command, which CI runs through `.ci/run`:
 
 It runs the model's schedule check, the document check, the unit benches, the
 SRAM lockstep bench and its wrong-model check, the ECO's bench sweeps on both
-RTLs, the sign-off groups lock, design, bench, coverage and mutants, synthesis
+RTLs, the clock stop sweep on the 2.0 RTL (which must fail) and every bench run
+on the 2.1 RTL, the sign-off groups lock, design, bench, coverage and mutants, synthesis
 and the flow through placement with its floorplan check, equivalence of the
 placed netlist with the RTL, and the early sign-off run on the placed design.
 
@@ -261,8 +316,9 @@ records its figures in runs/signoff.csv. `make eco` does the same for release
 layout with its own configuration and the own checks. After them, `make
 release` and `make eco-release` run the sign-off command's release bars on
 each. `make r20` builds and signs off release 2.0 (after `make eco`), and
-`make r20-release` runs its release bars. `make handoff` writes the hand-off
-views of release 2.0, `make shelf-power` measures the shelf power of a layout,
+`make r20-release` runs its release bars, and `make r21` and `make
+r21-release` do the same for release 2.1 on the layout of 2.0. `make handoff`
+writes the hand-off views of release 2.1, `make shelf-power` measures the shelf power of a layout,
 and `make drc-extra` runs the kit's extra DRC rules (over half an hour,
 `eco-drc-extra` and `r20-drc-extra` on the later releases). `make gds` stops at the GDS of
 release 1.0, and `make cases` generates the vectors again after a change of
