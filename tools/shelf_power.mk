@@ -18,9 +18,19 @@ SHELF_STA          = openroad -no_init -no_splash -threads 1 -exit
 SHELF_VIEWS = $(foreach corner,$(SHELF_CORNERS), \
                 --corner $(corner) $(SHELF_SPEF)/sorata_fft_$(corner).spef $(call corner_libs,$(corner)))
 
-.PHONY: shelf-power
+# Peak window of a sign-off run, broken down on the layout it judged
+PEAK_SIGNOFF ?= build/signoff/sorata_fft
+PEAK_RESULTS ?= $(RESULTS)
+PEAK_OUT     ?= build/checks/peak_power
+
+.PHONY: shelf-power peak-breakdown
 
 shelf-power:
 	python3 scripts/shelf_power.py $(SHELF_RESULTS) --lef $(TECH_LEF) $(GATE_LEFS) $(GATE_MODELS) $(SHELF_VIEWS) \
 	    --simulate $(GATE_SIM) --sim-options "$(SHELF_SIM_OPTIONS)" --random-start "$(SHELF_RANDOM_START)" \
 	    --sta "$(SHELF_STA)" --id $(BLOCK_ID) --jobs 4 --poll-cycles $(SHELF_POLL) --window-ns $(SHELF_WINDOW) --out $(SHELF_OUT)
+	python3 scripts/power_breakdown.py $(SHELF_RESULTS) --lef $(TECH_LEF) $(GATE_LEFS) --shelf $(SHELF_OUT)
+
+peak-breakdown:
+	python3 scripts/power_breakdown.py $(PEAK_RESULTS) --lef $(TECH_LEF) $(GATE_LEFS) --signoff $(PEAK_SIGNOFF) \
+	    --out $(PEAK_OUT)
