@@ -127,8 +127,19 @@ Static IR drop, VSS                1.07%           1.07%
 Router violations                  0               0
 =================================  ==============  ==============
 
-The worst setup path runs from the slot controller's role register to the
-write data of bank 4 at the far end of rib A, as in release 1.0. The worst hold
+The worst setup path, in mode func at the slow corner, runs from the slot
+controller's role register to the write data of bank 4 at the far end of rib
+A::
+
+    Startpoint: u_sw.u_slot_ctrl.role_xform[0]$_DFFE_PP0P_
+    Endpoint: u_sw.g_bank[4].u_bank.write_data_q[20]$_DFFE_PP_
+                                            0.4524   slack (MET)
+
+This section first said that the worst path was that of release 1.0, which
+starts at the slot_transmit flag, and section 6 gives that path +0.602 ns,
+against the run's worst of +0.452 ns. On R1 the slot_transmit path is the
+fourth in the sign-off report, and the worst starts at role_xform[0]. The cause of the fall from +0.942 ns in release 1.1 is given in the
+record B1: baseline power of release 2.1, section 6. The worst hold
 path is a spare flop's scan output into the next flop's scan input. The shift
 and capture figure is a spare tap's open output, which the 9.4 ns bound from
 dsp_rst_n also times. Utilization of the AON strip is 13.0%, and 30.1% under the
@@ -175,7 +186,8 @@ powered, idle                  16.22 mW    18.05 mW
 
 The slot_transmit flag still reaches the write data of every bank through
 minimum-size gates on long wires. On the R1 layout its path to bank 4 has
-+0.602 ns at sign-off (the worst path of release 1.0, at +0.939 ns there), and
++0.602 ns at sign-off, behind three paths from role_xform[0] (it was the worst
+path of release 1.0, at +0.939 ns there), and
 an inv_1 on it drives 235 fF with a slew of 1.47 ns (258 fF in release 1.0),
 from a timing report of the final DEF at the slow corner. The post-route repair
 of 2.0 runs with a setup margin of 0.5 ns, which the path exceeds, so the
