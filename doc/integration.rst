@@ -27,7 +27,11 @@ Section 12 lists the file that each figure was read from, so that the figures
 of a later run can replace them. Release 2.0 (run R1) is a new layout with
 spare cells, and release 2.1 (run R2) a metal-only ECO on it, whose figures
 are given in runs/r20_release.rst, runs/r21_release.rst and the section on
-releases and spare cells.
+releases and spare cells. Release 3.0 is a new layout with the function of
+release 2.1 and clock gates inside the block that cut the power of an idle line
+(Sorata-FFT Release 3.0 Plan). Its ports, pins, pin order and outline are
+release 1.0's. Until its run is recorded, the figures of these notes are those
+of the earlier releases, and its power targets are given in section 2.2.
 
 The outline of run L5 is given in the following table.
 
@@ -146,6 +150,30 @@ netlist to an unknown value. No block output and no AON register became
 unknown in 314 hclk and 666 dsp_clk checks, and after power-up and the octant
 load, 1,024 beats each way were bit-exact. The inputs that lead into SW are
 listed in section 9.2.
+
+Release 3.0 keeps these two power states and adds no clock gate, clock pin or
+enable at the ports. Inside the block, a gate in the AON strip stops the clock
+of all of SW whenever SW is off, and every register group of the strip has its
+own gate on hclk (Sorata-FFT Specification, section 10). The board sees only
+the power of each state, whose targets at the typical corner are given in the
+following table.
+
+=========================================  ==========  ==========================
+State                                      2.1         3.0 target
+=========================================  ==========  ==========================
+VDD_SW off, bus idle, dsp_clk running      1.82 mW     at most 0.50 mW
+VDD_SW off, STATUS read every 16 hclk      1.82 mW     at most 0.55 mW
+cycles
+VDD_SW off, dsp_clk stopped                1.12 mW     reported
+SW powered, transform disabled, clocks     18.05 mW    at most 6.0 mW
+running
+peak window, sign-off power                180.8 mW    at most 179.0 mW
+=========================================  ==========  ==========================
+
+In release 3.0 a shelved line no longer needs its dsp_clk stopped to save the
+power of the dsp_clk tree, because the tree of SW stops with the root gate.
+Only a short branch in the AON strip keeps running, which is planned at about
+0.08 mW (*estimate*).
 
 Load switch and pwr_good
 ------------------------
@@ -714,6 +742,7 @@ Release  ID          Change
 1.1      0x5F0F1101  functional ECO of the command and snapshot crossing
 2.0      0x5F0F2001  new layout with spare cells, function of 1.1
 2.1      0x5F0F2101  metal-only ECO of the command channel on 2.0
+3.0      0x5F0F3001  new layout with clock gates, function of 2.1
 =======  ==========  ====================================================
 
 Release 2.0 is a drop-in for 1.0 and 1.1: its ports, pins, pin order and
@@ -740,6 +769,19 @@ flops in release 2.0, 214 of them spares). They draw 1.00 mW of clock power at
 typ when the clocks run, and the AON clock trees that reach them along the
 strip raise the power with VDD_SW off from 1.25 to 1.82 mW at typ (run R1,
 runs/r20_release.rst).
+
+Release 3.0 is a drop-in for 1.0 to 2.1 with no change of register function,
+and it keeps the spare grid of release 2.0. Every spare flop now sits behind a
+clock gate of its cluster, whose enable is driven by a tie-low cell, with a
+tie-high cell beside it, as each revision bit has. In the base the spare flops
+therefore take no clock, except in scan shift. A metal change that uses a
+spare flop turns its cluster on by moving the gate's enable from the low tie
+to the high tie, or to a functional enable, on Metal2. The AON clusters hold
+hclk flops only, and the AON dsp_clk spares stand in two groups of 13 flops
+under the spine beside the stream stop, on a branch of dsp_clk that runs
+while SW is off. A change to the stream stop or to the enable of SW's clock
+gate uses these, because a flop behind that gate would take no clock while it
+is closed.
 
 Known limitations
 =================

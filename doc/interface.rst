@@ -306,7 +306,8 @@ shorter than half the dsp_clk period (4.7 ns). SW answers nothing while the
 clock is stopped, and the command is withdrawn as in section 4.2. Each answer
 of SW completes only the command that it belongs to. Releases 1.1 and 2.0 need
 dsp_clk to run whenever PSTATE is UP or ON, because there a late answer to a
-withdrawn command can complete the next command.
+withdrawn command can complete the next command. Release 3.0 keeps the rule of
+release 2.1.
 
 Register map
 ------------
@@ -341,7 +342,7 @@ ID is given in the following table.
 =======  ======  ===========  ===========  =====================================
 Bits     Field   Access       Reset        Meaning
 =======  ======  ===========  ===========  =====================================
-[31:0]   ID      R            0x5F0F2101   block identifier of the release
+[31:0]   ID      R            0x5F0F3001   block identifier of the release
 =======  ======  ===========  ===========  =====================================
 
 The ID of each release is given in the following table. Bits [15:8] hold the
@@ -355,6 +356,7 @@ Release  ID
 1.1      0x5F0F1101
 2.0      0x5F0F2001
 2.1      0x5F0F2101
+3.0      0x5F0F3001
 =======  ==========
 
 CTRL
@@ -824,3 +826,38 @@ start from 0 and the buffers are empty, so the first slot is a receive slot
 again. After hresetn the sequencer is in WAIT_OFF and SW is off, so firmware
 starts with a power-up. The minimum length of each reset is given in
 Sorata-FFT Specification, section 6.3.
+
+Release 3.0
+-----------
+
+Release 3.0 changes no port, no register and no outcome given in this
+document, except the ID value and the power-down time below. It gates both
+clocks inside the block. No clock gate is seen at the ports, and every port's
+timing is signed off against the same budgets.
+
+A power-down takes a few hclk cycles longer, because the sequencer leaves DOWN
+only once SW's clock has stopped. The times of STATUS.PSTATE are given in the
+following table, with both clocks running.
+
+=================================================  ===================  ===================
+Step                                               Release 2.1          Release 3.0
+=================================================  ===================  ===================
+POWER.ON written with 0 to DOWN                    1 hclk edge          1 hclk edge
+DOWN to the handshakes at 0                        3 or 4 dsp_clk       3 or 4 dsp_clk
+                                                   edges                edges
+data clamps closed to WAIT_OFF and pwr_req at 0    3 or 4 hclk edges    6 to 8 hclk edges
+stop timeout with dsp_clk stopped, to WAIT_OFF     64 to 72 hclk        64 to 72 hclk
+                                                   cycles               cycles
+=================================================  ===================  ===================
+
+SW's clock (sw_clk, the output of the root clock gate) follows one rule that
+a testbench can check inside the block. With test_mode at 0, sw_clk has no
+rising edge while PSTATE is FAULT, and none while PSTATE is WAIT_OFF or OFF
+after a power-down or a fault. A supply fault stops sw_clk at once, before PSTATE reaches
+FAULT. hresetn is the one case in which sw_clk runs in WAIT_OFF or OFF. It puts
+PSTATE in WAIT_OFF at once, while the stream stop that it starts needs dsp_clk
+edges in SW until the stop has confirmed or timed out. sw_clk then stops within
+about 4 hclk cycles after hresetn ends while dsp_clk runs, and at the stop
+timeout when dsp_clk is stopped, also if PSTATE has reached OFF by then. Under
+test_mode sw_clk always runs. The exact condition is given in Sorata-FFT
+Specification, section 10.3.

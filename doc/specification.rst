@@ -30,10 +30,12 @@ Release 1.1 keeps that RTL and applies one functional ECO to it as a patch
 (Sorata-FFT Release 1.1 ECO Plan). Release 2.0 has the function of release 1.1
 and adds spare cells and an ID revision field that can be changed in metal.
 Release 2.1 changes the command channel in metal only (Sorata-FFT Release 2.1
-ECO Plan). This document describes release 2.1 and names what earlier releases
-do differently. Figures marked *planned* are design
-targets, and figures marked *estimate* rest on a model that is not the final
-layout.
+ECO Plan). Release 3.0 is a new layout with the function of release 2.1 and
+clock gates that recover the power of an idle line (Sorata-FFT Release 3.0
+Plan). This document describes release 3.0 and names what earlier releases do
+differently. Where it names no release, 3.0 and 2.1 behave alike. Figures
+marked *planned* are design targets, and figures marked *estimate* rest on a
+model that is not the final layout.
 
 Data flow
 ---------
@@ -504,6 +506,11 @@ hclk       20 ns (50 MHz)          AON     AHB registers, sequencer, SW status
 In scan shift and scan capture both clocks run at 40 ns (25 MHz). Capture is
 test_mode 1 with scan_en 0, and shift is test_mode 1 with scan_en 1.
 
+In release 3.0 the SW registers take dsp_clk through the root clock gate in
+AON as sw_clk, and the stream stop flops, the root gate's enable
+synchronizer and the AON dsp_clk spares take it through the free gate as
+aon_dsp_clk (section 10.1). Both are the dsp_clk of the constraints.
+
 Crossings
 ---------
 
@@ -596,7 +603,10 @@ stops the snapshot instead of changing the mirrors, so neither can make an event
 appear.
 
 dsp_rst_n reaches only two reset synchronizers on dsp_clk: the SW reset
-synchronizer and the stream stop's own in AON. The fault flop and the stop
+synchronizer and the stream stop's own in AON. In release 3.0 the input of the
+stream stop's reset synchronizer also clears the root gate's enable
+synchronizer, so that dsp_rst_n, a fault and the stop timeout close the root
+gate at once (section 10.3). The fault flop and the stop
 timeout join dsp_rst_n ahead of the stream stop's synchronizer, so they still
 close the clamps at once, and the stream stop flops leave reset two dsp_clk
 edges after all three have gone. hresetn is the AHB-Lite bus reset, which the
@@ -604,7 +614,13 @@ fabric releases just after an hclk edge. It clears the AON registers directly
 and its release is timed against hclk, so a transfer in the first cycle after it
 is served. The raw fall of pwr_good sets the fault flop through its
 asynchronous reset (section 7.2). Only these two paths are asynchronous by
-design.
+design, with the clear of the root gate's enable synchronizer in release 3.0.
+
+Release 3.0 adds two crossings for the root gate. root_open, an hclk flop of
+the sequencer, crosses to dsp_clk through ``u_aon.u_root_sync``, and its
+output root_enable_dsp crosses back to hclk through
+``u_aon.u_power_seq.u_root_on_sync``. Both are single bits through two-flop
+synchronizers.
 
 Resets
 ------
@@ -644,11 +660,20 @@ dsp_clk cycles after the SW reset ends, so AON sees even a shorter reset. A
 command request that is still high when the SW reset ends is never taken as new,
 because the command receiver waits to see it low first.
 
+In release 3.0 dsp_rst_n also closes the root clock gate at once (section
+10.3), so the BIST_EN flops clear only after the reset. The gate opens again
+two dsp_clk edges after the release, and the SW reset is held for five more
+edges, until the stream stop has opened and the SW reset synchronizer has
+released. The BIST_EN flops therefore clear inside the SW reset, and the
+minimum length stays 8 cycles.
+
 The minimum length of hresetn is three hclk cycles (60 ns). It clears every AON
 register asynchronously, and the state that it sets (WAIT_OFF) completes the
 stream stop and the SW reset on its own after the reset has ended, so no clock
 has to run during it. Three cycles leave a wide margin over the flops' minimum
-pulse width and let the fabric release hresetn on an hclk edge.
+pulse width and let the fabric release hresetn on an hclk edge. In release 3.0
+hresetn sets root_open, so SW keeps its clock until that stream stop has
+confirmed or timed out (section 10.3).
 
 Modes
 -----
@@ -704,7 +729,9 @@ OFF          POWER.ON is 1                                   UP
 UP           pwr_good seen at 1                              ON
 UP, ON       POWER.ON written with 0                         DOWN
 DOWN         stream stop confirmed, or 64 hclk cycles        WAIT_OFF
-             without confirmation
+             without confirmation. In release 3.0 the
+             root gate must also be seen closed
+             (section 10.3)
 ON, DOWN     fault flop set                                  FAULT
 FAULT        pwr_good seen at 0                              OFF
 ===========  ==============================================  ==========
@@ -731,7 +758,8 @@ clamps open to SW out of reset                  2 dsp_clk edges
 SW out of reset to SW_READY in SW               8 dsp_clk edges
 DOWN to handshakes at 0                         3 or 4 dsp_clk edges, data clamps and SW
                                                 reset one edge later
-data clamps closed to WAIT_OFF, pwr_req falls   3 or 4 hclk edges, or the stop timeout
+data clamps closed to WAIT_OFF, pwr_req falls   3 or 4 hclk edges (about 6 to 8 in
+                                                release 3.0), or the stop timeout
                                                 when dsp_clk is stopped
 pwr_good fall to OFF, from WAIT_OFF or FAULT    3 or 4 hclk edges
 raw pwr_good fall to clamps closed, SW reset    gate delays only
@@ -774,7 +802,8 @@ Two events bypass the stream stop. The fault flop closes the clamps at once,
 because a falling rail can no longer drive the outputs reliably. If dsp_clk is
 stopped, the stop cannot complete, and the sequencer closes the clamps itself
 after 64 hclk cycles (1.28 us). No dsp_clk edge samples the handshakes in that
-case. dsp_rst_n clears the stream stop flops asynchronously, as it clears every
+case. In release 3.0 the timeout also closes the root clock gate (section
+10.3). dsp_rst_n clears the stream stop flops asynchronously, as it clears every
 other dsp_clk register, and so closes the clamps at once.
 
 Power-off simulation
@@ -948,6 +977,12 @@ limit of 8 leaves no room for a new load on a reset, scan_en or clamp enable
 net, so each cluster has a tap buffer on each of them, whose open output can
 take up to eight new loads.
 
+Release 3.0 keeps the clusters and their grid, with three changes. Every spare
+flop sits behind a clock gate of its cluster, whose enable is a tie pair, low
+in the base. The AON clusters have no dsp_clk flops. Their 26 dsp_clk flops
+form two groups of 13 in the AON strip under the spine, beside the stream stop,
+on the always-clocked branch of dsp_clk (section 10.4).
+
 The clusters are placed before global placement by one rule. Each
 standard-cell region of a domain (the AON strip, the spine, and the west and
 east halves of rib A and rib B, where east rib B reaches down into the free
@@ -1011,12 +1046,15 @@ Clocking
 ========
 
 dsp_clk drives the SW region and the stream stop flops in AON, and hclk drives
-AON only. In release 2.1 dsp_clk may stop and restart at any time (Sorata-FFT
-Interface, section 3.1), but never with a high or low phase shorter than half
-its period (4.7 ns). Every clock buffer is placed in the region of the registers it
-drives, so the branch to the stream stop flops stays in the strip. Clock gates
-are ``sg13g2_slgcp_1`` behind the ``sfft_clock_gate`` wrapper, with scan_en on
-their test enable.
+AON only. From release 2.1 on, dsp_clk may stop and restart at any time
+(Sorata-FFT Interface, section 3.1), but never with a high or low phase
+shorter than half its period (4.7 ns). Every clock buffer is placed in the
+region of the registers it drives, so the branch to the stream stop flops stays
+in the strip. Clock gates are ``sg13g2_slgcp_1`` behind the
+``sfft_clock_gate`` wrapper, with scan_en on their test enable. In releases
+1.0 to 2.1 only the datapath and the four stream converters have a gate, and
+every other register of both clocks is clocked on every edge. Release 3.0
+gates both clocks at the root of every branch (sections 10.1 to 10.5).
 
 The SRAMs' read access is 7.3 to 7.6 ns at the slow corner, about 80% of the
 9.435 ns period, so read data is captured in registers beside each macro with
@@ -1029,6 +1067,457 @@ corner and 0.3 ns at the fast corner. The advance serves the input hold and
 gives the read capture the same time back. Any hold that the advance does not
 cover is mended with delay cells, which are counted in the cell budget. The
 project's skew script reports the advance of every macro.
+
+Clock gates
+-----------
+
+Release 3.0 recovers the power of a line that carries no traffic. dsp_clk
+enters the AON strip and feeds two gates of the same cell, placed side by side.
+The root gate ``u_aon.u_root_gate`` drives ``sw_clk``, which is the dsp_clk
+input of ``u_sw``, so every SW register, SRAM and SW clock gate hangs below it.
+The free gate ``u_aon.u_free_gate`` has its enable tied to 1 and drives
+``aon_dsp_clk``, the always-clocked branch (section 10.2). On hclk each
+register group of the AON strip has its own gate. In SW the gates of the
+datapath and the converters take sw_clk, and gates are added for the units that
+hold while the engine is disabled, for every bank and table and for BIST.
+
+Every gate is an ``sfft_clock_gate`` with scan_en on its test enable, and it
+sits at the root of its branch, so no register of the branch is clocked ahead
+of it. The clock-gating checks time every enable in every mode and at every
+corner. Every enable keeps three rules.
+
+* An enable of a gate in AON is formed from AON registers, AON tie cells and
+  bus inputs alone, never from a SW net. The power-off simulation forces every
+  SW net to X, so such a dependence would show there as an unknown enable.
+  The tie of the free gate's enable must therefore be a cell of its own in the
+  AON strip, and never a tie that synthesis shares with SW cells.
+* A synchronizer, and every register that waits on it, is never gated while
+  its input can change.
+* A gate is open whenever the next value of any register behind it can differ
+  from its present value. For each group of the AON strip an RTL assertion
+  checks that the next value equals the present one whenever the enable is
+  low. A gated register keeps its asynchronous reset, so every reset acts
+  whether its gate is open or not.
+
+The gates of the AON strip are given in the following table. A state is the
+sequencer's state shown in STATUS.PSTATE (section 7.1). stop_pending is
+data_open_sync & ~forced_close, which is 1 while a stream stop is under way or
+the stream stop is open (section 10.3). The other names are those of
+``u_aon.u_power_seq`` and ``u_aon.u_ahb_regs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 7 24 22 14 16
+
+   * - Instance
+     - Clock
+     - Branch
+     - Enable
+     - Open in
+     - Reason
+   * - u_aon.u_free_gate
+     - dsp_clk
+     - aon_dsp_clk: the six stream stop flops, u_aon.u_root_sync and the
+       gates of the AON dsp_clk spares
+     - 1
+     - every state
+     - port registers, balanced with the gated tree (section 10.2)
+   * - u_aon.u_root_gate
+     - dsp_clk
+     - sw_clk: all of u_sw
+     - root_enable_dsp | test_mode
+     - UP, ON, DOWN until the stop has ended, after hresetn until its stop
+       has ended, and scan
+     - section 10.3
+   * - u_aon.u_power_seq.u_seq_gate
+     - hclk
+     - state, pwr_req_held, seq_open, armed, power_up, mirror_clear,
+       power_on, fault_status, supply_ok, stop_count, forced_close,
+       root_open, and the synchronizers of pwr_good, data_open, fault and
+       root_enable_dsp
+     - (state != OFF) | power_on | power_write | stop_pending | root_open |
+       root_on_sync | test_mode
+     - every state but OFF, and OFF on a POWER write, a stored request, or
+       until a stop and the root gate have settled
+     - a supply fault in ON with the bus idle must reach FAULT, and the stop
+       timeout must not freeze half way
+   * - u_aon.u_ahb_regs.u_address_gate
+     - hclk
+     - phase_index, phase_address, access_kind
+     - address_phase & hreadyout & ~waiting
+     - a selected transfer
+     - these registers change only when a transfer is taken
+   * - u_aon.u_ahb_regs.u_response_gate
+     - hclk
+     - hreadyout, hresp, waiting, wait_count, read_phase, write_phase,
+       sw_phase
+     - hready | ~hreadyout | hresp | waiting | read_phase | write_phase |
+       sw_phase | (wait_count != 0)
+     - any state, whenever the bus moves or a response is under way
+     - the phase flags must clear on another slave's transfer, and the
+       first cycle of ERROR has hready at 0
+   * - u_aon.u_ahb_regs.u_config_gate
+     - hclk
+     - ctrl_enable, ctrl_profile, ctrl_parity_inject, rx_scale, tx_scale
+     - config_write, that is write_phase & (phase_index == CTRL |
+       phase_index == SCALE)
+     - the data phase of a CTRL or SCALE write
+     - written only by the bus
+   * - u_aon.u_ahb_regs.u_answer_gate
+     - hclk
+     - the synchronizers of sw_ready, cmd_ack, cmd_nak, cmd_busy and
+       snap_ack
+     - root_open | test_mode | any of the five synchronizer outputs at 1
+     - UP, ON, DOWN until the stop has ended, and until each synchronizer
+       has taken its clamped 0
+     - their inputs can change only while sw_clk runs, and a fault closes
+       the clamps and root_open within one hclk cycle
+   * - u_aon.u_ahb_regs.u_channel_gate
+     - hclk
+     - channel_state, cmd_req, channel_count, config_dirty, cmd_type,
+       cmd_addr, cmd_data, channel_from_bus, cmd_failed, cmd_refused,
+       cmd_lost, tw_loaded, snap_req, snap_age
+     - sw_powered | sw_commit | (channel_state != IDLE) | ~config_dirty |
+       write_phase | sw_error | power_up | (tw_loaded & fault_status) |
+       (~snap_req & ~snap_ack_sync) | (snap_age != 0)
+     - ON with SW ready, and whenever a command, a bus write or a flag
+       still has to change
+     - with SW off and the channel idle every register of the group holds
+   * - u_aon.u_ahb_regs.u_snapshot_gate
+     - hclk
+     - snap_hold, and the mirrors of RUNNING, the BIST bits and the counters
+     - snap_copy | snap_commit | mirror_clear
+     - a snapshot copy or commit, and a power-up request
+     - these registers change only on a copy, a commit or a clear
+
+The gates of SW are given in the following table. Every one of them hangs
+below the root gate, so all of them stop when the root gate closes. enable is
+CTRL.ENABLE as SW holds it, and memory_enable is enable | running | bist_busy
+| bist_en | bist_guard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 30 18
+
+   * - Instance
+     - Branch
+     - Enable
+     - Open while
+   * - u_sw.u_xform_gate
+     - datapath, address generator and the transform's pipeline registers
+     - xform_active
+     - a transform runs
+   * - u_sw.u_rx_samp_gate, u_sw.u_tx_tone_gate
+     - input converters
+     - rx_samp_active, tx_tone_active
+     - the stream's fill runs
+   * - u_sw.u_rx_tone_gate, u_sw.u_tx_samp_gate
+     - output converters
+     - rx_tone_active, tx_samp_active
+     - the stream's drain runs
+   * - u_sw.u_slot_gate
+     - slot controller, except its loaded-octant synchronizer
+     - enable | running | ~quiet, where quiet is the idle state with the
+       roles and buffer flags back at their slot 0 values
+     - the engine is enabled or running
+   * - u_sw.u_xbar_gate
+     - crossbar role history
+     - the slot gate's enable | ~settled, where settled means that the
+       role history matches the roles
+     - the engine runs, and two edges after
+   * - u_sw.u_mbist_gate
+     - memory BIST control, the BIST enable stage and the guard
+     - bist_start | bist_busy | ~sw_ready
+     - BIST runs, and from a SW reset until sw_ready
+   * - u_sw.g_bank[i].u_bank.u_gate (12)
+     - A_CLK, B_CLK, A_BIST_CLK and B_BIST_CLK of the bank, and the
+       registers beside it
+     - memory_enable | write_en_q
+     - the engine or BIST runs
+   * - u_sw.g_twiddle[q].u_twiddle.u_gate (3)
+     - A_CLK and A_BIST_CLK of the table, and the registers beside it
+     - memory_enable | tw_wr_en | write_en_q
+     - the engine or BIST runs, and an octant load
+   * - u_sw.g_spare[k].u_spare.u_gate (54)
+     - the three dsp_clk flops of the cluster
+     - the low tie (section 10.4)
+     - scan shift only
+
+The command receiver ``u_sw.u_cmd_rx`` with its request synchronizers, the SW
+reset synchronizer, the sw_ready counter and the slot controller's
+synchronizer of the loaded octant flag stay on sw_clk without a gate of their
+own. Firmware loads the octant and sends the configuration while the
+engine is disabled, so these registers must run whenever SW is powered, and
+the root gate then runs them.
+
+A bank's gate stands ahead of the split between the macro clock and the
+registers beside the macro, so the macro's clock advance over those registers
+(section 10) is built below the gate and is the same as without it. In the
+workload's overlap window (section 11) no register is clocked, and no macro is
+selected, without use.
+
+Always-clocked branch
+---------------------
+
+The always-clocked branch carries the dsp_clk registers that must run while
+the root gate is closed. They are given in the following table.
+
+=====================================  =====  ===============================================
+Instance                               Flops  Why it runs while SW's clock is closed
+=====================================  =====  ===============================================
+u_aon.u_stream_gate                    6      stops the handshakes on dsp_clk edges before
+                                              the root gate may close, and opens the clamps
+                                              after a power-up
+u_aon.u_root_sync                      2      carries root_open to dsp_clk, so it cannot sit
+                                              behind the gate that it opens
+u_aon.g_dsp_spare[j].u_spare (j = 0,   26     only the two gates run, and the flops behind
+1)                                            them are spares for a change to the stream
+                                              stop or the root gate's enable (section 10.4)
+=====================================  =====  ===============================================
+
+The stream stop flops drive the four handshake outputs and the data clamps, so
+they are registers on port paths, like the converter registers of SW, which
+sit behind the root gate and a converter gate. Sign-off's clocks check holds
+the port registers of a clock within 300 ps of their mean arrival at every
+corner. A short ungated branch would clock the stream stop about 2 ns ahead of
+the SW port registers, and it would fail that check and output hold. The
+branch therefore passes a gate of the same cell as the root gate, and the clock
+tree balances it with the gated tree at every corner. Both gates then add the
+same delay at each corner, and only the tree below them has to be matched.
+
+Root gate enable
+----------------
+
+The root gate's enable is formed on hclk in the sequencer and passed to
+dsp_clk by two flops of the always-clocked branch. The signals are given in
+the following table.
+
+=================  ==============================  ===========  ====================================
+Signal             Flop                            Reset value  Function
+=================  ==============================  ===========  ====================================
+root_open          u_aon.u_power_seq, hclk         1 (hresetn)  the sequencer wants sw_clk to run
+root_enable_dsp    u_aon.u_root_sync, two flops    0            enable of the root gate, on dsp_clk
+                   on aon_dsp_clk
+root_on_sync       u_aon.u_power_seq.              1 (hresetn)  root_enable_dsp seen on hclk
+                   u_root_on_sync, two flops on
+                   hclk
+=================  ==============================  ===========  ====================================
+
+The next state of root_open is given below. data_open_sync is the stream
+stop's data_open seen on hclk, and forced_close is the stop timeout (section
+7.3).
+
+.. code-block:: text
+
+   stop_pending = data_open_sync & ~forced_close
+   root_open   <= ~fault & ((state_next == UP) | (state_next == ON) | stop_pending)
+
+root_open rises at the hclk edge that enters UP, and the first sw_clk edge is
+the third or fourth dsp_clk edge after it, well before the clamps open and the
+SW reset ends in ON. After ON it stays 1 as long as the stream stop is open. It
+falls only when the stream stop has confirmed (data_open_sync at 0) or timed
+out (forced_close), never on the state alone, so a power-down or hresetn never
+stops sw_clk while a handshake can still move. In DOWN the sequencer waits for the gate as well
+as the stream stop, as given in the following table.
+
+==========  ====================================================  ==========
+From        Condition                                             To
+==========  ====================================================  ==========
+DOWN        (data_open_sync = 0 and root_on_sync = 0), or         WAIT_OFF
+            forced_close
+==========  ====================================================  ==========
+
+So no sw_clk edge occurs in WAIT_OFF entered from DOWN. The steps of a
+power-down in release 3.0 are given in the following table, with dsp_clk
+running.
+
+==============================================  ================================
+Step                                            Time
+==============================================  ================================
+DOWN to handshakes at 0                         3 or 4 dsp_clk edges, data clamps
+                                                and SW reset one edge later
+data clamps closed to root_open at 0            3 or 4 hclk edges
+root_open at 0 to the last sw_clk edge          2 or 3 dsp_clk edges
+last sw_clk edge to WAIT_OFF, pwr_req falls     3 or 4 hclk edges
+==============================================  ================================
+
+A supply fault, the stop timeout and dsp_rst_n close the gate at once, with no
+dsp_clk edge. u_root_sync is reset by gate_request_n, the input of the stream
+stop's reset synchronizer, which is dsp_rst_n & ~((fault | forced_close) &
+~test_mode). Its output falls asynchronously, and the latch of the gate cell
+lets a high phase that has started finish. A clear that falls within the
+latch's setup time before a rising edge can still give one short pulse on
+sw_clk. A fault and dsp_rst_n assert the SW reset at the same moment, so that
+pulse meets SW in reset, and the stop timeout fires only while dsp_clk is
+stopped.
+
+After a fault the gate stays closed until the next power-up request in OFF
+clears the fault flop. After dsp_rst_n it opens again two aon_dsp_clk edges
+after the release, ahead of the stream stop, so the SW reset synchronizer has
+its clock when the stop opens.
+
+hresetn sets root_open to 1, so that the stream stop that hresetn starts in
+mid-traffic completes with SW's clock running. The gate then closes as on a
+power-down, once data_open_sync reads 0 or the stop has timed out. While
+dsp_clk runs, sw_clk stops within about 4 hclk cycles after hresetn ends. If SW
+was already off, sw_clk runs for those cycles into SW held in reset, which
+changes nothing.
+
+Under test_mode the gate is forced open, and gate_request_n ignores the fault
+flop and the stop timeout, so every SW register shifts and captures.
+
+Every input of the enable is an AON register or test_mode, so no gate enable
+depends on a SW net. With test_mode at 0, sw_clk has no rising edge while PSTATE is FAULT,
+and none while PSTATE is OFF or WAIT_OFF once stop_pending, root_open and
+root_on_sync are all 0. Entered from DOWN, WAIT_OFF and OFF therefore see no
+edge at all, and only the stop that hresetn starts lets sw_clk run there. The
+assertion ``sw_clock_stopped`` on sw_clk in ``sfft_aon`` checks this rule, and
+the testbench checks it where it can see sw_clk.
+
+Spare gates
+-----------
+
+Every spare flop of release 3.0 sits behind a clock gate of its own cluster,
+whose enable comes from a tie pair, low in the base, as the revision field
+does. The clusters and their gates are given in the following table.
+
+================================  =====  ===========  =====================  ===============
+Cluster                           Count  Gate clock   Flops behind the gate  Flop reset
+================================  =====  ===========  =====================  ===============
+u_sw.g_spare[k].u_spare           54     sw_clk       3 on dsp_clk           SW reset
+u_aon.g_spare[k].u_spare          13     hclk         2 on hclk              hresetn
+u_aon.g_dsp_spare[j].u_spare      2      aon_dsp_clk  13 on dsp_clk          gate_rst_n
+================================  =====  ===========  =====================  ===============
+
+The gate of each cluster is its ``u_gate``. Its enable is driven by the low
+tie ``u_gate_tie_lo`` (sg13g2_tielo, L_LO), and the high tie
+``u_gate_tie_hi`` (sg13g2_tiehi) stands beside it with L_HI open. A metal
+change that uses a spare flop moves the enable to the high tie, or to a
+functional enable, on Metal2. Both ties are fixed, dont_touch and out of tie
+sharing, as the revision ties are (section 9.4). Scan shift clocks every spare
+flop through the gate's test enable, so the spares stay on their chains, and in
+scan capture and in function they hold.
+
+The AON clusters have no dsp_clk flops in release 3.0. Their 26 flops of
+release 2.0 form the two groups ``u_aon.g_dsp_spare[0]`` and
+``u_aon.g_dsp_spare[1]`` of 13 flops each, sg13g2_dfrbpq_1 and
+sg13g2_dfrbpq_2 alternating so that the two groups hold 13 of each, as the
+clusters of release 2.0 did. The floorplan places them under the spine beside
+the stream stop. Their gates are on the always-clocked branch, and their flops
+are reset by the stream stop's own reset (gate_rst_n). A change to the stream
+stop or to the root gate's enable can therefore use them while the root gate is
+closed. Behind the root gate such a flop would hold 0 while the gate is closed
+in OFF, and a gate enable built from it would never open.
+
+Power states
+------------
+
+The clocks that run in each power state are given in the following table. The
+bus is idle unless stated, and dsp_clk runs at the port unless stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 22 22 22
+
+   * - State
+     - PSTATE
+     - dsp_clk branches running
+     - hclk groups running
+     - Stopped
+   * - VDD_SW off, bus idle
+     - OFF
+     - aon_dsp_clk (8 flops and 2 closed spare gates)
+     - response group (hready is 1)
+     - sw_clk, every other hclk group
+   * - VDD_SW off, STATUS read every 16 hclk cycles
+     - OFF
+     - as above
+     - response group, address group at each read
+     - sw_clk, every other hclk group
+   * - VDD_SW off, dsp_clk stopped
+     - OFF
+     - none
+     - response group
+     - every dsp_clk branch
+   * - SW powered, transform disabled
+     - ON
+     - aon_dsp_clk, sw_clk to the command receiver, the SW reset
+       synchronizer and sw_ready
+     - sequencer, response, answer and channel groups, snapshot group at each
+       copy
+     - every SW unit gate, bank, table, BIST and spare gate
+   * - transform running
+     - ON
+     - as above, and each unit, bank and table gate while it is in use
+     - as above
+     - BIST and spare gates
+   * - scan shift
+     - any
+     - every branch (test_mode forces the root gate, scan_en every gate)
+     - every group
+     - none
+
+The targets of release 3.0 are given in the following table, at the typical
+corner (1.20 V, 25 C). They are the specification's targets for release 3.0.
+The first four are measured as in the project's shelf power record (Shelf and
+idle power of releases 1.0 and 1.1, section 1), by simulation of the final
+netlist, with the layout's parasitics and with every SW cell counted as zero
+while VDD_SW is off. The peak is sign-off's power over the workload's overlap
+window. The 2.1 figures are those of its layout (run R2).
+
+=========================================  ==========  ==========================
+State                                      2.1         3.0 target
+=========================================  ==========  ==========================
+VDD_SW off, bus idle, dsp_clk running      1.82 mW     at most 0.50 mW
+VDD_SW off, STATUS read every 16 hclk      1.82 mW     at most 0.55 mW
+cycles
+VDD_SW off, dsp_clk stopped                1.12 mW     reported
+SW powered, transform disabled, clocks     18.05 mW    at most 6.0 mW
+running
+peak window, sign-off power                180.8 mW    at most 179.0 mW
+=========================================  ==========  ==========================
+
+The baseline of release 2.1 (B1: baseline power of release 2.1, section 4)
+splits its 1.82 mW with VDD_SW off into 0.56 mW in the 42 cells of the dsp_clk
+tree in the AON strip, 0.15 mW in the 32 AON flops on dsp_clk, 0.48 mW in the
+hclk tree and 0.64 mW in the 295 hclk flops, at about 4.6 uW for a dsp_clk
+flop and 2.2 uW for an hclk flop. Release 3.0 keeps only the parts given in the
+following table running in the first state (*estimate*).
+
+==============================================================  =============
+Part still clocked with VDD_SW off and the bus idle             Power (typ)
+==============================================================  =============
+dsp_clk: free and root gates, the balanced always-clocked       0.08 mW
+branch and its 8 flops
+hclk: tree from the port to about 20 gates along the strip      0.15 to 0.25 mW
+hclk: gate cells, at most 1.6 uW each                           0.04 mW
+hclk: response group, 12 flops                                  0.03 mW
+leakage                                                         below 0.001 mW
+total                                                           0.30 to 0.40 mW
+==============================================================  =============
+
+The hclk trunk must still reach the spare gates at both ends of the strip, and
+the always-clocked branch must be as deep as the gated tree, so these two parts
+leave a margin of 0.1 to 0.2 mW under 0.50 mW. A STATUS read every 16 cycles
+clocks the 16 flops of the address group once and moves hrdata, which adds
+about 0.01 mW. With dsp_clk stopped the hclk part alone remains, about 0.25 to
+0.30 mW.
+
+With SW powered and the engine disabled, the 2.1 layout draws 16.2 mW on
+VDD_SW, of which 7.1 mW is the dsp_clk tree with the SRAM clock lag cells and
+9.1 mW is flops. The banks, tables, address generator, slot controller,
+crossbar, BIST and SW spares (8.2 mW of those flops) stop in release 3.0. The
+command receiver (0.83 mW), the gate cells (about 0.15 mW), the gated tree
+above the gates (1.5 to 2.5 mW) and the AON strip with its groups in ON (about
+0.8 mW) remain, about 3.5 to 4.5 mW in all (*estimate*).
+
+In the peak window of release 2.1 the SW spares draw 0.76 mW, the AON spares
+0.18 mW and the idle BIST 0.27 mW, and the AON registers outside the
+response, channel and answer groups about 0.3 mW. Gating these recovers about
+1.3 to 1.5 mW, less about 0.2 mW for the gate cells, against the 1.8 mW that
+the target needs (*estimate*). The rest must come from registers that are
+clocked in the window without use in every cycle, of which the baseline names
+the registers beside the SRAMs and the address generator with their tree.
 
 Budgets
 =======
