@@ -303,7 +303,15 @@ in the clean clone of R2, with::
 
     signoff run drc_extra_r21.toml --only drc --out $WORK/r21_drc_extra
 
-The run had not ended when this record was written.
+It passed with no violation in 1,714 s (28 minutes 38 seconds in all), running
+862 rules against the 590 of R2's sign-off. The command's lines were::
+
+    PASS  drc          3 of 3 items passed, 1714 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x32_c2_bm_bist, RM_IHPSG13_2P_1024x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+As on release 2.0, the SRAMs were checked as black boxes and the density
+rules were not run.
 
 8. Not measured
 ---------------
