@@ -557,3 +557,206 @@ sweep of the 2.1 bench patch.
      - The resets table now also covers dsp_rst_n released during a stop.
      - ``eco_sweeps`` (command reset sweep, clock stop sweep kinds with
        dsp_rst_n and pwr_good)
+
+Review of the plan for release 3.0
+==================================
+
+The plan for release 3.0 (power recovery by clock gating in a new base,
+Sorata-FFT Release 3.0 Plan) was reviewed by reading before any work, from the
+requirements, the plan, the project at release 2.1 and the sign-off command's
+documentation. It worked cases through ordinary operation, mode changes and the
+budgets. Its findings P1 to P5 are given in the following table, with the fix
+that the plan took and the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The stream stop flops drive the four handshake outputs and the data
+       clamps, so they are port registers. On a short ungated branch they
+       reach their clock about 2 ns before the SW port registers behind the
+       root gate, against the 300 ps that sign-off allows from the mean, and
+       output hold fails with it.
+     - serious
+     - The always-clocked branch passes an always-enabled gate of the same
+       cell as the root gate and is balanced with the gated tree at every
+       corner.
+     - 3.0 sign-off clocks (port registers at every corner) and slack
+       (output hold)
+   * - P2
+     - A gated synchronizer cannot see the event that should open its gate.
+       In ON with the bus idle a fall of pwr_good is never synchronized, so
+       STATUS.FAULT stays 0. With the engine disabled the command receiver's
+       request synchronizer is gated off, so the first octant command ends
+       with CMD_LOST.
+     - serious
+     - A synchronizer and what waits on it is never gated while its input can
+       change. The sequencer and its synchronizers are clocked in every state
+       but OFF, and the command receiver and its request synchronizers
+       whenever the root gate is open.
+     - ``idle_fault`` in ``fault`` (bad patches fault_sync_gated and
+       cmd_rx_engine fail it)
+   * - P3
+     - With the AON dsp_clk spares behind the root gate, a metal change that
+       puts one into the stream stop or the root gate's enable stalls power-up,
+       because the closed gate holds the spare stage at 0.
+     - serious
+     - The AON dsp_clk spares sit under the spine beside the stream stop, on
+       the always-clocked branch, behind their own tie-low gates.
+     - 3.0 spare check (clock of every spare flop); the trial metal change
+       through a power-up (runs/r30_trials.rst)
+   * - P4
+     - hresetn enters WAIT_OFF at once. A root gate that follows the state
+       stops SW's clock at the second or third edge, while the stream stop
+       forces the handshakes at the third or fourth, so tx_samp_valid holds a
+       beat that the neighbor takes twice and rx_samp beats are accepted but
+       never captured.
+     - minor
+     - The root gate closes only when the stream stop has confirmed or timed
+       out, never on the state alone.
+     - ``stop_sweep`` in ``resets`` (bad patches root_state and root_reset0
+       fail it)
+   * - P5
+     - Gating the data-phase flags and the response state with the
+       address-phase enable leaves write_phase at 1 after a write followed by
+       another slave's transfers, so the register takes stray hwdata, and an
+       ERROR response whose first cycle has hready at 0 hangs the bus.
+     - minor
+     - Only haddr, hwrite and hsize take the selected-transfer gate. The phase
+       flags and the response state are clocked whenever one of them is set
+       or hready is 1.
+     - ``bus_sweep`` in ``twiddle`` (bad patches write_phase_gated and
+       response_error_gate fail it)
+
+Review of the release 3.0 specification
+=======================================
+
+The clocking section of the Sorata-FFT Specification, the interface's release
+3.0 section and the Sorata-FFT Release 3.0 Plan were reviewed once more after
+they were written, before the RTL was final, independently of their authors
+and from the requirements and those documents alone. The review worked every
+gate against power-up, power-down, supply faults, resets, stopped clocks, BIST,
+the octant load and bus corner cases, and recomputed the power budget. Its
+findings G1 to G10 are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - One gate per bank clocks both ports and every register beside the
+       macro whenever the engine is enabled. In the overlap window the read
+       registers of the four fill banks and the write registers of the four
+       drain banks, about 300 flops, are clocked without use, and the gates
+       of the plan recover about 1.3 mW of the 1.8 mW that the peak target
+       needs.
+     - serious
+     - Each bank has a read-port gate and a write-port gate, each ahead of its
+       own split between the macro clock and the registers beside it, enabled
+       by the buffer's role (read: transform or drain; write: fill, transform
+       or a pending write) or by BIST.
+     - 3.0 sign-off power_mw against 179.0 over the workload window, with the
+       peak breakdown by unit and branch (runs/r30_release.rst)
+   * - G2
+     - If dsp_clk stops after the stream stop has confirmed but before the
+       root gate's enable has been seen closed on hclk, DOWN never ends and
+       pwr_req stays 1, because the stop timeout counts only while the stop is
+       unconfirmed.
+     - serious
+     - The stop timeout counts while the stop is unconfirmed or the root gate
+       is seen open, and its forced close clears the gate's enable flops.
+     - ``down_stop`` in ``power`` (POWER.ON = 0 and hresetn followed by a
+       dsp_clk stop, high and low, at steps after the event; fails on the
+       first 3.0 RTL and on bad patch stop_timeout_unconfirmed)
+   * - G3
+     - dsp_rst_n cleared the root gate's enable flops asynchronously, which can
+       cut a short pulse on the SRAM clocks while a macro is still selected,
+       and dsp_rst_n leaves TW_LOADED set, so a damaged table word would go
+       unflagged.
+     - serious
+     - dsp_rst_n closes the root gate synchronously, two or three edges after
+       it is asserted, when SW is in reset and no macro is selected. The fault
+       and the stop timeout keep the asynchronous close, because VDD_SW goes
+       off after both and the octant is loaded again.
+     - ``resets`` (every bench run that asserts dsp_rst_n with the engine
+       running, followed by a bit-exact transform without reloading). Not
+       simulated with cell delays
+   * - G4
+     - POWER.ON written 1 and then 0 in the next cycles lets DOWN end before
+       the root gate's enable has been seen open, so sw_clk can still have an
+       edge in WAIT_OFF.
+     - minor
+     - The enable is a four-phase handshake. root_open stays 1 until the gate
+       has been seen open (or a fault or the stop timeout), and DOWN ends only
+       when root_open, the stop and the gate are all seen closed.
+     - ``power_flip`` in ``power`` (POWER written 1 and 0 back to back and
+       one or two cycles apart, over a dsp_clk phase sweep) with the RTL
+       assertion sw_clock_stopped. Without cell delays the case occurs only
+       with a slow first synchronizer stage, which bad patch root_sync_late
+       models
+   * - G5
+     - The SW port registers sit behind two gates (root and converter) and the
+       stream stop flops behind one, so buffers must match a gate cell across
+       corners inside the 300 ps window.
+     - minor
+     - The always-clocked branch passes two gates of the same cell in series.
+     - 3.0 sign-off clocks at the slow, typical and fast corners
+   * - G6
+     - After hresetn with dsp_clk stopped, a root enable that depends on an
+       unstated reset value of the stop synchronizer can close the gate before
+       the stream stop has forced the handshakes when dsp_clk restarts.
+     - minor
+     - The data-open synchronizer resets to 1 under hresetn, and the stop
+       timeout's forced close clears only when a power-up starts. Both are
+       stated in the specification.
+     - ``restart_sweep`` in ``resets`` (hresetn with dsp_clk stopped,
+       restart swept, beats counted at the ports) and the RTL assertion
+       sw_clock_handshake. The fault itself is not visible at the ports
+       without cell delays
+   * - G7
+     - The new asynchronous paths (the fault into root_open, the fault flop
+       and the stop timeout into the clear of the root gate's enable flops)
+       had no written exception or crossing reason.
+     - minor
+     - root_open takes the synchronized fault. The clear of the enable flops
+       is listed as a reset crossing with its reason.
+     - 3.0 sign-off crossings and slack (recovery and removal)
+   * - G8
+     - hresetn with dsp_clk stopped drops pwr_req at once, while the data
+       clamps stay open until the stop timeout, so VDD_SW can discharge with
+       the clamps open and a restarting dsp_clk shows unknown data at the
+       ports. Present since release 2.1.
+     - minor
+     - The fault flop is armed while the stop is pending, so the raw fall of
+       pwr_good closes the clamps at once.
+     - power-off simulation of the final netlist; the four-state case with a
+       restart is not simulated
+   * - G9
+     - The documents disagree on whether dsp_clk may stop, on the power-down
+       time, on the spare flops' clocks and on what runs with the engine
+       disabled.
+     - minor
+     - The integration notes and the specification were brought to the
+       release 3.0 behaviour.
+     - ``stop_sweep`` in ``resets`` (POWER.ON = 0 to pwr_req fall measured
+       at eight phases); document check
+   * - G10
+     - The answer gate watched only the synchronizer outputs, so a first stage
+       could be frozen at 1 when a fault closes the gate, and SW_READY would
+       read 1 for a cycle at the next power-up.
+     - minor
+     - The answer gate is open while either stage of any answer synchronizer
+       is 1.
+     - RTL assertion answer_inputs_settled in every bench run. The race of a
+       fault against the clamp is not simulated with cell delays
