@@ -62,6 +62,9 @@ power-off-sim:
 	python3 scripts/power_off_sim.py $(FINAL_NETLIST) --def $(FINAL_DEF) $(GATE_LEFS) $(GATE_MODELS) --id $(BLOCK_ID) \
 	    --simulate $(GATE_SIM) --out $(CHECKS)/power_off
 
+# A release with constraints of its own gives each mode as NAME=SDC
+CLOCK_MODES ?=
+
 clock-report:
 	python3 scripts/clock_report.py $(FINAL_DEF) $(CLOCK_VIEWS) $(CLOCK_PARASITICS) \
-	    --sta "$(CLOCK_STA)" --out $(CHECKS)/clock_report
+	    $(if $(CLOCK_MODES),--modes $(CLOCK_MODES)) --sta "$(CLOCK_STA)" --out $(CHECKS)/clock_report

@@ -4,8 +4,10 @@
 
 HANDOFF      = build/handoff
 
-# The layout whose views are written, the standing one unless given
+# The layout whose views are written, the standing one unless given,
+# and the folder of its release's mode constraints
 HANDOFF_RESULTS ?= $(RESULTS)
+HANDOFF_SDC     ?= constraints
 HANDOFF_WORK = build/handoff_work
 
 # Run-time views of the kit, read in place
@@ -165,7 +167,7 @@ $(HANDOFF)/lib/sorata_fft_%.lib: $(HANDOFF_WORK)/raw_%.lib $(HANDOFF_WORK)/suppl
 # Port budgets and clamp pins are resolved on the layout at the slow
 # corner, so that the files need nothing but the block's netlist. The
 # resolved file, read back alone, must give the committed file's slack.
-$(HANDOFF)/constraints/%.sdc: constraints/%.sdc constraints/sorata_fft.sdc $(HANDOFF_RESULTS)/6_final.odb \
+$(HANDOFF)/constraints/%.sdc: $(HANDOFF_SDC)/%.sdc constraints/sorata_fft.sdc $(HANDOFF_RESULTS)/6_final.odb \
                               $(HANDOFF)/spef/sorata_fft_slow_1p08V_125C.spef flow/handoff.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	for view in constraints resolved; do \
