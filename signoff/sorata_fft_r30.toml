@@ -26,19 +26,19 @@ gds   = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/func.sdc"]
+sdc  = ["constraints/r30/func.sdc"]
 
 [[mode]]
 name = "swoff"
-sdc  = ["constraints/swoff.sdc"]
+sdc  = ["constraints/r30/swoff.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/shift.sdc"]
+sdc  = ["constraints/r30/shift.sdc"]
 
 [[mode]]
 name = "capture"
-sdc  = ["constraints/capture.sdc"]
+sdc  = ["constraints/r30/capture.sdc"]
 
 # ==================================================================
 # Macros

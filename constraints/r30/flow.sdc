@@ -1,0 +1,7 @@
+# ------------------------------------------------------------------
+# flow.sdc  Release 3.0: Layout constraints, test pins left free
+# ------------------------------------------------------------------
+
+set sdc_mode flow
+source constraints/sorata_fft.sdc
+source constraints/r30/spares.sdc

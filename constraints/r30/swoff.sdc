@@ -1,0 +1,7 @@
+# ------------------------------------------------------------------
+# swoff.sdc  Release 3.0: SW powered down, clamps closed
+# ------------------------------------------------------------------
+
+set sdc_mode swoff
+source constraints/sorata_fft.sdc
+source constraints/r30/spares.sdc
