@@ -41,8 +41,13 @@ BANK_PLACES = [("west", 1), ("west", 1), ("west", 0), ("west", 0),
 
 
 def read_settings(path):
+    """Exported settings of a flow configuration, an included file's first."""
     settings = {}
     for line in open(path):
+        included = re.match(r"\s*include\s+(\S+)\s*$", line)
+        if included:
+            settings.update(read_settings(included.group(1)))
+            continue
         match = re.match(r"\s*export\s+(\w+)\s*=\s*(.*?)\s*$", line)
         if match:
             settings[match.group(1)] = match.group(2)
