@@ -9,9 +9,11 @@ CONFIG  := signoff/sorata_fft.toml
 
 .DEFAULT_GOAL := place
 
-# Hand-off views are those of release 2.1. Those of earlier releases are
-# written with HANDOFF_RESULTS set to their results folder.
-HANDOFF_RESULTS ?= build/results/ihp-sg13g2/sorata_fft/r21
+# Hand-off views are those of release 3.0. Those of earlier releases are
+# written with HANDOFF_RESULTS set to their results folder and
+# HANDOFF_SDC to constraints.
+HANDOFF_RESULTS ?= build/results/ihp-sg13g2/sorata_fft/r30
+HANDOFF_SDC     ?= constraints/r30
 
 include tools/tools.mk
 include tools/gate_sim.mk
@@ -26,11 +28,16 @@ include tools/r20.mk
 include tools/r20_layout.mk
 include tools/r21.mk
 include tools/r21_bench.mk
+include tools/r30.mk
+include tools/r30_layout.mk
+include tools/r30_bench.mk
 
 .PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff release drc-extra clean \
         eco eco-own-checks eco-release eco-frozen eco-drc-extra \
         r20 r20-build r20-own-checks r20-release r20-drc-extra \
-        r21 r21-own-checks r21-release
+        r21 r21-own-checks r21-release r21-drc-extra \
+        r30 r30-build r30-own-checks r30-release r30-drc-extra \
+        r30-ci r30-signoff-bench r30-floorplan-check r30-equivalence r30-early
 
 # ==================================================================
 # Model and documents
@@ -43,7 +50,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 docs:
-	$(PYTHON) scripts/check_docs.py doc/*.rst eco/*.rst r20/*.rst r21/*.rst runs/*.rst tb/*.rst tests/unit/README.rst tools/README.rst
+	$(PYTHON) scripts/check_docs.py doc/*.rst eco/*.rst r20/*.rst r21/*.rst r30/*.rst runs/*.rst tb/*.rst tests/unit/README.rst tools/README.rst
 
 # ==================================================================
 # Sign-off groups run at every landing
@@ -58,7 +65,8 @@ early: place
 floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.def
 
-ci: tools-present model docs units sram-lockstep sram-lockstep-bad eco-bench r21-bench-old r21-bench bench place floorplan-check equivalence early
+ci: tools-present model docs units sram-lockstep sram-lockstep-bad eco-bench r21-bench-old r21-bench bench place floorplan-check equivalence early \
+    r30-ci
 
 # ==================================================================
 # Full sign-off from a clean build
@@ -195,6 +203,72 @@ r21-own-checks:
 
 r21-release:
 	$(SIGNOFF) run $(R21_SIGNOFF) --release --out build/signoff/r21_release
+
+build/drc_extra_r21.toml: $(R21_SIGNOFF)
+	mkdir -p build
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $< > $@
+	grep -q '^extra_rules = true$$' $@
+
+r21-drc-extra: build/drc_extra_r21.toml
+	$(SIGNOFF) run build/drc_extra_r21.toml --only drc --out build/signoff/r21_drc_extra
+
+# ==================================================================
+# Release 3.0: the base with clock gating
+# ==================================================================
+
+R30_CONFIG := signoff/sorata_fft_r30.toml
+R30_CHECKS  = build/checks_r30
+
+# Its frozen table compares with release 1.0's final layout, which is
+# built first if it is missing
+r30-build: r30-synth
+	$(MAKE) --no-print-directory r30-gds
+	$(MAKE) --no-print-directory r30-spare-check r30-utilization
+
+r30: $(RESULTS)/6_final.def
+	$(MAKE) --no-print-directory r30-build
+	status=0; \
+	$(SIGNOFF) run $(R30_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory r30-own-checks || status=1; \
+	exit $$status
+
+r30-own-checks:
+	$(MAKE) --no-print-directory own-checks RESULTS=$(R30_RESULTS) CHECKS=$(R30_CHECKS) \
+	    ID_SOURCE=$(R30_SRC)/rtl/sfft_ahb_regs.sv \
+	    CLOCK_MODES="$(foreach mode,func swoff shift,$(mode)=constraints/r30/$(mode).sdc)"
+
+r30-release:
+	$(SIGNOFF) run $(R30_CONFIG) --release --out build/signoff/r30_release
+
+build/drc_extra_r30.toml: $(R30_CONFIG)
+	mkdir -p build
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $< > $@
+	grep -q '^extra_rules = true$$' $@
+
+r30-drc-extra: build/drc_extra_r30.toml
+	$(SIGNOFF) run build/drc_extra_r30.toml --only drc --out build/signoff/r30_drc_extra
+
+# At every landing: the 3.0 bench on the RTL, on the bad RTL patches and
+# on the 2.1 RTL, the sign-off groups of the sources, and the flow
+# through placement with the floorplan check, equivalence and the early
+# sign-off run
+r30-signoff-bench: r30-src
+	$(SIGNOFF) run $(R30_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/r30_ci
+
+r30-floorplan-check:
+	$(PYTHON) scripts/check_floorplan.py $(R30_RESULTS)/3_place.def flow/r30/config.mk
+
+r30-equivalence:
+	$(MAKE) --no-print-directory eqcheck RTL_FILES="$(R30_RTL_FILES)" SYNTH_DIR=$(R30_SYNTH_DIR) \
+	    EQ_ODB=$(R30_RESULTS)/3_place.odb EQ_DIR=$(abspath $(shell mkdir -p build && realpath build))/eqcheck_r30
+
+r30-early:
+	$(SIGNOFF) run $(R30_CONFIG) --early $(R30_RESULTS)/3_place.def --out build/signoff/r30_early
+
+r30-ci: r30-bench r30-bench-bad r30-bench-21 r30-signoff-bench
+	$(MAKE) --no-print-directory r30-synth
+	$(MAKE) --no-print-directory r30-place
+	$(MAKE) --no-print-directory r30-floorplan-check r30-equivalence r30-early
 
 clean:
 	rm -rf build/*
