@@ -30,13 +30,13 @@ R30_DSP_GROUP_CELLS   = 16
 R30_ID_TIES           = 16
 
 # Functional clock gates, each an instance of the gate wrapper
-R30_GATES = u_aon.u_free_gate u_aon.u_root_gate u_aon.u_power_seq.u_seq_gate \
+R30_GATES = u_aon.u_free_gate u_aon.u_free_gate_2 u_aon.u_root_gate u_aon.u_power_seq.u_seq_gate \
             $(addprefix u_aon.u_ahb_regs.,u_address_gate u_response_gate u_config_gate \
                                           u_answer_gate u_channel_gate u_snapshot_gate) \
             $(addprefix u_sw.,u_slot_gate u_xbar_gate u_mbist_gate u_xform_gate \
                               u_rx_samp_gate u_tx_tone_gate u_rx_tone_gate u_tx_samp_gate) \
-            $(foreach index,0 1 2 3 4 5 6 7 8 9 10 11,u_sw.g_bank[$(index)].u_bank.u_gate) \
-            $(foreach index,0 1 2,u_sw.g_twiddle[$(index)].u_twiddle.u_gate)
+            $(foreach index,0 1 2 3 4 5 6 7 8 9 10 11,$(addprefix u_sw.g_bank[$(index)].u_bank.,u_read_gate u_write_gate)) \
+            $(foreach index,0 1 2,$(addprefix u_sw.g_twiddle[$(index)].u_twiddle.,u_read_gate u_write_gate))
 
 .PHONY: r30-src r30-synth r30-spares r30-free-tie r30-bench
 
@@ -107,18 +107,23 @@ endef
 r30-spares:
 	$(r30_spare_check)
 
-# The free gate's enable must come from its own AON tie, which drives
+# Each free gate's enable must come from its own AON tie, which drives
 # nothing else. A tie shared with SW cells is unknown with VDD_SW off.
+R30_FREE_GATES = u_aon.u_free_tie:u_aon.u_free_gate u_aon.u_free_tie_2:u_aon.u_free_gate_2
+
 define r30_free_tie_check
-	awk '$$1 == "sg13g2_tiehi" && $$2 == "\\u_aon.u_free_tie" { tie = 1; next } \
-	     tie == 1 && /\.L_HI\(/ { net = $$0; sub(/.*\.L_HI\(/, "", net); sub(/\).*/, "", net); tie = 2 } \
-	     $$1 == "sg13g2_slgcp_1" && $$2 == "\\u_aon.u_free_gate.u_cell" { gate = 1; next } \
-	     gate == 1 && /\.GATE\(/ { enable = $$0; sub(/.*\.GATE\(/, "", enable); sub(/\).*/, "", enable); gate = 2 } \
-	     { pins[NR] = $$0 } \
-	     END { if (net == "" || net != enable) { print "r30-free-tie: u_aon.u_free_gate is not enabled by u_aon.u_free_tie"; exit 1 } \
-	           for (line in pins) if (index(pins[line], "(" net ")")) uses++; \
-	           if (uses != 2) { printf "r30-free-tie: the free gate tie net %s has %d pins, not 2\n", net, uses; exit 1 } \
-	           printf "free gate tie %s drives the free gate alone\n", net }' $(R30_NETLIST)
+	for pair in $(R30_FREE_GATES); do \
+	    awk -v tie_name="$${pair%%:*}" -v gate_name="$${pair#*:}.u_cell" \
+	        '$$1 == "sg13g2_tiehi" && $$2 == "\\" tie_name { tie = 1; next } \
+	         tie == 1 && /\.L_HI\(/ { net = $$0; sub(/.*\.L_HI\(/, "", net); sub(/\).*/, "", net); tie = 2 } \
+	         $$1 == "sg13g2_slgcp_1" && $$2 == "\\" gate_name { gate = 1; next } \
+	         gate == 1 && /\.GATE\(/ { enable = $$0; sub(/.*\.GATE\(/, "", enable); sub(/\).*/, "", enable); gate = 2 } \
+	         { pins[NR] = $$0 } \
+	         END { if (net == "" || net != enable) { printf "r30-free-tie: %s is not enabled by %s\n", gate_name, tie_name; exit 1 } \
+	               for (line in pins) if (index(pins[line], "(" net ")")) uses++; \
+	               if (uses != 2) { printf "r30-free-tie: the tie net %s of %s has %d pins, not 2\n", net, gate_name, uses; exit 1 } \
+	               printf "tie %s drives %s alone\n", tie_name, gate_name }' $(R30_NETLIST) || exit 1; \
+	done
 endef
 
 r30-free-tie:
