@@ -31,7 +31,8 @@ releases and spare cells. Release 3.0 is a new layout with the function of
 release 2.1 and clock gates inside the block that cut the power of an idle line
 (Sorata-FFT Release 3.0 Plan). Its ports, pins, pin order and outline are
 release 1.0's. Until its run is recorded, the figures of these notes are those
-of the earlier releases, and its power targets are given in section 2.2.
+of the earlier releases, and its power targets are given in section 2.2. Its
+measured figures are given in the record Release 3.0 power and sign-off.
 
 The outline of run L5 is given in the following table.
 
@@ -152,11 +153,15 @@ load, 1,024 beats each way were bit-exact. The inputs that lead into SW are
 listed in section 9.2.
 
 Release 3.0 keeps these two power states and adds no clock gate, clock pin or
-enable at the ports. Inside the block, a gate in the AON strip stops the clock
-of all of SW whenever SW is off, and every register group of the strip has its
-own gate on hclk (Sorata-FFT Specification, section 10). The board sees only
-the power of each state, whose targets at the typical corner are given in the
-following table.
+enable at the ports. The dsp_clk pin drives one buffer in the AON strip, and
+that buffer drives the root gate of SW's clock and the first of two free
+gates in series, which clock the stream stop. The root gate stops the clock
+of all of SW whenever SW is off or idle, and the gates inside SW stop each
+unit, bank port and table while it is not in use. On hclk every register
+group of the strip has its own gate, behind the hclk pin's tree (Sorata-FFT
+Specification, section 10). The clocks at the pins, their arrival budgets and
+the modes are those of release 1.0. The board sees only the power of each
+state, whose targets at the typical corner are given in the following table.
 
 =========================================  ==========  ==========================
 State                                      2.1         3.0 target
@@ -173,7 +178,8 @@ peak window, sign-off power                180.8 mW    at most 179.0 mW
 In release 3.0 a shelved line no longer needs its dsp_clk stopped to save the
 power of the dsp_clk tree, because the tree of SW stops with the root gate.
 Only a short branch in the AON strip keeps running, which is planned at about
-0.08 mW (*estimate*).
+0.08 mW (*estimate*). The figures above are targets until the record Release
+3.0 power and sign-off gives those of the 3.0 layout.
 
 Load switch and pwr_good
 ------------------------
@@ -233,13 +239,22 @@ POWER.ON written with 0, state DOWN             one hclk edge after the write's
                                                 data phase
 DOWN to stream handshakes at 0                  3 or 4 dsp_clk edges
 handshakes to data clamps closed and SW reset   1 dsp_clk edge
-data clamps closed to pwr_req fall              3 or 4 hclk edges
+data clamps closed to pwr_req fall              6 to 9 hclk edges (3 or 4 in
+                                                release 2.1)
 pwr_good fall to state OFF                      3 or 4 hclk edges
 ==============================================  ==================================
 
-With dsp_clk running, pwr_req falls within about 150 ns of the write. If
-dsp_clk is stopped, the stream stop cannot complete, and the sequencer closes
-the clamps and drops pwr_req after 64 hclk cycles (1.28 us) instead.
+In release 3.0 the sequencer also waits until the clock of SW has been seen
+stopped, which adds three hclk cycles. With both clocks running, pwr_req falls
+160 ns after the end of the write's data phase in simulation, at every phase
+of dsp_clk (100 ns in release 2.1), and a synchronizer that takes one sample
+more adds one hclk cycle. If dsp_clk is stopped, the stream stop cannot
+complete, and the sequencer closes the clamps and drops pwr_req after 64 to
+72 hclk cycles (about 1.3 to 1.4 us) instead.
+
+hresetn drops pwr_req at once, while the stream stop that it starts may still
+run. In release 3.0 a fall of pwr_good during that stop closes the clamps at
+once, so the load switch may cut VDD_SW as soon as pwr_req falls.
 
 A fall of the raw pwr_good while the sequencer is in ON or DOWN is a supply
 fault (Sorata-FFT Specification, section 7.2). It closes the clamps, asserts
@@ -276,8 +291,14 @@ within 0.009 ns, at the slow corner. The worst clock-pin slew is 110.7 ps at
 the typical corner.
 
 hclk must run while VDD_AON is up, so that the sequencer and the bus can act.
-dsp_clk must run from a power-up request until the power-down has completed,
-and during a dsp_rst_n. Sign-off assumes a 50% duty cycle on both clocks.
+From release 2.1 on, dsp_clk may stop and restart at any time, also during a
+power-up, a power-down or a dsp_rst_n, as long as no high or low phase is
+shorter than half its period (Sorata-FFT Interface, section 3.1). A
+power-down with dsp_clk stopped ends at the stop timeout (section 2.4), and a
+dsp_rst_n with dsp_clk stopped acts as with the clock running (Sorata-FFT
+Interface, section 4.8). Releases 1.1 and 2.0 need
+dsp_clk to run whenever PSTATE is UP or ON. Sign-off assumes a 50% duty cycle
+on both clocks.
 
 dsp_rst_n
 ---------
@@ -455,7 +476,8 @@ At the slow corner the same states of run E2 draw 13.05, 1.02, 1.02 and
 dsp_clk tree lie in the AON strip and draw 0.38 mW while dsp_clk runs, so the
 board saves that by stopping dsp_clk to a shelved line. The AON flops on hclk
 (197 in release 1.0, 269 in release 1.1) have no clock gate and are clocked
-whether or not the bus is used.
+whether or not the bus is used. Release 3.0 gates both clocks inside the
+block for this reason (section 2.2).
 
 The static IR drop limit is 2% at 1.25 times the peak power, which is 1.6%
 (19.2 mV) at the power of the peak window (Sorata-FFT Specification,
@@ -776,7 +798,8 @@ clock gate of its cluster, whose enable is driven by a tie-low cell, with a
 tie-high cell beside it, as each revision bit has. In the base the spare flops
 therefore take no clock, except in scan shift. A metal change that uses a
 spare flop turns its cluster on by moving the gate's enable from the low tie
-to the high tie, or to a functional enable, on Metal2. The AON clusters hold
+to the high tie, or to a functional enable, on Metal2. Both ties of each pair
+end on a Metal2 landing, so the change needs no other layer. The AON clusters hold
 hclk flops only, and the AON dsp_clk spares stand in two groups of 13 flops
 under the spine beside the stream stop, on a branch of dsp_clk that runs
 while SW is off. A change to the stream stop or to the enable of SW's clock

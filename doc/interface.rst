@@ -831,13 +831,15 @@ Release 3.0
 -----------
 
 Release 3.0 changes no port, no register and no outcome given in this
-document, except the ID value and the power-down time below. It gates both
-clocks inside the block. No clock gate is seen at the ports, and every port's
-timing is signed off against the same budgets.
+document, except the ID value, the power-down time and the clamps after
+hresetn, given below. It gates both clocks inside the block. No clock gate is
+seen at the ports, and every port's timing is signed off against the same
+budgets.
 
-A power-down takes a few hclk cycles longer, because the sequencer leaves DOWN
-only once SW's clock has stopped. The times of STATUS.PSTATE are given in the
-following table, with both clocks running.
+A power-down takes three hclk cycles longer, because the sequencer leaves DOWN
+only once SW's clock has been seen stopped. The times of STATUS.PSTATE and
+pwr_req are given in the following table, with both clocks running. A range
+of edges covers the phase at which a synchronizer samples its input.
 
 =================================================  ===================  ===================
 Step                                               Release 2.1          Release 3.0
@@ -845,19 +847,35 @@ Step                                               Release 2.1          Release 
 POWER.ON written with 0 to DOWN                    1 hclk edge          1 hclk edge
 DOWN to the handshakes at 0                        3 or 4 dsp_clk       3 or 4 dsp_clk
                                                    edges                edges
-data clamps closed to WAIT_OFF and pwr_req at 0    3 or 4 hclk edges    6 to 8 hclk edges
+data clamps closed to WAIT_OFF and pwr_req at 0    3 or 4 hclk edges    6 to 9 hclk edges
+end of the POWER write's data phase to pwr_req     100.0 ns             160.0 ns
+at 0, in simulation
 stop timeout with dsp_clk stopped, to WAIT_OFF     64 to 72 hclk        64 to 72 hclk
                                                    cycles               cycles
 =================================================  ===================  ===================
 
-SW's clock (sw_clk, the output of the root clock gate) follows one rule that
-a testbench can check inside the block. With test_mode at 0, sw_clk has no
-rising edge while PSTATE is FAULT, and none while PSTATE is WAIT_OFF or OFF
-after a power-down or a fault. A supply fault stops sw_clk at once, before PSTATE reaches
-FAULT. hresetn is the one case in which sw_clk runs in WAIT_OFF or OFF. It puts
+In simulation every synchronizer takes two samples, so pwr_req falls at the
+third hclk edge after the data clamps close in release 2.1 and at the sixth in
+release 3.0, at every phase of dsp_clk. A stop timeout also ends a power-down
+in which dsp_clk stops after the handshakes have fallen, while the block waits
+for its clock to be seen stopped.
+
+hresetn drops pwr_req at once, and the stream stop that it starts may still be
+under way when the load switch cuts VDD_SW. In release 3.0 a fall of pwr_good
+then closes the clamps at once, if pwr_good was seen at 1 after hresetn ended.
+PSTATE stays WAIT_OFF or OFF and STATUS.FAULT stays 0. In release 2.1 the
+clamps stay open until the stop has ended, which with dsp_clk stopped is the
+stop timeout.
+
+SW's clock (sw_clk, the output of the root clock gate) follows one rule that a
+testbench can check inside the block. With test_mode at 0, sw_clk has no
+rising edge while PSTATE is OFF or FAULT, and none while PSTATE is WAIT_OFF
+once the gate has been seen closed on hclk. A supply fault and the stop
+timeout stop sw_clk at once, and a power-down stops it before PSTATE leaves
+DOWN. hresetn is the one case in which sw_clk runs in WAIT_OFF. It puts
 PSTATE in WAIT_OFF at once, while the stream stop that it starts needs dsp_clk
-edges in SW until the stop has confirmed or timed out. sw_clk then stops within
-about 4 hclk cycles after hresetn ends while dsp_clk runs, and at the stop
-timeout when dsp_clk is stopped, also if PSTATE has reached OFF by then. Under
-test_mode sw_clk always runs. The exact condition is given in Sorata-FFT
-Specification, section 10.3.
+edges in SW until the stop has confirmed or timed out. sw_clk then stops
+within about 4 hclk cycles after hresetn ends while dsp_clk runs, and at the
+stop timeout when dsp_clk is stopped, and PSTATE reaches OFF only after that.
+Under test_mode sw_clk always runs. The exact condition is given in
+Sorata-FFT Specification, section 10.3.

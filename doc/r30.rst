@@ -67,18 +67,22 @@ table, with the section of the specification that gives each in full.
    * - dsp_clk root gate
      - One gate at the dsp_clk entry in the AON strip drives all of SW. It
        opens on the way to UP and closes only when the stream stop has
-       confirmed or timed out, so no handshake is cut. A fault, the stop
-       timeout and dsp_rst_n close it at once.
+       confirmed or timed out and the gate has answered the request, so no
+       handshake is cut. A fault and the stop timeout close it at once, and
+       dsp_rst_n at the second or third dsp_clk edge, when SW is in reset.
      - 10.1, 10.3
    * - always-clocked branch
      - The stream stop, the root gate's enable synchronizer and the AON
-       dsp_clk spares pass a free gate of the same cell, balanced with the
-       gated tree, because the stream stop flops are port registers.
+       dsp_clk spares pass two free gates of the same cell in series, as the
+       SW port registers pass the root gate and a converter gate, and the
+       branch is balanced with the gated tree, because the stream stop flops
+       are port registers.
      - 10.2
    * - hclk gates in AON
      - Each register group has its own gate, enabled from AON state or the
        bus inputs alone. The sequencer is clocked in every state but OFF, and
-       the answer synchronizers while the root gate is open.
+       the answer synchronizers while the root gate is requested and until
+       both stages of each hold 0.
      - 10.1
    * - spare gates
      - Every spare flop is behind a gate whose enable is a tie pair, low in the
@@ -87,18 +91,24 @@ table, with the section of the specification that gives each in full.
      - 10.4
    * - SW while disabled
      - Every SW unit that holds while the engine is disabled is gated. The
-       command receiver and the SW reset synchronizer run whenever the root
-       gate is open, because firmware loads the octant then.
+       command receiver, the SW reset synchronizer and the loaded-octant
+       synchronizer run whenever the root gate is open, because firmware
+       loads the octant then. Every SW gate is also open from a SW reset
+       until SW is ready, so that registers without reset are flushed.
      - 10.1
    * - peak window
-     - No register is clocked and no macro selected without use in the
-       overlap window.
+     - Each bank has a gate for its read port and one for its write port,
+       and each table one for its macro and one for its load registers, so
+       that no register is clocked and no macro port selected without use in
+       the overlap window. A unit twiddle reaches the multiplier as 0.
      - 10.1, 10.5
 
 The estimates of the specification put the block at 0.30 to 0.40 mW with
-VDD_SW off and the bus idle, and at 3.5 to 4.5 mW powered and disabled. The
-peak target has the least margin, because gating the spares, BIST and the idle
-AON registers recovers about 1.3 mW of the 1.8 mW that it needs.
+VDD_SW off and the bus idle, and at 3.5 to 4.5 mW powered and disabled. For
+the peak they put the recovery at about 3.1 to 3.4 mW against the 1.8 mW
+needed, of which the port gates of the banks and tables give about 2.2 mW.
+The figures measured on the 3.0 layout are given in the record Release 3.0
+power and sign-off.
 
 Frozen
 ======
@@ -145,9 +155,18 @@ fault synchronizer.
      - no beat taken twice and none lost while the root gate closes
    * - unselected transfers between and after writes, and ERROR responses
      - the response and address gates
-   * - no sw_clk edge while PSTATE is OFF, FAULT, or WAIT_OFF after the
-       stop, with test_mode at 0 (RTL assertion and bench)
+   * - no sw_clk edge while PSTATE is OFF, FAULT, or WAIT_OFF once the gate
+       is seen closed, with test_mode at 0, and the handshake clamps never
+       open while the gate's enable is 0 (RTL assertions, with the bench
+       driving those states)
      - the root gate's enable
+   * - POWER.ON written 1 and then 0 at once over a dsp_clk phase sweep, and
+       dsp_clk stopped at steps during a power-down and after hresetn
+     - the four-phase request and a stop timeout that covers the gate's
+       handshake
+   * - a port selected or a register beside a macro loaded while that port's
+       gate is closed (RTL assertions)
+     - the bank and table port gates
    * - a group's next value equals its value while its enable is low (RTL
        assertions)
      - every hclk gate of the AON strip

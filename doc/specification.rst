@@ -216,6 +216,11 @@ every real product rounded on its own:
 * re = rnd(xr Cw, 15) - rnd(xi Sw, 15)
 * im = rnd(xr Sw, 15) + rnd(xi Cw, 15)
 
+A unit twiddle bypasses the products. From release 3.0 the datapath passes
+it to the multiplier as Cw = Sw = 0, so that the product array holds still.
+The multiplier of y2, which takes a unit twiddle in every radix-2 and split
+pass, then does not switch for the whole pass. No result changes.
+
 Normalize and round
 -------------------
 
@@ -508,8 +513,9 @@ test_mode 1 with scan_en 0, and shift is test_mode 1 with scan_en 1.
 
 In release 3.0 the SW registers take dsp_clk through the root clock gate in
 AON as sw_clk, and the stream stop flops, the root gate's enable
-synchronizer and the AON dsp_clk spares take it through the free gate as
-aon_dsp_clk (section 10.1). Both are the dsp_clk of the constraints.
+synchronizer and the AON dsp_clk spares take it through two free gates in
+series as aon_dsp_clk (section 10.1). Both are the dsp_clk of the
+constraints.
 
 Crossings
 ---------
@@ -603,24 +609,46 @@ stops the snapshot instead of changing the mirrors, so neither can make an event
 appear.
 
 dsp_rst_n reaches only two reset synchronizers on dsp_clk: the SW reset
-synchronizer and the stream stop's own in AON. In release 3.0 the input of the
-stream stop's reset synchronizer also clears the root gate's enable
-synchronizer, so that dsp_rst_n, a fault and the stop timeout close the root
-gate at once (section 10.3). The fault flop and the stop
+synchronizer and the stream stop's own in AON. The fault flop and the stop
 timeout join dsp_rst_n ahead of the stream stop's synchronizer, so they still
 close the clamps at once, and the stream stop flops leave reset two dsp_clk
 edges after all three have gone. hresetn is the AHB-Lite bus reset, which the
 fabric releases just after an hclk edge. It clears the AON registers directly
 and its release is timed against hclk, so a transfer in the first cycle after it
 is served. The raw fall of pwr_good sets the fault flop through its
-asynchronous reset (section 7.2). Only these two paths are asynchronous by
-design, with the clear of the root gate's enable synchronizer in release 3.0.
+asynchronous reset (section 7.2).
 
 Release 3.0 adds two crossings for the root gate. root_open, an hclk flop of
 the sequencer, crosses to dsp_clk through ``u_aon.u_root_sync``, and its
 output root_enable_dsp crosses back to hclk through
 ``u_aon.u_power_seq.u_root_on_sync``. Both are single bits through two-flop
-synchronizers.
+synchronizers. The first stage of ``u_aon.u_root_sync`` takes root_open ANDed
+with gate_rst_n, the stream stop's synchronized reset on aon_dsp_clk, so that
+dsp_rst_n closes the gate on dsp_clk edges (section 10.3). gate_rst_n falls
+at once on dsp_rst_n and rises on an aon_dsp_clk edge, so the AND can only
+move the first stage's sample by one edge, and only while SW is in reset.
+
+The asynchronous paths by design are given in the following table, each with
+its reason.
+
+===============================  =====================================  ==========================================
+Path                             Into                                   Reason
+===============================  =====================================  ==========================================
+hresetn                          every AON flop (reset)                 bus reset, released on an hclk edge and
+                                                                        timed as a bus input
+raw pwr_good                     fault flop (reset)                     a falling rail must close the clamps
+                                                                        without a clock edge (section 7.2)
+fault flop and stop timeout      ``u_aon.u_root_sync`` (clear,          release 3.0. Both close the root gate
+(hclk)                           release 3.0)                           without a dsp_clk edge, and VDD_SW goes
+                                                                        off after both. The clear is released
+                                                                        by a power-up request or hresetn, and its
+                                                                        release meets a two-flop synchronizer,
+                                                                        so a late release costs one edge
+===============================  =====================================  ==========================================
+
+root_open, which feeds the root gate's synchronizer and the answer gate,
+takes the fault through the sequencer's fault synchronizer, so it adds no
+asynchronous path.
 
 Resets
 ------
@@ -660,20 +688,22 @@ dsp_clk cycles after the SW reset ends, so AON sees even a shorter reset. A
 command request that is still high when the SW reset ends is never taken as new,
 because the command receiver waits to see it low first.
 
-In release 3.0 dsp_rst_n also closes the root clock gate at once (section
-10.3), so the BIST_EN flops clear only after the reset. The gate opens again
-two dsp_clk edges after the release, and the SW reset is held for five more
-edges, until the stream stop has opened and the SW reset synchronizer has
-released. The BIST_EN flops therefore clear inside the SW reset, and the
-minimum length stays 8 cycles.
+In release 3.0 dsp_rst_n also closes the root clock gate, on the second or
+third dsp_clk edge after it is asserted (section 10.3). BIST_EN follows its
+request, which the reset clears at once, through two flops, so the edges that
+the gate still passes clear it. The gate opens again four edges after the
+release, the stream stop opens at the fifth and the SW reset ends at the
+seventh. The BIST_EN flops therefore also take the edges after the release
+while SW is still in reset, and the minimum length stays 8 cycles.
 
 The minimum length of hresetn is three hclk cycles (60 ns). It clears every AON
 register asynchronously, and the state that it sets (WAIT_OFF) completes the
 stream stop and the SW reset on its own after the reset has ended, so no clock
 has to run during it. Three cycles leave a wide margin over the flops' minimum
 pulse width and let the fabric release hresetn on an hclk edge. In release 3.0
-hresetn sets root_open, so SW keeps its clock until that stream stop has
-confirmed or timed out (section 10.3).
+hresetn sets root_open and the stream stop's synchronizer on hclk to 1, so SW
+keeps its clock until that stream stop has confirmed or timed out (section
+10.3).
 
 Modes
 -----
@@ -724,14 +754,16 @@ the synchronizer.
 From         Condition                                       To
 ===========  ==============================================  ==========
 any          hresetn asserted                                WAIT_OFF
-WAIT_OFF     pwr_good seen at 0                              OFF
+WAIT_OFF     pwr_good seen at 0. In release 3.0 the root     OFF
+             gate must also be seen closed, or the stop
+             must have timed out (section 10.3)
 OFF          POWER.ON is 1                                   UP
 UP           pwr_good seen at 1                              ON
 UP, ON       POWER.ON written with 0                         DOWN
 DOWN         stream stop confirmed, or 64 hclk cycles        WAIT_OFF
              without confirmation. In release 3.0 the
-             root gate must also be seen closed
-             (section 10.3)
+             root gate's request must also be withdrawn
+             and the gate seen closed (section 10.3)
 ON, DOWN     fault flop set                                  FAULT
 FAULT        pwr_good seen at 0                              OFF
 ===========  ==============================================  ==========
@@ -740,7 +772,9 @@ POWER.ON holds the last request. A power-up request made during DOWN, WAIT_OFF
 or FAULT is therefore acted on from OFF, after pwr_good has been seen at 0, so a
 pwr_good left high by a rail that has not yet discharged is never taken for the
 new rail. hresetn enters WAIT_OFF for the same reason, and its pwr_good
-synchronizer starts at 1. Entering ON opens the stream stop (section 7.3), and
+synchronizer starts at 1. In release 3.0 UP goes to ON or DOWN only once the
+fault synchronizer shows 0, because after a fault it still shows the cleared
+fault for two edges of the power-up. Entering ON opens the stream stop (section 7.3), and
 the SW reset is released two dsp_clk cycles after the clamps open. Entering ON
 also clears TW_LOADED, so the octant must be loaded after every power-up.
 
@@ -758,9 +792,9 @@ clamps open to SW out of reset                  2 dsp_clk edges
 SW out of reset to SW_READY in SW               8 dsp_clk edges
 DOWN to handshakes at 0                         3 or 4 dsp_clk edges, data clamps and SW
                                                 reset one edge later
-data clamps closed to WAIT_OFF, pwr_req falls   3 or 4 hclk edges (about 6 to 8 in
-                                                release 3.0), or the stop timeout
-                                                when dsp_clk is stopped
+data clamps closed to WAIT_OFF, pwr_req falls   3 or 4 hclk edges (6 to 9 in release
+                                                3.0, section 10.3), or the stop
+                                                timeout when dsp_clk is stopped
 pwr_good fall to OFF, from WAIT_OFF or FAULT    3 or 4 hclk edges
 raw pwr_good fall to clamps closed, SW reset    gate delays only
 and pwr_req at 0
@@ -778,6 +812,21 @@ hclk or dsp_clk. The sequencer then enters FAULT, clears POWER.ON and sets the
 sticky STATUS.FAULT, and it moves to OFF once pwr_good has been seen at 0. The
 fault flop and STATUS.FAULT are cleared only by the next power-up request in
 OFF. Under test_mode the fault flop is never set.
+
+In release 3.0 the fault flop is also armed during the stream stop that
+hresetn starts, while the stop is pending and pwr_good is still seen at 1,
+from the third hclk edge after the release of hresetn, when the
+synchronizers hold real samples instead of their reset values. hresetn drops
+pwr_req at once, so the load switch may cut VDD_SW while that stop is still
+under way, and the raw fall of pwr_good then closes the clamps, resets SW and
+closes the root gate at once instead of at the stop timeout. PSTATE stays in
+WAIT_OFF or OFF, STATUS.FAULT stays 0, and the fault flop is cleared by the
+next power-up request. The condition is
+
+.. code-block:: text
+
+   stop_armed = stop_pending & pwr_good_sync & (stop_count > 1)
+   armed     <= (state_next == ON) | (state_next == DOWN) | stop_armed
 
 Clamps and stream stop
 ----------------------
@@ -802,8 +851,9 @@ Two events bypass the stream stop. The fault flop closes the clamps at once,
 because a falling rail can no longer drive the outputs reliably. If dsp_clk is
 stopped, the stop cannot complete, and the sequencer closes the clamps itself
 after 64 hclk cycles (1.28 us). No dsp_clk edge samples the handshakes in that
-case. In release 3.0 the timeout also closes the root clock gate (section
-10.3). dsp_rst_n clears the stream stop flops asynchronously, as it clears every
+case. In release 3.0 the timeout also counts while the root gate's request is
+held or the gate is still seen open, and it closes the root clock gate
+(section 10.3). dsp_rst_n clears the stream stop flops asynchronously, as it clears every
 other dsp_clk register, and so closes the clamps at once.
 
 Power-off simulation
@@ -969,19 +1019,23 @@ sg13g2_buf_2 taps      2    6    input on a reset, scan_en or clamp enable
 
 The scan flops are sg13g2_sdfrbpq_1 and sg13g2_sdfrbpq_2, the two kinds that
 the block uses, and enter the netlist as their non-scan twins like every other
-flop. A spare flop's clock pin is on a leaf of the clock tree of dsp_clk (SW,
-ungated) or of hclk or dsp_clk (AON), its reset pin on the reset tree that the
-domain's flops of that clock use, and its scan pins on a chain of that clock
-within the domain. Its Q drives only the next scan input. The kit's fanout
+flop. In release 2.0 and 2.1 a spare flop's clock pin is on a leaf of the
+clock tree of dsp_clk (SW, ungated) or of hclk or dsp_clk (AON). Its reset pin
+is on the reset tree that the domain's flops of that clock use, and its scan
+pins on a chain of that clock within the domain. Its Q drives only the next scan input. The kit's fanout
 limit of 8 leaves no room for a new load on a reset, scan_en or clamp enable
 net, so each cluster has a tap buffer on each of them, whose open output can
 take up to eight new loads.
 
 Release 3.0 keeps the clusters and their grid, with three changes. Every spare
 flop sits behind a clock gate of its cluster, whose enable is a tie pair, low
-in the base. The AON clusters have no dsp_clk flops. Their 26 dsp_clk flops
-form two groups of 13 in the AON strip under the spine, beside the stream stop,
-on the always-clocked branch of dsp_clk (section 10.4).
+in the base, so in function no spare flop takes a clock edge until a metal
+change moves its enable. The AON clusters have no dsp_clk flops. Their 26
+dsp_clk flops form two groups of 13 in the AON strip under the spine, beside
+the stream stop. A SW spare flop is therefore clocked from sw_clk, below the
+root gate, an AON cluster's flop from hclk, and a flop of the AON dsp_clk
+groups from aon_dsp_clk, the always-clocked branch, each through its
+cluster's gate (section 10.4).
 
 The clusters are placed before global placement by one rule. Each
 standard-cell region of a domain (the AON strip, the spine, and the west and
@@ -1072,14 +1126,16 @@ Clock gates
 -----------
 
 Release 3.0 recovers the power of a line that carries no traffic. dsp_clk
-enters the AON strip and feeds two gates of the same cell, placed side by side.
-The root gate ``u_aon.u_root_gate`` drives ``sw_clk``, which is the dsp_clk
-input of ``u_sw``, so every SW register, SRAM and SW clock gate hangs below it.
-The free gate ``u_aon.u_free_gate`` has its enable tied to 1 and drives
-``aon_dsp_clk``, the always-clocked branch (section 10.2). On hclk each
-register group of the AON strip has its own gate. In SW the gates of the
-datapath and the converters take sw_clk, and gates are added for the units that
-hold while the engine is disabled, for every bank and table and for BIST.
+enters the AON strip through one port buffer, which drives the root gate and
+the first of two free gates, all three of the same cell and placed side by
+side. The root gate ``u_aon.u_root_gate`` drives ``sw_clk``, which is the
+dsp_clk input of ``u_sw``, so every SW register, SRAM and SW clock gate hangs
+below it. The free gates ``u_aon.u_free_gate`` and ``u_aon.u_free_gate_2``
+are in series, and the second drives ``aon_dsp_clk``, the always-clocked
+branch (section 10.2). On hclk each register group of the AON strip has its
+own gate. In SW the gates of the datapath and the converters take sw_clk, and
+gates are added for the units that hold while the engine is disabled, for
+each port of every bank and table, and for BIST.
 
 Every gate is an ``sfft_clock_gate`` with scan_en on its test enable, and it
 sits at the root of its branch, so no register of the branch is clocked ahead
@@ -1089,21 +1145,20 @@ corner. Every enable keeps three rules.
 * An enable of a gate in AON is formed from AON registers, AON tie cells and
   bus inputs alone, never from a SW net. The power-off simulation forces every
   SW net to X, so such a dependence would show there as an unknown enable.
-  The tie of the free gate's enable must therefore be a cell of its own in the
-  AON strip, and never a tie that synthesis shares with SW cells.
+  Each free gate's enable is therefore driven by a kept tie cell of its own
+  in the AON strip (``u_aon.u_free_tie`` and ``u_aon.u_free_tie_2``), never by
+  a tie that synthesis shares with SW cells.
 * A synchronizer, and every register that waits on it, is never gated while
   its input can change.
 * A gate is open whenever the next value of any register behind it can differ
-  from its present value. For each group of the AON strip an RTL assertion
-  checks that the next value equals the present one whenever the enable is
-  low. A gated register keeps its asynchronous reset, so every reset acts
-  whether its gate is open or not.
+  from its present value. A gated register keeps its asynchronous reset, so
+  every reset acts whether its gate is open or not.
 
 The gates of the AON strip are given in the following table. A state is the
-sequencer's state shown in STATUS.PSTATE (section 7.1). stop_pending is
-data_open_sync & ~forced_close, which is 1 while a stream stop is under way or
-the stream stop is open (section 10.3). The other names are those of
-``u_aon.u_power_seq`` and ``u_aon.u_ahb_regs``.
+sequencer's state shown in STATUS.PSTATE (section 7.1). The signals of the
+root gate's enable are defined in section 10.3, and the other names are those
+of ``u_aon.u_power_seq`` and ``u_aon.u_ahb_regs``. address_phase is
+hsel & htrans[1] & hready.
 
 .. list-table::
    :header-rows: 1
@@ -1117,35 +1172,41 @@ the stream stop is open (section 10.3). The other names are those of
      - Reason
    * - u_aon.u_free_gate
      - dsp_clk
+     - u_aon.u_free_gate_2
+     - 1, from u_aon.u_free_tie
+     - every state
+     - matches the root gate (section 10.2)
+   * - u_aon.u_free_gate_2
+     - output of u_aon.u_free_gate
      - aon_dsp_clk: the six stream stop flops, u_aon.u_root_sync and the
        gates of the AON dsp_clk spares
-     - 1
+     - 1, from u_aon.u_free_tie_2
      - every state
-     - port registers, balanced with the gated tree (section 10.2)
+     - matches a SW unit gate below the root gate (section 10.2)
    * - u_aon.u_root_gate
      - dsp_clk
      - sw_clk: all of u_sw
      - root_enable_dsp | test_mode
-     - UP, ON, DOWN until the stop has ended, after hresetn until its stop
-       has ended, and scan
+     - from UP until the stream stop has ended and the gate is seen closed,
+       after hresetn until its stop has ended, and scan
      - section 10.3
    * - u_aon.u_power_seq.u_seq_gate
      - hclk
      - state, pwr_req_held, seq_open, armed, power_up, mirror_clear,
        power_on, fault_status, supply_ok, stop_count, forced_close,
-       root_open, and the synchronizers of pwr_good, data_open, fault and
-       root_enable_dsp
-     - (state != OFF) | power_on | power_write | stop_pending | root_open |
-       root_on_sync | test_mode
-     - every state but OFF, and OFF on a POWER write, a stored request, or
-       until a stop and the root gate have settled
-     - a supply fault in ON with the bus idle must reach FAULT, and the stop
-       timeout must not freeze half way
+       root_open, root_acked, root_off_seen, and the synchronizers of
+       pwr_good, data_open, fault and root_enable_dsp
+     - (state != OFF) | power_on | power_write | stop_pending | ~root_closed |
+       test_mode
+     - every state but OFF, and OFF on a POWER write, with a stored request,
+       while a stop is pending and until the root gate is seen closed
+     - a supply fault in ON with the bus idle must reach FAULT, and neither
+       the stop timeout nor the gate's handshake may freeze half way
    * - u_aon.u_ahb_regs.u_address_gate
      - hclk
      - phase_index, phase_address, access_kind
      - address_phase & hreadyout & ~waiting
-     - a selected transfer
+     - a selected transfer is taken
      - these registers change only when a transfer is taken
    * - u_aon.u_ahb_regs.u_response_gate
      - hclk
@@ -1167,11 +1228,13 @@ the stream stop is open (section 10.3). The other names are those of
      - hclk
      - the synchronizers of sw_ready, cmd_ack, cmd_nak, cmd_busy and
        snap_ack
-     - root_open | test_mode | any of the five synchronizer outputs at 1
-     - UP, ON, DOWN until the stop has ended, and until each synchronizer
-       has taken its clamped 0
-     - their inputs can change only while sw_clk runs, and a fault closes
-       the clamps and root_open within one hclk cycle
+     - root_open | test_mode | either stage of any of the five
+       synchronizers at 1 (ten terms)
+     - while root_open is 1, and on until both stages of every answer
+       synchronizer hold 0
+     - the answers are clamped to 0 unless the sequencer is in ON, where
+       root_open is 1. A first stage that took a 1 on the edge that closed
+       the gate would otherwise show it at the next power-up
    * - u_aon.u_ahb_regs.u_channel_gate
      - hclk
      - channel_state, cmd_req, channel_count, config_dirty, cmd_type,
@@ -1191,9 +1254,8 @@ the stream stop is open (section 10.3). The other names are those of
      - these registers change only on a copy, a commit or a clear
 
 The gates of SW are given in the following table. Every one of them hangs
-below the root gate, so all of them stop when the root gate closes. enable is
-CTRL.ENABLE as SW holds it, and memory_enable is enable | running | bist_busy
-| bist_en | bist_guard.
+below the root gate, so all of them stop when the root gate closes. The terms
+of their enables are given after the table.
 
 .. list-table::
    :header-rows: 1
@@ -1205,43 +1267,82 @@ CTRL.ENABLE as SW holds it, and memory_enable is enable | running | bist_busy
      - Open while
    * - u_sw.u_xform_gate
      - datapath, address generator and the transform's pipeline registers
-     - xform_active
+     - xform_active | reset_flush
      - a transform runs
    * - u_sw.u_rx_samp_gate, u_sw.u_tx_tone_gate
      - input converters
-     - rx_samp_active, tx_tone_active
+     - rx_samp_active | reset_flush, tx_tone_active | reset_flush
      - the stream's fill runs
    * - u_sw.u_rx_tone_gate, u_sw.u_tx_samp_gate
      - output converters
-     - rx_tone_active, tx_samp_active
+     - rx_tone_active | reset_flush, tx_samp_active | reset_flush
      - the stream's drain runs
    * - u_sw.u_slot_gate
      - slot controller, except its loaded-octant synchronizer
-     - enable | running | ~quiet, where quiet is the idle state with the
-       roles and buffer flags back at their slot 0 values
+     - enable | running | ~quiet | reset_flush
      - the engine is enabled or running
    * - u_sw.u_xbar_gate
      - crossbar role history
-     - the slot gate's enable | ~settled, where settled means that the
-       role history matches the roles
+     - the slot gate's enable | ~settled
      - the engine runs, and two edges after
    * - u_sw.u_mbist_gate
      - memory BIST control, the BIST enable stage and the guard
-     - bist_start | bist_busy | ~sw_ready
-     - BIST runs, and from a SW reset until sw_ready
-   * - u_sw.g_bank[i].u_bank.u_gate (12)
-     - A_CLK, B_CLK, A_BIST_CLK and B_BIST_CLK of the bank, and the
-       registers beside it
-     - memory_enable | write_en_q
-     - the engine or BIST runs
-   * - u_sw.g_twiddle[q].u_twiddle.u_gate (3)
-     - A_CLK and A_BIST_CLK of the table, and the registers beside it
-     - memory_enable | tw_wr_en | write_en_q
-     - the engine or BIST runs, and an octant load
+     - bist_start | bist_busy | reset_flush
+     - BIST runs
+   * - u_sw.g_bank[i].u_bank.u_read_gate (12)
+     - A_CLK and A_BIST_CLK of the bank, the read capture register,
+       read_en_q and the BIST compare
+     - transformed | (drain_active & role_drain == b) | bist_open |
+       reset_flush | read_en_q
+     - its buffer is transformed or drained, and BIST
+   * - u_sw.g_bank[i].u_bank.u_write_gate (12)
+     - B_CLK and B_BIST_CLK of the bank, and the write registers (enable,
+       address and data)
+     - transformed | (fill_active & role_fill == b) | bist_open |
+       reset_flush | write_en_q
+     - its buffer is transformed or filled, and BIST
+   * - u_sw.g_twiddle[q].u_twiddle.u_read_gate (3)
+     - A_CLK and A_BIST_CLK of the table, the read capture register,
+       read_en_q and the BIST compare
+     - tw_rd_en[q] | bist_open | reset_flush | read_en_q | write_en_q
+     - the table is read, each word of an octant load, and BIST
+   * - u_sw.g_twiddle[q].u_twiddle.u_write_gate (3)
+     - the octant load registers (enable, address and data)
+     - tw_wr_en | bist_open | reset_flush | write_en_q
+     - an octant load, and BIST
    * - u_sw.g_spare[k].u_spare.u_gate (54)
      - the three dsp_clk flops of the cluster
      - the low tie (section 10.4)
      - scan shift only
+
+The terms of the SW enables are given in the following table. b is the
+buffer of bank i (i / 4).
+
+==================  ==============================================================
+Term                Definition
+==================  ==============================================================
+enable              CTRL.ENABLE as SW holds it
+reset_flush         ~sw_ready, from a SW reset until sw_ready rises in SW
+quiet               slot controller idle, with the roles and buffer flags back at
+                    their slot 0 values
+settled             the crossbar's role history equals the roles
+bist_open           bist_busy | bist_en | bist_guard
+transformed         xform_active & (role_xform == b)
+fill_active         rx_samp_active | tx_tone_active
+drain_active        rx_tone_active | tx_samp_active
+read_en_q           a flop of the wrapper on its read gate, 1 for the edge after
+                    a read or BIST read, so that the read is captured
+write_en_q          the wrapper's write enable register, 1 while a write is on
+                    its way to the macro
+==================  ==============================================================
+
+Every SW gate but the spare gates is open from a SW reset until sw_ready
+rises, eight edges after the reset ends (reset_flush). Registers without
+reset behind a gate, such as the address generator's pipeline, would
+otherwise keep the values that the power-up left in them until the gate first
+opened, and the first transform after a power-up would read one bank twice in
+the split pass. In release 2.1 the ungated clock cleared them during the
+reset.
 
 The command receiver ``u_sw.u_cmd_rx`` with its request synchronizers, the SW
 reset synchronizer, the sw_ready counter and the slot controller's
@@ -1250,11 +1351,37 @@ own. Firmware loads the octant and sends the configuration while the
 engine is disabled, so these registers must run whenever SW is powered, and
 the root gate then runs them.
 
-A bank's gate stands ahead of the split between the macro clock and the
-registers beside the macro, so the macro's clock advance over those registers
-(section 10) is built below the gate and is the same as without it. In the
-workload's overlap window (section 11) no register is clocked, and no macro is
-selected, without use.
+Each bank has one gate for each port. A port's gate stands ahead of the split
+between the port's macro clock pins and the registers beside them, so the
+macro's clock advance over those registers (section 10) is built below the
+gate and is the same as without it. A table has a single macro port, which
+its read gate clocks, and its octant load registers drive that port's address
+and data from the write gate. The advance of a table therefore spans two
+sibling gates, and the clock tree must build it from the common root of the
+two.
+
+In the workload's overlap window (section 11) no register is clocked, and no
+macro is selected, without use. The read side of the buffer being filled and
+the write side of the buffer being drained stand still, and so do the octant
+load registers. A table that a pass does not read stands still, as table 1,
+which serves W(u2), does in the split pass.
+
+RTL assertions hold the gates to these rules in every bench run. Each AON
+group has one that its next value equals its value on every hclk edge on which
+its gate is closed (``sequencer_holds``, ``response_group_holds``,
+``address_group_holds``, ``config_group_holds``, ``channel_group_holds``,
+``snapshot_group_holds``). pwr_good is left out of the sequencer's check,
+because a rail that has not yet discharged can rise again in OFF, where
+nothing waits on it. The address and configuration groups take their next
+value only under the condition that also forms their enable, so their checks
+catch only an enable that drifts from that condition.
+``sequencer_inputs_settled`` and ``answer_inputs_settled`` check that no gated
+synchronizer's input differs from its output. In each bank and table wrapper,
+``read_while_gated`` and ``write_while_gated`` fail when a port is selected (a
+functional or BIST access, a compare or a clear) or a register beside the
+macro is loaded while that port's gate is closed, and
+``capture_while_gated`` fails when the read gate is closed on the edge that
+captures a read.
 
 Always-clocked branch
 ---------------------
@@ -1281,98 +1408,165 @@ sit behind the root gate and a converter gate. Sign-off's clocks check holds
 the port registers of a clock within 300 ps of their mean arrival at every
 corner. A short ungated branch would clock the stream stop about 2 ns ahead of
 the SW port registers, and it would fail that check and output hold. The
-branch therefore passes a gate of the same cell as the root gate, and the clock
-tree balances it with the gated tree at every corner. Both gates then add the
-same delay at each corner, and only the tree below them has to be matched.
+branch therefore passes two gates of the same cell as the root gate in
+series, as the SW port registers pass the root gate and a converter gate.
+Both paths then hold two gate cells at each corner, and only the tree between
+and below the gates has to be matched. The free gates are kept with their
+ties, because synthesis would otherwise remove a gate whose enable is
+constant.
 
 Root gate enable
 ----------------
 
-The root gate's enable is formed on hclk in the sequencer and passed to
-dsp_clk by two flops of the always-clocked branch. The signals are given in
-the following table.
+The root gate's enable is a request on hclk in the sequencer, passed to
+dsp_clk by two flops of the always-clocked branch and returned to hclk by two
+flops of the sequencer. The signals are given in the following table.
 
 =================  ==============================  ===========  ====================================
 Signal             Flop                            Reset value  Function
 =================  ==============================  ===========  ====================================
-root_open          u_aon.u_power_seq, hclk         1 (hresetn)  the sequencer wants sw_clk to run
+root_open          u_aon.u_power_seq, hclk         1 (hresetn)  the sequencer's request for sw_clk
+root_acked         u_aon.u_power_seq, hclk         1 (hresetn)  the request has been seen answered
 root_enable_dsp    u_aon.u_root_sync, two flops    0            enable of the root gate, on dsp_clk
                    on aon_dsp_clk
 root_on_sync       u_aon.u_power_seq.              1 (hresetn)  root_enable_dsp seen on hclk
                    u_root_on_sync, two flops on
                    hclk
+root_off_seen      u_aon.u_power_seq, hclk         0 (hresetn)  root_open and root_on_sync were
+                                                                both 0 at the last edge
+data_open_sync     u_aon.u_power_seq.              1 (hresetn)  the stream stop's data_open seen on
+                   u_data_open_sync, two flops                  hclk
+fault_sync         u_aon.u_power_seq.              0 (hresetn)  the fault flop seen on hclk
+                   u_fault_sync, two flops
+forced_close       u_aon.u_power_seq, hclk         0 (hresetn)  the stop timeout, cleared only when a
+                                                                power-up request leaves OFF
 =================  ==============================  ===========  ====================================
 
-The next state of root_open is given below. data_open_sync is the stream
-stop's data_open seen on hclk, and forced_close is the stop timeout (section
-7.3).
+The request, the gate's clear and the stop timeout are given below.
 
 .. code-block:: text
 
-   stop_pending = data_open_sync & ~forced_close
-   root_open   <= ~fault & ((state_next == UP) | (state_next == ON) | stop_pending)
+   stop_pending    = data_open_sync & ~forced_close
+   root_acked_next = root_open & (root_acked | root_on_sync)
+   root_acked     <= root_acked_next
+   root_open      <= ~fault_sync & ((state_next == UP) | (state_next == ON) | stop_pending
+                                    | (root_open & ~root_acked_next & ~forced_close))
+   root_off_seen  <= ~root_open & ~root_on_sync
+   root_closed     = root_off_seen & ~root_open & ~root_on_sync
+
+   u_root_sync D   = root_open & gate_rst_n
+   u_root_sync RN  = ~((fault | forced_close) & ~test_mode)
+
+   stop_waiting    = ~seq_open & (state != UP) & (data_open_sync | root_on_sync | root_open)
+                     & ~forced_close
+   forced_close   <= 1 after 64 hclk edges of stop_waiting in a row
 
 root_open rises at the hclk edge that enters UP, and the first sw_clk edge is
 the third or fourth dsp_clk edge after it, well before the clamps open and the
-SW reset ends in ON. After ON it stays 1 as long as the stream stop is open. It
-falls only when the stream stop has confirmed (data_open_sync at 0) or timed
-out (forced_close), never on the state alone, so a power-down or hresetn never
-stops sw_clk while a handshake can still move. In DOWN the sequencer waits for the gate as well
-as the stream stop, as given in the following table.
+SW reset ends in ON. After a fault it rises only once fault_sync shows 0, at
+the third hclk edge after the one that enters UP, and UP waits for the same
+before it goes to ON or DOWN.
+After ON the request stays 1 as long as the stream stop is open. It falls
+only when the stream stop has confirmed (data_open_sync at 0) or timed out
+(forced_close), never on the state alone, so a power-down or hresetn never
+stops sw_clk while a handshake can still move. The request is a four-phase
+handshake. Once raised, it is also held until root_on_sync has shown 1
+(root_acked), so that a gate that has not opened yet is never taken for one
+that has closed again. A POWER.ON written with 1 and then with 0 at once
+therefore holds DOWN until the gate has opened and closed, or until the stop
+timeout.
 
-==========  ====================================================  ==========
-From        Condition                                             To
-==========  ====================================================  ==========
-DOWN        (data_open_sync = 0 and root_on_sync = 0), or         WAIT_OFF
-            forced_close
-==========  ====================================================  ==========
+The sequencer waits for the gate in DOWN and in WAIT_OFF, as given in the
+following table, so SW takes no clock edge in OFF.
 
-So no sw_clk edge occurs in WAIT_OFF entered from DOWN. The steps of a
-power-down in release 3.0 are given in the following table, with dsp_clk
-running.
+==========  ==================================================================  ==========
+From        Condition                                                           To
+==========  ==================================================================  ==========
+DOWN        fault_sync = 0, and (root_open = 0, data_open_sync = 0 and          WAIT_OFF
+            root_on_sync = 0) or forced_close
+WAIT_OFF    pwr_good seen at 0, and root_closed or forced_close                 OFF
+==========  ==================================================================  ==========
 
-==============================================  ================================
-Step                                            Time
-==============================================  ================================
-DOWN to handshakes at 0                         3 or 4 dsp_clk edges, data clamps
-                                                and SW reset one edge later
-data clamps closed to root_open at 0            3 or 4 hclk edges
-root_open at 0 to the last sw_clk edge          2 or 3 dsp_clk edges
-last sw_clk edge to WAIT_OFF, pwr_req falls     3 or 4 hclk edges
-==============================================  ================================
+root_closed needs root_open and root_on_sync at 0 on two hclk edges in a row,
+because a dsp_rst_n that ends in the hclk cycle in which root_open falls can
+still pass the old request to the gate's enable after the hclk view has
+sampled it low.
 
-A supply fault, the stop timeout and dsp_rst_n close the gate at once, with no
-dsp_clk edge. u_root_sync is reset by gate_request_n, the input of the stream
-stop's reset synchronizer, which is dsp_rst_n & ~((fault | forced_close) &
-~test_mode). Its output falls asynchronously, and the latch of the gate cell
-lets a high phase that has started finish. A clear that falls within the
-latch's setup time before a rising edge can still give one short pulse on
-sw_clk. A fault and dsp_rst_n assert the SW reset at the same moment, so that
-pulse meets SW in reset, and the stop timeout fires only while dsp_clk is
-stopped.
+The steps of a power-down in release 3.0 are given in the following table,
+with both clocks running.
 
-After a fault the gate stays closed until the next power-up request in OFF
-clears the fault flop. After dsp_rst_n it opens again two aon_dsp_clk edges
-after the release, ahead of the stream stop, so the SW reset synchronizer has
-its clock when the stop opens.
+===============================================  =================================
+Step                                             Time
+===============================================  =================================
+DOWN to handshakes at 0                          3 or 4 dsp_clk edges, data clamps
+                                                 and SW reset one edge later
+data clamps closed to root_open at 0             3 or 4 hclk edges
+root_open at 0 to root_enable_dsp at 0, the      2 or 3 aon_dsp_clk edges
+last sw_clk edge
+root_enable_dsp at 0 to WAIT_OFF, pwr_req falls  3 or 4 hclk edges
+===============================================  =================================
 
-hresetn sets root_open to 1, so that the stream stop that hresetn starts in
-mid-traffic completes with SW's clock running. The gate then closes as on a
-power-down, once data_open_sync reads 0 or the stop has timed out. While
-dsp_clk runs, sw_clk stops within about 4 hclk cycles after hresetn ends. If SW
-was already off, sw_clk runs for those cycles into SW held in reset, which
-changes nothing.
+In simulation every synchronizer takes two samples and root_enable_dsp falls
+before the next hclk edge, so pwr_req falls at the sixth hclk edge after the
+data clamps close, which is 160.0 ns after the end of the POWER write's data
+phase. The testbench measures this at each of eight dsp_clk phases (release
+2.1: the third edge, 100.0 ns). In silicon each of the three synchronizers on
+the path can take one sample more, and the enable's fall can pass an hclk edge
+by the delay of the branch, so the time is 6 to 9 hclk edges.
 
-Under test_mode the gate is forced open, and gate_request_n ignores the fault
-flop and the stop timeout, so every SW register shifts and captures.
+The stop timeout counts outside UP and ON while the stream stop is pending,
+the request is held or the gate is still seen open. A dsp_clk that stops
+anywhere in the stream stop or in the gate's handshake therefore still ends in
+WAIT_OFF with pwr_req at 0, 64 to 72 hclk cycles after the event, and the
+timeout then closes the gate without a dsp_clk edge. forced_close stays 1
+until a power-up request leaves OFF, so the request cannot rise again on the
+stale data_open_sync of a stop that timed out.
 
-Every input of the enable is an AON register or test_mode, so no gate enable
-depends on a SW net. With test_mode at 0, sw_clk has no rising edge while PSTATE is FAULT,
-and none while PSTATE is OFF or WAIT_OFF once stop_pending, root_open and
-root_on_sync are all 0. Entered from DOWN, WAIT_OFF and OFF therefore see no
-edge at all, and only the stop that hresetn starts lets sw_clk run there. The
-assertion ``sw_clock_stopped`` on sw_clk in ``sfft_aon`` checks this rule, and
-the testbench checks it where it can see sw_clk.
+A supply fault and the stop timeout clear ``u_root_sync`` asynchronously, so
+they close the gate at once, with no dsp_clk edge, and VDD_SW goes off after
+both. The latch of the gate cell lets a high phase that has started finish. A
+clear that falls within the latch's setup time before a rising edge can still
+give one short pulse on sw_clk. The fault asserts the SW reset at the same
+moment. The timeout normally fires with dsp_clk stopped. If dsp_clk runs again
+just before the count ends, the timeout can fire with the clock running, but
+it closes the clamps and resets SW at the same moment too, and SW is powered
+off after it, so the pulse is harmless. root_open itself falls two or three
+hclk edges after the fault, through fault_sync.
+
+dsp_rst_n closes the gate synchronously. It clears gate_rst_n at once, so
+u_root_sync's D falls, and root_enable_dsp falls at the second aon_dsp_clk
+edge after dsp_rst_n is asserted, or the third where the first stage samples
+late. The gate passes no edge after that. SW is in reset from the assertion
+on, and the registers that drive the macro enables are cleared at once, so no
+clock pulse is cut short at a selected SRAM. This matters because dsp_rst_n
+does not clear TW_LOADED, and the tables must keep their contents. After the release gate_rst_n rises at the second edge,
+the request passes u_root_sync in two more, and the first sw_clk edge is the
+fifth, the edge at which the stream stop opens. The SW reset synchronizer
+therefore has its clock when the stop opens, and SW leaves reset at the
+seventh edge. The RTL assertion ``sw_clock_handshake`` fails when the
+handshake clamps are open on an aon_dsp_clk edge while root_enable_dsp is 0,
+because a gate that closed one edge before the stream stop would drop the
+last handshake edge in SW, which the ports do not show.
+
+hresetn sets root_open, root_acked, root_on_sync and data_open_sync to 1, so
+the stream stop that hresetn starts in mid-traffic completes with SW's clock
+running. The gate then closes as on a power-down, once data_open_sync reads 0,
+or at the stop timeout. While dsp_clk runs, sw_clk stops within about 4 hclk
+cycles after hresetn ends. If SW was already off, the request opens the gate
+for those cycles into SW held in reset, which changes nothing. If the load
+switch cuts VDD_SW during that stop, the fault flop closes the gate at once
+(section 7.2).
+
+Under test_mode the gate is forced open, and the clear of u_root_sync and
+the stream stop's reset ignore the fault flop and the stop timeout, so every
+SW register shifts and captures.
+
+Every input of the enable is an AON register, an AON synchronizer or
+test_mode, so no gate enable depends on a SW net. With test_mode at 0, sw_clk
+has no rising edge while PSTATE is OFF or FAULT, and none while PSTATE is
+WAIT_OFF once root_closed is 1. The stop that hresetn starts is the one case
+in which sw_clk runs in WAIT_OFF. The RTL assertion ``sw_clock_stopped`` on
+sw_clk in ``sfft_aon`` checks this rule in every bench run.
 
 Spare gates
 -----------
@@ -1426,7 +1620,8 @@ bus is idle unless stated, and dsp_clk runs at the port unless stated.
      - Stopped
    * - VDD_SW off, bus idle
      - OFF
-     - aon_dsp_clk (8 flops and 2 closed spare gates)
+     - the two free gates and aon_dsp_clk (8 flops and 2 closed spare
+       gates), and the clock pin of the closed root gate
      - response group (hready is 1)
      - sw_clk, every other hclk group
    * - VDD_SW off, STATUS read every 16 hclk cycles
@@ -1439,16 +1634,25 @@ bus is idle unless stated, and dsp_clk runs at the port unless stated.
      - none
      - response group
      - every dsp_clk branch
+   * - SW reset, until sw_ready rises in SW
+     - UP, ON
+     - aon_dsp_clk, sw_clk and every SW gate but the spare gates
+       (reset_flush)
+     - sequencer, response, answer and channel groups
+     - spare gates
    * - SW powered, transform disabled
      - ON
-     - aon_dsp_clk, sw_clk to the command receiver, the SW reset
-       synchronizer and sw_ready
+     - aon_dsp_clk, and sw_clk to the command receiver with its request
+       synchronizers, the SW reset synchronizer, the sw_ready counter and
+       the slot controller's loaded-octant synchronizer
      - sequencer, response, answer and channel groups, snapshot group at each
-       copy
-     - every SW unit gate, bank, table, BIST and spare gate
+       copy and commit
+     - every SW unit gate, bank and table port gate, BIST and spare gate
    * - transform running
      - ON
-     - as above, and each unit, bank and table gate while it is in use
+     - as above, each unit gate while its unit runs, each bank port gate
+       while its buffer's role uses that port, and each table read gate
+       while the table is read
      - as above
      - BIST and spare gates
    * - scan shift
@@ -1458,7 +1662,9 @@ bus is idle unless stated, and dsp_clk runs at the port unless stated.
      - none
 
 The targets of release 3.0 are given in the following table, at the typical
-corner (1.20 V, 25 C). They are the specification's targets for release 3.0.
+corner (1.20 V, 25 C). They are the specification's targets for release 3.0,
+and the figures measured on the 3.0 layout are given in the record Release
+3.0 power and sign-off.
 The first four are measured as in the project's shelf power record (Shelf and
 idle power of releases 1.0 and 1.1, section 1), by simulation of the final
 netlist, with the layout's parasitics and with every SW cell counted as zero
@@ -1487,8 +1693,8 @@ following table running in the first state (*estimate*).
 ==============================================================  =============
 Part still clocked with VDD_SW off and the bus idle             Power (typ)
 ==============================================================  =============
-dsp_clk: free and root gates, the balanced always-clocked       0.08 mW
-branch and its 8 flops
+dsp_clk: the two free gates, the root gate's clock pin, the     0.08 mW
+balanced always-clocked branch and its 8 flops
 hclk: tree from the port to about 20 gates along the strip      0.15 to 0.25 mW
 hclk: gate cells, at most 1.6 uW each                           0.04 mW
 hclk: response group, 12 flops                                  0.03 mW
@@ -1507,17 +1713,26 @@ With SW powered and the engine disabled, the 2.1 layout draws 16.2 mW on
 VDD_SW, of which 7.1 mW is the dsp_clk tree with the SRAM clock lag cells and
 9.1 mW is flops. The banks, tables, address generator, slot controller,
 crossbar, BIST and SW spares (8.2 mW of those flops) stop in release 3.0. The
-command receiver (0.83 mW), the gate cells (about 0.15 mW), the gated tree
-above the gates (1.5 to 2.5 mW) and the AON strip with its groups in ON (about
-0.8 mW) remain, about 3.5 to 4.5 mW in all (*estimate*).
+command receiver (0.83 mW), the few flops of the SW reset synchronizer, the
+sw_ready counter and the loaded-octant synchronizer, the gate cells (about
+0.15 mW), the gated tree above the gates (1.5 to 2.5 mW) and the AON strip
+with its groups in ON (about 0.8 mW) remain, about 3.5 to 4.5 mW in all
+(*estimate*). After each SW reset every SW gate runs for the reset and eight
+edges more, which is too short to count in this state.
 
 In the peak window of release 2.1 the SW spares draw 0.76 mW, the AON spares
 0.18 mW and the idle BIST 0.27 mW, and the AON registers outside the
-response, channel and answer groups about 0.3 mW. Gating these recovers about
-1.3 to 1.5 mW, less about 0.2 mW for the gate cells, against the 1.8 mW that
-the target needs (*estimate*). The rest must come from registers that are
-clocked in the window without use in every cycle, of which the baseline names
-the registers beside the SRAMs and the address generator with their tree.
+sequencer, response, channel and answer groups about 0.3 mW, so gating them
+recovers about 1.2 to 1.5 mW. The port gates of the banks and tables stop
+the flops that the window of release 2.1 clocks without use: the read capture
+registers of the four banks being filled (0.64 mW), the write registers of
+the four banks being drained (0.84 mW), the octant load registers of the
+three tables (0.60 mW) and, in the split pass, the capture register of table
+1 (0.15 mW), 2.2 mW in all before their clock tree and the idle macro clock
+pins, taken from the instance power of that window. Less about 0.3 mW for the
+new gate cells and flops, about 3.1 to 3.4 mW is recovered against the 1.8 mW
+that the target needs (*estimate*). The product array of the multiplier of
+y2, which holds still in the split pass, is not counted.
 
 Budgets
 =======

@@ -79,7 +79,7 @@ reason = "Snapshot holding register, loaded at the edge that raises snap_ack and
 [[crossing]]
 scheme = "reset"
 from   = ["dsp_rst_n", "u_aon.u_power_seq.supply_ok", "u_aon.u_power_seq.forced_close"]
-reason = "Asserted at once and released through the SW reset synchronizer and the stream stop's own. The fault flop and the stop timeout join dsp_rst_n ahead of the stream stop's synchronizer, so they close the clamps without a dsp_clk edge."
+reason = "Asserted at once and released through the SW reset synchronizer and the stream stop's own. The fault flop and the stop timeout join dsp_rst_n ahead of the stream stop's synchronizer, so they close the clamps without a dsp_clk edge, and they also clear the root gate's enable synchronizer at once, which releases on a later dsp_clk edge with D at 0. dsp_rst_n reaches that synchronizer only through its D, so it closes the root gate on dsp_clk edges."
 
 # ==================================================================
 # Asynchronous by design
