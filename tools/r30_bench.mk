@@ -31,9 +31,11 @@ R30_BAD_RUNS = fault_sync_gated:idle_fault:bench:idle.fault.check,.engine.disabl
                busy_config_hidden:reset_stop:bench:CMD_BUSY.never.read.1 \
                timeout_close_late:down_stop:bench:stream.handshake.changed.between.dsp_clk.edges \
                timeout_close_early:down_stop:bench:stream.handshake.changed.between.dsp_clk.edges \
-               reset_flush_off:workload@1:bench:rx_tone.sent.a.beat.with.no.frame.in.flight
+               reset_flush_off:workload@1:bench:rx_tone.sent.a.beat.with.no.frame.in.flight \
+               root_ack_dropped:down_events:bench:down.in.dsp_rst_n.check \
+               down_unarmed:down_events:bench:pwr_req.still.1.1.ns.after.pwr_good.fell.in.DOWN
 R30_BAD_TESTS = idle_fault reset_stop stop_sweep bus_sweep gated_states down_stop power_flip restart_sweep \
-                workload@1
+                down_events workload@1
 R30_TOP       = sorata_fft
 
 .PHONY: r30-bench-bad r30-bench-21
