@@ -20,7 +20,7 @@ R30_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
              -o $(R30_RESULTS)/1_2_yosys.v -o $(R30_RESULTS)/1_2_yosys.sdc
 
 .PHONY: r30-layout-start r30-place r30-cts r30-global-route r30-route r30-route-eco r30-landing-check r30-finish \
-        r30-picture r30-spare-check r30-utilization r30-gds
+        r30-region-check r30-picture r30-spare-check r30-utilization r30-gds
 
 # ==================================================================
 # Placement
@@ -103,6 +103,14 @@ r30-spare-check:
 r30-utilization:
 	python3 scripts/utilization.py $(R30_RESULTS)/6_final.def
 
+# No port and no cell on VDD_AON may take a net driven from VDD_SW,
+# but for the clamps of the RTL
+r30-region-check:
+	ODB_FILE=$(R30_RESULTS)/6_final.odb REPORT_FILE=$(R30_REPORTS)/region_check.rpt \
+	    $(LAYPNR) -exit flow/r30/region_check.tcl > $(R30_LOGS)/region_check.log 2>&1 \
+	    || { tail -20 $(R30_REPORTS)/region_check.rpt $(R30_LOGS)/region_check.log; exit 1; }
+	cat $(R30_REPORTS)/region_check.rpt
+
 # ==================================================================
 # Whole layout
 # ==================================================================
@@ -114,4 +122,5 @@ r30-gds: r30-place
 	$(MAKE) --no-print-directory r30-route-eco
 	$(MAKE) --no-print-directory r30-landing-check
 	$(MAKE) --no-print-directory r30-finish
+	$(MAKE) --no-print-directory r30-region-check
 	$(MAKE) --no-print-directory r30-picture
