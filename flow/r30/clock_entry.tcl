@@ -10,14 +10,19 @@
 # also with VDD_SW off, so its wires are kept short. The root and
 # free gates, the flops on the free gate's clock and the dsp_clk
 # spare groups are fixed in the top rows of the AON strip, under the
-# spine where it comes nearest the dsp_clk pin.
+# spine where it comes nearest the dsp_clk pin. The two free gates
+# stand in series, and the branch hangs below the second.
 set root_cell [root_gate u_aon.u_root_gate]
 set free_cell [root_gate u_aon.u_free_gate]
+set last_cell [root_gate u_aon.u_free_gate_2]
 set clock_net [[$block findBTerm dsp_clk] getNet]
 foreach gate [list $root_cell $free_cell] {
     if {[[$gate findITerm CLK] getNet] ne $clock_net} {
         error "clock_entry: [$gate getName] is not clocked from the dsp_clk port"
     }
+}
+if {[[$last_cell findITerm CLK] getNet] ne [[$free_cell findITerm GCLK] getNet]} {
+    error "clock_entry: [$last_cell getName] is not clocked from [$free_cell getName]"
 }
 
 # ==================================================================
@@ -32,9 +37,9 @@ dict for {index members} $groups {
     }
 }
 
-set entry [list $root_cell $free_cell]
+set entry [list $root_cell $free_cell $last_cell]
 set fed_groups [dict create]
-foreach iterm [[[$free_cell findITerm GCLK] getNet] getITerms] {
+foreach iterm [[[$last_cell findITerm GCLK] getNet] getITerms] {
     if {![$iterm isInputSignal]} {
         continue
     }
@@ -44,11 +49,11 @@ foreach iterm [[[$free_cell findITerm GCLK] getNet] getITerms] {
     } elseif {[string match sg13g2_*df* [[$inst getMaster] getName]]} {
         lappend entry $inst
     } else {
-        error "clock_entry: the free gate clocks [$inst getName], neither a flop nor a spare group's gate"
+        error "clock_entry: the second free gate clocks [$inst getName], neither a flop nor a spare group's gate"
     }
 }
 if {[dict size $fed_groups] != [dict size $groups]} {
-    error "clock_entry: the free gate clocks [dict size $fed_groups] of [dict size $groups] dsp_clk spare groups"
+    error "clock_entry: the second free gate clocks [dict size $fed_groups] of [dict size $groups] dsp_clk spare groups"
 }
 
 # ==================================================================
@@ -112,5 +117,5 @@ foreach index [lsort -integer [dict keys $groups]] {
 }
 
 connect_supplies
-puts [format "Clock entry: dsp_clk pin at x %.1f um, entry at x %.1f um, %d flops on the free gate" \
-          $pin_x $entry_x [expr {[llength $entry] - 2}]]
+puts [format "Clock entry: dsp_clk pin at x %.1f um, entry at x %.1f um, %d flops on the free branch" \
+          $pin_x $entry_x [expr {[llength $entry] - 3}]]

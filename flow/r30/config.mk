@@ -48,7 +48,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/r30/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL          = flow/r30/global_place_start.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/r30/global_placed.tcl
 export PRE_DETAIL_PLACE_TCL          = flow/r20/detail_place_start.tcl
-export POST_DETAIL_PLACE_TCL         = flow/r20/detail_placed.tcl
+export POST_DETAIL_PLACE_TCL         = flow/r30/detail_placed.tcl
 
 # ==================================================================
 # Clock tree
@@ -97,6 +97,8 @@ export CLOCK_SLEW_LIMIT = 0.185
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose \
                            -critical_nets_percentage 0
 
-# The open revision and clock gate ties get their Metal2 landings
-# after global routing, and the router routes around them.
+export PRE_GLOBAL_ROUTE_TCL = flow/r30/global_route_start.tcl
+
+# The wires of the revision and clock gate tie pairs are drawn after
+# global routing, and the router routes around them.
 export POST_GLOBAL_ROUTE_TCL = flow/r30/global_routed.tcl

@@ -35,6 +35,17 @@ proc read_sdc {args} {
     read_sdc_as_named {*}$args
 }
 
+# The switch pairs' gaps are held back from other nets up to the
+# repair's own route, and given back before the database is written.
+source flow/r30/landings.tcl
+rename write_db write_db_with_gaps
+proc write_db {args} {
+    puts "Switch ties: [release_switch_gaps] gaps given back to routing"
+    rename write_db {}
+    rename write_db_with_gaps write_db
+    write_db {*}$args
+}
+
 source flow/r20/eco.tcl
 
 set free_branch::scenes [dict create slow func_slow_after fast func_fast_after]

@@ -5,9 +5,10 @@
 # The stream stop flops and the first and last flops of chain 15 are
 # registers on port paths, like the SW stream registers, and sign-off
 # holds every port register within 0.3 ns of the mean arrival of its
-# clock at each corner. The free gate's branch is short, so it is
-# brought to the mean of dsp_clk by delay cells at its root, right
-# below the free gate, where they cost the least clock power.
+# clock at each corner. The branch below the two free gates is short,
+# so it is brought to the mean of dsp_clk by delay cells at its root,
+# right below the second free gate, where they cost the least clock
+# power.
 #
 # Balanced on estimated wires, the branch came out 0.28 ns later
 # against the mean at the slow corner once the layout was routed and
@@ -266,7 +267,8 @@ proc free_branch::remove {gate cell} {
 }
 
 proc balance_free_branch {} {
-    set gate [root_gate u_aon.u_free_gate]
+    set first [root_gate u_aon.u_free_gate]
+    set gate  [root_gate u_aon.u_free_gate_2]
     estimate_parasitics -placement
     lassign [free_branch::measure_base $gate] branch other_sums
     set tolerance $::env(FREE_BRANCH_TOLERANCE)
@@ -274,8 +276,11 @@ proc balance_free_branch {} {
     set offset [free_branch::offset $branch $other_sums]
     puts [format "Free branch: %d flops, %+.3f ns slow and %+.3f ns fast from the mean of dsp_clk" \
               [llength $branch] [dict get $offset slow] [dict get $offset fast]]
-    set lifted [free_branch::lift $gate]
-    if {[free_branch::entry_buffer $gate] ne ""} {
+
+    # Repeaters between the two free gates go as well as those above
+    # the first, so that both gates stay side by side at the entry.
+    set lifted [expr {[free_branch::lift $gate] + [free_branch::lift $first]}]
+    if {[free_branch::entry_buffer $first] ne ""} {
         puts "Free branch: one buffer between the dsp_clk port and both root gates"
     }
     estimate_parasitics -placement
@@ -283,30 +288,32 @@ proc balance_free_branch {} {
     puts [format "Free branch: %d repeaters above the free gate taken out, now %+.3f ns slow and %+.3f ns fast" \
               $lifted [dict get $offset slow] [dict get $offset fast]]
 
-    # Each step takes the longest delay that brings the corner farthest
-    # from the mean nearer to it. Cells slow down more at the slow
-    # corner than the tree's wires do, so the two corners cannot both
-    # reach the mean. The first cell is a buffer, which drives the
+    # Each step takes the delay that brings the corner farthest from
+    # the mean nearest to it. Cells slow down more at the slow corner
+    # than the tree's wires do, so the two corners cannot both reach
+    # the mean, and the longest delay that helps can overshoot at the
+    # slow corner. The first cell is a buffer, which drives the
     # branch's old loads.
     set added {}
     while {[llength $added] < 24 && [free_branch::worst $offset] > $tolerance
            && min([dict get $offset slow], [dict get $offset fast]) < 0} {
         set masters [expr {[llength $added] == 0 ? {sg13g2_buf_4} : $free_branch::steps}]
-        set kept ""
+        set best {}
         foreach master $masters {
             set cell [free_branch::insert $gate $master]
             estimate_parasitics -placement
             set trial [free_branch::offset $branch $other_sums]
-            if {[free_branch::worst $trial] < [free_branch::worst $offset]} {
-                set kept $cell
-                set offset $trial
-                break
-            }
             free_branch::remove $gate $cell
+            if {[free_branch::worst $trial] < [free_branch::worst $offset]
+                && ($best eq {} || [free_branch::worst $trial] < [free_branch::worst [lindex $best 1]])} {
+                set best [list $master $trial]
+            }
         }
-        if {$kept eq ""} {
+        if {$best eq {}} {
             break
         }
+        lassign $best master offset
+        set kept [free_branch::insert $gate $master]
         $kept setDoNotTouch 1
         [[$kept findITerm X] getNet] setDoNotTouch 1
         lappend added "[$kept getName] ($master)"
@@ -314,6 +321,14 @@ proc balance_free_branch {} {
     estimate_parasitics -placement
     puts [format "Free branch: %d cells added (%s), now %+.3f ns slow and %+.3f ns fast from the mean" \
               [llength $added] [join $added {, }] [dict get $offset slow] [dict get $offset fast]]
+
+    # A whole cell is a coarse step, so the sizes are then tuned as on
+    # the routed layout
+    lassign [free_branch::resize_rounds $gate $branch $other_sums $offset] changes offset
+    if {[llength $changes] > 0} {
+        puts [format "Free branch: %d cells resized (%s), now %+.3f ns slow and %+.3f ns fast" \
+                  [llength $changes] [join $changes {, }] [dict get $offset slow] [dict get $offset fast]]
+    }
     foreach corner [dict keys $free_branch::scenes] {
         if {abs([dict get $offset $corner]) > $::env(FREE_BRANCH_LIMIT)} {
             error "balance_free_branch: the always-clocked branch stays [format %+.3f [dict get $offset $corner]] ns\
@@ -353,15 +368,8 @@ proc free_branch::resize {cell master} {
 
 # Each round takes the one change of size that brings the corner
 # farthest from the mean nearest to it. Sizes change in place, so the
-# extracted wires still hold, and the repair that follows legalizes
-# and routes the cells that changed.
-proc balance_free_branch_routed {} {
-    set gate [root_gate u_aon.u_free_gate]
-    lassign [free_branch::measure_base $gate] branch other_sums
-    set offset [free_branch::offset $branch $other_sums]
-    puts [format "Free branch, routed: %+.3f ns slow and %+.3f ns fast from the mean of dsp_clk" \
-              [dict get $offset slow] [dict get $offset fast]]
-
+# wires still hold. Returns the changes and the new offset.
+proc free_branch::resize_rounds {gate branch other_sums offset} {
     set changes {}
     while {[llength $changes] < 20 && [free_branch::worst $offset] > $::env(FREE_BRANCH_TOLERANCE)} {
         set best {}
@@ -386,6 +394,18 @@ proc balance_free_branch_routed {} {
         lappend changes "[$cell getName] [[$cell getMaster] getName] to $master"
         free_branch::resize $cell $master
     }
+    return [list $changes $offset]
+}
+
+# On extracted wires the repair that follows legalizes and routes the
+# cells that changed.
+proc balance_free_branch_routed {} {
+    set gate [root_gate u_aon.u_free_gate_2]
+    lassign [free_branch::measure_base $gate] branch other_sums
+    set offset [free_branch::offset $branch $other_sums]
+    puts [format "Free branch, routed: %+.3f ns slow and %+.3f ns fast from the mean of dsp_clk" \
+              [dict get $offset slow] [dict get $offset fast]]
+    lassign [free_branch::resize_rounds $gate $branch $other_sums $offset] changes offset
     puts [format "Free branch, routed: %d cells resized (%s), now %+.3f ns slow and %+.3f ns fast" \
               [llength $changes] [join $changes {, }] [dict get $offset slow] [dict get $offset fast]]
     foreach corner [dict keys $free_branch::scenes] {

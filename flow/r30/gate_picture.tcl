@@ -67,6 +67,10 @@ foreach gate [[ord::get_db_block] getInsts] {
         continue
     }
     if {[string match u_aon.u_free_gate.* $name]} {
+        gui::highlight_inst $name [lsearch -exact $kinds free]
+        continue
+    }
+    if {[string match u_aon.u_free_gate_2.* $name]} {
         set kind free
     } elseif {[regexp {\.g_(dsp_)?spare\\?\[} $name]} {
         set kind spare

@@ -4,13 +4,15 @@
 
 # Each revision bit, and the enable of each spare clock gate, has a
 # tie-high and a tie-low, one of them driving the reader (the bit's
-# gate or the clock gate). The router reaches the driving tie from
-# Metal2 through a Via1 on its output pin. The open tie gets the same
-# landing from add_switch_landings, after global routing so that the
-# router keeps clear of it: a Via1_YY on its output pin and a Metal2
-# stub that covers the layer's minimum area. Both ties then end on
-# Metal2, so that a change of Metal2 alone (cut the wire off one
-# landing, join it to the other) switches the pair.
+# gate or the clock gate). Both ties end on Metal2, so that a change of
+# Metal2 alone (cut the wire off one landing, join it to the other)
+# switches the pair. Left to the router, the driving tie's wire often
+# left its landing through a Via2 at once or on a leg too short to cut,
+# and other nets crossed the way between the landings. So after global
+# routing each pair's wires are drawn here and kept from the router:
+# the driving tie's wire, and a stub on the open tie that reaches the
+# height where the cut will fall. Metal2 between the two landings at
+# that height is held back from other nets until the last route.
 source flow/r30/spares.tcl
 
 namespace eval landing {
@@ -92,20 +94,27 @@ proc landing::pairs {} {
 }
 
 # ==================================================================
-# Landings of the open ties
+# Wires of the pairs
 # ==================================================================
 
-# Via center on the tallest Metal1 box of the pin, on a Metal2 track
-# and on a 10 nm grid, so that every edge of the via and the stub is
-# on the manufacturing grid. The stub runs up along the track.
-proc landing::add_landing {iterm} {
-    set tech   [[ord::get_db] getTech]
-    set via    [$tech findVia $landing::via_name]
-    set metal1 [$tech findLayer Metal1]
-    set metal2 [$tech findLayer Metal2]
-    set half   [expr {[$metal2 getWidth] / 2}]
-    set stub   [expr {[$metal2 getArea] / [$metal2 getWidth] - 2 * $half + 10}]
+# Metal2 figures, in dbu: the stub that covers the layer's minimum
+# area, the leg that a cut needs (stub, width and spacing), and the
+# driving tie's leg, long enough that nothing else of its net lies
+# beside the cut
+proc landing::sizes {} {
+    set metal2 [[[ord::get_db] getTech] findLayer Metal2]
+    set width  [$metal2 getWidth]
+    set space  [$metal2 getSpacing]
+    set stub   [expr {[$metal2 getArea] / $width - $width + 10}]
+    set reach  [expr {$stub + $width + $space}]
+    return [dict create width $width space $space stub $stub reach $reach \
+                leg [expr {$reach + $width + $width / 2 + 60}]]
+}
 
+# Via1 on a tie's output, on the Metal2 track over the tallest Metal1
+# box and on a 10 nm grid, so that every edge is on the manufacturing
+# grid
+proc landing::tie_point {iterm} {
     set tallest {}
     foreach box [pin_boxes $iterm] {
         if {$tallest eq {} || [lindex $box 3] - [lindex $box 1] > [lindex $tallest 3] - [lindex $tallest 1]} {
@@ -117,44 +126,176 @@ proc landing::add_landing {iterm} {
     if {$x + 105 > $x1} {
         error "landings: no Metal2 track over [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
-    set y [expr {($y0 + $y1) / 20 * 10}]
+    return [list $x [expr {($y0 + $y1) / 20 * 10}] $landing::via_name]
+}
 
-    # A tie that synthesis left unconnected gets a net of its own
-    set inst [$iterm getInst]
-    if {[$iterm getNet] eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_[[$iterm getMTerm] getName]"]
-        $inst setDoNotTouch 0
-        $iterm connect $net
-        $inst setDoNotTouch 1
+# Via1 on a reader's input, whose Metal1 lies wholly on one box of
+# the pin, on a track where one fits
+proc landing::reader_point {iterm} {
+    set tech [[ord::get_db] getTech]
+    set boxes [lsort -decreasing -command {apply {{a b} {
+        expr {([lindex $a 2] - [lindex $a 0]) * ([lindex $a 3] - [lindex $a 1])
+              - ([lindex $b 2] - [lindex $b 0]) * ([lindex $b 3] - [lindex $b 1])}
+    }}} [pin_boxes $iterm]]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        foreach name {Via1_YY Via1_XX} {
+            foreach shape [[$tech findVia $name] getBoxes] {
+                if {[[$shape getTechLayer] getName] eq "Metal1"} {
+                    set half_x [$shape xMax]
+                    set half_y [$shape yMax]
+                }
+            }
+            set y [expr {($y0 + $y1) / 20 * 10}]
+            if {$y - $half_y < $y0 || $y + $half_y > $y1} {
+                continue
+            }
+            set center [expr {($x0 + $x1) / 20 * 10}]
+            set track [expr {round(double($center) / $landing::pitch) * $landing::pitch}]
+            foreach x [list $track [expr {$track - $landing::pitch}] [expr {$track + $landing::pitch}] $center] {
+                if {$x - $half_x >= $x0 && $x + $half_x <= $x1} {
+                    return [list $x $y $name]
+                }
+            }
+        }
     }
-    set net [$iterm getNet]
-    $net setDoNotTouch 1
+    error "landings: no Via1 fits on [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# A net's wire as one path of points from a first via up, Metal2
+# points, and a last via down, in dbu
+proc landing::draw {net first points last} {
+    set tech [[ord::get_db] getTech]
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
-
     set wire    [odb::dbWire_create $net]
     set encoder [odb::dbWireEncoder]
     $encoder begin $wire
-    $encoder newPath $metal1 ROUTED
+    lassign $first iterm x y via
+    $encoder newPath [$tech findLayer Metal1] ROUTED
     $encoder addPoint $x $y
     $encoder addITerm $iterm
-    $encoder addTechVia $via
-    $encoder addPoint $x [expr {$y + $stub}]
+    $encoder addTechVia [$tech findVia $via]
+    foreach {x y} $points {
+        $encoder addPoint $x $y
+    }
+    if {$last ne {}} {
+        lassign $last iterm x y via
+        $encoder addTechVia [$tech findVia $via]
+        $encoder addITerm $iterm
+    }
     $encoder end
-    return [list $x $y]
+}
+
+# Where the cut will fall: one reach from the driving landing, toward
+# the open one
+proc landing::cut_height {driving_y open_y} {
+    set reach [dict get [landing::sizes] reach]
+    return [expr {$driving_y + ($open_y >= $driving_y ? $reach : -$reach)}]
+}
+
+# Metal2 kept from other nets between the landings at the cut's
+# height, clear of the pair's own wires by the layer's spacing
+proc landing::gap_box {driving_x open_x cut_y} {
+    set sizes [landing::sizes]
+    set clear [expr {[dict get $sizes width] / 2 + [dict get $sizes space]}]
+    set x0 [expr {min($driving_x, $open_x) + $clear}]
+    set x1 [expr {max($driving_x, $open_x) - $clear}]
+    if {$x1 <= $x0} {
+        return {}
+    }
+    return [list $x0 [expr {$cut_y - 500}] $x1 [expr {$cut_y + 500}]]
+}
+
+# The driving tie's wire: a straight leg from its landing toward the
+# open tie's height, then across to the reader's pin, which stands on
+# the far side from the open tie. The open tie's stub runs from its
+# landing to the cut's height.
+proc landing::draw_pair {label driving open reader} {
+    set sizes [landing::sizes]
+    set pin [lindex [lmap iterm [$reader getITerms] {
+        expr {[$iterm getNet] eq [$driving getNet] && [$iterm isInputSignal] ? $iterm : [continue]}
+    }] 0]
+    lassign [landing::tie_point $driving] driving_x driving_y driving_via
+    lassign [landing::tie_point $open] open_x open_y open_via
+    lassign [landing::reader_point $pin] reader_x reader_y reader_via
+    if {($reader_x - $driving_x) * ($open_x - $driving_x) >= 0} {
+        error "landings: $label: the reader's pin does not lie on the far side of the driving tie"
+    }
+    set cut_y [landing::cut_height $driving_y $open_y]
+    set turn_y [expr {$driving_y + ($cut_y > $driving_y ? 1 : -1) * [dict get $sizes leg]}]
+    set points [list $driving_x $turn_y $reader_x $turn_y]
+    if {$reader_y != $turn_y} {
+        lappend points $reader_x $reader_y
+    }
+    landing::draw [$driving getNet] [list $driving $driving_x $driving_y $driving_via] $points \
+        [list $pin $reader_x $reader_y $reader_via]
+
+    # A tie that synthesis left unconnected gets a net of its own
+    set inst [$open getInst]
+    if {[$open getNet] eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_[[$open getMTerm] getName]"]
+        $inst setDoNotTouch 0
+        $open connect $net
+        $inst setDoNotTouch 1
+    }
+    if {abs($cut_y - $open_y) < [dict get $sizes stub]} {
+        error "landings: $label: the open tie's stub would be shorter than the minimum area allows"
+    }
+    landing::draw [$open getNet] [list $open $open_x $open_y $open_via] [list $open_x $cut_y] {}
+
+    foreach object [list [$driving getNet] [$open getNet] $reader] {
+        $object setDoNotTouch 1
+    }
+    set gap [landing::gap_box $driving_x $open_x $cut_y]
+    if {$gap ne {}} {
+        odb::dbObstruction_create [ord::get_db_block] [[[ord::get_db] getTech] findLayer Metal2] {*}$gap
+    }
+    return [list $driving_x $driving_y $open_x $open_y $cut_y]
 }
 
 proc add_switch_landings {} {
     set count 0
     foreach entry [landing::pairs] {
         lassign $entry label driving open reader
-        lassign [landing::add_landing $open] x y
-        puts [format "Switch pair %s: landing of %s at (%s, %s) um" $label [[$open getInst] getName] \
-                  [landing::um $x] [landing::um $y]]
+        lassign [landing::draw_pair $label $driving $open $reader] driving_x driving_y open_x open_y cut_y
+        puts [format "Switch pair %s: landings at (%s, %s) and (%s, %s) um, cut at %s um" $label \
+                  [landing::um $driving_x] [landing::um $driving_y] [landing::um $open_x] \
+                  [landing::um $open_y] [landing::um $cut_y]]
         incr count
     }
     return $count
+}
+
+# The gaps' Metal2 is given back once the last route is done. Returns
+# the count of reserves removed.
+proc release_switch_gaps {} {
+    set wanted [dict create]
+    foreach entry [landing::pairs] {
+        lassign $entry label driving open reader
+        set driving_point [lindex [landing::vias_on [$driving getNet] [landing::pin_boxes $driving]] 0]
+        set open_point [lindex [landing::vias_on [$open getNet] [landing::pin_boxes $open]] 0]
+        if {$driving_point eq {} || $open_point eq {}} {
+            continue
+        }
+        lassign $driving_point driving_x driving_y
+        lassign $open_point open_x open_y
+        set gap [landing::gap_box $driving_x $open_x [landing::cut_height $driving_y $open_y]]
+        if {$gap ne {}} {
+            dict set wanted $gap 1
+        }
+    }
+    set removed 0
+    foreach obstruction [[ord::get_db_block] getObstructions] {
+        set box [$obstruction getBBox]
+        set key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[[$box getTechLayer] getName] eq "Metal2" && [dict exists $wanted $key]} {
+            odb::dbObstruction_destroy $obstruction
+            incr removed
+        }
+    }
+    return $removed
 }
 
 # ==================================================================

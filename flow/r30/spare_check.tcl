@@ -136,8 +136,8 @@ dict for {key count} $reset_roots {
 }
 
 set root_gate_name [[root_gate u_aon.u_root_gate] getName]
-set free_gate_name [[root_gate u_aon.u_free_gate] getName]
-set free_box [[root_gate u_aon.u_free_gate] getBBox]
+set free_gate_names [list [[root_gate u_aon.u_free_gate_2] getName] [[root_gate u_aon.u_free_gate] getName]]
+set free_box [[root_gate u_aon.u_free_gate_2] getBBox]
 set group_lines {}
 
 # ==================================================================
@@ -157,7 +157,7 @@ dict for {index members} [dsp_spare_groups] {
 # Clock source and gates, nearest first, of a unit's flops and of its
 # own gate, by kind
 set flop_clock [dict create sw dsp_clk aon hclk dsp dsp_clk]
-set gate_above [dict create sw [list $root_gate_name] aon {} dsp [list $free_gate_name]]
+set gate_above [dict create sw [list $root_gate_name] aon {} dsp $free_gate_names]
 
 set centers [dict create AON {} SW {}]
 set counts  [dict create]

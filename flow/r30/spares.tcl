@@ -9,7 +9,7 @@ namespace eval spares {
     variable group_pattern   {^u_aon\.g_dsp_spare\\?\[(\d+)\\?\]\.u_spare\.}
     variable bit_pattern     {^u_aon\..*\.g_bit\\?\[(\d+)\\?\]\.u_tie_(hi|lo)$}
     variable gate_tie_pattern {^(.*\.g_(?:dsp_)?spare\\?\[\d+\\?\]\.u_spare)\.u_gate_tie_(hi|lo)$}
-    variable root_gates      {u_aon.u_root_gate u_aon.u_free_gate}
+    variable root_gates      {u_aon.u_root_gate u_aon.u_free_gate u_aon.u_free_gate_2}
 }
 
 # Cells of every grid cluster, as a dict from {domain index} to
@@ -91,7 +91,7 @@ proc tie_output {inst} {
     }] 0]
 }
 
-# The gate cell of u_aon.u_root_gate or u_aon.u_free_gate
+# The gate cell of u_aon.u_root_gate or of one of the free gates
 proc root_gate {scope} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -109,6 +109,47 @@ proc root_gate_cells {} {
     return [lmap scope $spares::root_gates {root_gate $scope}]
 }
 
+# Cell of the RTL that drives a net, through the repeaters that the
+# flow added, or NULL
+proc rtl_driver {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return NULL
+        }
+        set inst [$driver getInst]
+        if {[regexp {^u_(sw|aon)\.} [$inst getName]]
+            || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+# Clamps: cells of u_aon with an input from a cell of u_sw. Repair
+# rebuilt one of them as a new cell with no name of u_aon, which the
+# region step then took for a SW cell, so the clamps stay as they are.
+proc clamp_cells {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match u_aon.* [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set driver [rtl_driver [$iterm getNet]]
+            if {$driver ne "NULL" && [string match u_sw.* [$driver getName]]} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
 # Every cell that repair must leave alone. Steps that connect their
 # pins (scan swap and stitch, ties, trees, clock tree) run between
 # unlock and lock, because a cell under dont_touch refuses to have a
@@ -120,7 +161,7 @@ proc kept_cells {} {
             lappend cells $inst
         }
     }
-    return [concat $cells [root_gate_cells]]
+    return [concat $cells [root_gate_cells] [clamp_cells]]
 }
 
 proc lock_spares {} {
