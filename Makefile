@@ -31,6 +31,7 @@ include tools/r21_bench.mk
 include tools/r30.mk
 include tools/r30_layout.mk
 include tools/r30_bench.mk
+include tools/r30_trials.mk
 
 .PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff release drc-extra clean \
         eco eco-own-checks eco-release eco-frozen eco-drc-extra \
