@@ -321,14 +321,6 @@ proc balance_free_branch {} {
     estimate_parasitics -placement
     puts [format "Free branch: %d cells added (%s), now %+.3f ns slow and %+.3f ns fast from the mean" \
               [llength $added] [join $added {, }] [dict get $offset slow] [dict get $offset fast]]
-
-    # A whole cell is a coarse step, so the sizes are then tuned as on
-    # the routed layout
-    lassign [free_branch::resize_rounds $gate $branch $other_sums $offset] changes offset
-    if {[llength $changes] > 0} {
-        puts [format "Free branch: %d cells resized (%s), now %+.3f ns slow and %+.3f ns fast" \
-                  [llength $changes] [join $changes {, }] [dict get $offset slow] [dict get $offset fast]]
-    }
     foreach corner [dict keys $free_branch::scenes] {
         if {abs([dict get $offset $corner]) > $::env(FREE_BRANCH_LIMIT)} {
             error "balance_free_branch: the always-clocked branch stays [format %+.3f [dict get $offset $corner]] ns\
@@ -368,8 +360,15 @@ proc free_branch::resize {cell master} {
 
 # Each round takes the one change of size that brings the corner
 # farthest from the mean nearest to it. Sizes change in place, so the
-# wires still hold. Returns the changes and the new offset.
-proc free_branch::resize_rounds {gate branch other_sums offset} {
+# extracted wires still hold, and the repair that follows legalizes
+# and routes the cells that changed.
+proc balance_free_branch_routed {} {
+    set gate [root_gate u_aon.u_free_gate_2]
+    lassign [free_branch::measure_base $gate] branch other_sums
+    set offset [free_branch::offset $branch $other_sums]
+    puts [format "Free branch, routed: %+.3f ns slow and %+.3f ns fast from the mean of dsp_clk" \
+              [dict get $offset slow] [dict get $offset fast]]
+
     set changes {}
     while {[llength $changes] < 20 && [free_branch::worst $offset] > $::env(FREE_BRANCH_TOLERANCE)} {
         set best {}
@@ -394,18 +393,6 @@ proc free_branch::resize_rounds {gate branch other_sums offset} {
         lappend changes "[$cell getName] [[$cell getMaster] getName] to $master"
         free_branch::resize $cell $master
     }
-    return [list $changes $offset]
-}
-
-# On extracted wires the repair that follows legalizes and routes the
-# cells that changed.
-proc balance_free_branch_routed {} {
-    set gate [root_gate u_aon.u_free_gate_2]
-    lassign [free_branch::measure_base $gate] branch other_sums
-    set offset [free_branch::offset $branch $other_sums]
-    puts [format "Free branch, routed: %+.3f ns slow and %+.3f ns fast from the mean of dsp_clk" \
-              [dict get $offset slow] [dict get $offset fast]]
-    lassign [free_branch::resize_rounds $gate $branch $other_sums $offset] changes offset
     puts [format "Free branch, routed: %d cells resized (%s), now %+.3f ns slow and %+.3f ns fast" \
               [llength $changes] [join $changes {, }] [dict get $offset slow] [dict get $offset fast]]
     foreach corner [dict keys $free_branch::scenes] {
