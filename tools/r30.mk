@@ -32,7 +32,7 @@ R30_ID_TIES           = 16
 # Functional clock gates, each an instance of the gate wrapper
 R30_GATES = u_aon.u_free_gate u_aon.u_free_gate_2 u_aon.u_root_gate u_aon.u_power_seq.u_seq_gate \
             $(addprefix u_aon.u_ahb_regs.,u_address_gate u_response_gate u_config_gate \
-                                          u_answer_gate u_channel_gate u_snapshot_gate) \
+                                          u_channel_gate u_snapshot_gate) \
             $(addprefix u_sw.,u_slot_gate u_xbar_gate u_mbist_gate u_xform_gate \
                               u_rx_samp_gate u_tx_tone_gate u_rx_tone_gate u_tx_samp_gate) \
             $(foreach index,0 1 2 3 4 5 6 7 8 9 10 11,$(addprefix u_sw.g_bank[$(index)].u_bank.,u_read_gate u_write_gate)) \
