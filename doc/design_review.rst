@@ -756,7 +756,9 @@ findings G1 to G10 are given in the following table.
        could be frozen at 1 when a fault closes the gate, and SW_READY would
        read 1 for a cycle at the next power-up.
      - minor
-     - The answer gate is open while either stage of any answer synchronizer
-       is 1.
-     - RTL assertion answer_inputs_settled in every bench run. The race of a
-       fault against the clamp is not simulated with cell delays
+     - The answer synchronizers take no gate. Opening the gate on either
+       stage, as first done, gave each first stage a second load, which the
+       sign-off crossing check rejects on the layout of the final netlist.
+     - 3.0 sign-off crossings (each first stage feeds its second alone);
+       every bench run. The race of a fault against the clamp is not
+       simulated with cell delays

@@ -81,8 +81,7 @@ table, with the section of the specification that gives each in full.
    * - hclk gates in AON
      - Each register group has its own gate, enabled from AON state or the
        bus inputs alone. The sequencer is clocked in every state but OFF, and
-       the answer synchronizers while the root gate is requested and until
-       both stages of each hold 0.
+       the answer synchronizers take no gate.
      - 10.1
    * - spare gates
      - Every spare flop is behind a gate whose enable is a tie pair, low in the

@@ -646,8 +646,7 @@ fault flop and stop timeout      ``u_aon.u_root_sync`` (clear,          release 
                                                                         so a late release costs one edge
 ===============================  =====================================  ==========================================
 
-root_open, which feeds the root gate's synchronizer and the answer gate,
-takes the fault through the sequencer's fault synchronizer, so it adds no
+root_open, which feeds the root gate's synchronizer, takes the fault through the sequencer's fault synchronizer, so it adds no
 asynchronous path.
 
 Resets
@@ -1224,17 +1223,6 @@ hsel & htrans[1] & hready.
        phase_index == SCALE)
      - the data phase of a CTRL or SCALE write
      - written only by the bus
-   * - u_aon.u_ahb_regs.u_answer_gate
-     - hclk
-     - the synchronizers of sw_ready, cmd_ack, cmd_nak, cmd_busy and
-       snap_ack
-     - root_open | test_mode | either stage of any of the five
-       synchronizers at 1 (ten terms)
-     - while root_open is 1, and on until both stages of every answer
-       synchronizer hold 0
-     - the answers are clamped to 0 unless the sequencer is in ON, where
-       root_open is 1. A first stage that took a 1 on the edge that closed
-       the gate would otherwise show it at the next power-up
    * - u_aon.u_ahb_regs.u_channel_gate
      - hclk
      - channel_state, cmd_req, channel_count, config_dirty, cmd_type,
@@ -1375,8 +1363,8 @@ because a rail that has not yet discharged can rise again in OFF, where
 nothing waits on it. The address and configuration groups take their next
 value only under the condition that also forms their enable, so their checks
 catch only an enable that drifts from that condition.
-``sequencer_inputs_settled`` and ``answer_inputs_settled`` check that no gated
-synchronizer's input differs from its output. In each bank and table wrapper,
+``sequencer_inputs_settled`` checks that no gated synchronizer's input differs
+from its output. The answer synchronizers take no gate. In each bank and table wrapper,
 ``read_while_gated`` and ``write_while_gated`` fail when a port is selected (a
 functional or BIST access, a compare or a clear) or a register beside the
 macro is loaded while that port's gate is closed, and
