@@ -54,10 +54,11 @@ kit-models-gatesim: build/kit_models.toml
 # that record, and carries +stuck_cell, so it is left out with the
 # BIST fault run. Each later release keeps its sources and design file in a folder of
 # build/ named like the variable of its configuration (eco for 1.1,
-# r20 for 2.0, r21 for 2.1).
+# r20 for 2.0, r21 for 2.1, r30 for 3.0).
 RELEASE_KIT_CONFIG_eco = signoff/sorata_fft_eco.toml
 RELEASE_KIT_CONFIG_r20 = signoff/sorata_fft_r20.toml
 RELEASE_KIT_CONFIG_r21 = signoff/sorata_fft_r21.toml
+RELEASE_KIT_CONFIG_r30 = signoff/sorata_fft_r30.toml
 
 # The signoff run reads both copies, so make must not delete them
 .PRECIOUS: build/%/kit_models.json build/%/kit_models.toml
