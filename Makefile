@@ -66,8 +66,9 @@ early: place
 floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.def
 
-ci: tools-present model docs units sram-lockstep sram-lockstep-bad eco-bench r21-bench-old r21-bench bench place floorplan-check equivalence early \
-    r30-ci
+# The sign-off groups and the flow through placement run on release 3.0,
+# the current design. Those of release 1.0 run in make signoff.
+ci: tools-present model docs units sram-lockstep sram-lockstep-bad eco-bench r21-bench-old r21-bench r30-ci
 
 # ==================================================================
 # Full sign-off from a clean build
