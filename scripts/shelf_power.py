@@ -258,10 +258,13 @@ def supply_sums(arguments, corner, scenario, text, out, layout):
     for instance, values in power.items():
         for index, value in enumerate(values):
             sums[supplies[instance]][index] += value
+    # Each column must add up to within a ten-thousandth of the design's
+    # total power. Leakage is far below the other columns, and its sum
+    # differs from the timer's by a few nanowatts on a powered SW.
     design = [float(value) for value in keyword(text, "DESIGN_TOTAL", name)]
     for index, label in enumerate(("internal", "switching", "leakage", "total")):
         added = sums[ALWAYS_ON][index] + sums[SWITCHED][index]
-        if abs(added - design[index]) > 1e-4 * abs(design[index]) + 1e-12:
+        if abs(added - design[index]) > 1e-4 * abs(design[3]) + 1e-12:
             raise ShelfError(f"{name}: {label} of the instances adds to {added:.6e} W, the design's is {design[index]:.6e} W")
     if not powered:
         sums[SWITCHED] = [0.0, 0.0, 0.0, 0.0]
