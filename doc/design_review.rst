@@ -689,9 +689,9 @@ findings G1 to G10 are given in the following table.
        it is asserted, when SW is in reset and no macro is selected. The fault
        and the stop timeout keep the asynchronous close, because VDD_SW goes
        off after both and the octant is loaded again.
-     - ``resets`` (every bench run that asserts dsp_rst_n with the engine
-       running, followed by a bit-exact transform without reloading). Not
-       simulated with cell delays
+     - ``resets`` (dsp_rst_n in traffic with the engine running, then
+       bit-exact frames without reloading the octant). The short pulse
+       itself is not simulated with cell delays
    * - G4
      - POWER.ON written 1 and then 0 in the next cycles lets DOWN end before
        the root gate's enable has been seen open, so sw_clk can still have an

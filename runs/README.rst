@@ -22,9 +22,13 @@ under the equivalence checks on a synthesized netlist, and R1 is release 2.0,
 a new layout with spare cells, signed off with SIGNOFF PASS. L8 and E3
 rebuild releases 1.0 and 1.1 under the limits' size_ratio of 1.0, with the
 layouts of L7 and E2, and R2 is release 2.1, the metal-only ECO on R1, which
-routes incrementally like the 1.1 ECO. Other records: kit_models.rst
-(the SRAM models against the kit's) and shelf_power.rst (power with VDD_SW off
-and idle).
+routes incrementally like the 1.1 ECO. B1 measures the power of release 2.1
+on R2's layout before any change of release 3.0. X1 to X3 are development
+layouts of release 3.0 (X3's slack is the layout flow's own, from its
+extraction), C1 its sign-off groups of the sources, and R3 is release 3.0,
+signed off with SIGNOFF PASS. Other records: kit_models.rst (the SRAM models
+against the kit's), shelf_power.rst (power with VDD_SW off and idle) and
+r30_trials.rst (the trials in metal on release 3.0).
 
 =====  ============  ===========  ==========  ==========  ===========  ==========  =====  ===========  =========================
 Run    Date          Stage        WNS (ns)    TNS (ns)    Hold (ns)    Overflow    DRC    Cell area    Record
@@ -44,4 +48,10 @@ R1     2026-12-26    release 2.0  +0.452      0           +0.118       0        
 L8     2026-12-26    release 1.0  +0.939      0           +0.103       0           0      0.948 mm2    r21_release.rst
 E3     2026-12-26    release 1.1  +0.942      0           +0.104       n/a         0      0.955 mm2    r21_release.rst
 R2     2026-12-26    release 2.1  +0.452      0           +0.119       n/a         0      0.983 mm2    r21_release.rst
+B1     2026-12-26    measurement  n/a         n/a         n/a          n/a         n/a    0.983 mm2    r30_baseline.rst
+X1     2026-12-26    GDS          +0.645      0           +0.131       0           0      0.977 mm2    r30_release.rst
+X2     2026-12-26    GDS          +0.606      0           +0.090       0           0      n/a          r30_release.rst
+C1     2026-12-26    sources      n/a         n/a         n/a          n/a         n/a    n/a          r30_release.rst
+X3     2026-12-26    GDS          +0.554      0           +0.124       0           0      n/a          r30_release.rst
+R3     2026-12-26    release 3.0  +0.830      0           +0.118       0           0      0.985 mm2    r30_release.rst
 =====  ============  ===========  ==========  ==========  ===========  ==========  =====  ===========  =========================
