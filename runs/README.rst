@@ -26,7 +26,8 @@ routes incrementally like the 1.1 ECO. B1 measures the power of release 2.1
 on R2's layout before any change of release 3.0. X1 to X3 are development
 layouts of release 3.0 (X3's slack is the layout flow's own, from its
 extraction), C1 its sign-off groups of the sources, and R3 is release 3.0,
-signed off with SIGNOFF PASS. Other records: kit_models.rst (the SRAM models
+signed off with SIGNOFF PASS. R4 signs off release 2.1 again in R3's clean
+clone, with the layouts of R1 and R2. Other records: kit_models.rst (the SRAM models
 against the kit's), shelf_power.rst (power with VDD_SW off and idle) and
 r30_trials.rst (the trials in metal on release 3.0).
 
@@ -54,4 +55,5 @@ X2     2026-12-26    GDS          +0.606      0           +0.090       0        
 C1     2026-12-26    sources      n/a         n/a         n/a          n/a         n/a    n/a          r30_release.rst
 X3     2026-12-26    GDS          +0.554      0           +0.124       0           0      n/a          r30_release.rst
 R3     2026-12-26    release 3.0  +0.830      0           +0.118       0           0      0.985 mm2    r30_release.rst
+R4     2026-12-26    release 2.1  +0.452      0           +0.119       n/a         0      0.983 mm2    r30_release.rst
 =====  ============  ===========  ==========  ==========  ===========  ==========  =====  ===========  =========================

@@ -235,13 +235,32 @@ and table 1 is read only outside the split pass, so the 6.93 mW saved against
 R2 is mostly clock power (14.85 to 11.69 mW) and the registers beside the
 banks that no longer load without use. The spare flops draw nothing there.
 
-5. Layout weaknesses of release 2.0
+5. Release 2.1 again
+--------------------
+
+Release 2.1 was signed off again in the same clean clone, after R3, as run
+R4::
+
+    make r21 SIGNOFF_ARGS=--record
+    make r21-release
+
+``make r21`` built the 2.0 layout first, whose final DEF was byte-identical
+to R1's (sha256 57a908a8...), and then the 2.1 change, whose final DEF was
+byte-identical to R2's (sha256 d01a2993...). It ended SIGNOFF PASS (30
+passed) with the own checks passing, with R2's figures: setup +0.452 ns, hold
++0.119 ns, 180.82 mW in the peak window, 0 cells added, removed, moved or
+resized and 67 nets rerouted. ``make r21-release`` then ended SIGNOFF PASS (31 passed, the
+record check included).
+
+6. Layout weaknesses of release 2.0
 -----------------------------------
 
-Each weakness of the 2.0 layout is given with its state in R3 in the table.
+Each weakness of the 2.0 layout is given in the table with its state on the
+layout flow's last run before R3, which has R3's flow and the netlist before
+the answer gate was removed. Only the setup slack was measured on R3 itself.
 
 ===============================  ==============================  =====================================
-Weakness                         2.0 (R1)                        3.0 (R3)
+Weakness                         2.0 (R1)                        3.0 (flow run before R3)
 ===============================  ==============================  =====================================
 Setup slack                      +0.452 ns, cause not stated     +0.830 ns; cause and fix in section 3
 slot_transmit to the banks       inv_1 on 235 fF                 buffer tree, worst stage a buf_1 on
@@ -258,7 +277,7 @@ routing then overflowed by one or two tracks at the spine's west corridor
 beside bank 1, which stands at capacity in every 3.0 layout, so it was
 dropped.
 
-6. Not checked
+7. Not checked
 --------------
 
 Synchronizers resolving late, and the short pulse that a gate closed by a

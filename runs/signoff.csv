@@ -67,3 +67,20 @@ sorata_fft_r21,setup_slack_ns,0.45241
 sorata_fft_r21,synth_cells,54769
 sorata_fft_r21,timed_endpoints,69006
 sorata_fft_r21,wire_length_um,5.57342e+06
+sorata_fft_r30,bench_peak_end_ns,430866
+sorata_fft_r30,bench_peak_start_ns,421260
+sorata_fft_r30,bench_symbol_cycles,24586
+sorata_fft_r30,bench_transform_cycles,7260
+sorata_fft_r30,cell_area_um2,984653
+sorata_fft_r30,core_area_um2,8.75579e+06
+sorata_fft_r30,die_area_um2,8.88829e+06
+sorata_fft_r30,excepted_endpoints,5536
+sorata_fft_r30,exceptions,15
+sorata_fft_r30,hold_slack_ns,0.117674
+sorata_fft_r30,max_delays_ns,9.4
+sorata_fft_r30,period_ns,9.4354
+sorata_fft_r30,power_mw,173.887
+sorata_fft_r30,setup_slack_ns,0.829721
+sorata_fft_r30,synth_cells,55246
+sorata_fft_r30,timed_endpoints,68030
+sorata_fft_r30,wire_length_um,5.69387e+06
