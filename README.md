@@ -219,9 +219,10 @@ must fail its check), the 3.0 bench on the 2.1 RTL, the sign-off groups lock,
 design, bench, coverage and mutants, synthesis and the flow through placement
 with its floorplan check, equivalence of the placed netlist with the RTL, and
 the early sign-off run on the placed design. A rehearsal of `.ci/run` from a
-clean clone with an empty HOME passed in 26 minutes, while a whole sign-off
-run, the kit's extra DRC rules and netlist simulations shared the machine; the
-3.0 sign-off groups took 15 of them.
+clean clone of commit 8ea50a9 with an empty HOME passed in 18 minutes 30
+seconds on an otherwise idle machine, 10 of them in the 3.0 sign-off groups
+(26 minutes in an earlier rehearsal, while a whole sign-off run shared the
+machine).
 
 `make r30` builds release 1.0 if its layout is missing, then the 3.0 sources,
 netlist and layout, runs the whole sign-off of release 3.0 and then the
