@@ -17,60 +17,47 @@ region AON on VDD_AON. It holds the AHB-Lite registers, the power sequencer,
 the clamps and the stream stop. The behaviour at the ports and registers is
 specified in Sorata-FFT Interface, and the design in Sorata-FFT Specification.
 
-Release 1.1 is the layout of release 1.0 with one functional ECO in the
-crossing between SW and AON (Sorata-FFT Release 1.1 ECO Plan). Figures
-measured on a layout are those of run L5, release 1.0, named as in the table
-of runs, except where run E2, release 1.1, is named. Both passed sign-off and
-the project's own checks. The ECO changed no pin, macro, outline or start
-cell's place, so every figure of the outline and the pins holds for both.
-Section 12 lists the file that each figure was read from, so that the figures
-of a later run can replace them. Release 2.0 (run R1) is a new layout with
-spare cells, and release 2.1 (run R2) a metal-only ECO on it, whose figures
-are given in runs/r20_release.rst, runs/r21_release.rst and the section on
-releases and spare cells. Release 3.0 is a new layout with the function of
-release 2.1 and clock gates inside the block that cut the power of an idle line
+The release handed off is 3.0, a new layout with the function of release 2.1
+and clock gates inside the block that cut the power of an idle line
 (Sorata-FFT Release 3.0 Plan). Its ports, pins, pin order and outline are
-release 1.0's. Until its run is recorded, the figures of these notes are those
-of the earlier releases, and its power targets are given in section 2.2. Its
-measured figures are given in the record Release 3.0 power and sign-off.
+those of release 1.0, so it drops in for every earlier release (section 10).
+Figures measured on a layout are those of run R3, release 3.0, named as in the
+table of runs. R3 passed sign-off and the project's own checks. Section 12
+lists the file that each figure was read from, so that the figures of a later
+run can replace them table by table. The figures of the earlier releases stand
+in their run records.
 
-The outline of run L5 is given in the following table.
+The outline of run R3 is given in the following table.
 
 ==========================  ============================
-Item                        Run L5
+Item                        Run R3 (3.0)
 ==========================  ============================
 die                         3,762.24 x 2,362.50 um
 core                        3,742.08 x 2,339.82 um
 macros                      12 two-port and 3 single-port
                             SRAMs of 1024x32
-placed instances            62,517
-utilization                 51.8%
+placed instances            65,115
+utilization                 52.3%
 ==========================  ============================
 
-The figures that the ECO changed are given in the following table, for run E2
-beside run L5.
+The main figures of run R3 are given in the following table.
 
-==============================================  ==================  ==================
-Figure                                          Run L5 (1.0)        Run E2 (1.1)
-==============================================  ==================  ==================
-placed instances                                62,517              62,698
-utilization                                     51.8%               51.9%
-registers on hclk, on dsp_clk                   197, 6,587          269, 6,590
-scan flops (chain 9, chain 14)                  6,784 (470, 197)    6,859 (473, 269)
-setup slack, func, slow                         +0.939 ns           +0.942 ns
-hold slack, fast                                +0.103 ns           +0.104 ns
-setup slack, shift and capture, slow            +3.841 ns           +3.648 ns
-hresetn recovery (slow), removal (fast)         +8.31, +0.26 ns     +7.70, +0.19 ns
-hclk mean arrival slow, typ, fast               0.707, 0.445,       0.728, 0.459,
-                                                0.299 ns            0.308 ns
-output setup slack, func, slow                  +3.10 ns            +2.94 ns
-power, peak window                              178.95 mW           179.21 mW
-IR drop VDD_SW, VDD_AON, VSS                    0.95, 0.10,         0.95, 0.10,
-                                                1.07%               1.07%
-==============================================  ==================  ==================
-
-The peak window of the workload run moves from 388.8 us to 421.3 us in
-release 1.1, because each command is acknowledged three dsp_clk edges later.
+==============================================  ==================
+Figure                                          Run R3 (3.0)
+==============================================  ==================
+registers on hclk, on dsp_clk                   302, 6,796
+scan flops                                      7,098 in 16 chains
+setup slack, func, slow                         +0.830 ns
+hold slack, fast                                +0.118 ns
+setup slack, shift and capture, slow            +2.074 ns
+hresetn recovery (slow), removal (fast)         +8.22, +0.23 ns
+hclk mean arrival slow, typ, fast               1.056, 0.664,
+                                                0.439 ns
+output setup slack, func, slow                  +1.58 ns
+power, peak window                              173.89 mW
+IR drop VDD_SW, VDD_AON, VSS                    0.90, 0.05,
+                                                1.05%
+==============================================  ==================
 
 Supplies and power sequencing
 =============================
@@ -81,7 +68,7 @@ Supply pins
 The block has three supply pins, all on TopMetal2 at the outline. Both rails
 are 1.2 V. The SRAM macros take both their supplies (VDD and VDDARRAY) from
 VDD_SW. The taps are given in the following table, with the centre of each tap
-along its edge as placed in run L5.
+along its edge as placed in run R3.
 
 .. list-table::
    :header-rows: 1
@@ -146,8 +133,8 @@ sw_off     1.2 V     off      registers answer, SW outputs clamped
 Every net from SW into AON passes one clamp (an AND gate in the AON strip) that
 holds it at 0 while the clamps are closed. No isolation cell is to be added,
 and no level shifter is needed because both rails are at one voltage. The
-power-off check of run L5 forced all nets that SW cells drive in the final
-netlist to an unknown value. No block output and no AON register became
+power-off check of run R3 forced the 62,913 nets that SW cells drive in the
+final netlist to an unknown value. No block output and no AON register became
 unknown in 314 hclk and 666 dsp_clk checks, and after power-up and the octant
 load, 1,024 beats each way were bit-exact. The inputs that lead into SW are
 listed in section 9.2.
@@ -161,25 +148,27 @@ unit, bank port and table while it is not in use. On hclk every register
 group of the strip has its own gate, behind the hclk pin's tree (Sorata-FFT
 Specification, section 10). The clocks at the pins, their arrival budgets and
 the modes are those of release 1.0. The board sees only the power of each
-state, whose targets at the typical corner are given in the following table.
+state. The power of each state at the typical corner is given in the following
+table, for run R3 beside release 2.1 (run B1 on the layout of run R2) and the
+target of release 3.0.
 
-=========================================  ==========  ==========================
-State                                      2.1         3.0 target
-=========================================  ==========  ==========================
-VDD_SW off, bus idle, dsp_clk running      1.82 mW     at most 0.50 mW
-VDD_SW off, STATUS read every 16 hclk      1.82 mW     at most 0.55 mW
+======================================  =========  ================  =========
+State                                   2.1 (R2)   3.0 target        Run R3
+======================================  =========  ================  =========
+VDD_SW off, bus idle, dsp_clk running   1.825 mW   at most 0.50 mW   0.337 mW
+VDD_SW off, STATUS read every 16 hclk   1.828 mW   at most 0.55 mW   0.344 mW
 cycles
-VDD_SW off, dsp_clk stopped                1.12 mW     reported
-SW powered, transform disabled, clocks     18.05 mW    at most 6.0 mW
-running
-peak window, sign-off power                180.8 mW    at most 179.0 mW
-=========================================  ==========  ==========================
+VDD_SW off, dsp_clk stopped             1.116 mW   reported          0.244 mW
+SW powered, transform disabled,         18.053 mW  at most 6.0 mW    4.069 mW
+clocks running
+peak window, sign-off power             180.82 mW  at most 179.0 mW  173.89 mW
+======================================  =========  ================  =========
 
 In release 3.0 a shelved line no longer needs its dsp_clk stopped to save the
 power of the dsp_clk tree, because the tree of SW stops with the root gate.
-Only a short branch in the AON strip keeps running, which is planned at about
-0.08 mW (*estimate*). The figures above are targets until the record Release
-3.0 power and sign-off gives those of the 3.0 layout.
+Only the tree up to the root gate and the always-clocked branch keep running.
+In run R3 they draw 0.057 mW with VDD_SW off, and stopping dsp_clk saves
+0.093 mW in all. Section 5 gives each state by rail.
 
 Load switch and pwr_good
 ------------------------
@@ -270,14 +259,16 @@ Clocks
 
 The two clocks are asynchronous to each other and need no phase relation. They
 are given in the following table, with the register count of each and the mean
-clock arrival at its port registers in run L5. Sign-off computes the arrival
-with the constraints' sg13g2_buf_4 driving the clock pin.
+clock arrival at its port registers in run R3. The register counts include
+the spare flops, 188 on dsp_clk and 26 on hclk, which take no clock in the
+functional modes. Sign-off computes the arrival with the constraints'
+sg13g2_buf_4 driving the clock pin.
 
 =======  ========================  ===========  ===================================
 Clock    Period                    Registers    Mean arrival slow, typ, fast (ns)
 =======  ========================  ===========  ===================================
-dsp_clk  9.4354 ns (105.984 MHz)   6,587        2.391, 1.534, 1.048
-hclk     20 ns (50 MHz)            197          0.707, 0.445, 0.299
+dsp_clk  9.4354 ns (105.984 MHz)   6,796        2.696, 1.744, 1.201
+hclk     20 ns (50 MHz)            302          1.056, 0.664, 0.439
 =======  ========================  ===========  ===================================
 
 dsp_clk is shared with the stream neighbor and hclk comes from the bus fabric.
@@ -285,9 +276,9 @@ In scan shift both run at 40 ns (25 MHz). Sign-off uses a setup uncertainty of
 0.28 ns, a hold uncertainty of 0.05 ns and a 5% on-chip variation derate, early
 and late. The port budgets count from the mean clock arrival at the port
 registers, so the chip's clock tree must balance the neighbor's stream
-registers against that arrival rather than against the clock pin. In run L5 the
-port registers of dsp_clk lie within 0.275 ns of their mean and those of hclk
-within 0.009 ns, at the slow corner. The worst clock-pin slew is 110.7 ps at
+registers against that arrival rather than against the clock pin. In run R3 the
+port registers of dsp_clk lie within 0.205 ns of their mean and those of hclk
+within 0.045 ns, at the slow corner. The worst clock-pin slew is 112.2 ps at
 the typical corner.
 
 hclk must run while VDD_AON is up, so that the sequencer and the bus can act.
@@ -321,20 +312,23 @@ hresetn is the AHB-Lite bus reset. It can be asserted at any time, and it must
 be released synchronously by the bus system's reset synchronizer, so that the
 release arrives at the pin within the bus input budget of 0 to 10 ns after an
 hclk edge. The constraints time it like any bus input, with recovery and
-removal checks at each of the 196 AON flops that it resets directly. Its
-minimum length is 3 hclk cycles (60 ns), and no clock needs to run while it is
-asserted. A transfer in the first hclk cycle after the release is served.
+removal checks at each of the 301 AON flops that it resets directly, through
+three buffers on every path in run R3. The 26 spare flops among them are
+timed in shift only, because their clock gates are tied closed in the other
+modes. Its minimum length is 3 hclk cycles (60 ns), and no clock needs to run
+while it is asserted. A transfer in the first hclk cycle after the release is
+served.
 
 hresetn must be held asserted while VDD_AON and hclk come up. pwr_req is 0
 during hresetn (1 under test_mode). After hresetn the sequencer is in
 WAIT_OFF, the streams stop on dsp_clk edges and SW is reset. Firmware then
 starts with a power-up.
 
-In the sign-off timing of run L5, the release of hresetn has a worst recovery
-slack of +8.31 ns at the slow corner in modes func and swoff (+28.31 ns in
-shift) and a worst removal slack of +0.26 ns at the fast corner in every mode.
-The reset check of run L5 found no control output unknown after reset in
-412 hclk and 874 dsp_clk checks.
+In the sign-off timing of run R3, the release of hresetn has a worst recovery
+slack of +8.22 ns at the slow corner in modes func and swoff (+28.09 ns in
+shift and +28.22 ns in capture) and a worst removal slack of +0.23 ns at the
+fast corner in every mode. The reset check of run R3 found no control output
+unknown after reset in 412 hclk and 874 dsp_clk checks.
 
 Ports and the neighbor
 ======================
@@ -398,17 +392,23 @@ scan_en on dsp_clk. In the shift mode all functional ports have a budget of
 The stream budgets leave the neighbor 3.8 ns of the dsp_clk period for its
 clock-to-output or setup and the abutting wire. It must therefore launch the
 stream inputs from registers and capture the stream outputs in registers. The
-output margins of run L5 in mode func are given in the following table.
+output margins of run R3 in mode func are given in the following table.
 
-=========================  ========  ========  ========  =====================
+=========================  ========  ========  ========  =======================
 Check                      slow      typ       fast      Worst port
-=========================  ========  ========  ========  =====================
-output setup slack         3.100 ns  4.047 ns  4.572 ns  tx_samp_data[13]
-output hold slack          0.714 ns  0.408 ns  0.235 ns  scan_out[14] (note 2)
-=========================  ========  ========  ========  =====================
+=========================  ========  ========  ========  =======================
+output setup slack         1.580 ns  3.166 ns  3.977 ns  rx_tone_data (note 2)
+output hold slack          0.965 ns  0.548 ns  0.322 ns  tx_samp_data[71], hresp
+                                                         (note 3)
+=========================  ========  ========  ========  =======================
 
-Note 2: the worst output hold slack at the fast corner is at tx_samp_data[44],
-and at the slow and typical corners at scan_out[14].
+Note 2: the worst output setup slack is at rx_tone_data[112] at the slow corner
+and at rx_tone_data[17] at the typical and fast corners. Each of these paths
+starts at the stream stop's flop that opens the data clamps
+(u_aon.u_stream_gate.data_open), which sits on the always-clocked branch.
+
+Note 3: the worst output hold slack is at tx_samp_data[71] at the slow and
+typical corners and at hresp at the fast corner.
 
 Duty of the neighbor
 --------------------
@@ -421,78 +421,75 @@ section 5.3). The stream handshake outputs change only on dsp_clk edges, except
 that they fall at once on dsp_rst_n and on a supply fault. After either, the
 neighbor restarts its frames with the first slot after ENABLE.
 
-The throughput figures measured by the testbench in the sign-off run of L5 are
+The throughput figures measured by the testbench in the sign-off run of R3 are
 given in the following table.
 
 ===========================================  ===============  ===============
-Figure                                       Limit            Measured
+Figure                                       Limit            Run R3
 ===========================================  ===============  ===============
 longest slot, neighbor at full rate          7,400 cycles     7,260 cycles
-two slots, neighbor at one beat in 12        26,496 cycles    24,590 cycles
+two slots, neighbor at one beat in 12        26,496 cycles    24,586 cycles
 ===========================================  ===============  ===============
 
 Power and IR drop
 =================
 
 Power and static IR drop are taken over the overlap window of fill, transform
-and drain, in which the engine runs its peak workload (388.8 to 398.4 us of
-the workload run). The power of that window in run L5, at the typical corner in
+and drain, in which the engine runs its peak workload (421.3 to 430.9 us of
+the workload run). The power of that window in run R3, at the typical corner in
 mode func, is given in the following table.
 
 ==========================  ===========
 Group                       Power (mW)
 ==========================  ===========
 SRAM macros                 101.8
-sequential cells            38.6
-combinational cells         24.7
-clock tree                  13.9
-total                       179.0
+sequential cells            36.4
+combinational cells         24.0
+clock tree                  11.7
+total                       173.9
 of which leakage            0.02
 ==========================  ===========
 
 The activity comes from a simulation without cell delays, so glitch power is
 not included.
 
-The power of the block outside the workload was measured on the layouts of
-run L5 and run E2 by ``make shelf-power`` (runs/shelf_power.rst), with
-activity from simulations of the final netlist. It is given at the typical
-corner in the following table, beside the peak window. STATUS is polled once
-every 16 hclk cycles. With VDD_SW off, SW cells and SRAMs are taken to draw
-nothing.
+The power of the block outside the workload was measured on the layout of
+run R3 by ``make shelf-power``, with activity from simulations of the final
+netlist and the parasitics of the hand-off views (record Release 3.0 power and
+sign-off, section 4). It is given by rail at the typical corner in the
+following table, beside the peak window. STATUS is polled once every 16 hclk
+cycles. With VDD_SW off, SW cells and SRAMs are taken to draw nothing.
 
-==================================  ============  ===========  ===========  ===========
-State                               VDD_AON (mW)  VDD_SW (mW)  Total (mW)   Total (mW)
-                                    E2            E2           E2 (1.1)     L5 (1.0)
-==================================  ============  ===========  ===========  ===========
-peak workload window (sign-off)     1.57          178          179.2        179.0
-powered, idle, clocks running       1.28          14.94        16.22        15.98
-VDD_SW off, bus idle                1.25          0            1.25         1.05
-VDD_SW off, STATUS polled           1.26          0            1.26         1.05
-VDD_SW off, dsp_clk stopped         0.85          0            0.85         0.65
-==================================  ============  ===========  ===========  ===========
+==================================  ============  ===========  ===========
+State                               VDD_AON (mW)  VDD_SW (mW)  Total (mW)
+==================================  ============  ===========  ===========
+peak workload window (sign-off)     1.20          173          173.9
+powered, idle, clocks running       0.771         3.297        4.069
+VDD_SW off, bus idle                0.337         0            0.337
+VDD_SW off, STATUS polled           0.344         0            0.344
+VDD_SW off, dsp_clk stopped         0.244         0            0.244
+==================================  ============  ===========  ===========
 
-At the slow corner the same states of run E2 draw 13.05, 1.02, 1.02 and
-0.68 mW. Most of the shelf power is clock power. Thirteen buffers of the
-dsp_clk tree lie in the AON strip and draw 0.38 mW while dsp_clk runs, so the
-board saves that by stopping dsp_clk to a shelved line. The AON flops on hclk
-(197 in release 1.0, 269 in release 1.1) have no clock gate and are clocked
-whether or not the bus is used. Release 3.0 gates both clocks inside the
-block for this reason (section 2.2).
+At the slow corner the same four states of run R3 draw 3.401, 0.275, 0.281
+and 0.202 mW. Most of the shelf power is clock power. With VDD_SW off the hclk
+tree draws 0.196 mW, because it still reaches the gate of every register group
+and of each of the 13 AON spare clusters along the strip, and the dsp_clk tree
+up to the root gate with the always-clocked branch draws 0.057 mW.
 
 The static IR drop limit is 2% at 1.25 times the peak power, which is 1.6%
 (19.2 mV) at the power of the peak window (Sorata-FFT Specification,
 section 11). The drop is computed with ideal supplies at the taps, and the chip
 grid's drop up to the taps adds to it. The power and drop of each rail in
-run L5, and what remains of the limit for the chip grid at the block's peak
+run R3, and what remains of the limit for the chip grid at the block's peak
 power, are given in the following table.
 
 ========  ==========  ================  ======  =================
 Rail      Power (mW)  Worst drop        Limit   Left to the chip
                                                 grid
 ========  ==========  ================  ======  =================
-VDD_SW    178         0.949% (11.4 mV)  1.6%    0.65% (7.8 mV)
-VDD_AON   1.35        0.095% (1.1 mV)   1.6%    1.50% (18.1 mV)
-VSS       179         1.069% (12.8 mV)  1.6%    0.53% (6.4 mV)
+VDD_SW    173         0.897% (10.8 mV)  1.6%    0.70% (8.4 mV)
+VDD_AON   1.20        0.055% (0.7 mV)   1.6%    1.55% (18.5 mV)
+VSS       174         1.045% (12.5 mV)  1.6%    0.55% (6.7 mV)
 ========  ==========  ================  ======  =================
 
 Firmware
@@ -582,31 +579,32 @@ Scan chains
 -----------
 
 There are 16 chains, each within one region and on one clock. The outputs of
-chains 0 to 13 pass the clamps in the AON strip. The chains of run L5 are given
+chains 0 to 13 pass the clamps in the AON strip. The chains of run R3 are given
 in the following table, as traced on its final netlist by the scan shift check.
 
 =========  ======  =======  ==================
 Chains     Region  Clock    Length (flops)
 =========  ======  =======  ==================
-0 to 12    SW      dsp_clk  470 each
-13         SW      dsp_clk  471
-14         AON     hclk     197
-15         AON     dsp_clk  6
-total                       6,784
+0 to 13    SW      dsp_clk  483 each
+14         AON     hclk     302
+15         AON     dsp_clk  34
+total                       7,098
 =========  ======  =======  ==================
 
-Chain 15 holds the stream stop flops, which are in AON but run on dsp_clk. The
-chains are stitched by location after placement, so their order and lengths
-change from one layout to the next and must be taken from the netlist of the
-same run. ``make handoff`` writes them as
-``build/handoff/sorata_fft_scan_chains.txt``, traced from the final netlist and
-checked against the netlist that is handed off. It gives the scan enable and,
-for each chain, its scan-in and scan-out port, clock port, edge and length,
-and each flop's instance, cell and place in order from scan-in. The scan shift
-check shifts a pattern through each chain in a simulation without cell
-delays. The shift mode of run L5 has a setup slack of
-3.84 ns at the slow corner (a recovery check of dsp_rst_n) and a hold slack of
-0.103 ns at the fast corner.
+Chain 15 holds the six stream stop flops, the two flops of the root gate's
+enable synchronizer and the 26 AON dsp_clk spare flops, which are in AON but
+run on dsp_clk. Chain 14 holds the 26 hclk spare flops of the AON clusters
+with the other hclk flops of the strip. The chains are stitched by location
+after placement, so their order and lengths change from one layout to the next
+and must be taken from the netlist of the same run. ``make handoff`` writes
+them as ``build/handoff/sorata_fft_scan_chains.txt``, traced from the final
+netlist and checked against the netlist that is handed off. It gives the scan
+enable and, for each chain, its scan-in and scan-out port, clock port, edge
+and length, and each flop's instance, cell and place in order from scan-in.
+The scan shift check shifts a pattern through each chain in a simulation
+without cell delays. The shift mode of run R3 has a setup slack of 2.074 ns
+at the slow corner (the 9.4 ns bound from dsp_rst_n to the open output of a
+spare cluster's reset tap) and a hold slack of 0.118 ns at the fast corner.
 
 Pin order
 =========
@@ -617,7 +615,7 @@ west to east, with the columns name, direction, edge, layer, x_um and y_um,
 and its writer fails where a pin lies off the south edge, disagrees with the
 LEF abstract, or stands out of the order of the top module's port list.
 
-In run L5 the 648 signal pins form a band centred under the logic spine
+In run R3 the 648 signal pins form a band centred under the logic spine
 (Sorata-FFT Specification, section 9.2), from x = 949.44 to 2,812.80 um. Their
 centres are 0.5 um above the south edge at a pitch of 2.88 um, on Metal2 and
 Metal4 in turn, starting with Metal2 at rx_samp_data[0]. Within a bus, bit 0
@@ -645,8 +643,8 @@ Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final
-layout, the committed constraints and the UPF, after ``make gds`` has built the
-layout. The views are given in the following table.
+layout of release 3.0, its constraints and the UPF, after ``make r30`` has
+built the layout. The views are given in the following table.
 
 ==================================  ============================================
 File                                Content
@@ -696,7 +694,7 @@ maps. Every signal pin carries a related_power_pin and a related_ground_pin,
 which a script takes from the supply of the first cell behind the pin in the
 routed layout. In the swoff libraries the VDD_SW pg_pin is present but off,
 each output holds its clamp value, and the pins into SW have no arcs or checks.
-The supplies that the signal pins relate to in the views of run L5 are given in
+The supplies that the signal pins relate to in the views of run R3 are given in
 the following table.
 
 ==========  =================================================================
@@ -710,11 +708,12 @@ VDD_AON     all outputs, and the inputs dsp_clk, dsp_rst_n, hclk, hresetn,
 ==========  =================================================================
 
 Three cases follow a rule of their own. An antenna diode on a port net is
-passed over where a logic cell is also on the net. scan_en meets buffers on
-both supplies, and takes the supply that every power state of the UPF keeps
-on, VDD_AON. htrans[0], which the block does not read, takes the supply of the
-nearest cell, a filler on VDD_AON. Any other pin whose supply is not clear
-stops the target.
+passed over where a logic cell is also on the net, as on 57 port nets of run
+R3. A port whose net meets buffers on both supplies takes the supply that
+every power state of the UPF keeps on, VDD_AON. scan_en did so in earlier
+layouts, and in run R3 it meets one buffer, on VDD_AON. htrans[0], which the
+block does not read, takes the supply of the nearest cell, a filler on
+VDD_AON. Any other pin whose supply is not clear stops the target.
 
 The stream inputs therefore lead straight into the switched region, and the UPF
 places no isolation on them. Whether a high level on them while VDD_SW is off
@@ -786,11 +785,11 @@ whose answer a stopped dsp_clk holds back is reported lost and never
 completed by a later answer (Sorata-FFT Interface, section 3.1, and section
 4.2 for how firmware recovers while dsp_clk stays stopped).
 
-The spares are part of the hand-off netlist and of the scan chains (7,073 scan
-flops in release 2.0, 214 of them spares). They draw 1.00 mW of clock power at
-typ when the clocks run, and the AON clock trees that reach them along the
-strip raise the power with VDD_SW off from 1.25 to 1.82 mW at typ (run R1,
-runs/r20_release.rst).
+The spares are part of the hand-off netlist and of the scan chains. In run R3
+they are 214 of the 7,098 scan flops, 188 on dsp_clk and 26 on hclk
+(section 7.2). In release 2.0 they drew 1.00 mW of clock power at typ while
+the clocks ran, and the AON clock trees that reached them along the strip
+raised the power with VDD_SW off from 1.25 to 1.82 mW at typ (run R1).
 
 Release 3.0 is a drop-in for 1.0 to 2.1 with no change of register function,
 and it keeps the spare grid of release 2.0. Every spare flop now sits behind a
@@ -804,7 +803,8 @@ hclk flops only, and the AON dsp_clk spares stand in two groups of 13 flops
 under the spine beside the stream stop, on a branch of dsp_clk that runs
 while SW is off. A change to the stream stop or to the enable of SW's clock
 gate uses these, because a flop behind that gate would take no clock while it
-is closed.
+is closed. In run R3 the spare clusters draw less than 1 uW at typ in each
+shelf state and 0.021 mW in the peak window.
 
 Known limitations
 =================
@@ -846,8 +846,8 @@ dsp_clk to run whenever PSTATE is UP or ON (Sorata-FFT Interface, section
 The following checks that concern the integration were not run:
 
 * The kit's density rules were not checked, and the block carries no metal
-  fill. The kit's extra DRC rules were run on runs L5, E2 and R1 and found
-  nothing.
+  fill. The kit's extra DRC rules were run on runs L5, E2, R1, R2 and R3 and
+  found nothing.
 * No test-pattern generator is installed, so no scan patterns and no fault
   coverage are delivered. Scan capture is timed, and the chains are shifted
   in simulation (section 7).
@@ -855,11 +855,11 @@ The following checks that concern the integration were not run:
 Sources of the figures
 ======================
 
-Every figure of these notes that was measured on a layout comes from run L5,
-except the run E2 column of section 1. The file that each was read from, under
-``build/``, is given in the following table. The figures of run E2 come from
-the same entries of ``signoff/sorata_fft_eco/report.json`` and of
-``checks_eco/``, which ``make eco`` writes.
+Every figure of these notes that was measured on a layout comes from run R3,
+except where an earlier run is named. The file that each was read from, under
+``build/`` after ``make r30`` and ``make handoff``, is given in the following
+table. A later release replaces
+the folders sorata_fft_r30 and checks_r30 with its own.
 
 .. list-table::
    :header-rows: 1
@@ -870,67 +870,90 @@ the same entries of ``signoff/sorata_fft_eco/report.json`` and of
      - File and entry
    * - die, core, placed instances, utilization
      - 1
-     - signoff/sorata_fft/report.json, figures die_width_um, die_height_um,
-       core_width_um, core_height_um, placed_cells, utilisation_pct
+     - signoff/sorata_fft_r30/report.json, figures die_width_um,
+       die_height_um, core_width_um, core_height_um, placed_cells,
+       utilisation_pct
+   * - setup and hold slack
+     - 1
+     - signoff/sorata_fft_r30/report.json, figures
+       setup_slack_MODE_CORNER_ns and hold_slack_MODE_CORNER_ns
    * - tap centres
      - 2.1
      - handoff/lef/sorata_fft.lef, PIN VDD_SW, VDD_AON and VSS
    * - power-off checks
      - 2.2
-     - checks/power_off/simulation.log
+     - checks_r30/power_off/simulation.log, and the line nets forced unknown
+       that the check prints in ``make r30``
+   * - power of each state
+     - 2.2, 5
+     - shelf_power.csv in the output folder of ``make shelf-power`` on the
+       layout of release 3.0, columns aon_total_mw, sw_total_mw and total_mw
+   * - tree and spare power with VDD_SW off
+     - 2.2, 5, 10
+     - power_breakdown.txt and CORNER_STATE.units.tsv in the same folder
    * - registers of each clock
      - 3.1
-     - checks/clock_report/slow_func.log, CLOCK lines
+     - checks_r30/clock_report/slow_func.log, CLOCK lines
    * - mean clock arrival
      - 3.1
-     - signoff/sorata_fft/report.json, figures
+     - signoff/sorata_fft_r30/report.json, figures
        clock_arrival_CLOCK_func_CORNER_ns
    * - port register skew, clock slew
      - 3.1
-     - signoff/sorata_fft/report.json, check clocks, items
+     - signoff/sorata_fft_r30/report.json, check clocks, items
        port_skew/func/slow_1p08V_125C/CLOCK and slew/func/typ_1p20V_25C
+   * - flops that hresetn resets
+     - 3.3
+     - signoff/sorata_fft_r30/timing/shift/slow_1p08V_125C/sta.tsv, rows
+       slack max recovery that start at hresetn, and the record Release 3.0
+       power and sign-off, section 6, for the buffers on each path
    * - hresetn recovery and removal slack
      - 3.3
-     - signoff/sorata_fft/timing/MODE/CORNER/sta.tsv, rows slack max
+     - signoff/sorata_fft_r30/timing/MODE/CORNER/sta.tsv, rows slack max
        recovery and slack min removal that start at hresetn
    * - reset checks
      - 3.3
-     - checks/reset_x/simulation.log
+     - checks_r30/reset_x/simulation.log
    * - output setup and hold slack
      - 4.1
-     - signoff/sorata_fft/report.json, check slack, items
+     - signoff/sorata_fft_r30/report.json, check slack, items
        output_setup/func/CORNER and output_hold/func/CORNER
    * - slot and symbol cycles
      - 4.2
-     - signoff/sorata_fft/report.json, figures bench_transform_cycles and
+     - signoff/sorata_fft_r30/report.json, figures bench_transform_cycles and
        bench_symbol_cycles
    * - peak window
      - 5
-     - signoff/sorata_fft/report.json, figures bench_peak_start_ns and
+     - signoff/sorata_fft_r30/report.json, figures bench_peak_start_ns and
        bench_peak_end_ns
    * - power by group
      - 5
-     - signoff/sorata_fft/report.json, figures power_mw, macro_power_mw,
+     - signoff/sorata_fft_r30/report.json, figures power_mw, macro_power_mw,
        sequential_power_mw, combinational_power_mw, clock_power_mw and
        leakage_power_mw
-   * - power of each rail
+   * - power of each rail in the peak window
      - 5
-     - signoff/sorata_fft/ir/RAIL.log, line Total power
+     - signoff/sorata_fft_r30/ir/RAIL.log, line Total power
    * - IR drop
      - 5
-     - signoff/sorata_fft/report.json, check ir, items drop/RAIL
+     - signoff/sorata_fft_r30/report.json, check ir, items drop/RAIL
    * - chain lengths
      - 7.2
-     - checks/scan_shift/simulation.log
+     - checks_r30/scan_shift/simulation.log
+   * - chain contents
+     - 7.2, 10
+     - handoff/sorata_fft_scan_chains.txt
    * - shift slack
      - 7.2
-     - signoff/sorata_fft/report.json, figures
+     - signoff/sorata_fft_r30/report.json, figures
        setup_slack_shift_slow_1p08V_125C_ns and
-       hold_slack_shift_fast_1p32V_m40C_ns
+       hold_slack_shift_fast_1p32V_m40C_ns, and the shift rows of sta.tsv
+       for the check that sets each
    * - pin positions and layers
      - 8
      - handoff/sorata_fft_pins.csv
    * - supply of each signal pin
      - 9.2
      - handoff/lib/sorata_fft_func_slow_1p08V_125C.lib, related_power_pin
-       of each pin
+       of each pin, and handoff_work/supplies.txt for the cells behind each
+       pin

@@ -121,9 +121,9 @@ beat_q[126] to wr_data[127] (+0.830 ns), and the five worst paths of the
 report all lie inside the stream converters. No path into the registers
 beside a bank is among them, since every such register now takes its bank's
 advance delay with its neighbours (run B1 found that 11 of bank 4's 32 write
-data registers had been left on their leaf in release 2.0). The layout
-flow's own extraction gave the slot_transmit path to bank 1's write data
-+1.49 ns.
+data registers had been left on their leaf in release 2.0). With sign-off's
+parasitics the worst slot_transmit path, to write_data_q[11] of bank 4, has
++1.304 ns (section 6).
 
 The kit's extra DRC rules ran once on R3's layout, in its clone, with
 ``make r30-drc-extra``. They passed with no violation in 2,066 s, with the
@@ -255,27 +255,92 @@ record check included).
 6. Layout weaknesses of release 2.0
 -----------------------------------
 
-Each weakness of the 2.0 layout is given in the table with its state on the
-layout flow's last run before R3, which has R3's flow and the netlist before
-the answer gate was removed. Only the setup slack was measured on R3 itself.
+Each weakness of the 2.0 layout was measured on R3's final DEF and, in the same
+way, on R1's, which R4 rebuilt byte-identical in the same clone. An openroad
+session reads the DEF with the slow-corner libraries and the mode func
+constraints of its release, with propagated clocks, on-chip variation and
+parasitics extracted with the kit's rules and scaled by 1.12, as sign-off's
+slow corner has them. The extraction of R3 equals sign-off's
+(signoff/sorata_fft_r30/parasitics/slow_1p08V_125C.spef) line for line, and
+the session's worst slacks equal sign-off's: setup +0.8297 ns and hold
++0.2914 ns on R3, setup +0.4524 ns on R1. Each tree is walked from its root
+through buffers, inverters and delay cells to the first other pin, and scan
+chain 14 is traced from scan_in[14] with hops between cell origins, as the
+stitch step measures them. The session printed these lines on R3::
 
-===============================  ==============================  =====================================
-Weakness                         2.0 (R1)                        3.0 (flow run before R3)
-===============================  ==============================  =====================================
-Setup slack                      +0.452 ns, cause not stated     +0.830 ns; cause and fix in section 3
-slot_transmit to the banks       inv_1 on 235 fF                 buffer tree, worst stage a buf_1 on
-                                                                 129 fF with 0.81 ns of slew
-hresetn tree                     10 levels                       4 levels (trunk, two tree levels,
-                                                                 spare tap)
-AON dsp_clk reset                about 20 repair buffers         2 to 3 buffers
-Scan chain 14, longest hop       576 um                          288 um
-===============================  ==============================  =====================================
+    TREE slot_transmit
+      repeaters 84 ends 451 deepest 9 by_depth 2 7 3 58 4 84 5 107 6 98 7 49 8 27 9 21
+      stage rebuffer6457 sg13g2_inv_1 4 176.9 1.110 7
+    TREE hresetn
+      repeaters 59 ends 302 deepest 3 by_depth 3 302
+    TREE scan_en
+      repeaters 1118 ends 7214 deepest 8 by_depth 4 112 5 185 6 63 7 4070 8 2784
+    PATHS slot_transmit 702
+      path 1.3043 u_sw.g_bank[4].u_bank.write_data_q[11]$_DFFE_PP_/D
+    worst slack max 0.8297
+    worst slack min 0.2914
+    CHAIN14 flops 302 longest_hop 461.6 um u_aon.g_spare\[6\].u_spare.g_ff_hclk_1.u_ff_hclk_1 -> u_aon.u_power_seq.armed$_DFF_PN0_
 
-The scan_en tree is 10 to 11 levels deep, because placement buffers the port
-net ahead of the tree. A trunk gave 6 levels and better slack, but global
-routing then overflowed by one or two tracks at the spine's west corridor
-beside bank 1, which stands at capacity in every 3.0 layout, so it was
-dropped.
+The figures are given in the table, with those that the earlier records give.
+
+==================================  ===================  ===================  ====================
+Figure                              2.0 (R1)             3.0 (R3)             Earlier records
+==================================  ===================  ===================  ====================
+Setup slack, func, slow             +0.452 ns            +0.830 ns            the same
+slot_transmit tree                  89 repeaters, 454    84 repeaters, 451    not given
+                                    pins behind 1 to 10  pins behind 2 to 9
+slot_transmit, worst stage          buf_1 on 187 fF,     inv_1 on 177 fF,     R1: inv_1 on 235 fF,
+                                    1.18 ns slew         1.11 ns slew         1.47 ns; flow run
+                                                                              before R3: buf_1 on
+                                                                              129 fF, 0.81 ns
+slot_transmit stages over 100 fF    5                    5                    not given
+slot_transmit path to a bank        +0.602 ns            +1.304 ns            R1: +0.602 ns
+hresetn, buffers from the port      2 to 13              3 on every path      R1: 10 levels; flow
+to a reset pin                                                                run before R3: 4
+AON dsp_clk reset, buffers from     6 to 31              2 to 5               R1: about 20; flow
+its multiplexer to a reset pin                                                run before R3: 2 to 3
+Scan chain 14, longest hop          641 um               462 um               R1: 576 um; flow run
+                                                                              before R3: 288 um
+scan_en, repeaters from the port    2 to 5               4 to 8               R3: 10 to 11 levels
+to a scan enable pin
+==================================  ===================  ===================  ====================
+
+The slot_transmit weakness is not mended. The flag still fans out to 451 pins,
+428 of them on a22oi cells, through repair cells of minimum size (61 buf_1, 19
+inv_1 and 4 inv_2). Its worst stage on R3, rebuffer6457 (inv_1), four stages
+from the flag, drives 177 fF with a slew of 1.11 ns at the slow corner. The
+path slack rose from +0.602 to +1.304 ns through the capture clock, not the
+tree. The bank register is now clocked 0.303 ns after the flag's register,
+against 0.434 ns before it on R1, because every register beside a bank takes
+the bank's advance delay (section 3), while the data path grew from 7.697 to
+7.851 ns. The earlier figure for the flow run before R3 does not hold on R3,
+and the session does not reproduce R1's recorded inv_1 on 235 fF, whose method
+that record does not give.
+
+The hresetn tree is mended. On R3 it is a buf_8 at the port, five buf_4 and 40
+buf_2 to the 301 reset pins, all three buffers from the port, and 13 buf_2
+spare taps. On R1, 120 of its 294 reset pins, 104 of them in the AHB
+registers, lay 12 or 13 buffers from the port. The AON dsp_clk reset is mended
+at its cause, since the AON dsp_clk spares now sit under the spine beside the
+stream stop. Of the 34 flops on chain 15, the 30 behind the reset multiplexer
+lie 2 to 5 buffers from it, and the reset synchronizers of the stream stop and
+of the root gate's enable take their reset from other gates (1 and 4 buffers).
+
+Scan chain 14 is shorter than on R1 but not as short as the earlier record
+gave. The stitch step reports its hops on the placement that it stitches, and
+on R3 its log gives 288 um for chain 14. The placement that follows moves the
+flops, so on R3's final layout the longest hop, from the second hclk spare
+flop of AON cluster 6 to u_aon.u_power_seq.armed, is 462 um.
+
+On R3 the scan_en tree passes 4 to 8 repeaters between the port and a scan
+enable pin (6,854 of the 7,214 pins at 7 or 8), against 2 to 5 on R1. The
+port's input buffer (a buf_16) and one or two inv_8 of the repair stand ahead
+of the tree's roots, which lie two stages deeper than on R1. The earlier
+version of this record gave 10 to 11 levels, which the session does not find
+on R3. A trunk gave 6 levels and better slack on a development layout, but
+global routing then overflowed by one or two tracks at the spine's west
+corridor beside bank 1, which stands at capacity in every 3.0 layout, so it
+was dropped.
 
 7. Not checked
 --------------
@@ -285,4 +350,6 @@ fault or the stop timeout can give, were not simulated with cell delays. The
 shelf states rest on the assumptions of run B1's method. The peak breakdown
 charges a cell without a name to the unit that takes most of its fanout. The
 bench runs take 59 s in sign-off's simulator, over the 40 s its help gives as a
-guide.
+guide. The session that measured section 6 is not a script of the project, so
+make does not repeat those figures, and the slot_transmit tree stands as a
+weakness of the 3.0 layout, with its slack of +1.304 ns.

@@ -76,6 +76,25 @@ window is sign-off's figure.
 
 ## Releases
 
+The releases are given in the table. Each was built from a clean clone of
+its source commit by the first make target, with `SIGNOFF_ARGS=--record`,
+and judged by the second. The repository carries no tags, so a release is
+named by that commit and by the sha256 of its final DEF, which identifies
+the layout. The digests are those of the final DEFs that were rebuilt in the
+clean clone of commit d655cad (runs R3 and R4), which the run records give
+as byte-identical to those of the release runs. The release runs of 1.0 and
+1.1 ran on the same builds from the commits that recorded their figures
+(ddfdace and cfba242).
+
+| Release | Run | Source commit | Make targets | Final DEF, sha256 |
+|---|---|---|---|---|
+| 1.0 | L5 | 5c81caf | `make signoff`, `make release` | `ec790156684e8c1559a9255c42172397176b911cdad544386c03f899410110d3` |
+| 1.1 | E2 | 2570bb8 | `make eco`, `make eco-release` | `4d76971b53ebc36be442c1af021154e95aff7e71df2ef12952b4e124e7b05250` |
+| 2.0 | R1 | 5f0b502 | `make r20`, `make r20-release` | `57a908a8d38663d1b8c159a233a093615dee69db6e523b660a42082ee5012283` |
+| 2.1 | R2 | 146ac63 | `make r21`, `make r21-release` | `d01a2993ad2a17d6cb681f873e0acb77fdcafff1d5508d71036454ebc6e0afb5` |
+| 3.0 | R3 | d655cad | `make r30`, `make r30-release` | `981723773451336338f91e089356cfc7e0c82560295526261ce8db426e111fff` |
+| 3.1 | not yet run | | | |
+
 Release 3.0 gates the dsp_clk tree at its root in the AON strip and balances
 a short always-clocked branch for the stream stop against it, gates the hclk
 registers of AON by group, each bank's read and write side, the tables and
