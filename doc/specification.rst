@@ -1779,3 +1779,148 @@ P     Guard   Aligned      Radix-4 result  Normalize input   Status
 17    3       16 bits      18 bits         19 bits
 18    4       17 bits      19 bits         20 bits
 ====  ======  ===========  ==============  ================  ==================
+
+Test
+====
+
+The block has full scan in 16 chains, each within one domain and on one
+clock, and release 3.1 adds the stuck-at patterns that test it, with test
+logic where the patterns need it. The memory BIST (section 8) tests the
+macros themselves. The patterns are a hand-off view in STIL (IEEE 1450), and
+the integration notes give the chain lengths, pattern count and tester time
+of the release handed off.
+
+Protocol
+--------
+
+test_mode is 1 for the whole test and both supplies are on. dsp_clk and hclk
+run at 40 ns (25 MHz) in shift and in capture. dsp_rst_n and hresetn are 1
+except in a reset pattern. The steps of a pattern are given in the following
+table.
+
+====  ===========  ============================================================
+Step  scan_en      Action
+====  ===========  ============================================================
+1     1            load every chain, both clocks pulsing, one bit a cycle
+2     0            apply the primary inputs
+3     0            measure the primary outputs
+4     0            one capture pulse of dsp_clk or of hclk, or one reset pulse
+5     1            unload every chain, overlapped with the next load
+====  ===========  ============================================================
+
+A capture pulses one clock only. The capture mode of the constraints takes
+no hold check between dsp_clk and hclk, and a pulse of both could race on
+the crossings, so the flops of the other clock hold their loaded values. A
+reset pattern stops both clocks, takes dsp_rst_n or hresetn low for one
+period and high again, and measures no output. Under test_mode each reset
+synchronizer passes its port straight to the flops (section 6.3), so a reset
+pattern tests the reset pins and trees. The first pattern is the chain test,
+which shifts 0011 repeated through every chain for its length and four more
+cycles and compares every scan_out bit.
+
+Capture rules
+-------------
+
+A flop captures its D (or its scan input, where its test enable is stuck) at
+the capture pulse only when every clock gate on its clock path is enabled.
+scan_en is the test enable of every gate and is 0 in capture, so a gate is
+enabled when its functional enable is 1 in that pattern, and its flops hold
+their loaded values otherwise. test_mode forces the root gate open. The gates
+of the spare flops have their enables tied low, so the spare flops hold in
+every capture. Reset pins are not observed. The following rules apply to the
+macros.
+
+* The macros are black boxes. Their outputs are unknown at the capture pulse,
+  so the read capture registers beside each macro unload unknown bits, which
+  the patterns mask, and the faults at those registers' D pins cannot be
+  tested by scan.
+* The macro input pins observe nothing by themselves. Every input pin that a
+  tie does not drive feeds an observation tree (section 13.4).
+* While scan_en is 1, every MEN and BIST_MEN pin is held at 0 by a gate in
+  front of the pin, so that shift data never selects a macro and BIST_EN
+  never changes beside an active enable (section 8).
+* Nothing is added on the path from a macro's outputs to its read capture
+  registers, because the read takes about 80% of the period at the slow
+  corner (section 10).
+
+Fault model
+-----------
+
+The fault list holds a stuck-at 0 and a stuck-at 1 at every input and output
+pin of every logic cell of the final netlist, fanout branches included. Ties,
+clock gates, flops, hold buffers and the test logic hold faults. Fill, decap,
+tap and antenna cells and the macro pins hold none. Each fault falls into one
+of the classes given in the following table, and every report gives the
+uncollapsed and the collapsed counts of each.
+
+=====  ==================  =====================================================
+Class  Name                Meaning
+=====  ==================  =====================================================
+DT     detected            a known output or unload bit differs in some pattern
+DB     detected by BIST    detected only by a memory BIST run with the fault
+                           forced, given apart from the scan figure
+AU     ATPG-untestable     the pattern search shows that no pattern of this
+                           protocol detects it
+UD     undetected          neither detected nor shown untestable, including a
+                           difference that reaches an output only as unknown
+TI     tied                the net of a tie cell, stuck at the tie's own value
+UU     unused              a cell output that drives no load
+BL     blocked             untestable because of tie-cell constants alone
+=====  ==================  =====================================================
+
+TI and BL come from tie cells alone. A fault that only test_mode, scan_en at
+0 in capture, an unpulsed clock or a black-box macro makes untestable is AU,
+and it counts against the coverage. The figures are computed as follows.
+
+* Test coverage is DT divided by all faults less TI, UU, BL and those proven
+  redundant. No fault is claimed redundant.
+* Fault coverage is DT divided by all faults.
+* A fault counts as detected by the chain test when, in a shift cycle from
+  the chain test's values, it changes the next state of some flop. The rest
+  of that flop's chain shifts the wrong bit out to scan_out.
+
+The figures come from the project's own pin-level, three-valued fault
+simulation of the final netlist with the capture rules above. It also
+generates the patterns, by random patterns and a deterministic search on the
+capture model, because the registry's pattern generator cannot be built on
+this machine (Tools, section 4). Before a figure is taken, the netlist
+testbench must give the same values as the fault simulation's good machine
+on every pattern, and the same verdict on a random sample of at least 200
+faults forced in the netlist.
+
+Test points
+-----------
+
+Release 3.1 adds the test logic given in the following table. With test_mode
+at 0 and scan_en at 0 every output and macro pin behaves as in release 3.0,
+which equivalence with release 3.0 and the locked testbench show.
+
+=================================  ============================================================
+Test point                         Function
+=================================  ============================================================
+macro enable gates                 MEN and BIST_MEN of each port held at 0 while scan_en is 1
+observation trees                  every untied macro input pin feeds an XOR tree of about
+                                   eight inputs, and each tree feeds one observation flop
+observation gates                  one clock gate for each wrapper's observation flops, whose
+                                   functional enable is test_mode, so that they never toggle
+                                   in function
+clamp test bits                    a scan-loaded bit on each clamp group's clock; at 0 the
+                                   group's clamps follow their functional enable in a capture,
+                                   so a pattern can close them, while scan_en keeps every
+                                   clamp open in shift
+masked terms                       the AON terms that test_mode masks (close request, supply
+                                   request, sequencer activity) feed one observation flop on
+                                   hclk
+=================================  ============================================================
+
+An XOR tree passes a change of any single input to its flop whatever the
+other inputs are, so no input needs a set value. No tree input depends on a
+macro output in the same cycle, since an unknown input would mask the whole
+tree. In the layout each tap is moved onto the macro pin's own net after hold
+repair, so that the hold buffers in front of the macros are observed too.
+
+Not in this release
+-------------------
+
+Transition-delay (at-speed) faults are not tested, since capture runs at
+25 MHz. Test compression and IDDQ are not done.
