@@ -1795,28 +1795,54 @@ Protocol
 
 test_mode is 1 for the whole test and both supplies are on. dsp_clk and hclk
 run at 40 ns (25 MHz) in shift and in capture. dsp_rst_n and hresetn are 1
-except in a reset pattern. The steps of a pattern are given in the following
-table.
+except in a reset pattern. Every tester cycle has the waveform given in the
+following table, with times from the start of the 40 ns cycle.
 
-====  ===========  ============================================================
-Step  scan_en      Action
-====  ===========  ============================================================
-1     1            load every chain, both clocks pulsing, one bit a cycle
-2     0            apply the primary inputs
-3     0            measure the primary outputs
-4     0            one capture pulse of dsp_clk or of hclk, or one reset pulse
-5     1            unload every chain, overlapped with the next load
-====  ===========  ============================================================
+===========================  ==================================================
+Signal                       Waveform
+===========================  ==================================================
+dsp_clk, hclk                low, a pulse from 30 ns to 35 ns where the cycle
+                             pulses the clock
+test_mode, scan_en, resets,  set at 0 ns
+scan_in, primary inputs
+scan_out, primary outputs    strobed at 25 ns, before the cycle's clock pulse
+===========================  ==================================================
+
+The clocks rest low, which the latch-based clock gates need, so a gate's
+enable settles while its latch is open. The steps of a capture pattern are
+given in the following table.
+
+====  =======  ================================================================
+Step  scan_en  Action
+====  =======  ================================================================
+1     1        load every chain, both clocks pulsing, one bit a cycle, with the
+               primary inputs at 0 and the outputs not strobed
+2     0        apply the primary inputs
+3     0        strobe the primary outputs and every scan_out, in the same cycle
+               as step 4
+4     0        one capture pulse of dsp_clk or of hclk
+5     1        unload every chain, overlapped with the next load
+====  =======  ================================================================
 
 A capture pulses one clock only. The capture mode of the constraints takes
 no hold check between dsp_clk and hclk, and a pulse of both could race on
-the crossings, so the flops of the other clock hold their loaded values. A
-reset pattern stops both clocks, takes dsp_rst_n or hresetn low for one
-period and high again, and measures no output. Under test_mode each reset
-synchronizer passes its port straight to the flops (section 6.3), so a reset
-pattern tests the reset pins and trees. The first pattern is the chain test,
-which shifts 0011 repeated through every chain for its length and four more
-cycles and compares every scan_out bit.
+the crossings, so the flops of the other clock hold their loaded values.
+scan_out is strobed in capture, so that a data clamp on the scan_out path
+that fails to close is seen.
+
+A reset pattern loads the chains, stops both clocks, holds dsp_rst_n or
+hresetn low for two cycles (80 ns, longer than the minimum lengths of
+section 6.3) and high again for one, and strobes no output before the
+unload. Under test_mode each reset synchronizer passes its port straight to
+the flops (section 6.3), so a reset pattern tests the reset pins and trees.
+A flop whose reset pin is low is cleared, in a reset pattern and in any
+other.
+
+The first pattern is the chain test. It shifts 0011 repeated into every
+chain, 0 first, for twice the longest chain and four more cycles (970 cycles
+with chains of 483), and compares every scan_out bit from the cycle in
+which the chain test's own values reach scan_out. Chains shorter than the
+longest are shifted for the same cycles.
 
 Capture rules
 -------------
@@ -1827,18 +1853,22 @@ scan_en is the test enable of every gate and is 0 in capture, so a gate is
 enabled when its functional enable is 1 in that pattern, and its flops hold
 their loaded values otherwise. test_mode forces the root gate open. The gates
 of the spare flops have their enables tied low, so the spare flops hold in
-every capture. Reset pins are not observed. The following rules apply to the
-macros.
+every capture. A reset pin is never an observed point. The bits of the
+read capture registers are masked in every pattern, and no other bit is
+masked. The following rules apply to the macros.
 
 * The macros are black boxes. Their outputs are unknown at the capture pulse,
   so the read capture registers beside each macro unload unknown bits, which
   the patterns mask, and the faults at those registers' D pins cannot be
   tested by scan.
 * The macro input pins observe nothing by themselves. Every input pin that a
-  tie does not drive feeds an observation tree (section 13.4).
-* While scan_en is 1, every MEN and BIST_MEN pin is held at 0 by a gate in
-  front of the pin, so that shift data never selects a macro and BIST_EN
-  never changes beside an active enable (section 8).
+  tie does not drive, other than the clock pins, feeds an observation tree
+  (section 13.4).
+* While test_mode is 1, every MEN and BIST_MEN pin is held at 0 by a gate in
+  front of the pin, so that no macro is selected in shift or in capture and
+  BIST_EN never changes beside an active enable (section 8). A pattern's
+  scan-loaded BIST state may move BIST_EN at the capture pulse or at the last
+  shift edge, which is harmless only because no enable is 1.
 * Nothing is added on the path from a macro's outputs to its read capture
   registers, because the read takes about 80% of the period at the slow
   corner (section 10).
@@ -1864,7 +1894,8 @@ AU     ATPG-untestable     the pattern search shows that no pattern of this
 UD     undetected          neither detected nor shown untestable, including a
                            difference that reaches an output only as unknown
 TI     tied                the net of a tie cell, stuck at the tie's own value
-UU     unused              a cell output that drives no load
+UU     unused              on a cell whose outputs drive no load, or with no
+                           path to a flop, an output port or a macro pin
 BL     blocked             untestable because of tie-cell constants alone
 =====  ==================  =====================================================
 
@@ -1876,8 +1907,11 @@ and it counts against the coverage. The figures are computed as follows.
   redundant. No fault is claimed redundant.
 * Fault coverage is DT divided by all faults.
 * A fault counts as detected by the chain test when, in a shift cycle from
-  the chain test's values, it changes the next state of some flop. The rest
-  of that flop's chain shifts the wrong bit out to scan_out.
+  the chain test's values, it changes the next state of some flop or a
+  scan_out value. The rest of that flop's chain shifts the wrong bit out to
+  scan_out. The sample check below grades such faults by a serial chain test
+  from a random start, because a fault that feeds back through its own
+  chain can, in principle, hide.
 
 The figures come from the project's own pin-level, three-valued fault
 simulation of the final netlist with the capture rules above. It also
@@ -1886,7 +1920,17 @@ capture model, because the registry's pattern generator cannot be built on
 this machine (Tools, section 4). Before a figure is taken, the netlist
 testbench must give the same values as the fault simulation's good machine
 on every pattern, and the same verdict on a random sample of at least 200
-faults forced in the netlist.
+faults forced in the netlist, at least 100 of them credited to the chain
+test, 100 to a capture and 100 not detected. A fault on an input pin is
+injected in a copy of the netlist on that pin's connection alone, so that it
+stays a branch fault.
+
+Patterns are delivered as a STIL view written from the final netlist. The
+netlist testbench reads that view back, applies every pattern by loading
+each flop through its scan input in one shift cycle, and a seeded sample of
+at least 32 patterns serially through the chains, and compares every
+unmasked bit. The coverage target, the pattern count, the tester time and
+the test power of the release are given in the integration notes.
 
 Test points
 -----------
@@ -1898,23 +1942,28 @@ which equivalence with release 3.0 and the locked testbench show.
 =================================  ============================================================
 Test point                         Function
 =================================  ============================================================
-macro enable gates                 MEN and BIST_MEN of each port held at 0 while scan_en is 1
+macro enable gates                 MEN and BIST_MEN of each port held at 0 while test_mode or
+                                   scan_en is 1, with the functional selects in the trees
 observation trees                  every untied macro input pin feeds an XOR tree of about
                                    eight inputs, and each tree feeds one observation flop
 observation gates                  one clock gate for each wrapper's observation flops, whose
                                    functional enable is test_mode, so that they never toggle
                                    in function
-clamp test bits                    a scan-loaded bit on each clamp group's clock; at 0 the
-                                   group's clamps follow their functional enable in a capture,
-                                   so a pattern can close them, while scan_en keeps every
-                                   clamp open in shift
+clamp test bits                    two scan-loaded bits, one on aon_dsp_clk for the handshake
+                                   and data clamps and one on hclk for the status clamps; at
+                                   0 a bit lets its clamps follow their functional enable in a
+                                   capture, so a pattern can close them, while scan_en keeps
+                                   every clamp open in shift
 masked terms                       the AON terms that test_mode masks (close request, supply
                                    request, sequencer activity) feed one observation flop on
                                    hclk
 =================================  ============================================================
 
 An XOR tree passes a change of any single input to its flop whatever the
-other inputs are, so no input needs a set value. No tree input depends on a
+other inputs are, so no input needs a set value. A fault that changes an
+even number of inputs of one tree cancels, so pins that share a driver are
+dealt to different trees. The XOR cells read functional nets, so they
+switch in function, and their power is part of sign-off's power figure. No tree input depends on a
 macro output in the same cycle, since an unknown input would mask the whole
 tree. In the layout each tap is moved onto the macro pin's own net after hold
 repair, so that the hold buffers in front of the macros are observed too.
