@@ -28,10 +28,10 @@ R31_RTL_FILES = $(shell test -f $(R31_DESIGN) && python3 -c 'import json; print(
 # Test logic of one macro wrapper: observation flops, XOR cells and the
 # enable gates that scan_en holds low
 R31_BANK_FLOPS     = 15
-R31_BANK_XORS      = 99
+R31_BANK_XORS      = 101
 R31_BANK_GATES     = 4
 R31_TWIDDLE_FLOPS  = 12
-R31_TWIDDLE_XORS   = 79
+R31_TWIDDLE_XORS   = 80
 R31_TWIDDLE_GATES  = 2
 
 # XOR cells of the AON tree, whose three leaves feed one observation
@@ -116,7 +116,7 @@ r31-spares:
 # buffers and inverters, with a tree input of its own wrapper, and no
 # tree input depends on a macro output in the same cycle. Each enable
 # pin is driven by its wrapper's gate, through buffers alone, with
-# scan_en on A, and each test clock gate has test_mode on GATE and
+# scan_en | test_mode on A, and each test clock gate has test_mode on GATE and
 # scan_en on SCE.
 define R31_TEST_LOGIC_AWK
 function trim(text) { sub(/^ +/, "", text); sub(/ +$$/, "", text); return text }
@@ -189,7 +189,7 @@ END {
     }
 
     # Every untied input pin of a macro feeds a tree of its wrapper, and
-    # every enable pin is driven by its own gate with scan_en on A
+    # every enable pin is driven by its own gate with scan_en | test_mode on A
     for (key in macro_pins) {
         split(key, part, SUBSEP)
         macro = part[1]; pin = part[2]; net = macro_pins[key]
@@ -202,9 +202,11 @@ END {
         else { printf "%s.%s[%d]: net %s feeds no tree of %s\n", macro, pin, part[3], net, wrapper; status = 1 }
         if (pin ~ /MEN$$/) {
             gate = wrapper ".u_" tolower(pin)
+            hold = wrapper ".u_macro_hold"
             if (type[gate] != "sg13g2_nor2b_1" || source_of(net) != pin_net[gate, "Y", 0] \
-                || source_of(pin_net[gate, "A", 0]) != "scan_en") {
-                printf "%s.%s is not driven by %s, through buffers alone, with scan_en on A\n", macro, pin, gate; status = 1
+                || type[hold] != "sg13g2_or2_1" || source_of(pin_net[gate, "A", 0]) != pin_net[hold, "X", 0] \
+                || source_of(pin_net[hold, "A", 0]) != "scan_en" || source_of(pin_net[hold, "B", 0]) != "test_mode") {
+                printf "%s.%s is not driven by %s, through buffers alone, with scan_en | test_mode on A\n", macro, pin, gate; status = 1
             } else held++
         }
     }
@@ -252,7 +254,7 @@ END {
         for (i in nets) if (nets[i] != "" && !(nets[i] in seen)) { queue[++tail] = nets[i]; origin[nets[i]] = origin[net] }
     }
 
-    printf "observation flops %d, XOR cells %d, enable gates %d, untied macro inputs observed %d (tied %d), enables held by scan_en %d, test gates %d, clamp test bits %d, AON tree XOR cells %d, nets behind the trees %d\n", \
+    printf "observation flops %d, XOR cells %d, enable gates %d, untied macro inputs observed %d (tied %d), enables held under test %d, test gates %d, clamp test bits %d, AON tree XOR cells %d, nets behind the trees %d\n", \
            total_flops, total_xors, total_enables, taps, tied, held, test_gates, aon_bits, aon_xors, length(seen)
     exit status
 }
