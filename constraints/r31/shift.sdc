@@ -1,0 +1,8 @@
+# ------------------------------------------------------------------
+# shift.sdc  Release 3.1: Scan shift at 25 MHz
+# ------------------------------------------------------------------
+
+set sdc_mode shift
+source constraints/sorata_fft.sdc
+source constraints/r30/spares.sdc
+source constraints/r31/test_logic.sdc
