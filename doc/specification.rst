@@ -1853,9 +1853,10 @@ scan_en is the test enable of every gate and is 0 in capture, so a gate is
 enabled when its functional enable is 1 in that pattern, and its flops hold
 their loaded values otherwise. test_mode forces the root gate open. The gates
 of the spare flops have their enables tied low, so the spare flops hold in
-every capture. A reset pin is never an observed point. The bits of the
-read capture registers are masked in every pattern, and no other bit is
-masked. The following rules apply to the macros.
+every capture. A reset pin is never an observed point. An unload bit is
+masked where its value cannot be known: a read capture register that
+captures in that pattern, and any flop that captures an unknown from one.
+The following rules apply to the macros.
 
 * The macros are black boxes. Their outputs are unknown at the capture pulse,
   so the read capture registers beside each macro unload unknown bits, which
