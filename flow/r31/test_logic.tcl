@@ -292,7 +292,8 @@ proc move_taps_to_macro_pins {} {
         }
     }
 
-    # Buffers that drove only a tap that moved
+    # Repeaters that drove only a tap that moved. Repair drives some taps
+    # through inverter pairs, so inverters go too.
     set removed 0
     while {[llength $emptied] > 0} {
         set next {}
@@ -303,7 +304,7 @@ proc move_taps_to_macro_pins {} {
                 continue
             }
             set inst [$driver getInst]
-            if {![regexp $test_logic::buffers [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            if {![regexp $test_logic::repeaters [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
                 continue
             }
             set above [[$inst findITerm A] getNet]
@@ -335,6 +336,6 @@ proc report_tap_move {stage} {
         error "report_tap_move: $taps observation taps, none of them at a macro pin, after $stage"
     }
     puts "Observation taps after $stage: $taps taps, $at_pins at macro pins, $moved moved onto the pins' own nets,\
-          $full left where every pin's net was full, $removed buffers left without a load removed"
+          $full left where every pin's net was full, $removed repeaters left without a load removed"
     return $moved
 }
