@@ -48,10 +48,11 @@ SPEF_VIEWS   = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/spef/sorata_fft_$(cor
 MODE_SDC     = $(foreach mode,$(SDC_MODES),$(HANDOFF)/constraints/$(mode).sdc)
 NETLISTS     = $(HANDOFF)/verilog/sorata_fft.v $(HANDOFF)/verilog/sorata_fft_pg.v
 SCAN_VIEW    = $(HANDOFF)/sorata_fft_scan_chains.txt
+PATTERN_VIEW = $(HANDOFF)/sorata_fft_patterns.stil
 
 HANDOFF_VIEWS = $(HANDOFF)/gds/sorata_fft.gds $(HANDOFF)/lef/sorata_fft.lef $(TIMING_VIEWS) $(NETLISTS) \
                 $(SPEF_VIEWS) $(MODE_SDC) $(HANDOFF)/upf/sorata_fft.upf $(HANDOFF)/sorata_fft_pins.csv \
-                $(SCAN_VIEW)
+                $(SCAN_VIEW) $(PATTERN_VIEW)
 
 VIEW_SESSION = $(LAYPNR) -no_init -no_splash -threads 4 -exit flow/handoff.tcl
 
@@ -217,3 +218,13 @@ scan-view-check: $(SCAN_VIEW) $(HANDOFF)/verilog/sorata_fft.v
 	    --def $(HANDOFF_RESULTS)/6_final.def $(GATE_LEFS)
 
 include tests/scan/scan_view.mk
+
+# Scan patterns of the hand-off netlist, generated afresh from it. The
+# fault simulation is repeatable, so they equal those of the release's
+# own test run.
+HANDOFF_DFT = $(HANDOFF_WORK)/dft
+
+$(PATTERN_VIEW): $(HANDOFF_RESULTS)/6_final.v scripts/stil_write.py
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory dft-patterns DFT_NETLIST=$(HANDOFF_RESULTS)/6_final.v DFT_OUT=$(HANDOFF_DFT)
+	python3 scripts/stil_write.py $(HANDOFF_DFT)/patterns.json -o $@
