@@ -9,11 +9,11 @@ CONFIG  := signoff/sorata_fft.toml
 
 .DEFAULT_GOAL := place
 
-# Hand-off views are those of release 3.0. Those of earlier releases are
-# written with HANDOFF_RESULTS set to their results folder and
-# HANDOFF_SDC to constraints.
-HANDOFF_RESULTS ?= build/results/ihp-sg13g2/sorata_fft/r30
-HANDOFF_SDC     ?= constraints/r30
+# Hand-off views are those of release 3.1, the scan patterns included.
+# Those of earlier releases are written with HANDOFF_RESULTS set to their
+# results folder and HANDOFF_SDC to their constraints.
+HANDOFF_RESULTS ?= build/results/ihp-sg13g2/sorata_fft/r31
+HANDOFF_SDC     ?= constraints/r31
 
 include tools/tools.mk
 include tools/gate_sim.mk
@@ -32,13 +32,20 @@ include tools/r30.mk
 include tools/r30_layout.mk
 include tools/r30_bench.mk
 include tools/r30_trials.mk
+include tools/r31.mk
+include tools/r31_layout.mk
+include tools/dft_tools.mk
+include dft/dft.mk
+include tests/scan/pattern.mk
 
 .PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff release drc-extra clean \
         eco eco-own-checks eco-release eco-frozen eco-drc-extra \
         r20 r20-build r20-own-checks r20-release r20-drc-extra \
         r21 r21-own-checks r21-release r21-drc-extra \
         r30 r30-build r30-own-checks r30-release r30-drc-extra \
-        r30-ci r30-signoff-bench r30-floorplan-check r30-equivalence r30-early
+        r30-ci r30-signoff-bench r30-floorplan-check r30-equivalence r30-early \
+        r31 r31-build r31-own-checks r31-test r31-release r31-drc-extra r31-trials \
+        r31-ci r31-signoff-bench r31-floorplan-check r31-equivalence r31-early
 
 # ==================================================================
 # Model and documents
@@ -66,9 +73,11 @@ early: place
 floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.def
 
-# The sign-off groups and the flow through placement run on release 3.0,
-# the current design. Those of release 1.0 run in make signoff.
-ci: tools-present model docs units sram-lockstep sram-lockstep-bad eco-bench r21-bench-old r21-bench r30-ci
+# The sign-off groups and the flow through placement run on release 3.1,
+# the current design, with the fault simulation's bad-input checks. The
+# patterns and the netlist bench of a final netlist run in make r31-test,
+# outside CI, because they take about half an hour.
+ci: tools-present model docs units sram-lockstep sram-lockstep-bad eco-bench r21-bench-old r21-bench r30-bench r31-ci
 
 # ==================================================================
 # Full sign-off from a clean build
@@ -271,6 +280,87 @@ r30-ci: r30-bench r30-bench-bad r30-bench-21 r30-signoff-bench
 	$(MAKE) --no-print-directory r30-synth
 	$(MAKE) --no-print-directory r30-place
 	$(MAKE) --no-print-directory r30-floorplan-check r30-equivalence r30-early
+
+# ==================================================================
+# Release 3.1: scan patterns and stuck-at coverage
+# ==================================================================
+
+R31_CONFIG := signoff/sorata_fft_r31.toml
+R31_CHECKS  = build/checks_r31
+R31_DFT     = build/dft/r31
+
+# Coverage that the patterns must reach on the final netlist, in percent
+R31_MIN_COVERAGE = 98.0
+
+# Its frozen table compares with release 1.0's final layout, which is
+# built first if it is missing
+r31-build: r31-synth
+	$(MAKE) --no-print-directory r31-gds
+	$(MAKE) --no-print-directory r31-spare-check r31-utilization
+
+r31: $(RESULTS)/6_final.def
+	$(MAKE) --no-print-directory r31-build
+	status=0; \
+	$(SIGNOFF) run $(R31_CONFIG) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory r31-own-checks || status=1; \
+	exit $$status
+
+r31-own-checks:
+	$(MAKE) --no-print-directory own-checks RESULTS=$(R31_RESULTS) CHECKS=$(R31_CHECKS) \
+	    ID_SOURCE=$(R31_SRC)/rtl/sfft_ahb_regs.sv \
+	    CLOCK_MODES="$(foreach mode,func swoff shift,$(mode)=constraints/r31/$(mode).sdc)"
+
+# Patterns and coverage of the final netlist, the STIL view and the
+# netlist bench. The verdict check on a sample of faults (fault-check)
+# runs apart, on release 3.0's netlist for the baseline, because it takes
+# about an hour.
+R31_TEST_VARIABLES = DFT_NETLIST=$(R31_RESULTS)/6_final.v DFT_OUT=$(R31_DFT) \
+                     PATTERN_NETLIST=$(R31_RESULTS)/6_final.v PATTERN_SET=$(R31_DFT)/patterns.json \
+                     FAULT_LIST=$(R31_DFT)/faults.txt PATTERN_STIL=$(R31_DFT)/sorata_fft_patterns.stil \
+                     PATTERN_CHECKS=$(R31_CHECKS)/patterns
+
+r31-test:
+	$(MAKE) --no-print-directory dft-report $(R31_TEST_VARIABLES)
+	awk -v bar=$(R31_MIN_COVERAGE) '$$1 == "test" && $$2 == "coverage" { found = 1; figure = $$3 } \
+	     END { if (!found) { print "r31-test: no test coverage in the report"; exit 1 } \
+	           printf "test coverage %.2f %%, at least %.1f %% needed\n", figure, bar; exit !(figure >= bar) }' \
+	    $(R31_DFT)/report.txt
+	$(MAKE) --no-print-directory pattern-bench $(R31_TEST_VARIABLES)
+
+r31-release:
+	$(SIGNOFF) run $(R31_CONFIG) --release --out build/signoff/r31_release
+
+build/drc_extra_r31.toml: $(R31_CONFIG)
+	mkdir -p build
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $< > $@
+	grep -q '^extra_rules = true$$' $@
+
+r31-drc-extra: build/drc_extra_r31.toml
+	$(SIGNOFF) run build/drc_extra_r31.toml --only drc --out build/signoff/r31_drc_extra
+
+# The trials in metal of release 3.0, on a copy of the 3.1 layout
+r31-trials:
+	$(MAKE) --no-print-directory r30-trials r30-trial-pairs R30_RESULTS=$(R31_RESULTS) \
+	    R30_RTL_PATCH=$(R31_RTL_PATCH) TRIALS_HOME=build/r31_trials
+
+# At every landing
+r31-signoff-bench: r31-src
+	$(SIGNOFF) run $(R31_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/r31_ci
+
+r31-floorplan-check:
+	$(PYTHON) scripts/check_floorplan.py $(R31_RESULTS)/3_place.def flow/r31/config.mk
+
+r31-equivalence:
+	$(MAKE) --no-print-directory eqcheck RTL_FILES="$(R31_RTL_FILES)" SYNTH_DIR=$(R31_SYNTH_DIR) \
+	    EQ_ODB=$(R31_RESULTS)/3_place.odb EQ_DIR=$(abspath $(shell mkdir -p build && realpath build))/eqcheck_r31
+
+r31-early:
+	$(SIGNOFF) run $(R31_CONFIG) --early $(R31_RESULTS)/3_place.def --out build/signoff/r31_early
+
+r31-ci: r31-bench r31-test-logic-bad r31-signoff-bench dft-check
+	$(MAKE) --no-print-directory r31-synth
+	$(MAKE) --no-print-directory r31-place
+	$(MAKE) --no-print-directory r31-floorplan-check r31-equivalence r31-early
 
 clean:
 	rm -rf build/*
