@@ -1,8 +1,8 @@
 .. ---------------------------------------------------------------------------
-.. t1_trials.rst  Trials of the release 3.1 test points
+.. a2_trials.rst  Trials of the release 3.1 test points
 .. ---------------------------------------------------------------------------
 
-Run T1: trials of the 3.1 test points
+Run A2: trials of the 3.1 test points
 =====================================
 
 1. Method
