@@ -6,7 +6,7 @@
 # include, and the outputs land where the pattern bench looks for them
 # (build/dft/patterns.json and build/dft/faults.txt).
 DFT_BUILD    ?= build/dft
-DFT_NETLIST  ?= build/results/ihp-sg13g2/sorata_fft/r30/6_final.v
+DFT_NETLIST  ?= build/results/ihp-sg13g2/sorata_fft/r31/6_final.v
 DFT_THREADS  ?= 4
 DFT_SEED     ?= 1
 DFT_BACKTRACK_LIMIT ?= 100
