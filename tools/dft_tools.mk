@@ -96,7 +96,7 @@ quaigh-install:
 
 # The converter reads combinational netlists only. Flops, clock gates
 # and macros must be cut away before it runs.
-DFT_NETLIST   ?= build/results/ihp-sg13g2/sorata_fft/r30/6_final.v
+DFT_NETLIST   ?= build/results/ihp-sg13g2/sorata_fft/r31/6_final.v
 DFT_LIB_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 DFT_LIBERTY   ?= $(DFT_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
                  $(DFT_LIB_DIR)/sg13g2_sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_typ_1p20V_25C.lib \
