@@ -358,7 +358,7 @@ r31-equivalence:
 r31-early:
 	$(SIGNOFF) run $(R31_CONFIG) --early $(R31_RESULTS)/3_place.def --out build/signoff/r31_early
 
-r31-ci: r31-bench r31-test-logic-bad r31-signoff-bench dft-check
+r31-ci: r31-bench r31-test-logic-bad r31-signoff-bench dft-check pattern-bench-small-bad
 	$(MAKE) --no-print-directory r31-synth
 	$(MAKE) --no-print-directory r31-place
 	$(MAKE) --no-print-directory r31-floorplan-check r31-equivalence r31-early

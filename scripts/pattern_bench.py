@@ -94,12 +94,13 @@ class Design:
 
     def _find_enables(self):
         self.enables = []
+        self.unselected = []
         for name, (cell, pins) in sorted(self.netlist.instances.items()):
             if cell not in self.macro_types:
                 continue
             found = [pin for pin in pins if ENABLE.match(pin)]
             if not found:
-                raise gate_netlist.NetlistError(f"macro {name.strip()} has no MEN or BIST_MEN pin")
+                self.unselected.append(name.strip())
             self.enables += [(name, pin) for pin in sorted(found)]
 
 
@@ -132,6 +133,20 @@ def write_stubs(path, design):
     Path(path).write_text("\n".join(lines))
 
 
+def write_dut(path, design):
+    netlist = design.netlist
+    lines = ["// Written by scripts/pattern_bench.py from the netlist's ports; not edited",
+             "// by hand.",
+             ""]
+    for name in netlist.port_order:
+        kind = "logic" if netlist.ports[name] == "input" else "wire "
+        width = f"[{netlist.vectors[name][0]}:{netlist.vectors[name][1]}]" if name in netlist.vectors else ""
+        lines.append(f"  {kind} {width:9} {name};")
+    connections = [f"    .{name} ({name})" for name in netlist.port_order]
+    lines += ["", f"  {netlist.module} dut (", ",\n".join(connections), "  );", ""]
+    Path(path).write_text("\n".join(lines))
+
+
 def concatenation(items, indent="    "):
     lines = []
     for start in range(0, len(items), 4):
@@ -161,7 +176,8 @@ def write_tables(path, patterns, design, parallel):
              f"localparam int INPUTS  = {len(inputs)};",
              f"localparam int OUTPUTS = {len(outputs)};",
              f"localparam int FLOPS   = {len(flops)};",
-             f"localparam int ENABLES = {len(design.enables)};",
+             f"localparam int ENABLES = {max(len(design.enables), 1)};",
+             f"localparam int ENABLES_WATCHED = {len(design.enables)};",
              "",
              f"localparam logic [OUTPUTS-1:0] SCAN_OUTPUTS = "
              f"{len(outputs)}'b{''.join('1' if name in scan_outs else '0' for name in outputs)};",
@@ -188,7 +204,7 @@ def write_tables(path, patterns, design, parallel):
     lines += ["  };", "endfunction", "",
               "function automatic logic [ENABLES-1:0] macro_enables();",
               "  return {"]
-    lines += concatenation([f"{reference(instance)}.{pin}" for instance, pin in design.enables])
+    lines += concatenation([f"{reference(instance)}.{pin}" for instance, pin in design.enables] or ["1'b0"])
     lines += ["  };", "endfunction", ""]
 
     lines += ["task automatic force_load();"]
@@ -210,12 +226,19 @@ def write_no_faults(path):
     Path(path).write_text("\n".join([
         "// Written by scripts/pattern_bench.py; a good-machine build holds no faults.",
         "",
+        "longint probe_cycles;",
+        "longint probe_errors;",
+        "longint probe_opposite;",
+        "",
         "function automatic string fault_name(input int id);",
         "  return \"none\";",
         "endfunction",
         "",
         "task automatic inject_fault(input int id);",
         "  $fatal(1, \"fault %0d given to a build without faults\", id);",
+        "endtask",
+        "",
+        "task automatic probe_fault(input int id);",
         "endtask",
         ""]))
 
@@ -243,6 +266,7 @@ def build(netlist_path, stil_path, lefs, models, out, sample_size=MINIMUM_SAMPLE
     (out / "flush.vec").write_text("\n".join(patterns.flush_lines()) + "\n")
     (out / "serial.vec").write_text("\n".join(patterns.serial_lines(sample)) + "\n")
     write_stubs(out / "macro_stubs.v", design)
+    write_dut(out / "pattern_dut.svh", design)
     sources = [Path(model).resolve() for model in models]
     sources += [(out / "macro_stubs.v").resolve(), Path(netlist_path).resolve(), BENCH]
     for kind in ("serial", "parallel"):
@@ -250,7 +274,8 @@ def build(netlist_path, stil_path, lefs, models, out, sample_size=MINIMUM_SAMPLE
         folder.mkdir(exist_ok=True)
         write_tables(folder / "pattern_tables.svh", patterns, design, kind == "parallel")
         write_no_faults(folder / "pattern_faults.svh")
-        (folder / "files.f").write_text("\n".join([f"+incdir+{folder.resolve()}"] + [str(source) for source in sources])
+        include = [f"+incdir+{folder.resolve()}", f"+incdir+{out.resolve()}"]
+        (folder / "files.f").write_text("\n".join(include + [str(source) for source in sources])
                                         + "\n")
     return patterns, design, sample
 
@@ -302,6 +327,8 @@ def main():
         gate_netlist.fail(str(error))
     print(f"view: {len(patterns.captures)} captures, {len(patterns.flops)} flops on {len(patterns.stil.chains)} "
           f"chains, {len(design.macro_types)} macro types stubbed, {len(design.enables)} macro enables watched")
+    if design.unselected:
+        print(f"macros without an enable pin: {' '.join(design.unselected[:8])}")
     print(f"serial sample, seed {arguments.seed}: patterns {' '.join(map(str, sample))}")
     print(f"bench written in {time.monotonic() - start:.1f} s")
 

@@ -9,7 +9,6 @@ import sys
 from pathlib import Path
 
 FORMAT = "sorata-scan-patterns 1"
-CHAINS = 16
 CLOCKS = ("dsp_clk", "hclk")
 RESETS = ("dsp_rst_n", "hresetn")
 EVENTS = CLOCKS + RESETS
@@ -60,19 +59,25 @@ def read_patterns(path):
     data = json.loads(Path(path).read_text())
     require(data.get("format") == FORMAT, f"format is {data.get('format')!r}, expected {FORMAT!r}")
     require(data.get("period_ns") == PERIOD, f"period is {data.get('period_ns')} ns, the protocol's is {PERIOD} ns")
-    for key in ("netlist", "netlist_sha256", "inputs", "outputs", "chains", "patterns"):
+    for key in ("netlist", "netlist_sha256", "inputs", "outputs", "chains", "patterns", "chain_test_cycles"):
         require(key in data, f"no {key}")
 
-    fixed = set(CLOCKS + RESETS + ("test_mode", "scan_en"))
-    fixed |= {f"scan_in[{index}]" for index in range(CHAINS)} | {f"scan_out[{index}]" for index in range(CHAINS)}
-    require(data["inputs"] and data["outputs"], "no primary input or output")
-    for name in data["inputs"] + data["outputs"]:
-        require(name not in fixed, f"{name} is driven by the protocol, not by a pattern")
-    require(len(set(data["inputs"] + data["outputs"])) == len(data["inputs"]) + len(data["outputs"]),
-            "a port is listed twice")
-
     chains = sorted(data["chains"], key=lambda chain: chain["index"])
-    require([chain["index"] for chain in chains] == list(range(CHAINS)), f"chains are not 0 to {CHAINS - 1}")
+    count = len(chains)
+    require(count > 0, "no scan chain")
+    require([chain["index"] for chain in chains] == list(range(count)), f"chains are not 0 to {count - 1}")
+
+    # Strobed outputs are the primary outputs, then every scan_out in chain order
+    scan_in = [f"scan_in[{index}]" for index in range(count)]
+    scan_out = [f"scan_out[{index}]" for index in range(count)]
+    require(data["outputs"][-count:] == scan_out, "strobed outputs do not end with scan_out[0] and on in order")
+    primary = data["outputs"][:-count]
+    fixed = set(CLOCKS + RESETS + ("test_mode", "scan_en")) | set(scan_in) | set(scan_out)
+    require(data["inputs"] and primary, "no primary input or output")
+    for name in data["inputs"] + primary:
+        require(name not in fixed, f"{name} is driven or strobed by the protocol, not by a pattern")
+    require(len(set(data["inputs"] + primary)) == len(data["inputs"]) + len(primary), "a port is listed twice")
+    data["primary_outputs"] = primary
     seen = set()
     for chain in chains:
         where = f"chain {chain['index']}"
@@ -87,6 +92,8 @@ def read_patterns(path):
             seen.add(flop)
 
     lengths = [len(chain["flops"]) for chain in chains]
+    require(data["chain_test_cycles"] == 2 * max(lengths) + 4,
+            f"chain test of {data['chain_test_cycles']} cycles, the protocol's is {2 * max(lengths) + 4}")
     for number, pattern in enumerate(data["patterns"], start=1):
         where = f"pattern {pattern.get('index')}"
         require(pattern.get("index") == number, f"{where} is in place {number}")
@@ -95,8 +102,8 @@ def read_patterns(path):
         check_bits(pattern["outputs"], "01X", len(data["outputs"]), f"{where} outputs")
         if pattern["event"] in RESETS:
             require(set(pattern["outputs"]) <= {"X"}, f"{where} measures outputs in a reset pattern")
-        require(len(pattern["load"]) == CHAINS and len(pattern["unload"]) == CHAINS, f"{where} chain count")
-        for index in range(CHAINS):
+        require(len(pattern["load"]) == count and len(pattern["unload"]) == count, f"{where} chain count")
+        for index in range(count):
             check_bits(pattern["load"][index], "01", lengths[index], f"{where} load of chain {index}")
             check_bits(pattern["unload"][index], "01X", lengths[index], f"{where} unload of chain {index}")
     require(data["patterns"], "no capture pattern")
@@ -175,28 +182,29 @@ def header(data, source):
 
 
 def signals(data):
+    count = len(data["chains"])
     lines = ["Signals {"]
     for name in CLOCKS + RESETS + ("test_mode", "scan_en"):
         lines.append(f"  {quoted(name)} In;")
-    for index in range(CHAINS):
+    for index in range(count):
         lines.append(f'  "scan_in[{index}]" In {{ ScanIn; }}')
     for name in data["inputs"]:
         lines.append(f"  {quoted(name)} In;")
-    for index in range(CHAINS):
+    for index in range(count):
         lines.append(f'  "scan_out[{index}]" Out {{ ScanOut; }}')
-    for name in data["outputs"]:
+    for name in data["primary_outputs"]:
         lines.append(f"  {quoted(name)} Out;")
     lines += ["}", ""]
 
-    scan_in = [f"scan_in[{index}]" for index in range(CHAINS)]
-    scan_out = [f"scan_out[{index}]" for index in range(CHAINS)]
+    scan_in = [f"scan_in[{index}]" for index in range(count)]
+    scan_out = [f"scan_out[{index}]" for index in range(count)]
     lines += ["SignalGroups {",
               f"  \"_clk\" = '{group(CLOCKS)}';",
               f"  \"_ctl\" = '{group(RESETS + ('test_mode', 'scan_en'))}';",
               f"  \"_si\" = '{group(scan_in)}';",
               f"  \"_so\" = '{group(scan_out)}';",
               f"  \"_pi\" = '{group(data['inputs'])}';",
-              f"  \"_po\" = '{group(data['outputs'])}';",
+              f"  \"_po\" = '{group(data['primary_outputs'])}';",
               "}", ""]
     return lines
 
@@ -238,34 +246,35 @@ def scan_structures(data):
 
 
 def procedures(data):
+    count = len(data["chains"])
     inputs = len(data["inputs"])
-    outputs = len(data["outputs"])
+    outputs = len(data["primary_outputs"])
     hold_inputs = f'"_pi" = \\r{inputs} 0;'
     mask_outputs = f'"_po" = \\r{outputs} X;'
     pass_inputs = f'"_pi" = \\r{inputs} #;'
-    pass_outputs = f'"_po" = \\r{outputs} #;'
     lines = ["Procedures {",
              '  "load_unload" {',
              '    W "tester_cycle";',
              f'    C {{ "_clk" = 00; "_ctl" = 1111; {hold_inputs} {mask_outputs} }}',
-             f'    Shift {{ V {{ "_si" = \\r{CHAINS} #; "_so" = \\r{CHAINS} #; "_clk" = PP; }} }}',
+             f'    Shift {{ V {{ "_si" = \\r{count} #; "_so" = \\r{count} #; "_clk" = PP; }} }}',
              "  }"]
 
-    # One capture pulse of one clock, strobing before its edge
+    # One capture pulse of one clock, every output strobed before its edge
     for clock in CLOCKS:
         pulses = "".join("P" if name == clock else "0" for name in CLOCKS)
         lines += [f'  "capture_{clock}" {{',
                   '    W "tester_cycle";',
-                  f'    C {{ "_ctl" = 1110; "_si" = \\r{CHAINS} 0; "_so" = \\r{CHAINS} X; }}',
-                  f'    V {{ {pass_inputs} {pass_outputs} "_clk" = {pulses}; }}',
+                  f'    C {{ "_ctl" = 1110; "_si" = \\r{count} 0; }}',
+                  f'    V {{ {pass_inputs} "_po" = \\r{outputs} #; "_so" = \\r{count} #; "_clk" = {pulses}; }}',
                   "  }"]
 
-    # The reset is pulsed with both clocks stopped, outputs unmeasured
+    # The reset is held low for two cycles and high for one, with both
+    # clocks stopped and no output strobed
     for reset in RESETS:
         lines += [f'  "pulse_{reset}" {{',
                   '    W "tester_cycle";',
-                  f'    C {{ "_ctl" = 1110; "_clk" = 00; "_si" = \\r{CHAINS} 0; "_so" = \\r{CHAINS} X; {mask_outputs} }}',
-                  f"    V {{ {pass_inputs} }}",
+                  f'    C {{ "_ctl" = 1110; "_clk" = 00; "_si" = \\r{count} 0; "_so" = \\r{count} X; {mask_outputs} }}',
+                  f"    V {{ {pass_inputs} {quoted(reset)} = 0; }}",
                   f"    V {{ {quoted(reset)} = 0; }}",
                   f"    V {{ {quoted(reset)} = 1; }}",
                   "  }"]
@@ -274,16 +283,17 @@ def procedures(data):
 
 
 def macro_definitions(data):
+    count = len(data["chains"])
     inputs = len(data["inputs"])
-    outputs = len(data["outputs"])
+    outputs = len(data["primary_outputs"])
     return ["MacroDefs {",
             '  "test_setup" {',
             '    W "tester_cycle";',
             "    V {",
             '      "_clk" = 00;',
             '      "_ctl" = 1110;',
-            f'      "_si" = \\r{CHAINS} 0;',
-            f'      "_so" = \\r{CHAINS} X;',
+            f'      "_si" = \\r{count} 0;',
+            f'      "_so" = \\r{count} X;',
             f'      "_pi" = \\r{inputs} 0;',
             f'      "_po" = \\r{outputs} X;',
             "    }",
@@ -307,7 +317,9 @@ def capture_call(data, pattern):
     procedure = f"capture_{event}" if event in CLOCKS else f"pulse_{event}"
     arguments = [f'"_pi" = {pattern["inputs"]};']
     if event in CLOCKS:
-        arguments.append(f'"_po" = {"".join(EXPECT[bit] for bit in pattern["outputs"])};')
+        count = len(data["chains"])
+        strobes = "".join(EXPECT[bit] for bit in pattern["outputs"])
+        arguments += [f'"_po" = {strobes[:-count]};', f'"_so" = {strobes[-count:]};']
     return [f'  Call "{procedure}" {{ {" ".join(arguments)} }}']
 
 
@@ -329,7 +341,7 @@ def pattern_block(data):
     test_in = {}
     test_out = {}
     for chain in data["chains"]:
-        test_in[chain["index"]], test_out[chain["index"]] = chain_test_data(chain, shifts + len(CHAIN_TEST_WORD))
+        test_in[chain["index"]], test_out[chain["index"]] = chain_test_data(chain, data["chain_test_cycles"])
     lines += ["  Ann {* chain test *}"]
     lines += load_unload_call(data, "chain_test", test_in, test_out)
 
@@ -370,7 +382,8 @@ def main():
             + procedures(data) + macro_definitions(data) + pattern_block(data))
     Path(arguments.output).write_text("\n".join(text))
     flops = sum(len(chain["flops"]) for chain in data["chains"])
-    print(f"{arguments.output}: {len(data['patterns'])} patterns and the chain test, {CHAINS} chains, {flops} flops")
+    print(f"{arguments.output}: {len(data['patterns'])} patterns and a chain test of {data['chain_test_cycles']} "
+          f"cycles, {len(data['chains'])} chains, {flops} flops")
 
 
 if __name__ == "__main__":

@@ -13,82 +13,17 @@ module pattern_tb;
   // Design under test
   // ==========================================================================
 
-  logic         dsp_clk;
-  logic         hclk;
-  logic         dsp_rst_n;
-  logic         hresetn;
-  logic         test_mode;
-  logic         scan_en;
-  logic [15:0]  scan_in;
-  logic [127:0] rx_samp_data;
-  logic         rx_samp_valid;
-  logic         rx_tone_ready;
-  logic [127:0] tx_tone_data;
-  logic         tx_tone_valid;
-  logic         tx_samp_ready;
-  logic         hsel;
-  logic [13:0]  haddr;
-  logic [1:0]   htrans;
-  logic         hwrite;
-  logic [2:0]   hsize;
-  logic [31:0]  hwdata;
-  logic         hready;
-  logic         pwr_good;
-
-  wire  [15:0]  scan_out;
-  wire          rx_samp_ready;
-  wire  [127:0] rx_tone_data;
-  wire          rx_tone_valid;
-  wire          tx_tone_ready;
-  wire  [127:0] tx_samp_data;
-  wire          tx_samp_valid;
-  wire  [31:0]  hrdata;
-  wire          hreadyout;
-  wire          hresp;
-  wire          pwr_req;
-
-  sorata_fft dut (
-    .rx_samp_data  (rx_samp_data),
-    .rx_samp_valid (rx_samp_valid),
-    .rx_samp_ready (rx_samp_ready),
-    .rx_tone_data  (rx_tone_data),
-    .rx_tone_valid (rx_tone_valid),
-    .rx_tone_ready (rx_tone_ready),
-    .tx_tone_data  (tx_tone_data),
-    .tx_tone_valid (tx_tone_valid),
-    .tx_tone_ready (tx_tone_ready),
-    .tx_samp_data  (tx_samp_data),
-    .tx_samp_valid (tx_samp_valid),
-    .tx_samp_ready (tx_samp_ready),
-    .dsp_clk       (dsp_clk),
-    .dsp_rst_n     (dsp_rst_n),
-    .hclk          (hclk),
-    .hresetn       (hresetn),
-    .hsel          (hsel),
-    .haddr         (haddr),
-    .htrans        (htrans),
-    .hwrite        (hwrite),
-    .hsize         (hsize),
-    .hwdata        (hwdata),
-    .hready        (hready),
-    .hrdata        (hrdata),
-    .hreadyout     (hreadyout),
-    .hresp         (hresp),
-    .test_mode     (test_mode),
-    .scan_en       (scan_en),
-    .scan_in       (scan_in),
-    .scan_out      (scan_out),
-    .pwr_req       (pwr_req),
-    .pwr_good      (pwr_good)
-  );
+  // A variable for every port of the netlist, named as the port, and the
+  // netlist's top module as dut
+  `include "pattern_dut.svh"
 
   // ==========================================================================
   // Netlist tables
   // ==========================================================================
 
   // Signal and flop lists, the vectors of one cycle and one pattern, the
-  // loads, samples and macro enables of this netlist, and the faults of a
-  // fault run
+  // loads, samples and macro enables of this netlist, and the selection
+  // and branch probe of a fault run
   `include "pattern_tables.svh"
   `include "pattern_faults.svh"
 
@@ -113,8 +48,10 @@ module pattern_tb;
   longint compared_unload;
   longint mismatches;
   longint load_errors;
-  longint macro_selects;
-  longint macro_unknown;
+  longint shift_selects;
+  longint shift_unknown;
+  longint test_selects;
+  longint test_unknown;
   int     patterns_applied;
 
   // Fault runs: first pattern with a known difference, and with an X only
@@ -181,26 +118,34 @@ module pattern_tb;
   endtask
 
   // ==========================================================================
-  // Macro selection while shifting
+  // Macro selection in test
   // ==========================================================================
 
-  // Checked at the strobe and at the end of every cycle with scan_en at 1
+  // Checked at the strobe and at the end of every cycle, once for shift
+  // (scan_en 1) and once for the whole of test_mode
+  task automatic note_selects(input string mode, input int selected, input int unknown,
+                              inout longint selects, inout longint unknowns);
+    if (selected + unknown == 0)
+      return;
+    if (selects + unknowns == 0)
+      $display("%s %s: %0d macro enables at 1 and %0d unknown while %s is 1",
+               macro_check_fails ? "ERROR" : "NOTE", where, selected, unknown, mode);
+    selects  += selected;
+    unknowns += unknown;
+  endtask
+
   task automatic check_macros();
     logic [ENABLES-1:0] enables;
     int                 selected;
     int                 unknown;
-    if (scan_en !== 1'b1)
+    if (ENABLES_WATCHED == 0 || test_mode !== 1'b1)
       return;
     enables  = macro_enables();
     selected = $countones(enables);
     unknown  = $countbits(enables, 1'bx, 1'bz);
-    if (selected + unknown == 0)
-      return;
-    if (macro_selects + macro_unknown == 0)
-      $display("%s %s: %0d macro enables at 1 and %0d unknown while scan_en is 1",
-               macro_check_fails ? "ERROR" : "NOTE", where, selected, unknown);
-    macro_selects += selected;
-    macro_unknown += unknown;
+    note_selects("test_mode", selected, unknown, test_selects, test_unknown);
+    if (scan_en === 1'b1)
+      note_selects("scan_en", selected, unknown, shift_selects, shift_unknown);
   endtask
 
   // ==========================================================================
@@ -212,6 +157,8 @@ module pattern_tb;
     #(strobe - input_edge);
     compare_outputs();
     check_macros();
+    if (faulted)
+      probe_fault(fault_id);
     #(rise - strobe);
     set_inputs(drive | pulse);
     #(fall - rise);
@@ -391,9 +338,12 @@ module pattern_tb;
     $display("patterns loaded in parallel: %0d", patterns_applied);
     $display("compared bits: %0d outputs, %0d scan_out, %0d unload; %0d mismatches, %0d load errors",
              compared_outputs, compared_scan_out, compared_unload, mismatches, load_errors);
-    $display("macro enables while scan_en is 1: %0d at 1, %0d unknown (%s)", macro_selects, macro_unknown,
+    $display("macro enables while scan_en is 1: %0d at 1, %0d unknown (%s)", shift_selects, shift_unknown,
+             macro_mode);
+    $display("macro enables while test_mode is 1: %0d at 1, %0d unknown (%s)", test_selects, test_unknown,
              macro_mode);
     if (faulted) begin
+      $display("branch probe: %0d strobes, %0d errors, %0d opposite", probe_cycles, probe_errors, probe_opposite);
       if (detected_at >= 0)
         $display("VERDICT %0d DT %0d", fault_id, detected_at);
       else if (possible_at >= 0)
@@ -404,7 +354,8 @@ module pattern_tb;
     end
     if (compared_outputs + compared_scan_out + compared_unload == 0)
       $fatal(1, "no bit was compared");
-    if (mismatches == 0 && load_errors == 0 && !(macro_check_fails && macro_selects + macro_unknown > 0)) begin
+    if (mismatches == 0 && load_errors == 0
+        && !(macro_check_fails && shift_selects + shift_unknown + test_selects + test_unknown > 0)) begin
       $display("PATTERN BENCH PASS");
       $finish;
     end
