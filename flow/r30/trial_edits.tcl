@@ -7,8 +7,9 @@
 # is a script of two commands, run in a safe interpreter:
 #   join PIN OTHER   PIN leaves its net for the net of pin OTHER
 #   loads FROM TO    every load of the net of pin FROM moves to the
-#                    net of pin TO, but for scan data inputs (SCD),
-#                    so that the scan chains stay as stitched
+#                    net of pin TO, but for scan data inputs (SCD) and
+#                    repeaters that lead to scan data inputs alone, so
+#                    that the scan chains stay as stitched
 # The result is an edit list of flow/r21/reconnect.tcl that names the
 # nets of the layout in TRIAL_START_DB.
 source flow/r21/reconnect.tcl
@@ -39,6 +40,32 @@ proc trial::join_net {pin other} {
     trial::line [trial::pin_name $iterm] [r21::net_name [$iterm getNet]] $target
 }
 
+# A repeater whose output reaches scan data inputs alone, through
+# more repeaters, is part of a scan path
+proc trial::scan_repeater {iterm} {
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} {
+        return 0
+    }
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+            continue
+        }
+        if {[llength [[$output getNet] getBTerms]] > 0} {
+            return 0
+        }
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            if {[[$load getMTerm] getName] ne "SCD" && ![trial::scan_repeater $load]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 proc trial::move_loads {from to} {
     set source [trial::net_of $from]
     set target [r21::net_name [trial::net_of $to]]
@@ -47,7 +74,7 @@ proc trial::move_loads {from to} {
     }
     set moved 0
     foreach iterm [$source getITerms] {
-        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD" || [trial::scan_repeater $iterm]} {
             continue
         }
         trial::line [trial::pin_name $iterm] [r21::net_name $source] $target
