@@ -762,3 +762,177 @@ findings G1 to G10 are given in the following table.
      - 3.0 sign-off crossings (each first stage feeds its second alone);
        every bench run. The race of a fault against the clamp is not
        simulated with cell delays
+
+Review of the plan for release 3.1
+==================================
+
+The plan for release 3.1 (scan patterns and stuck-at coverage) was reviewed
+by reading before any work, with the requirements, the plan, the project at
+release 3.0 and the pattern generator's published source. Its findings Q1 to
+Q8 are given in the following table with the run or test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The generator expects every flop to capture its D, while a spare flop,
+       an hclk flop in a dsp_clk pattern or a register behind a closed gate
+       holds its loaded value, so expected values would be wrong or
+       detections falsely credited.
+     - serious
+     - One capture model per pulsed clock, in which a flop captures only
+       when every gate above it is enabled and holds otherwise.
+     - The netlist pattern bench on release 3.0's netlist, every pattern
+       loaded in parallel, against the model's good machine (run A1,
+       section 8)
+   * - Q2
+     - Macros cut like registers turn their outputs into free inputs and
+       their input pins into observed outputs, so the 960 faults at the read
+       capture registers and the logic in front of the macros count as
+       detected.
+     - serious
+     - Macros are black boxes: outputs unknown, inputs unobserved, read
+       capture bits masked.
+     - Run A1's classes by unit and cause (7,561 faults in front of the
+       macros, 1,536 at the read capture registers); the bench's masked bits
+   * - Q3
+     - The generator has no pin or fanout-branch faults and reports only a
+       detected count, so its figure is not the block's.
+     - serious
+     - The figures come from the project's own pin-level, three-valued fault
+       simulation (``dft/``).
+     - The fault verdict check (fault-check) on release 3.0's netlist, and
+       its bad input (fault-check-bad); ``make dft-check``
+   * - Q4
+     - Faults that test_mode makes untestable would drop out as blocked, so
+       98% could be claimed with no test of the 346 power-off clamps.
+     - serious
+     - Tied and blocked mean a tie cell alone. Clamp test bits let a capture
+       close the clamps.
+     - Clamp coverage 79.0% in run A1 and 99.8% on the 3.1 final netlist
+       (run A2); the power-off simulation of the 3.1 netlist at test_mode 0
+       (own checks of run R5)
+   * - Q5
+     - About 1,200 observation flops clocked in function would take most of
+       the peak and idle margins.
+     - minor
+     - Observation flops sit behind gates that only test_mode opens.
+     - Sign-off power_mw goal and the shelf and idle figures of run R5
+   * - Q6
+     - Layout adds hold buffers in front of the macros, which trials on
+       synthesized netlists do not see.
+     - minor
+     - Taps moved onto each macro pin's own net after hold repair; each gain
+       confirmed on the placed and final netlists.
+     - Run A2 (synthesized, placed and final netlists); the tap move counts
+       in the flow's log
+   * - Q7
+     - In shift the bank gates open while the flops behind the macro enables
+       shift random data, so BIST_EN can change beside an active MEN.
+     - minor
+     - MEN and BIST_MEN held at 0 at the pins while scan_en is 1 (in 3.1 for
+       all of test_mode, finding D3).
+     - The pattern bench's assertions on the macro enables, on the 3.1 final
+       netlist (run R5)
+   * - Q8
+     - The generator simulates the whole network for every fault, which may
+       take hours in make.
+     - minor
+     - Both tools timed on release 3.0's netlist before make takes them.
+     - Run A0 (the generator does not build here, the converter takes
+       11 to 15 s on a cut netlist) and run A1 (the project's program, about
+       6 minutes with 4 threads)
+
+Review of the release 3.1 test specification
+============================================
+
+The test section of the specification and the test points of release 3.1
+were reviewed once more after they were written, independently of their
+authors. The review worked patterns, faults, the clamp test point, the
+macro enables and the chain test credit through the netlist, the engine and
+the simulator. Its findings D1 to D9 are given in the following table. Its
+ten points where a tester program could not be written from the text alone
+were answered in the specification's test section (waveform, inputs in
+shift, chain test length and strobes, scan_out in capture, masking, reset
+pins, clamp groups, macro clock pins, targets in the integration notes, and
+the bench's load and injection methods).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The chain test credit assumes every flop holds its chain test value,
+       but a flush of length plus four leaves later positions unknown, and a
+       two-chain case escapes from some start states.
+     - serious
+     - The chain test shifts for twice the longest chain plus four cycles,
+       scan_out changes count too, and faults credited to the chain test are
+       graded by a serial chain test from a random start.
+     - The stratified verdict check, 100 faults credited to the chain test
+       (run A1, section 8)
+   * - D2
+     - A force on an instance's input port in the simulator drives the whole
+       net, so the verdict check would compare a stem fault with a branch
+       fault.
+     - serious
+     - Each sampled fault is injected in a rewritten copy of the netlist, on
+       the pin's connection alone for an input pin.
+     - The verdict check's injection test on a net with two loads
+   * - D3
+     - Random patterns move BIST_EN at the capture pulse or the last shift
+       edge while an enable is 1 (704 of 1,888 dsp_clk patterns of the first
+       3.0 set), against the macro's rule.
+     - minor
+     - MEN and BIST_MEN held at 0 for all of test_mode, with the functional
+       selects observed.
+     - Test-logic check of the 3.1 netlist (r31-synth) and its bad patch
+       men_on_test_mode; the bench's test_mode assertion on the 3.1 netlist
+   * - D4
+     - A scan_out clamp that fails to close shows only at scan_out in
+       capture, which was never strobed.
+     - minor
+     - scan_out is strobed in capture before the pulse.
+     - Clamp coverage of the 3.1 final netlist (u_aon.u_clamp_scan_out)
+   * - D5
+     - A reset pattern of one 40 ns cycle is shorter than the minimum reset
+       lengths of the specification.
+     - minor
+     - The reset is held low for two cycles (80 ns).
+     - STIL view of run R5
+   * - D6
+     - The unused class of the program holds input pins that the
+       specification's wording would count against coverage.
+     - minor
+     - The specification gives the program's definition.
+     - ``make dft-check`` (the small netlist's dead inverter)
+   * - D7
+     - A buffer that drives two BIST data pins of one tree cancels in it.
+     - minor
+     - None in 3.1. The cancelled faults stay untestable and count against
+       the coverage, with 360 tree faults that join complementary BIST data
+       pins (run A2).
+     - Listed; coverage of the 3.1 final netlist counts them
+   * - D8
+     - The XOR cells read functional nets and switch in function, which no
+       document counted.
+     - minor
+     - Stated in the specification; their power is in sign-off's figure.
+     - Sign-off power_mw of run R5
+   * - D9
+     - 200 faults drawn at random hold only about 10 non-detected faults, too
+       few to see a verdict error near the target.
+     - minor
+     - At least 100 faults of each kind (chain test, capture, not detected).
+     - The stratified verdict check (run A1, section 8)

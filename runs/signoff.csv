@@ -84,3 +84,20 @@ sorata_fft_r30,setup_slack_ns,0.829721
 sorata_fft_r30,synth_cells,55246
 sorata_fft_r30,timed_endpoints,68030
 sorata_fft_r30,wire_length_um,5.69387e+06
+sorata_fft_r31,bench_peak_end_ns,430866
+sorata_fft_r31,bench_peak_start_ns,421260
+sorata_fft_r31,bench_symbol_cycles,24586
+sorata_fft_r31,bench_transform_cycles,7260
+sorata_fft_r31,cell_area_um2,1.03489e+06
+sorata_fft_r31,core_area_um2,8.75579e+06
+sorata_fft_r31,die_area_um2,8.88829e+06
+sorata_fft_r31,excepted_endpoints,6404
+sorata_fft_r31,exceptions,17
+sorata_fft_r31,hold_slack_ns,0.105473
+sorata_fft_r31,max_delays_ns,9.4
+sorata_fft_r31,period_ns,9.4354
+sorata_fft_r31,power_mw,172.833
+sorata_fft_r31,setup_slack_ns,0.613191
+sorata_fft_r31,synth_cells,57328
+sorata_fft_r31,timed_endpoints,65836
+sorata_fft_r31,wire_length_um,5.66295e+06
