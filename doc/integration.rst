@@ -17,47 +17,53 @@ region AON on VDD_AON. It holds the AHB-Lite registers, the power sequencer,
 the clamps and the stream stop. The behaviour at the ports and registers is
 specified in Sorata-FFT Interface, and the design in Sorata-FFT Specification.
 
-The release handed off is 3.0, a new layout with the function of release 2.1
-and clock gates inside the block that cut the power of an idle line
-(Sorata-FFT Release 3.0 Plan). Its ports, pins, pin order and outline are
-those of release 1.0, so it drops in for every earlier release (section 10).
-Figures measured on a layout are those of run R3, release 3.0, named as in the
-table of runs. R3 passed sign-off and the project's own checks. Section 12
-lists the file that each figure was read from, so that the figures of a later
-run can replace them table by table. The figures of the earlier releases stand
-in their run records.
+The release handed off is 3.1. It has the function, clock gates, ports, pins,
+pin order and outline of release 3.0, so it drops in for every earlier release
+(section 10), and it adds the test logic and the stuck-at scan patterns that
+complete the block's test (section 7). Figures measured on a layout are those
+of run R5, release 3.1, named as in the table of runs, and are compared with
+run R3 of release 3.0 where that helps. R5 passed sign-off, and of the
+project's own checks its clock report fails on the SRAM clock advance of
+banks 8 and 9 (0.681 and 0.691 ns at the slow corner, 0.293 and 0.298 ns at
+the fast corner, against 0.7 and 0.3 ns). Section 12 lists
+the file that each figure was read from, so that the figures of a later run can
+replace them table by table. The figures of the earlier releases stand in their
+run records. A figure marked *pending* is one of run R5 that had not been
+measured when these notes were last brought up to date.
 
-The outline of run R3 is given in the following table.
+The outline of run R5 is given in the following table, beside run R3.
 
-==========================  ============================
-Item                        Run R3 (3.0)
-==========================  ============================
-die                         3,762.24 x 2,362.50 um
-core                        3,742.08 x 2,339.82 um
-macros                      12 two-port and 3 single-port
-                            SRAMs of 1024x32
-placed instances            65,115
-utilization                 52.3%
-==========================  ============================
+==========================  ==============================  ==============================
+Item                        Run R3 (3.0)                    Run R5 (3.1)
+==========================  ==============================  ==============================
+die                         3,762.24 x 2,362.50 um          3,762.24 x 2,362.50 um
+core                        3,742.08 x 2,339.82 um          3,742.08 x 2,339.82 um
+macros                      12 two-port and 3 single-port   12 two-port and 3 single-port
+                            SRAMs of 1024x32                SRAMs of 1024x32
+placed instances            65,115                          69,005
+utilization                 52.3%                           52.8%
+==========================  ==============================  ==============================
 
-The main figures of run R3 are given in the following table.
+The main figures of run R5 are given in the following table.
 
-==============================================  ==================
-Figure                                          Run R3 (3.0)
-==============================================  ==================
-registers on hclk, on dsp_clk                   302, 6,796
-scan flops                                      7,098 in 16 chains
-setup slack, func, slow                         +0.830 ns
-hold slack, fast                                +0.118 ns
-setup slack, shift and capture, slow            +2.074 ns
-hresetn recovery (slow), removal (fast)         +8.22, +0.23 ns
-hclk mean arrival slow, typ, fast               1.056, 0.664,
-                                                0.439 ns
-output setup slack, func, slow                  +1.58 ns
-power, peak window                              173.89 mW
-IR drop VDD_SW, VDD_AON, VSS                    0.90, 0.05,
-                                                1.05%
-==============================================  ==================
+==============================================  ==================  ==================
+Figure                                          Run R3 (3.0)        Run R5 (3.1)
+==============================================  ==================  ==================
+registers on hclk, on dsp_clk                   302, 6,796          304, 7,013
+scan flops                                      7,098 in 16 chains  7,317 in 16 chains
+setup slack, func, slow                         +0.830 ns           +0.613 ns
+hold slack, fast                                +0.118 ns           +0.105 ns
+setup slack, shift and capture, slow            +2.074 ns           +1.368 ns
+hresetn recovery (slow), removal (fast)         +8.22, +0.23 ns     +7.99, +0.21 ns
+hclk mean arrival slow, typ, fast               1.056, 0.664,       1.081, 0.686,
+                                                0.439 ns            0.456 ns
+output setup slack, func, slow                  +1.58 ns            +3.07 ns
+power, peak window                              173.89 mW           172.83 mW
+IR drop VDD_SW, VDD_AON, VSS                    0.90, 0.05,         0.90, 0.05,
+                                                1.05%               1.06%
+stuck-at test coverage                          96.74% (run A1)     98.23%
+scan patterns, tester time at 25 MHz            none delivered      1,256, 25.18 ms
+==============================================  ==================  ==================
 
 Supplies and power sequencing
 =============================
@@ -68,7 +74,7 @@ Supply pins
 The block has three supply pins, all on TopMetal2 at the outline. Both rails
 are 1.2 V. The SRAM macros take both their supplies (VDD and VDDARRAY) from
 VDD_SW. The taps are given in the following table, with the centre of each tap
-along its edge as placed in run R3.
+along its edge as placed in run R5 (the same as in run R3).
 
 .. list-table::
    :header-rows: 1
@@ -133,42 +139,43 @@ sw_off     1.2 V     off      registers answer, SW outputs clamped
 Every net from SW into AON passes one clamp (an AND gate in the AON strip) that
 holds it at 0 while the clamps are closed. No isolation cell is to be added,
 and no level shifter is needed because both rails are at one voltage. The
-power-off check of run R3 forced the 62,913 nets that SW cells drive in the
-final netlist to an unknown value. No block output and no AON register became
-unknown in 314 hclk and 666 dsp_clk checks, and after power-up and the octant
-load, 1,024 beats each way were bit-exact. The inputs that lead into SW are
-listed in section 9.2.
+power-off check of run R5 forced the 66,892 nets that SW cells drive in the
+final netlist to an unknown value, with test_mode at 0. No block output and no
+AON register became unknown in 314 hclk and 666 dsp_clk checks, and after
+power-up and the octant load, 1,024 beats each way were bit-exact. The inputs
+that lead into SW are listed in section 9.2.
 
-Release 3.0 keeps these two power states and adds no clock gate, clock pin or
-enable at the ports. The dsp_clk pin drives one buffer in the AON strip, and
-that buffer drives the root gate of SW's clock and the first of two free
-gates in series, which clock the stream stop. The root gate stops the clock
-of all of SW whenever SW is off or idle, and the gates inside SW stop each
-unit, bank port and table while it is not in use. On hclk every register
-group of the strip has its own gate, behind the hclk pin's tree (Sorata-FFT
-Specification, section 10). The clocks at the pins, their arrival budgets and
-the modes are those of release 1.0. The board sees only the power of each
-state. The power of each state at the typical corner is given in the following
-table, for run R3 beside release 2.1 (run B1 on the layout of run R2) and the
-target of release 3.0.
+Releases 3.0 and 3.1 keep these two power states and add no clock gate, clock
+pin or enable at the ports. The dsp_clk pin drives one buffer in the AON strip,
+and that buffer drives the root gate of SW's clock and the first of two free
+gates in series, which clock the stream stop. The root gate stops the clock of
+all of SW whenever SW is off or idle, and the gates inside SW stop each unit,
+bank port and table while it is not in use. On hclk every register group of the
+strip has its own gate, behind the hclk pin's tree (Sorata-FFT Specification,
+section 10). The clocks at the pins, their arrival budgets and the modes are
+those of release 1.0. The board sees only the power of each state. The power of
+each state at the typical corner is given in the following table, for run R5
+beside run R3 and the targets of release 3.0, which release 3.1 keeps.
 
-======================================  =========  ================  =========
-State                                   2.1 (R2)   3.0 target        Run R3
-======================================  =========  ================  =========
-VDD_SW off, bus idle, dsp_clk running   1.825 mW   at most 0.50 mW   0.337 mW
-VDD_SW off, STATUS read every 16 hclk   1.828 mW   at most 0.55 mW   0.344 mW
+======================================  =========  ================  ===========
+State                                   3.0 (R3)   target            Run R5
+======================================  =========  ================  ===========
+VDD_SW off, bus idle, dsp_clk running   0.337 mW   at most 0.50 mW   0.349 mW
+VDD_SW off, STATUS read every 16 hclk   0.344 mW   at most 0.55 mW   0.355 mW
 cycles
-VDD_SW off, dsp_clk stopped             1.116 mW   reported          0.244 mW
-SW powered, transform disabled,         18.053 mW  at most 6.0 mW    4.069 mW
+VDD_SW off, dsp_clk stopped             0.244 mW   reported          0.250 mW
+SW powered, transform disabled,         4.069 mW   at most 6.0 mW    4.065 mW
 clocks running
-peak window, sign-off power             180.82 mW  at most 179.0 mW  173.89 mW
-======================================  =========  ================  =========
+peak window, sign-off power             173.89 mW  at most 179.0 mW  172.83 mW
+======================================  =========  ================  ===========
 
-In release 3.0 a shelved line no longer needs its dsp_clk stopped to save the
-power of the dsp_clk tree, because the tree of SW stops with the root gate.
-Only the tree up to the root gate and the always-clocked branch keep running.
-In run R3 they draw 0.057 mW with VDD_SW off, and stopping dsp_clk saves
-0.093 mW in all. Section 5 gives each state by rail.
+From release 3.0 on, a shelved line no longer needs its dsp_clk stopped to
+save the power of the dsp_clk tree, because the tree of SW stops with the
+root gate. Only the tree up to the root gate and the always-clocked branch
+keep running. In run R5 they draw 0.062 mW with VDD_SW off, and stopping
+dsp_clk saves 0.099 mW in all. The observation flops and clamp test bits of
+release 3.1 sit behind clock gates that only test_mode opens, so they take no
+clock in these states. Section 5 gives each state by rail.
 
 Load switch and pwr_good
 ------------------------
@@ -259,16 +266,17 @@ Clocks
 
 The two clocks are asynchronous to each other and need no phase relation. They
 are given in the following table, with the register count of each and the mean
-clock arrival at its port registers in run R3. The register counts include
-the spare flops, 188 on dsp_clk and 26 on hclk, which take no clock in the
+clock arrival at its port registers in run R5. The register counts include
+the spare flops (188 on dsp_clk and 26 on hclk) and the test flops of
+release 3.1 (217 on dsp_clk and 2 on hclk), which take no clock in the
 functional modes. Sign-off computes the arrival with the constraints'
 sg13g2_buf_4 driving the clock pin.
 
 =======  ========================  ===========  ===================================
 Clock    Period                    Registers    Mean arrival slow, typ, fast (ns)
 =======  ========================  ===========  ===================================
-dsp_clk  9.4354 ns (105.984 MHz)   6,796        2.696, 1.744, 1.201
-hclk     20 ns (50 MHz)            302          1.056, 0.664, 0.439
+dsp_clk  9.4354 ns (105.984 MHz)   7,013        2.836, 1.817, 1.242
+hclk     20 ns (50 MHz)            304          1.081, 0.686, 0.456
 =======  ========================  ===========  ===================================
 
 dsp_clk is shared with the stream neighbor and hclk comes from the bus fabric.
@@ -276,9 +284,9 @@ In scan shift both run at 40 ns (25 MHz). Sign-off uses a setup uncertainty of
 0.28 ns, a hold uncertainty of 0.05 ns and a 5% on-chip variation derate, early
 and late. The port budgets count from the mean clock arrival at the port
 registers, so the chip's clock tree must balance the neighbor's stream
-registers against that arrival rather than against the clock pin. In run R3 the
-port registers of dsp_clk lie within 0.205 ns of their mean and those of hclk
-within 0.045 ns, at the slow corner. The worst clock-pin slew is 112.2 ps at
+registers against that arrival rather than against the clock pin. In run R5 the
+port registers of dsp_clk lie within 0.157 ns of their mean and those of hclk
+within 0.034 ns, at the slow corner. The worst clock-pin slew is 103.7 ps at
 the typical corner.
 
 hclk must run while VDD_AON is up, so that the sequencer and the bus can act.
@@ -312,8 +320,8 @@ hresetn is the AHB-Lite bus reset. It can be asserted at any time, and it must
 be released synchronously by the bus system's reset synchronizer, so that the
 release arrives at the pin within the bus input budget of 0 to 10 ns after an
 hclk edge. The constraints time it like any bus input, with recovery and
-removal checks at each of the 301 AON flops that it resets directly, through
-three buffers on every path in run R3. The 26 spare flops among them are
+removal checks at each of the 303 AON flops that it resets directly, through
+three buffers on every path in run R5. The 26 spare flops among them are
 timed in shift only, because their clock gates are tied closed in the other
 modes. Its minimum length is 3 hclk cycles (60 ns), and no clock needs to run
 while it is asserted. A transfer in the first hclk cycle after the release is
@@ -324,10 +332,10 @@ during hresetn (1 under test_mode). After hresetn the sequencer is in
 WAIT_OFF, the streams stop on dsp_clk edges and SW is reset. Firmware then
 starts with a power-up.
 
-In the sign-off timing of run R3, the release of hresetn has a worst recovery
-slack of +8.22 ns at the slow corner in modes func and swoff (+28.09 ns in
-shift and +28.22 ns in capture) and a worst removal slack of +0.23 ns at the
-fast corner in every mode. The reset check of run R3 found no control output
+In the sign-off timing of run R5, the release of hresetn has a worst recovery
+slack of +7.99 ns at the slow corner in modes func and swoff (+27.96 ns in
+shift and +27.99 ns in capture) and a worst removal slack of +0.21 ns at the
+fast corner in every mode. The reset check of run R5 found no control output
 unknown after reset in 412 hclk and 874 dsp_clk checks.
 
 Ports and the neighbor
@@ -392,23 +400,22 @@ scan_en on dsp_clk. In the shift mode all functional ports have a budget of
 The stream budgets leave the neighbor 3.8 ns of the dsp_clk period for its
 clock-to-output or setup and the abutting wire. It must therefore launch the
 stream inputs from registers and capture the stream outputs in registers. The
-output margins of run R3 in mode func are given in the following table.
+output margins of run R5 in mode func are given in the following table.
 
 =========================  ========  ========  ========  =======================
 Check                      slow      typ       fast      Worst port
 =========================  ========  ========  ========  =======================
-output setup slack         1.580 ns  3.166 ns  3.977 ns  rx_tone_data (note 2)
-output hold slack          0.965 ns  0.548 ns  0.322 ns  tx_samp_data[71], hresp
-                                                         (note 3)
+output setup slack         3.069 ns  3.994 ns  4.504 ns  tx_tone_ready,
+                                                         tx_samp_valid (note 2)
+output hold slack          0.703 ns  0.388 ns  0.222 ns  hresp
 =========================  ========  ========  ========  =======================
 
-Note 2: the worst output setup slack is at rx_tone_data[112] at the slow corner
-and at rx_tone_data[17] at the typical and fast corners. Each of these paths
-starts at the stream stop's flop that opens the data clamps
-(u_aon.u_stream_gate.data_open), which sits on the always-clocked branch.
-
-Note 3: the worst output hold slack is at tx_samp_data[71] at the slow and
-typical corners and at hresp at the fast corner.
+Note 2: the worst output setup slack is at tx_tone_ready at the slow and
+typical corners, from its stream register in SW, and at tx_samp_valid at the
+fast corner, from the stream stop's flop that opens the handshake clamps
+(u_aon.u_stream_gate.hs_open). The data outputs behind the data clamps follow
+within 0.15 ns at the slow corner. In run R3 the worst was 1.580 ns at
+rx_tone_data[112], from the flop that opens the data clamps.
 
 Duty of the neighbor
 --------------------
@@ -421,11 +428,12 @@ section 5.3). The stream handshake outputs change only on dsp_clk edges, except
 that they fall at once on dsp_rst_n and on a supply fault. After either, the
 neighbor restarts its frames with the first slot after ENABLE.
 
-The throughput figures measured by the testbench in the sign-off run of R3 are
-given in the following table.
+The throughput figures measured by the testbench in the sign-off run of R5 are
+given in the following table. They equal those of run R3, since release 3.1
+keeps the function of release 3.0.
 
 ===========================================  ===============  ===============
-Figure                                       Limit            Run R3
+Figure                                       Limit            Run R5
 ===========================================  ===============  ===============
 longest slot, neighbor at full rate          7,400 cycles     7,260 cycles
 two slots, neighbor at one beat in 12        26,496 cycles    24,586 cycles
@@ -436,25 +444,25 @@ Power and IR drop
 
 Power and static IR drop are taken over the overlap window of fill, transform
 and drain, in which the engine runs its peak workload (421.3 to 430.9 us of
-the workload run). The power of that window in run R3, at the typical corner in
-mode func, is given in the following table.
+the workload run). The power of that window in run R5, at the typical corner in
+mode func, is given in the following table beside run R3.
 
-==========================  ===========
-Group                       Power (mW)
-==========================  ===========
-SRAM macros                 101.8
-sequential cells            36.4
-combinational cells         24.0
-clock tree                  11.7
-total                       173.9
-of which leakage            0.02
-==========================  ===========
+==========================  ============  ============
+Group                       Run R3 (mW)   Run R5 (mW)
+==========================  ============  ============
+SRAM macros                 101.8         101.8
+sequential cells            36.4          36.1
+combinational cells         24.0          23.5
+clock tree                  11.7          11.4
+total                       173.9         172.8
+of which leakage            0.02          0.02
+==========================  ============  ============
 
 The activity comes from a simulation without cell delays, so glitch power is
 not included.
 
 The power of the block outside the workload was measured on the layout of
-run R3 by ``make shelf-power``, with activity from simulations of the final
+run R5 by ``make shelf-power``, with activity from simulations of the final
 netlist and the parasitics of the hand-off views (record Release 3.0 power and
 sign-off, section 4). It is given by rail at the typical corner in the
 following table, beside the peak window. STATUS is polled once every 16 hclk
@@ -463,33 +471,36 @@ cycles. With VDD_SW off, SW cells and SRAMs are taken to draw nothing.
 ==================================  ============  ===========  ===========
 State                               VDD_AON (mW)  VDD_SW (mW)  Total (mW)
 ==================================  ============  ===========  ===========
-peak workload window (sign-off)     1.20          173          173.9
-powered, idle, clocks running       0.771         3.297        4.069
-VDD_SW off, bus idle                0.337         0            0.337
-VDD_SW off, STATUS polled           0.344         0            0.344
-VDD_SW off, dsp_clk stopped         0.244         0            0.244
+peak workload window (sign-off)     1.10          172          172.8
+powered, idle, clocks running       0.784         3.281        4.065
+VDD_SW off, bus idle                0.349         0            0.349
+VDD_SW off, STATUS polled           0.355         0            0.355
+VDD_SW off, dsp_clk stopped         0.250         0            0.250
 ==================================  ============  ===========  ===========
 
-At the slow corner the same four states of run R3 draw 3.401, 0.275, 0.281
-and 0.202 mW. Most of the shelf power is clock power. With VDD_SW off the hclk
-tree draws 0.196 mW, because it still reaches the gate of every register group
+At the slow corner the same four states of run R5 draw 3.405, 0.286, 0.291
+and 0.208 mW. Most of the shelf power is clock power. With VDD_SW off the hclk
+tree draws 0.202 mW, because it still reaches the gate of every register group
 and of each of the 13 AON spare clusters along the strip, and the dsp_clk tree
-up to the root gate with the always-clocked branch draws 0.057 mW.
+up to the root gate with the always-clocked branch draws 0.062 mW. The shelf
+states draw 0.006 to 0.012 mW more than in run R3, and the idle state
+0.004 mW less.
 
 The static IR drop limit is 2% at 1.25 times the peak power, which is 1.6%
 (19.2 mV) at the power of the peak window (Sorata-FFT Specification,
 section 11). The drop is computed with ideal supplies at the taps, and the chip
 grid's drop up to the taps adds to it. The power and drop of each rail in
-run R3, and what remains of the limit for the chip grid at the block's peak
-power, are given in the following table.
+run R5, and what remains of the limit for the chip grid at the block's peak
+power, are given in the following table. In run R3 the drops were 0.897%,
+0.055% and 1.045%.
 
 ========  ==========  ================  ======  =================
 Rail      Power (mW)  Worst drop        Limit   Left to the chip
                                                 grid
 ========  ==========  ================  ======  =================
-VDD_SW    173         0.897% (10.8 mV)  1.6%    0.70% (8.4 mV)
-VDD_AON   1.20        0.055% (0.7 mV)   1.6%    1.55% (18.5 mV)
-VSS       174         1.045% (12.5 mV)  1.6%    0.55% (6.7 mV)
+VDD_SW    172         0.897% (10.8 mV)  1.6%    0.70% (8.4 mV)
+VDD_AON   1.10        0.052% (0.6 mV)   1.6%    1.55% (18.6 mV)
+VSS       173         1.057% (12.7 mV)  1.6%    0.54% (6.5 mV)
 ========  ==========  ================  ======  =================
 
 Firmware
@@ -562,49 +573,208 @@ Test
 Test mode
 ---------
 
-test_mode is static and is held at 1 for the whole test. It forces the clamps
-open, holds pwr_req at 1, disables the supply fault and takes the SW reset
-from dsp_rst_n alone. Both supplies must be on, and dsp_rst_n and hresetn must
-be held at 1 except where a test pattern drives them. scan_en = 1 selects shift
-and also opens the clock gates, and scan_en = 0 selects capture. Both clocks
-run at 40 ns (25 MHz) in shift and in capture, the scan ports have a quarter of
-that period as their budget, and every other port has 10 ns. Shift and capture
-are both sign-off modes. In capture dsp_rst_n reaches the registers without its
-synchronizers, so the tester must change it only while the clocks are stopped.
-The SRAMs are not on the chains, since the memory BIST tests them. No
-test-pattern generator is installed, so no patterns and no fault coverage are
-delivered.
+test_mode is static and is held at 1 for the whole test. It holds pwr_req at
+1, disables the supply fault, takes the SW reset from dsp_rst_n alone and
+holds the MEN and BIST_MEN pins of every SRAM port at 0, so that no macro is
+selected in shift or in capture. In shift every clamp is open, so the chains
+of SW reach scan_out. In capture each clamp group follows its functional
+enable unless its clamp test bit, loaded through the chains, holds it open,
+so a pattern can close the clamps and test them. Both supplies must be on,
+and dsp_rst_n and hresetn must be held at 1 except where a reset pattern
+drives them. scan_en = 1 selects shift and also opens the clock gates, and
+scan_en = 0 selects capture. Both clocks run at 40 ns (25 MHz) in shift and
+in capture, the scan ports have a quarter of that period as their budget, and
+every other port has 10 ns. Shift and capture are both sign-off modes. In
+capture dsp_rst_n reaches the registers without its synchronizers, so the
+tester must change it only while the clocks are stopped. The SRAMs are not on
+the chains, since the memory BIST tests them.
 
 Scan chains
 -----------
 
-There are 16 chains, each within one region and on one clock. The outputs of
-chains 0 to 13 pass the clamps in the AON strip. The chains of run R3 are given
-in the following table, as traced on its final netlist by the scan shift check.
+There are 16 chains, each within one region and on one clock, all clocked on
+the rising edge and none inverting between scan_in and scan_out. The outputs
+of chains 0 to 13 pass the clamps in the AON strip. The chains of run R5 are
+given in the following table, as written into the scan chain view of its
+final netlist.
 
-=========  ======  =======  ==================
-Chains     Region  Clock    Length (flops)
-=========  ======  =======  ==================
-0 to 13    SW      dsp_clk  483 each
-14         AON     hclk     302
-15         AON     dsp_clk  34
-total                       7,098
-=========  ======  =======  ==================
+==============================  ======  =======  ==============
+Chains                          Region  Clock    Length (flops)
+==============================  ======  =======  ==============
+0, 1, 3, 5, 7, 8, 10 and 12     SW      dsp_clk  498 each
+2, 4, 6, 9, 11 and 13           SW      dsp_clk  499 each
+14                              AON     hclk     304
+15                              AON     dsp_clk  35
+total                                            7,317
+==============================  ======  =======  ==============
 
 Chain 15 holds the six stream stop flops, the two flops of the root gate's
-enable synchronizer and the 26 AON dsp_clk spare flops, which are in AON but
-run on dsp_clk. Chain 14 holds the 26 hclk spare flops of the AON clusters
-with the other hclk flops of the strip. The chains are stitched by location
-after placement, so their order and lengths change from one layout to the next
-and must be taken from the netlist of the same run. ``make handoff`` writes
-them as ``build/handoff/sorata_fft_scan_chains.txt``, traced from the final
+enable synchronizer, the 26 AON dsp_clk spare flops and the clamp test bit of
+the handshake and data clamps (u_aon.u_clamp_test), which are in AON but run
+on dsp_clk. Chain 14 holds the other flops of the strip, all on hclk, among
+them the 26 hclk spare flops, the clamp test bit of the status clamps
+(u_aon.u_status_clamp_test) and the observation flop of the terms that
+test_mode masks (u_aon.u_observe_ff). The 216 observation flops of the macro
+inputs are on chains 0 to 13. The chains are stitched by location after
+placement, so their order and lengths change from one layout to the next and
+must be taken from the netlist of the same run. ``make handoff`` writes them
+as ``build/handoff/sorata_fft_scan_chains.txt``, traced from the final
 netlist and checked against the netlist that is handed off. It gives the scan
 enable and, for each chain, its scan-in and scan-out port, clock port, edge
 and length, and each flop's instance, cell and place in order from scan-in.
 The scan shift check shifts a pattern through each chain in a simulation
-without cell delays. The shift mode of run R3 has a setup slack of 2.074 ns
-at the slow corner (the 9.4 ns bound from dsp_rst_n to the open output of a
-spare cluster's reset tap) and a hold slack of 0.118 ns at the fast corner.
+without cell delays, and it passed on every chain of run R5. The shift mode of
+run R5 has a setup slack of 1.368 ns at the slow corner (the 9.4 ns bound
+from dsp_rst_n to the open output of a spare cluster's reset tap) and a hold
+slack of 0.105 ns at the fast corner (into the scan input of an observation
+flop).
+
+Tester protocol
+---------------
+
+The tester applies the protocol of Sorata-FFT Specification, section 13.1,
+which the pattern view of section 7.4 holds in full. Every tester cycle is
+40 ns long and uses one waveform, given in the following table with times
+from the start of the cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Signals
+     - Waveform
+   * - dsp_clk, hclk
+     - low, or a pulse from 30 ns to 35 ns in a cycle that pulses the clock
+   * - dsp_rst_n, hresetn, test_mode, scan_en, scan_in, primary inputs
+     - driven at 0 ns
+   * - scan_out, primary outputs
+     - strobed at 25 ns where a value is expected
+
+The clocks rest low between pulses, which the latch-based clock gates need.
+The view calls the procedures given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 10 52
+
+   * - Procedure
+     - Cycles
+     - scan_en
+     - Action
+   * - test_setup
+     - 1
+     - 0
+     - both resets and test_mode at 1, clocks low, scan_in and primary
+       inputs at 0, nothing strobed
+   * - load_unload
+     - 499, or 1,002 for the chain test
+     - 1
+     - both clocks pulse in every cycle, scan_in applied and every scan_out
+       strobed, primary inputs held at 0 and primary outputs not strobed
+   * - capture_dsp_clk, capture_hclk
+     - 1
+     - 0
+     - primary inputs applied, primary outputs and every scan_out strobed,
+       then one pulse of the named clock alone, with scan_in at 0
+   * - pulse_dsp_rst_n, pulse_hresetn
+     - 3
+     - 0
+     - clocks stopped, primary inputs applied, the named reset at 0 for two
+       cycles and at 1 for the third, nothing strobed
+
+The pattern begins with test_setup and the chain test. The chain test is a
+load_unload of twice the longest chain and four more cycles, which shifts
+0011 repeated, 0 first, into every chain. Each scan_out is compared from the
+cycle after its chain's length, when the chain test's own values arrive, and
+the bits before are unknown. Each capture or reset pattern then follows its
+own load_unload, which also unloads the pattern before it, and a last
+load_unload with scan_in at 0 unloads the final pattern. Every load shifts
+for the longest chain, so a shorter chain takes 0 first and passes it out
+before its own data.
+
+Pattern view
+------------
+
+``make handoff`` writes the patterns as
+``build/handoff/sorata_fft_patterns.stil``, in STIL (IEEE 1450), from the
+netlist that is handed off. It holds the signals and their groups, the
+waveform table tester_cycle, the 16 chains with their scan cells in order
+from scan-in, the procedures and the set-up macro of section 7.3 and one
+pattern block. Expected values are L and H, and X marks a bit that must not be
+compared. The header gives the sha256 of the netlist that the patterns were
+made from, which must match the hand-off netlist. The view drives 315
+primary inputs and strobes 295 primary outputs besides the scan ports. Like
+the other views it is written by make and is not kept in the repository.
+
+The netlist testbench reads the view back and applies it to the final
+netlist, every pattern through each flop's scan input in one shift cycle and
+a seeded sample of at least 32 patterns serially through the chains, and
+compares every unmasked bit. It also fails where a macro enable is 1 while
+scan_en or test_mode is 1. On the view of run R5 it compared 369,930 output
+bits, 20,064 scan_out bits in capture and 8,657,064 unload bits of every
+pattern, and 231,019 scan_out bits of the chain test and 32 patterns applied
+in series, with no mismatch, and it saw no macro enable at 1.
+
+Patterns and tester time
+------------------------
+
+The patterns come from the project's own fault simulation of the final
+netlist (Sorata-FFT Specification, section 13.3). The figures of run R5 are
+given in the following table, beside those of release 3.0's final netlist
+before its test logic (run A1).
+
+==========================================  ==================  ==================
+Figure                                      Run A1 (3.0)        Run R5 (3.1)
+==========================================  ==================  ==================
+stuck-at faults                             453,620             474,910
+detected                                    425,512             452,908
+test coverage (at least 98.0% for 3.1)      96.74%              98.23%
+fault coverage                              93.80%              95.37%
+patterns after the chain test               1,212               1,256
+of these on dsp_clk, hclk                   1,094, 116          1,128, 126
+of these on dsp_rst_n, hresetn              1, 1                1, 1
+longest chain                               483                 499
+chain test                                  970 cycles          1,002 cycles
+tester cycles                               588,065             629,505
+tester time at 25 MHz                       23.52 ms            25.18 ms
+masked unload bits                          517,376             533,088
+masked output strobes                       0                   0
+==========================================  ==================  ==================
+
+The tester cycles count the chain test, one load of the longest chain for
+every pattern and one final unload, one cycle for each capture and three for
+each reset pattern. In run R5 this is 1,002 + 1,257 x 499 + 1,254 + 2 x 3
+cycles. The single set-up cycle is left out.
+
+Every masked bit is an unload bit of one of the 480 read capture registers
+beside the macros, in a pattern where that register captures a macro output,
+whose value is unknown. No strobe of a primary output or of scan_out is
+masked. The masks are part of the view, so a tester program that compares
+only the L and H values needs no mask of its own.
+
+Test power
+----------
+
+The shift and capture power of the patterns is measured by the shelf-power
+method (section 5) on the final netlist with the parasitics of the hand-off
+views. A seeded sample of eight patterns is simulated serially through the
+chains, and the power is taken over one window for every load and one for
+every capture. Each average must stay below the peak window's sign-off
+power, so that the static IR drop of sign-off covers the test as well. No
+macro is selected in test, because the enables are held at 0. The averages of
+run R5 are given by rail in the following table.
+
+=======  =======  ============  ===========  ===========
+Corner   Phase    VDD_AON (mW)  VDD_SW (mW)  Total (mW)
+=======  =======  ============  ===========  ===========
+typ      shift    *pending*     *pending*    *pending*
+typ      capture  *pending*     *pending*    *pending*
+slow     shift    *pending*     *pending*    *pending*
+slow     capture  *pending*     *pending*    *pending*
+=======  =======  ============  ===========  ===========
+
+The limit is the peak window's sign-off power of run R5, 172.83 mW
+(section 5).
 
 Pin order
 =========
@@ -615,12 +785,12 @@ west to east, with the columns name, direction, edge, layer, x_um and y_um,
 and its writer fails where a pin lies off the south edge, disagrees with the
 LEF abstract, or stands out of the order of the top module's port list.
 
-In run R3 the 648 signal pins form a band centred under the logic spine
-(Sorata-FFT Specification, section 9.2), from x = 949.44 to 2,812.80 um. Their
-centres are 0.5 um above the south edge at a pitch of 2.88 um, on Metal2 and
-Metal4 in turn, starting with Metal2 at rx_samp_data[0]. Within a bus, bit 0
-is the westmost pin. The groups of pins are given in the following table, in
-the order of Sorata-FFT Interface, section 1.
+In run R5, as in run R3, the 648 signal pins form a band centred under the
+logic spine (Sorata-FFT Specification, section 9.2), from x = 949.44 to
+2,812.80 um. Their centres are 0.5 um above the south edge at a pitch of 2.88
+um, on Metal2 and Metal4 in turn, starting with Metal2 at rx_samp_data[0].
+Within a bus, bit 0 is the westmost pin. The groups of pins are given in the
+following table, in the order of Sorata-FFT Interface, section 1.
 
 ===========================================  =====  ====================
 Group                                        Pins   x of the first and
@@ -643,7 +813,7 @@ Views
 -----
 
 ``make handoff`` writes the views into ``build/handoff/`` from the final
-layout of release 3.0, its constraints and the UPF, after ``make r30`` has
+layout of release 3.1, its constraints and the UPF, after ``make r31`` has
 built the layout. The views are given in the following table.
 
 ==================================  ============================================
@@ -670,6 +840,8 @@ constraints/MODE.sdc                func, swoff, shift and capture, each
 upf/sorata_fft.upf                  domains SW and AON, supplies, power states
 sorata_fft_pins.csv                 pin order (section 8)
 sorata_fft_scan_chains.txt          scan chains (section 7.2)
+sorata_fft_patterns.stil            stuck-at scan patterns in STIL, generated
+                                    from the hand-off netlist (section 7.4)
 ==================================  ============================================
 
 Before the target ends, the abstract and each Liberty view are read back. Each
@@ -694,8 +866,8 @@ maps. Every signal pin carries a related_power_pin and a related_ground_pin,
 which a script takes from the supply of the first cell behind the pin in the
 routed layout. In the swoff libraries the VDD_SW pg_pin is present but off,
 each output holds its clamp value, and the pins into SW have no arcs or checks.
-The supplies that the signal pins relate to in the views of run R3 are given in
-the following table.
+The supplies that the signal pins relate to in the views of run R5 are given in
+the following table. They are those of run R3.
 
 ==========  =================================================================
 Supply      Signal pins
@@ -708,10 +880,10 @@ VDD_AON     all outputs, and the inputs dsp_clk, dsp_rst_n, hclk, hresetn,
 ==========  =================================================================
 
 Three cases follow a rule of their own. An antenna diode on a port net is
-passed over where a logic cell is also on the net, as on 57 port nets of run
-R3. A port whose net meets buffers on both supplies takes the supply that
-every power state of the UPF keeps on, VDD_AON. scan_en did so in earlier
-layouts, and in run R3 it meets one buffer, on VDD_AON. htrans[0], which the
+passed over where a logic cell is also on the net, as on 54 port nets of run
+R5 (57 in run R3). A port whose net meets buffers on both supplies takes the
+supply that every power state of the UPF keeps on, VDD_AON. scan_en did so in
+earlier layouts, and in run R5 it meets one buffer, on VDD_AON. htrans[0], which the
 block does not read, takes the supply of the nearest cell, a filler on
 VDD_AON. Any other pin whose supply is not clear stops the target.
 
@@ -764,6 +936,8 @@ Release  ID          Change
 2.0      0x5F0F2001  new layout with spare cells, function of 1.1
 2.1      0x5F0F2101  metal-only ECO of the command channel on 2.0
 3.0      0x5F0F3001  new layout with clock gates, function of 2.1
+3.1      0x5F0F3101  new layout with test logic and scan patterns,
+                     function of 3.0
 =======  ==========  ====================================================
 
 Release 2.0 is a drop-in for 1.0 and 1.1: its ports, pins, pin order and
@@ -785,10 +959,10 @@ whose answer a stopped dsp_clk holds back is reported lost and never
 completed by a later answer (Sorata-FFT Interface, section 3.1, and section
 4.2 for how firmware recovers while dsp_clk stays stopped).
 
-The spares are part of the hand-off netlist and of the scan chains. In run R3
-they are 214 of the 7,098 scan flops, 188 on dsp_clk and 26 on hclk
-(section 7.2). In release 2.0 they drew 1.00 mW of clock power at typ while
-the clocks ran, and the AON clock trees that reached them along the strip
+The spares are part of the hand-off netlist and of the scan chains. In run R5
+they are 214 of the 7,317 scan flops, 188 on dsp_clk and 26 on hclk (section
+7.2), as in run R3. In release 2.0 they drew 1.00 mW of clock power at typ
+while the clocks ran, and the AON clock trees that reached them along the strip
 raised the power with VDD_SW off from 1.25 to 1.82 mW at typ (run R1).
 
 Release 3.0 is a drop-in for 1.0 to 2.1 with no change of register function,
@@ -805,6 +979,18 @@ while SW is off. A change to the stream stop or to the enable of SW's clock
 gate uses these, because a flop behind that gate would take no clock while it
 is closed. In run R3 the spare clusters draw less than 1 uW at typ in each
 shelf state and 0.021 mW in the peak window.
+
+Release 3.1 is a drop-in for 1.0 to 3.0 with no change of register function
+apart from the ID. It keeps the clock gates, the spare grid and the reset
+scheme of release 3.0 and adds test logic alone, which changes nothing while
+test_mode and scan_en are 0. The enables of every SRAM port are held at 0
+under test_mode or scan_en, every macro input pin that a tie does not drive
+feeds one of 216 XOR trees into an observation flop, two clamp test bits let
+a capture close the clamps, and the AON terms that test_mode masks feed one
+more observation flop. The observation flops and clamp test bits sit behind
+clock gates that only test_mode opens. The revision field of the ID stays
+on its tie pairs, and the spare flops stay behind their tie-low gates, so
+they hold in every capture and their faults count as untestable.
 
 Known limitations
 =================
@@ -847,19 +1033,22 @@ The following checks that concern the integration were not run:
 
 * The kit's density rules were not checked, and the block carries no metal
   fill. The kit's extra DRC rules were run on runs L5, E2, R1, R2 and R3 and
-  found nothing.
-* No test-pattern generator is installed, so no scan patterns and no fault
-  coverage are delivered. Scan capture is timed, and the chains are shifted
-  in simulation (section 7).
+  found nothing. They were not run on run R5.
+* The patterns test stuck-at faults only. Transition-delay (at-speed) faults
+  are not tested, since capture runs at 25 MHz, and the block has no test
+  compression and no IDDQ test.
+* The check of the fault simulation's verdicts against faults forced in the
+  netlist simulation is made on release 3.0's netlist, and it was not run on
+  the final netlist of run R5.
 
 Sources of the figures
 ======================
 
-Every figure of these notes that was measured on a layout comes from run R3,
+Every figure of these notes that was measured on a layout comes from run R5,
 except where an earlier run is named. The file that each was read from, under
-``build/`` after ``make r30`` and ``make handoff``, is given in the following
-table. A later release replaces
-the folders sorata_fft_r30 and checks_r30 with its own.
+``build/`` after ``make r31``, ``make r31-test`` and ``make handoff``, is
+given in the following table. A later release replaces the folders
+sorata_fft_r31, checks_r31 and dft/r31 with its own.
 
 .. list-table::
    :header-rows: 1
@@ -870,85 +1059,112 @@ the folders sorata_fft_r30 and checks_r30 with its own.
      - File and entry
    * - die, core, placed instances, utilization
      - 1
-     - signoff/sorata_fft_r30/report.json, figures die_width_um,
+     - signoff/sorata_fft_r31/report.json, figures die_width_um,
        die_height_um, core_width_um, core_height_um, placed_cells,
        utilisation_pct
    * - setup and hold slack
      - 1
-     - signoff/sorata_fft_r30/report.json, figures
+     - signoff/sorata_fft_r31/report.json, figures
        setup_slack_MODE_CORNER_ns and hold_slack_MODE_CORNER_ns
    * - tap centres
      - 2.1
      - handoff/lef/sorata_fft.lef, PIN VDD_SW, VDD_AON and VSS
    * - power-off checks
      - 2.2
-     - checks_r30/power_off/simulation.log, and the line nets forced unknown
-       that the check prints in ``make r30``
+     - checks_r31/power_off/simulation.log, and the line nets forced unknown
+       that the check prints in ``make r31``
    * - power of each state
      - 2.2, 5
      - shelf_power.csv in the output folder of ``make shelf-power`` on the
-       layout of release 3.0, columns aon_total_mw, sw_total_mw and total_mw
+       layout of release 3.1, columns aon_total_mw, sw_total_mw and total_mw
    * - tree and spare power with VDD_SW off
      - 2.2, 5, 10
      - power_breakdown.txt and CORNER_STATE.units.tsv in the same folder
    * - registers of each clock
      - 3.1
-     - checks_r30/clock_report/slow_func.log, CLOCK lines
+     - checks_r31/clock_report/slow_func.log, CLOCK lines, or the chain
+       table of handoff/sorata_fft_scan_chains.txt, since every register is
+       on a chain of its clock
    * - mean clock arrival
      - 3.1
-     - signoff/sorata_fft_r30/report.json, figures
+     - signoff/sorata_fft_r31/report.json, figures
        clock_arrival_CLOCK_func_CORNER_ns
    * - port register skew, clock slew
      - 3.1
-     - signoff/sorata_fft_r30/report.json, check clocks, items
+     - signoff/sorata_fft_r31/report.json, check clocks, items
        port_skew/func/slow_1p08V_125C/CLOCK and slew/func/typ_1p20V_25C
    * - flops that hresetn resets
      - 3.3
-     - signoff/sorata_fft_r30/timing/shift/slow_1p08V_125C/sta.tsv, rows
-       slack max recovery that start at hresetn, and the record Release 3.0
-       power and sign-off, section 6, for the buffers on each path
+     - signoff/sorata_fft_r31/timing/shift/slow_1p08V_125C/sta.tsv, rows
+       slack max recovery that start at hresetn, and the final netlist for
+       the buffers on each path
    * - hresetn recovery and removal slack
      - 3.3
-     - signoff/sorata_fft_r30/timing/MODE/CORNER/sta.tsv, rows slack max
+     - signoff/sorata_fft_r31/timing/MODE/CORNER/sta.tsv, rows slack max
        recovery and slack min removal that start at hresetn
    * - reset checks
      - 3.3
-     - checks_r30/reset_x/simulation.log
+     - checks_r31/reset_x/simulation.log
    * - output setup and hold slack
      - 4.1
-     - signoff/sorata_fft_r30/report.json, check slack, items
+     - signoff/sorata_fft_r31/report.json, check slack, items
        output_setup/func/CORNER and output_hold/func/CORNER
    * - slot and symbol cycles
      - 4.2
-     - signoff/sorata_fft_r30/report.json, figures bench_transform_cycles and
+     - signoff/sorata_fft_r31/report.json, figures bench_transform_cycles and
        bench_symbol_cycles
    * - peak window
      - 5
-     - signoff/sorata_fft_r30/report.json, figures bench_peak_start_ns and
+     - signoff/sorata_fft_r31/report.json, figures bench_peak_start_ns and
        bench_peak_end_ns
    * - power by group
      - 5
-     - signoff/sorata_fft_r30/report.json, figures power_mw, macro_power_mw,
+     - signoff/sorata_fft_r31/report.json, figures power_mw, macro_power_mw,
        sequential_power_mw, combinational_power_mw, clock_power_mw and
        leakage_power_mw
    * - power of each rail in the peak window
      - 5
-     - signoff/sorata_fft_r30/ir/RAIL.log, line Total power
+     - signoff/sorata_fft_r31/ir/RAIL.log, line Total power
    * - IR drop
      - 5
-     - signoff/sorata_fft_r30/report.json, check ir, items drop/RAIL
-   * - chain lengths
+     - signoff/sorata_fft_r31/report.json, check ir, items drop/RAIL
+   * - chain lengths and clocks
      - 7.2
-     - checks_r30/scan_shift/simulation.log
+     - handoff/sorata_fft_scan_chains.txt, chain table, and
+       dft/r31/report.txt, section 2
    * - chain contents
      - 7.2, 10
      - handoff/sorata_fft_scan_chains.txt
+   * - scan shift check
+     - 7.2
+     - checks_r31/scan_shift/simulation.log
    * - shift slack
      - 7.2
-     - signoff/sorata_fft_r30/report.json, figures
+     - signoff/sorata_fft_r31/report.json, figures
        setup_slack_shift_slow_1p08V_125C_ns and
        hold_slack_shift_fast_1p32V_m40C_ns, and the shift rows of sta.tsv
        for the check that sets each
+   * - waveform, procedures, chain test
+     - 7.3, 7.4
+     - handoff/sorata_fft_patterns.stil, blocks Timing, Procedures,
+       MacroDefs and the pattern's chain_test call
+   * - ports driven and strobed
+     - 7.4
+     - handoff/sorata_fft_patterns.stil, signal groups _pi and _po
+   * - netlist testbench on the view
+     - 7.4
+     - checks_r31/patterns, the bench's log
+   * - faults, coverage, patterns, tester time, masked bits
+     - 1, 7.5
+     - dft/r31/report.txt, sections 1 and 2
+   * - baseline of release 3.0
+     - 7.5
+     - record Run A1, stuck-at baseline of release 3.0, sections 2 and 3
+   * - test power
+     - 7.6
+     - test_power_summary.csv in the output folder of ``make test-power`` on
+       the layout of release 3.1, with TEST_POWER_LIMIT the power_mw of the
+       same layout's sign-off
    * - pin positions and layers
      - 8
      - handoff/sorata_fft_pins.csv

@@ -254,26 +254,45 @@ The figures place the missing 5,541 faults as follows.
 8. Checks against the netlist simulation
 ----------------------------------------
 
-The specification requires two checks before a figure is taken: the netlist
-testbench must give the fault simulation's good-machine values on every
-pattern of this set, and the same verdict on a random sample of at least
-200 faults forced in the netlist. The figures of both checks on this
-pattern set are not yet recorded here, so the coverage above is not yet a
-sign-off figure.
+Both checks that the specification requires before a figure is taken were
+run on this pattern set with the netlist testbench (tests/scan/), whose
+SRAM stubs drive unknown read data.
 
-Two smaller checks were run outside the project with a scratch serial
-bench, which shifts the chain test and each load through the chains from an
-unknown start. It gave the expected value of every known bit on
-148 patterns drawn with seed 11, after the chain test, and failed with one
-mismatch on a copy with one scan_out strobe flipped. The 50 faults whose
-class changes when the inputs are held at 0 in shift and scan_in at 0 in
-capture, against a run that leaves both unknown, were each forced as a
-netlist edit. The 49 now detected (35 by the
-chain test, 14 by a capture) were detected in the bench. The one left
-untestable, an SCE stuck-at 0, was reported only as unknown bits, which
-come from the unknown start. From a random start such a fault can show
-itself while the chains fill, which the chain test's credit rule does not
-count, so the verdict check must expect that case.
+The good machine was checked on every pattern by ``make pattern-bench`` with
+MACRO_CHECK=report, since release 3.0 does not hold the macro enables in
+test. Every one of the 1,212 patterns was loaded through the scan inputs in
+parallel, and the chain test of 970 cycles and a seeded sample of 32
+patterns were shifted serially. The bench reported::
+
+    parallel: 356950 output bits, 19360 scan_out bits in capture, 8085400 unload bits;
+              0 mismatches, 0 load errors
+    serial:   9440 output bits, 222598 scan_out bits; 0 mismatches
+
+Both macro enable assertions fire on release 3.0, as expected (38,749
+enables at 1 while scan_en is 1 in the parallel run). ``make
+pattern-bench-bad``, with one expected bit flipped in a copy of the view,
+failed on that bit alone.
+
+The verdict check (``make fault-check``) drew 100 faults of each kind with
+seed 1, injected each in a rewritten copy of the netlist (a branch fault on
+its pin's connection alone, shown on a net with two loads) and graded the
+chain test serially from a random start. Its chain-test stage gave::
+
+    chain test kind:   100 of 100 detected, as the fault list says
+    capture kind:      none detected by the chain test (graded by its captures)
+    undetected kind:   92 not detected, 5 possibly detected, 3 detected
+
+The three detected faults of the undetected kind are stuck-at-0 faults of a
+scan flop's SCE pin that the fault simulation classes AU: with SCE stuck,
+the flop takes its D in shift, and from a random start its chain carries
+values that the four steady shift cycles of the credit rule do not model. All
+three are detected from the seeds 1, 2 and 3 as well. The fault list is
+therefore pessimistic on such faults, and the check fails on these three
+disagreements; it stays a listed miss until the program grades the loads.
+The capture stage of the check had not finished when this record was
+written, so the verdicts of the capture kind are not recorded here.
+``make fault-check-bad`` (one verdict flipped in a copy of the list) fails
+as it must.
 
 9. Not run
 ----------
