@@ -4,7 +4,6 @@
 # ------------------------------------------------------------------
 
 import argparse
-import itertools
 import random
 import re
 import subprocess
@@ -17,10 +16,10 @@ import gate_netlist  # noqa: E402
 import pattern_bench  # noqa: E402
 import stil_read  # noqa: E402
 
-MINIMUM_COUNT = 200
+MINIMUM_PER_KIND = 100
 CLASSES = {"DT", "DB", "AU", "UD", "TI", "UU", "BL"}
-FUNCTION_TOKEN = re.compile(r"\s*([A-Za-z_]\w*|[()!*+^])")
-MUX = re.compile(r"^\(!(\w+)\*(\w+)\)\+\(\1\*(\w+)\)$")
+KINDS = ("chain", "capture", "undetected")
+UNCONNECTED = "1'bz"
 
 
 class CheckError(Exception):
@@ -50,216 +49,166 @@ def read_faults(path):
     return faults
 
 
-def draw(count, size, seed):
-    """Distinct draws in order, so that a shorter run with the same seed
-    takes the first draws of a longer one."""
-    if size > count:
-        raise CheckError(f"{size} draws from {count} faults")
+def kind_of(fault):
+    if fault["class"] == "DT":
+        return "chain" if fault["pattern"] == 0 else "capture"
+    return "undetected" if fault["class"] in ("AU", "UD") else None
+
+
+def draw(faults, kinds, size, seed):
+    """A seeded sample of each kind, in the order of the kinds."""
     generator = random.Random(seed)
     chosen = []
-    seen = set()
-    while len(chosen) < size:
-        index = generator.randrange(count)
-        if index not in seen:
-            seen.add(index)
-            chosen.append(index)
+    for kind in kinds:
+        pool = [fault for fault in faults if kind_of(fault) == kind]
+        if len(pool) < size:
+            raise CheckError(f"{size} draws of kind {kind} from {len(pool)} faults")
+        chosen += generator.sample(pool, size)
+    return chosen
+
+
+def listed_sample(faults, path):
+    by_line = {fault["line"]: fault for fault in faults}
+    chosen = []
+    for word in Path(path).read_text().split():
+        if int(word) not in by_line:
+            raise CheckError(f"line {word} of the sample is no fault of the list")
+        chosen.append(by_line[int(word)])
     return chosen
 
 
 # ==================================================================
-# Fault sites
+# Injection in a copy of the netlist
 # ==================================================================
 
-def liberty_functions(path):
-    """Function of the output pin of every combinational cell."""
-    functions = {}
-    cell = None
-    pin = None
-    for line in Path(path).read_text(errors="replace").splitlines():
-        match = re.match(r"\s*cell\s*\(\s*\"?(\w+)\"?\s*\)", line)
-        if match:
-            cell, pin = match.group(1), None
-            continue
-        match = re.match(r"\s*pin\s*\(\s*\"?(\w+)\"?\s*\)", line)
-        if match:
-            pin = match.group(1)
-            continue
-        match = re.match(r"\s*function\s*:\s*\"([^\"]*)\"", line)
-        if match and cell and pin:
-            functions.setdefault(cell, {})[pin] = match.group(1)
-    return functions
+class Injection:
+    """A copy of the netlist in which every sampled fault sits behind a
+    selector of its own. An input pin is moved onto a new net that the
+    selector drives from the original one, so that the other loads of
+    that net keep their value (a branch fault). An output pin is moved
+    onto a new net, and the selector drives the original net from it (a
+    stem fault). Bit k of fault_on selects fault k."""
 
+    SITE = "fault_site_{}"
 
-def verilog_of(function, values):
-    """Liberty function as a Verilog expression over the given pin
-    values. The two-input multiplexer is written as a conditional, which
-    keeps its output known when both data inputs agree, as the kit's
-    model does."""
-    compact = function.replace(" ", "")
-    match = MUX.match(compact)
-    if match and match.group(1) in values:
-        select, low, high = match.groups()
-        return f"({values[select]} ? {values[high]} : {values[low]})"
-    words = []
-    position = 0
-    previous = None
-    while position < len(compact):
-        token = FUNCTION_TOKEN.match(compact, position)
-        if not token:
-            raise CheckError(f"function {function} is not read")
-        text = token.group(1)
-        position = token.end()
-        operand = text not in "()!*+^"
-        if operand and previous is not None and previous not in "(!*+^":
-            raise CheckError(f"function {function} joins terms without an operator")
-        if operand:
-            if text not in values:
-                raise CheckError(f"function {function} names pin {text}, which the cell lacks")
-            words.append(values[text])
-        else:
-            words.append({"!": "~", "*": " & ", "+": " | ", "^": " ^ "}.get(text, text))
-        previous = "x" if operand else text
-    return "(" + "".join(words) + ")"
-
-
-class Sites:
-    """Force statements of each fault. An output pin is forced on its net
-    (the stem), or on the internal wire that the cell model buffers onto
-    it, which every load sees alike. An input pin is forced on the
-    cell's own copy of it where the model keeps one (the delayed_ wires
-    of flops and clock gates); otherwise the cell's output is forced to
-    its function with that input held (the branch)."""
-
-    def __init__(self, netlist, directions, functions, models):
+    def __init__(self, netlist_path, netlist, directions):
+        self.text = Path(netlist_path).read_text()
         self.netlist = netlist
         self.directions = directions
-        self.functions = functions
         self.by_name = {gate_netlist.unescape(name.strip()): name for name in netlist.instances}
-        self.delayed = {}
-        self.driven = {}
-        for path in models:
-            text = Path(path).read_text(errors="replace")
-            for module in re.finditer(r"^\s*module\s+(\w+)\s*\(([^)]*)\)(.*?)^\s*endmodule", text,
-                                      re.MULTILINE | re.DOTALL):
-                name, ports, body = module.groups()
-                ports = {port.strip() for port in ports.split(",")}
-                self.delayed[name] = set(re.findall(r"\bdelayed_(\w+)\b", body))
-                self.driven[name] = {pin: wire for pin, wire in re.findall(r"\bbuf\s*\(\s*(\w+)\s*,\s*(\w+)\s*\)", body)
-                                     if pin in ports and wire not in ports}
+        self.loads = {}
+        for name, (cell, pins) in netlist.instances.items():
+            for pin, net in pins.items():
+                if directions.get(cell, {}).get(pin) == "INPUT":
+                    self.loads.setdefault(net, []).append((name, pin))
+        for word in ("fault_on", "fault_site_"):
+            if word in self.text:
+                raise CheckError(f"the netlist already holds a name with {word}")
 
-    def kind(self, cell, pin):
-        direction = self.directions.get(cell, {}).get(pin)
-        if direction == "OUTPUT":
-            return "driven" if pin in self.driven.get(cell, {}) else "stem"
-        if direction != "INPUT":
-            raise CheckError(f"pin {pin} of {cell} is {direction}")
-        if pin in self.delayed.get(cell, set()):
-            return "delayed"
-        outputs = [name for name, kind in self.directions[cell].items() if kind == "OUTPUT"]
-        if len(outputs) == 1 and outputs[0] in self.functions.get(cell, {}):
-            return "function"
-        raise CheckError(f"input {pin} of {cell} can be forced neither on a wire of its own nor through a function")
-
-    def statements(self, fault):
+    def site(self, fault):
         instance = self.by_name.get(fault["instance"])
         if instance is None:
             raise CheckError(f"fault site {fault['instance']} is not in the netlist")
         cell, pins = self.netlist.instances[instance]
-        scope = pattern_bench.reference(instance)
-        value = f"1'b{fault['stuck']}"
-        kind = self.kind(cell, fault["pin"])
-        if kind == "stem":
-            return [f"force {scope}.{fault['pin']} = {value};"]
-        if kind == "driven":
-            return [f"force {scope}.{self.driven[cell][fault['pin']]} = {value};"]
-        if kind == "delayed":
-            return [f"force {scope}.delayed_{fault['pin']} = {value};"]
-        output = [name for name, kind in self.directions[cell].items() if kind == "OUTPUT"][0]
-        inputs = [name for name, kind in self.directions[cell].items() if kind == "INPUT"]
-        values = {name: value if name == fault["pin"] else f"{scope}.{name}" for name in inputs}
-        return [f"force {scope}.{output} = {verilog_of(self.functions[cell][output], values)};"]
+        direction = self.directions.get(cell, {}).get(fault["pin"])
+        if direction not in ("INPUT", "OUTPUT"):
+            raise CheckError(f"pin {fault['pin']} of {cell} is {direction}")
+        return instance, cell, direction, pins.get(fault["pin"])
+
+    def write(self, path, faults, unchanged=None):
+        """The copy with the faults in place. The fault numbered unchanged
+        keeps its pin on the original net, for a force on the port."""
+        text = self.text
+        wires = []
+        assigns = []
+        for index, fault in enumerate(faults):
+            instance, cell, direction, _ = self.site(fault)
+            if index == unchanged:
+                continue
+            statement = re.compile(r"^\s*" + re.escape(cell) + r"\s+" + re.escape(instance.strip())
+                                   + r"\s*\(", re.MULTILINE)
+            found = list(statement.finditer(text))
+            if len(found) != 1:
+                raise CheckError(f"instance {fault['instance']} found {len(found)} times in the netlist text")
+            end = text.index(";", found[0].end())
+            connection = re.compile(r"\.(" + re.escape(fault["pin"]) + r")\s*\(([^()]*)\)")
+            pins = list(connection.finditer(text, found[0].end(), end))
+            if len(pins) != 1:
+                raise CheckError(f"pin {fault['pin']} of {fault['instance']} found {len(pins)} times")
+            net = pins[0].group(2).strip()
+            net = net + " " if net.startswith("\\") else net
+            site = self.SITE.format(index)
+            text = text[:pins[0].start(2)] + site + text[pins[0].end(2):]
+            wires.append(f"  wire {site};")
+            stuck = f"1'b{fault['stuck']}"
+            if direction == "INPUT":
+                assigns.append(f"  assign {site} = fault_on[{index}] ? {stuck} : {net or UNCONNECTED};")
+            elif net:
+                assigns.append(f"  assign {net} = fault_on[{index}] ? {stuck} : {site};")
+        header = re.search(r"\bmodule\s+\w+\s*(\([^;]*\))?\s*;", text)
+        footer = text.rindex("endmodule")
+        text = (text[:header.end()] + "\n" + f"  wire [{len(faults) - 1}:0] fault_on;\n" + "\n".join(wires) + "\n"
+                + text[header.end():footer] + "\n".join(assigns) + "\n" + text[footer:])
+        Path(path).write_text(text)
+
+    def probe(self, faults):
+        """The first sampled input-pin fault on a net with another load,
+        with that other load, on a pin with no other sampled fault. A
+        capture fault is taken first, since its detecting pattern sets
+        the net to the opposite value."""
+        order = sorted(range(len(faults)), key=lambda index: kind_of(faults[index]) != "capture")
+        pins = [(fault["instance"], fault["pin"]) for fault in faults]
+        for index in order:
+            fault = faults[index]
+            if pins.count((fault["instance"], fault["pin"])) > 1:
+                continue
+            instance, _, direction, net = self.site(fault)
+            if direction != "INPUT" or net is None or net.startswith("1'b"):
+                continue
+            others = [load for load in self.loads.get(net, []) if load != (instance, fault["pin"])]
+            if others:
+                return index, instance, fault["pin"], net, others[0]
+        raise CheckError("no sampled input-pin fault sits on a net with two loads")
 
 
-# ==================================================================
-# Check of the forcing itself
-# ==================================================================
-
-def write_site_check(path, sites, cells):
-    """Every combinational cell against its forced function, over all
-    three-valued inputs, every internal wire forced for an output seen at
-    that output, and every delayed_ wire forced on one of two instances
-    that share their inputs, which the other must not see."""
-    lines = ["// Written by scripts/fault_check.py; not edited by hand.", "",
-             "module site_check_tb;", "  int errors;", "  int checked;"]
-    body = []
-    for index, cell in enumerate(cells):
-        inputs = [name for name, kind in sites.directions[cell].items() if kind == "INPUT"]
-        outputs = [name for name, kind in sites.directions[cell].items() if kind == "OUTPUT"]
-        stimulus = [f"in_{index}_{pin}" for pin in inputs]
-        lines += [f"  logic {name};" for name in stimulus]
-        lines += [f"  wire out_{index}_{pin}_a, out_{index}_{pin}_b;" for pin in outputs]
-        for copy in ("a", "b"):
-            connections = [f".{pin}(in_{index}_{pin})" for pin in inputs]
-            connections += [f".{pin}(out_{index}_{pin}_{copy})" for pin in outputs]
-            lines.append(f"  {cell} cell_{index}_{copy} ({', '.join(connections)});")
-        for pin, wire in sites.driven.get(cell, {}).items():
-            for value in "01":
-                body += [f"    force cell_{index}_a.{wire} = 1'b{value};",
-                         "    #1;",
-                         "    checked++;",
-                         f"    if (out_{index}_{pin}_a !== 1'b{value}) begin",
-                         "      errors++;",
-                         f"      $display(\"ERROR {cell}: forcing {wire} to {value} leaves {pin} at %b\", out_{index}_{pin}_a);",
-                         "    end",
-                         f"    release cell_{index}_a.{wire};"]
-        delayed = [pin for pin in inputs if pin in sites.delayed.get(cell, set())]
-        if delayed:
-            for pin in delayed:
-                body += [f"    in_{index}_{pin} = 1'b1;",
-                         f"    force cell_{index}_a.delayed_{pin} = 1'b0;",
-                         "    #1;",
-                         f"    checked++;",
-                         f"    if (cell_{index}_a.delayed_{pin} !== 1'b0 || cell_{index}_b.delayed_{pin} !== 1'b1"
-                         f" || cell_{index}_a.{pin} !== 1'b1) begin",
-                         f"      errors++;",
-                         f"      $display(\"ERROR {cell}: forcing delayed_{pin} also moves the net on {pin}\");",
-                         "    end",
-                         f"    release cell_{index}_a.delayed_{pin};"]
-            continue
-        function = sites.functions[cell][outputs[0]]
-        expression = verilog_of(function, {pin: f"in_{index}_{pin}" for pin in inputs})
-        for combination in itertools.product("01x", repeat=len(inputs)):
-            body += [f"    {name} = 1'b{value};" for name, value in zip(stimulus, combination)]
-            body += ["    #1;",
-                     "    checked++;",
-                     f"    if (out_{index}_{outputs[0]}_a !== {expression}) begin",
-                     "      errors++;",
-                     f"      $display(\"ERROR {cell} {''.join(combination)}: model %b, forced function %b\", "
-                     f"out_{index}_{outputs[0]}_a, {expression});",
-                     "    end"]
-    lines += ["", "  initial begin", "    errors = 0;", "    checked = 0;"] + body
-    lines += ["    $display(\"%0d site checks, %0d errors\", checked, errors);",
-              "    if (errors == 0 && checked > 0) begin",
-              "      $display(\"SITE CHECK PASS\");",
-              "      $finish;",
-              "    end",
-              "    $fatal(1, \"site check failed\");",
-              "  end", "", "endmodule", ""]
-    Path(path).write_text("\n".join(lines))
-
-
-def write_fault_table(path, faults, statements):
+def write_fault_table(path, faults, probe, port_force):
+    """Fault names, the selection of one fault, and the probe of one
+    branch fault at every strobe. With port_force, the probe's fault is
+    forced on the instance's port of the original net instead, which the
+    simulator applies to the whole net, so that the probe must fail."""
+    index, instance, pin, net, (other, other_pin) = probe
+    stuck = faults[index]["stuck"]
+    scope = pattern_bench.reference(instance)
     lines = ["// Written by scripts/fault_check.py from the fault list; not edited by hand.", "",
+             f"localparam int FAULTS = {len(faults)};", "",
+             "longint probe_cycles;", "longint probe_errors;", "longint probe_opposite;", "",
              "function automatic string fault_name(input int id);", "  case (id)"]
-    for index, fault in enumerate(faults):
-        lines.append(f"    {index}: return \"{fault['instance']} {fault['pin']} stuck-at {fault['stuck']}\";")
-    lines += ["    default: return \"?\";", "  endcase", "endfunction", "",
-              "task automatic inject_fault(input int id);", "  case (id)"]
-    for index, forces in enumerate(statements):
-        lines.append(f"    {index}: begin")
-        lines += [f"      {statement}" for statement in forces]
-        lines.append("    end")
-    lines += ["    default: $fatal(1, \"no fault %0d in this build\", id);", "  endcase", "endtask", ""]
+    for number, fault in enumerate(faults):
+        lines.append(f"    {number}: return \"{fault['instance']} {fault['pin']} stuck-at {fault['stuck']}\";")
+    lines += [f"    {len(faults)}: return \"none, the control run\";",
+              "    default: return \"?\";", "  endcase", "endfunction", "",
+              "task automatic inject_fault(input int id);",
+              "  logic [FAULTS-1:0] selected;",
+              "  if (id < 0 || id > FAULTS)",
+              "    $fatal(1, \"no fault %0d in this build\", id);",
+              "  selected = '0;",
+              "  if (id < FAULTS)",
+              "    selected[id] = 1'b1;",
+              "  force dut.fault_on = selected;"]
+    if port_force:
+        lines += [f"  if (id == {index})", f"    force {scope}.{pin} = 1'b{stuck};"]
+    lines += ["endtask", "",
+              f"// Fault {index} is the branch of {net.strip()} into {instance.strip()} {pin}; the net's",
+              f"// load {other.strip()} {other_pin} must follow the net while the branch holds {stuck}.",
+              "task automatic probe_fault(input int id);",
+              f"  if (id != {index})",
+              "    return;",
+              "  probe_cycles++;",
+              f"  if ({scope}.{pin} !== 1'b{stuck} || {pattern_bench.reference(other)}.{other_pin} !== dut.{net})",
+              "    probe_errors++;",
+              f"  if (dut.{net} === 1'b{1 - stuck})",
+              "    probe_opposite++;",
+              "endtask", ""]
     Path(path).write_text("\n".join(lines))
 
 
@@ -268,6 +217,7 @@ def write_fault_table(path, faults, statements):
 # ==================================================================
 
 VERDICT = re.compile(r"^VERDICT (\d+) (DT|PD|ND) (\S+)$", re.MULTILINE)
+PROBE = re.compile(r"^branch probe: (\d+) strobes, (\d+) errors, (\d+) opposite$", re.MULTILINE)
 
 
 def batch(command, build, rows, out, jobs, seed):
@@ -292,122 +242,173 @@ def batch(command, build, rows, out, jobs, seed):
     return verdicts, elapsed
 
 
+def read_probe(path):
+    match = PROBE.search(Path(path).read_text(errors="replace")) if Path(path).exists() else None
+    if not match:
+        raise CheckError(f"no branch probe line in {path}")
+    return tuple(int(value) for value in match.groups())
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--stil", required=True)
     parser.add_argument("--faults", required=True, help="fault list of the fault simulation")
-    parser.add_argument("--liberty", required=True, help="cell library with the cells' functions")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--models", action="append", required=True, help="cell models; macros are stubbed")
-    parser.add_argument("--simulate", required=True, help="command that runs a file list")
     parser.add_argument("--batch", required=True, help="command that runs the rows of one build")
-    parser.add_argument("--count", type=int, default=MINIMUM_COUNT)
-    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--per-kind", type=int, default=MINIMUM_PER_KIND, help="faults drawn of each kind")
+    parser.add_argument("--kinds", default=",".join(KINDS))
+    parser.add_argument("--sample", help="fault list lines to check in place of a draw")
+    parser.add_argument("--seed", type=int, default=1, help="seed of the draw and of the random start")
     parser.add_argument("--jobs", type=int, default=4, help="simulations side by side, at most 4")
+    parser.add_argument("--port-force-probe", action="store_true",
+                        help="force the probed fault on its instance port instead, which must fail the probe")
     parser.add_argument("--out", default="build/checks/fault_check")
     arguments = parser.parse_args()
 
+    kinds = arguments.kinds.split(",")
+    if not kinds or set(kinds) - set(KINDS):
+        gate_netlist.fail(f"kinds {arguments.kinds}")
     if not 1 <= arguments.jobs <= 4:
         gate_netlist.fail(f"{arguments.jobs} simulations side by side, at most 4")
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     start = time.monotonic()
 
-    # Sample and fault sites
+    # Sample, bench and the netlist copy with the faults
     try:
         faults = read_faults(arguments.faults)
-        chosen = [faults[index] for index in draw(len(faults), arguments.count, arguments.seed)]
+        if arguments.sample:
+            chosen = listed_sample(faults, arguments.sample)
+        else:
+            chosen = draw(faults, kinds, arguments.per_kind, arguments.seed)
         patterns, design, _ = pattern_bench.build(arguments.netlist, arguments.stil, arguments.lef,
                                                   arguments.models, out)
-        sites = Sites(design.netlist, design.directions, liberty_functions(arguments.liberty), arguments.models)
-        statements = [sites.statements(fault) for fault in chosen]
+        injection = Injection(arguments.netlist, design.netlist, design.directions)
+        probe = injection.probe(chosen)
+        injection.write(out / "faulted.v", chosen, probe[0] if arguments.port_force_probe else None)
     except (CheckError, stil_read.StilError, gate_netlist.NetlistError) as error:
         gate_netlist.fail(str(error))
-    if arguments.count < MINIMUM_COUNT:
-        print(f"NOTE {arguments.count} faults drawn, fewer than the {MINIMUM_COUNT} of a verdict check")
-    print(f"{len(chosen)} of {len(faults)} faults drawn with seed {arguments.seed}; "
-          f"{len(patterns.captures)} capture patterns after the chain test")
+    if arguments.per_kind < MINIMUM_PER_KIND and not arguments.sample:
+        print(f"NOTE {arguments.per_kind} faults of each kind, fewer than the {MINIMUM_PER_KIND} of a verdict check")
     (out / "sample.txt").write_text("".join(f"{fault['line']}\n" for fault in chosen))
+    original = str(Path(arguments.netlist).resolve())
+    for build in ("serial", "parallel"):
+        write_fault_table(out / build / "pattern_faults.svh", chosen, probe, arguments.port_force_probe)
+        files = (out / build / "files.f").read_text().splitlines()
+        if files.count(original) != 1:
+            gate_netlist.fail(f"the file list of the {build} build does not name {original} once")
+        files[files.index(original)] = str((out / "faulted.v").resolve())
+        (out / build / "files.f").write_text("\n".join(files) + "\n")
+    counts = {kind: sum(kind_of(fault) == kind for fault in chosen) for kind in KINDS}
+    print(f"{len(chosen)} of {len(faults)} faults, seed {arguments.seed}: "
+          + ", ".join(f"{counts[kind]} {kind}" for kind in KINDS)
+          + f"; {len(patterns.captures)} capture patterns after the chain test")
+    print(f"branch probe on fault {probe[0]}: {probe[1].strip()} {probe[2]}, net {probe[3].strip()} also "
+          f"loads {probe[4][0].strip()} {probe[4][1]}")
+    print(f"bench and netlist copy ready in {time.monotonic() - start:.1f} s")
 
-    # The forcing itself, on every logic cell type of the netlist
-    cells = sorted({cell for cell, _ in design.netlist.instances.values()
-                    if cell not in design.macro_types
-                    and any(kind == "INPUT" for kind in design.directions[cell].values())})
-    check = out / "site_check"
-    check.mkdir(exist_ok=True)
-    write_site_check(check / "site_check_tb.sv", sites, cells)
-    (check / "files.f").write_text("\n".join(str(Path(model).resolve()) for model in arguments.models)
-                                   + f"\n{(check / 'site_check_tb.sv').resolve()}\n")
-    passed, log = gate_netlist.run_simulation(arguments.simulate.split(), check / "files.f", "site_check_tb", 1,
-                                             check / "simulation.log", "SITE CHECK PASS")
-    for line in log.splitlines():
-        if line.startswith(("ERROR", "SITE CHECK")) or line.endswith("errors"):
-            print(f"  {line}")
-    if not passed:
-        gate_netlist.fail(f"forcing of fault sites, see {check / 'simulation.log'}")
-    for kind in ("serial", "parallel"):
-        write_fault_table(out / kind / "pattern_faults.svh", chosen, statements)
-    print(f"bench and {len(cells)} forced cell types ready in {time.monotonic() - start:.1f} s")
-
-    # Chain test through the chains, then captures loaded in parallel up
-    # to the first detecting pattern of the list, or all of them
+    # Every fault and the control run through the chain test from a
+    # random start; then the captures, up to the listed first detecting
+    # pattern of a capture fault, and all of them for an undetected fault
+    # and the control
     command = arguments.batch.split()
+    control = len(chosen)
     flush = (out / "flush.vec").resolve()
-    rows = [f"+serial={flush} +fault={index} +macro_check=report" for index in range(len(chosen))]
+    parallel = (out / "parallel.vec").resolve()
+    rows = [f"+serial={flush} +fault={index} +macro_check=report" for index in range(control + 1)]
     try:
         first, seconds = batch(command, out / "serial", rows, out / "chain_test", arguments.jobs, arguments.seed)
         print(f"chain test: {len(rows)} simulations in {seconds:.0f} s")
-        later = [index for index, fault in enumerate(chosen)
-                 if first[index][0] != "DT" and fault["pattern"] != 0]
-        parallel = (out / "parallel.vec").resolve()
-        rows = [f"+parallel={parallel} +fault={index} +macro_check=report "
-                f"+last_pattern={chosen[index]['pattern'] or 0}" for index in later]
+
+        later = [index for index, fault in enumerate(chosen) if kind_of(fault) == "capture"]
+        later += [index for index, fault in enumerate(chosen) if kind_of(fault) != "capture" and
+                  kind_of(fault) != "chain" and first[index][0] != "DT"]
+        # The control applies as many patterns as the longest fault run
+        last = {index: chosen[index]["pattern"] or len(patterns.captures) for index in later}
+        last[control] = max(last.values(), default=len(patterns.captures))
+        later = sorted(last, key=lambda index: -last[index])
+        rows = [f"+parallel={parallel} +fault={index} +macro_check=report +last_pattern={last[index]}"
+                for index in later]
         second, seconds = batch(command, out / "parallel", rows, out / "captures", arguments.jobs, arguments.seed)
-        applied = sum(chosen[index]["pattern"] or len(patterns.captures) for index in later)
+        captured = dict(zip(later, second))
+        probed = read_probe(out / "chain_test" / "result" / "rows" / str(probe[0]) / "stdout")
+        if probe[0] in later:
+            row = read_probe(out / "captures" / "result" / "rows" / str(later.index(probe[0])) / "stdout")
+            probed = tuple(total + value for total, value in zip(probed, row))
+        applied = sum(last.values())
         print(f"captures: {len(rows)} simulations, at most {applied} patterns in all, in {seconds:.0f} s")
     except CheckError as error:
         gate_netlist.fail(str(error))
 
-    # Verdicts
+    # Verdicts by kind
     results = []
     for index, fault in enumerate(chosen):
-        verdict, pattern = first[index]
-        if verdict != "DT" and index in later:
-            captured = second[later.index(index)]
-            if captured[0] == "DT" or verdict == "ND":
-                verdict, pattern = captured
-        listed = "DT" if fault["class"] == "DT" else "not DT"
-        simulated = "DT" if verdict == "DT" else "not DT"
-        results.append((fault, verdict, pattern, listed == simulated))
+        kind = kind_of(fault)
+        chain_verdict, capture_verdict = first[index], captured.get(index, ("-", None))
+        if kind == "chain":
+            verdict, pattern = chain_verdict
+            agree = verdict == "DT"
+        elif kind == "capture":
+            verdict, pattern = capture_verdict
+            agree = verdict == "DT"
+        else:
+            verdict, pattern = chain_verdict if chain_verdict[0] == "DT" else capture_verdict
+            if verdict == "ND" and chain_verdict[0] == "PD":
+                verdict, pattern = chain_verdict
+            agree = verdict != "DT"
+        results.append({"fault": fault, "kind": kind, "chain": chain_verdict, "verdict": verdict,
+                        "pattern": pattern, "agree": agree})
 
-    lines = [f"{'line':>7}  {'instance':<48} {'pin':<7} {'sa':>2}  {'list':<4} {'first':>5}  "
-             f"{'netlist':<7} {'first':>5}  agree"]
-    for fault, verdict, pattern, agree in results:
-        lines.append(f"{fault['line']:>7}  {fault['instance'][:48]:<48} {fault['pin']:<7} {fault['stuck']:>2}  "
-                     f"{fault['class']:<4} {fault['pattern'] if fault['pattern'] is not None else '-':>5}  "
-                     f"{verdict:<7} {pattern if pattern is not None else '-':>5}  {'yes' if agree else 'NO'}")
+    lines = [f"{'line':>7}  {'kind':<10} {'instance':<48} {'pin':<7} {'sa':>2}  {'list':<4} {'first':>5}  "
+             f"{'chain':<5} {'netlist':<7} {'first':>5}  agree"]
+    for result in results:
+        fault = result["fault"]
+        lines.append(f"{fault['line']:>7}  {result['kind']:<10} {fault['instance'][:48]:<48} {fault['pin']:<7} "
+                     f"{fault['stuck']:>2}  {fault['class']:<4} "
+                     f"{fault['pattern'] if fault['pattern'] is not None else '-':>5}  {result['chain'][0]:<5} "
+                     f"{result['verdict']:<7} {result['pattern'] if result['pattern'] is not None else '-':>5}  "
+                     f"{'yes' if result['agree'] else 'NO'}")
     (out / "verdicts.txt").write_text("\n".join(lines) + "\n")
 
-    listed_dt = [result for result in results if result[0]["class"] == "DT"]
-    others = [result for result in results if result[0]["class"] != "DT"]
-    marked = [result for result in results if result[0]["possible"]]
-    disagreements = [result for result in results if not result[3]]
-    same_first = sum(1 for fault, verdict, pattern, _ in listed_dt if verdict == "DT" and pattern == fault["pattern"])
-    print(f"{'':<34} {'faults':>6}  {'agree':>5}")
-    print(f"{'detected in the list':<34} {len(listed_dt):>6}  {sum(r[3] for r in listed_dt):>5}")
-    print(f"{'not detected in the list':<34} {len(others):>6}  {sum(r[3] for r in others):>5}")
-    print(f"{'marked possibly detected':<34} {len(marked):>6}  {sum(r[3] for r in marked):>5}")
-    print(f"first detecting pattern equal on {same_first} of {len(listed_dt)} detected faults")
-    print(f"netlist verdicts: {sum(r[1] == 'DT' for r in results)} DT, {sum(r[1] == 'PD' for r in results)} "
-          f"possibly detected through X only, {sum(r[1] == 'ND' for r in results)} not detected")
-    for fault, verdict, pattern, _ in disagreements[:20]:
-        print(f"ERROR line {fault['line']}: {fault['instance']} {fault['pin']} stuck-at {fault['stuck']} is "
-              f"{fault['class']} {fault['pattern'] if fault['pattern'] is not None else '-'} in the list, "
-              f"{verdict} {pattern if pattern is not None else '-'} in the netlist simulation")
+    print(f"{'kind':<12} {'faults':>6} {'agree':>6} {'DT':>5} {'PD':>5} {'ND':>5} {'marked PD':>9} {'same first':>10}")
+    for kind in KINDS:
+        group = [result for result in results if result["kind"] == kind]
+        if not group:
+            continue
+        same = sum(result["verdict"] == "DT" and result["pattern"] == result["fault"]["pattern"] for result in group)
+        print(f"{kind:<12} {len(group):>6} {sum(result['agree'] for result in group):>6} "
+              + " ".join(f"{sum(result['verdict'] == verdict for result in group):>5}" for verdict in ("DT", "PD", "ND"))
+              + f" {sum(result['fault']['possible'] for result in group):>9}"
+              + (f" {same:>10}" if kind != "undetected" else f" {'':>10}"))
+    early = [result for result in results if result["kind"] == "capture" and result["chain"][0] == "DT"]
+    if early:
+        print(f"NOTE {len(early)} capture faults also fail the chain test from the random start")
+
+    failures = []
+    for result in results:
+        if not result["agree"]:
+            fault = result["fault"]
+            failures.append(f"line {fault['line']}: {fault['instance']} {fault['pin']} stuck-at {fault['stuck']} is "
+                            f"{fault['class']} {fault['pattern'] if fault['pattern'] is not None else '-'} "
+                            f"({result['kind']}) in the list, {result['verdict']} "
+                            f"{result['pattern'] if result['pattern'] is not None else '-'} in the netlist simulation")
+    control_verdicts = (first[control][0], captured[control][0])
+    print(f"control run without a fault: chain test {control_verdicts[0]}, captures {control_verdicts[1]}")
+    if control_verdicts != ("ND", "ND"):
+        failures.append(f"the control run differs from the good machine ({control_verdicts[0]}, {control_verdicts[1]})")
+    cycles, errors, opposite = probed
+    print(f"branch probe: {cycles} strobes, {opposite} with the net at the opposite value, {errors} errors")
+    if cycles == 0 or errors or opposite == 0:
+        failures.append(f"branch probe of fault {probe[0]}: {errors} errors in {cycles} strobes, "
+                        f"{opposite} with the net at the opposite value")
+    for failure in failures[:20]:
+        print(f"ERROR {failure}")
     print(f"verdicts in {out / 'verdicts.txt'}, whole check {time.monotonic() - start:.0f} s")
-    if disagreements:
-        gate_netlist.fail(f"{len(disagreements)} of {len(results)} verdicts disagree")
+    disagree = sum(not result["agree"] for result in results)
+    if failures:
+        gate_netlist.fail(f"{disagree} of {len(results)} verdicts disagree, {len(failures) - disagree} other failures")
     print(f"PASS fault verdicts, {len(results)} of {len(results)} agree")
 
 

@@ -115,8 +115,8 @@ fault-check: $(PATTERN_STIL) $(FAULT_LIST)
 # Four chain and four capture faults pass on the fault list as it stands.
 # The same eight must fail on a copy of the list in which the first, a
 # chain test fault, is listed undetected, and with the branch probe's
-# fault also forced on its instance port, which the simulator applies to
-# the whole net, as a stem.
+# fault forced on its instance port on the original net, which the
+# simulator applies to the whole net, as a stem.
 fault-check-bad: $(PATTERN_STIL) $(FAULT_LIST)
 	$(FAULT_CHECK) --faults $(FAULT_LIST) --kinds chain,capture --per-kind 4 --out $(PATTERN_CHECKS)/fault_check_good8
 	line=$$(head -1 $(PATTERN_CHECKS)/fault_check_good8/sample.txt) && test -n "$$line" && \
