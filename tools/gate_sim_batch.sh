@@ -11,7 +11,10 @@
 # Flops and latches start from a known state drawn from the seed, as in
 # a powered chip, where a four-state start would leave a flop whose clock
 # a fault stops unknown for the whole run. Each simulation keeps one
-# worker thread, so that the jobs given are the threads used.
+# worker thread, so that the jobs given are the threads used. A row may
+# take six hours before it is stopped, since one that runs every pattern
+# of a fault check on a loaded machine outlasts the simulator's own
+# default.
 set -eu
 
 RAYON_NUM_THREADS=1
@@ -25,4 +28,4 @@ out=$5
 jobs=$6
 
 exec ${POPPY:-poppy} batch -f "$files" --top "$top" --seed "$seed" -initreg "random:$seed" -nospecify --timescale 1ns/1ps \
-    --plain --lanes "$rows" --out "$out" -j "$jobs"
+    --plain --lanes "$rows" --out "$out" -j "$jobs" --timeout 21600
