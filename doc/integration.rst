@@ -28,8 +28,9 @@ banks 8 and 9 (0.681 and 0.691 ns at the slow corner, 0.293 and 0.298 ns at
 the fast corner, against 0.7 and 0.3 ns). Section 12 lists
 the file that each figure was read from, so that the figures of a later run can
 replace them table by table. The figures of the earlier releases stand in their
-run records. A figure marked *pending* is one of run R5 that had not been
-measured when these notes were last brought up to date.
+run records. The test power was measured on R5's layout from the working
+tree with R5's pattern set (Sorata-FFT run record of release 3.1, section
+5).
 
 The outline of run R5 is given in the following table, beside run R3.
 
@@ -767,10 +768,10 @@ run R5 are given by rail in the following table.
 =======  =======  ============  ===========  ===========
 Corner   Phase    VDD_AON (mW)  VDD_SW (mW)  Total (mW)
 =======  =======  ============  ===========  ===========
-typ      shift    *pending*     *pending*    *pending*
-typ      capture  *pending*     *pending*    *pending*
-slow     shift    *pending*     *pending*    *pending*
-slow     capture  *pending*     *pending*    *pending*
+typ      shift    1.127         30.339       31.467
+typ      capture  0.897         29.273       30.169
+slow     shift    0.945         25.774       26.719
+slow     capture  0.718         24.074       24.792
 =======  =======  ============  ===========  ===========
 
 The limit is the peak window's sign-off power of run R5, 172.83 mW
