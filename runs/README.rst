@@ -56,4 +56,13 @@ C1     2026-12-26    sources      n/a         n/a         n/a          n/a      
 X3     2026-12-26    GDS          +0.554      0           +0.124       0           0      n/a          r30_release.rst
 R3     2026-12-26    release 3.0  +0.830      0           +0.118       0           0      0.985 mm2    r30_release.rst
 R4     2026-12-26    release 2.1  +0.452      0           +0.119       n/a         0      0.983 mm2    r30_release.rst
+A0     2026-12-26    tools        n/a         n/a         n/a          n/a         n/a    n/a          a0_tools.rst
+A1     2026-12-26    test         n/a         n/a         n/a          n/a         n/a    0.985 mm2    a1_baseline.rst
+A2     2026-12-26    trial        n/a         n/a         n/a          n/a         n/a    n/a          a2_trials.rst
+F1     2026-12-26    GDS          +0.576      0           +0.090       0           0      n/a          r31_release.rst
+F2     2026-12-26    GDS          +0.393      0           +0.062       0           0      n/a          r31_release.rst
+F3     2026-12-26    GDS          +0.611      0           +0.099       0           0      n/a          r31_release.rst
+D1     2026-12-26    sign-off     +0.611      0           +0.099       0           0      n/a          r31_release.rst
+F4     2026-12-26    GDS          n/a         n/a         n/a          0           0      n/a          r31_release.rst
+R5     2026-12-26    release 3.1  +0.613      0           +0.105       0           0      1.035 mm2    r31_release.rst
 =====  ============  ===========  ==========  ==========  ===========  ==========  =====  ===========  =========================

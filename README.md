@@ -9,46 +9,55 @@ single-port 1024x32 SRAMs. The datapath and all SRAMs are on the switched supply
 VDD_SW, and a strip along the south edge holds the AHB-Lite registers, the power
 sequencer and the output clamps on VDD_AON.
 
-The current release is 3.0, a new base with the function of release 2.1 and
-clock gating that recovers the power of a line that carries no traffic. Its
-figures below come from run R3, `make r30 SIGNOFF_ARGS=--record` on a clean
-clone of commit d655cad, which ended **SIGNOFF PASS** (30 passed) with the
-project's own checks passing, and whose release run (`make r30-release`)
-also ended SIGNOFF PASS (31 passed, the record check included).
+The current release is 3.1, a new base with the function of release 3.0
+whose test logic lets scan patterns reach the logic in front of the SRAMs
+and the power-off clamps, and whose hand-off gains the stuck-at patterns as
+a STIL view. Its layout and sign-off figures come from run R5, from a clean
+clone of commit f6b12ff: `make r31-build`, then the sign-off with
+`--record` and `make r31-own-checks` (the steps of `make r31`, run as
+separate calls so that the other releases' layouts could be built beside
+it), and `make r31-release`. Its test figures come from `make r31-test` in
+a clean clone of commit 8b7dbb4, which holds the final
+pattern view and bench and rebuilt the same final layout (DEF sha256
+0bd978f7...). runs/r31_release.rst is the record.
 
-![Release 3.0 (run R3): clock gates and their branches, the always-clocked branch in green, bank and table gates in yellow, other SW gates in cyan, AON gates in magenta, spare gates in red](runs/layout_r30.png)
+![Release 3.1 (run R5): clock gates and their branches, the always-clocked branch in green, bank and table gates in yellow, other SW gates in cyan, AON gates in magenta, spare gates in red](runs/layout_r31.png)
 
 ## Targets and measured results
 
-The table gives each target of the requirements against the figure measured
-on run R3 (runs/README.rst lists every run).
+The table gives each target of the requirements and of release 3.1 against
+the figure measured on run R5 (runs/README.rst lists every run).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| dsp_clk setup, slow corner | 105.984 MHz, 0.28 ns uncertainty, 5% OCV | +0.830 ns slack | sign-off slack |
-| hold, every corner | 0.05 ns uncertainty | +0.118 ns slack | sign-off slack |
+| dsp_clk setup, slow corner | 105.984 MHz, 0.28 ns uncertainty, 5% OCV | +0.613 ns slack | sign-off slack |
+| hold, every corner | 0.05 ns uncertainty | +0.105 ns slack | sign-off slack |
 | hclk | 50 MHz, asynchronous | met (inside the slack above) | sign-off slack |
-| scan shift and capture | 25 MHz, tester budgets | met, +2.07 ns in shift and capture at slow | sign-off slack |
+| scan shift and capture | 25 MHz, tester budgets | met, +1.37 ns in shift and capture at slow | sign-off slack |
 | port budgets | 3.8 ns streams, 10 ns AHB | held by the constraints, sdc check passes | sign-off sdc |
 | modes | func, swoff, shift, capture | all four timed at slow, typical and fast | sign-off corners |
-| port registers | within 300 ps of the mean | dsp_clk 0.205 ns, hclk 0.045 ns at worst | sign-off clocks |
+| port registers | within 300 ps of the mean | 0.218 ns at worst | sign-off clocks |
 | bank read to result write | at most 13 cycles | 13 cycles worst, every pass of both profiles | model's schedule check; RTL assertion in every bench run |
 | throughput | one real transform in at most 7,400 cycles | 7,260 cycles a slot | bench, workload |
-| static IR drop, each VDD | 2% at 1.25 times peak power (1.6% at peak) | 0.90% VDD_SW, 0.05% VDD_AON, 1.05% VSS at 173.9 mW | sign-off ir and power |
-| peak window power | at most 179.0 mW (release 3.0 target) | 173.9 mW (180.8 mW in release 2.1) | sign-off power, goals |
-| VDD_SW off, bus idle | at most 0.50 mW at typ | 0.337 mW (1.82 mW in 2.1) | shelf power |
-| VDD_SW off, STATUS read every 16 hclk | at most 0.55 mW at typ | 0.344 mW (1.83 mW) | shelf power |
-| VDD_SW off, dsp_clk stopped | reported | 0.244 mW (1.12 mW) | shelf power |
-| SW powered, transform disabled | at most 6.0 mW at typ | 4.069 mW (18.05 mW) | shelf power |
-| utilization | 52% | 52.3% | sign-off placement |
+| static IR drop, each VDD | 2% at 1.25 times peak power (1.6% at peak) | 0.90% VDD_SW, 0.05% VDD_AON, 1.06% VSS at 172.8 mW | sign-off ir and power |
+| peak window power | at most 179.0 mW (release 3.0 target, kept) | 172.8 mW (173.9 mW in 3.0) | sign-off power, goals |
+| VDD_SW off, bus idle | at most 0.50 mW at typ | 0.349 mW (0.337 mW in 3.0) | shelf power |
+| VDD_SW off, STATUS read every 16 hclk | at most 0.55 mW at typ | 0.355 mW (0.344 mW) | shelf power |
+| VDD_SW off, dsp_clk stopped | reported | 0.250 mW (0.244 mW) | shelf power |
+| SW powered, transform disabled | at most 6.0 mW at typ | 4.065 mW (4.069 mW) | shelf power |
+| utilization | 52% | 52.8% | sign-off placement |
 | outline | about 1.6:1, long edge south | 3,742.1 x 2,339.8 um core (1.60:1), die 8.89 mm2 | sign-off placement |
-| instances | about 32,000 | 55,246 after synthesis, 65,115 after layout | see below |
+| instances | about 32,000 (ceiling 64,000 after synthesis) | 57,328 after synthesis, 69,005 after layout | see below |
 | signal layers | Metal1 to Metal5 | routing check passes with Metal5 as top layer | sign-off routing |
-| DRC and LVS | clean, no waiver | both pass, the kit's extra rules too (`make r30-drc-extra`, 2,066 s) | sign-off drc, lvs |
-| power-off simulation | no output or AON register unknown, then bit-exact | passes on the final netlist | own checks |
+| DRC and LVS | clean, no waiver | both pass; the kit's extra rules were not run on 3.1 | sign-off drc, lvs |
+| power-off simulation | no output or AON register unknown, then bit-exact | passes on the final netlist, clamp test bits at test_mode 0 | own checks |
 | memory BIST on the final netlist | passes, and sees a fault | passes from three random starts and all ones; a stuck cell in each macro is reported | sign-off gatesim, bench |
-| scan chains | full scan, chains within one domain | 16 chains, 7,098 flops, shift passes through every gate | own checks |
-| SRAM clock advance | at least 0.7 ns slow, 0.3 ns fast | at least 0.779 ns slow, 0.340 ns fast | clock report |
+| scan chains | full scan, chains within one domain | 16 chains, 7,317 flops, shift passes through every gate | own checks |
+| SRAM clock advance | at least 0.7 ns slow, 0.3 ns fast | **missed** on banks 8 and 9: 0.681 ns slow, 0.293 ns fast; the other 13 macros meet it | clock report |
+| stuck-at test coverage, scan patterns alone | at least 98.0% of the final netlist | 98.23% (fault coverage 95.37%) | own fault simulation, `make r31-test` |
+| scan patterns | STIL view, chain test first, unknown bits masked | 1,256 patterns after the chain test, in `make handoff` | netlist pattern bench |
+| tester time | reported, at 25 MHz | 629,505 cycles, 25.18 ms | fault simulation's report |
+| scan test power | below the peak window's sign-off power | 31.5 mW in shift, 30.2 mW in capture at typ (highest cycle 41.3 mW), 8 patterns | test power, shelf-power method |
 
 The requirements estimate about 32,000 instances. The block has 55,246 after
 synthesis and 65,115 after layout in release 3.0, of which 1,545 are spare
@@ -59,26 +68,60 @@ four stream converters about 18,000. The count lies within the specification's
 ceiling of 64,000 cells for synthesis, which the size check holds. Function
 was neither padded nor cut to move the count.
 
-## Power of release 3.0
+## Power of releases 3.0 and 3.1
 
 The power of each state at the typical corner is given in the table, in mW,
-measured on the layouts of runs R2 (release 2.1) and R3 (release 3.0) by the
-shelf-power method (runs/r30_baseline.rst, runs/r30_release.rst). The peak
-window is sign-off's figure.
+measured on the layouts of runs R2 (release 2.1), R3 (release 3.0) and R5
+(release 3.1) by the shelf-power method (runs/r30_baseline.rst,
+runs/r30_release.rst, runs/r31_release.rst). The peak window is sign-off's
+figure. The observation flops of 3.1 sit behind gates that only test_mode
+opens, and the XOR cells of the observation trees, which read functional
+nets, are inside the 3.1 figures.
 
-| State | 2.1 (R2) | 3.0 (R3) | 3.0 target |
-|---|---|---|---|
-| VDD_SW off, bus idle, dsp_clk running | 1.825 | 0.337 | at most 0.50 |
-| VDD_SW off, STATUS read every 16 hclk cycles | 1.828 | 0.344 | at most 0.55 |
-| VDD_SW off, dsp_clk stopped | 1.116 | 0.244 | reported |
-| SW powered, transform disabled | 18.053 | 4.069 | at most 6.0 |
-| peak window | 180.82 | 173.89 | at most 179.0 |
+| State | 2.1 (R2) | 3.0 (R3) | 3.1 (R5) | Target |
+|---|---|---|---|---|
+| VDD_SW off, bus idle, dsp_clk running | 1.825 | 0.337 | 0.349 | at most 0.50 |
+| VDD_SW off, STATUS read every 16 hclk cycles | 1.828 | 0.344 | 0.355 | at most 0.55 |
+| VDD_SW off, dsp_clk stopped | 1.116 | 0.244 | 0.250 | reported |
+| SW powered, transform disabled | 18.053 | 4.069 | 4.065 | at most 6.0 |
+| peak window | 180.82 | 173.89 | 172.83 | at most 179.0 |
+
+## Test of release 3.1
+
+The stuck-at figures of the final netlist are given in the table, from the
+project's own pin-level, three-valued fault simulation (`dft/`, run R5) under
+the protocol of the Sorata-FFT Specification, section 13. The baseline on
+release 3.0's final netlist is run A1 (runs/a1_baseline.rst). Patterns pulse
+one clock each at 25 MHz, and the chain test comes first.
+
+| Figure | 3.0 (A1) | 3.1 (R5) |
+|---|---|---|
+| faults, uncollapsed (collapsed) | 453,620 (283,493) | 474,910 (294,536) |
+| detected (DT) | 425,512 | 452,908 |
+| ATPG-untestable (AU) | 13,761 | 7,492 |
+| undetected (UD), of which possibly detected | 577, 480 | 674, 488 |
+| tied (TI), unused (UU), blocked (BL) | 9,131, 4,623, 16 | 9,131, 4,691, 14 |
+| test coverage | 96.74% | 98.23% |
+| fault coverage | 93.80% | 95.37% |
+| patterns after the chain test | 1,212 | 1,256 |
+| tester time at 25 MHz | 23.52 ms | 25.18 ms |
+| masked unload bits | 517,376 | 533,088 |
+| shift and capture power, typ | 43.9 and 45.9 mW (8 patterns) | 31.5 and 30.2 mW (8 patterns) |
+
+The registry's pattern generator (quaigh 0.0.6) does not build on this
+machine, because its SAT solver binding clones the solver's source from a
+code host, and the BENCH converter (nl2bench 0.13.0) reads only a netlist cut
+to its combinational logic (run A0, runs/a0_tools.rst). The project's own
+program therefore generates the patterns as well, by random patterns and a
+deterministic search on the capture model. Transition-delay (at-speed)
+faults, test compression and IDDQ are not done in this release.
 
 ## Releases
 
 The releases are given in the table. Each was built from a clean clone of
 its source commit by the first make target, with `SIGNOFF_ARGS=--record`,
-and judged by the second. The repository carries no tags, so a release is
+and judged by the second. In R5's clean clone of f6b12ff the final DEF files
+of releases 1.0 to 3.0 were rebuilt byte-identical to those in the table. The repository carries no tags, so a release is
 named by that commit and by the sha256 of its final DEF, which identifies
 the layout. The digests are those of the final DEFs that were rebuilt in the
 clean clone of commit d655cad (runs R3 and R4), which the run records give
@@ -93,7 +136,19 @@ as byte-identical to those of the release runs. The release runs of 1.0 and
 | 2.0 | R1 | 5f0b502 | `make r20`, `make r20-release` | `57a908a8d38663d1b8c159a233a093615dee69db6e523b660a42082ee5012283` |
 | 2.1 | R2 | 146ac63 | `make r21`, `make r21-release` | `d01a2993ad2a17d6cb681f873e0acb77fdcafff1d5508d71036454ebc6e0afb5` |
 | 3.0 | R3 | d655cad | `make r30`, `make r30-release` | `981723773451336338f91e089356cfc7e0c82560295526261ce8db426e111fff` |
-| 3.1 | not yet run | | | |
+| 3.1 | R5 | f6b12ff (patterns and hand-off: 8b7dbb4) | `make r31`, `make r31-release`; `make r31-test`, `make handoff` | `0bd978f74d9c4801b1384850c4343660a34c795fea87b098218bc95aa5dbf27d` |
+
+Release 3.1 is release 3.0 with test logic for the scan patterns (the
+Sorata-FFT Specification, section 13): every macro's enables held at 0 under
+test_mode, every untied macro input pin observed through XOR trees into
+observation flops behind gates that only test_mode opens, clamp test bits,
+and the AON terms that test_mode masks observed. Its ID reads 0x5F0F3101 with
+the revision field still on tie pairs, and its function, ports, pins, pin
+order and outline are release 3.0's. Its sources are r31/rtl.patch and
+r31/bench.patch on the 3.0 patches (r31/README.rst, r31/bench.rst), its
+layout flow/r31/, its constraints constraints/r31/, and its fault simulation
+dft/. The review findings Q1 to Q8 of its plan and D1 to D9 of its test
+section are in doc/design_review.rst.
 
 Release 3.0 gates the dsp_clk tree at its root in the AON strip and balances
 a short always-clocked branch for the stream stop against it, gates the hclk
@@ -126,11 +181,14 @@ runs/eco_release.rst and runs/l5_release.rst hold their records.
 ## Hand-off views
 
 `make handoff` writes the views below into `build/handoff/` from the final
-layout of release 3.0, after `make r30`, and then checks them against it
-(`HANDOFF_RESULTS` set to `build/results/ihp-sg13g2/sorata_fft/r21`, `.../r20`,
-`.../eco` or `.../base` with `HANDOFF_SDC=constraints` gives those of the earlier
-releases). doc/integration.rst describes them. On the layout of run R3 the
-target passed, with 16 chains and 7,098 scan flops in the scan chain view.
+layout of release 3.1, after `make r31`, and then checks them against it
+(`HANDOFF_RESULTS` set to `build/results/ihp-sg13g2/sorata_fft/r30`, `.../r21`,
+`.../r20`, `.../eco` or `.../base`, with `HANDOFF_SDC` set to `constraints/r30` or
+`constraints`, gives those of the earlier releases). doc/integration.rst
+describes them. In the clean clone of 8b7dbb4 every view but the STIL
+view had been written when the release was recorded, while the target was
+still generating the patterns again; the STIL view of the same patterns was
+written there by `make r31-test`.
 
 | View | Files |
 |---|---|
@@ -143,60 +201,75 @@ target passed, with 16 chains and 7,098 scan flops in the scan chain view.
 | UPF | upf/sorata_fft.upf |
 | Pin order | sorata_fft_pins.csv, generated from the layout |
 | Scan chains | sorata_fft_scan_chains.txt: each chain's scan-in and scan-out port, clock, length and flop order, traced from the final netlist and checked against it |
-
-No test-pattern generator is installed, so no scan patterns and no fault
-coverage are delivered.
+| Scan patterns | sorata_fft_patterns.stil: STIL (IEEE 1450) of the stuck-at patterns generated from the final netlist, the chain test first, unknown bits masked |
 
 ## Closed and open
 
-Closed in release 3.0:
+Closed in release 3.1:
 
-- Shelf and idle power: 0.337 mW with VDD_SW off and 4.069 mW powered but
-  idle at typ, against 1.82 and 18.05 mW in release 2.1, and 173.9 mW in the
-  peak window against 180.8 mW.
-- The 2.0 layout's weaknesses: setup slack is back at +0.830 ns, since every
-  register beside an SRAM now takes the advance delay with its neighbours
-  (the cause of the fall to +0.452 ns, runs/r30_baseline.rst). On the layout
-  flow's last run before R3, with the same flow, slot_transmit reached the
-  banks through a buffer tree (worst stage a buf_1 on 129 fF), the hresetn
-  tree was 4 levels deep, the AON dsp_clk reset passed 2 to 3 buffers and
-  scan chain 14's longest hop was 288 um (576 um in 2.0); these were not
-  measured again on R3.
-- Every tie pair of the spare gates and every revision bit switches on Metal2
-  alone (77 of 77 on R3's layout), and the P3 change, a dsp_clk spare flop in
-  the root gate's enable, powers up in a netlist simulation.
-- The kit's extra DRC rules on the 2.1 layout pass (runs/r30_baseline.rst), and
-  the worst setup path of R1 is corrected in runs/r20_release.rst.
+- Scan patterns at 98.23% stuck-at test coverage of the final netlist (target
+  98.0%), 1,256 patterns and 25.18 ms at 25 MHz, delivered as a STIL view of
+  `make handoff`; the baseline on release 3.0 was 96.74% (run A1).
+- The test logic costs 2,082 instances after synthesis (55,246 to 57,328),
+  under the ceiling of 64,000, and the peak window power stays at 172.83 mW,
+  the shelf and idle figures within their targets.
+- The 3.0 layout's weaknesses, measured on R5's layout (runs/r31_release.rst,
+  section 6): slot_transmit's worst stage from 1.11 ns to 0.41 ns of slew, no
+  clock gate with a private repeater (16 in R3), scan_en 6 levels (9), the
+  free branch's routed balance within 0.07 ns of the mean.
+- The integration notes' layout figures come from the release handed off,
+  each with its run, and the repository's releases are named by commit and
+  DEF digest in the table above.
+- The two control mutants of 3.0 without a reason (98, every SW gate held
+  open, and 107, bank 3's read gate without its hold) change no output:
+  property checks of the gated registers and a side-by-side run over every
+  bench run show it (r31/bench.rst).
 
 Open, and weaknesses known:
 
-- The instance count misses the estimate of about 32,000, as stated above.
-- The closing runs R3 and R4 ran on a clean clone of commit d655cad. The
-  commits after it change the CI target, the shelf-power script's sum check,
-  documents and records, none of which `make r30` or `make r21` reads.
-- On the kit's SRAM models the twiddle and fault runs fail on the 3.0 checks
-  that read the write record of the project's SRAM model, which the kit's
-  model does not keep; the other eight runs pass on both netlists
-  (runs/r30_release.rst).
-- The bench runs take 59 s in sign-off's simulator, over the 40 s that its
-  help gives as a guide, because the gated clocks double the simulator's
-  scheduling work. No check was dropped to shorten them.
-- Two control mutants survive with no reason shown that no input changes an
-  output (the reset flush term and one bank's read-gate hold); r30/bench.rst
-  lists every survivor.
-- Synchronizers resolving late and the short pulse of a gate closed by a
-  fault are not simulated with cell delays, so review cases G3, G4 and G10 rest
-  on their arguments and on bad RTL patches that model them.
-- The scan_en tree is 10 to 11 levels deep, because placement buffers the
-  port net ahead of the tree. A trunk gave 6 levels but overflowed global
-  routing at the spine's west corridor beside bank 1, which stands at
-  capacity.
-- 20 clock gates have repeaters above them that serve only them, and these
-  toggle whenever the root gate is open.
-- The kit's density rules were not run, and the block has no metal fill.
-- pwr_good's asynchronous fault capture and dsp_rst_n in capture are listed in
-  the crossings as scheme other, which the sign-off command prints as not
-  verified.
+- The own checks of R5 fail on the clock report: the SRAM clock advance of
+  banks 8 and 9 is 0.681 and 0.691 ns at the slow corner and 0.293 and
+  0.298 ns at the fast corner, under the specification's 0.7 and 0.3 ns
+  (0.987 ns on the development run F2). Sign-off's hold checks pass; the cause
+  in the clock tree was not traced (runs/r31_release.rst, section 3).
+- Release 3.0 was not signed off again from R5's clone: its final DEF was
+  rebuilt there byte-identical to R3's, but the sign-off runs of 3.0 with
+  `--record` and `--release` did not fit in the time left.
+- The pattern runs and `make handoff` of 3.1 ran from a clean clone of
+  commit 8b7dbb4, not of f6b12ff, whose STIL writer did not yet take the
+  scan_out strobes of capture patterns; the commits between them change the
+  pattern view, the bench, the trials' edit script and records, none of which
+  the layout or sign-off reads, and the final DEF rebuilt identical.
+- 37 read data pins reach their capture register through 51 buffers that
+  placement's repair added, against the rule that nothing sits between a
+  macro's DOUT and its register; the registers can lie up to 640 um from their
+  pins inside each wrapper's fence. Their faults are untestable.
+- The coverage margin is 0.23 points. About 2,700 faults lie in logic that no
+  input sensitizes in the stream converters and the datapath, and 360 tree
+  nodes that join complementary BIST data pins stay at 1. No fault is
+  credited to the memory BIST.
+- The fault verdict check on release 3.0's netlist fails: 3 of the 100
+  sampled faults classed not detected (SCE stuck-at 0, class AU) are detected
+  by the serial chain test from every random start tried, because the chain
+  test is credited from its steady shift cycles alone; the fault list is
+  pessimistic there. The capture stage of that check was not recorded
+  (runs/a1_baseline.rst, section 8). The good-machine check passed on every
+  pattern of release 3.0 and of release 3.1.
+- The registry's pattern generator does not build here, so its figure is no
+  cross-check of the project's; the BENCH converter serves only a netlist cut
+  to its logic.
+- The west corridor beside bank 1 is the tightest global-routing area (111%
+  guide usage, no edge over capacity), and chain 14's longest hop grew to
+  611 um; neither cause was traced.
+- Setup slack is +0.613 ns against +0.830 ns in release 3.0.
+- The kit's extra DRC rules were not run on 3.1, and the kit's density rules
+  and metal fill are not done.
+- The bench runs take 55 to 56 s in sign-off's simulator, over the 40 s guide.
+- The instance count misses the estimate of about 32,000 (see above).
+- Transition-delay faults, compression and IDDQ are not done.
+- Flow scripts copied from frozen 3.0 scripts (free_branch.tcl, clock_entry.tcl,
+  eco.tcl) repeat their procedures, because the frozen files must stay
+  byte-identical.
 
 ## Repository
 
