@@ -16,6 +16,9 @@ SESSION = Path(__file__).resolve().parent / "clock_report.tcl"
 # Least advance of an SRAM clock pin over the registers beside it, in ns
 ADVANCE_NS = {"slow": 0.7, "fast": 0.3}
 
+# Largest share of nets that may lack parasitics in the timer
+UNANNOTATED_SHARE = 0.05
+
 
 def run_session(arguments, corner, mode, out):
     environment = dict(os.environ)
@@ -26,10 +29,12 @@ def run_session(arguments, corner, mode, out):
     environment["CLOCK_SPEF"] = getattr(arguments, f"{corner}_spef") or ""
     environment["CLOCK_RULES"] = arguments.rules or ""
     environment["CLOCK_RC"] = arguments.rc or ""
+    environment["CLOCK_SPEF_OUT"] = str(out / f"{corner}_{mode}.spef")
     log_path = out / f"{corner}_{mode}.log"
     with open(log_path, "w") as log:
         subprocess.run(arguments.sta.split() + [str(SESSION)], stdout=log, stderr=subprocess.STDOUT,
                        cwd=ROOT, env=environment)
+    Path(environment["CLOCK_SPEF_OUT"]).unlink(missing_ok=True)
     return log_path.read_text(errors="replace"), log_path
 
 
@@ -69,6 +74,15 @@ def main():
                 misses.append(f"{corner}/{mode}: session did not finish, see {log_path}")
                 continue
             estimated |= "PARASITICS estimated" in text
+            match = re.search(r"^ANNOTATION unannotated (\d+) nets (\d+)", text, re.MULTILINE)
+            if not match:
+                misses.append(f"{corner}/{mode}: no parasitic annotation figure, see {log_path}")
+                continue
+            # Nets without wires (ties, abutted pins) stay well under this share
+            unannotated, nets = int(match.group(1)), int(match.group(2))
+            if unannotated > UNANNOTATED_SHARE * nets:
+                misses.append(f"{corner}/{mode}: the timer sees no parasitics on {unannotated} of {nets} nets")
+                continue
             match = re.search(r"^UTILIZATION (\S+)", text, re.MULTILINE)
             utilization = float(match.group(1))
 

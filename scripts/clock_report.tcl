@@ -53,13 +53,23 @@ if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
     read_spef $::env(CLOCK_SPEF)
     puts "PARASITICS spef"
 } elseif {[info exists ::env(CLOCK_RULES)] && $::env(CLOCK_RULES) ne ""} {
+    # The extraction reaches the timer only through a SPEF file
     extract_parasitics -ext_model_file $::env(CLOCK_RULES)
+    write_spef $::env(CLOCK_SPEF_OUT)
+    read_spef $::env(CLOCK_SPEF_OUT)
     puts "PARASITICS extracted"
 } else {
     source $::env(CLOCK_RC)
     estimate_parasitics -placement
     puts "PARASITICS estimated"
 }
+
+# Nets whose driver the timer sees without wires
+with_output_to_variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    error "clock_report: no parasitic annotation figure"
+}
+puts "ANNOTATION unannotated $unannotated nets [llength [[ord::get_db_block] getNets]]"
 
 # ==================================================================
 # Utilization

@@ -3,17 +3,21 @@
 # ------------------------------------------------------------------
 
 # Release 2.0's post-route repair reads the routed layout, extracts it
-# and removes the fillers. The clock tree's slews and the free branch
-# are mended right there, ahead of its first repair, which release
-# 1.0's script calls as it must stay, so that command is wrapped once.
-# The repair then legalizes and routes the resized cells.
+# and removes the fillers. The SRAM clock advance, the clock tree's
+# slews and the free branch are mended right there, ahead of its first
+# repair, which release 1.0's script calls as it must stay, so that
+# command is wrapped once. The repair then legalizes and routes the
+# added and resized cells.
 source flow/r30/spares.tcl
 source flow/r31/free_branch.tcl
 source flow/r30/clock_slew.tcl
+source flow/r31/sram_advance.tcl
 set free_branch::scenes [dict create slow func_slow_before fast func_fast_before]
+set sram_advance::scenes $free_branch::scenes
 
 rename repair_design repair_design_after_clock
 proc repair_design {args} {
+    mend_sram_advance
     set resized [size_up_clock_drivers $::env(CLOCK_SLEW_LIMIT)]
     puts "Clock slew: [llength $resized] drivers sized up: [join $resized {, }]"
     balance_free_branch_routed
