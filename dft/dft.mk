@@ -10,6 +10,7 @@ DFT_NETLIST  ?= build/results/ihp-sg13g2/sorata_fft/r31/6_final.v
 DFT_THREADS  ?= 4
 DFT_SEED     ?= 1
 DFT_BACKTRACK_LIMIT ?= 100
+DFT_SHIFT_PATTERNS  ?= 32
 
 # DFT_IDEAL_SCAN=1 loads and unloads every flop directly, for trials of
 # test points on a synthesized netlist that has no scan chains yet
@@ -60,7 +61,7 @@ dft-patterns: $(DFT_OUT)/patterns.json
 $(DFT_OUT)/patterns.json: $(DFT_OUT)/model.txt $(FAULTSIM)
 	rm -f $@ $(DFT_OUT)/faults.txt $(DFT_OUT)/run.json
 	$(FAULTSIM) --model $(DFT_OUT)/model.txt --threads $(DFT_THREADS) --seed $(DFT_SEED) \
-	    --backtrack-limit $(DFT_BACKTRACK_LIMIT) --patterns $@.tmp --faults $(DFT_OUT)/faults.txt \
+	    --backtrack-limit $(DFT_BACKTRACK_LIMIT) --shift-patterns $(DFT_SHIFT_PATTERNS) --patterns $@.tmp --faults $(DFT_OUT)/faults.txt \
 	    --summary $(DFT_OUT)/run.json 2> $(DFT_OUT)/faultsim.log \
 	    || { cat $(DFT_OUT)/faultsim.log; exit 1; }
 	tail -1 $(DFT_OUT)/faultsim.log
@@ -86,6 +87,8 @@ DFT_SMALL_LIB = --liberty $(FAULTSIM_LIBERTY) --macro-liberty tests/dft/small_ma
 # The expected classes of the small netlist must match, and the same
 # list with one detected fault expected as untestable and one
 # untestable fault expected as detected must fail on exactly those two.
+# Without the shift grading, the scan_out clamp fault that only a serial
+# load detects must come out untestable and fail alone.
 # The ideal scan mode must give its own classes, and the chain mode's
 # list must fail against them on the faults that only the chain test
 # detects. The model build must stop on a function it cannot read, on a
@@ -111,6 +114,13 @@ dft-check: $(FAULTSIM) dft/netlist_model.py dft/report.py $(DFT_SMALL) $(DFT_EXP
 	grep -q '^FAIL x0 X stuck-at 0: expected AU, simulated DT$$' $(DFT_CHECK)/flipped.log
 	grep -q '^FAIL g5 X stuck-at 0: expected DT, simulated AU$$' $(DFT_CHECK)/flipped.log
 	grep -q '^25 passed, 2 failed$$' $(DFT_CHECK)/flipped.log
+
+	$(FAULTSIM) --model $(DFT_CHECK)/small.model --threads 2 --no-shift-grade --faults $(DFT_CHECK)/no_shift_faults.txt \
+	    2> $(DFT_CHECK)/no_shift_faultsim.log || { cat $(DFT_CHECK)/no_shift_faultsim.log; exit 1; }
+	! $(FAULTSIM_REPORT) compare --faults $(DFT_CHECK)/no_shift_faults.txt --expect $(DFT_EXPECTED) \
+	    > $(DFT_CHECK)/no_shift.log
+	grep -q '^FAIL out_gate A stuck-at 0: expected DT, simulated AU$$' $(DFT_CHECK)/no_shift.log
+	grep -q '^26 passed, 1 failed$$' $(DFT_CHECK)/no_shift.log
 
 	$(FAULTSIM_MODEL) --netlist $(DFT_SMALL) $(DFT_SMALL_LIB) --ideal-scan --out $(DFT_CHECK)/ideal.model \
 	    > $(DFT_CHECK)/ideal_model.log

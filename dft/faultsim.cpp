@@ -41,9 +41,9 @@ enum FaultClass : uint8_t { DT, AU, UD, TI, UU, BL };
 const char* const CLASS_NAME[] = {"DT", "AU", "UD", "TI", "UU", "BL"};
 
 enum Cause : uint8_t { CAUSE_NONE, CAUSE_MACRO_INPUT, CAUSE_MACRO_OUTPUT, CAUSE_TEST_MODE,
-                       CAUSE_SCAN_EN, CAUSE_RESET, CAUSE_CLOCK_GATE, CAUSE_ABORTED, CAUSE_OTHER };
+                       CAUSE_SCAN_EN, CAUSE_RESET, CAUSE_CLOCK_GATE, CAUSE_ABORTED, CAUSE_OTHER, CAUSE_SHIFT };
 const char* const CAUSE_NAME[] = {"-", "macro_input", "macro_output", "test_mode", "scan_en",
-                                  "reset", "clock_gate", "aborted", "other"};
+                                  "reset", "clock_gate", "aborted", "other", "shift"};
 
 const int32_t INF = 1 << 28;
 
@@ -1601,6 +1601,236 @@ struct Miter {
 };
 
 // ==================================================================
+// Serial shift grading
+// ==================================================================
+
+// One tester cycle of the serial test. A shift cycle pulses both clocks
+// with scan_en at 1; a capture or reset cycle applies one pattern as the
+// capture model does. Expected strobes are 0, 1 or 2 (not compared).
+struct ShiftCycle {
+    int pattern = -1;               // index into the pattern set, -1 in shift
+    int credit = 0;                 // pattern number credited at this strobe
+    std::vector<uint8_t> scan_in;   // by chain
+    std::vector<uint8_t> expect;    // by strobed output
+};
+
+struct ShiftResult {
+    int credit = -1;                // first pattern with a known difference
+    bool possibly = false;
+    bool changed = false;           // some flop took another next state in shift
+};
+
+struct ShiftGrader {
+    const Context* c;
+    const std::vector<Pattern>* patterns;
+    std::vector<ShiftCycle> cycles;
+    std::vector<int> scan_in_node, strobe_node;
+    std::vector<uint64_t> good_known, good_one;   // next states of the good machine, by cycle and flop
+    size_t flop_words = 0;
+
+    // The chain test, then each pattern's load overlapped with the
+    // previous unload and its capture, then the last pattern's unload
+    void build(int chain_test_cycles, int count) {
+        const Model& m = c->m;
+        size_t chains = m.chains.size();
+        std::vector<std::vector<uint8_t>> to_flop(chains), to_out(chains);
+        std::vector<uint8_t> total(chains);
+        std::vector<int> scan_out_strobe(chains, -1);
+        size_t longest = 0;
+        for (size_t k = 0; k < chains; ++k) {
+            const Chain& ch = m.chains[k];
+            int parity = 0;
+            for (int inverted : ch.inverted) { parity ^= inverted; to_flop[k].push_back((uint8_t)parity); }
+            total[k] = (uint8_t)(parity ^ ch.out_inverted);
+            for (uint8_t value : to_flop[k]) to_out[k].push_back(total[k] ^ value);
+            longest = std::max(longest, ch.flops.size());
+            int node = -1;
+            for (const Port& p : m.inputs) if (p.name == ch.scan_in) node = p.node;
+            if (node < 0) fail("shift grading: no input " + ch.scan_in);
+            scan_in_node.push_back(node);
+            for (size_t i = 0; i < c->strobed.size(); ++i)
+                if (m.outputs[c->strobed[i]].name == ch.scan_out) scan_out_strobe[k] = (int)i;
+            if (scan_out_strobe[k] < 0) fail("shift grading: no output " + ch.scan_out);
+        }
+        for (int index : c->strobed) strobe_node.push_back(m.outputs[index].node);
+        size_t strobes = c->strobed.size();
+
+        // Chain test, compared from the cycle its own stream reaches scan_out
+        static const uint8_t WORD_0011[4] = {0, 0, 1, 1};
+        for (int t = 0; t < chain_test_cycles; ++t) {
+            ShiftCycle cycle;
+            cycle.credit = 0;
+            cycle.scan_in.resize(chains);
+            cycle.expect.assign(strobes, 2);
+            for (size_t k = 0; k < chains; ++k) {
+                int length = (int)m.chains[k].flops.size();
+                cycle.scan_in[k] = WORD_0011[t % 4];
+                if (t >= length) cycle.expect[scan_out_strobe[k]] = WORD_0011[(t - length) % 4] ^ total[k];
+            }
+            cycles.push_back(std::move(cycle));
+        }
+
+        // Good unload and strobes of the graded patterns
+        std::vector<std::vector<uint8_t>> unload(count), outputs(count);
+        for (int start = 0; start < count; start += 64) {
+            Batch b;
+            for (int p = start; p < std::min(count, start + 64); ++p) b.patterns.push_back((*patterns)[p]);
+            b.count = (int)b.patterns.size();
+            simulate_good(*c, b);
+            auto value = [](const Word& w, uint64_t bit) -> uint8_t { return (w.one & bit) ? 1 : ((w.zero & bit) ? 0 : 2); };
+            for (int i = 0; i < b.count; ++i) {
+                uint64_t bit = 1ULL << i;
+                for (const Flop& f : m.flops) unload[start + i].push_back(value(b.good[f.next], bit));
+                for (int index : c->strobed)
+                    outputs[start + i].push_back((b.measured & bit) ? value(b.good[m.outputs[index].node], bit) : 2);
+            }
+        }
+
+        size_t total_patterns = patterns->size();
+        for (int k = 0; k <= count; ++k) {
+            // Load of pattern k + 1 (or zeros after the set), unload of pattern k
+            bool loads = (size_t)k < total_patterns;
+            for (size_t t = 0; t < longest; ++t) {
+                ShiftCycle cycle;
+                cycle.credit = k;
+                cycle.scan_in.assign(chains, 0);
+                cycle.expect.assign(strobes, 2);
+                for (size_t j = 0; j < chains; ++j) {
+                    const Chain& ch = m.chains[j];
+                    size_t length = ch.flops.size();
+                    size_t lead = longest - length;
+                    if (loads && t >= lead) {
+                        size_t position = length - 1 - (t - lead);
+                        cycle.scan_in[j] = (*patterns)[k].load[ch.flops[position]] ^ to_flop[j][position];
+                    }
+                    if (k > 0 && t < length) {
+                        size_t position = length - 1 - t;
+                        uint8_t v = unload[k - 1][ch.flops[position]];
+                        cycle.expect[scan_out_strobe[j]] = v == 2 ? 2 : (v ^ to_out[j][position]);
+                    }
+                }
+                cycles.push_back(std::move(cycle));
+            }
+            if (k == count) break;
+            ShiftCycle capture;
+            capture.pattern = k;
+            capture.credit = k + 1;
+            capture.scan_in.assign(chains, 0);
+            capture.expect = outputs[k];
+            cycles.push_back(std::move(capture));
+        }
+    }
+
+    // One cycle of a word of machines, with the forced bits of each
+    // faulty node (node, force 1, force 0) listed in node order
+    void cycle(const ShiftCycle& cy, std::vector<Word>& value, std::vector<Word>& state,
+               const std::vector<std::array<uint64_t, 3>>& inject) const {
+        const Model& m = c->m;
+        bool shift = cy.pattern < 0;
+        int event = shift ? -1 : (*patterns)[cy.pattern].event;
+        value[c->test_mode] = WORD_1;
+        value[c->scan_en] = shift ? WORD_1 : WORD_0;
+        value[c->dsp_clk] = (shift || event == EV_DSP) ? WORD_1 : WORD_0;
+        value[c->hclk] = (shift || event == EV_HCLK) ? WORD_1 : WORD_0;
+        value[c->dsp_rst] = event == EV_DSP_RESET ? WORD_0 : WORD_1;
+        value[c->hreset] = event == EV_HRESET ? WORD_0 : WORD_1;
+        for (size_t v = 0; v < c->free_inputs.size(); ++v) {
+            uint8_t level = shift ? 0 : (*patterns)[cy.pattern].free[v];
+            value[m.inputs[c->free_inputs[v]].node] = level ? WORD_1 : WORD_0;
+        }
+        for (size_t k = 0; k < scan_in_node.size(); ++k) value[scan_in_node[k]] = cy.scan_in[k] ? WORD_1 : WORD_0;
+        for (size_t f = 0; f < m.flops.size(); ++f) value[m.flops[f].state] = state[f];
+        size_t next_inject = 0;
+        for (int n = 0; n < c->node_count; ++n) {
+            uint8_t t = m.type[n];
+            if (t != PI) value[n] = eval_word(t, m.in_begin(n), m.in_count(n), value.data());
+            if (next_inject < inject.size() && inject[next_inject][0] == (uint64_t)n) {
+                const auto& force = inject[next_inject++];
+                value[n].one = (value[n].one & ~force[2]) | force[1];
+                value[n].zero = (value[n].zero & ~force[1]) | force[2];
+            }
+        }
+    }
+
+    // The good machine must strobe exactly the bits of the pattern set
+    void run_good() {
+        const Model& m = c->m;
+        std::vector<Word> value(c->node_count, WORD_X), state(m.flops.size(), WORD_X);
+        flop_words = (m.flops.size() + 63) / 64;
+        good_known.assign(cycles.size() * flop_words, 0);
+        good_one.assign(cycles.size() * flop_words, 0);
+        size_t wrong = 0;
+        std::string first;
+        for (size_t t = 0; t < cycles.size(); ++t) {
+            const ShiftCycle& cy = cycles[t];
+            cycle(cy, value, state, {});
+            for (size_t i = 0; i < strobe_node.size(); ++i) {
+                if (cy.expect[i] == 2) continue;
+                const Word& w = value[strobe_node[i]];
+                uint8_t got = (w.one & 1) ? 1 : ((w.zero & 1) ? 0 : 2);
+                if (got == cy.expect[i]) continue;
+                if (wrong++ == 0)
+                    first = "cycle " + std::to_string(t) + " " + m.outputs[c->strobed[i]].name + " = " +
+                            (got == 2 ? "X" : std::to_string(got)) + ", expected " + std::to_string(cy.expect[i]);
+            }
+            for (size_t f = 0; f < m.flops.size(); ++f) {
+                state[f] = value[m.flops[f].next];
+                uint64_t bit = 1ULL << (f % 64);
+                size_t at = t * flop_words + f / 64;
+                if (state[f].one & 1) { good_known[at] |= bit; good_one[at] |= bit; }
+                else if (state[f].zero & 1) good_known[at] |= bit;
+            }
+        }
+        if (wrong) fail("shift grading: the serial good machine differs from the pattern set at " +
+                        std::to_string(wrong) + " strobes, first at " + first);
+    }
+
+    // Up to 64 faults on one word
+    void run_faults(const std::vector<Fault>& faults, const std::vector<int>& list, std::vector<ShiftResult>& result,
+                    std::vector<Word>& value) const {
+        const Model& m = c->m;
+        std::map<int, std::pair<uint64_t, uint64_t>> forced;
+        for (size_t i = 0; i < list.size(); ++i) {
+            const Fault& f = faults[list[i]];
+            auto& entry = forced[f.node];
+            (f.effective ? entry.first : entry.second) |= 1ULL << i;
+        }
+        std::vector<std::array<uint64_t, 3>> inject;
+        for (auto& kv : forced) inject.push_back({(uint64_t)kv.first, kv.second.first, kv.second.second});
+        uint64_t used = list.size() == 64 ? ~0ULL : ((1ULL << list.size()) - 1);
+        uint64_t detected = 0, possible = 0, changed = 0;
+        std::vector<Word> state(m.flops.size(), WORD_X);
+        std::fill(value.begin(), value.end(), WORD_X);
+        for (size_t t = 0; t < cycles.size() && (detected & used) != used; ++t) {
+            const ShiftCycle& cy = cycles[t];
+            cycle(cy, value, state, inject);
+            for (size_t i = 0; i < strobe_node.size(); ++i) {
+                if (cy.expect[i] == 2) continue;
+                const Word& w = value[strobe_node[i]];
+                uint64_t differs = (cy.expect[i] ? w.zero : w.one) & used & ~detected;
+                possible |= ~(w.one | w.zero) & used;
+                for (uint64_t bits = differs; bits; bits &= bits - 1) result[__builtin_ctzll(bits)].credit = cy.credit;
+                detected |= differs;
+            }
+            for (size_t f = 0; f < m.flops.size(); ++f) {
+                state[f] = value[m.flops[f].next];
+                if (cy.pattern >= 0) continue;
+                size_t at = t * flop_words + f / 64;
+                uint64_t bit = 1ULL << (f % 64);
+                if (!(good_known[at] & bit)) continue;
+                if (good_one[at] & bit) changed |= ~state[f].one;
+                else changed |= ~state[f].zero;
+            }
+        }
+        for (size_t i = 0; i < list.size(); ++i) {
+            uint64_t bit = 1ULL << i;
+            result[i].possibly = (possible & bit) && !(detected & bit);
+            result[i].changed = (changed & bit) != 0;
+        }
+    }
+};
+
+// ==================================================================
 // Output
 // ==================================================================
 
@@ -1627,6 +1857,8 @@ struct Options {
     long sat_conflicts = 20000;
     bool deterministic = true;
     bool compaction = true;
+    bool shift_grade = true;
+    int shift_patterns = 32;
     uint64_t seed = 1;
     std::string explain;    // INSTANCE/PIN/VALUE
 };
@@ -1666,6 +1898,8 @@ int main(int argc, char** argv) {
         else if (a == "--max-deterministic") o.max_deterministic = std::stoi(next());
         else if (a == "--no-deterministic") o.deterministic = false;
         else if (a == "--no-compaction") o.compaction = false;
+        else if (a == "--no-shift-grade") o.shift_grade = false;
+        else if (a == "--shift-patterns") o.shift_patterns = std::stoi(next());
         else if (a == "--sat-conflicts") o.sat_conflicts = std::stol(next());
         else if (a == "--seed") o.seed = std::stoull(next());
         else if (a == "--explain") o.explain = next();
@@ -1673,7 +1907,7 @@ int main(int argc, char** argv) {
     }
     if (o.model.empty()) fail("usage: faultsim --model MODEL [--patterns P.json] [--faults F.txt] [--summary S.json] "
                               "[--threads N] [--seed N] [--max-random N] [--random-stop N] "
-                              "[--backtrack-limit N] [--sat-conflicts N] [--no-deterministic] [--no-compaction] [--explain INSTANCE/PIN/VALUE] [--status FILE]");
+                              "[--backtrack-limit N] [--sat-conflicts N] [--no-deterministic] [--no-compaction] [--shift-patterns N] [--no-shift-grade] [--explain INSTANCE/PIN/VALUE] [--status FILE]");
     if (o.threads < 1) o.threads = 1;
     auto t_start = std::chrono::steady_clock::now();
     Context c;
@@ -2300,6 +2534,77 @@ int main(int argc, char** argv) {
     timing["compaction"] = seconds_since(t_compact);
 
     // ---------------------------------------------------------------
+    // Shift grading
+    // ---------------------------------------------------------------
+    // The chain test from an all-X start and the first patterns, applied
+    // serially as on the tester, grade the open faults that can act in a
+    // shift cycle. The pattern set is final by now and stays as it is.
+    auto t_shift = std::chrono::steady_clock::now();
+    int shift_count = 0;
+    size_t shift_graded = 0, shift_detected = 0, shift_possible = 0, shift_to_ud = 0, shift_changed = 0;
+    if (o.shift_grade && !m.ideal && !m.chains.empty()) {
+        std::map<int, uint8_t> fixed{{c.test_mode, 1}, {c.scan_en, 1}, {c.dsp_rst, 1}, {c.hreset, 1},
+                                     {c.dsp_clk, 1}, {c.hclk, 1}};
+        for (int i : c.free_inputs) fixed[m.inputs[i].node] = 0;
+        std::vector<uint8_t> shift_value = constants(c, fixed);
+        std::vector<uint8_t> shift_obs = observable(c, shift_value);
+        std::vector<int> graded;
+        for (size_t i = 0; i < c.faults.size(); ++i) {
+            const Fault& f = c.faults[i];
+            if (!is_rep[i] || (f.klass != AU && f.klass != UD)) continue;
+            if (shift_obs[f.node] && shift_value[f.node] != f.effective) graded.push_back((int)i);
+        }
+        shift_count = std::max(0, std::min<int>(o.shift_patterns, (int)kept.size()));
+        ShiftGrader grader;
+        grader.c = &c;
+        grader.patterns = &kept;
+        grader.build(chain_test_cycles, shift_count);
+        grader.run_good();
+        std::vector<ShiftResult> results(graded.size());
+        std::atomic<size_t> next{0};
+        auto job = [&]() {
+            std::vector<Word> value(c.node_count);
+            while (true) {
+                size_t start = next.fetch_add(64);
+                if (start >= graded.size()) break;
+                size_t end = std::min(graded.size(), start + 64);
+                std::vector<int> list(graded.begin() + start, graded.begin() + end);
+                std::vector<ShiftResult> part(list.size());
+                grader.run_faults(c.faults, list, part, value);
+                std::copy(part.begin(), part.end(), results.begin() + start);
+            }
+        };
+        std::vector<std::thread> pool;
+        for (int t = 0; t < o.threads; ++t) pool.emplace_back(job);
+        for (auto& t : pool) t.join();
+        shift_graded = graded.size();
+        for (size_t i = 0; i < graded.size(); ++i) {
+            Fault& f = c.faults[graded[i]];
+            const ShiftResult& r = results[i];
+            if (r.changed) shift_changed++;
+            if (r.credit >= 0) {
+                f.klass = DT;
+                f.pattern = r.credit;
+                f.cause = CAUSE_SHIFT;
+                f.possibly = f.chain_possibly = f.aborted = false;
+                shift_detected++;
+                continue;
+            }
+            bool possibly_before = f.possibly || f.chain_possibly;
+            if (r.possibly) { f.chain_possibly = true; shift_possible++; }
+            if (f.klass == AU && (r.changed || r.possibly)) {
+                f.klass = UD;
+                if (!possibly_before) shift_to_ud++;
+            }
+        }
+        std::fprintf(stderr, "faultsim: shift grading of %zu faults over the chain test and %d patterns (%zu cycles): "
+                     "%zu detected, %zu possibly detected, %zu untestable turned undetected, %.0f s\n",
+                     shift_graded, shift_count, grader.cycles.size(), shift_detected, shift_possible, shift_to_ud,
+                     seconds_since(t_shift));
+    }
+    timing["shift_grade"] = seconds_since(t_shift);
+
+    // ---------------------------------------------------------------
     // Classes of every fault from its representative
     // ---------------------------------------------------------------
     // A fault that some pattern or the chain test possibly detects is not
@@ -2318,6 +2623,7 @@ int main(int argc, char** argv) {
         }
         f.klass = r.klass;
         f.pattern = r.pattern;
+        if (r.klass == DT) f.cause = r.cause;
         f.possibly = r.possibly || r.chain_possibly;
         f.aborted = r.aborted;
     }
@@ -2441,6 +2747,9 @@ int main(int argc, char** argv) {
             << ",\n \"patterns_before_compaction\": " << before_compaction << ",\n";
         out << " \"scan\": " << json_string(m.ideal ? "ideal" : "chains") << ",\n \"chain_test_cycles\": "
             << chain_test_cycles << ",\n \"chain_test_detected_collapsed\": " << chain_detected << ",\n";
+        out << " \"shift_grade\": {\"patterns\": " << shift_count << ", \"graded\": " << shift_graded
+            << ", \"detected\": " << shift_detected << ", \"possibly_detected\": " << shift_possible
+            << ", \"changed\": " << shift_changed << ", \"untestable_to_undetected\": " << shift_to_ud << "},\n";
         out << " \"podem\": {\"found\": " << podem_found << ", \"untestable\": " << podem_exhausted
             << ", \"aborted\": " << podem_aborted << ", \"not_confirmed\": " << podem_unconfirmed
             << ", \"backtrack_limit\": " << o.backtrack_limit << "},\n";

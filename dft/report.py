@@ -100,6 +100,10 @@ def summary(args):
     out("")
     collapsed = run["collapsed_classes"]
     rows = [[k, counts[k], f"{percent(counts[k], total):.2f}", collapsed.get(k, 0)] for k in CLASSES]
+    shift = sum(1 for f in faults if f["klass"] == "DT" and f["cause"] == "shift")
+    grading = run.get("shift_grade")
+    if grading is not None:
+        rows.insert(1, ["DT by shift", shift, f"{percent(shift, total):.2f}", grading["detected"]])
     rows.append(["all", total, "100.00", run["collapsed"]])
     for row in table(["class", "faults", "share %", "collapsed"], rows):
         out(row)
@@ -108,6 +112,13 @@ def summary(args):
     out(f"fault coverage  {percent(counts['DT'], total):6.2f} %   DT / all")
     out(f"possibly detected through an unknown value: {possibly} faults, counted as UD")
     out(f"detected by the chain test alone: {chain_test} faults")
+    if grading is not None:
+        out(f"The row DT by shift is part of DT. The serial grading of the chain test from an all-X start and "
+            f"of the loads and unloads of the first {grading['patterns']} patterns detected these faults, of "
+            f"{grading['graded']} collapsed faults graded, and turned {grading['untestable_to_undetected']} "
+            f"untestable faults that change a shift cycle into undetected ones.")
+    else:
+        out("No serial shift grading was run.")
     out(f"faults classed blocked by ties that the patterns detect: {run['blocked_but_detected']}")
     out("")
 
@@ -204,7 +215,7 @@ def summary(args):
     seconds = run["seconds"]
     rows = [["model build", f"{model['seconds']:.1f}"]]
     for key in ("model_read", "static_analysis", "chain_test", "reset_patterns", "random", "deterministic",
-                "compaction", "causes", "total"):
+                "compaction", "shift_grade", "causes", "total"):
         rows.append([key.replace("_", " "), f"{seconds.get(key, 0):.1f}"])
     for row in table(["phase", "seconds"], rows):
         out(row)
@@ -248,11 +259,15 @@ def compare(args):
             elif found["klass"] != klass:
                 print(f"FAIL {instance} {pin} stuck-at {stuck}: expected {klass}, simulated {found['klass']}")
                 failures += 1
+            elif pattern == "shift" and (found["cause"] != "shift" or not found["pattern"]):
+                print(f"FAIL {instance} {pin} stuck-at {stuck}: expected first detection in the serial load "
+                      f"or unload of a pattern, simulated pattern {found['pattern']}, cause {found['cause']}")
+                failures += 1
             elif pattern == "capture" and not found["pattern"]:
                 print(f"FAIL {instance} {pin} stuck-at {stuck}: expected first detection by a capture pattern, "
                       f"simulated {found['pattern']}")
                 failures += 1
-            elif pattern not in (None, "capture") and found["pattern"] != int(pattern):
+            elif pattern not in (None, "capture", "shift") and found["pattern"] != int(pattern):
                 print(f"FAIL {instance} {pin} stuck-at {stuck}: expected first detection by pattern {pattern}, "
                       f"simulated {found['pattern']}")
                 failures += 1

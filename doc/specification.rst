@@ -1910,9 +1910,15 @@ and it counts against the coverage. The figures are computed as follows.
 * A fault counts as detected by the chain test when, in a shift cycle from
   the chain test's values, it changes the next state of some flop or a
   scan_out value. The rest of that flop's chain shifts the wrong bit out to
-  scan_out. The sample check below grades such faults by a serial chain test
-  from a random start, because a fault that feeds back through its own
-  chain can, in principle, hide.
+  scan_out. The other faults that can act in a shift cycle are then graded
+  by a serial three-valued simulation of the chain test from an all-X start
+  and of the loads, captures and unloads of the first patterns, compared at
+  every known strobe. Such a fault is detected in the chain test, or in the
+  pattern whose capture or unload first shows a known difference, and one
+  that changes a shift cycle without being detected is UD, not AU. The
+  sample check below grades the faults credited to the chain test by a
+  serial chain test from a random start, because a fault that feeds back
+  through its own chain can, in principle, hide.
 
 The figures come from the project's own pin-level, three-valued fault
 simulation of the final netlist with the capture rules above. It also
@@ -1920,9 +1926,11 @@ generates the patterns, by random patterns and a deterministic search on the
 capture model, because the registry's pattern generator cannot be built on
 this machine (Tools, section 4). Before a figure is taken, the netlist
 testbench must give the same values as the fault simulation's good machine
-on every pattern, and the same verdict on a random sample of at least 200
+on every pattern, and the same verdict on a random sample of at least 300
 faults forced in the netlist, at least 100 of them credited to the chain
-test, 100 to a capture and 100 not detected. A fault on an input pin is
+test, 100 to a capture and 100 not detected. A fault credited to the serial
+load or unload of pattern k is checked by the chain test and patterns 1 to
+k applied through the chains. A fault on an input pin is
 injected in a copy of the netlist on that pin's connection alone, so that it
 stays a branch fault.
 

@@ -43,8 +43,10 @@ def read_faults(path):
             raise CheckError(f"{path}:{number}: {line}")
         if (kind == "DT") != (pattern != "-"):
             raise CheckError(f"{path}:{number}: class {kind} with first pattern {pattern}")
+        if cause == "shift" and kind != "DT":
+            raise CheckError(f"{path}:{number}: class {kind} credited to the shift")
         faults.append({"line": number, "instance": instance, "pin": pin, "stuck": int(stuck), "class": kind,
-                       "pattern": int(pattern) if pattern != "-" else None, "unit": unit,
+                       "pattern": int(pattern) if pattern != "-" else None, "unit": unit, "cause": cause,
                        "possible": possible == "1"})
     return faults
 
@@ -53,6 +55,12 @@ def kind_of(fault):
     if fault["class"] == "DT":
         return "chain" if fault["pattern"] == 0 else "capture"
     return "undetected" if fault["class"] in ("AU", "UD") else None
+
+
+def shifted(fault):
+    """A capture fault that the fault simulation credits to the serial
+    load or unload of its pattern, which a parallel load cannot show."""
+    return kind_of(fault) == "capture" and fault["cause"] == "shift"
 
 
 def draw(faults, kinds, size, seed):
@@ -304,25 +312,35 @@ def main():
     counts = {kind: sum(kind_of(fault) == kind for fault in chosen) for kind in KINDS}
     print(f"{len(chosen)} of {len(faults)} faults, seed {arguments.seed}: "
           + ", ".join(f"{counts[kind]} {kind}" for kind in KINDS)
+          + f" ({sum(map(shifted, chosen))} of them credited to a serial load or unload)"
           + f"; {len(patterns.captures)} capture patterns after the chain test")
     print(f"branch probe on fault {probe[0]}: {probe[1].strip()} {probe[2]}, net {probe[3].strip()} also "
           f"loads {probe[4][0].strip()} {probe[4][1]}")
     print(f"bench and netlist copy ready in {time.monotonic() - start:.1f} s")
 
     # Every fault and the control run through the chain test from a
-    # random start; then the captures, up to the listed first detecting
-    # pattern of a capture fault, and all of them for an undetected fault
-    # and the control
+    # random start. A capture fault credited to the shift then runs the
+    # chain test and the patterns up to its listed one through the chains,
+    # and the other capture faults load in parallel up to theirs. An
+    # undetected fault and the control load every pattern in parallel,
+    # and also run through the chains up to the last pattern that the
+    # list credits to a shift, since a parallel load hides a shift fault.
     command = arguments.batch.split()
     control = len(chosen)
     flush = (out / "flush.vec").resolve()
     parallel = (out / "parallel.vec").resolve()
+    graded_shift = max((fault["pattern"] for fault in faults if shifted(fault)), default=0)
+    through_chains = {index: fault["pattern"] for index, fault in enumerate(chosen) if shifted(fault)}
+    loads = (out / "shift_loads.vec").resolve()
+    if graded_shift:
+        loads.write_text("\n".join(patterns.serial_lines(list(range(1, graded_shift + 1)))) + "\n")
     rows = [f"+serial={flush} +fault={index} +macro_check=report" for index in range(control + 1)]
     try:
         first, seconds = batch(command, out / "serial", rows, out / "chain_test", arguments.jobs, arguments.seed)
         print(f"chain test: {len(rows)} simulations in {seconds:.0f} s")
 
-        later = [index for index, fault in enumerate(chosen) if kind_of(fault) == "capture"]
+        later = [index for index, fault in enumerate(chosen) if kind_of(fault) == "capture"
+                 and index not in through_chains]
         later += [index for index, fault in enumerate(chosen) if kind_of(fault) != "capture" and
                   kind_of(fault) != "chain" and first[index][0] != "DT"]
         # The control applies as many patterns as the longest fault run
@@ -333,12 +351,28 @@ def main():
                 for index in later]
         second, seconds = batch(command, out / "parallel", rows, out / "captures", arguments.jobs, arguments.seed)
         captured = dict(zip(later, second))
-        probed = read_probe(out / "chain_test" / "result" / "rows" / str(probe[0]) / "stdout")
-        if probe[0] in later:
-            row = read_probe(out / "captures" / "result" / "rows" / str(later.index(probe[0])) / "stdout")
-            probed = tuple(total + value for total, value in zip(probed, row))
         applied = sum(last.values())
         print(f"captures: {len(rows)} simulations, at most {applied} patterns in all, in {seconds:.0f} s")
+
+        serial = []
+        shift_verdicts = {}
+        if graded_shift:
+            upto = dict(through_chains)
+            upto.update({index: graded_shift for index in later
+                         if index != control and kind_of(chosen[index]) != "capture"})
+            upto[control] = graded_shift
+            serial = sorted(upto, key=lambda index: -upto[index])
+            rows = [f"+serial={loads} +fault={index} +macro_check=report +last_pattern={upto[index]}"
+                    for index in serial]
+            third, seconds = batch(command, out / "serial", rows, out / "shift_loads", arguments.jobs, arguments.seed)
+            shift_verdicts = dict(zip(serial, third))
+            captured.update({index: shift_verdicts[index] for index in through_chains})
+            print(f"serial loads: {len(rows)} simulations, at most pattern {graded_shift}, in {seconds:.0f} s")
+        probed = read_probe(out / "chain_test" / "result" / "rows" / str(probe[0]) / "stdout")
+        for stage, order in (("captures", later), ("shift_loads", serial)):
+            if probe[0] in order:
+                row = read_probe(out / stage / "result" / "rows" / str(order.index(probe[0])) / "stdout")
+                probed = tuple(total + value for total, value in zip(probed, row))
     except CheckError as error:
         gate_netlist.fail(str(error))
 
@@ -354,9 +388,9 @@ def main():
             verdict, pattern = capture_verdict
             agree = verdict == "DT"
         else:
-            verdict, pattern = chain_verdict if chain_verdict[0] == "DT" else capture_verdict
-            if verdict == "ND" and chain_verdict[0] == "PD":
-                verdict, pattern = chain_verdict
+            runs = [chain_verdict, shift_verdicts.get(index, ("ND", None)), capture_verdict]
+            found = [run for run in runs if run[0] == "DT"] or [run for run in runs if run[0] == "PD"]
+            verdict, pattern = found[0] if found else capture_verdict
             agree = verdict != "DT"
         results.append({"fault": fault, "kind": kind, "chain": chain_verdict, "verdict": verdict,
                         "pattern": pattern, "agree": agree})
@@ -395,9 +429,12 @@ def main():
                             f"({result['kind']}) in the list, {result['verdict']} "
                             f"{result['pattern'] if result['pattern'] is not None else '-'} in the netlist simulation")
     control_verdicts = (first[control][0], captured[control][0])
-    print(f"control run without a fault: chain test {control_verdicts[0]}, captures {control_verdicts[1]}")
-    if control_verdicts != ("ND", "ND"):
-        failures.append(f"the control run differs from the good machine ({control_verdicts[0]}, {control_verdicts[1]})")
+    if graded_shift:
+        control_verdicts += (shift_verdicts[control][0],)
+    print(f"control run without a fault: chain test {control_verdicts[0]}, captures {control_verdicts[1]}"
+          + (f", serial loads to pattern {graded_shift} {control_verdicts[2]}" if graded_shift else ""))
+    if set(control_verdicts) != {"ND"}:
+        failures.append(f"the control run differs from the good machine ({', '.join(control_verdicts)})")
     cycles, errors, opposite = probed
     print(f"branch probe: {cycles} strobes, {opposite} with the net at the opposite value, {errors} errors")
     if cycles == 0 or errors or opposite == 0:

@@ -29,7 +29,8 @@ PATTERN_BENCH = python3 scripts/pattern_bench.py $(PATTERN_NETLIST) $(GATE_LEFS)
 FAULT_CHECK   = python3 scripts/fault_check.py $(PATTERN_NETLIST) --stil $(PATTERN_STIL) $(GATE_LEFS) \
                 $(PATTERN_MODELS) --batch $(GATE_SIM_BATCH) --seed $(FAULT_SEED) --jobs $(FAULT_JOBS)
 
-.PHONY: stil pattern-bench pattern-bench-bad pattern-bench-small-bad fault-check fault-check-bad
+.PHONY: stil pattern-bench pattern-bench-bad pattern-bench-small-bad fault-check fault-check-bad \
+        fault-check-shift-bad
 
 # ==================================================================
 # STIL view
@@ -128,3 +129,26 @@ fault-check-bad: $(PATTERN_STIL) $(FAULT_LIST)
 	grep '^ERROR branch probe ' $(PATTERN_CHECKS)/fault_check_bad8.log && \
 	grep -q '^FAIL 1 of 8 verdicts disagree, 1 other failures' $(PATTERN_CHECKS)/fault_check_bad8.log
 	@echo "PASS fault check test, the check fails on one turned-over verdict and on a stem injection"
+
+# The first fault that the list credits to the serial load or unload of a
+# pattern after the chain test, with one capture fault of the first
+# patterns, passes through the chains. The same two must fail on a copy of
+# the list in which the first is listed undetected, which then runs the
+# chain test and the shift-graded patterns through the chains as well.
+FAULT_SHIFT_CHECK = $(PATTERN_CHECKS)/fault_check_shift
+
+fault-check-shift-bad: $(PATTERN_STIL) $(FAULT_LIST)
+	rm -rf $(FAULT_SHIFT_CHECK)
+	mkdir -p $(FAULT_SHIFT_CHECK)
+	awk '$$4 == "DT" && $$5 > 0 && $$7 == "shift" { print NR; exit }' $(FAULT_LIST) > $(FAULT_SHIFT_CHECK)/sample.txt
+	awk '$$4 == "DT" && $$5 > 0 && $$5 <= 4 && $$7 == "-" { print NR; exit }' $(FAULT_LIST) >> $(FAULT_SHIFT_CHECK)/sample.txt
+	test $$(wc -l < $(FAULT_SHIFT_CHECK)/sample.txt) -eq 2
+	$(FAULT_CHECK) --faults $(FAULT_LIST) --sample $(FAULT_SHIFT_CHECK)/sample.txt --out $(FAULT_SHIFT_CHECK)/good
+	line=$$(head -1 $(FAULT_SHIFT_CHECK)/sample.txt) && \
+	awk -v line=$$line 'NR == line && $$7 == "shift" { $$4 = "UD"; $$5 = "-"; $$7 = "other"; done++ } { print } \
+	                    END { exit done != 1 }' $(FAULT_LIST) > $(FAULT_SHIFT_CHECK)/fault_list_bad.txt && \
+	! $(FAULT_CHECK) --faults $(FAULT_SHIFT_CHECK)/fault_list_bad.txt --sample $(FAULT_SHIFT_CHECK)/sample.txt \
+	    --out $(FAULT_SHIFT_CHECK)/bad > $(FAULT_SHIFT_CHECK)/bad.log && \
+	grep "^ERROR line $$line: " $(FAULT_SHIFT_CHECK)/bad.log && \
+	grep -q '^FAIL 1 of 2 verdicts disagree, 0 other failures' $(FAULT_SHIFT_CHECK)/bad.log
+	@echo "PASS fault check shift test, the check fails on a shift-credited fault listed undetected"

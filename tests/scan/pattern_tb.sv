@@ -234,12 +234,18 @@ module pattern_tb;
       $fatal(1, "%s: %s has a bad cycle line", name, where);
   endtask
 
-  // Flush and serial loads, one tester cycle a line. A fault run counts
-  // a difference found here as one of pattern 0, the chain test.
+  // Flush and serial loads, one tester cycle a line. A fault run counts a
+  // difference in the flush as one of pattern 0, the chain test, and one
+  // in a capture or in the shift that unloads it as one of that pattern.
+  // With +last_pattern the run ends before the capture after that pattern,
+  // once its unload has been strobed.
   task automatic run_serial(input string name);
     int    file;
     string line;
     string kind;
+    string step;
+    string other;
+    int    number;
     open_vectors(name, file);
     current_pattern = 0;
     while ($fgets(line, file)) begin
@@ -247,6 +253,13 @@ module pattern_tb;
         continue;
       if (kind == "B") begin
         where = line.substr(2, line.len() - 2);
+        step  = "";
+        if ($sscanf(where, "load %d unload %s", number, other) == 2)
+          current_pattern = other == "none" ? 0 : other.atoi();
+        else if ($sscanf(where, "%s %d", step, number) == 2 && (step == "capture" || step == "unload"))
+          current_pattern = number;
+        if (step == "capture" && last_pattern > 0 && number > last_pattern)
+          break;
         continue;
       end
       if ($sscanf(line, "V %b %b %b %b", drive, pulse, output_care, output_expect) != 4)
