@@ -817,13 +817,14 @@ Q8 are given in the following table with the run or test that covers each.
        close the clamps.
      - Clamp coverage 79.0% in run A1 and 99.8% on the 3.1 final netlist
        (run A2); the power-off simulation of the 3.1 netlist at test_mode 0
-       (own checks of run R5)
+       (own checks of runs R5 and R9)
    * - Q5
      - About 1,200 observation flops clocked in function would take most of
        the peak and idle margins.
      - minor
      - Observation flops sit behind gates that only test_mode opens.
-     - Sign-off power_mw goal and the shelf and idle figures of run R5
+     - Sign-off power_mw goal of runs R5 and R9, and the shelf and idle
+       figures of runs R5 and R9
    * - Q6
      - Layout adds hold buffers in front of the macros, which trials on
        synthesized netlists do not see.
@@ -839,7 +840,7 @@ Q8 are given in the following table with the run or test that covers each.
      - MEN and BIST_MEN held at 0 at the pins while scan_en is 1 (in 3.1 for
        all of test_mode, finding D3).
      - The pattern bench's assertions on the macro enables, on the 3.1 final
-       netlist (run R5)
+       netlist (runs R5 and R9)
    * - Q8
      - The generator simulates the whole network for every fault, which may
        take hours in make.
@@ -910,7 +911,7 @@ the bench's load and injection methods).
        lengths of the specification.
      - minor
      - The reset is held low for two cycles (80 ns).
-     - STIL view of run R5
+     - STIL view of runs R5 and R9
    * - D6
      - The unused class of the program holds input pins that the
        specification's wording would count against coverage.
@@ -929,7 +930,7 @@ the bench's load and injection methods).
        document counted.
      - minor
      - Stated in the specification; their power is in sign-off's figure.
-     - Sign-off power_mw of run R5
+     - Sign-off power_mw of runs R5 and R9
    * - D9
      - 200 faults drawn at random hold only about 10 non-detected faults, too
        few to see a verdict error near the target.

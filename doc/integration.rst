@@ -22,10 +22,13 @@ pin order and outline of release 3.0, so it drops in for every earlier release
 (section 10), and it adds the test logic and the stuck-at scan patterns that
 complete the block's test (section 7). Figures measured on a layout are those
 of run R5, release 3.1, named as in the table of runs, and are compared with
-run R3 of release 3.0 where that helps. R5 passed sign-off, and of the
-project's own checks its clock report fails on the SRAM clock advance of
-banks 8 and 9 (0.681 and 0.691 ns at the slow corner, 0.293 and 0.298 ns at
-the fast corner, against 0.7 and 0.3 ns). Section 12 lists
+run R3 of release 3.0 where that helps. Run R9 rebuilt R5's layout
+byte-identical from a later commit and signed it off again, and every own
+check passed there, the clock report with the least SRAM clock advance on
+bank 8 (0.941 ns at the slow corner, 0.400 ns at the fast corner, against
+0.7 and 0.3 ns). The clock report of R5 had timed the tree without the
+extracted wires and gave 0.681 and 0.293 ns there. The coverage figures are
+those of run R9, on the same final netlist. Section 12 lists
 the file that each figure was read from, so that the figures of a later run can
 replace them table by table. The figures of the earlier releases stand in their
 run records. The test power was measured on R5's layout from the working
@@ -62,7 +65,7 @@ output setup slack, func, slow                  +1.58 ns            +3.07 ns
 power, peak window                              173.89 mW           172.83 mW
 IR drop VDD_SW, VDD_AON, VSS                    0.90, 0.05,         0.90, 0.05,
                                                 1.05%               1.06%
-stuck-at test coverage                          96.74% (run A1)     98.23%
+stuck-at test coverage                          96.85% (run A3)     98.33% (run R9)
 scan patterns, tester time at 25 MHz            none delivered      1,256, 25.18 ms
 ==============================================  ==================  ==================
 
@@ -720,17 +723,19 @@ Patterns and tester time
 ------------------------
 
 The patterns come from the project's own fault simulation of the final
-netlist (Sorata-FFT Specification, section 13.3). The figures of run R5 are
-given in the following table, beside those of release 3.0's final netlist
-before its test logic (run A1).
+netlist (Sorata-FFT Specification, section 13.3). The figures of run R9 on
+R5's final netlist are given in the following table, beside those of
+release 3.0's final netlist before its test logic (run A3, the pattern set
+of run A1 graded by the same program).
 
 ==========================================  ==================  ==================
-Figure                                      Run A1 (3.0)        Run R5 (3.1)
+Figure                                      Run A3 (3.0)        Run R9 (3.1)
 ==========================================  ==================  ==================
 stuck-at faults                             453,620             474,910
-detected                                    425,512             452,908
-test coverage (at least 98.0% for 3.1)      96.74%              98.23%
-fault coverage                              93.80%              95.37%
+detected                                    425,992             453,373
+of these by the shift of a load             480                 465
+test coverage (at least 98.0% for 3.1)      96.85%              98.33%
+fault coverage                              93.91%              95.47%
 patterns after the chain test               1,212               1,256
 of these on dsp_clk, hclk                   1,094, 116          1,128, 126
 of these on dsp_rst_n, hresetn              1, 1                1, 1
@@ -1160,7 +1165,8 @@ sorata_fft_r31, checks_r31 and dft/r31 with its own.
      - dft/r31/report.txt, sections 1 and 2
    * - baseline of release 3.0
      - 7.5
-     - record Run A1, stuck-at baseline of release 3.0, sections 2 and 3
+     - record Run A3, shift grading and fault verdicts of release 3.0,
+       section 3
    * - test power
      - 7.6
      - test_power_summary.csv in the output folder of ``make test-power`` on

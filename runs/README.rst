@@ -27,7 +27,14 @@ on R2's layout before any change of release 3.0. X1 to X3 are development
 layouts of release 3.0 (X3's slack is the layout flow's own, from its
 extraction), C1 its sign-off groups of the sources, and R3 is release 3.0,
 signed off with SIGNOFF PASS. R4 signs off release 2.1 again in R3's clean
-clone, with the layouts of R1 and R2. Other records: kit_models.rst (the SRAM models
+clone, with the layouts of R1 and R2. A0 to A3 are the runs of the pattern
+tools and the fault simulation on release 3.0's final netlist, F1 to F4 and D1
+development layouts and a sign-off of release 3.1, and R5 is release 3.1,
+signed off with SIGNOFF PASS. R6 rebuilt release 3.0 in R5's clone without
+its sign-off. R7 and R8 were closing runs whose logs were lost when their
+machine stopped, so no figure is taken from them. R9 is the closing run of
+release 3.1 from a clean clone of commit 0db03f4, in which every release's
+final DEF was rebuilt, and R10 signs off release 3.0 again in R9's clone. Other records: kit_models.rst (the SRAM models
 against the kit's), shelf_power.rst (power with VDD_SW off and idle) and
 r30_trials.rst (the trials in metal on release 3.0).
 
@@ -65,4 +72,10 @@ F3     2026-12-26    GDS          +0.611      0           +0.099       0        
 D1     2026-12-26    sign-off     +0.611      0           +0.099       0           0      n/a          r31_release.rst
 F4     2026-12-26    GDS          n/a         n/a         n/a          0           0      n/a          r31_release.rst
 R5     2026-12-26    release 3.1  +0.613      0           +0.105       0           0      1.035 mm2    r31_release.rst
+R6     2026-12-26    release 3.0  n/a         n/a         n/a          n/a         n/a    0.985 mm2    r31_release.rst
+A3     2026-12-26    test         n/a         n/a         n/a          n/a         n/a    0.985 mm2    a3_shift.rst
+R7     2026-12-26    closing      n/a         n/a         n/a          n/a         n/a    n/a          r31_release.rst
+R8     2026-12-26    closing      n/a         n/a         n/a          n/a         n/a    n/a          r31_release.rst
+R9     2026-12-26    release 3.1  +0.613      0           +0.105       0           0      1.035 mm2    r31_release.rst
+R10    2026-12-27    release 3.0  +0.830      0           +0.118       0           0      0.985 mm2    r31_release.rst
 =====  ============  ===========  ==========  ==========  ===========  ==========  =====  ===========  =========================

@@ -292,7 +292,8 @@ disagreements; it stays a listed miss until the program grades the loads.
 The capture stage of the check had not finished when this record was
 written, so the verdicts of the capture kind are not recorded here.
 ``make fault-check-bad`` (one verdict flipped in a copy of the list) fails
-as it must.
+as it must. The program now grades the loads, and the check was run again
+on its new list (run A3, runs/a3_shift.rst).
 
 9. Not run
 ----------

@@ -59,6 +59,14 @@ F4     F3 with the dangling inverters removed           final DEF 0bd978f7..., t
 R5     clean clone, release 3.1                         see section 3
 R6     clean clone, release 3.0 again                   its DEF rebuilt equal to R3's; the sign-off runs
                                                         of 3.0 did not fit in the time (section 3)
+A3     shift grading, fault verdicts on R3's netlist    96.85% test coverage; verdict check
+                                                        (a3_shift.rst)
+R7     clean clone of ab888f2, releases 3.1 and 3.0     stopped with its machine during 3.0's sign-off;
+                                                        its logs were lost, so no figure is taken from it
+R8     clean clone of 0db03f4, 3.1 patterns, hand-off   stopped and lost with R7
+R9     clean clone of 0db03f4, every release's layout,  every DEF equal to its release run's; 3.1 signed
+       3.1 signed off, patterns, hand-off               off with record and release (section 8)
+R10    release 3.0 signed off again in R9's clone       section 8
 =====  ===============================================  ===================================================
 
 The own checks of release 3.1 (scan shift through all 16 chains, reset X,
@@ -102,13 +110,17 @@ the specification's least advance in every mode::
     MISS fast/func: u_sw.g_bank[9].u_bank.u_macro advance 0.298 ns under 0.3 ns
     FAIL clock report, 12 misses
 
-On run F2 the same banks had 0.987 and 1.052 ns at the slow corner. On R5
-the registers beside banks 8 and 9 take their clock 0.27 ns earlier and the
-macros 0.035 ns later, after the change of F4 moved the cells that the clock
-tree is built on. Sign-off's hold checks at the macro pins pass (worst hold
-slack +0.105 ns), so the shortfall eats margin that the advance keeps for
-the macros' input hold; its cause in the tree was not traced, and it stays
-open. The TopMetal2 spacing check, which make skipped after the failure, was
+The cause lay in the check. Its session extracted the layout but never
+handed the extraction to the timer, which takes parasitics only from a SPEF
+file, so every clock report up to R5 timed the tree with no wires (70,151
+of 70,154 drivers without parasitics). Wire delay weighs more on the long
+leaf nets of the registers than on the macro clock pins, so the wireless
+advance came out low, and on banks 8 and 9 under the target. Commit ab888f2
+writes the extraction to SPEF and reads it back, and the check now fails
+when more than 5% of the nets lack parasitics. It was seen to fail on a SPEF
+that holds one net (70,150 of 70,154 without parasitics). On R9's rebuild of
+R5's final DEF (section 8) the corrected report passes, with the least advance 0.941 ns slow and 0.400
+ns fast, both on bank 8. The TopMetal2 spacing check, which make skipped after the failure, was
 run on R5's GDS by hand (``make tm2-spacing`` with R5's results) and passed
 with no TM2.bR violation.
 
@@ -394,21 +406,196 @@ The survey of the tie pairs switched all 77 pairs (the 69 spare gates of 54
 SW clusters, 13 AON clusters and 2 dsp_clk groups, and the 8 revision bits)
 on Metal2 alone.
 
-8. Not run and open
+8. Closing runs R9 and R10
+--------------------------
+
+Two closing runs of an earlier session (R7 from a clean clone of ab888f2,
+R8 from one of 0db03f4) stopped with their machine while release 3.0's
+sign-off ran, and their logs were lost, so no figure of this record is taken
+from them. R9 was made from a clean clone of commit 0db03f4 on a new
+machine, with an empty build folder, one whole sign-off run at a time; R10
+is release 3.0's sign-off in the same clone. The commands, in this order,
+with the layouts of 2.0, 2.1 and 3.0 built beside that of 3.1::
+
+    make gds
+    make eco-build
+    make r20-build
+    make r21-synth && make r21-build
+    make r30-build
+    make r31 SIGNOFF_ARGS=--record     # the 3.1 layout, sign-off and own checks
+    make r31-release
+    make r31-test
+    make handoff
+    make shelf-power SHELF_RESULTS=build/results/ihp-sg13g2/sorata_fft/r31 ID_SOURCE=build/r31/src/rtl/sfft_ahb_regs.sv
+    make r31-trials
+    make r31-drc-extra
+    signoff run signoff/sorata_fft_r30.toml --record && make r30-own-checks     # R10
+    make r30-release                                                             # R10
+
+8.1 Layouts
+'''''''''''
+
+Every final DEF came out byte-identical to that of its release run. Each
+layout took 3 to 7 minutes on the machine that they shared (1.0 from
+synthesis in 2 min 47 s, 3.0's layout in 3 min 49 s).
+
+=======  ================================================================  ======
+Release  Final DEF, sha256, of R9                                          Equal
+=======  ================================================================  ======
+1.0      ec790156684e8c1559a9255c42172397176b911cdad544386c03f899410110d3  yes
+1.1      4d76971b53ebc36be442c1af021154e95aff7e71df2ef12952b4e124e7b05250  yes
+2.0      57a908a8d38663d1b8c159a233a093615dee69db6e523b660a42082ee5012283  yes
+2.1      d01a2993ad2a17d6cb681f873e0acb77fdcafff1d5508d71036454ebc6e0afb5  yes
+3.0      981723773451336338f91e089356cfc7e0c82560295526261ce8db426e111fff  yes
+3.1      0bd978f74d9c4801b1384850c4343660a34c795fea87b098218bc95aa5dbf27d  yes
+=======  ================================================================  ======
+
+8.2 Sign-off of release 3.1
+'''''''''''''''''''''''''''
+
+``make r31 SIGNOFF_ARGS=--record`` ended with exit 0. The sign-off command's
+last lines were::
+
+    PASS  mutants      2 of 2 items passed, 3661 s
+    PASS  ir           3 of 3 items passed, 3666 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sorata_fft_r31: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The figures written to runs/signoff.csv equal those of R5 (setup slack
++0.613 ns, hold slack +0.105 ns, 172.833 mW, 57,328 cells after synthesis),
+so the file did not change. The control mutants that survive are 97 (the
+reset flush term), 106 (bank 3's read gate hold), 107 and 112 (rx_samp's
+beat_valid_q and busy); the first two are those of r31/bench.rst, section 5,
+under 3.0's numbers 98 and 107, and tb/README.rst gives the reason of the
+other two. Every own check passed: scan shift through the 16 chains (7,317 flops),
+the reset X check, the power-off simulation at test_mode 0, the clock report
+and the TopMetal2 spacing. The clock report read the extraction with 1,508 of
+70,154 nets without parasitics, and the least SRAM clock advance was 0.941 ns
+at the slow corner and 0.400 ns at the fast corner, both on bank 8, against
+0.7 and 0.3 ns.
+
+``make r31-release`` then ended::
+
+    PASS  mutants      2 of 2 items passed, 2884 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sorata_fft_r31: 31 passed; not applicable: rebuilt, levels, faults
+
+8.3 Patterns, hand-off and shelf power
+''''''''''''''''''''''''''''''''''''''
+
+``make r31-test`` ended with exit 0. The fault simulation took 998.7 s with
+4 threads (366 s of it in the shift grading) on the machine shared with the
+sign-off run, and its pattern set has the sha256 of R5's
+(``3cf6ed24...``)::
+
+    faultsim: 474910 faults (294536 collapsed), DT 453373 AU 7003 UD 698 (possibly detected 512)
+              TI 9131 UU 4691 BL 14, test coverage 98.33%, fault coverage 95.47%, 1256 patterns
+    test coverage 98.33 %, at least 98.0 % needed
+
+Of the detected faults 465 are credited to the shift of a load. Against R5
+(98.23%, before the shift grading) 489 AU faults move, 465 to DT and 24 to
+UD. The patterns are 1,128 on dsp_clk, 126 on hclk and two
+reset patterns, 629,505 cycles or 25.18 ms at 25 MHz, and 533,088 unload
+bits are masked. The netlist pattern bench passed::
+
+    parallel: 1256 patterns, 369930 output bits, 20064 scan_out bits, 8657064 unload bits;
+              0 mismatches, 0 load errors, in 243.1 s
+    serial:   chain test and 32 patterns, 231019 scan_out bits; 0 mismatches, in 7.3 s
+    macro enables while scan_en is 1: 0 at 1, 0 unknown; while test_mode is 1: 0 at 1, 0 unknown
+
+``make handoff`` ended with exit 0. It generated the patterns again from the
+hand-off netlist, and its STIL view is byte-identical to the one that ``make
+r31-test`` wrote; the view checks found 0 faults and the scan chain view
+test failed, as it must, on a swapped view and on a rewired netlist. ``make
+shelf-power`` gave the figures of R5, in mW at typ (slow beside): 0.349
+(0.286) with VDD_SW off, 0.355 (0.291) polled, 0.250 (0.208) with dsp_clk
+stopped and 4.065 (3.405) powered idle, against 0.50, 0.55, reported and 6.0.
+
+8.4 Trials and extra rules
+''''''''''''''''''''''''''
+
+``make r31-trials`` ran the trials in metal of release 3.0 on a copy of R9's
+3.1 layout and ended with exit 0, in 22 minutes: the P3 change touched only
+Metal2 on 2 nets, and its trial simulation, scan shift, reset X check and
+power-off simulation passed; the spare stage on sw_clk stalled the power-up,
+as it must; each of the eight revision bits switched the ID as expected
+(``5f0f3001`` to ``5f0fb101``), and an unswitched bit failed the ID check, as
+it must; and 77 of 77 tie pairs switched on Metal2 alone.
+
+``make r31-drc-extra`` ran sign-off's DRC group with the kit's extra rules on
+R9's 3.1 layout, in 3,106 s::
+
+    PASS  drc          3 of 3 items passed, 3106 s
+            note: density was not checked
+
+The group passes; the density rules and metal fill are not part of it.
+
+8.5 Clock advance of the earlier releases
+'''''''''''''''''''''''''''''''''''''''''
+
+Every clock report before commit ab888f2 timed the tree without wires. The
+report was run again with the extracted wires on R9's rebuilt layouts of the
+earlier releases (``make clock-report`` with each release's results) and
+passed on each; that of 3.0 is from R10's own checks. The least advance, in
+ns, is given in the table, against 0.7 ns slow and 0.3 ns fast.
+
+=======  ================  ================  ==========================
+Release  Slow              Fast              Nets without parasitics
+=======  ================  ================  ==========================
+1.0      1.002 (table 0)   0.433 (table 0)   384 of 63,661
+1.1      1.002 (table 0)   0.432 (table 0)   384 of 63,842
+2.0      0.993 (table 1)   0.429 (table 1)   1,508 of 65,646
+2.1      0.993 (table 1)   0.429 (table 1)   1,496 of 65,646
+3.0      0.959 (table 2)   0.407 (table 0)   1,508 of 66,261
+=======  ================  ================  ==========================
+
+8.6 Sign-off of release 3.0 (R10)
+'''''''''''''''''''''''''''''''''
+
+R10 ran in R9's clone on the 3.0 layout rebuilt there (DEF 98172377...,
+R3's). ``signoff run signoff/sorata_fft_r30.toml --record`` ended::
+
+    PASS  ir           3 of 3 items passed, 2283 s
+    PASS  mutants      2 of 2 items passed, 2354 s
+    PASS  rtl          7 of 7 items passed, 2445 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sorata_fft_r30: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The figures equal R3's (setup slack +0.830 ns, hold slack +0.118 ns,
+173.887 mW, 55,246 cells after synthesis), so runs/signoff.csv did not
+change. ``make r30-own-checks`` then passed every check: scan shift through
+16 chains (7,098 flops), the reset X check, the power-off simulation, the
+clock report with the wires (table above) and the TopMetal2 spacing. The
+control draw's survivors are 94, 98, 107 and 109: bank 8's BIST guard,
+the reset flush term, bank 3's read gate hold and rx_samp's beat_valid_q,
+the four that r30/bench.rst gives for release 3.0.
+
+``make r30-release`` then ended::
+
+    PASS  mutants      2 of 2 items passed, 1946 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS sorata_fft_r30: 31 passed; not applicable: rebuilt, levels, faults
+
+So release 3.0 is signed off again, with record and release, from the same
+clean checkout as release 3.1.
+
+9. Not run and open
 -------------------
 
-* ``make handoff`` in the clean clone of 8b7dbb4 had written every view
-  but the STIL view when this record was written, because it generates the
-  patterns afresh from the hand-off netlist; the STIL view of the same
-  pattern set was written there by ``make r31-test``. In R5's own clone
-  ``make handoff`` stopped at the STIL view (section 4).
-* Release 3.0 was not signed off again from R5's clone. Its layout rebuilt
-  there byte-identical to R3's (98172377...), but its sign-off runs with
-  ``--record`` and ``--release`` did not fit in the time left.
-* The own checks fail on the SRAM clock advance of banks 8 and 9 (section 3).
-* The kit's extra DRC rules were not run on R5.
-* The fault verdict check ran on release 3.0's netlist only (run A1,
-  section 8), where it fails on three SCE faults; it was not run on R5.
+* The fault verdict check ran on release 3.0's final netlist (run A3), as
+  the specification's plan asks, and not on release 3.1's.
+* ``make test-power`` was not run again in R9. Its figures (section 5) come
+  from R5's layout and pattern set, which R9 rebuilt byte-identical.
 * Each layout weakness's new figures (section 6) come from sessions that are
   not make targets, so make does not repeat them.
-
+* The post-route repair's SRAM advance step (flow/r31/sram_advance.tcl)
+  found no macro short of the advance on this layout, so its path that adds
+  delay cells ran only in a trial session, never in a flow run.
+* The control mutants 97 and 106 survive sign-off's own proof; their
+  property checks and port comparison (r31/bench.rst, section 5) are not
+  part of make.
+* The kit's density rules and metal fill were not run (section 8.4).

@@ -12,21 +12,21 @@ sequencer and the output clamps on VDD_AON.
 The current release is 3.1, a new base with the function of release 3.0
 whose test logic lets scan patterns reach the logic in front of the SRAMs
 and the power-off clamps, and whose hand-off gains the stuck-at patterns as
-a STIL view. Its layout and sign-off figures come from run R5, from a clean
-clone of commit f6b12ff: `make r31-build`, then the sign-off with
-`--record` and `make r31-own-checks` (the steps of `make r31`, run as
-separate calls so that the other releases' layouts could be built beside
-it), and `make r31-release`. Its test figures come from `make r31-test` in
-a clean clone of commit 8b7dbb4, which holds the final
-pattern view and bench and rebuilt the same final layout (DEF sha256
-0bd978f7...). runs/r31_release.rst is the record.
+a STIL view. Its figures come from run R9, a clean clone of commit 0db03f4
+in which the final layouts of every release were rebuilt byte-identical to
+those of their release runs (release 3.1's is that of run R5, DEF sha256
+0bd978f7...): `make r31 SIGNOFF_ARGS=--record`, `make r31-release`, `make
+r31-test`, `make handoff` and `make shelf-power`. Release 3.0 was signed off
+again in the same clone (run R10). The commits after 0db03f4 change CI and
+documents only. runs/r31_release.rst is the record.
 
-![Release 3.1 (run R5): clock gates and their branches, the always-clocked branch in green, bank and table gates in yellow, other SW gates in cyan, AON gates in magenta, spare gates in red](runs/layout_r31.png)
+![Release 3.1 (runs R5 and R9): clock gates and their branches, the always-clocked branch in green, bank and table gates in yellow, other SW gates in cyan, AON gates in magenta, spare gates in red](runs/layout_r31.png)
 
 ## Targets and measured results
 
 The table gives each target of the requirements and of release 3.1 against
-the figure measured on run R5 (runs/README.rst lists every run).
+the figure measured on run R9, whose final DEF is that of run R5
+(runs/README.rst lists every run).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -49,12 +49,12 @@ the figure measured on run R5 (runs/README.rst lists every run).
 | outline | about 1.6:1, long edge south | 3,742.1 x 2,339.8 um core (1.60:1), die 8.89 mm2 | sign-off placement |
 | instances | about 32,000 (ceiling 64,000 after synthesis) | 57,328 after synthesis, 69,005 after layout | see below |
 | signal layers | Metal1 to Metal5 | routing check passes with Metal5 as top layer | sign-off routing |
-| DRC and LVS | clean, no waiver | both pass; the kit's extra rules were not run on 3.1 | sign-off drc, lvs |
+| DRC and LVS | clean, no waiver | both pass, and the kit's extra rules pass too (`make r31-drc-extra`, 3,106 s) | sign-off drc, lvs |
 | power-off simulation | no output or AON register unknown, then bit-exact | passes on the final netlist, clamp test bits at test_mode 0 | own checks |
 | memory BIST on the final netlist | passes, and sees a fault | passes from three random starts and all ones; a stuck cell in each macro is reported | sign-off gatesim, bench |
 | scan chains | full scan, chains within one domain | 16 chains, 7,317 flops, shift passes through every gate | own checks |
-| SRAM clock advance | at least 0.7 ns slow, 0.3 ns fast | **missed** on banks 8 and 9: 0.681 ns slow, 0.293 ns fast; the other 13 macros meet it | clock report |
-| stuck-at test coverage, scan patterns alone | at least 98.0% of the final netlist | 98.23% (fault coverage 95.37%) | own fault simulation, `make r31-test` |
+| SRAM clock advance | at least 0.7 ns slow, 0.3 ns fast | 0.941 ns slow, 0.400 ns fast at the least (bank 8), with the extracted wires | clock report |
+| stuck-at test coverage, scan patterns alone | at least 98.0% of the final netlist | 98.33% (fault coverage 95.47%) | own fault simulation, `make r31-test` |
 | scan patterns | STIL view, chain test first, unknown bits masked | 1,256 patterns after the chain test, in `make handoff` | netlist pattern bench |
 | tester time | reported, at 25 MHz | 629,505 cycles, 25.18 ms | fault simulation's report |
 | scan test power | below the peak window's sign-off power | 31.5 mW in shift, 30.2 mW in capture at typ (highest cycle 41.3 mW), 8 patterns | test power, shelf-power method |
@@ -71,14 +71,14 @@ was neither padded nor cut to move the count.
 ## Power of releases 3.0 and 3.1
 
 The power of each state at the typical corner is given in the table, in mW,
-measured on the layouts of runs R2 (release 2.1), R3 (release 3.0) and R5
-(release 3.1) by the shelf-power method (runs/r30_baseline.rst,
+measured on the layouts of runs R2 (release 2.1), R3 (release 3.0) and R9
+(release 3.1, R5's layout) by the shelf-power method (runs/r30_baseline.rst,
 runs/r30_release.rst, runs/r31_release.rst). The peak window is sign-off's
 figure. The observation flops of 3.1 sit behind gates that only test_mode
 opens, and the XOR cells of the observation trees, which read functional
 nets, are inside the 3.1 figures.
 
-| State | 2.1 (R2) | 3.0 (R3) | 3.1 (R5) | Target |
+| State | 2.1 (R2) | 3.0 (R3) | 3.1 (R9) | Target |
 |---|---|---|---|---|
 | VDD_SW off, bus idle, dsp_clk running | 1.825 | 0.337 | 0.349 | at most 0.50 |
 | VDD_SW off, STATUS read every 16 hclk cycles | 1.828 | 0.344 | 0.355 | at most 0.55 |
@@ -89,20 +89,22 @@ nets, are inside the 3.1 figures.
 ## Test of release 3.1
 
 The stuck-at figures of the final netlist are given in the table, from the
-project's own pin-level, three-valued fault simulation (`dft/`, run R5) under
+project's own pin-level, three-valued fault simulation (`dft/`, run R9) under
 the protocol of the Sorata-FFT Specification, section 13. The baseline on
-release 3.0's final netlist is run A1 (runs/a1_baseline.rst). Patterns pulse
-one clock each at 25 MHz, and the chain test comes first.
+release 3.0's final netlist is run A3 (runs/a3_shift.rst), the program of
+R9 on the pattern set of run A1 (runs/a1_baseline.rst), which gave 96.74%
+before the shift cycles of the loads were graded. Patterns pulse one clock
+each at 25 MHz, and the chain test comes first.
 
-| Figure | 3.0 (A1) | 3.1 (R5) |
+| Figure | 3.0 (A3) | 3.1 (R9) |
 |---|---|---|
 | faults, uncollapsed (collapsed) | 453,620 (283,493) | 474,910 (294,536) |
-| detected (DT) | 425,512 | 452,908 |
-| ATPG-untestable (AU) | 13,761 | 7,492 |
-| undetected (UD), of which possibly detected | 577, 480 | 674, 488 |
+| detected (DT), of which by the shift of a load | 425,992, 480 | 453,373, 465 |
+| ATPG-untestable (AU) | 13,264 | 7,003 |
+| undetected (UD), of which possibly detected | 594, 497 | 698, 512 |
 | tied (TI), unused (UU), blocked (BL) | 9,131, 4,623, 16 | 9,131, 4,691, 14 |
-| test coverage | 96.74% | 98.23% |
-| fault coverage | 93.80% | 95.37% |
+| test coverage | 96.85% | 98.33% |
+| fault coverage | 93.91% | 95.47% |
 | patterns after the chain test | 1,212 | 1,256 |
 | tester time at 25 MHz | 23.52 ms | 25.18 ms |
 | masked unload bits | 517,376 | 533,088 |
@@ -120,8 +122,9 @@ faults, test compression and IDDQ are not done in this release.
 
 The releases are given in the table. Each was built from a clean clone of
 its source commit by the first make target, with `SIGNOFF_ARGS=--record`,
-and judged by the second. In R5's clean clone of f6b12ff the final DEF files
-of releases 1.0 to 3.0 were rebuilt byte-identical to those in the table. The repository carries no tags, so a release is
+and judged by the second. In R9's clean clone of 0db03f4 the final DEF files
+of releases 1.0 to 3.1 were rebuilt byte-identical to those in the table,
+and release 3.0 was signed off again there (run R10). The repository carries no tags, so a release is
 named by that commit and by the sha256 of its final DEF, which identifies
 the layout. The digests are those of the final DEFs that were rebuilt in the
 clean clone of commit d655cad (runs R3 and R4), which the run records give
@@ -136,7 +139,7 @@ as byte-identical to those of the release runs. The release runs of 1.0 and
 | 2.0 | R1 | 5f0b502 | `make r20`, `make r20-release` | `57a908a8d38663d1b8c159a233a093615dee69db6e523b660a42082ee5012283` |
 | 2.1 | R2 | 146ac63 | `make r21`, `make r21-release` | `d01a2993ad2a17d6cb681f873e0acb77fdcafff1d5508d71036454ebc6e0afb5` |
 | 3.0 | R3 | d655cad | `make r30`, `make r30-release` | `981723773451336338f91e089356cfc7e0c82560295526261ce8db426e111fff` |
-| 3.1 | R5 | f6b12ff (patterns and hand-off: 8b7dbb4) | `make r31`, `make r31-release`; `make r31-test`, `make handoff` | `0bd978f74d9c4801b1384850c4343660a34c795fea87b098218bc95aa5dbf27d` |
+| 3.1 | R5, R9 | f6b12ff (R5), 0db03f4 (R9) | `make r31`, `make r31-release`; `make r31-test`, `make handoff` | `0bd978f74d9c4801b1384850c4343660a34c795fea87b098218bc95aa5dbf27d` |
 
 Release 3.1 is release 3.0 with test logic for the scan patterns (the
 Sorata-FFT Specification, section 13): every macro's enables held at 0 under
@@ -185,10 +188,8 @@ layout of release 3.1, after `make r31`, and then checks them against it
 (`HANDOFF_RESULTS` set to `build/results/ihp-sg13g2/sorata_fft/r30`, `.../r21`,
 `.../r20`, `.../eco` or `.../base`, with `HANDOFF_SDC` set to `constraints/r30` or
 `constraints`, gives those of the earlier releases). doc/integration.rst
-describes them. In the clean clone of 8b7dbb4 every view but the STIL
-view had been written when the release was recorded, while the target was
-still generating the patterns again; the STIL view of the same patterns was
-written there by `make r31-test`.
+describes them. In run R9 `make handoff` wrote every view and checked them,
+and its STIL view equals the one that `make r31-test` wrote there.
 
 | View | Files |
 |---|---|
@@ -207,16 +208,27 @@ written there by `make r31-test`.
 
 Closed in release 3.1:
 
-- Scan patterns at 98.23% stuck-at test coverage of the final netlist (target
+- Scan patterns at 98.33% stuck-at test coverage of the final netlist (target
   98.0%), 1,256 patterns and 25.18 ms at 25 MHz, delivered as a STIL view of
-  `make handoff`; the baseline on release 3.0 was 96.74% (run A1).
+  `make handoff`, and the netlist pattern bench passes on every pattern (run
+  R9); the baseline on release 3.0 is 96.85% (run A3).
 - The test logic costs 2,082 instances after synthesis (55,246 to 57,328),
   under the ceiling of 64,000, and the peak window power stays at 172.83 mW,
   the shelf and idle figures within their targets.
+- The SRAM clock advance: the clock report had timed the tree without the
+  extracted wires, since its session never gave the extraction to the timer.
+  With the wires the least advance of release 3.1 is 0.941 ns slow and
+  0.400 ns fast (bank 8) against 0.7 and 0.3 ns, and every own check passes
+  on run R9. Releases 1.0 to 2.1 keep at least 0.993 ns slow and 0.429 ns
+  fast, measured again with the wires on R9's rebuilt layouts.
+- Release 3.0 signed off again from R9's clean clone (run R10): its final
+  DEF equals R3's, the sign-off with `--record` and `make r30-release` end
+  SIGNOFF PASS with R3's figures, and every own check passes.
 - The 3.0 layout's weaknesses, measured on R5's layout (runs/r31_release.rst,
-  section 6): slot_transmit's worst stage from 1.11 ns to 0.41 ns of slew, no
-  clock gate with a private repeater (16 in R3), scan_en 6 levels (9), the
-  free branch's routed balance within 0.07 ns of the mean.
+  section 6), which R9 rebuilt byte-identical: slot_transmit's worst stage
+  from 1.11 ns to 0.41 ns of slew, no clock gate with a private repeater (16
+  in R3), scan_en 6 levels (9), the free branch's routed balance within
+  0.07 ns of the mean.
 - The integration notes' layout figures come from the release handed off,
   each with its run, and the repository's releases are named by commit and
   DEF digest in the table above.
@@ -227,44 +239,39 @@ Closed in release 3.1:
 
 Open, and weaknesses known:
 
-- The own checks of R5 fail on the clock report: the SRAM clock advance of
-  banks 8 and 9 is 0.681 and 0.691 ns at the slow corner and 0.293 and
-  0.298 ns at the fast corner, under the specification's 0.7 and 0.3 ns
-  (0.987 ns on the development run F2). Sign-off's hold checks pass; the cause
-  in the clock tree was not traced (runs/r31_release.rst, section 3).
-- Release 3.0 was not signed off again from R5's clone: its final DEF was
-  rebuilt there byte-identical to R3's, but the sign-off runs of 3.0 with
-  `--record` and `--release` did not fit in the time left.
-- The pattern runs and `make handoff` of 3.1 ran from a clean clone of
-  commit 8b7dbb4, not of f6b12ff, whose STIL writer did not yet take the
-  scan_out strobes of capture patterns; the commits between them change the
-  pattern view, the bench, the trials' edit script and records, none of which
-  the layout or sign-off reads, and the final DEF rebuilt identical.
+- Every clock report in the records before commit ab888f2 timed the tree
+  without wires, so their SRAM advance figures are low; those of releases 1.0
+  to 3.1 were measured again (above), the others were not.
+- R9 was made from a clean clone of commit 0db03f4. The commits after it
+  change CI's package step, documents and records, none of which the layout,
+  sign-off or patterns read.
 - 37 read data pins reach their capture register through 51 buffers that
   placement's repair added, against the rule that nothing sits between a
   macro's DOUT and its register; the registers can lie up to 640 um from their
   pins inside each wrapper's fence. Their faults are untestable.
-- The coverage margin is 0.23 points. About 2,700 faults lie in logic that no
+- The coverage margin is 0.33 points. About 2,700 faults lie in logic that no
   input sensitizes in the stream converters and the datapath, and 360 tree
   nodes that join complementary BIST data pins stay at 1. No fault is
   credited to the memory BIST.
-- The fault verdict check on release 3.0's netlist fails: 3 of the 100
-  sampled faults classed not detected (SCE stuck-at 0, class AU) are detected
-  by the serial chain test from every random start tried, because the chain
-  test is credited from its steady shift cycles alone; the fault list is
-  pessimistic there. The capture stage of that check was not recorded
-  (runs/a1_baseline.rst, section 8). The good-machine check passed on every
-  pattern of release 3.0 and of release 3.1.
+- The shift grading selects its faults by a static rule and loads only the
+  first 32 patterns serially, so a fault whose shift effect needs an X path,
+  or a later pattern, stays AU or UD. The fault verdict check on release
+  3.0's new list (run A3) had not ended when this was written, so the
+  verdicts of the shift grading are not yet shown against the netlist
+  simulation on release 3.0 (runs/a3_shift.rst, section 4).
 - The registry's pattern generator does not build here, so its figure is no
   cross-check of the project's; the BENCH converter serves only a netlist cut
   to its logic.
+- The post-route repair's SRAM advance step would put delay cells before the
+  earliest launch registers of a macro short of the advance; no flow run has
+  needed it, and its mending path ran only in a trial session.
 - The west corridor beside bank 1 is the tightest global-routing area (111%
   guide usage, no edge over capacity), and chain 14's longest hop grew to
   611 um; neither cause was traced.
 - Setup slack is +0.613 ns against +0.830 ns in release 3.0.
-- The kit's extra DRC rules were not run on 3.1, and the kit's density rules
-  and metal fill are not done.
-- The bench runs take 55 to 56 s in sign-off's simulator, over the 40 s guide.
+- The kit's density rules and metal fill are not done. The kit's extra DRC
+  rules pass on 3.1 (run R9, `make r31-drc-extra`).
+- The bench runs take 55 to 58 s in sign-off's simulator, over the 40 s guide.
 - The instance count misses the estimate of about 32,000 (see above).
 - Transition-delay faults, compression and IDDQ are not done.
 - Flow scripts copied from frozen 3.0 scripts (free_branch.tcl, clock_entry.tcl,
@@ -310,13 +317,30 @@ on the 2.1 RTL, and for release 3.0 every bench run, the bad RTL patches (each
 must fail its check), the 3.0 bench on the 2.1 RTL, the sign-off groups lock,
 design, bench, coverage and mutants, synthesis and the flow through placement
 with its floorplan check, equivalence of the placed netlist with the RTL, and
-the early sign-off run on the placed design. A rehearsal of `.ci/run` from a
-clean clone of commit 8ea50a9 with an empty HOME passed in 18 minutes 30
-seconds on an otherwise idle machine, 10 of them in the 3.0 sign-off groups
-(26 minutes in an earlier rehearsal, while a whole sign-off run shared the
-machine).
+the early sign-off run on the placed design. For release 3.1 it runs every
+bench run on the 3.1 RTL, the test logic check on its bad patches, the same
+sign-off groups, synthesis and the flow through placement with the same
+checks, and the bad-input checks of the fault simulation (`make dft-check`,
+on a small netlist) and of the netlist pattern bench (`make
+pattern-bench-small-bad`). The fault simulation of the final netlist (about
+17 minutes), the pattern bench on it (about 4 minutes) and the fault verdict
+check (several hours on a shared machine) run outside CI, by `make r31-test` and `make
+fault-check`. A rehearsal of `.ci/run` from a
+clean clone of commit 3206336, with an empty HOME and only the system folders
+on PATH, passed in 43 minutes 14 seconds while the whole sign-off of release
+3.1, the fault verdict check and the pattern runs of run R9 shared the
+machine (load average about 30 on 15 cores). The lock group is not
+applicable there, since no lock folder lies beside that clone. On an
+otherwise idle machine a rehearsal of commit 8ea50a9 passed in 18 minutes 30
+seconds; the release 3.1 checks added since were not timed alone.
 
-`make r30` builds release 1.0 if its layout is missing, then the 3.0 sources,
+`make r31` builds release 1.0 if its layout is missing, then the 3.1 sources,
+netlist and layout, runs the whole sign-off of release 3.1 and then the
+project's own checks, and `make r31-release` runs its release bars; `make
+r31-test` runs the fault simulation of 3.1's final netlist, holds its test
+coverage to 98.0% and runs the netlist pattern bench, and `make fault-check`
+draws a sample of faults and compares their verdicts with the netlist
+simulation. `make r30` builds release 1.0 if its layout is missing, then the 3.0 sources,
 netlist and layout, runs the whole sign-off of release 3.0 and then the
 project's own checks (scan shift, power-off, reset and clock simulations and
 reports, TopMetal2 spacing); `SIGNOFF_ARGS=--record` records its figures in
@@ -324,9 +348,10 @@ runs/signoff.csv, and `make r30-release` runs the release bars. `make signoff`,
 `make eco`, `make r20` and `make r21` do the same for releases 1.0, 1.1, 2.0
 and 2.1 (run `make eco` before `make r20`, since its rebuild of release 1.0
 clears every layout variant), each with its own release target. `make
-r30-trials` runs the trials in metal on the 3.0 layout, `make handoff` writes
+r30-trials` runs the trials in metal on the 3.0 layout (`make r31-trials` on
+the 3.1 layout), `make handoff` writes
 the hand-off views, `make shelf-power` measures the shelf power of a layout
 and `make peak-breakdown` breaks a sign-off run's peak window down by unit and
-clock branch, and `make r30-drc-extra` runs the kit's extra DRC rules (about
-half an hour; `drc-extra`, `eco-drc-extra`, `r20-drc-extra` and
-`r21-drc-extra` on the earlier releases).
+clock branch, and `make r31-drc-extra` runs the kit's extra DRC rules (about
+an hour on a shared machine; `drc-extra`, `eco-drc-extra`, `r20-drc-extra`,
+`r21-drc-extra` and `r30-drc-extra` on the earlier releases).
