@@ -807,8 +807,9 @@ Q8 are given in the following table with the run or test that covers each.
      - serious
      - The figures come from the project's own pin-level, three-valued fault
        simulation (``dft/``).
-     - The fault verdict check (fault-check) on release 3.0's netlist, and
-       its bad input (fault-check-bad); ``make dft-check``
+     - The fault verdict check (fault-check) on release 3.0's netlist, 300 of
+       300 verdicts equal (run A3, section 4), and its bad inputs
+       (fault-check-bad, fault-check-shift-bad); ``make dft-check``
    * - Q4
      - Faults that test_mode makes untestable would drop out as blocked, so
        98% could be claimed with no test of the 346 power-off clamps.
@@ -881,8 +882,9 @@ the bench's load and injection methods).
      - The chain test shifts for twice the longest chain plus four cycles,
        scan_out changes count too, and faults credited to the chain test are
        graded by a serial chain test from a random start.
-     - The stratified verdict check, 100 faults credited to the chain test
-       (run A1, section 8)
+     - The stratified verdict check, 100 faults credited to the chain test,
+       all detected by the serial chain test from a random start (run A3,
+       section 4; run A1, section 8)
    * - D2
      - A force on an instance's input port in the simulator drives the whole
        net, so the verdict check would compare a stem fault with a branch
@@ -936,4 +938,4 @@ the bench's load and injection methods).
        few to see a verdict error near the target.
      - minor
      - At least 100 faults of each kind (chain test, capture, not detected).
-     - The stratified verdict check (run A1, section 8)
+     - The stratified verdict check, 300 of 300 agree (run A3, section 4)

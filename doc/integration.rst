@@ -1039,13 +1039,14 @@ The following checks that concern the integration were not run:
 
 * The kit's density rules were not checked, and the block carries no metal
   fill. The kit's extra DRC rules were run on runs L5, E2, R1, R2 and R3 and
-  found nothing. They were not run on run R5.
+  found nothing, and on R5's layout as rebuilt by run R9 (``make
+  r31-drc-extra``), where they pass.
 * The patterns test stuck-at faults only. Transition-delay (at-speed) faults
   are not tested, since capture runs at 25 MHz, and the block has no test
   compression and no IDDQ test.
 * The check of the fault simulation's verdicts against faults forced in the
-  netlist simulation is made on release 3.0's netlist, and it was not run on
-  the final netlist of run R5.
+  netlist simulation is made on release 3.0's netlist (run A3, 300 of 300
+  agree), and it was not run on the final netlist of run R5.
 
 Sources of the figures
 ======================

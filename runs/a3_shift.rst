@@ -95,12 +95,46 @@ release 3.0 does not hold the enables in test::
 
 It drew 300 of the 453,620 faults with seed 1, 100 of each kind (chain
 test, capture, not detected; one of the last is credited to a serial load
-or unload). Its chain test stage ran 301 simulations in 143 s. A first call
-with six simulations side by side stopped at once, as the check allows four
-at most. The capture stage, which runs the 100 undetected faults and the
-control through all 1,212 patterns, had not ended when this record was
-written (85 of its 200 rows done after 3 hours 15 minutes on the shared
-machine), so no verdict of this run is recorded here.
+or unload). A first call with six simulations side by side stopped at once,
+as the check allows four at most. The second ended with exit 0 after 14,257
+s (3 hours 58 minutes, beside the sign-off runs)::
+
+    chain test: 301 simulations in 143 s
+    captures: 200 simulations, at most 126819 patterns in all, in 13976 s
+    serial loads: 102 simulations, at most pattern 15, in 97 s
+    kind         faults  agree    DT    PD    ND marked PD same first
+    chain           100    100   100     0     0         0        100
+    capture         100    100   100     0     0         0         99
+    undetected      100    100     0     2    98         2
+    NOTE 1 capture faults also fail the chain test from the random start
+    control run without a fault: chain test ND, captures ND, serial loads to pattern 15 ND
+    branch probe: 995 strobes, 925 with the net at the opposite value, 0 errors
+    PASS fault verdicts, 300 of 300 agree
+
+Every verdict of the sample equals the netlist simulation's: the chain test
+faults are detected by the serial chain test from the random start, the
+capture faults by their captures, and of the undetected faults none is
+detected, and the two possibly detected are those the list marks so. One
+capture fault of the sample is credited to the shift of a load (the SCE
+stuck-at-0 of ``g_mult[0].u_cmult.y_im[10]``, at pattern 4); the random-start
+chain test already detects it, so it is the capture fault whose first
+detection differs, and the one of the NOTE line. The control run without a fault finds nothing,
+and the branch probe shows that a branch fault reaches its pin alone.
+
+Run A1's three disagreements were not drawn in this sample, so the same
+program was run on them alone, with the same arguments and ``--sample``
+naming their three lines of A3's list (the script called directly, in
+R9's clone)::
+
+    kind         faults  agree    DT    PD    ND marked PD same first
+    capture           3      3     3     0     0         0          0
+    NOTE 3 capture faults also fail the chain test from the random start
+    PASS fault verdicts, 3 of 3 agree
+
+They are listed DT by shift at patterns 1, 3 and 13, and the netlist
+simulation detects them; here too the random-start chain test sees them
+first, so their first detection differs from the list's; the check
+compares the class and gives the first detection beside it.
 
 5. Bad inputs
 -------------

@@ -59,8 +59,8 @@ F4     F3 with the dangling inverters removed           final DEF 0bd978f7..., t
 R5     clean clone, release 3.1                         see section 3
 R6     clean clone, release 3.0 again                   its DEF rebuilt equal to R3's; the sign-off runs
                                                         of 3.0 did not fit in the time (section 3)
-A3     shift grading, fault verdicts on R3's netlist    96.85% test coverage; verdict check
-                                                        (a3_shift.rst)
+A3     shift grading, fault verdicts on R3's netlist    96.85% test coverage; verdict check 300 of 300
+                                                        agree (a3_shift.rst)
 R7     clean clone of ab888f2, releases 3.1 and 3.0     stopped with its machine during 3.0's sign-off;
                                                         its logs were lost, so no figure is taken from it
 R8     clean clone of 0db03f4, 3.1 patterns, hand-off   stopped and lost with R7
@@ -512,6 +512,10 @@ test failed, as it must, on a swapped view and on a rewired netlist. ``make
 shelf-power`` gave the figures of R5, in mW at typ (slow beside): 0.349
 (0.286) with VDD_SW off, 0.355 (0.291) polled, 0.250 (0.208) with dsp_clk
 stopped and 4.065 (3.405) powered idle, against 0.50, 0.55, reported and 6.0.
+``make test-power`` (TEST_POWER_LIMIT=172.833, the STIL view of ``make
+r31-test``) drew the same eight patterns as in R5 and gave R5's figures to
+the last digit, 31.467 mW in shift and 30.169 mW in capture at typ, with a
+highest cycle of 41.329 mW, in 1,360 s; PASS test power.
 
 8.4 Trials and extra rules
 ''''''''''''''''''''''''''
@@ -588,8 +592,6 @@ clean checkout as release 3.1.
 
 * The fault verdict check ran on release 3.0's final netlist (run A3), as
   the specification's plan asks, and not on release 3.1's.
-* ``make test-power`` was not run again in R9. Its figures (section 5) come
-  from R5's layout and pattern set, which R9 rebuilt byte-identical.
 * Each layout weakness's new figures (section 6) come from sessions that are
   not make targets, so make does not repeat them.
 * The post-route repair's SRAM advance step (flow/r31/sram_advance.tcl)

@@ -224,6 +224,11 @@ Closed in release 3.1:
 - Release 3.0 signed off again from R9's clean clone (run R10): its final
   DEF equals R3's, the sign-off with `--record` and `make r30-release` end
   SIGNOFF PASS with R3's figures, and every own check passes.
+- The fault verdicts of the project's fault simulation equal the netlist
+  simulation's on release 3.0's final netlist: 300 of 300 faults, 100 of
+  each kind, agree (run A3, `make fault-check`, 3 hours 58 minutes). The three
+  SCE faults on which run A1's check failed are now credited to the shift of
+  a load.
 - The 3.0 layout's weaknesses, measured on R5's layout (runs/r31_release.rst,
   section 6), which R9 rebuilt byte-identical: slot_transmit's worst stage
   from 1.11 ns to 0.41 ns of slew, no clock gate with a private repeater (16
@@ -255,10 +260,9 @@ Open, and weaknesses known:
   credited to the memory BIST.
 - The shift grading selects its faults by a static rule and loads only the
   first 32 patterns serially, so a fault whose shift effect needs an X path,
-  or a later pattern, stays AU or UD. The fault verdict check on release
-  3.0's new list (run A3) had not ended when this was written, so the
-  verdicts of the shift grading are not yet shown against the netlist
-  simulation on release 3.0 (runs/a3_shift.rst, section 4).
+  or a later pattern, stays AU or UD. The fault verdict check runs the
+  undetected faults serially only up to pattern 15, the last that the shift
+  grading credits on release 3.0, and ran on release 3.0's netlist alone.
 - The registry's pattern generator does not build here, so its figure is no
   cross-check of the project's; the BENCH converter serves only a netlist cut
   to its logic.
