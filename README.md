@@ -330,13 +330,12 @@ pattern-bench-small-bad`). The fault simulation of the final netlist (about
 17 minutes), the pattern bench on it (about 4 minutes) and the fault verdict
 check (several hours on a shared machine) run outside CI, by `make r31-test` and `make
 fault-check`. A rehearsal of `.ci/run` from a
-clean clone of commit 3206336, with an empty HOME and only the system folders
-on PATH, passed in 43 minutes 14 seconds while the whole sign-off of release
-3.1, the fault verdict check and the pattern runs of run R9 shared the
-machine (load average about 30 on 15 cores). The lock group is not
-applicable there, since no lock folder lies beside that clone. On an
-otherwise idle machine a rehearsal of commit 8ea50a9 passed in 18 minutes 30
-seconds; the release 3.1 checks added since were not timed alone.
+clean clone of commit 3553ad9, with an empty HOME and only the system folders
+on PATH, passed in 22 minutes 49 seconds on an otherwise idle machine, near
+the aim of 20 minutes; one of commit 3206336 took 43 minutes 14 seconds
+while the whole sign-off of release 3.1, the fault verdict check and the
+pattern runs of run R9 shared the machine. The lock group is not applicable
+there, since no lock folder lies beside such a clone.
 
 `make r31` builds release 1.0 if its layout is missing, then the 3.1 sources,
 netlist and layout, runs the whole sign-off of release 3.1 and then the
