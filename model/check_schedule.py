@@ -17,8 +17,10 @@ import schedule as sched
 import sorata_model as model
 
 SLOT_LIMIT = 7400
+SLOT_LIMIT_2K = 3700
 CASES = [(points, inverse) for points in sched.PROFILES for inverse in (False, True)]
-BREAKS = ("bank-mod4", "split-one-cycle", "no-turnaround", "late-hold", "late-write", "fold")
+BREAKS = ("bank-mod4", "split-one-cycle", "no-turnaround", "late-hold", "late-write", "fold",
+          "table-2k", "slot-2k", "split-step-2k")
 
 
 class Report:
@@ -218,6 +220,53 @@ def check_fold(report, broken=False):
                 "nearest tie %.2e LSB" % margin)
 
 
+# ============================================================================
+# 2K part
+# ============================================================================
+
+def check_part_2k(report, kind=None):
+    part = model.PART_2K
+    octant = model.twiddle_table()
+
+    # Every non-unit twiddle of the 2048-point profile reads an odd word
+    angles = set()
+    for inverse in (False, True):
+        for _, cycles in sched.pass_list(2048, inverse):
+            for cycle in cycles:
+                angles.update(angle for angle in cycle.angle if angle is not None)
+    words = sorted({(1024 - (angle & 1023) if (angle >> 10) & 1 else angle & 1023) - 1
+                    for angle in angles if angle % 2048})
+    report.item("2048 twiddles read odd octant words only", all(word & 1 for word in words),
+                "%d words, %d even" % (len(words), sum(1 for word in words if not word & 1)))
+
+    # The driver's octant load through the window
+    if kind == "table-2k":
+        table = np.zeros(part.table_words, dtype=np.uint32)
+        for index in range(1, model.WINDOW_WORDS, 2):
+            table[index & (part.table_words - 1)] = octant[index]
+    else:
+        table = model.load_table(part, octant)
+    report.item("2K table holds octant word 2a + 1 at word a", np.array_equal(table, octant[1::2]))
+
+    # Bit-exact against the full part, noise both ways
+    rng = np.random.default_rng(2048)
+    samples = rng.integers(model.SAMPLE_MIN, model.SAMPLE_MAX + 1, 4096)
+    tones = (rng.integers(model.SAMPLE_MIN, model.SAMPLE_MAX + 1, 2048)
+             + 1j * rng.integers(model.SAMPLE_MIN, model.SAMPLE_MAX + 1, 2048))
+    for name, frame, run in (("FFT", samples, model.receive), ("IFFT", tones, model.transmit)):
+        own = model.drain_words(run(frame, 2048, 0, table, rows=part.bank_words)[1])
+        full = model.drain_words(run(frame, 2048, 0, octant)[1])
+        report.item("2K %s bit-exact with the full part's" % name, np.array_equal(own, full),
+                    "%d of 2048 words differ" % int(np.sum(own != full)))
+
+    # Slot length against the 2K part's goal
+    turnaround = sched.TURNAROUND + (5 if kind == "slot-2k" else 0)
+    slot = sched.slot_cycles(2048, turnaround)
+    report.item("2048 slot within the 2K part's %d cycles" % SLOT_LIMIT_2K, slot <= SLOT_LIMIT_2K,
+                "start to done %d, slot %d cycles, %d to spare"
+                % (sched.start_to_done(2048, turnaround), slot, SLOT_LIMIT_2K - slot))
+
+
 def summary(points, results):
     fft, ifft = results[(points, False)], results[(points, True)]
     for label, result in (("FFT", fft), ("IFFT", ifft)):
@@ -277,7 +326,9 @@ def broken_passes(points, inverse, kind):
 
 def run(kind=None):
     report = Report()
-    saved = (sched.bank_of, sched.address_of, sched.WRITE_LATENCY)
+    saved = (sched.bank_of, sched.address_of, sched.WRITE_LATENCY, sched.twiddle_scale)
+    if kind == "split-step-2k":
+        sched.twiddle_scale = lambda points: 1
     if kind == "late-write":
         sched.WRITE_LATENCY += 1
     if kind == "bank-mod4":
@@ -296,6 +347,8 @@ def run(kind=None):
         for points in sched.PROFILES:
             check_streams(points, report)
         check_fold(report, broken=(kind == "fold"))
+        if kind in (None, "table-2k", "slot-2k", "split-step-2k"):
+            check_part_2k(report, kind)
         if kind is None:
             for points in sched.PROFILES:
                 summary(points, results)
@@ -303,7 +356,7 @@ def run(kind=None):
             report.item("4096 start to done under the %d-cycle slot" % SLOT_LIMIT,
                         total < SLOT_LIMIT, "%d cycles, %d to spare" % (total, SLOT_LIMIT - total))
     finally:
-        sched.bank_of, sched.address_of, sched.WRITE_LATENCY = saved
+        sched.bank_of, sched.address_of, sched.WRITE_LATENCY, sched.twiddle_scale = saved
     return report.failures
 
 

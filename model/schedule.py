@@ -368,6 +368,29 @@ def format_record(record):
 
 
 # ============================================================================
+# Slot length
+# ============================================================================
+
+# A slot adds two cycles of launch and end to start to done (7,260 measured
+# in the full part's workload against 7,258)
+SLOT_EDGES = 2
+
+
+def start_to_done(points, turnaround=TURNAROUND):
+    # Cycles from the start edge to the done edge, both counted, of the
+    # longer direction
+    lengths = []
+    for inverse in (False, True):
+        stream, _ = transform_cycles(points, inverse, turnaround)
+        lengths.append(len(emit(points, inverse, stream)) + 1)
+    return max(lengths)
+
+
+def slot_cycles(points, turnaround=TURNAROUND):
+    return start_to_done(points, turnaround) + SLOT_EDGES
+
+
+# ============================================================================
 # Fill and drain
 # ============================================================================
 

@@ -7,6 +7,7 @@ import argparse
 import math
 import os
 import sys
+from dataclasses import dataclass
 
 import numpy as np
 
@@ -159,7 +160,7 @@ def fold(angle, table, broken=False):
     odd = (octant & 1) == 1
     position = np.where(odd, (1023 if broken else 1024) - offset, offset)
     unit = position == 0
-    cosine, sine = table_pair(table[np.maximum(position - 1, 0)])
+    cosine, sine = table_pair(table[table_address(len(table), np.maximum(position - 1, 0))])
     swap = (octant == 1) | (octant == 2) | (octant == 5) | (octant == 6)
     first = np.where(swap, sine, cosine)
     second = np.where(swap, cosine, sine)
@@ -186,6 +187,68 @@ def twiddle_multiply(real, imag, angle, inverse, table):
     exact_r = real * cosine - imag * sine_w
     exact_i = real * sine_w + imag * cosine
     return np.where(unit, exact_r, out_r), np.where(unit, exact_i, out_i)
+
+
+# ============================================================================
+# Parts
+# ============================================================================
+
+WINDOW_WORDS = 1024
+
+
+@dataclass(frozen=True)
+class Part:
+    name:          str
+    ident:         int
+    profile_fixed: object
+    profiles:      tuple
+    table_words:   int
+    bank_words:    int
+    bist_words:    int
+
+    @property
+    def ctrl_reset(self):
+        return ctrl_read(self, 0)
+
+
+# The full part as of release 3.1, and the 2K part, which runs the
+# 2048-point profile alone on 512-word banks and tables
+FULL    = Part("full", 0x5F0F3101, None, (4096, 2048), 1024, 1024, 1024)
+PART_2K = Part("2k",   0x5F0F1002, 1,    (2048,),      512,  512,  512)
+PARTS   = {part.name: part for part in (FULL, PART_2K)}
+
+
+def table_address(words, index):
+    # A 512-word table holds the odd octant words at t[9:1], which are all
+    # that the 2048-point profile reads
+    index = np.asarray(index)
+    return index if words == WINDOW_WORDS else index >> 1
+
+
+def window_write(part, table, index, word, enable=False, running=False):
+    # One TWIDDLE write at word index; returns the bus response
+    if enable or running:
+        return "ERROR"
+    if part.table_words == WINDOW_WORDS:
+        table[index] = word
+    elif index & 1:
+        table[index >> 1] = word
+    return "OKAY"
+
+
+def load_table(part, octant):
+    # The firmware driver's load, every octant word in order
+    table = np.zeros(part.table_words, dtype=np.uint32)
+    for index in range(WINDOW_WORDS):
+        window_write(part, table, index, int(octant[index]))
+    return table
+
+
+def ctrl_read(part, written):
+    value = written & 0x7
+    if part.profile_fixed is not None:
+        value = (value & ~0x2) | (part.profile_fixed << 1)
+    return value
 
 
 # ============================================================================
@@ -295,9 +358,9 @@ def split(words, angles, inverse, table, width, dup, pack):
 # ============================================================================
 
 class Buffer:
-    def __init__(self, points):
+    def __init__(self, points, rows=1024):
         self.points = points
-        self.banks = np.zeros((sched.BANKS, 1024), dtype=np.uint32)
+        self.banks = np.zeros((sched.BANKS, rows), dtype=np.uint32)
         self.bank_table = np.array([sched.bank_of(points, a) for a in range(points)])
 
     def locate(self, address):
@@ -410,15 +473,15 @@ def drain_samples(buffer, scale):
     return samples
 
 
-def receive(samples, points, scale, table, width=PRODUCT_W_DEFAULT):
-    buffer = Buffer(points)
+def receive(samples, points, scale, table, width=PRODUCT_W_DEFAULT, rows=1024):
+    buffer = Buffer(points, rows)
     fill_samples(buffer, samples)
     transform(buffer, False, table, width)
     return drain_tones(buffer, scale), buffer
 
 
-def transmit(tones, points, scale, table, width=PRODUCT_W_DEFAULT):
-    buffer = Buffer(points)
+def transmit(tones, points, scale, table, width=PRODUCT_W_DEFAULT, rows=1024):
+    buffer = Buffer(points, rows)
     fill_tones(buffer, tones)
     transform(buffer, True, table, width)
     return drain_samples(buffer, scale), buffer
@@ -465,14 +528,16 @@ def drained_samples(buffer):
     return samples
 
 
-def cross_check(points, width, seed, limit=60.0):
+def cross_check(points, width, seed, limit=60.0, part=FULL):
     rng = np.random.default_rng(seed)
-    table = twiddle_table()
+    octant = twiddle_table()
+    table = octant if part.table_words == WINDOW_WORDS else load_table(part, octant)
+    size = part.bank_words
     rows = []
 
     # Full-scale noise, both directions
     samples = rng.integers(SAMPLE_MIN, SAMPLE_MAX + 1, 2 * points)
-    _, buffer = receive(samples, points, 0, table, width)
+    _, buffer = receive(samples, points, 0, table, width, size)
     tones = word_value(drain_words(buffer))
     expected = reference_tones(samples)
     rows.append(("forward, noise", snr_db(expected, tones)))
@@ -481,18 +546,26 @@ def cross_check(points, width, seed, limit=60.0):
 
     noise = (rng.integers(SAMPLE_MIN, SAMPLE_MAX + 1, points)
              + 1j * rng.integers(SAMPLE_MIN, SAMPLE_MAX + 1, points))
-    _, buffer = transmit(noise, points, 0, table, width)
+    _, buffer = transmit(noise, points, 0, table, width, size)
     rows.append(("inverse, noise", snr_db(reference_samples(noise), drained_samples(buffer))))
+
+    # A part on its own table must give the full part's words
+    exact = []
+    if part is not FULL:
+        for name, frame, run in (("forward", samples, receive), ("inverse", noise, transmit)):
+            own = drain_words(run(frame, points, 0, table, width, size)[1])
+            full = drain_words(run(frame, points, 0, octant, width)[1])
+            exact.append(("%s, as the full part" % name, bool(np.array_equal(own, full))))
 
     # DC and Nyquist through tone 0, both directions
     index = np.arange(2 * points)
     for name, dc, nyquist in (("DC", 20000, 0), ("Nyquist", 0, 20000), ("DC and Nyquist", 9000, -7000)):
         signal = dc + nyquist * np.where(index % 2, -1, 1)
-        _, buffer = receive(signal, points, 0, table, width)
+        _, buffer = receive(signal, points, 0, table, width, size)
         rows.append(("forward, " + name, snr_db(reference_tones(signal), word_value(drain_words(buffer)))))
         probe = np.zeros(points, dtype=complex)
         probe[0] = dc + 1j * nyquist
-        _, buffer = transmit(probe, points, 0, table, width)
+        _, buffer = transmit(probe, points, 0, table, width, size)
         rows.append(("inverse, " + name, snr_db(reference_samples(probe), drained_samples(buffer))))
 
     failures = 0
@@ -500,6 +573,9 @@ def cross_check(points, width, seed, limit=60.0):
         verdict = "ok" if value >= limit else "FAIL"
         failures += value < limit
         print("  %-26s SNR %6.1f dB  %s" % (name, value, verdict))
+    for name, equal in exact:
+        failures += not equal
+        print("  %-26s bit-exact    %s" % (name, "ok" if equal else "FAIL"))
     print("  %-26s %.1f LSB of its word" % ("forward noise, tone 0 error", tone0_error))
     return failures
 
@@ -508,12 +584,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--width", type=int, nargs="*", default=[14, 16, 18])
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--part", choices=sorted(PARTS), default=FULL.name,
+                        help="full part, or the 2K part on its 512-word table and banks")
     args = parser.parse_args()
+    part = PARTS[args.part]
     failures = 0
     for width in args.width:
-        for points in sched.PROFILES:
+        for points in part.profiles:
             print("PRODUCT_W %d, %d points" % (width, points))
-            failures += cross_check(points, width, args.seed)
+            failures += cross_check(points, width, args.seed, part=part)
     print("cross-check %s" % ("FAIL" if failures else "PASS"))
     return 1 if failures else 0
 
