@@ -35,7 +35,9 @@ clock gates that recover the power of an idle line (Sorata-FFT Release 3.0
 Plan). This document describes release 3.0 and names what earlier releases do
 differently. Where it names no release, 3.0 and 2.1 behave alike. Figures
 marked *planned* are design targets, and figures marked *estimate* rest on a
-model that is not the final layout.
+model that is not the final layout. Sorata-FFT-2K, a derivative part for the
+2048-point profile alone on SRAMs of 512 words, differs from release 3.1 as
+section 14 states.
 
 Data flow
 ---------
@@ -1982,3 +1984,286 @@ Not in this release
 
 Transition-delay (at-speed) faults are not tested, since capture runs at
 25 MHz. Test compression and IDDQ are not done.
+
+Sorata-FFT-2K
+=============
+
+Design
+------
+
+Sorata-FFT-2K is a derivative part for line cards that run only the
+2048-point profiles. It has the function of release 3.1 restricted to that
+profile, on twelve two-port and three single-port SRAMs of 512 words, in an
+outline of its own. Its clocks, ports, port names, pin order, register map
+and stream protocol are those of release 3.1, so one neighbor and one
+firmware driver serve both parts. It is implemented flat as the level
+``sorata_fft_2k`` with the top module ``sorata_fft_2k``, and its first
+release is 1.0. Sections 1 to 13 hold for the 2K part except where this
+section states otherwise. The full part and its releases are not changed by
+it.
+
+Clock gating (section 10), the spare cells and revision ties of release 2.0
+and the test logic of section 13 carry over. The spare clusters follow the
+rule of section 9.4 over the regions of the 2K floorplan, and the
+observation trees take the pins of the new macros, which have one address
+pin fewer on each address bus.
+
+Function
+--------
+
+Each slot holds one 4096-point real transform in the 2048-point profile of
+section 3: a radix-2 pass of stride 1,024, five radix-4 passes of stride 256,
+64, 16, 4 and 1, and the split pass, in the order of section 3.2. Every frame
+is 512 beats on every stream. The arithmetic, the pipeline, the 13-cycle
+bound from bank read to result write, the slot rotation, the resets and the
+power sequencing are those of sections 2 to 7.
+
+The length of a slot follows from the pass table of section 3.4 and the
+pipeline of section 4, as given in the following table. The two cycles of
+launch and end are those that the workload of release 3.1 measured (7,260
+cycles against 7,258 from start to done).
+
+==============================================  ===================
+Item                                            Cycles
+==============================================  ===================
+radix-2 pass                                    512
+radix-4 passes, 5 x 512                         2,560
+split pass                                      513
+turnaround, 6 x 12 cycles between passes        72
+start latency and last write                    17
+start to done                                   3,674
+launch and end of the slot                      2
+slot, the workload's transform_cycles           3,676 (*planned*)
+==============================================  ===================
+
+The workload's ``FIGURE transform_cycles`` must not exceed 3,700. The
+neighbor's duty is that of section 5.3 for the 2048-point profile.
+
+Equivalence with release 3.1
+----------------------------
+
+With the same octant, the same input streams and the same bus commands, the
+2K part gives every output beat with the same data on the same dsp_clk cycle
+as release 3.1 running the 2048-point profile (CTRL.PROFILE written with 1
+before the first fill), and every register read returns the same value
+except ID and CTRL. Both RTL trees define the same package and module names,
+so the check is made by two simulations of one stimulus whose traces are
+compared: every output beat with its cycle, and every register read with its
+response. This holds for every stimulus without a BIST start, because a
+BIST run of the 2K part ends earlier (section 14.7) and moves the status and
+the slots that follow it. Equivalence of the 2K RTL with its netlists is
+checked as for the full part.
+
+Memories
+--------
+
+The macros of the 2K part are given in the following table.
+
+======  ===================================  =====  ===================  ==========
+Role    Macro                                Count  Size                 Area
+======  ===================================  =====  ===================  ==========
+bank    ``RM_IHPSG13_2P_512x32_c2_bm_bist``  12     685.49 x 219.77 um   0.1507 mm2
+table   ``RM_IHPSG13_1P_512x32_c2_bm_bist``  3      416.64 x 191.34 um   0.0797 mm2
+all                                          15                          2.047 mm2
+======  ===================================  =====  ===================  ==========
+
+A buffer holds one transform of 2,048 words in four banks of 512. The bank
+mapping is the 2048-point rule of section 3.1. Word a (11 bits) lies in bank
+(sum of the five base-4 digits of a[9:0] + 2 a[10]) mod 4, at the 9-bit bank
+address a[10:2]. The schedule is therefore the full part's 2048-point
+schedule, which the model's schedule check proves conflict-free in every
+pass, fill and drain and within the 13-cycle bound.
+
+Twiddle tables
+--------------
+
+Every twiddle index of the 2048-point profile is even. The radix-2 pass uses
+u = 4j, the radix-4 passes use multiples of 8, and the split pass uses
+u = 2k + 2048. The fold of section 2.6 then gives an even angle v, and the
+table word t = v - 1 that it reads is odd. A 2K table holds the 512 odd words
+of the octant of section 2.5, word t at table address t[9:1], which is the
+fold's word index without its lowest bit. For example, u = 4 gives v = 4,
+word 3 and table address 1. The fold itself is unchanged.
+
+The twiddle window keeps the addresses and rules of release 3.1 (word t at
+0x1000 + 4t for t = 0 to 1023), so the full part's driver loads the 2K part
+with the same 1,024 words. Every write passes the checks and the command
+channel of release 3.1 (Sorata-FFT Interface, section 4). SW stores an
+accepted odd word t at address t[9:1] of all three tables and drops an
+accepted even word, which changes no table. A write while CTRL.ENABLE or
+STATUS.RUNNING is 1 ends with ERROR on every word, and SW refuses a TWIDDLE
+command on every word by the rules of section 6.2. Even words therefore
+answer on the bus and in STATUS exactly as in release 3.1. The interface
+gives the outcome of each kind of write (Sorata-FFT Interface, section 5.3).
+
+Registers
+---------
+
+CTRL.PROFILE reads 1 and ignores writes, so CTRL reads 0x2 after hresetn.
+The ID reads 0x5F0F1002 in release 1.0. Bits [7:0] of the ID name the part
+(0x01 the full part, 0x02 the 2K part), and bits [15:8] hold the revision on
+tie pairs as from release 2.0. Firmware tells the parts apart by the ID
+alone (Sorata-FFT Interface, section 5.2).
+
+Memory BIST
+-----------
+
+The memory BIST runs the March C- test of section 8 over the 512 words of
+every macro, with the same background, broadcast control and fail map. From
+the edge at which the controller takes the start to the edge at which
+BIST_DONE rises, a run over N words takes 10N + 11 dsp_clk cycles. These are
+3 cycles of entry while BIST_EN rises, 10N march cycles, 4 cycles until the
+last compare has landed and 4 while BIST_EN and its guard fall. The
+controller of release 3.1 takes 10,251 cycles (96.7 us) for N = 1,024, and
+the 2K part takes 5,131 cycles (48.4 us) for N = 512.
+
+Floorplan
+---------
+
+The outline follows from 52% utilization at an aspect ratio of 1.6, with the
+long edge south, and from the site and row rounding and the margins of the
+floorplan script (section 9.1). The derivation is given in the following
+table. The cell area runs from the estimate of 56,000 instances at 18.1 um2
+each, which is release 3.1's placed area for each synthesized instance
+(1.035 mm2 for 57,328), up to release 3.1's placed area itself.
+
+=============================================  ==========================================
+Item                                           Value
+=============================================  ==========================================
+12 banks and 3 tables                          2.047 mm2
+standard cells after scan and repair           1.014 to 1.035 mm2 (*estimate*)
+core area, (2.047 + cells) / 0.52              5.886 to 5.927 mm2 (*estimate*)
+core at 1.6:1 on the site and row grid         3,069.1 x 1,920.2 to 3,079.7 x 1,927.8 um
+                                               (*estimate*)
+margin, 21 sites east and west, 3 rows north   10.08 um and 11.34 um
+and south
+die                                            3,089.3 x 1,942.9 um (6.002 mm2) to
+                                               3,099.8 x 1,950.5 um (6.046 mm2)
+                                               (*estimate*), at most 6.1 mm2
+=============================================  ==========================================
+
+Two columns of banks in each wing, as in the full part, would leave a spine
+of 3,069.1 - 4 x 685.49 - 4 x 20 = 247 um, too narrow for the datapath and
+the rib wires. The banks therefore stand in two flanks, one bank wide, at the
+west and east edges, with the logic field between them. Each flank holds
+three pairs of banks whose pin edges face a horizontal channel, and each
+channel opens onto the field, so no wire crosses a macro. The placement is
+given in the following table, from north to south.
+
+===  ==================  ==================  ======================================
+Row  West flank          East flank          Orientation
+===  ==================  ==================  ======================================
+5    buffer 2, bank 0    buffer 2, bank 2    R0, pins south into channel 2
+4    buffer 2, bank 1    buffer 2, bank 3    MX, pins north into channel 2
+3    buffer 1, bank 0    buffer 1, bank 2    R0, pins south into channel 1
+2    buffer 1, bank 1    buffer 1, bank 3    MX, pins north into channel 1
+1    buffer 0, bank 0    buffer 0, bank 2    R0, pins south into channel 0
+0    buffer 0, bank 1    buffer 0, bank 3    MX, pins north into channel 0
+===  ==================  ==================  ======================================
+
+Every buffer reaches the field equally from both sides, so its fill and
+drain do too. The three twiddle tables stand in a row at the north of the
+field, R0 with their pins down, beside the multipliers and the butterfly.
+The stream converters sit at the south of the field over the pin band, and
+the crossbar and the address generator in its middle. Each read capture
+register stands at its own DOUT pin, and no repair cell is placed on those
+nets. Supply taps, grids and layers follow section 9.5.
+
+The main sizes are given in the following table, at the smaller core of the
+estimate. The channels are sized first, and the outline grows only as far
+as the die limit allows.
+
+===============================================  ==========================================
+Size                                             Value
+===============================================  ==========================================
+keep-out in front of a pin edge                  40 um
+gap beside every other macro edge                20 um
+AON strip                                        16 rows of 3.78 um (60.5 um), the whole
+                                                 south edge
+field, 3,069.1 - 2 x 685.49 - 2 x 20             1,658 um (*estimate*)
+three pairs, 6 x 219.77                          1,318.6 um
+channels and the routing gap above the strip,    481.1 um (*estimate*)
+1,920.2 - 60.5 - 1,318.6 - 3 x 20
+each channel                                     about 140 um (*planned*)
+rows in a channel, between the two keep-outs     about 60 um (*planned*)
+routing gap between the strip and the lowest     about 60 um (*planned*)
+banks
+tables in their row, 3 x 416.64 + 2 x 20         1,290 um
+===============================================  ==========================================
+
+The pin band keeps the full part's order and pitch of 2.88 um, because a
+closer pitch overflowed the strip's vertical tracks (section 9.3). Its 648
+pins take 647 x 2.88 = 1,863.4 um, centred on the die, which is 205 um more
+than the field. About 103 um of band at each end, or about 36 pins, therefore
+lies under the gap and the lowest bank of each flank (*estimate*), and the
+routing gap above the strip carries their wires to the field. The height of
+each channel and the width of each corridor are set from a count of its
+wires and cells at the trial floorplan, and the congestion map and the
+layout picture of the first placement judge the floorplan before the flow
+goes on.
+
+Targets
+-------
+
+Every target of the requirements holds for the 2K part at its own sizes,
+with SIGNOFF PASS of its own sign-off configuration. The main targets are
+given in the following table beside the figures of release 3.1, which come
+from its sign-off and records. No 2K figure has been measured yet.
+
+=============================  ===============================  ==================  ====================
+Item                           2K target                        2K plan             Release 3.1
+=============================  ===============================  ==================  ====================
+dsp_clk, hclk, shift and       105.984, 50 and 25 MHz, with                         the same
+capture                        the budgets of section 11
+slot (transform_cycles)        at most 3,700 cycles             3,676 (*planned*)   7,260
+die                            at most 6.1 mm2                  6.00 to 6.05 mm2    8.89 mm2
+                                                                (*estimate*)
+cells after synthesis          under 64,000                     about 56,000        57,328
+                                                                (*estimate*)
+static IR drop, each rail      at most 1.6% at the peak                             0.90% VDD_SW,
+                               window's power                                       0.05% VDD_AON,
+                                                                                    1.06% VSS
+peak window power              at most 179.0 mW                                     172.83 mW
+energy per symbol              reported                         at most 12.5 uJ     23.7 uJ
+shelf, idle and disabled at    at most 0.50, 0.55 and 6.0 mW,                       0.349, 0.355 and
+typ                            dsp_clk stopped reported                             4.065 mW, 0.250 mW
+stuck-at test coverage, scan   at least 98.0% of the final                          98.33%
+alone                          netlist
+SRAM clock advance             at least 0.7 ns slow and                             0.941 and 0.400 ns
+                               0.3 ns fast
+=============================  ===============================  ==================  ====================
+
+The limit of 1.6% is 2% at 1.25 times the peak power (section 11). The
+peak window is the overlap of fill, drain and transform in the 2K workload,
+marked by its ``FIGURE peak_start_ns`` and ``FIGURE peak_end_ns`` lines, and
+its power is reported beside release 3.1's. A slot takes about half the
+cycles of the full part's, so energy per symbol is reported as well. It is
+the peak window's power times the length of the symbol's two slots,
+2 x transform_cycles x 9.435 ns, which bounds it from above because fill and
+drain end before the transform. For release 3.1 that is 172.83 mW over
+137.0 us, and for the 2K part the limits give at most 179.0 mW over 69.8 us.
+The shelf, idle and disabled figures are measured by the shelf-power method
+on the final layout, as for release 3.0 (section 10.5). The cell estimate is
+release 3.1's logic with one bank and table address bit fewer, without the
+4096-point sequencing, and with its observation trees over fewer macro pins.
+
+The SRAM clock advance keeps the full part's limits, because the macros'
+input timing that sets it is unchanged. The kit's Liberty views of both
+macro kinds give the figures in the following table, taken over every slew
+and load of their tables.
+
+===========================================  ===============  ===============  ===============
+Figure                                       Slow             Typical          Fast
+===========================================  ===============  ===============  ===============
+largest difference of setup or hold between  3.9 ps           6.3 ps           0.2 ps
+512 and 1024 words, any input pin
+read, clock to DOUT, 1024 words              7.14 to 7.71 ns  4.27 to 4.63 ns  2.63 to 2.84 ns
+read, clock to DOUT, 512 words               6.27 to 6.86 ns  3.75 to 4.10 ns  2.30 to 2.51 ns
+read shortened by                            0.85 to 0.88 ns  0.52 to 0.53 ns  0.32 to 0.33 ns
+===========================================  ===============  ===============  ===============
+
+The advance covers the macros' input hold against the registers beside them
+(section 10), and that hold is the same, so the advance stays at least
+0.7 ns at the slow corner and 0.3 ns at the fast corner. The shorter read
+only adds setup slack at the read capture registers. The clock report
+measures the advance on the 2K layout with the extracted wires.
