@@ -347,7 +347,8 @@ Bits     Field   Access       Reset        Meaning
 
 The ID of each release is given in the following table. Bits [15:8] hold the
 revision, which from release 2.0 on comes from one pair of tie cells per bit,
-so that a metal-only release can change it.
+so that a metal-only release can change it. Sorata-FFT-2K has an ID of its
+own (section 5.2).
 
 =======  ==========
 Release  ID
@@ -879,3 +880,128 @@ within about 4 hclk cycles after hresetn ends while dsp_clk runs, and at the
 stop timeout when dsp_clk is stopped, and PSTATE reaches OFF only after that.
 Under test_mode sw_clk always runs. The exact condition is given in
 Sorata-FFT Specification, section 10.3.
+
+Sorata-FFT-2K
+=============
+
+Ports and streams
+-----------------
+
+Sorata-FFT-2K, the derivative part for the 2048-point profile alone, has the
+ports, widths, clocks, reset values and pin order of section 1 and the
+stream protocol of section 2. Every frame is 512 beats, and tone 0 carries
+the Nyquist bin (k = 2048) in its imaginary part. Its function, targets and
+floorplan are given in Sorata-FFT Specification, section 14.
+
+Registers
+---------
+
+The register map, the bus rules and the outcomes of sections 3 and 4 hold
+for the 2K part, with the differences given in the following table.
+
+============  ===================================================================
+Register      Difference
+============  ===================================================================
+ID            reads 0x5F0F1002 in release 1.0
+CTRL          PROFILE reads 1 and ignores writes, so CTRL reads 0x2 after
+              hresetn
+TWIDDLE       the same window and rules, but only odd words are stored
+              (section 5.3)
+PARITY_COUNT  a frame filled with PARITY_INJECT = 1 gives 512 parity errors
+STATUS        a BIST run sets BIST_DONE after about half the time (section 5.4)
+============  ===================================================================
+
+CTRL of the 2K part is given in the following table. A CTRL write ends with
+OKAY as in the full part, and its bit 1 is ignored.
+
+=====  =============  ======  =====  ===============================================
+Bits   Field          Access  Reset  Meaning
+=====  =============  ======  =====  ===============================================
+[0]    ENABLE         RW      0      as in section 3.4
+[1]    PROFILE        R       1      every frame is a 2048-point frame
+[2]    PARITY_INJECT  RW      0      as in section 3.4
+=====  =============  ======  =====  ===============================================
+
+The fields of the ID are given in the following table. They hold for both
+parts.
+
+=======  ========  ==================================================================
+Bits     Field     Meaning
+=======  ========  ==================================================================
+[31:16]  FAMILY    0x5F0F
+[15:8]   REVISION  release number, from one pair of tie cells per bit (0x31 in
+                   release 3.1 of the full part, 0x10 in release 1.0 of the 2K part)
+[7:0]    PART      0x01 for the full part, 0x02 for the 2K part
+=======  ========  ==================================================================
+
+Firmware tells the parts apart by the ID alone, from its PART field. CTRL
+cannot serve, because the full part also reads 0x2 once PROFILE has been
+written with 1.
+
+Twiddle window
+--------------
+
+The twiddle window keeps the addresses, checks and command rules of release
+3.1, so the full part's driver and its 1,024 words load the 2K part
+unchanged. SW stores an odd word t at table address t[9:1] of all three
+tables and drops an even word. The outcome of each kind of transfer in the
+window is given in the following table, with the conditions taken at the
+address phase in the order of section 4.1. A refusal by SW is a command that
+SW refuses by its own state (section 4.2), which the bus sees only in
+STATUS.CMD_REFUSED and the failure report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - Transfer and condition
+     - Response
+     - Effect
+   * - write of an odd word t, with SW ready, ENABLE and RUNNING at 0 and
+       no failure report pending
+     - OKAY, with wait states while the channel is busy
+     - TWIDDLE command sent. SW stores the word at address t[9:1] of all
+       three tables, or refuses it
+   * - write of an even word t, under the same conditions
+     - OKAY, with wait states while the channel is busy
+     - TWIDDLE command sent. SW answers it as for an odd word, or refuses
+       it, and no table changes
+   * - write of any word while SW is not ready
+     - ERROR
+     - none
+   * - write of any word while CTRL.ENABLE or STATUS.RUNNING is 1
+     - ERROR
+     - none
+   * - write of any word while a failure report is pending
+     - ERROR
+     - none
+   * - read of any word
+     - ERROR
+     - none, hrdata is 0
+   * - transfer in 0x1000 to 0x1FFF that is not a word transfer to a
+       word-aligned address
+     - ERROR
+     - none
+   * - transfer outside the window and the registers (0x028 to 0xFFC and
+       0x2000 to 0x3FFC)
+     - ERROR
+     - none
+
+A word write that ends with ERROR clears a pending failure report, as in
+section 4.1, and the reads and other transfers leave it. Both parts
+therefore give the same response and the same STATUS for the same sequence
+of transfers in the window. Two writes to one odd word leave the later
+value, and an even word never changes the odd word next to it. The write
+of word 0 with 0 that SW may still make after hresetn (section 4.8) is an
+even word, so it changes no table. Firmware that knows it drives a 2K part
+may write only the 512 odd words before TWCTRL, and the engine does not
+check which words were written.
+
+Memory BIST
+-----------
+
+A BIST run of the 2K part marches over 512 words and takes 5,131 dsp_clk
+cycles (48.4 us) from SW's start to BIST_DONE, against 10,251 cycles
+(96.7 us) in release 3.1 (Sorata-FFT Specification, section 14.7). The BIST
+register, its fail map and the outcomes of a BIST start are those of
+sections 3.9 and 4.
