@@ -939,3 +939,115 @@ the bench's load and injection methods).
      - minor
      - At least 100 faults of each kind (chain test, capture, not detected).
      - The stratified verdict check, 300 of 300 agree (run A3, section 4)
+
+Review of the plan for Sorata-FFT-2K
+====================================
+
+The plan for Sorata-FFT-2K (the 2048-point profile on 512-word SRAMs in a
+smaller outline, Sorata-FFT Specification, section 14) was reviewed by
+reading before any work, from the requirements, the plan, the project at
+release 3.1 and the kit's SRAM and technology views. It worked the function,
+the register rules, the bench and the floorplan budgets through the
+derivative, and it found three serious and five minor faults. Its findings
+K1 to K8 are given in the following table, with the fix that the plan took
+and the make target or sign-off check that covers each. ``fft2k-bench`` runs
+every 2K bench run on the RTL, and the sign-off groups are those of the 2K
+part's own configuration. None of these runs has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - No run of the locked bench can pass on a 2K part. Its workload frames
+       are 1,024 beats, the 2048-point run also streams 4096-point frames,
+       every run writes 1,024 octant words, and the resets run expects CTRL
+       to read 0. The netlist power-off bench runs the 4096-point workload,
+       and no 2048-point run prints the transform_cycles or peak window
+       FIGURE lines, so the throughput goal, the peak power and the IR drop
+       would have no source.
+     - serious
+     - A 2K bench patch adds 2048-point cases from the model: a workload of
+       512-beat frames with the FIGURE lines, and tone, configuration,
+       parity, backpressure, power, fault, reset, BIST and twiddle runs
+       without a profile change. The SRAM models take 512 words, the
+       netlist benches take the 2K cases and sign-off's power window is the
+       2K workload's. The bench record lists each locked expectation that
+       the 2K specification changes, with its rule.
+     - ``fft2k-bench``; the bench, gatesim and power groups of the 2K
+       sign-off
+   * - K2
+     - A window of 512 words loads the wrong octant with the full part's
+       driver, which writes word t as angle t + 1 in steps of 2 pi / 8192.
+       Word 0 of the 2K part would get the sine 25 of angle 1 where the sine
+       50 of angle 2 is needed, word 511 would get 22.5 degrees where 45 is
+       needed, and words 512 to 1023
+       would end with ERROR while TW_LOADED still reads 1, so every
+       non-unit twiddle is wrong.
+     - serious
+     - The window and its rules stay release 3.1's. An accepted odd word t
+       is stored at table address t[9:1], an accepted even word is dropped,
+       and the refusals apply to every word, so one driver and one octant
+       serve both parts.
+     - ``fft2k-side-by-side`` (release 3.1 and the 2K part on one octant);
+       the twiddle run of ``fft2k-bench`` (refusals on words below and above
+       512, and a changed even word that changes no output)
+   * - K3
+     - A die goal of 6.0 mm2 has no margin. The macros take 2.047 mm2, and
+       56,000 instances at 18.1 um2 take 1.014 mm2, so the floorplan
+       script's rounding and margins give 6.002 mm2, and release 3.1's cell
+       area gives 6.046 mm2. The channels come to about 142 um, not 150.
+     - serious
+     - The die goal is 6.1 mm2, and the channels are planned at about
+       140 um and sized first.
+     - sign-off goal die_area_um2; ``fft2k-floorplan-check`` (utilization)
+   * - K4
+     - A table address taken as bits [8:0] of the fold's word index makes
+       u = 4 read word 3 instead of word 1.
+     - minor
+     - The table address is the word index without its lowest bit, t[9:1].
+     - ``fft2k-side-by-side``; the bit-exact checks of ``fft2k-bench``
+   * - K5
+     - Deriving the SRAM clock advance again would be wasted, because the
+       512-word macros' setup and hold times equal the 1024-word ones and
+       only the read is about 0.85 ns shorter at the slow corner.
+     - minor
+     - The advance stays at least 0.7 ns slow and 0.3 ns fast.
+     - the clock report of ``fft2k-own-checks``, with the extracted wires
+   * - K6
+     - At 2.88 um the pin band is 1,863 um long, wider than the field
+       between the flanks, so a band that stays inside the field can never
+       be built, and a closer pitch would bring back the pin-access overflow
+       of the full part's early layouts.
+     - minor
+     - The pitch stays 2.88 um, and the pins at each end of the band lie
+       under the flanks' lowest banks, with a routing gap above the strip.
+     - ``fft2k-floorplan-check`` (pin order, pitch and edge); the global
+       route congestion report
+   * - K7
+     - The twiddle run checks refusals with word 700, which a 512-word
+       window would answer with ERROR as an unused address, so the refusal
+       rule would go untested.
+     - minor
+     - Resolved by K2. The 2K twiddle run also checks refusals on words
+       below 512.
+     - the twiddle run of ``fft2k-bench``
+   * - K8
+     - Both RTL trees define the same package and module names, so they
+       cannot share one simulation for the side-by-side run, and CTRL
+       differs after reset (0x0 against 0x2).
+     - minor
+     - Two simulations of the same stimulus, whose traces are compared with
+       the reads of ID and CTRL left out.
+     - ``fft2k-side-by-side`` and ``fft2k-side-by-side-bad`` (a 2K build
+       with one twiddle word changed must fail it)
+
+The review found the bank mapping, the even twiddle indices, the slot
+length of about 3,676 cycles, the macro sizes and orientations, the routing
+capacity of the channels (about 200 wires against about 670 horizontal
+tracks) and the fit of the tables in the field sound.
