@@ -1181,3 +1181,47 @@ sorata_fft_r31, checks_r31 and dft/r31 with its own.
      - handoff/lib/sorata_fft_func_slow_1p08V_125C.lib, related_power_pin
        of each pin, and handoff_work/supplies.txt for the cells behind each
        pin
+
+Sorata-FFT-2K
+=============
+
+Drop-in
+-------
+
+Sorata-FFT-2K is a second hard block, for line cards that run only the
+2048-point profiles (Sorata-FFT Specification, section 14). Its ports, pin
+order and pin pitch, port budgets, modes, supplies, power domains and tap
+edges are those of the full part. Its twelve banks and three tables hold
+512 words each, and its die is at most 6.1 mm2, estimated at 3,089 x 1,943 um
+to 3,100 x 1,950 um against 3,762.2 x 2,362.5 um for release 3.1. The pin
+band is 1,863.4 um long and is centred under the block's logic field, as the
+full part's is under its spine, so the neighbor abuts the same band of pins.
+No layout of the 2K part has been made yet, so its outline, pin positions,
+timing views and power figures will come from its first release run, and
+the figures of this section are planned or estimated.
+
+Firmware
+--------
+
+The firmware driver of the full part runs the 2K part unchanged. The
+differences that firmware can see are given in the following table.
+
+==========================  ==================================  ==================================
+Item                        Release 3.1                         2K part, release 1.0
+==========================  ==================================  ==================================
+ID                          0x5F0F3101, PART 0x01               0x5F0F1002, PART 0x02
+CTRL after hresetn          0x0                                 0x2, PROFILE fixed at 1
+frame on every stream       1,024 or 512 beats by PROFILE       512 beats
+octant words kept           all 1,024                           the 512 odd words
+BIST run                    about 10,250 dsp_clk cycles         5,131 dsp_clk cycles (48.4 us)
+                            (97 us)
+parity errors of an         1,024 or 512                        512
+injected frame
+==========================  ==================================  ==================================
+
+Firmware that serves both parts reads the ID once and takes the part from
+bits [7:0]. The octant load of section 6.1 is the same on both parts. A
+driver that knows it runs the 2K part may write the 512 odd words alone
+before TWCTRL, which halves the load, since the part drops every even word
+(Sorata-FFT Interface, section 5.3). The BIST poll of section 6.4 may be
+shortened to the 2K run length.
