@@ -22,12 +22,17 @@ GATE_LEFS = --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
             --lef $(SRAM_VIEWS)/lef/$(BANK).lef \
             --lef $(SRAM_VIEWS)/lef/$(TABLE).lef
 
+# Files read ahead of the netlist and bench, such as the define that
+# names a derivative's top module
+GATE_EXTRA ?=
+
 GATE_MODELS = --models $(CELL_MODELS)/sg13g2_udp.v \
               --models $(CELL_MODELS)/sg13g2_stdcell.v \
               --models $(SRAM_VIEWS)/verilog/$(BANK).v \
               --models $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               --models $(SRAM_VIEWS)/verilog/$(TABLE).v \
-              --models $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+              --models $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+              $(foreach file,$(GATE_EXTRA),--models $(file))
 
 GATE_SIM = tools/gate_sim.sh
 
@@ -58,9 +63,12 @@ reset-x-check:
 	python3 scripts/reset_x_check.py $(FINAL_NETLIST) $(GATE_MODELS) \
 	    --simulate $(GATE_SIM) --out $(CHECKS)/reset_x
 
+# The workload cases of the project unless another folder is given
+POWER_OFF_CASES ?=
+
 power-off-sim:
 	python3 scripts/power_off_sim.py $(FINAL_NETLIST) --def $(FINAL_DEF) $(GATE_LEFS) $(GATE_MODELS) --id $(BLOCK_ID) \
-	    --simulate $(GATE_SIM) --out $(CHECKS)/power_off
+	    --simulate $(GATE_SIM) $(if $(POWER_OFF_CASES),--cases $(POWER_OFF_CASES)) --out $(CHECKS)/power_off
 
 # A release with constraints of its own gives each mode as NAME=SDC
 CLOCK_MODES ?=

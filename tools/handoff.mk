@@ -10,6 +10,14 @@ HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_SDC     ?= constraints
 HANDOFF_WORK = build/handoff_work
 
+# Top module and its sources, the full part's unless a derivative names
+# its own. The view sessions read HANDOFF_TOP from the environment.
+HANDOFF_TOP        ?= sorata_fft
+HANDOFF_TOP_SOURCE ?= rtl/sorata_fft.sv
+HANDOFF_UPF        ?= upf/sorata_fft.upf
+HANDOFF_BASE_SDC   ?= constraints/sorata_fft.sdc
+export HANDOFF_TOP
+
 # Run-time views of the kit, read in place
 CELL_LIBS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 TECH_LEF     = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
@@ -43,15 +51,15 @@ corner_libs = $(CELL_LIBS)/sg13g2_stdcell_$(1).lib \
               $(SRAM_LIBS)/$(BANK)_$(SRAM_CORNER_$(1)).lib \
               $(SRAM_LIBS)/$(TABLE)_$(SRAM_CORNER_$(1)).lib
 
-TIMING_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/lib/sorata_fft_$(mode)_$(corner).lib))
-SPEF_VIEWS   = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/spef/sorata_fft_$(corner).spef)
+TIMING_VIEWS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/lib/$(HANDOFF_TOP)_$(mode)_$(corner).lib))
+SPEF_VIEWS   = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/spef/$(HANDOFF_TOP)_$(corner).spef)
 MODE_SDC     = $(foreach mode,$(SDC_MODES),$(HANDOFF)/constraints/$(mode).sdc)
-NETLISTS     = $(HANDOFF)/verilog/sorata_fft.v $(HANDOFF)/verilog/sorata_fft_pg.v
-SCAN_VIEW    = $(HANDOFF)/sorata_fft_scan_chains.txt
-PATTERN_VIEW = $(HANDOFF)/sorata_fft_patterns.stil
+NETLISTS     = $(HANDOFF)/verilog/$(HANDOFF_TOP).v $(HANDOFF)/verilog/$(HANDOFF_TOP)_pg.v
+SCAN_VIEW    = $(HANDOFF)/$(HANDOFF_TOP)_scan_chains.txt
+PATTERN_VIEW = $(HANDOFF)/$(HANDOFF_TOP)_patterns.stil
 
-HANDOFF_VIEWS = $(HANDOFF)/gds/sorata_fft.gds $(HANDOFF)/lef/sorata_fft.lef $(TIMING_VIEWS) $(NETLISTS) \
-                $(SPEF_VIEWS) $(MODE_SDC) $(HANDOFF)/upf/sorata_fft.upf $(HANDOFF)/sorata_fft_pins.csv \
+HANDOFF_VIEWS = $(HANDOFF)/gds/$(HANDOFF_TOP).gds $(HANDOFF)/lef/$(HANDOFF_TOP).lef $(TIMING_VIEWS) $(NETLISTS) \
+                $(SPEF_VIEWS) $(MODE_SDC) $(HANDOFF)/upf/$(HANDOFF_TOP).upf $(HANDOFF)/$(HANDOFF_TOP)_pins.csv \
                 $(SCAN_VIEW) $(PATTERN_VIEW)
 
 VIEW_SESSION = $(LAYPNR) -no_init -no_splash -threads 4 -exit flow/handoff.tcl
@@ -71,15 +79,15 @@ $(HANDOFF_RESULTS)/6_final.%:
 # Copies
 # ==================================================================
 
-$(HANDOFF)/gds/sorata_fft.gds: $(HANDOFF_RESULTS)/6_final.gds
+$(HANDOFF)/gds/$(HANDOFF_TOP).gds: $(HANDOFF_RESULTS)/6_final.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/verilog/sorata_fft.v: $(HANDOFF_RESULTS)/6_final.v
+$(HANDOFF)/verilog/$(HANDOFF_TOP).v: $(HANDOFF_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/upf/sorata_fft.upf: upf/sorata_fft.upf
+$(HANDOFF)/upf/$(HANDOFF_TOP).upf: $(HANDOFF_UPF)
 	mkdir -p $(@D)
 	cp $< $@
 
@@ -87,17 +95,18 @@ $(HANDOFF)/upf/sorata_fft.upf: upf/sorata_fft.upf
 # Layout views
 # ==================================================================
 
-$(HANDOFF)/lef/sorata_fft.lef: $(HANDOFF_RESULTS)/6_final.odb flow/handoff.tcl
+$(HANDOFF)/lef/$(HANDOFF_TOP).lef: $(HANDOFF_RESULTS)/6_final.odb flow/handoff.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	VIEW=abstract ODB_FILE=$< LEF_FILE=$@ $(VIEW_SESSION) > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/abstract.log; rm -f $@; exit 1; }
 
 # West to east in the order of the top module's port list
-$(HANDOFF)/sorata_fft_pins.csv: $(HANDOFF_RESULTS)/6_final.def $(HANDOFF)/lef/sorata_fft.lef rtl/sorata_fft.sv scripts/pin_order.py
-	python3 scripts/pin_order.py $(HANDOFF_RESULTS)/6_final.def $(HANDOFF)/lef/sorata_fft.lef --top rtl/sorata_fft.sv -o $@ \
+$(HANDOFF)/$(HANDOFF_TOP)_pins.csv: $(HANDOFF_RESULTS)/6_final.def $(HANDOFF)/lef/$(HANDOFF_TOP).lef $(HANDOFF_TOP_SOURCE) \
+                                    scripts/pin_order.py
+	python3 scripts/pin_order.py $(HANDOFF_RESULTS)/6_final.def $(HANDOFF)/lef/$(HANDOFF_TOP).lef --top $(HANDOFF_TOP_SOURCE) -o $@ \
 	    || { rm -f $@; exit 1; }
 
-$(HANDOFF)/verilog/sorata_fft_pg.v: $(HANDOFF_RESULTS)/6_final.odb flow/handoff.tcl
+$(HANDOFF)/verilog/$(HANDOFF_TOP)_pg.v: $(HANDOFF_RESULTS)/6_final.odb flow/handoff.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	VIEW=netlist ODB_FILE=$< NETLIST_FILE=$@ $(VIEW_SESSION) > $(HANDOFF_WORK)/netlist.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/netlist.log; rm -f $@; exit 1; }
@@ -124,7 +133,7 @@ $(HANDOFF_WORK)/nominal.spef: $(HANDOFF_RESULTS)/6_final.odb flow/handoff.tcl
 	    || { tail -20 $(HANDOFF_WORK)/parasitics.log; rm -f $@; exit 1; }
 	grep -q '^\*C_UNIT 1 PF$$' $@ || { echo "$@: capacitance unit is not 1 PF"; rm -f $@; exit 1; }
 
-$(HANDOFF)/spef/sorata_fft_%.spef: $(HANDOFF_WORK)/nominal.spef
+$(HANDOFF)/spef/$(HANDOFF_TOP)_%.spef: $(HANDOFF_WORK)/nominal.spef
 	mkdir -p $(@D)
 	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(RC_SCALE_$*) PF/' $< > $@
 	grep -q '^\*C_UNIT $(RC_SCALE_$*) PF$$' $@ || { echo "$@: no corner scale"; rm -f $@; exit 1; }
@@ -135,7 +144,7 @@ $(HANDOFF)/spef/sorata_fft_%.spef: $(HANDOFF_WORK)/nominal.spef
 
 # The views' SDC leaves out the port driver, whose delay the timer
 # would add to every arc of the model
-$(HANDOFF_WORK)/views.sdc: constraints/sorata_fft.sdc
+$(HANDOFF_WORK)/views.sdc: $(HANDOFF_BASE_SDC)
 	mkdir -p $(@D)
 	sed '/^set_driving_cell/d' $< > $@
 	! grep -q set_driving_cell $@
@@ -146,19 +155,19 @@ view_mode   = $(word 1,$(subst _, ,$*))
 view_corner = $(patsubst $(view_mode)_%,%,$*)
 
 $(HANDOFF_WORK)/raw_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(SPEF_VIEWS) $(HANDOFF_WORK)/views.sdc flow/handoff.tcl
-	VIEW=timing ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb SPEF_FILE=$(HANDOFF)/spef/sorata_fft_$(view_corner).spef \
+	VIEW=timing ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb SPEF_FILE=$(HANDOFF)/spef/$(HANDOFF_TOP)_$(view_corner).spef \
 	    LIB_FILES="$(call corner_libs,$(view_corner))" MODE=$(view_mode) VIEW_SDC=$(HANDOFF_WORK)/views.sdc \
-	    LIBRARY_NAME=sorata_fft_$* TIMING_FILE=$@ \
+	    LIBRARY_NAME=$(HANDOFF_TOP)_$* TIMING_FILE=$@ \
 	    $(VIEW_SESSION) > $(HANDOFF_WORK)/timing_$*.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/timing_$*.log; rm -f $@; exit 1; }
 	grep -h "^tns\|^wns" $(HANDOFF_WORK)/timing_$*.log | sed 's/^/$*: /'
 
 # Supply pins and relations come from the layout's supply table and
 # the power state of the UPF
-$(HANDOFF)/lib/sorata_fft_%.lib: $(HANDOFF_WORK)/raw_%.lib $(HANDOFF_WORK)/supplies.txt upf/sorata_fft.upf \
-                                 scripts/liberty_supplies.py scripts/pin_supplies.py
+$(HANDOFF)/lib/$(HANDOFF_TOP)_%.lib: $(HANDOFF_WORK)/raw_%.lib $(HANDOFF_WORK)/supplies.txt $(HANDOFF_UPF) \
+                                      scripts/liberty_supplies.py scripts/pin_supplies.py
 	mkdir -p $(@D)
-	python3 scripts/liberty_supplies.py $< $(HANDOFF_WORK)/supplies.txt upf/sorata_fft.upf \
+	python3 scripts/liberty_supplies.py $< $(HANDOFF_WORK)/supplies.txt $(HANDOFF_UPF) \
 	    $(VIEW_STATE_$(view_mode)) -o $@ || { rm -f $@; exit 1; }
 
 # ==================================================================
@@ -168,11 +177,11 @@ $(HANDOFF)/lib/sorata_fft_%.lib: $(HANDOFF_WORK)/raw_%.lib $(HANDOFF_WORK)/suppl
 # Port budgets and clamp pins are resolved on the layout at the slow
 # corner, so that the files need nothing but the block's netlist. The
 # resolved file, read back alone, must give the committed file's slack.
-$(HANDOFF)/constraints/%.sdc: $(HANDOFF_SDC)/%.sdc constraints/sorata_fft.sdc $(HANDOFF_RESULTS)/6_final.odb \
-                              $(HANDOFF)/spef/sorata_fft_slow_1p08V_125C.spef flow/handoff.tcl
+$(HANDOFF)/constraints/%.sdc: $(HANDOFF_SDC)/%.sdc $(HANDOFF_BASE_SDC) $(HANDOFF_RESULTS)/6_final.odb \
+                              $(HANDOFF)/spef/$(HANDOFF_TOP)_slow_1p08V_125C.spef flow/handoff.tcl
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	for view in constraints resolved; do \
-	    VIEW=$$view ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb SPEF_FILE=$(HANDOFF)/spef/sorata_fft_slow_1p08V_125C.spef \
+	    VIEW=$$view ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb SPEF_FILE=$(HANDOFF)/spef/$(HANDOFF_TOP)_slow_1p08V_125C.spef \
 	        LIB_FILES="$(call corner_libs,slow_1p08V_125C)" MODE_SDC=$< \
 	        RESOLVED_SDC=$(HANDOFF_WORK)/resolved_$*.sdc \
 	        $(VIEW_SESSION) > $(HANDOFF_WORK)/$${view}_$*.log 2>&1 \
@@ -199,22 +208,22 @@ $(HANDOFF)/constraints/%.sdc: $(HANDOFF_SDC)/%.sdc constraints/sorata_fft.sdc $(
 # Liberty, pin order, supply pins and obstructions of the abstract,
 # supply connections of the netlist, and the corner scale of each SPEF.
 handoff-check: scan-view-check scan-view-test
-	VIEW=check TECH_LEF=$(TECH_LEF) LEF_FILE=$(HANDOFF)/lef/sorata_fft.lef TIMING_FILES="$(TIMING_VIEWS)" \
+	VIEW=check TECH_LEF=$(TECH_LEF) LEF_FILE=$(HANDOFF)/lef/$(HANDOFF_TOP).lef TIMING_FILES="$(TIMING_VIEWS)" \
 	    openroad -no_init -no_splash -exit flow/handoff.tcl > $(HANDOFF_WORK)/check.log 2>&1 \
 	    || { grep -v STA-1111 $(HANDOFF_WORK)/check.log | tail -20; exit 1; }
 	grep -h "^Supply pin\|^Signal pins\|^Liberty" $(HANDOFF_WORK)/check.log
-	test $$(($$(wc -l < $(HANDOFF)/sorata_fft_pins.csv) - 1)) -eq \
+	test $$(($$(wc -l < $(HANDOFF)/$(HANDOFF_TOP)_pins.csv) - 1)) -eq \
 	     $$(sed -n 's/^Signal pins in the abstract: //p' $(HANDOFF_WORK)/check.log)
-	python3 scripts/check_views.py --supplies $(HANDOFF_WORK)/supplies.txt --upf upf/sorata_fft.upf \
-	    --def $(HANDOFF_RESULTS)/6_final.def --lef $(HANDOFF)/lef/sorata_fft.lef --pins $(HANDOFF)/sorata_fft_pins.csv \
-	    --netlist $(HANDOFF)/verilog/sorata_fft_pg.v \
+	python3 scripts/check_views.py --supplies $(HANDOFF_WORK)/supplies.txt --upf $(HANDOFF_UPF) \
+	    --def $(HANDOFF_RESULTS)/6_final.def --lef $(HANDOFF)/lef/$(HANDOFF_TOP).lef --pins $(HANDOFF)/$(HANDOFF_TOP)_pins.csv \
+	    --netlist $(HANDOFF)/verilog/$(HANDOFF_TOP)_pg.v --top $(HANDOFF_TOP) \
 	    $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS), \
-	        --liberty $(VIEW_STATE_$(mode)) $(HANDOFF)/lib/sorata_fft_$(mode)_$(corner).lib)) \
-	    $(foreach corner,$(VIEW_CORNERS),--spef $(RC_SCALE_$(corner)) $(HANDOFF)/spef/sorata_fft_$(corner).spef)
+	        --liberty $(VIEW_STATE_$(mode)) $(HANDOFF)/lib/$(HANDOFF_TOP)_$(mode)_$(corner).lib)) \
+	    $(foreach corner,$(VIEW_CORNERS),--spef $(RC_SCALE_$(corner)) $(HANDOFF)/spef/$(HANDOFF_TOP)_$(corner).spef)
 
 # The scan view, held to the netlist that is handed off
-scan-view-check: $(SCAN_VIEW) $(HANDOFF)/verilog/sorata_fft.v
-	python3 scripts/scan_chains.py check $(SCAN_VIEW) $(HANDOFF)/verilog/sorata_fft.v \
+scan-view-check: $(SCAN_VIEW) $(HANDOFF)/verilog/$(HANDOFF_TOP).v
+	python3 scripts/scan_chains.py check $(SCAN_VIEW) $(HANDOFF)/verilog/$(HANDOFF_TOP).v \
 	    --def $(HANDOFF_RESULTS)/6_final.def $(GATE_LEFS)
 
 include tests/scan/scan_view.mk
@@ -227,4 +236,4 @@ HANDOFF_DFT = $(HANDOFF_WORK)/dft
 $(PATTERN_VIEW): $(HANDOFF_RESULTS)/6_final.v scripts/stil_write.py
 	mkdir -p $(@D)
 	$(MAKE) --no-print-directory dft-patterns DFT_NETLIST=$(HANDOFF_RESULTS)/6_final.v DFT_OUT=$(HANDOFF_DFT)
-	python3 scripts/stil_write.py $(HANDOFF_DFT)/patterns.json -o $@
+	python3 scripts/stil_write.py $(HANDOFF_DFT)/patterns.json --design $(HANDOFF_TOP) -o $@

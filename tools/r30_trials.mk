@@ -13,6 +13,12 @@ R30_RTL_PATCH ?= r30/rtl.patch
 TRIALS_HOME   ?= build/r30_trials
 TRIAL_THREADS ?= 4
 
+# Layout settings and results folder of the metal change, those of
+# release 3.0 unless a later part names its own
+TRIAL_CONFIG  ?= flow/r30/config.mk
+TRIAL_DESIGN  ?= sorata_fft
+TRIAL_VARIANT ?= r30
+
 TRIAL_START    = $(TRIALS_HOME)/start
 TRIAL_TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 TRIAL_ID       = $(shell sed -n "s/^+.*ID_VALUE = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" $(R30_RTL_PATCH) | tr -d _)
@@ -66,12 +72,12 @@ P3_SPARE        ?= u_aon.g_dsp_spare[1].u_spare.g_ff[6].g_drive_2.u_ff
 P3_GATES        ?= u_aon.g_dsp_spare[1].u_spare.u_gate.u_cell
 
 P3_HOME    = $(TRIALS_HOME)/p3
-P3_RESULTS = $(P3_HOME)/results/ihp-sg13g2/sorata_fft/r30
-P3_LOGS    = $(P3_HOME)/logs/ihp-sg13g2/sorata_fft/r30
-P3_REPORTS = $(P3_HOME)/reports/ihp-sg13g2/sorata_fft/r30
+P3_RESULTS = $(P3_HOME)/results/ihp-sg13g2/$(TRIAL_DESIGN)/$(TRIAL_VARIANT)
+P3_LOGS    = $(P3_HOME)/logs/ihp-sg13g2/$(TRIAL_DESIGN)/$(TRIAL_VARIANT)
+P3_REPORTS = $(P3_HOME)/reports/ihp-sg13g2/$(TRIAL_DESIGN)/$(TRIAL_VARIANT)
 
 P3_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-            DESIGN_CONFIG=flow/r30/config.mk WORK_HOME=$(P3_HOME) FLOW_VARIANT=r30 \
+            DESIGN_CONFIG=$(TRIAL_CONFIG) WORK_HOME=$(P3_HOME) FLOW_VARIANT=$(TRIAL_VARIANT) \
             OPENROAD_EXE=$(shell command -v $(LAYPNR)) YOSYS_EXE=$(shell command -v yosys)
 
 r30-trial-p3: r30-trial-start

@@ -11,12 +11,15 @@ SHELF_CORNERS ?= typ_1p20V_25C slow_1p08V_125C
 SHELF_POLL    ?= 16
 SHELF_WINDOW  ?= 20000
 
+SHELF_SDC     ?=
+SHELF_JOBS    ?= 4
+
 SHELF_SIM_OPTIONS  = --threads 4
-SHELF_RANDOM_START = --two-state=random:7 --two-state-module sorata_fft
+SHELF_RANDOM_START = --two-state=random:7 --two-state-module $(HANDOFF_TOP)
 SHELF_STA          = openroad -no_init -no_splash -threads 1 -exit
 
 SHELF_VIEWS = $(foreach corner,$(SHELF_CORNERS), \
-                --corner $(corner) $(SHELF_SPEF)/sorata_fft_$(corner).spef $(call corner_libs,$(corner)))
+                --corner $(corner) $(SHELF_SPEF)/$(HANDOFF_TOP)_$(corner).spef $(call corner_libs,$(corner)))
 
 # Peak window of a sign-off run, broken down on the layout it judged
 PEAK_SIGNOFF ?= build/signoff/sorata_fft
@@ -28,7 +31,8 @@ PEAK_OUT     ?= build/checks/peak_power
 shelf-power:
 	python3 scripts/shelf_power.py $(SHELF_RESULTS) --lef $(TECH_LEF) $(GATE_LEFS) $(GATE_MODELS) $(SHELF_VIEWS) \
 	    --simulate $(GATE_SIM) --sim-options "$(SHELF_SIM_OPTIONS)" --random-start "$(SHELF_RANDOM_START)" \
-	    --sta "$(SHELF_STA)" --id $(BLOCK_ID) --jobs 4 --poll-cycles $(SHELF_POLL) --window-ns $(SHELF_WINDOW) --out $(SHELF_OUT)
+	    --sta "$(SHELF_STA)" --id $(BLOCK_ID) --jobs $(SHELF_JOBS) --poll-cycles $(SHELF_POLL) --window-ns $(SHELF_WINDOW) \
+	    $(if $(SHELF_SDC),--sdc $(SHELF_SDC)) --out $(SHELF_OUT)
 	python3 scripts/power_breakdown.py $(SHELF_RESULTS) --lef $(TECH_LEF) $(GATE_LEFS) --shelf $(SHELF_OUT)
 
 peak-breakdown:
