@@ -152,26 +152,10 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def main():
-    if len(sys.argv) not in (2, 3):
-        sys.exit(__doc__)
-    settings = read_settings(sys.argv[2] if len(sys.argv) == 3 else "flow/config.mk")
-    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
-    sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
-    bank_macro = settings["BANK_MACRO"]
-    table_macro = settings["TABLE_MACRO"]
-    masters = read_lef_masters([os.path.join(platform, "sg13g2_stdcell.lef"),
-                                os.path.join(sram, bank_macro + ".lef"),
-                                os.path.join(sram, table_macro + ".lef")])
-    design = read_def(sys.argv[1])
+def check_outline(design, settings, masters):
+    """Core size, aspect and utilization against the settings."""
     units = design["units"]
-    components = design["components"]
     faults = []
-
-    # ==============================================================
-    # Outline and utilization
-    # ==============================================================
-
     rows = design["rows"]
     core = (min(r[0] for r in rows), min(r[1] for r in rows),
             max(r[0] + r[2] * r[4] for r in rows), max(r[1] for r in rows))
@@ -186,16 +170,165 @@ def main():
         faults.append("core is %.0f x %.0f um, %.2f:1 against %.2f:1" % (core_width, core_height, aspect, target_aspect))
 
     area = 0.0
-    for master, x, y, orient in components.values():
+    for master, x, y, orient in design["components"].values():
         width, height, _ = masters[master]
         area += width * height
     utilization = 100 * area / (core_width * core_height)
     target = float(settings["FP_UTILIZATION"])
     if abs(utilization - target) > UTILIZATION_TOLERANCE:
         faults.append("utilization %.1f%% against %.0f%% +- %.0f" % (utilization, target, UTILIZATION_TOLERANCE))
+    outline = {"core": core, "width": core_width, "height": core_height, "aspect": aspect,
+               "utilization": utilization}
+    return faults, outline
+
+
+def check_keep_outs(design, settings, masters, macros):
+    """No cell within the halo in front of a pin edge, or on a macro, and
+    each wrapper's registers in front of its macro's pin edge."""
+    units = design["units"]
+    components = design["components"]
+    faults = []
+    halo = round(float(settings["FP_PIN_HALO"]) * units)
+    if halo < 40 * units:
+        faults.append("pin halo of %.0f um, under 40 um" % (halo / units))
+    keep_outs = []
+    for name in macros:
+        master, x, y, orient = components[name]
+        box = footprint(master, x, y, orient, masters, units)
+        keep_outs.append((name, box))
+        if orient == "N":
+            keep_outs.append((name + " pin halo", (box[0], box[1] - halo, box[2], box[1])))
+        else:
+            keep_outs.append((name + " pin halo", (box[0], box[3], box[2], box[3] + halo)))
+    macro_masters = {components[name][0] for name in macros}
+    intruders = {}
+    for name, (master, x, y, orient) in components.items():
+        if master in macro_masters:
+            continue
+        cell = footprint(master, x, y, orient, masters, units)
+        for zone, box in keep_outs:
+            if overlaps(cell, box):
+                intruders.setdefault(zone, []).append(name)
+    for zone, names in sorted(intruders.items()):
+        faults.append("%d cells inside %s, such as %s" % (len(names), zone, names[0]))
+
+    reach = halo + round(REGISTER_REACH * units)
+    for name in macros:
+        prefix = name[:-len("u_macro")]
+        master, x, y, orient = components[name]
+        box = footprint(master, x, y, orient, masters, units)
+        if orient == "N":
+            zone = (box[0], box[1] - reach, box[2], box[1])
+        else:
+            zone = (box[0], box[3], box[2], box[3] + reach)
+        registers = [flop for flop, c in components.items()
+                     if flop.startswith(prefix) and c[0].startswith(("sg13g2_sdf", "sg13g2_df"))]
+        strays = [flop for flop in registers
+                  if not overlaps(footprint(components[flop][0], *components[flop][1:], masters, units), zone)]
+        if not registers:
+            faults.append("no registers found for %s" % name)
+        elif strays:
+            faults.append("%d of %d registers of %s stand away from its pin edge, such as %s"
+                          % (len(strays), len(registers), prefix.rstrip("."), strays[0]))
+    return faults
+
+
+def check_pins(design):
+    """Each pin on the south edge, on a vertical layer, in the order."""
+    faults = []
+    die = design["die"]
+    placed = []
+    for name, (layer, box) in design["pins"].items():
+        match = re.match(r"^([a-z_]+)(?:\[(\d+)\])?$", name)
+        if not match or match.group(1) not in PIN_ORDER:
+            faults.append("pin %s has no place in the order" % name)
+            continue
+        if box is None or box[1] != die[1] or box[0] < die[0] or box[2] > die[2] or box[3] > die[3]:
+            faults.append("pin %s is not on the south edge inside the die" % name)
+            continue
+        if layer not in PIN_LAYERS:
+            faults.append("pin %s is on %s" % (name, layer))
+        key = (PIN_ORDER.index(match.group(1)), int(match.group(2) or 0))
+        placed.append(((box[0] + box[2]) // 2, key, name))
+    placed.sort()
+    for (x_a, key_a, name_a), (x_b, key_b, name_b) in zip(placed, placed[1:]):
+        if key_a >= key_b:
+            faults.append("pin %s lies west of %s, against the order" % (name_a, name_b))
+    return faults, placed
+
+
+def check_chains(design, settings, masters):
+    """Chain count, each within one domain and ending at its own port,
+    and every scan flop on a chain."""
+    faults = []
+    chains = trace_chains(design, masters)
+    scan_flops = {name for name, c in design["components"].items() if c[0].startswith("sg13g2_sdf")}
+    aon = design["groups"].get("AON", set())
+    chained = set()
+    if len(chains) != int(settings["SCAN_CHAINS"]):
+        faults.append("%d scan chains, against %s" % (len(chains), settings["SCAN_CHAINS"]))
+    for index, (flops, end) in sorted(chains.items()):
+        domains = {"AON" if flop in aon else "SW" for flop in flops}
+        if len(domains) != 1:
+            faults.append("scan chain %d crosses the domains" % index)
+        if end != "scan_out[%d]" % index:
+            faults.append("scan chain %d ends at %s" % (index, end))
+        chained.update(flops)
+    if scan_flops - chained:
+        faults.append("%d scan flops on no chain, such as %s"
+                      % (len(scan_flops - chained), sorted(scan_flops - chained)[0]))
+    return faults, chains
+
+
+def check_layers(design, settings):
+    """Signals on Metal1 to Metal5 only."""
+    faults = []
+    for variable in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
+        if settings.get(variable) not in SIGNAL_LAYERS:
+            faults.append("%s is %s" % (variable, settings.get(variable)))
+    if settings.get("MAX_ROUTING_LAYER") != "Metal5":
+        faults.append("signals are not allowed up to Metal5")
+    if design["wire_layers"] - SIGNAL_LAYERS:
+        faults.append("signal wires on %s" % ", ".join(sorted(design["wire_layers"] - SIGNAL_LAYERS)))
+    return faults
+
+
+def read_inputs(placed_def, config):
+    """Settings, cell and macro views, and the placed design."""
+    settings = read_settings(config)
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
+    sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "lef")
+    masters = read_lef_masters([os.path.join(platform, "sg13g2_stdcell.lef"),
+                                os.path.join(sram, settings["BANK_MACRO"] + ".lef"),
+                                os.path.join(sram, settings["TABLE_MACRO"] + ".lef")])
+    return settings, masters, read_def(placed_def)
+
+
+def report(outline, placed, chains, faults):
+    print("utilization %.1f%%, core %.0f x %.0f um (%.2f:1), %d pins, %d scan chains of %s flops"
+          % (outline["utilization"], outline["width"], outline["height"], outline["aspect"], len(placed),
+             len(chains), "/".join(str(len(chains[k][0])) for k in sorted(chains))))
+    for fault in faults:
+        print("FAULT:", fault)
+    if faults:
+        sys.exit(1)
+    print("floorplan and scan targets met")
+
+
+def main():
+    if len(sys.argv) not in (2, 3):
+        sys.exit(__doc__)
+    settings, masters, design = read_inputs(sys.argv[1], sys.argv[2] if len(sys.argv) == 3 else "flow/config.mk")
+    units = design["units"]
+    components = design["components"]
+    bank_macro = settings["BANK_MACRO"]
+    table_macro = settings["TABLE_MACRO"]
+
+    faults, outline = check_outline(design, settings, masters)
+    core = outline["core"]
 
     # ==============================================================
-    # Macros: rows, orientation and keep-outs
+    # Macros: rows and orientation
     # ==============================================================
 
     banks = sorted((name for name, c in components.items() if c[0] == bank_macro), key=natural_key)
@@ -217,115 +350,11 @@ def main():
                 faults.append("%s at (%.1f, %.1f) %s, planned upright in the east wing's top row"
                               % (name, x / units, y / units, orient))
 
-    # No cell within the halo in front of a pin edge, or on a macro
-    halo = round(float(settings["FP_PIN_HALO"]) * units)
-    if halo < 40 * units:
-        faults.append("pin halo of %.0f um, under 40 um" % (halo / units))
-    keep_outs = []
-    for name in banks + tables:
-        master, x, y, orient = components[name]
-        box = footprint(master, x, y, orient, masters, units)
-        keep_outs.append((name, box))
-        if orient == "N":
-            keep_outs.append((name + " pin halo", (box[0], box[1] - halo, box[2], box[1])))
-        else:
-            keep_outs.append((name + " pin halo", (box[0], box[3], box[2], box[3] + halo)))
-    intruders = {}
-    for name, (master, x, y, orient) in components.items():
-        if master in (bank_macro, table_macro):
-            continue
-        cell = footprint(master, x, y, orient, masters, units)
-        for zone, box in keep_outs:
-            if overlaps(cell, box):
-                intruders.setdefault(zone, []).append(name)
-    for zone, names in sorted(intruders.items()):
-        faults.append("%d cells inside %s, such as %s" % (len(names), zone, names[0]))
-
-    # Each wrapper's registers in front of its macro's pin edge
-    reach = halo + round(REGISTER_REACH * units)
-    for name in banks + tables:
-        prefix = name[:-len("u_macro")]
-        master, x, y, orient = components[name]
-        box = footprint(master, x, y, orient, masters, units)
-        if orient == "N":
-            zone = (box[0], box[1] - reach, box[2], box[1])
-        else:
-            zone = (box[0], box[3], box[2], box[3] + reach)
-        registers = [flop for flop, c in components.items()
-                     if flop.startswith(prefix) and c[0].startswith(("sg13g2_sdf", "sg13g2_df"))]
-        strays = [flop for flop in registers
-                  if not overlaps(footprint(components[flop][0], *components[flop][1:], masters, units), zone)]
-        if not registers:
-            faults.append("no registers found for %s" % name)
-        elif strays:
-            faults.append("%d of %d registers of %s stand away from its pin edge, such as %s"
-                          % (len(strays), len(registers), prefix.rstrip("."), strays[0]))
-
-    # ==============================================================
-    # Pins
-    # ==============================================================
-
-    # Each pin touches the south edge from inside the die
-    die = design["die"]
-    placed = []
-    for name, (layer, box) in design["pins"].items():
-        match = re.match(r"^([a-z_]+)(?:\[(\d+)\])?$", name)
-        if not match or match.group(1) not in PIN_ORDER:
-            faults.append("pin %s has no place in the order" % name)
-            continue
-        if box is None or box[1] != die[1] or box[0] < die[0] or box[2] > die[2] or box[3] > die[3]:
-            faults.append("pin %s is not on the south edge inside the die" % name)
-            continue
-        if layer not in PIN_LAYERS:
-            faults.append("pin %s is on %s" % (name, layer))
-        key = (PIN_ORDER.index(match.group(1)), int(match.group(2) or 0))
-        placed.append(((box[0] + box[2]) // 2, key, name))
-    placed.sort()
-    for (x_a, key_a, name_a), (x_b, key_b, name_b) in zip(placed, placed[1:]):
-        if key_a >= key_b:
-            faults.append("pin %s lies west of %s, against the order" % (name_a, name_b))
-
-    # ==============================================================
-    # Scan chains
-    # ==============================================================
-
-    chains = trace_chains(design, masters)
-    scan_flops = {name for name, c in components.items() if c[0].startswith("sg13g2_sdf")}
-    aon = design["groups"].get("AON", set())
-    chained = set()
-    if len(chains) != int(settings["SCAN_CHAINS"]):
-        faults.append("%d scan chains, against %s" % (len(chains), settings["SCAN_CHAINS"]))
-    for index, (flops, end) in sorted(chains.items()):
-        domains = {"AON" if flop in aon else "SW" for flop in flops}
-        if len(domains) != 1:
-            faults.append("scan chain %d crosses the domains" % index)
-        if end != "scan_out[%d]" % index:
-            faults.append("scan chain %d ends at %s" % (index, end))
-        chained.update(flops)
-    if scan_flops - chained:
-        faults.append("%d scan flops on no chain, such as %s"
-                      % (len(scan_flops - chained), sorted(scan_flops - chained)[0]))
-
-    # ==============================================================
-    # Routing layers
-    # ==============================================================
-
-    for variable in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER"):
-        if settings.get(variable) not in SIGNAL_LAYERS:
-            faults.append("%s is %s" % (variable, settings.get(variable)))
-    if settings.get("MAX_ROUTING_LAYER") != "Metal5":
-        faults.append("signals are not allowed up to Metal5")
-    if design["wire_layers"] - SIGNAL_LAYERS:
-        faults.append("signal wires on %s" % ", ".join(sorted(design["wire_layers"] - SIGNAL_LAYERS)))
-
-    print("utilization %.1f%%, core %.0f x %.0f um (%.2f:1), %d pins, %d scan chains of %s flops"
-          % (utilization, core_width, core_height, aspect, len(placed), len(chains),
-             "/".join(str(len(chains[k][0])) for k in sorted(chains))))
-    for fault in faults:
-        print("FAULT:", fault)
-    if faults:
-        sys.exit(1)
-    print("floorplan and scan targets met")
+    faults += check_keep_outs(design, settings, masters, banks + tables)
+    pin_faults, placed = check_pins(design)
+    chain_faults, chains = check_chains(design, settings, masters)
+    faults += pin_faults + chain_faults + check_layers(design, settings)
+    report(outline, placed, chains, faults)
 
 
 def natural_key(name):
