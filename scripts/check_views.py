@@ -237,9 +237,9 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+\s|[A-Za-z_][\w$]*)\s*\((.
 CONNECTION = re.compile(r"\.(\\\S+\s|\w+)\s*\(\s*([^()]*?)\s*\)")
 
 
-def check_netlist(path, supplies, masters, connections, faults):
+def check_netlist(path, top, supplies, masters, connections, faults):
     text = open(path).read()
-    header = re.search(r"module\s+sorata_fft\s*\((.*?)\);", text, re.S)
+    header = re.search(r"module\s+%s\s*\((.*?)\);" % re.escape(top), text, re.S)
     ports = {port.strip().lstrip("\\") for port in header.group(1).split(",")} if header else set()
     for net in supplies:
         if net not in ports:
@@ -302,7 +302,7 @@ def check_netlist(path, supplies, masters, connections, faults):
 # Parasitics
 # ==================================================================
 
-def check_spef(views, faults):
+def check_spef(views, top, faults):
     bodies = set()
     for scale, path in views:
         digest = hashlib.sha256()
@@ -318,8 +318,8 @@ def check_spef(views, faults):
                     digest.update(line)
         if unit is None or float(unit) != float(scale):
             faults.append("%s: capacitance unit %s pF, not %s" % (path, unit, scale))
-        if design != "sorata_fft":
-            faults.append("%s: design %s, not sorata_fft" % (path, design))
+        if design != top:
+            faults.append("%s: design %s, not %s" % (path, design, top))
         bodies.add(digest.hexdigest())
         print("check_views.py: %s: design %s, capacitance scaled by %s" % (path, design, unit))
     if len(bodies) != 1:
@@ -336,6 +336,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", nargs=2, action="append", default=[], metavar=("STATE", "FILE"))
     parser.add_argument("--spef", nargs=2, action="append", default=[], metavar=("SCALE", "FILE"))
+    parser.add_argument("--top", default="sorata_fft", help="module and design name of the views")
     arguments = parser.parse_args()
 
     faults = []
@@ -352,8 +353,8 @@ def main():
                 raise SupplyError("%s has no power state %s" % (arguments.upf, state))
             check_liberty(path, state, supplies, relations, power, faults)
         check_abstract(arguments.lef, arguments.pins, supply_ports, used_layers, faults)
-        check_netlist(arguments.netlist, supplies, masters, connections, faults)
-        check_spef(arguments.spef, faults)
+        check_netlist(arguments.netlist, arguments.top, supplies, masters, connections, faults)
+        check_spef(arguments.spef, arguments.top, faults)
     except (SupplyError, OSError) as error:
         faults.extend(str(error).splitlines())
 

@@ -9,6 +9,7 @@ PATTERN_SET     ?= build/dft/patterns.json
 FAULT_LIST      ?= build/dft/faults.txt
 PATTERN_STIL    ?= build/dft/sorata_fft_patterns.stil
 PATTERN_CHECKS  ?= build/checks/patterns
+PATTERN_TOP     ?= sorata_fft
 GATE_SIM_BATCH  ?= tools/gate_sim_batch.sh
 
 # A macro enable at 1 while scan_en or test_mode is 1 fails the bench.
@@ -40,7 +41,7 @@ stil: $(PATTERN_STIL)
 
 $(PATTERN_STIL): $(PATTERN_SET) scripts/stil_write.py
 	mkdir -p $(dir $@)
-	python3 scripts/stil_write.py $(PATTERN_SET) -o $@
+	python3 scripts/stil_write.py $(PATTERN_SET) --design $(PATTERN_TOP) -o $@
 
 # ==================================================================
 # Netlist bench

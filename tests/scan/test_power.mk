@@ -16,15 +16,16 @@ TEST_POWER_SAMPLE  ?= 8
 TEST_POWER_SEED    ?= 1
 TEST_POWER_OUT     ?= build/checks/test_power
 TEST_POWER_LIMIT   ?=
+TEST_POWER_JOBS    ?= 4
 
 TEST_POWER_VIEWS = $(foreach corner,$(TEST_POWER_CORNERS), \
-                     --corner $(corner) $(TEST_POWER_SPEF)/sorata_fft_$(corner).spef $(call corner_libs,$(corner)))
+                     --corner $(corner) $(TEST_POWER_SPEF)/$(HANDOFF_TOP)_$(corner).spef $(call corner_libs,$(corner)))
 
 TEST_POWER = python3 scripts/test_power.py $(TEST_POWER_RESULTS) --stil $(TEST_POWER_STIL) \
              --lef $(TECH_LEF) $(GATE_LEFS) $(PATTERN_MODELS) $(TEST_POWER_VIEWS) \
              --shift-sdc $(TEST_POWER_SDC)/shift.sdc --capture-sdc $(TEST_POWER_SDC)/capture.sdc \
              --simulate $(GATE_SIM) --sim-options "$(SHELF_SIM_OPTIONS)" --random-start "$(SHELF_RANDOM_START)" \
-             --macro-check $(MACRO_CHECK) --sta "$(SHELF_STA)" --jobs 4 \
+             --macro-check $(MACRO_CHECK) --sta "$(SHELF_STA)" --jobs $(TEST_POWER_JOBS) \
              --sample $(TEST_POWER_SAMPLE) --seed $(TEST_POWER_SEED)
 
 .PHONY: test-power test-power-bad
