@@ -11,13 +11,6 @@ if {$view ni $views} {
     error "handoff.tcl: VIEW must be one of [join $views {, }], not $view"
 }
 
-# Block name of the views, the full part's unless HANDOFF_TOP names a
-# derivative
-set top sorata_fft
-if {[info exists ::env(HANDOFF_TOP)] && $::env(HANDOFF_TOP) ne ""} {
-    set top $::env(HANDOFF_TOP)
-}
-
 # ==================================================================
 # LEF abstract
 # ==================================================================
@@ -157,7 +150,7 @@ if {$view eq "timing"} {
 
     report_tns
     report_wns
-    write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name $top $::env(TIMING_FILE)
+    write_timing_model -library_name $::env(LIBRARY_NAME) -cell_name sorata_fft $::env(TIMING_FILE)
 }
 
 # ==================================================================
@@ -195,9 +188,9 @@ if {$view eq "check"} {
     read_lef $::env(TECH_LEF)
     read_lef $::env(LEF_FILE)
 
-    set master [[ord::get_db] findMaster $top]
+    set master [[ord::get_db] findMaster sorata_fft]
     if {$master eq "NULL"} {
-        error "handoff.tcl: no macro $top in $::env(LEF_FILE)"
+        error "handoff.tcl: no macro sorata_fft in $::env(LEF_FILE)"
     }
 
     # Supply pins
@@ -234,10 +227,10 @@ if {$view eq "check"} {
     foreach lib $::env(TIMING_FILES) {
         read_liberty $lib
         set name [file rootname [file tail $lib]]
-        if {[get_lib_cells -quiet $name/$top] eq ""} {
-            error "handoff.tcl: no cell $top in library $name of $lib"
+        if {[get_lib_cells -quiet $name/sorata_fft] eq ""} {
+            error "handoff.tcl: no cell sorata_fft in library $name of $lib"
         }
-        set names [lmap port [get_lib_pins $name/$top/*] {get_name $port}]
+        set names [lmap port [get_lib_pins $name/sorata_fft/*] {get_name $port}]
         set bits  [lsearch -all -inline -glob $names {*\[*}]
         set buses [lsort -unique [lmap bit $bits {regsub {\[.*} $bit {}}]]
         set ports [llength [lsearch -all -inline -not -regexp $names "^([join $buses |])\$"]]

@@ -11,6 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import gate_netlist  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
+BENCH = ROOT / "r30/trials/trial_tb.sv"
 SCOPE = "trial_tb.dut"
 ROOT_GATE = "u_aon.u_root_gate.u_cell"
 MAX_GATES = 4
@@ -45,6 +46,7 @@ def main():
     parser.add_argument("--power", action="store_true", help="run the power cycle after the ID read")
     parser.add_argument("--spare", help="spare flop instance that the trial puts into the root gate's enable")
     parser.add_argument("--gate", action="append", default=[], help="clock gate cell switched on by the trial")
+    parser.add_argument("--top", default="sorata_fft", help="top module of the netlist")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -62,8 +64,18 @@ def main():
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     write_probe(out / "trial_probe.sv", arguments.spare, arguments.gate)
+
+    # A derivative's top takes the place of the full part's in a copy of the bench
+    bench = BENCH
+    if arguments.top != "sorata_fft":
+        text = BENCH.read_text()
+        if text.count("  sorata_fft dut (") != 1:
+            gate_netlist.fail(f"{BENCH} does not instantiate sorata_fft as dut on one line")
+        bench = out / "trial_tb.sv"
+        bench.write_text(text.replace("  sorata_fft dut (", f"  {arguments.top} dut ("))
+
     sources = arguments.models + [arguments.netlist, ROOT / "tests/gate/gate_ahb_master.sv",
-                                  out / "trial_probe.sv", ROOT / "r30/trials/trial_tb.sv"]
+                                  out / "trial_probe.sv", bench]
     file_list = out / "files.f"
     file_list.write_text("\n".join(str(Path(source).resolve()) for source in sources) + "\n")
 

@@ -2,11 +2,6 @@
 // trial_tb.sv  ID and power cycle of a metal trial netlist
 // ----------------------------------------------------------------------------
 
-// Top module of the netlist, which the 2K part defines as sorata_fft_2k
-`ifndef SORATA_TOP
-`define SORATA_TOP sorata_fft
-`endif
-
 module trial_tb;
 
   timeunit 1ns;
@@ -64,7 +59,7 @@ module trial_tb;
   wire          pwr_req;
   logic         pwr_good;
 
-  `SORATA_TOP dut (
+  sorata_fft dut (
     .hready    (hreadyout),
     .test_mode (1'b0),
     .scan_en   (1'b0),
