@@ -10,13 +10,13 @@ HANDOFF_RESULTS ?= $(RESULTS)
 HANDOFF_SDC     ?= constraints
 HANDOFF_WORK = build/handoff_work
 
-# Top module and its sources, the full part's unless a derivative names
-# its own. The view sessions read HANDOFF_TOP from the environment.
+# Top module, its sources and the session script that names its block,
+# the full part's unless a derivative names its own
 HANDOFF_TOP        ?= sorata_fft
 HANDOFF_TOP_SOURCE ?= rtl/sorata_fft.sv
 HANDOFF_UPF        ?= upf/sorata_fft.upf
 HANDOFF_BASE_SDC   ?= constraints/sorata_fft.sdc
-export HANDOFF_TOP
+HANDOFF_SESSION    ?= flow/handoff.tcl
 
 # Run-time views of the kit, read in place
 CELL_LIBS    = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
@@ -62,7 +62,7 @@ HANDOFF_VIEWS = $(HANDOFF)/gds/$(HANDOFF_TOP).gds $(HANDOFF)/lef/$(HANDOFF_TOP).
                 $(SPEF_VIEWS) $(MODE_SDC) $(HANDOFF)/upf/$(HANDOFF_TOP).upf $(HANDOFF)/$(HANDOFF_TOP)_pins.csv \
                 $(SCAN_VIEW) $(PATTERN_VIEW)
 
-VIEW_SESSION = $(LAYPNR) -no_init -no_splash -threads 4 -exit flow/handoff.tcl
+VIEW_SESSION = $(LAYPNR) -no_init -no_splash -threads 4 -exit $(HANDOFF_SESSION)
 
 .PHONY: handoff handoff-check scan-view-check
 
@@ -95,7 +95,7 @@ $(HANDOFF)/upf/$(HANDOFF_TOP).upf: $(HANDOFF_UPF)
 # Layout views
 # ==================================================================
 
-$(HANDOFF)/lef/$(HANDOFF_TOP).lef: $(HANDOFF_RESULTS)/6_final.odb flow/handoff.tcl
+$(HANDOFF)/lef/$(HANDOFF_TOP).lef: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_SESSION)
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	VIEW=abstract ODB_FILE=$< LEF_FILE=$@ $(VIEW_SESSION) > $(HANDOFF_WORK)/abstract.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/abstract.log; rm -f $@; exit 1; }
@@ -106,7 +106,7 @@ $(HANDOFF)/$(HANDOFF_TOP)_pins.csv: $(HANDOFF_RESULTS)/6_final.def $(HANDOFF)/le
 	python3 scripts/pin_order.py $(HANDOFF_RESULTS)/6_final.def $(HANDOFF)/lef/$(HANDOFF_TOP).lef --top $(HANDOFF_TOP_SOURCE) -o $@ \
 	    || { rm -f $@; exit 1; }
 
-$(HANDOFF)/verilog/$(HANDOFF_TOP)_pg.v: $(HANDOFF_RESULTS)/6_final.odb flow/handoff.tcl
+$(HANDOFF)/verilog/$(HANDOFF_TOP)_pg.v: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_SESSION)
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	VIEW=netlist ODB_FILE=$< NETLIST_FILE=$@ $(VIEW_SESSION) > $(HANDOFF_WORK)/netlist.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/netlist.log; rm -f $@; exit 1; }
@@ -118,7 +118,7 @@ $(SCAN_VIEW): $(HANDOFF_RESULTS)/6_final.v $(HANDOFF_RESULTS)/6_final.def script
 	python3 scripts/scan_chains.py write $(HANDOFF_RESULTS)/6_final.v --def $(HANDOFF_RESULTS)/6_final.def $(GATE_LEFS) -o $@ \
 	    || { rm -f $@; exit 1; }
 
-$(HANDOFF_WORK)/supplies.txt: $(HANDOFF_RESULTS)/6_final.odb flow/handoff.tcl
+$(HANDOFF_WORK)/supplies.txt: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_SESSION)
 	mkdir -p $(@D)
 	VIEW=supplies ODB_FILE=$< SUPPLY_FILE=$@ $(VIEW_SESSION) > $(HANDOFF_WORK)/supplies.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/supplies.log; rm -f $@; exit 1; }
@@ -127,7 +127,7 @@ $(HANDOFF_WORK)/supplies.txt: $(HANDOFF_RESULTS)/6_final.odb flow/handoff.tcl
 # Parasitics, one file for each corner
 # ==================================================================
 
-$(HANDOFF_WORK)/nominal.spef: $(HANDOFF_RESULTS)/6_final.odb flow/handoff.tcl
+$(HANDOFF_WORK)/nominal.spef: $(HANDOFF_RESULTS)/6_final.odb $(HANDOFF_SESSION)
 	mkdir -p $(@D)
 	VIEW=parasitics ODB_FILE=$< RCX_RULES=$(RCX_RULES) SPEF_FILE=$@ $(VIEW_SESSION) > $(HANDOFF_WORK)/parasitics.log 2>&1 \
 	    || { tail -20 $(HANDOFF_WORK)/parasitics.log; rm -f $@; exit 1; }
@@ -154,7 +154,7 @@ $(HANDOFF_WORK)/views.sdc: $(HANDOFF_BASE_SDC)
 view_mode   = $(word 1,$(subst _, ,$*))
 view_corner = $(patsubst $(view_mode)_%,%,$*)
 
-$(HANDOFF_WORK)/raw_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(SPEF_VIEWS) $(HANDOFF_WORK)/views.sdc flow/handoff.tcl
+$(HANDOFF_WORK)/raw_%.lib: $(HANDOFF_RESULTS)/6_final.odb $(SPEF_VIEWS) $(HANDOFF_WORK)/views.sdc $(HANDOFF_SESSION)
 	VIEW=timing ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb SPEF_FILE=$(HANDOFF)/spef/$(HANDOFF_TOP)_$(view_corner).spef \
 	    LIB_FILES="$(call corner_libs,$(view_corner))" MODE=$(view_mode) VIEW_SDC=$(HANDOFF_WORK)/views.sdc \
 	    LIBRARY_NAME=$(HANDOFF_TOP)_$* TIMING_FILE=$@ \
@@ -178,7 +178,7 @@ $(HANDOFF)/lib/$(HANDOFF_TOP)_%.lib: $(HANDOFF_WORK)/raw_%.lib $(HANDOFF_WORK)/s
 # corner, so that the files need nothing but the block's netlist. The
 # resolved file, read back alone, must give the committed file's slack.
 $(HANDOFF)/constraints/%.sdc: $(HANDOFF_SDC)/%.sdc $(HANDOFF_BASE_SDC) $(HANDOFF_RESULTS)/6_final.odb \
-                              $(HANDOFF)/spef/$(HANDOFF_TOP)_slow_1p08V_125C.spef flow/handoff.tcl
+                              $(HANDOFF)/spef/$(HANDOFF_TOP)_slow_1p08V_125C.spef $(HANDOFF_SESSION)
 	mkdir -p $(@D) $(HANDOFF_WORK)
 	for view in constraints resolved; do \
 	    VIEW=$$view ODB_FILE=$(HANDOFF_RESULTS)/6_final.odb SPEF_FILE=$(HANDOFF)/spef/$(HANDOFF_TOP)_slow_1p08V_125C.spef \
@@ -209,7 +209,7 @@ $(HANDOFF)/constraints/%.sdc: $(HANDOFF_SDC)/%.sdc $(HANDOFF_BASE_SDC) $(HANDOFF
 # supply connections of the netlist, and the corner scale of each SPEF.
 handoff-check: scan-view-check scan-view-test
 	VIEW=check TECH_LEF=$(TECH_LEF) LEF_FILE=$(HANDOFF)/lef/$(HANDOFF_TOP).lef TIMING_FILES="$(TIMING_VIEWS)" \
-	    openroad -no_init -no_splash -exit flow/handoff.tcl > $(HANDOFF_WORK)/check.log 2>&1 \
+	    openroad -no_init -no_splash -exit $(HANDOFF_SESSION) > $(HANDOFF_WORK)/check.log 2>&1 \
 	    || { grep -v STA-1111 $(HANDOFF_WORK)/check.log | tail -20; exit 1; }
 	grep -h "^Supply pin\|^Signal pins\|^Liberty" $(HANDOFF_WORK)/check.log
 	test $$(($$(wc -l < $(HANDOFF)/$(HANDOFF_TOP)_pins.csv) - 1)) -eq \

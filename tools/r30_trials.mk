@@ -13,8 +13,8 @@ R30_RTL_PATCH ?= r30/rtl.patch
 TRIALS_HOME   ?= build/r30_trials
 TRIAL_THREADS ?= 4
 
-# Layout settings and results folder of the metal change, those of
-# release 3.0 unless a later part names its own
+# Layout settings, results folder and top module of the metal change,
+# those of release 3.0 unless a later part names its own
 TRIAL_CONFIG  ?= flow/r30/config.mk
 TRIAL_DESIGN  ?= sorata_fft
 TRIAL_VARIANT ?= r30
@@ -111,7 +111,7 @@ r30-trial-p3: r30-trial-start
 	TRIAL_DB=$(P3_RESULTS)/6_1_switched.odb TRIAL_NETLIST=$(P3_RESULTS)/6_1_switched.v \
 	    $(LAYPNR) -exit flow/r30/trial_netlist.tcl > $(P3_LOGS)/netlist.log 2>&1 \
 	    || { tail -5 $(P3_LOGS)/netlist.log; exit 1; }
-	python3 scripts/r30_trial_sim.py $(P3_RESULTS)/6_1_switched.v $(GATE_MODELS) --simulate $(GATE_SIM) \
+	python3 scripts/r30_trial_sim.py $(P3_RESULTS)/6_1_switched.v $(GATE_MODELS) --simulate $(GATE_SIM) --top $(TRIAL_DESIGN) \
 	    --id $(TRIAL_ID) --power --spare '$(P3_SPARE)' $(foreach gate,$(P3_GATES),--gate '$(gate)') \
 	    --out $(P3_HOME)/sim
 
@@ -144,7 +144,7 @@ r30-trial-p3-branch: r30-trial-start
 	TRIAL_DB=$(TRIAL_START)/6_final.odb TRIAL_EDITS=$(P3_BRANCH_HOME)/edits.tcl TRIAL_NETLIST=$(P3_BRANCH_HOME)/branch.v \
 	    $(LAYPNR) -exit flow/r30/trial_netlist.tcl > $(P3_BRANCH_HOME)/netlist.log 2>&1 \
 	    || { tail -5 $(P3_BRANCH_HOME)/netlist.log; exit 1; }
-	! python3 scripts/r30_trial_sim.py $(P3_BRANCH_HOME)/branch.v $(GATE_MODELS) --simulate $(GATE_SIM) \
+	! python3 scripts/r30_trial_sim.py $(P3_BRANCH_HOME)/branch.v $(GATE_MODELS) --simulate $(GATE_SIM) --top $(TRIAL_DESIGN) \
 	    --id $(TRIAL_ID) --power --spare '$(P3_SPARE)' $(foreach gate,$(P3_GATES),--gate '$(gate)') \
 	    --out $(P3_BRANCH_HOME)/sim
 	grep -q '^ERROR .* power-up: STATUS .* PSTATE 3 with SW_READY expected' $(P3_BRANCH_HOME)/sim/simulation.log \
@@ -175,7 +175,7 @@ r30-trial-id: r30-trial-start
 	           $$folder/6_1_switched.def $(call trial_switched_nets,$$folder/switch.log) > $$folder/layers.txt 2>&1 \
 	       && TRIAL_DB=$$folder/6_1_switched.odb TRIAL_NETLIST=$$folder/6_1_switched.v \
 	           $(LAYPNR) -exit flow/r30/trial_netlist.tcl > $$folder/netlist.log 2>&1 \
-	       && python3 scripts/r30_trial_sim.py $$folder/6_1_switched.v $(GATE_MODELS) --simulate $(GATE_SIM) \
+	       && python3 scripts/r30_trial_sim.py $$folder/6_1_switched.v $(GATE_MODELS) --simulate $(GATE_SIM) --top $(TRIAL_DESIGN) \
 	           --id $$expected --out $$folder/sim > $$folder/sim.txt 2>&1; \
 	    then \
 	        echo "PASS bit $$bit: $$(grep -h '^ID reads' $$folder/sim.txt)"; \
@@ -190,7 +190,7 @@ r30-trial-id: r30-trial-start
 # expected flipped
 r30-trial-id-wrong: r30-trial-start
 	rm -rf $(ID_HOME)_wrong
-	! python3 scripts/r30_trial_sim.py $(TRIAL_START)/6_final.v $(GATE_MODELS) --simulate $(GATE_SIM) \
+	! python3 scripts/r30_trial_sim.py $(TRIAL_START)/6_final.v $(GATE_MODELS) --simulate $(GATE_SIM) --top $(TRIAL_DESIGN) \
 	    --id $$(printf '%08X' $$(( 0x$(TRIAL_ID) ^ (1 << 8) ))) --out $(ID_HOME)_wrong
 	grep -q '^ERROR .* ID reads' $(ID_HOME)_wrong/simulation.log \
 	    || { echo "r30-trial-id-wrong: the ID check did not fail on the ID"; exit 1; }
