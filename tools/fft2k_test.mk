@@ -145,16 +145,25 @@ fft2k-placed-netlist:
 # ==================================================================
 
 # GDS, LEF with the three supply pins, Liberty of both power states,
-# UPF, netlists, SPEF, SDC by mode, pin order, scan chains and STIL
+# UPF, netlists, SPEF, SDC by mode, pin order, scan chains and STIL.
+# The view sessions are the full part's script with its block name,
+# on six lines, replaced by the 2K top.
+FFT2K_SESSION = $(FFT2K_DIR)/handoff_work/handoff.tcl
+
 FFT2K_HANDOFF_VARIABLES = HANDOFF=$(FFT2K_HANDOFF) HANDOFF_WORK=$(FFT2K_DIR)/handoff_work \
                           HANDOFF_RESULTS=$(FFT2K_RESULTS) HANDOFF_SDC=$(FFT2K_TEST_SDC) HANDOFF_TOP=$(FFT2K_TOP) \
                           HANDOFF_TOP_SOURCE=$(FFT2K_SRC)/rtl/$(FFT2K_TOP).sv HANDOFF_UPF=$(FFT2K_TEST_UPF) \
                           BANK=$(FFT2K_BANK) TABLE=$(FFT2K_TABLE) DFT_BUILD=$(FFT2K_DFT) \
                           DFT_THREADS=$(FFT2K_TEST_THREADS) FAULTSIM_MACROS="$(FFT2K_FAULTSIM_MACROS)" \
-                          SCAN_VIEW_TEST=$(FFT2K_CHECKS)/scan_view
+                          SCAN_VIEW_TEST=$(FFT2K_CHECKS)/scan_view HANDOFF_SESSION=$(FFT2K_SESSION)
 
 fft2k-handoff:
 	test -s $(FFT2K_SRC)/rtl/$(FFT2K_TOP).sv || { echo "fft2k-handoff: no 2K sources, run make fft2k-src first"; exit 1; }
+	mkdir -p $(dir $(FFT2K_SESSION))
+	sed 's/\<sorata_fft\>/$(FFT2K_TOP)/g' flow/handoff.tcl > $(FFT2K_SESSION).new
+	test $$(diff flow/handoff.tcl $(FFT2K_SESSION).new | grep -c '^>') -eq 6 \
+	    || { echo "fft2k-handoff: the block name of flow/handoff.tcl is not on six lines"; exit 1; }
+	cmp -s $(FFT2K_SESSION).new $(FFT2K_SESSION) || cp $(FFT2K_SESSION).new $(FFT2K_SESSION)
 	$(MAKE) --no-print-directory handoff $(FFT2K_HANDOFF_VARIABLES)
 
 # ==================================================================
