@@ -34,6 +34,7 @@ include tools/r30_bench.mk
 include tools/r30_trials.mk
 include tools/r31.mk
 include tools/r31_layout.mk
+include tools/fft2k.mk
 include tools/dft_tools.mk
 include dft/dft.mk
 include tests/scan/pattern.mk
@@ -59,7 +60,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 docs:
-	$(PYTHON) scripts/check_docs.py doc/*.rst eco/*.rst r20/*.rst r21/*.rst r30/*.rst runs/*.rst tb/*.rst tests/unit/README.rst tools/README.rst
+	$(PYTHON) scripts/check_docs.py doc/*.rst eco/*.rst r20/*.rst r21/*.rst r30/*.rst runs/*.rst tb/*.rst tests/unit/README.rst fft2k/*.rst tools/README.rst
 
 # ==================================================================
 # Sign-off groups run at every landing
