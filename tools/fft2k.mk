@@ -70,7 +70,8 @@ fft2k-synth:
 	SYNTH_TOP=$(FFT2K_TOP) SYNTH_MACROS="$(FFT2K_MACROS)" SYNTH_THREADS=$(FFT2K_THREADS) \
 	    $(MAKE) --no-print-directory $(FFT2K_AS_R31) r31-synth
 	$(fft2k_design_check)
-	$(fft2k_netlist_checks)
+	$(fft2k_macro_checks)
+	$(fft2k_observed_check)
 	awk -v estimate=$(FFT2K_CELL_ESTIMATE) -v limit=$(FFT2K_CELL_LIMIT) \
 	    '{ sub(/,$$/, "", $$2); printf "%s instances against the estimate of %d and the limit of %d\n", $$2, estimate, limit }' \
 	    $(FFT2K_SYNTH_DIR)/cell_count.txt | tee $(FFT2K_SYNTH_DIR)/cell_estimate.txt
@@ -81,7 +82,8 @@ fft2k-synth:
 
 # Beside the 3.0 spare, tie and clock-gate checks and the 3.1 test logic
 # check, which r31-synth runs with the 2K package and netlist, every
-# macro instance and every untied macro pin must be found.
+# macro instance and every untied macro pin must be found, and each read
+# data pin must drive the D pin of its capture flop and nothing else.
 FFT2K_PKG = $(FFT2K_SRC)/rtl/sfft_pkg.sv
 
 # Test logic of the 512-word wrappers: one address bit fewer on each of
@@ -90,24 +92,58 @@ FFT2K_PKG = $(FFT2K_SRC)/rtl/sfft_pkg.sv
 FFT2K_BANK_XORS    = 97
 FFT2K_TWIDDLE_XORS = 78
 
-# Untied macro input pins: 110 in each bank and 89 in each table
+# Untied macro input pins: 110 in each bank and 89 in each table. Read
+# data pins: port A of the banks and the tables' only port, 32 each.
 FFT2K_OBSERVED_PINS = 1587
+FFT2K_READ_PINS     = 480
 
-define fft2k_netlist_checks
+define FFT2K_READ_DATA_AWK
+NF == 3 && $$3 == "(" && $$1 !~ /^(module|input|output|wire)$$/ { instance = $$2; type = $$1; next }
+/^    \.[A-Za-z0-9_]+\(/ {
+    pin = $$0; sub(/^ *\./, "", pin); sub(/\(.*/, "", pin)
+    text = $$0; sub(/^[^(]*\(/, "", text); sub(/\),?[ \t]*$$/, "", text); gsub(/[{}]/, "", text)
+    count = split(text, nets, ",")
+    for (i = 1; i <= count; i++) {
+        net = nets[i]; gsub(/^ +| +$$/, "", net)
+        if (type ~ /^RM_/ && pin ~ /^(A|B)_DOUT$$/) read[net] = instance
+        else if (pin !~ /^(X|Y|Q|Q_N|GCLK|L_HI|L_LO)$$/ && type !~ /^RM_/) loads[net] = loads[net] " " type "." pin
+    }
+}
+END {
+    for (net in read) {
+        if (loads[net] == "") continue
+        used++
+        if (loads[net] !~ /^ sg13g2_dfrbpq_[0-9]\.D$$/) { printf "read data net %s of %s drives%s\n", net, read[net], loads[net]; status = 1 }
+    }
+    printf "read data pins driving one capture flop: %d\n", used
+    exit status || used != want
+}
+endef
+
+FFT2K_READ_DATA_SCRIPT = $(FFT2K_DIR)/read_data.awk
+
+define fft2k_macro_checks
 	test -s $(FFT2K_NETLIST)
 	for macro in $(FFT2K_MACROS); do \
 	    count=$$(grep -c "^ *$$macro " $(FFT2K_NETLIST)); \
 	    case $$macro in *_2P_*) want=12 ;; *) want=3 ;; esac; \
 	    test "$$count" -eq $$want || { echo "fft2k-synth: $$count instances of $$macro, not $$want"; exit 1; }; \
 	done
+	$(shell mkdir -p $(FFT2K_DIR))$(file >$(FFT2K_READ_DATA_SCRIPT),$(FFT2K_READ_DATA_AWK))
+	awk -v want=$(FFT2K_READ_PINS) -f $(FFT2K_READ_DATA_SCRIPT) $(FFT2K_NETLIST) \
+	    || { echo "fft2k-synth: read data pins not as built, $(FFT2K_READ_PINS) expected"; exit 1; }
+endef
+
+define fft2k_observed_check
 	grep -q "untied macro inputs observed $(FFT2K_OBSERVED_PINS) " $(FFT2K_SYNTH_DIR)/test_logic.txt \
 	    || { echo "r31-test-logic: the test logic of the netlist is not as built," \
 	              "not $(FFT2K_OBSERVED_PINS) macro pins observed"; exit 1; }
 endef
 
 fft2k-netlist-checks:
+	$(fft2k_macro_checks)
 	$(MAKE) --no-print-directory $(FFT2K_AS_R31) r31-spares r31-test-logic
-	$(fft2k_netlist_checks)
+	$(fft2k_observed_check)
 
 # An address pin left out of a table's trees and a tree input taken from
 # a read word must each stop the synthesis at the test logic check
