@@ -12,6 +12,10 @@ than a side gap. Utilization is the standard-cell area, fill aside,
 over the row area that no hard placement blockage covers, over the
 region and in its most crowded square of two by two bins of BIN um.
 
+With --flanks the banks stand in one column at each edge of the core,
+and the field between the columns and the channels between their
+pairs take the place of the spine and the ribs.
+
 A routed DEF also gives the use of each rib's mouth: the signal wires
 that cross the spine's edge within the rib, against the tracks of
 the horizontal layers there, over the whole rib and in its most
@@ -26,6 +30,8 @@ import sys
 FILL = re.compile(r"^sg13g2_(fill|decap)_")
 SPARE = re.compile(r"^(u_sw|u_aon)\.g_spare\\?\[\d+\\?\]\.u_spare\.")
 NARROW_BAND = 60.0
+# Reach from the core's edge of a flank's macros, with --flanks
+FLANK_REACH = 50.0
 BIN = 50.0
 HORIZONTAL = ("Metal3", "Metal5")
 WINDOW = 20.0
@@ -196,27 +202,32 @@ def densest(box, cells, rows, blockages):
     return best
 
 
-def regions(cells, strip, core):
+def regions(cells, strip, core, flanks=False):
     macros = [(x, y, x + w, y + h) for name, master, x, y, w, h in cells if h > 50.0]
     if not macros:
         raise DefError("no macros found")
     middle = (core[0] + core[2]) / 2
-    west = [box for box in macros if box[2] <= middle]
-    east = [box for box in macros if box[0] >= middle]
+    if flanks:
+        west = [box for box in macros if box[0] - core[0] < FLANK_REACH]
+        east = [box for box in macros if core[2] - box[2] < FLANK_REACH]
+    else:
+        west = [box for box in macros if box[2] <= middle]
+        east = [box for box in macros if box[0] >= middle]
     spine = (max(box[2] for box in west), strip[3], min(box[0] for box in east), core[3] + 10.0)
     found = [("AON strip", strip),
              ("AON west", (strip[0], strip[1], spine[0], strip[3])),
              ("AON middle", (spine[0], strip[1], spine[2], strip[3])),
              ("AON east", (spine[2], strip[1], strip[2], strip[3])),
-             ("spine", spine)]
+             ("field" if flanks else "spine", spine)]
     for wing, boxes, x0, x1 in (("west", west, core[0], spine[0]), ("east", east, spine[2], core[2] + 10.0)):
         rows = sorted(set((box[1], box[3]) for box in boxes))
         bands = []
         for (low, top), (bottom, _) in zip(rows, rows[1:]):
             if bottom - top > NARROW_BAND:
                 bands.append((x0, top, x1, bottom))
-        for letter, band in zip("AB", bands):
-            found.append(("rib %s %s" % (letter, wing), band))
+        for letter, band in zip("ABC", bands):
+            found.append(("%s %s %s" % ("channel" if flanks else "rib", "ABC".index(letter) if flanks else letter,
+                                        wing), band))
     return found
 
 
@@ -224,12 +235,14 @@ def main():
     parser = argparse.ArgumentParser(description="Cell utilization of the AON strip and SW regions")
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=None)
+    parser.add_argument("--flanks", action="store_true",
+                        help="the banks stand in one column at each edge, around channels, and the field between them")
     arguments = parser.parse_args()
 
     try:
         sizes = read_sizes(arguments.lef or default_lefs())
         cells, rows, blockages, strip, core = read_def(arguments.def_file, sizes)
-        areas = regions(cells, strip, core)
+        areas = regions(cells, strip, core, arguments.flanks)
     except (DefError, OSError) as error:
         print("utilization: %s" % error, file=sys.stderr)
         return 1
@@ -238,7 +251,8 @@ def main():
     ROW_HEIGHT[0] = row_height
     print("Utilization of %s" % os.path.basename(arguments.def_file))
     print()
-    print("%-12s %-32s %6s %12s %12s %12s %7s %8s" % ("Region", "Box (um)", "Cells", "Cells (um2)",
+    name_width = max([12] + [len(name) for name, box in areas])
+    print("%-*s %-32s %6s %12s %12s %12s %7s %8s" % (name_width, "Region", "Box (um)", "Cells", "Cells (um2)",
                                                        "Spares (um2)", "Rows (um2)", "Util.", "Densest"))
     total_cells = total_rows = 0.0
     for name, box in areas + [("core", (core[0], core[1], core[2], core[3] + row_height))]:
@@ -256,18 +270,20 @@ def main():
                     spare += width * height
         box_text = "%.0f,%.0f to %.0f,%.0f" % box
         utilization = 100.0 * used / free if free > 0 else 0.0
-        print("%-12s %-32s %6d %12.0f %12.0f %12.0f %6.1f%% %7.1f%%" % (name, box_text, count, used, spare, free,
-                                                                     utilization, densest(box, cells, rows, blockages)))
-    spine = dict(areas)["spine"]
+        print("%-*s %-32s %6d %12.0f %12.0f %12.0f %6.1f%% %7.1f%%"
+              % (name_width, name, box_text, count, used, spare, free, utilization,
+                 densest(box, cells, rows, blockages)))
+    spine = areas[4][1]
     cuts = {}
     for name, box in areas:
-        if name.startswith("rib"):
+        if name.startswith(("rib", "channel")):
             cuts[name] = (spine[0] if name.endswith("west") else spine[2], box[1], box[3])
     counts, steps, routed = mouth_crossings(arguments.def_file, cuts)
     if routed:
         print()
-        print("%-12s %-22s %-22s %s" % ("Rib mouth", "Metal3 crossings", "Metal5 crossings",
-                                        "Most crowded %.0f um" % WINDOW))
+        print("%-*s %-22s %-22s %s" % (name_width, "Channel mouth" if arguments.flanks else "Rib mouth",
+                                       "Metal3 crossings", "Metal5 crossings",
+                                       "Most crowded %.0f um" % WINDOW))
         for name in sorted(cuts):
             x, low, high = cuts[name]
             fields = []
@@ -281,7 +297,8 @@ def main():
                     while ys[last] - ys[first] > WINDOW:
                         first += 1
                     crowded = max(crowded, (last - first + 1) / (WINDOW / steps[layer]))
-            print("%-12s %-22s %-22s %.0f%% of one layer's tracks" % (name, fields[0], fields[1], 100.0 * crowded))
+            print("%-*s %-22s %-22s %.0f%% of one layer's tracks" % (name_width, name, fields[0], fields[1],
+                                                                     100.0 * crowded))
 
     macro_area = sum(w * h for name, master, x, y, w, h in cells if h > 50.0)
     cell_area = sum(w * h for name, master, x, y, w, h in cells if h <= 50.0 and not FILL.match(master))

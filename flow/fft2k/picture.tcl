@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# picture.tcl  Layout picture of a placed or routed 2K DEF
+# picture.tcl  Layout or congestion picture of a 2K DEF
 # ------------------------------------------------------------------
 
 # openroad -gui flow/fft2k/picture.tcl, with DEF_FILE, IMAGE_FILE,
@@ -12,6 +12,18 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $sram/lef/$::env(BANK_MACRO).lef
 read_lef $sram/lef/$::env(TABLE_MACRO).lef
 read_def $::env(DEF_FILE)
+
+# With CONGESTION=1 the viewer routes a placement globally, with the
+# flow's tracks and reserves, and draws the use of each gcell's
+# tracks over the cells
+if {[info exists ::env(CONGESTION)] && $::env(CONGESTION)} {
+    source flow/tracks.tcl
+    source flow/routing.tcl
+    source flow/global_route_start.tcl
+    global_route -congestion_iterations 30 -allow_congestion
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    gui::set_heatmap Routing rebuild
+}
 
 source flow/save_image.tcl
 exit
