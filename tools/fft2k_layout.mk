@@ -28,9 +28,13 @@ FFT2K_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                -o $(abspath $(FFT2K_RESULTS))/1_2_yosys.v -o $(abspath $(FFT2K_RESULTS))/1_2_yosys.sdc \
                -o $(FFT2K_RESULTS)/1_2_yosys.v -o $(FFT2K_RESULTS)/1_2_yosys.sdc
 
+# Each stage starts from the database that the stage before it saved,
+# which the flow must take as it stands
+fft2k_from = $(foreach file,$(1),-o $(abspath $(FFT2K_RESULTS))/$(file) -o $(FFT2K_RESULTS)/$(file))
+
 .PHONY: fft2k-place fft2k-cts fft2k-global-route fft2k-route fft2k-route-eco fft2k-landing-check fft2k-finish \
-        fft2k-gds fft2k-picture fft2k-placed-picture fft2k-floorplan-check fft2k-region-check fft2k-spare-check \
-        fft2k-utilization fft2k-early fft2k-read-capture-check fft2k-read-capture-check-bad fft2k-clock-report \
+        fft2k-gds fft2k-picture fft2k-placed-picture fft2k-congestion-picture fft2k-floorplan-check fft2k-region-check fft2k-spare-check \
+        fft2k-utilization fft2k-placed-timing fft2k-early fft2k-read-capture-check fft2k-read-capture-check-bad fft2k-clock-report \
         fft2k-slack fft2k-layout-inputs
 
 # ==================================================================
@@ -40,8 +44,10 @@ FFT2K_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Every script, setting and constraint that a stage reads. A stage is
 # redone when the checksum of its inputs, its predecessor's database
 # among them, differs from that of its last run.
+# Pictures, checks, trials and the hand-off views are no input.
 FFT2K_FLOW_FILES = $(sort $(FFT2K_CONFIG) flow/config.mk flow/r31/config.mk \
-                   $(wildcard flow/*.tcl flow/fft2k/*.tcl flow/r20/*.tcl flow/r30/*.tcl flow/r31/*.tcl) \
+                   $(filter-out %picture.tcl %_check.tcl flow/eco%.tcl flow/handoff.tcl flow/r30/trial_%.tcl, \
+                       $(wildcard flow/*.tcl flow/fft2k/*.tcl flow/r20/*.tcl flow/r30/*.tcl flow/r31/*.tcl)) \
                    $(wildcard constraints/*.sdc constraints/r30/*.sdc constraints/r31/*.sdc constraints/fft2k/*.sdc))
 
 # Writes the checksum of the files in $(2) to $(1), and touches $(1)
@@ -92,20 +98,20 @@ fft2k-place: $(FFT2K_RESULTS)/3_place.odb
 # ==================================================================
 
 $(FFT2K_RESULTS)/4_cts.odb: $(FFT2K_STAMPS)/cts
-	$(FFT2K_LAYOUT) clean_cts cts
+	$(FFT2K_LAYOUT) $(call fft2k_from,3_place.odb 3_place.sdc) clean_cts cts
 
 fft2k-cts: $(FFT2K_RESULTS)/4_cts.odb
 
 # Global routing alone, to judge overflow and timing before the
 # detailed route
 $(FFT2K_RESULTS)/5_1_grt.odb: $(FFT2K_STAMPS)/global_route
-	$(FFT2K_LAYOUT) clean_route grt
+	$(FFT2K_LAYOUT) $(call fft2k_from,4_cts.odb 4_cts.sdc) clean_route grt
 
 fft2k-global-route: $(FFT2K_RESULTS)/5_1_grt.odb
 
 $(FFT2K_RESULTS)/5_3_fillcell.odb: $(FFT2K_STAMPS)/route
 	rm -f $(FFT2K_RESULTS)/5_2_route.odb $(FFT2K_RESULTS)/5_3_fillcell.odb $(FFT2K_RESULTS)/5_route.odb
-	$(FFT2K_LAYOUT) route
+	$(FFT2K_LAYOUT) $(call fft2k_from,5_1_grt.odb 5_1_grt.sdc) route
 
 fft2k-route: $(FFT2K_RESULTS)/5_3_fillcell.odb
 
@@ -128,7 +134,7 @@ fft2k-landing-check: $(FFT2K_RESULTS)/5_4_eco.odb
 	    || { echo "fft2k-landing-check: see $(FFT2K_LOGS)/5_5_landing_check.log"; exit 1; }
 
 $(FFT2K_RESULTS)/6_final.odb: $(FFT2K_STAMPS)/finish
-	$(FFT2K_LAYOUT) clean_finish finish
+	$(FFT2K_LAYOUT) $(call fft2k_from,5_route.odb 5_route.sdc) clean_finish finish
 	test -f $(FFT2K_RESULTS)/6_final.gds
 
 fft2k-finish: $(FFT2K_RESULTS)/6_final.odb
@@ -153,12 +159,35 @@ fft2k-picture:
 fft2k-placed-picture:
 	$(MAKE) --no-print-directory fft2k-picture FFT2K_PICTURE_DEF=3_place.def
 
+# Congestion of the placement, from the viewer's own global route
+fft2k-congestion-picture:
+	rm -f $(FFT2K_RESULTS)/3_place_congestion.png
+	DEF_FILE=$(FFT2K_RESULTS)/3_place.def IMAGE_FILE=$(FFT2K_RESULTS)/3_place_congestion.png CONGESTION=1 \
+	    QT_QPA_PLATFORM=offscreen BANK_MACRO=$(FFT2K_BANK) TABLE_MACRO=$(FFT2K_TABLE) \
+	    openroad -gui flow/fft2k/picture.tcl > $(FFT2K_LOGS)/congestion_picture.log 2>&1 \
+	    || { tail -5 $(FFT2K_LOGS)/congestion_picture.log; exit 1; }
+	test -f $(FFT2K_RESULTS)/3_place_congestion.png || { tail -5 $(FFT2K_LOGS)/congestion_picture.log; exit 1; }
+
 # ==================================================================
 # Checks of the placed and final layouts
 # ==================================================================
 
 fft2k-floorplan-check:
 	$(PYTHON) scripts/check_floorplan_2k.py $(FFT2K_RESULTS)/3_place.def $(FFT2K_CONFIG)
+
+# Setup of the placement at the slow corner in mode func, with ideal
+# clocks and wires estimated from the placement
+FFT2K_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(FFT2K_BANK)_slow_1p08V_125C.lib \
+                  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(FFT2K_TABLE)_slow_1p08V_125C.lib
+
+fft2k-placed-timing:
+	TIMING_ODB=$(FFT2K_RESULTS)/3_place.odb TIMING_LIBS="$(FFT2K_SLOW_LIBS)" TIMING_SDC=constraints/r31/func.sdc \
+	    TIMING_RC=$(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl \
+	    $(LAYPNR) -threads $(FFT2K_LAYOUT_THREADS) -exit scripts/placed_timing.tcl > $(FFT2K_LOGS)/placed_timing.log 2>&1 \
+	    || { tail -20 $(FFT2K_LOGS)/placed_timing.log; exit 1; }
+	grep -q "^PATH start" $(FFT2K_LOGS)/placed_timing.log || { tail -20 $(FFT2K_LOGS)/placed_timing.log; exit 1; }
+	grep "^worst slack max\|^tns max\|^PATH" $(FFT2K_LOGS)/placed_timing.log
 
 fft2k-early:
 	$(SIGNOFF) run $(FFT2K_SIGNOFF) -D fft2k=$(FFT2K_HOME)/fft2k -D results=$(FFT2K_RESULTS) \
@@ -184,7 +213,7 @@ fft2k-spare-check:
 	cat $(FFT2K_REPORTS)/spare_check.rpt
 
 fft2k-utilization:
-	$(PYTHON) scripts/utilization.py $(FFT2K_RESULTS)/6_final.def \
+	$(PYTHON) scripts/utilization.py $(FFT2K_RESULTS)/6_final.def --flanks \
 	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(FFT2K_BANK).lef \
 	    --lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(FFT2K_TABLE).lef
