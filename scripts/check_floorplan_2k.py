@@ -25,6 +25,42 @@ def strip_top(text):
     return int(match.group(1)) if match else None
 
 
+# Supply taps on TopMetal2 by net and die edge
+SUPPLY_TAPS = {
+    "VDD_SW": {"north": 2, "east": 2, "west": 2},
+    "VDD_AON": {"south": 4},
+    "VSS": {"north": 2, "east": 1, "west": 1, "south": 2},
+}
+
+
+def check_supply_taps(text, die):
+    """Each supply pin's ports on TopMetal2, on the edges and in the
+    numbers of the full part."""
+    faults = []
+    pins = full.section(text, "PINS")
+    for name, wanted in SUPPLY_TAPS.items():
+        entry = re.search(r"^\s*-\s+%s\s+\+\s+NET.*?;" % name, pins, re.S | re.M)
+        if not entry:
+            faults.append("no supply pin %s" % name)
+            continue
+        found = {}
+        for layer, low, high, place in re.findall(r"\+ LAYER (\S+) \( (-?\d+ -?\d+) \) \( (-?\d+ -?\d+) \)\s*"
+                                                  r"\+ (?:FIXED|PLACED) \( (-?\d+ -?\d+) \)", entry.group(0)):
+            x, y = (int(v) for v in place.split())
+            x0, y0 = (int(v) for v in low.split())
+            x1, y1 = (int(v) for v in high.split())
+            box = (x + x0, y + y0, x + x1, y + y1)
+            edges = [edge for edge, touched in (("west", box[0] <= die[0]), ("south", box[1] <= die[1]),
+                                                ("east", box[2] >= die[2]), ("north", box[3] >= die[3])) if touched]
+            if layer != "TopMetal2" or len(edges) != 1:
+                faults.append("%s has a port on %s touching %s" % (name, layer, " and ".join(edges) or "no edge"))
+                continue
+            found[edges[0]] = found.get(edges[0], 0) + 1
+        if found != wanted:
+            faults.append("%s taps by edge %s, against %s" % (name, found, wanted))
+    return faults
+
+
 def check_macros(design, settings, masters, top_of_strip):
     """Flanks, pairs, channels, foot gap and the twiddle row."""
     units = design["units"]
@@ -123,7 +159,9 @@ def main():
     if die_area > float(settings["FP_DIE_LIMIT"]):
         faults.append("die of %.0f um2, over %s um2" % (die_area, settings["FP_DIE_LIMIT"]))
 
-    macro_faults, figures, macros = check_macros(design, settings, masters, strip_top(open(sys.argv[1]).read()))
+    text = open(sys.argv[1]).read()
+    macro_faults, figures, macros = check_macros(design, settings, masters, strip_top(text))
+    faults += check_supply_taps(text, design["die"])
     faults += macro_faults
     faults += full.check_keep_outs(design, settings, masters, macros)
     pin_faults, placed = full.check_pins(design)
