@@ -33,7 +33,7 @@ FFT2K_LAYOUT = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 fft2k_from = $(foreach file,$(1),-o $(abspath $(FFT2K_RESULTS))/$(file) -o $(FFT2K_RESULTS)/$(file))
 
 .PHONY: fft2k-place fft2k-cts fft2k-global-route fft2k-route fft2k-route-eco fft2k-landing-check fft2k-finish \
-        fft2k-gds fft2k-picture fft2k-placed-picture fft2k-congestion-picture fft2k-floorplan-check fft2k-region-check fft2k-spare-check \
+        fft2k-gds fft2k-picture fft2k-placed-picture fft2k-congestion-picture fft2k-floorplan-check fft2k-floorplan-check-bad fft2k-region-check fft2k-spare-check fft2k-tm2-spacing \
         fft2k-utilization fft2k-placed-timing fft2k-early fft2k-read-capture-check fft2k-read-capture-check-bad fft2k-clock-report \
         fft2k-slack fft2k-layout-inputs
 
@@ -175,6 +175,32 @@ fft2k-congestion-picture:
 fft2k-floorplan-check:
 	$(PYTHON) scripts/check_floorplan_2k.py $(FFT2K_RESULTS)/3_place.def $(FFT2K_CONFIG)
 
+# A copy of the placement with bank 0 mirrored, the first pin moved one
+# site east and a VDD_AON tap on TopMetal1 must fail the check on each
+define FFT2K_FLOORPLAN_BAD
+import re, sys
+text = open(sys.argv[1]).read()
+text = re.sub(r"(u_sw\.g_bank\\\[0\\\]\.u_bank\.u_macro RM_\S+ \+ \w+ \( -?\d+ -?\d+ \)) N ;", r"\1 FS ;", text)
+text = re.sub(r"(- rx_samp_data\[0\] .*?\+ FIXED \( )(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 480),
+              text, count=1, flags=re.S)
+text = re.sub(r"(- VDD_AON \+ NET.*?\+ LAYER )TopMetal2", r"\1TopMetal1", text, count=1, flags=re.S)
+open(sys.argv[2], "w").write(text)
+endef
+export FFT2K_FLOORPLAN_BAD
+
+fft2k-floorplan-check-bad:
+	mkdir -p $(FFT2K_CHECKS)
+	$(PYTHON) -c "$$FFT2K_FLOORPLAN_BAD" $(FFT2K_RESULTS)/3_place.def $(FFT2K_CHECKS)/floorplan_bad.def
+	if $(PYTHON) scripts/check_floorplan_2k.py $(FFT2K_CHECKS)/floorplan_bad.def $(FFT2K_CONFIG) \
+	       > $(FFT2K_CHECKS)/floorplan_bad.txt; then \
+	    echo "fft2k-floorplan-check-bad: the changed placement passed"; exit 1; \
+	fi
+	grep -q "u_sw.g_bank\[0\].u_bank.u_macro at .* FS, planned" $(FFT2K_CHECKS)/floorplan_bad.txt \
+	    && grep -q "^FAULT: pins stand" $(FFT2K_CHECKS)/floorplan_bad.txt \
+	    && grep -q "^FAULT: VDD_AON has a port on TopMetal1" $(FFT2K_CHECKS)/floorplan_bad.txt \
+	    || { cat $(FFT2K_CHECKS)/floorplan_bad.txt; echo "fft2k-floorplan-check-bad: a fault was not found"; exit 1; }
+	grep "^FAULT" $(FFT2K_CHECKS)/floorplan_bad.txt
+
 # Setup of the placement at the slow corner in mode func, with ideal
 # clocks and wires estimated from the placement
 FFT2K_SLOW_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -225,6 +251,10 @@ fft2k-region-check:
 	    $(LAYPNR) -exit flow/r30/region_check.tcl > $(FFT2K_LOGS)/region_check.log 2>&1 \
 	    || { tail -20 $(FFT2K_REPORTS)/region_check.rpt $(FFT2K_LOGS)/region_check.log; exit 1; }
 	cat $(FFT2K_REPORTS)/region_check.rpt
+
+# TopMetal2 lines wider than 5 um keep 5 um apart over a run of 50 um
+fft2k-tm2-spacing:
+	$(PYTHON_EXE) scripts/tm2_spacing.py $(FFT2K_RESULTS)/6_final.gds
 
 # ==================================================================
 # Read capture
