@@ -39,14 +39,14 @@ export CORE_AREA =
 export FP_DIE_LIMIT = 6100000
 
 # Channel between the pin edges of a bank pair, at least, in whole
-# rows (um). Counted at the trial floorplan, each wrapper fences 95
-# registers (5,935 um2) at the fence density across its 685.49 um
-# bank, which takes 5 rows (18.9 um). A channel holds two such fences
-# between its two 40 um keep-outs, and a spare cluster of 3 rows
-# (11.3 um) between the fences: 129.1 um. Its two wrappers send 308
-# to 316 wires to the field, which take about 80 um of the channel's
+# rows (um). Counted at the trial floorplan, each bank wrapper fences
+# 94 registers and gates (5,871 um2) at the fence density across its
+# 685.49 um bank, which takes 5 rows (18.9 um). A channel holds two
+# such fences between its two 40 um keep-outs, and a spare cluster of
+# 3 rows (11.3 um) between the fences: 129.1 um. Its two wrappers send
+# 308 to 316 wires to the field, which take about 80 um of the channel's
 # Metal3 and Metal5 after the router's reserves, so the cells bind.
-# The outline from utilization leaves 136.1 um a channel, so it needs
+# The outline from utilization leaves 135.5 um a channel, so it needs
 # no growth.
 export FP_CHANNEL_HEIGHT = 130
 
