@@ -36,7 +36,7 @@ FFT2K_THREADS ?= 8
 # The 3.1 recipes run on the 2K folder, with the 2K patches, netlist
 # and test logic sizes given on their command line
 FFT2K_AS_R31 = -f $(FFT2K_MAKEFILE) R31_DIR=$(FFT2K_DIR) R31_NETLIST=$(FFT2K_NETLIST) \
-               R31_PATCHES="$(FFT2K_PATCHES)" R31_CELL_LIMIT=$(FFT2K_CELL_LIMIT) R30_NETLIST=$(FFT2K_NETLIST) \
+               R31_PATCHES="$(FFT2K_PATCHES)" R30_NETLIST=$(FFT2K_NETLIST) \
                R31_BANK_XORS=$(FFT2K_BANK_XORS) R31_TWIDDLE_XORS=$(FFT2K_TWIDDLE_XORS)
 
 # ==================================================================
@@ -60,30 +60,37 @@ fft2k-src:
 # Synthesis
 # ==================================================================
 
-# The script, constraints, count and checks of release 3.1, with the 2K
-# top and the 512-word macros' Liberty. The count must stay under the
-# full part's ceiling and is reported beside the plan's estimate.
+# The script and constraints of release 3.1, which fft2k_synth.tcl runs
+# with the 2K top and the 512-word macros' Liberty, and the checks of
+# release 3.1. The count must stay under the full part's ceiling and is
+# reported beside the plan's estimate.
 FFT2K_CELL_LIMIT    ?= 64000
 FFT2K_CELL_ESTIMATE  = 56000
 
-fft2k-synth:
-	SYNTH_TOP=$(FFT2K_TOP) SYNTH_MACROS="$(FFT2K_MACROS)" SYNTH_THREADS=$(FFT2K_THREADS) \
-	    $(MAKE) --no-print-directory $(FFT2K_AS_R31) r31-synth
-	$(fft2k_design_check)
-	$(fft2k_macro_checks)
-	$(fft2k_observed_check)
-	awk -v estimate=$(FFT2K_CELL_ESTIMATE) -v limit=$(FFT2K_CELL_LIMIT) \
-	    '{ sub(/,$$/, "", $$2); printf "%s instances against the estimate of %d and the limit of %d\n", $$2, estimate, limit }' \
-	    $(FFT2K_SYNTH_DIR)/cell_count.txt | tee $(FFT2K_SYNTH_DIR)/cell_estimate.txt
+fft2k-synth: fft2k-src
+	rm -rf $(FFT2K_SYNTH_DIR)
+	mkdir -p $(FFT2K_SYNTH_DIR)
+	$(GATESYN) tools/fft2k_synth.tcl $(FFT2K_THREADS) $(FFT2K_SYNTH_DIR) constraints/flow.sdc $(FFT2K_RTL_FILES) \
+	    > $(FFT2K_SYNTH_DIR)/synth.log 2>&1 || { tail -40 $(FFT2K_SYNTH_DIR)/synth.log; exit 1; }
+	test -s $(FFT2K_NETLIST)
+	awk -v limit=$(FFT2K_CELL_LIMIT) -v estimate=$(FFT2K_CELL_ESTIMATE) \
+	    '$$3 ~ /^sg13g2_(buf|tie)/ { extra += $$1 } $$3 == "cells" && !total { total = $$1 } \
+	     END { if (!total) { print "fft2k-synth: no cell count in the log"; exit 1 } \
+	           printf "instances %d against the estimate of %d and the limit of %d, without buffers and ties %d\n", \
+	                  total, estimate, limit, total - extra; \
+	           if (total >= limit) { printf "fft2k-synth: %d instances, not under %d\n", total, limit; exit 1 } }' \
+	    $(FFT2K_SYNTH_DIR)/synth.log | tee $(FFT2K_SYNTH_DIR)/cell_count.txt; \
+	test $${PIPESTATUS[0]} -eq 0
+	$(fft2k_netlist_checks)
 
 # ==================================================================
 # Netlist checks
 # ==================================================================
 
-# Beside the 3.0 spare, tie and clock-gate checks and the 3.1 test logic
-# check, which r31-synth runs with the 2K package and netlist, every
-# macro instance and every untied macro pin must be found, and each read
-# data pin must drive the D pin of its capture flop and nothing else.
+# The 3.0 spare, tie and clock-gate checks and the 3.1 test logic check
+# run with the 2K package and netlist. Beside them every macro instance
+# and every untied macro pin must be found, and each read data pin must
+# drive the D pin of its capture flop and nothing else.
 FFT2K_PKG = $(FFT2K_SRC)/rtl/sfft_pkg.sv
 
 # Test logic of the 512-word wrappers: one address bit fewer on each of
@@ -140,10 +147,15 @@ define fft2k_observed_check
 	              "not $(FFT2K_OBSERVED_PINS) macro pins observed"; exit 1; }
 endef
 
-fft2k-netlist-checks:
+define fft2k_netlist_checks
+	$(fft2k_design_check)
 	$(fft2k_macro_checks)
 	$(MAKE) --no-print-directory $(FFT2K_AS_R31) r31-spares r31-test-logic
 	$(fft2k_observed_check)
+endef
+
+fft2k-netlist-checks:
+	$(fft2k_netlist_checks)
 
 # An address pin left out of a table's trees and a tree input taken from
 # a read word must each stop the synthesis at the test logic check

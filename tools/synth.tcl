@@ -9,18 +9,7 @@ set rtl_files [lrange $argv 2 end]
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram     $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-# A derivative part names its own top and macros, and a shared machine
-# its thread count. Unset, they are those of the full part.
-set top     sorata_fft
-set macros  {RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x32_c2_bm_bist}
-set threads 8
-foreach {name variable} {SYNTH_TOP top SYNTH_MACROS macros SYNTH_THREADS threads} {
-    if {[info exists ::env($name)]} {
-        set $variable $::env($name)
-    }
-}
-
-set_thread_count $threads
+set_thread_count 8
 
 # ==================================================================
 # Libraries
@@ -28,9 +17,8 @@ set_thread_count $threads
 
 # The first Liberty sets the units, so the macros come last.
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro $macros {
-    read_liberty $sram/lib/${macro}_slow_1p08V_125C.lib
-}
+read_liberty $sram/lib/RM_IHPSG13_2P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
+read_liberty $sram/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # Without the technology LEF the library's wire load model is used,
 # which more than doubles a large block.
@@ -53,8 +41,8 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_cells -keep_macros
 
-read_rtl -top $top $rtl_files
-link_design $top
+read_rtl -top sorata_fft $rtl_files
+link_design sorata_fft
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
@@ -70,4 +58,4 @@ report_tns
 report_cell_usage -flat
 report_design_area
 
-write_netlist -flat $out_dir/$top.v
+write_netlist -flat $out_dir/sorata_fft.v
