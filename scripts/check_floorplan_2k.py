@@ -4,11 +4,7 @@
 # ------------------------------------------------------------------
 """Usage: check_floorplan_2k.py PLACED.def flow/fft2k/config.mk
 
-The full part's checks of utilization, keep-outs, pins, chains and
-routing layers, with the 2K macro plan: banks in two flanks of three
-pairs around their channels, the tables upright in a row at the north
-of the field, and the pin band at its pitch, centred. Exits 1 and lists
-every fault found."""
+Exits 1 and lists every fault found."""
 
 import math
 import re

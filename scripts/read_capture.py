@@ -2,13 +2,7 @@
 # ------------------------------------------------------------------
 # read_capture.py  No cell between a macro's DOUT and its register
 # ------------------------------------------------------------------
-"""Usage: read_capture.py NETLIST.v --lib LIB [--lib LIB ...] [--insert-buffer OUT.v]
-
-Every load of every DOUT bit of a macro must be the D pin of a register,
-with nothing between. Exits 1 on any other load, and on a netlist or
-Liberty file that it cannot read in full. With --insert-buffer it writes
-a copy of the netlist with a buffer in front of one capture register,
-for the check's bad run, and checks nothing."""
+"""Usage: read_capture.py NETLIST.v --lib LIB [--lib LIB ...] [--insert-buffer OUT.v]"""
 
 import argparse
 import re
@@ -206,7 +200,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--lib", action="append", required=True)
-    parser.add_argument("--insert-buffer", metavar="OUT")
+    parser.add_argument("--insert-buffer", metavar="OUT",
+                        help="write a copy with a buffer ahead of one capture register, and check nothing")
     arguments = parser.parse_args()
     try:
         cells = read_liberty(arguments.lib)

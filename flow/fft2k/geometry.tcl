@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# geometry.tcl  Bank flanks, channels and logic field of the 2K part
+# geometry.tcl  Flanks, channels and logic field of the 2K part
 # ------------------------------------------------------------------
 
 # Read in place of flow/geometry.tcl (see redirect.tcl), so that the

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# macros.tcl  Bank flanks, twiddle row and read capture at the pins
+# macros.tcl  Bank flanks, twiddle row and read capture registers
 # ------------------------------------------------------------------
 
 source flow/fft2k/geometry.tcl
