@@ -157,8 +157,9 @@ endef
 fft2k-netlist-checks:
 	$(fft2k_netlist_checks)
 
-# An address pin left out of a table's trees and a tree input taken from
-# a read word must each stop the synthesis at the test logic check
+# An address pin left out of a table's trees must stop the synthesis at
+# the test logic check, and a tree input taken from a read word at the
+# read data check, which runs first
 FFT2K_BAD_TEST_LOGIC = fft2k/bad/unobserved_address.patch r31/bad/dout_tap.patch
 
 fft2k-test-logic-bad:
@@ -169,9 +170,9 @@ fft2k-test-logic-bad:
 	           FFT2K_BAD_PATCH=$$file > $$log 2>&1; then \
 	        echo "fft2k-test-logic-bad: $$file passed the netlist checks"; exit 1; \
 	    fi; \
-	    grep -q '^r31-test-logic: the test logic of the netlist is not as built' $$log \
-	        || { tail -5 $$log; echo "fft2k-test-logic-bad: $$file failed before the test logic check"; exit 1; }; \
-	    echo "$$file fails the test logic check, as it must:"; grep -m2 'depends on\|feeds no tree' $$log; \
+	    grep -q '^r31-test-logic: the test logic of the netlist is not as built\|^fft2k-synth: read data pins not as built' $$log \
+	        || { tail -5 $$log; echo "fft2k-test-logic-bad: $$file failed before the test logic checks"; exit 1; }; \
+	    echo "$$file fails the test logic checks, as it must:"; grep -m2 'depends on\|feeds no tree\|^read data net' $$log; \
 	done
 
 # ==================================================================
