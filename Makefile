@@ -40,6 +40,7 @@ include dft/dft.mk
 include tests/scan/pattern.mk
 include tests/scan/test_power.mk
 include tools/fft2k_test.mk
+include tools/fft2k_bench.mk
 
 .PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff release drc-extra clean \
         eco eco-own-checks eco-release eco-frozen eco-drc-extra \
