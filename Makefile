@@ -34,6 +34,7 @@ include tools/r30_bench.mk
 include tools/r30_trials.mk
 include tools/r31.mk
 include tools/r31_layout.mk
+include tools/fft2k_layout.mk
 include tools/fft2k.mk
 include tools/dft_tools.mk
 include dft/dft.mk
