@@ -16,11 +16,13 @@ FFT2K_TOP   ?= sorata_fft_2k
 FFT2K_BANK  ?= RM_IHPSG13_2P_512x32_c2_bm_bist
 FFT2K_TABLE ?= RM_IHPSG13_1P_512x32_c2_bm_bist
 
-# The final layout unless another netlist and DEF are given, such as
-# the placed one for an early run
-FFT2K_TEST_NETLIST ?= $(FFT2K_RESULTS)/6_final.v
-FFT2K_TEST_DEF     ?= $(FFT2K_RESULTS)/6_final.def
-FFT2K_TEST_SDC     ?= constraints/fft2k
+# The final layout unless another folder, netlist or DEF is given,
+# such as the placed one for an early run. The 2K part takes release
+# 3.1's mode constraints.
+FFT2K_TEST_RESULTS ?= $(FFT2K_RESULTS)
+FFT2K_TEST_NETLIST ?= $(FFT2K_TEST_RESULTS)/6_final.v
+FFT2K_TEST_DEF     ?= $(FFT2K_TEST_RESULTS)/6_final.def
+FFT2K_TEST_SDC     ?= constraints/r31
 FFT2K_TEST_UPF     ?= upf/sorata_fft.upf
 FFT2K_TEST_THREADS ?= 4
 
@@ -62,7 +64,7 @@ fft2k-test-inputs:
 	cp $(FFT2K_OCTANT) $(FFT2K_CASES)/twiddle.hex
 
 # Recipe words of every netlist simulation of the 2K part
-FFT2K_GATE_VARIABLES = RESULTS=$(FFT2K_RESULTS) FINAL_NETLIST=$(FFT2K_TEST_NETLIST) FINAL_DEF=$(FFT2K_TEST_DEF) \
+FFT2K_GATE_VARIABLES = RESULTS=$(FFT2K_TEST_RESULTS) FINAL_NETLIST=$(FFT2K_TEST_NETLIST) FINAL_DEF=$(FFT2K_TEST_DEF) \
                        BANK=$(FFT2K_BANK) TABLE=$(FFT2K_TABLE) ID_SOURCE=$(FFT2K_ID_SOURCE) \
                        GATE_EXTRA=$(FFT2K_DUT) POWER_OFF_CASES=$(FFT2K_CASES) CHECKS=$(FFT2K_CHECKS)
 
@@ -134,11 +136,11 @@ fft2k-fault-check:
 
 # Netlist of the placed database, without physical cells
 fft2k-placed-netlist:
-	test -s $(FFT2K_RESULTS)/3_place.odb || { echo "fft2k-placed-netlist: no $(FFT2K_RESULTS)/3_place.odb"; exit 1; }
-	TRIAL_DB=$(FFT2K_RESULTS)/3_place.odb TRIAL_NETLIST=$(FFT2K_RESULTS)/3_place.v \
-	    $(LAYPNR) -exit flow/r30/trial_netlist.tcl > $(FFT2K_RESULTS)/3_place_netlist.log 2>&1 \
-	    || { tail -5 $(FFT2K_RESULTS)/3_place_netlist.log; exit 1; }
-	test -s $(FFT2K_RESULTS)/3_place.v
+	test -s $(FFT2K_TEST_RESULTS)/3_place.odb || { echo "fft2k-placed-netlist: no $(FFT2K_TEST_RESULTS)/3_place.odb"; exit 1; }
+	TRIAL_DB=$(FFT2K_TEST_RESULTS)/3_place.odb TRIAL_NETLIST=$(FFT2K_TEST_RESULTS)/3_place.v \
+	    $(LAYPNR) -exit flow/r30/trial_netlist.tcl > $(FFT2K_TEST_RESULTS)/3_place_netlist.log 2>&1 \
+	    || { tail -5 $(FFT2K_TEST_RESULTS)/3_place_netlist.log; exit 1; }
+	test -s $(FFT2K_TEST_RESULTS)/3_place.v
 
 # ==================================================================
 # Hand-off views
@@ -151,7 +153,7 @@ fft2k-placed-netlist:
 FFT2K_SESSION = $(FFT2K_DIR)/handoff_work/handoff.tcl
 
 FFT2K_HANDOFF_VARIABLES = HANDOFF=$(FFT2K_HANDOFF) HANDOFF_WORK=$(FFT2K_DIR)/handoff_work \
-                          HANDOFF_RESULTS=$(FFT2K_RESULTS) HANDOFF_SDC=$(FFT2K_TEST_SDC) HANDOFF_TOP=$(FFT2K_TOP) \
+                          HANDOFF_RESULTS=$(FFT2K_TEST_RESULTS) HANDOFF_SDC=$(FFT2K_TEST_SDC) HANDOFF_TOP=$(FFT2K_TOP) \
                           HANDOFF_TOP_SOURCE=$(FFT2K_SRC)/rtl/$(FFT2K_TOP).sv HANDOFF_UPF=$(FFT2K_TEST_UPF) \
                           BANK=$(FFT2K_BANK) TABLE=$(FFT2K_TABLE) DFT_BUILD=$(FFT2K_DFT) \
                           DFT_THREADS=$(FFT2K_TEST_THREADS) FAULTSIM_MACROS="$(FFT2K_FAULTSIM_MACROS)" \
@@ -185,11 +187,11 @@ FFT2K_POWER_VARIABLES = HANDOFF=$(FFT2K_HANDOFF) HANDOFF_TOP=$(FFT2K_TOP) BANK=$
 fft2k-test-power: fft2k-test-inputs
 	test -n "$(FFT2K_PEAK_POWER)" || { echo "fft2k-test-power: no power_mw in $(FFT2K_SIGNOFF_REPORT), give FFT2K_PEAK_POWER"; exit 1; }
 	$(MAKE) --no-print-directory test-power $(FFT2K_TEST_VARIABLES) $(FFT2K_POWER_VARIABLES) \
-	    TEST_POWER_RESULTS=$(FFT2K_RESULTS) TEST_POWER_SPEF=$(FFT2K_HANDOFF)/spef TEST_POWER_STIL=$(FFT2K_STIL) \
+	    TEST_POWER_RESULTS=$(FFT2K_TEST_RESULTS) TEST_POWER_SPEF=$(FFT2K_HANDOFF)/spef TEST_POWER_STIL=$(FFT2K_STIL) \
 	    TEST_POWER_SDC=$(FFT2K_TEST_SDC) TEST_POWER_OUT=$(FFT2K_CHECKS)/test_power TEST_POWER_LIMIT=$(FFT2K_PEAK_POWER)
 
 fft2k-shelf-power: fft2k-test-inputs
-	$(MAKE) --no-print-directory shelf-power $(FFT2K_POWER_VARIABLES) SHELF_RESULTS=$(FFT2K_RESULTS) \
+	$(MAKE) --no-print-directory shelf-power $(FFT2K_POWER_VARIABLES) SHELF_RESULTS=$(FFT2K_TEST_RESULTS) \
 	    SHELF_SPEF=$(FFT2K_HANDOFF)/spef SHELF_OUT=$(FFT2K_CHECKS)/shelf_power
 
 # ==================================================================
@@ -199,6 +201,6 @@ fft2k-shelf-power: fft2k-test-inputs
 # The P3 change, each revision bit and every tie pair of release 3.0's
 # trials, on a copy of the 2K layout
 fft2k-trials: fft2k-test-inputs
-	$(MAKE) --no-print-directory r30-trials r30-trial-pairs R30_RESULTS=$(FFT2K_RESULTS) TRIAL_ID=$(FFT2K_ID) \
+	$(MAKE) --no-print-directory r30-trials r30-trial-pairs R30_RESULTS=$(FFT2K_TEST_RESULTS) TRIAL_ID=$(FFT2K_ID) \
 	    TRIALS_HOME=$(FFT2K_DIR)/trials TRIAL_CONFIG=flow/fft2k/config.mk TRIAL_DESIGN=$(FFT2K_TOP) TRIAL_VARIANT=base \
 	    TRIAL_THREADS=$(FFT2K_TEST_THREADS) BANK=$(FFT2K_BANK) TABLE=$(FFT2K_TABLE) GATE_EXTRA=$(FFT2K_DUT)
