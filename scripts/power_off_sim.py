@@ -67,6 +67,8 @@ def main():
     parser.add_argument("--simulate", required=True, help="command that runs a file list")
     parser.add_argument("--cases", default=str(ROOT / "tests/cases"))
     parser.add_argument("--id", required=True, help="ID register value of the RTL, in hex")
+    parser.add_argument("--bench", default=str(ROOT / "tests/gate/power_off_tb.sv"),
+                        help="bench, a copy with another top module for a derivative")
     parser.add_argument("--out", default="build/checks/power_off")
     arguments = parser.parse_args()
 
@@ -107,7 +109,7 @@ def main():
     # Simulation
     write_map(out / "power_off_map.sv", forced, registers)
     sources = arguments.models + [arguments.netlist, ROOT / "tests/gate/gate_ahb_master.sv",
-                                  out / "power_off_map.sv", ROOT / "tests/gate/power_off_tb.sv"]
+                                  out / "power_off_map.sv", arguments.bench]
     file_list = out / "files.f"
     file_list.write_text("\n".join(str(Path(source).resolve()) for source in sources) + "\n")
     passed, log = gate_netlist.run_simulation(arguments.simulate.split(), file_list, "power_off_tb", 1,

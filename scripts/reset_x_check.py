@@ -24,6 +24,8 @@ def main():
     parser.add_argument("--models", action="append", required=True, help="cell and macro models")
     parser.add_argument("--simulate", required=True, help="command that runs a file list")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--bench", default=str(ROOT / "tests/gate/reset_x_tb.sv"),
+                        help="bench, a copy with another top module for a derivative")
     parser.add_argument("--out", default="build/checks/reset_x")
     arguments = parser.parse_args()
 
@@ -42,7 +44,7 @@ def main():
     print(f"watched: {', '.join(sorted(CONTROLS))} (hrdata in read data phases)")
 
     sources = arguments.models + [arguments.netlist, ROOT / "tests/gate/gate_ahb_master.sv",
-                                  ROOT / "tests/gate/reset_x_tb.sv"]
+                                  arguments.bench]
     file_list = out / "files.f"
     file_list.write_text("\n".join(str(Path(source).resolve()) for source in sources) + "\n")
     passed, log = gate_netlist.run_simulation(arguments.simulate.split(), file_list, "reset_x_tb",

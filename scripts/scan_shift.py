@@ -79,6 +79,8 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--models", action="append", required=True, help="cell and macro models")
     parser.add_argument("--simulate", required=True, help="command that runs a file list")
+    parser.add_argument("--bench", default=str(ROOT / "tests/gate/scan_shift_tb.sv"),
+                        help="bench, a copy with another top module for a derivative")
     parser.add_argument("--out", default="build/checks/scan_shift")
     arguments = parser.parse_args()
 
@@ -113,7 +115,7 @@ def main():
 
     # Shift
     file_list = out / "files.f"
-    sources = arguments.models + [arguments.netlist, str(ROOT / "tests/gate/scan_shift_tb.sv")]
+    sources = arguments.models + [arguments.netlist, arguments.bench]
     file_list.write_text("\n".join(str(Path(source).resolve()) for source in sources) + "\n")
     passed, log = gate_netlist.run_simulation(arguments.simulate.split(), file_list, "scan_shift_tb", 1,
                                              out / "simulation.log", "SCAN SHIFT PASS", plusargs)

@@ -340,6 +340,8 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--id", required=True, help="ID register value of the RTL, in hex")
     parser.add_argument("--activity", help="folder of an earlier run whose VCD and logs are taken")
+    parser.add_argument("--bench", default=str(ROOT / "tests/gate/shelf_power_tb.sv"),
+                        help="bench, a copy with another top module for a derivative")
     parser.add_argument("--out", default="build/checks/shelf_power")
     arguments = parser.parse_args()
 
@@ -403,7 +405,7 @@ def main():
             power_off_sim.SCOPE = f"{BENCH}.dut"
             power_off_sim.write_map(out / "power_off_map.sv", forced, registers)
             sources = arguments.models + [arguments.results / "6_final.v", ROOT / "tests/gate/gate_ahb_master.sv",
-                                          out / "power_off_map.sv", ROOT / "tests/gate/shelf_power_tb.sv"]
+                                          out / "power_off_map.sv", arguments.bench]
             (out / "files.f").write_text("\n".join(str(Path(path).resolve()) for path in sources) + "\n")
             for scenario in arguments.scenarios:
                 windows[scenario] = simulate(arguments, scenario, out)
