@@ -22,19 +22,19 @@ GATE_LEFS = --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
             --lef $(SRAM_VIEWS)/lef/$(BANK).lef \
             --lef $(SRAM_VIEWS)/lef/$(TABLE).lef
 
-# Files read ahead of the netlist and bench, such as the define that
-# names a derivative's top module
-GATE_EXTRA ?=
-
 GATE_MODELS = --models $(CELL_MODELS)/sg13g2_udp.v \
               --models $(CELL_MODELS)/sg13g2_stdcell.v \
               --models $(SRAM_VIEWS)/verilog/$(BANK).v \
               --models $(SRAM_VIEWS)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
               --models $(SRAM_VIEWS)/verilog/$(TABLE).v \
-              --models $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-              $(foreach file,$(GATE_EXTRA),--models $(file))
+              --models $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 GATE_SIM = tools/gate_sim.sh
+
+# A derivative gives a folder of bench copies that instantiate its own
+# top module, since the benches of tests/gate are locked
+GATE_BENCHES ?=
+gate_bench    = $(if $(GATE_BENCHES),--bench $(GATE_BENCHES)/$(1))
 
 # Sessions of the clock report run in the router's own STA
 CLOCK_STA = $(LAYPNR) -no_init -no_splash -threads 4 -exit
@@ -57,18 +57,19 @@ gate-checks: scan-shift reset-x-check power-off-sim clock-report
 
 scan-shift:
 	python3 scripts/scan_shift.py $(FINAL_NETLIST) $(GATE_LEFS) $(GATE_MODELS) \
-	    --simulate $(GATE_SIM) --out $(CHECKS)/scan_shift
+	    --simulate $(GATE_SIM) $(call gate_bench,scan_shift_tb.sv) --out $(CHECKS)/scan_shift
 
 reset-x-check:
 	python3 scripts/reset_x_check.py $(FINAL_NETLIST) $(GATE_MODELS) \
-	    --simulate $(GATE_SIM) --out $(CHECKS)/reset_x
+	    --simulate $(GATE_SIM) $(call gate_bench,reset_x_tb.sv) --out $(CHECKS)/reset_x
 
 # The workload cases of the project unless another folder is given
 POWER_OFF_CASES ?=
 
 power-off-sim:
 	python3 scripts/power_off_sim.py $(FINAL_NETLIST) --def $(FINAL_DEF) $(GATE_LEFS) $(GATE_MODELS) --id $(BLOCK_ID) \
-	    --simulate $(GATE_SIM) $(if $(POWER_OFF_CASES),--cases $(POWER_OFF_CASES)) --out $(CHECKS)/power_off
+	    --simulate $(GATE_SIM) $(if $(POWER_OFF_CASES),--cases $(POWER_OFF_CASES)) $(call gate_bench,power_off_tb.sv) \
+	    --out $(CHECKS)/power_off
 
 # A release with constraints of its own gives each mode as NAME=SDC
 CLOCK_MODES ?=

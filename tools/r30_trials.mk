@@ -120,16 +120,17 @@ r30-trial-p3: r30-trial-start
 r30-trial-p3-gate-checks:
 	test -f $(P3_RESULTS)/6_1_switched.v || { echo "r30-trial-p3-gate-checks: run r30-trial-p3 first"; exit 1; }
 	python3 scripts/scan_shift.py $(P3_RESULTS)/6_1_switched.v $(GATE_LEFS) $(GATE_MODELS) \
-	    --simulate $(GATE_SIM) --out $(P3_HOME)/scan_shift
+	    --simulate $(GATE_SIM) $(call gate_bench,scan_shift_tb.sv) --out $(P3_HOME)/scan_shift
 	python3 scripts/reset_x_check.py $(P3_RESULTS)/6_1_switched.v $(GATE_MODELS) \
-	    --simulate $(GATE_SIM) --out $(P3_HOME)/reset_x
+	    --simulate $(GATE_SIM) $(call gate_bench,reset_x_tb.sv) --out $(P3_HOME)/reset_x
 
 # The power-off simulation of the sign-off scripts on the changed
 # netlist, with every SW net unknown until the rail is up
 r30-trial-p3-power-off:
 	test -f $(P3_RESULTS)/6_1_switched.v || { echo "r30-trial-p3-power-off: run r30-trial-p3 first"; exit 1; }
 	python3 scripts/power_off_sim.py $(P3_RESULTS)/6_1_switched.v --def $(P3_RESULTS)/6_1_switched.def \
-	    $(GATE_LEFS) $(GATE_MODELS) --id $(TRIAL_ID) --simulate $(GATE_SIM) --out $(P3_HOME)/power_off
+	    $(GATE_LEFS) $(GATE_MODELS) --id $(TRIAL_ID) --simulate $(GATE_SIM) \
+	    $(if $(POWER_OFF_CASES),--cases $(POWER_OFF_CASES)) $(call gate_bench,power_off_tb.sv) --out $(P3_HOME)/power_off
 
 # The same change with the spare group's gate on sw_clk, applied to
 # the netlist alone. Its power-up must stall before SW_READY.

@@ -32,7 +32,7 @@ shelf-power:
 	python3 scripts/shelf_power.py $(SHELF_RESULTS) --lef $(TECH_LEF) $(GATE_LEFS) $(GATE_MODELS) $(SHELF_VIEWS) \
 	    --simulate $(GATE_SIM) --sim-options "$(SHELF_SIM_OPTIONS)" --random-start "$(SHELF_RANDOM_START)" \
 	    --sta "$(SHELF_STA)" --id $(BLOCK_ID) --jobs $(SHELF_JOBS) --poll-cycles $(SHELF_POLL) --window-ns $(SHELF_WINDOW) \
-	    $(if $(SHELF_SDC),--sdc $(SHELF_SDC)) --out $(SHELF_OUT)
+	    $(if $(SHELF_SDC),--sdc $(SHELF_SDC)) $(call gate_bench,shelf_power_tb.sv) --out $(SHELF_OUT)
 	python3 scripts/power_breakdown.py $(SHELF_RESULTS) --lef $(TECH_LEF) $(GATE_LEFS) --shelf $(SHELF_OUT)
 
 peak-breakdown:
