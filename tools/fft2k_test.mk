@@ -42,11 +42,12 @@ FFT2K_ID        = $(shell sed -n "s/.*ID_VALUE = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" 
 # Inputs of the netlist benches
 # ==================================================================
 
-# The benches instantiate SORATA_TOP, which a file read ahead of them
-# defines. The power-off bench reads the workload by its fixed names,
-# so the 2K workload is copied under them, beside the full part's
-# octant, which the 2K part loads unchanged.
-FFT2K_DUT      = $(FFT2K_CHECKS)/inputs/sorata_top.svh
+# The netlist benches are locked and instantiate sorata_fft, so each is
+# copied with the 2K top in its place, on exactly one line. The
+# power-off bench reads the workload by its fixed names, so the 2K
+# workload is copied under them, beside the full part's octant, which
+# the 2K part loads unchanged.
+FFT2K_BENCHES  = $(FFT2K_CHECKS)/inputs/benches
 FFT2K_CASES    = $(FFT2K_CHECKS)/inputs/cases
 FFT2K_WORKLOAD ?= tests/cases/fft2k_workload
 FFT2K_OCTANT   ?= tests/cases/twiddle.hex
@@ -55,8 +56,12 @@ fft2k-test-inputs:
 	test -s $(FFT2K_ID_SOURCE) || { echo "fft2k-test: no 2K sources in $(FFT2K_SRC), run make fft2k-src first"; exit 1; }
 	test -n "$(FFT2K_ID)" || { echo "fft2k-test: no ID_VALUE in $(FFT2K_ID_SOURCE)"; exit 1; }
 	rm -rf $(FFT2K_CHECKS)/inputs
-	mkdir -p $(FFT2K_CASES)
-	printf '`define SORATA_TOP %s\n' $(FFT2K_TOP) > $(FFT2K_DUT)
+	mkdir -p $(FFT2K_BENCHES) $(FFT2K_CASES)
+	for bench in scan_shift_tb reset_x_tb power_off_tb shelf_power_tb; do \
+	    sed 's/^  sorata_fft dut ($$/  $(FFT2K_TOP) dut (/' tests/gate/$$bench.sv > $(FFT2K_BENCHES)/$$bench.sv; \
+	    test $$(diff tests/gate/$$bench.sv $(FFT2K_BENCHES)/$$bench.sv | grep -c '^>') -eq 1 \
+	        || { echo "fft2k-test: tests/gate/$$bench.sv does not instantiate sorata_fft on one line"; exit 1; }; \
+	done
 	for kind in frames rx_samp rx_tone tx_tone tx_samp; do \
 	    test -s $(FFT2K_WORKLOAD)_$$kind.hex || { echo "fft2k-test: no $(FFT2K_WORKLOAD)_$$kind.hex"; exit 1; }; \
 	    cp $(FFT2K_WORKLOAD)_$$kind.hex $(FFT2K_CASES)/workload_$$kind.hex; \
@@ -66,7 +71,7 @@ fft2k-test-inputs:
 # Recipe words of every netlist simulation of the 2K part
 FFT2K_GATE_VARIABLES = RESULTS=$(FFT2K_TEST_RESULTS) FINAL_NETLIST=$(FFT2K_TEST_NETLIST) FINAL_DEF=$(FFT2K_TEST_DEF) \
                        BANK=$(FFT2K_BANK) TABLE=$(FFT2K_TABLE) ID_SOURCE=$(FFT2K_ID_SOURCE) \
-                       GATE_EXTRA=$(FFT2K_DUT) POWER_OFF_CASES=$(FFT2K_CASES) CHECKS=$(FFT2K_CHECKS)
+                       GATE_BENCHES=$(FFT2K_BENCHES) POWER_OFF_CASES=$(FFT2K_CASES) CHECKS=$(FFT2K_CHECKS)
 
 # ==================================================================
 # Own checks of the final layout
@@ -180,7 +185,7 @@ FFT2K_PEAK_POWER     ?= $(shell python3 -c 'import json,sys; print(json.load(ope
                                 $(FFT2K_SIGNOFF_REPORT) 2>/dev/null)
 
 FFT2K_POWER_VARIABLES = HANDOFF=$(FFT2K_HANDOFF) HANDOFF_TOP=$(FFT2K_TOP) BANK=$(FFT2K_BANK) TABLE=$(FFT2K_TABLE) \
-                        GATE_EXTRA=$(FFT2K_DUT) ID_SOURCE=$(FFT2K_ID_SOURCE) \
+                        GATE_BENCHES=$(FFT2K_BENCHES) ID_SOURCE=$(FFT2K_ID_SOURCE) \
                         SHELF_SIM_OPTIONS="--threads $(FFT2K_TEST_THREADS)" SHELF_JOBS=$(FFT2K_TEST_THREADS) \
                         TEST_POWER_JOBS=$(FFT2K_TEST_THREADS)
 
@@ -203,4 +208,5 @@ fft2k-shelf-power: fft2k-test-inputs
 fft2k-trials: fft2k-test-inputs
 	$(MAKE) --no-print-directory r30-trials r30-trial-pairs R30_RESULTS=$(FFT2K_TEST_RESULTS) TRIAL_ID=$(FFT2K_ID) \
 	    TRIALS_HOME=$(FFT2K_DIR)/trials TRIAL_CONFIG=flow/fft2k/config.mk TRIAL_DESIGN=$(FFT2K_TOP) TRIAL_VARIANT=base \
-	    TRIAL_THREADS=$(FFT2K_TEST_THREADS) BANK=$(FFT2K_BANK) TABLE=$(FFT2K_TABLE) GATE_EXTRA=$(FFT2K_DUT)
+	    TRIAL_THREADS=$(FFT2K_TEST_THREADS) BANK=$(FFT2K_BANK) TABLE=$(FFT2K_TABLE) GATE_BENCHES=$(FFT2K_BENCHES) \
+	    POWER_OFF_CASES=$(FFT2K_CASES)
