@@ -42,6 +42,7 @@ include tests/scan/pattern.mk
 include tests/scan/test_power.mk
 include tools/fft2k_test.mk
 include tools/fft2k_bench.mk
+include tools/fft2k_side.mk
 
 .PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff release drc-extra clean \
         eco eco-own-checks eco-release eco-frozen eco-drc-extra \
@@ -63,7 +64,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 docs:
-	$(PYTHON) scripts/check_docs.py doc/*.rst eco/*.rst r20/*.rst r21/*.rst r30/*.rst runs/*.rst tb/*.rst tests/unit/README.rst fft2k/*.rst tools/README.rst
+	$(PYTHON) scripts/check_docs.py doc/*.rst eco/*.rst r20/*.rst r21/*.rst r30/*.rst runs/*.rst tb/*.rst tests/unit/README.rst tests/side_by_side/README.rst fft2k/*.rst tools/README.rst
 
 # ==================================================================
 # Sign-off groups run at every landing
