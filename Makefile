@@ -51,7 +51,8 @@ include tools/fft2k_side.mk
         r30 r30-build r30-own-checks r30-release r30-drc-extra \
         r30-ci r30-signoff-bench r30-floorplan-check r30-equivalence r30-early \
         r31 r31-build r31-own-checks r31-test r31-release r31-drc-extra r31-trials \
-        r31-ci r31-signoff-bench r31-floorplan-check r31-equivalence r31-early
+        r31-ci r31-signoff-bench r31-floorplan-check r31-equivalence r31-early \
+        fft2k fft2k-checks fft2k-release fft2k-drc-extra fft2k-signoff-bench fft2k-ci
 
 # ==================================================================
 # Model and documents
@@ -367,6 +368,53 @@ r31-ci: r31-bench r31-test-logic-bad r31-signoff-bench dft-check pattern-bench-s
 	$(MAKE) --no-print-directory r31-synth
 	$(MAKE) --no-print-directory r31-place
 	$(MAKE) --no-print-directory r31-floorplan-check r31-equivalence r31-early
+
+# ==================================================================
+# Sorata-FFT-2K release 1.0
+# ==================================================================
+
+# Synthesis, the layout and the whole sign-off of the 2K part, then the
+# project's own checks on its final layout. SIGNOFF_ARGS takes --record
+# as for the full part.
+fft2k:
+	$(MAKE) --no-print-directory fft2k-synth
+	$(MAKE) --no-print-directory fft2k-gds
+	status=0; \
+	$(SIGNOFF) run $(FFT2K_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory fft2k-checks || status=1; \
+	exit $$status
+
+# Netlist simulations, clock report and TopMetal2 spacing, then the
+# floorplan, read capture (with its bad run), spare, region and
+# utilization checks
+fft2k-checks:
+	status=0; \
+	for check in fft2k-own-checks fft2k-floorplan-check fft2k-read-capture-check fft2k-read-capture-check-bad \
+	             fft2k-spare-check fft2k-region-check fft2k-utilization; do \
+	    $(MAKE) --no-print-directory $$check || { echo "fft2k-checks: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+fft2k-release:
+	$(SIGNOFF) run $(FFT2K_SIGNOFF) --release --out build/signoff/fft2k_release
+
+build/drc_extra_fft2k.toml: $(FFT2K_SIGNOFF)
+	mkdir -p build
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' $< > $@
+	grep -q '^extra_rules = true$$' $@
+
+fft2k-drc-extra: build/drc_extra_fft2k.toml
+	$(SIGNOFF) run build/drc_extra_fft2k.toml --only drc --out build/signoff/fft2k_drc_extra
+
+# At every landing
+fft2k-signoff-bench: fft2k-src
+	$(SIGNOFF) run $(FFT2K_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/fft2k_ci
+
+fft2k-ci: fft2k-bench fft2k-bench-bad fft2k-units fft2k-units-bad fft2k-side-by-side fft2k-side-by-side-bad \
+          fft2k-test-logic-bad fft2k-signoff-bench
+	$(MAKE) --no-print-directory fft2k-synth
+	$(MAKE) --no-print-directory fft2k-place
+	$(MAKE) --no-print-directory fft2k-floorplan-check fft2k-floorplan-check-bad fft2k-equivalence fft2k-early
 
 clean:
 	rm -rf build/*
