@@ -135,9 +135,12 @@ fft2k-test-bad:
 fft2k-coverage-estimate:
 	$(MAKE) --no-print-directory dft-report $(FFT2K_TEST_VARIABLES)
 
-# Verdicts of the fault list on a sample, 100 faults of each kind
+# Verdicts of the fault list on a sample of each kind, 100 as the
+# specification asks unless a smaller trial is given
+FFT2K_FAULT_PER_KIND ?= 100
+
 fft2k-fault-check:
-	$(MAKE) --no-print-directory fault-check $(FFT2K_TEST_VARIABLES) FAULT_PER_KIND=100
+	$(MAKE) --no-print-directory fault-check $(FFT2K_TEST_VARIABLES) FAULT_PER_KIND=$(FFT2K_FAULT_PER_KIND)
 
 # Netlist of the placed database, without physical cells
 fft2k-placed-netlist:
