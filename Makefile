@@ -80,11 +80,15 @@ early: place
 floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py $(RESULTS)/3_place.def
 
-# The sign-off groups and the flow through placement run on release 3.1,
-# the current design, with the fault simulation's bad-input checks. The
-# patterns and the netlist bench of a final netlist run in make r31-test,
-# outside CI, because they take about half an hour.
-ci: tools-present model docs units sram-lockstep sram-lockstep-bad eco-bench r21-bench-old r21-bench r30-bench r31-ci
+# Release 3.1 keeps its bench, its sign-off groups and the fault
+# simulation's bad-input checks at every landing. Its synthesis, flow
+# through placement and test logic bad patches moved out to make r31-ci
+# when the 2K part's flow through placement joined, to keep CI near its
+# aim. The patterns and the netlist bench of a final netlist run in make
+# r31-test and make fft2k-test, outside CI, because they take about half
+# an hour.
+ci: tools-present model docs units sram-lockstep sram-lockstep-bad eco-bench r21-bench-old r21-bench r30-bench \
+    r31-bench r31-signoff-bench dft-check pattern-bench-small-bad fft2k-ci
 
 # ==================================================================
 # Full sign-off from a clean build
