@@ -52,7 +52,7 @@ include tools/fft2k_side.mk
         r30-ci r30-signoff-bench r30-floorplan-check r30-equivalence r30-early \
         r31 r31-build r31-own-checks r31-test r31-release r31-drc-extra r31-trials \
         r31-ci r31-signoff-bench r31-floorplan-check r31-equivalence r31-early \
-        fft2k fft2k-checks fft2k-release fft2k-drc-extra fft2k-signoff-bench fft2k-ci
+        fft2k fft2k-checks fft2k-cmult-proof fft2k-release fft2k-drc-extra fft2k-signoff-bench fft2k-ci
 
 # ==================================================================
 # Model and documents
@@ -387,6 +387,12 @@ fft2k:
 	$(SIGNOFF) run $(FFT2K_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory fft2k-checks || status=1; \
 	exit $$status
+
+# Proof that the surviving twiddle multiplier mutant changes no output,
+# and its failure on bit 14, which carries into the rounded product
+fft2k-cmult-proof: fft2k-src
+	$(PYTHON) scripts/cmult_unit_proof.py $(FFT2K_SRC)/rtl --bit 2
+	$(PYTHON) scripts/cmult_unit_proof.py $(FFT2K_SRC)/rtl --bit 14 | grep '^FAIL re_sin bit 14'
 
 # Netlist simulations, clock report and TopMetal2 spacing, then the
 # floorplan, read capture (with its bad run), spare, region and
