@@ -36,7 +36,8 @@ FFT2K_ID_SOURCE = $(FFT2K_SRC)/rtl/sfft_ahb_regs.sv
 FFT2K_ID        = $(shell sed -n "s/.*ID_VALUE = 32'h\([0-9A-Fa-f_]*\);.*/\1/p" $(FFT2K_ID_SOURCE) 2>/dev/null | tr -d _)
 
 .PHONY: fft2k-test-inputs fft2k-own-checks fft2k-test fft2k-test-bad fft2k-coverage-estimate fft2k-fault-check \
-        fft2k-test-power fft2k-shelf-power fft2k-handoff fft2k-trials fft2k-placed-netlist
+        fft2k-test-power fft2k-test-power-bad fft2k-shelf-power fft2k-handoff fft2k-trials \
+        fft2k-placed-netlist
 
 # ==================================================================
 # Inputs of the netlist benches
@@ -192,11 +193,19 @@ FFT2K_POWER_VARIABLES = HANDOFF=$(FFT2K_HANDOFF) HANDOFF_TOP=$(FFT2K_TOP) BANK=$
                         SHELF_SIM_OPTIONS="--threads $(FFT2K_TEST_THREADS)" SHELF_JOBS=$(FFT2K_TEST_THREADS) \
                         TEST_POWER_JOBS=$(FFT2K_TEST_THREADS)
 
-fft2k-test-power: fft2k-test-inputs
+FFT2K_TEST_POWER_VARIABLES = TEST_POWER_RESULTS=$(FFT2K_TEST_RESULTS) TEST_POWER_SPEF=$(FFT2K_HANDOFF)/spef \
+                             TEST_POWER_STIL=$(FFT2K_STIL) TEST_POWER_SDC=$(FFT2K_TEST_SDC) \
+                             TEST_POWER_OUT=$(FFT2K_CHECKS)/test_power
+
+fft2k-test-power:
 	test -n "$(FFT2K_PEAK_POWER)" || { echo "fft2k-test-power: no power_mw in $(FFT2K_SIGNOFF_REPORT), give FFT2K_PEAK_POWER"; exit 1; }
-	$(MAKE) --no-print-directory test-power $(FFT2K_TEST_VARIABLES) $(FFT2K_POWER_VARIABLES) \
-	    TEST_POWER_RESULTS=$(FFT2K_TEST_RESULTS) TEST_POWER_SPEF=$(FFT2K_HANDOFF)/spef TEST_POWER_STIL=$(FFT2K_STIL) \
-	    TEST_POWER_SDC=$(FFT2K_TEST_SDC) TEST_POWER_OUT=$(FFT2K_CHECKS)/test_power TEST_POWER_LIMIT=$(FFT2K_PEAK_POWER)
+	$(MAKE) --no-print-directory test-power $(FFT2K_TEST_VARIABLES) $(FFT2K_POWER_VARIABLES) $(FFT2K_TEST_POWER_VARIABLES) \
+	    TEST_POWER_LIMIT=$(FFT2K_PEAK_POWER)
+
+# The sessions of the last run, summed again against a limit just under
+# their highest average, must fail on that figure alone
+fft2k-test-power-bad:
+	$(MAKE) --no-print-directory test-power-bad $(FFT2K_TEST_VARIABLES) $(FFT2K_POWER_VARIABLES) $(FFT2K_TEST_POWER_VARIABLES)
 
 fft2k-shelf-power: fft2k-test-inputs
 	$(MAKE) --no-print-directory shelf-power $(FFT2K_POWER_VARIABLES) SHELF_RESULTS=$(FFT2K_TEST_RESULTS) \
