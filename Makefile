@@ -52,7 +52,7 @@ include tools/fft2k_side.mk
         r30-ci r30-signoff-bench r30-floorplan-check r30-equivalence r30-early \
         r31 r31-build r31-own-checks r31-test r31-release r31-drc-extra r31-trials \
         r31-ci r31-signoff-bench r31-floorplan-check r31-equivalence r31-early \
-        fft2k fft2k-checks fft2k-cmult-proof fft2k-release fft2k-drc-extra fft2k-signoff-bench fft2k-ci
+        fft2k fft2k-checks fft2k-cmult-proof fft2k-slot-gate-proof fft2k-seq-gate-proof fft2k-release fft2k-drc-extra fft2k-signoff-bench fft2k-ci
 
 # ==================================================================
 # Model and documents
@@ -393,6 +393,19 @@ fft2k:
 fft2k-cmult-proof: fft2k-src
 	$(PYTHON) scripts/cmult_unit_proof.py $(FFT2K_SRC)/rtl --bit 2
 	$(PYTHON) scripts/cmult_unit_proof.py $(FFT2K_SRC)/rtl --bit 14 | grep '^FAIL re_sin bit 14'
+
+# Proofs that the slot and sequencer gates hide no register change while
+# closed, each with a bad run that must fail on the named register
+fft2k-slot-gate-proof: fft2k-src
+	TMPDIR=/tmp $(PYTHON) scripts/gate_hold_proof.py $(FFT2K_SRC)/rtl --unit slot --timeout 300
+	TMPDIR=/tmp $(PYTHON) scripts/gate_hold_proof.py $(FFT2K_SRC)/rtl --unit slot --timeout 300 \
+	    --drop-term '~slot_quiet' | grep 'failed assertion .*hold.u_slot_ctrl.role_fill'
+
+fft2k-seq-gate-proof: fft2k-src
+	TMPDIR=/tmp $(PYTHON) scripts/gate_hold_proof.py $(FFT2K_SRC)/rtl --unit seq --timeout 300 \
+	    --exclude u_pwr_good_sync
+	TMPDIR=/tmp $(PYTHON) scripts/gate_hold_proof.py $(FFT2K_SRC)/rtl --unit seq --timeout 300 \
+	    | grep 'failed assertion .*hold.u_pwr_good_sync.q'
 
 # Netlist simulations, clock report and TopMetal2 spacing, then the
 # floorplan, read capture (with its bad run), spare, region and
