@@ -182,11 +182,12 @@ fft2k-handoff:
 # ==================================================================
 
 # Both read the hand-off parasitics. The limit of the test power is the
-# peak window's power_mw of the 2K sign-off run, taken from its report
-# unless given.
+# peak window's power_mw of the 2K sign-off run, taken from its report,
+# or else from its recorded row, unless given.
 FFT2K_SIGNOFF_REPORT ?= build/signoff/sorata_fft_2k/report.json
 FFT2K_PEAK_POWER     ?= $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"]["value"])' \
-                                $(FFT2K_SIGNOFF_REPORT) 2>/dev/null)
+                                $(FFT2K_SIGNOFF_REPORT) 2>/dev/null \
+                            || awk -F, '$$1 == "sorata_fft_2k" && $$2 == "power_mw" { print $$3 }' runs/signoff.csv)
 
 FFT2K_POWER_VARIABLES = HANDOFF=$(FFT2K_HANDOFF) HANDOFF_TOP=$(FFT2K_TOP) BANK=$(FFT2K_BANK) TABLE=$(FFT2K_TABLE) \
                         GATE_BENCHES=$(FFT2K_BENCHES) ID_SOURCE=$(FFT2K_ID_SOURCE) \
@@ -198,7 +199,7 @@ FFT2K_TEST_POWER_VARIABLES = TEST_POWER_RESULTS=$(FFT2K_TEST_RESULTS) TEST_POWER
                              TEST_POWER_OUT=$(FFT2K_CHECKS)/test_power
 
 fft2k-test-power:
-	test -n "$(FFT2K_PEAK_POWER)" || { echo "fft2k-test-power: no power_mw in $(FFT2K_SIGNOFF_REPORT), give FFT2K_PEAK_POWER"; exit 1; }
+	test -n "$(FFT2K_PEAK_POWER)" || { echo "fft2k-test-power: no 2K power_mw in $(FFT2K_SIGNOFF_REPORT) or runs/signoff.csv, give FFT2K_PEAK_POWER"; exit 1; }
 	$(MAKE) --no-print-directory test-power $(FFT2K_TEST_VARIABLES) $(FFT2K_POWER_VARIABLES) $(FFT2K_TEST_POWER_VARIABLES) \
 	    TEST_POWER_LIMIT=$(FFT2K_PEAK_POWER)
 
