@@ -79,7 +79,7 @@ FFT2K_GATE_VARIABLES = RESULTS=$(FFT2K_TEST_RESULTS) FINAL_NETLIST=$(FFT2K_TEST_
 # ==================================================================
 
 # Scan shift through every chain, the reset X check, the power-off run
-# at test_mode 0 with the clamp test bits loaded by nothing, the clock
+# at test_mode 0, where the clamp test bits act on nothing, the clock
 # report with extracted wires and the TopMetal2 spacing. A placed
 # netlist takes FFT2K_OWN_CHECKS="scan-shift reset-x-check power-off-sim".
 FFT2K_OWN_CHECKS ?= own-checks
