@@ -161,6 +161,16 @@ rewired netlist. The resolved constraints read back alone gave the slack of
 the committed ones, at the slow corner +0.499 ns setup and +0.326 ns hold in
 func and swoff, and +3.207 ns and +0.306 ns in shift.
 
+The full part's views are unchanged by the 2K settings. The view check finds
+0 faults on release 3.1's views of run R9 with its default top module, and
+fails on the 2K views when given the full part's name (supply ports missing
+from the netlist, SPEF design sorata_fft_2k). The STIL writer gives R9's
+pattern view byte-identical. With make's dry run, the full part's own checks,
+hand-off, shelf and test power, 3.1 test and trials give the commands of
+before, apart from line breaks and arguments equal to their defaults, and
+the scan shift and reset X checks pass on R9's final netlist with the locked
+benches.
+
 6. Power
 --------
 
