@@ -16,6 +16,23 @@ sorata_fft,setup_slack_ns,0.938701
 sorata_fft,synth_cells,53009
 sorata_fft,timed_endpoints,66249
 sorata_fft,wire_length_um,5.40221e+06
+sorata_fft_2k,bench_peak_end_ns,319908
+sorata_fft_2k,bench_peak_start_ns,315133
+sorata_fft_2k,bench_symbol_cycles,12306
+sorata_fft_2k,bench_transform_cycles,3676
+sorata_fft_2k,cell_area_um2,1.01034e+06
+sorata_fft_2k,core_area_um2,5.87081e+06
+sorata_fft_2k,die_area_um2,5.97938e+06
+sorata_fft_2k,excepted_endpoints,6280
+sorata_fft_2k,exceptions,17
+sorata_fft_2k,hold_slack_ns,0.115868
+sorata_fft_2k,max_delays_ns,9.4
+sorata_fft_2k,period_ns,9.4354
+sorata_fft_2k,power_mw,143.05
+sorata_fft_2k,setup_slack_ns,0.631407
+sorata_fft_2k,synth_cells,56524
+sorata_fft_2k,timed_endpoints,64689
+sorata_fft_2k,wire_length_um,4.99464e+06
 sorata_fft_eco,bench_peak_end_ns,430866
 sorata_fft_eco,bench_peak_start_ns,421260
 sorata_fft_eco,bench_symbol_cycles,24586
