@@ -952,7 +952,13 @@ derivative, and it found three serious and five minor faults. Its findings
 K1 to K8 are given in the following table, with the fix that the plan took
 and the make target or sign-off check that covers each. ``fft2k-bench`` runs
 every 2K bench run on the RTL, and the sign-off groups are those of the 2K
-part's own configuration. None of these runs has been made yet.
+part's own configuration. Each covering run was made on the 2K part and
+passes: ``fft2k-bench`` (12 of 12 runs) and its bad patches,
+``fft2k-side-by-side`` and its bad input, the floorplan check and the global
+route of run T1, the clock report of runs T1 and T3, and the bench,
+gatesim, power, placement and goals groups of the sign-off runs T2 and T3
+(runs/fft2k_first_pass.rst, runs/fft2k_release.rst). The same sign-off runs
+fail the mutant group, which no finding covers.
 
 .. list-table::
    :header-rows: 1

@@ -37,7 +37,10 @@ release 3.1 from a clean clone of commit 0db03f4, in which every release's
 final DEF was rebuilt, and R10 signs off release 3.0 again in R9's clone. T1 is
 the first layout of Sorata-FFT-2K, on a core of 5.87 mm2, and T2 its first
 whole sign-off run. H1 and H2 are the 2K part's test, netlist checks and
-hand-off views, on T1's placed and final netlists. Other records: kit_models.rst (the SRAM models
+hand-off views, on T1's placed and final netlists. R11 and T3 are the
+closing runs of release 3.1 and of the 2K part in one clean clone, in which
+every release's final DEF was rebuilt; T3 ends SIGNOFF OPEN on its mutant
+group. Other records: kit_models.rst (the SRAM models
 against the kit's), shelf_power.rst (power with VDD_SW off and idle) and
 r30_trials.rst (the trials in metal on release 3.0).
 
@@ -85,4 +88,6 @@ T1     2026-12-27    GDS          +0.631      0           +0.116       0        
 T2     2026-12-27    sign-off     +0.631      0           +0.116       0           0      1.010 mm2    fft2k_first_pass.rst
 H1     2026-12-27    test         n/a         n/a         n/a          n/a         n/a    n/a          fft2k_test.rst
 H2     2026-12-27    test         n/a         n/a         n/a          n/a         n/a    1.010 mm2    fft2k_test.rst
+R11    2026-12-27    release 3.1  +0.613      0           +0.105       0           0      1.035 mm2    fft2k_release.rst
+T3     2026-12-27    sign-off     +0.631      0           +0.116       0           0      1.010 mm2    fft2k_release.rst
 =====  ============  ===========  ==========  ==========  ===========  ==========  =====  ===========  =========================

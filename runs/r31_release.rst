@@ -597,7 +597,8 @@ clean checkout as release 3.1.
 * The post-route repair's SRAM advance step (flow/r31/sram_advance.tcl)
   found no macro short of the advance on this layout, so its path that adds
   delay cells ran only in a trial session, never in a flow run.
-* The control mutants 97 and 106 survive sign-off's own proof; their
-  property checks and port comparison (r31/bench.rst, section 5) are not
-  part of make.
+* The control mutants 97 and 106 survive sign-off's own proof, with no
+  reason shown by a committed check. The property checks and the port
+  comparison that an earlier text of r31/bench.rst described for them were
+  never committed, so that claim is withdrawn (r31/bench.rst, section 5).
 * The kit's density rules and metal fill were not run (section 8.4).

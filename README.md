@@ -9,7 +9,16 @@ single-port 1024x32 SRAMs. The datapath and all SRAMs are on the switched supply
 VDD_SW, and a strip along the south edge holds the AHB-Lite registers, the power
 sequencer and the output clamps on VDD_AON.
 
-The current release is 3.1, a new base with the function of release 3.0
+The repository holds two parts. The full part is described first, and its
+current release is 3.1. Sorata-FFT-2K is a derivative for the 2048-point
+profiles alone, on twelve two-port and three single-port 512x32 SRAMs in a
+die of 5.98 mm2, whose release 1.0 is laid out and passes every sign-off
+group but the mutant group, so it is not signed off (see Sorata-FFT-2K
+release 1.0 below). The closing runs of both parts, R11 for release 3.1 and
+T3 for the 2K part, were made in one clean clone (runs/fft2k_release.rst),
+in which the final layouts of releases 1.0 to 3.1 rebuilt byte-identical.
+
+Release 3.1 is a new base with the function of release 3.0
 whose test logic lets scan patterns reach the logic in front of the SRAMs
 and the power-off clamps, and whose hand-off gains the stuck-at patterns as
 a STIL view. Its figures come from run R9, a clean clone of commit 0db03f4
@@ -17,8 +26,12 @@ in which the final layouts of every release were rebuilt byte-identical to
 those of their release runs (release 3.1's is that of run R5, DEF sha256
 0bd978f7...): `make r31 SIGNOFF_ARGS=--record`, `make r31-release`, `make
 r31-test`, `make handoff` and `make shelf-power`. Release 3.0 was signed off
-again in the same clone (run R10). The commits after 0db03f4 change CI and
-documents only. runs/r31_release.rst is the record.
+again in the same clone (run R10). The commits after 0db03f4 add the 2K
+part, and some of them give the full part's netlist checks, hand-off and
+pattern view their top module and folders as settings whose defaults are the
+full part's. Run R11 signed off release 3.1 again from commit 19ff5f1, with
+R9's figures and every own check passing, and its patterns were not made
+again there. runs/r31_release.rst is the record.
 
 ![Release 3.1 (runs R5 and R9): clock gates and their branches, the always-clocked branch in green, bank and table gates in yellow, other SW gates in cyan, AON gates in magenta, spare gates in red](runs/layout_r31.png)
 
@@ -118,6 +131,87 @@ program therefore generates the patterns as well, by random patterns and a
 deterministic search on the capture model. Transition-delay (at-speed)
 faults, test compression and IDDQ are not done in this release.
 
+## Sorata-FFT-2K release 1.0
+
+Sorata-FFT-2K is the derivative for line cards that run only the 2048-point
+profiles (Sorata-FFT Specification, section 14). It has release 3.1's
+function restricted to that profile, with one 4096-point real transform a
+slot, on twelve RM_IHPSG13_2P_512x32_c2_bm_bist banks and three
+RM_IHPSG13_1P_512x32_c2_bm_bist tables, in an outline of its own. Its clocks,
+ports, pin order and pitch, register map, window rules and stream protocol
+are release 3.1's, so the same neighbor and driver serve both parts. An
+accepted write of an odd octant word t is stored at table address t[9:1] and
+an even word is dropped, CTRL.PROFILE reads 1, and the ID reads 0x5F0F1002.
+Its sources are fft2k/rtl.patch and fft2k/bench.patch on the 3.1 patches
+(fft2k/README.rst, fft2k/bench.rst), its layout flow/fft2k/, and its sign-off
+configuration signoff/sorata_fft_2k.toml. The banks stand in two flanks of
+three pairs around horizontal channels that open onto the logic field, with
+the tables at the north of the field (runs/layout_t1.png). The 2K RTL was
+frozen after the first full pass (runs T1 and T2, runs/fft2k_first_pass.rst),
+and a later RTL change needs a reason from a report, a review or a failing
+test.
+
+The part is not signed off. Every sign-off group passes but the mutant
+group, which catches 25 of the 30 mutants of its draw "all" (83.3%, bar
+85%). None of the five survivors changes an output at the ports, and no
+better test was found (fft2k/bench.rst, section 6). The miss stands in
+signoff/pending, so the sign-off ends SIGNOFF OPEN and the release bars
+fail on it.
+
+The table gives the 2K targets against the figures of run T3, a clean clone whose final DEF is T1's (runs/fft2k_release.rst), and of runs H2 (shelf and test power, trials) and T1 (clock report) on the same layout.
+
+| Target | Required | Measured | Source |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS of signoff/sorata_fft_2k.toml, with --record and then --release | SIGNOFF OPEN: every group passes but mutants, listed in signoff/pending | sign-off |
+| dsp_clk setup, slow corner | 105.984 MHz, 0.28 ns uncertainty, 5% OCV | +0.631 ns slack | sign-off slack |
+| hold, every corner | 0.05 ns uncertainty | +0.116 ns slack | sign-off slack |
+| scan shift and capture | 25 MHz, tester budgets | +3.092 ns at slow | sign-off slack |
+| port budgets | the full part's | sdc check passes | sign-off sdc |
+| throughput | one 4096-point real transform a slot in at most 3,700 cycles | 3,676 cycles | bench, 2K workload |
+| die | at most 6.1 mm2, 52% utilization, 1.6:1, long edge south | 3,083.5 x 1,939.1 um, 5.979 mm2, 52.1% | sign-off placement and goals |
+| cells after synthesis | under 64,000, against an estimate of about 56,000 | 56,524 in sign-off's count (56,539 in synthesis's), 66,556 after layout | sign-off size |
+| static IR drop, each VDD | 1.6% at the peak window's power | 0.67% VDD_SW, 0.06% VDD_AON, 0.78% VSS | sign-off ir |
+| peak window power | at most 179.0 mW, beside release 3.1's 172.83 mW | 143.05 mW | sign-off power and goals |
+| energy per symbol | reported | at most 9.92 uJ (peak window power over two slots), against 23.7 uJ for 3.1 | from the two figures above |
+| VDD_SW off, bus idle | at most 0.50 mW at typ | 0.383 mW | shelf power, H2 |
+| VDD_SW off, STATUS read every 16 hclk | at most 0.55 mW at typ | 0.392 mW | shelf power, H2 |
+| VDD_SW off, dsp_clk stopped | reported | 0.292 mW | shelf power, H2 |
+| SW powered, transform disabled | at most 6.0 mW at typ | 4.380 mW | shelf power, H2 |
+| function | every 2K bench run on the RTL and the final netlist | 16 of 16 bench items and 24 of 24 netlist items pass | sign-off bench and gatesim |
+| side-by-side run | equal to release 3.1 in the 2048-point profile | 5,632 output beats and 153 register reads equal over 93,780 cycles, and the run with one odd twiddle word changed differs | `make fft2k-side-by-side` |
+| power-off simulation | no output or AON register unknown with SW unknown, then bit-exact | passes on the final netlist, clamp test bits at test_mode 0 | own checks |
+| memory BIST | all 15 macros at once over 512 words, seeing a stuck cell in each | passes on the final netlist, and the stuck cell of each macro is reported | sign-off gatesim, bench |
+| read capture | no cell between a DOUT pin and its register | 480 of 480 read data pins drive their register alone | `make fft2k-read-capture-check` |
+| SRAM clock advance | at least 0.7 ns slow, 0.3 ns fast | 1.108 ns slow (bank 1), 0.475 ns fast (bank 9) | clock report, T1 |
+| stuck-at test coverage, scan alone | at least 98.0% of the final netlist | 98.37% (fault coverage 95.45%) | `make fft2k-test` |
+| scan patterns | STIL, pattern bench on every pattern and at least 32 serially | 1,098 patterns, 0 mismatches in parallel and on 32 serially | netlist pattern bench |
+| tester time | reported, at 25 MHz | 541,697 cycles, 21.67 ms | fault simulation's report |
+| test power | below the 2K peak window | 30.3 mW in shift, 25.7 mW in capture at typ | test power, H2 |
+| mutants | sign-off's mutant group in CI, every survivor with a better test or a shown reason | 25 of 30 (83.3%, bar 85%); survivor 9 shown harmless by a committed proof and survivor 8 by one that rests on a stated assumption; 13, 4 and 29 without a shown reason | sign-off mutants, fft2k/bench.rst |
+
+The stuck-at figures of the 2K final netlist are given in the table, from the
+project's fault simulation under release 3.1's protocol.
+
+| Figure | 2K (T3) |
+|---|---|
+| faults, uncollapsed (collapsed) | 462,468 (289,112) |
+| detected (DT), of which by the shift of a load | 441,437, 507 |
+| ATPG-untestable (AU) | 6,546 |
+| undetected (UD), of which possibly detected | 766, 550 |
+| tied (TI), unused (UU), blocked (BL) | 9,044, 4,653, 22 |
+| test coverage | 98.37% |
+| fault coverage | 95.45% |
+| patterns after the chain test | 1,098 |
+| tester time at 25 MHz | 21.67 ms |
+| masked unload bits | 462,208 |
+| shift and capture power, typ | 30.3 and 25.7 mW (8 patterns, H2) |
+
+The fault verdict check of the 2K final netlist (`make fft2k-fault-check`,
+100 faults of each kind as in run A3) was started twice and did not finish
+in the session, since each capture fault takes five to ten minutes on a
+shared machine (runs/fft2k_release.rst, section 6), so no verdict of the 2K
+fault list is reported.
+
 ## Releases
 
 The releases are given in the table. Each was built from a clean clone of
@@ -139,7 +233,8 @@ as byte-identical to those of the release runs. The release runs of 1.0 and
 | 2.0 | R1 | 5f0b502 | `make r20`, `make r20-release` | `57a908a8d38663d1b8c159a233a093615dee69db6e523b660a42082ee5012283` |
 | 2.1 | R2 | 146ac63 | `make r21`, `make r21-release` | `d01a2993ad2a17d6cb681f873e0acb77fdcafff1d5508d71036454ebc6e0afb5` |
 | 3.0 | R3 | d655cad | `make r30`, `make r30-release` | `981723773451336338f91e089356cfc7e0c82560295526261ce8db426e111fff` |
-| 3.1 | R5, R9 | f6b12ff (R5), 0db03f4 (R9) | `make r31`, `make r31-release`; `make r31-test`, `make handoff` | `0bd978f74d9c4801b1384850c4343660a34c795fea87b098218bc95aa5dbf27d` |
+| 3.1 | R5, R9, R11 | f6b12ff (R5), 0db03f4 (R9), 19ff5f1 (R11) | `make r31`, `make r31-release`; `make r31-test`, `make handoff` | `0bd978f74d9c4801b1384850c4343660a34c795fea87b098218bc95aa5dbf27d` |
+| 2K 1.0 | T3 (not signed off) | 8e0e7e1 | `make fft2k`, `make fft2k-release`; `make fft2k-test`, `make fft2k-handoff` | `3014c16f96e49910dba76c11c3eb4c3973dec76a270976dc5be5650257f969ab` |
 
 Release 3.1 is release 3.0 with test logic for the scan patterns (the
 Sorata-FFT Specification, section 13): every macro's enables held at 0 under
@@ -237,19 +332,21 @@ Closed in release 3.1:
 - The integration notes' layout figures come from the release handed off,
   each with its run, and the repository's releases are named by commit and
   DEF digest in the table above.
-- The two control mutants of 3.0 without a reason (98, every SW gate held
-  open, and 107, bank 3's read gate without its hold) change no output:
-  property checks of the gated registers and a side-by-side run over every
-  bench run show it (r31/bench.rst).
 
 Open, and weaknesses known:
 
+- The two control mutants of 3.0 without a reason (98, every SW gate held
+  open, and 107, bank 3's read gate without its hold) survive sign-off's
+  mutant group without a reason shown by a committed check. An earlier
+  text of this README and of r31/bench.rst claimed property checks and a
+  side-by-side run for them, whose scripts were never committed, so the
+  claim is withdrawn (r31/bench.rst, section 5). The control draw still
+  passes its bar.
 - Every clock report in the records before commit ab888f2 timed the tree
   without wires, so their SRAM advance figures are low; those of releases 1.0
   to 3.1 were measured again (above), the others were not.
-- R9 was made from a clean clone of commit 0db03f4. The commits after it
-  change CI's package step, documents and records, none of which the layout,
-  sign-off or patterns read.
+- R9 was made from a clean clone of commit 0db03f4, and R11 signed off
+  release 3.1 again from commit 19ff5f1 without making its patterns again.
 - 37 read data pins reach their capture register through 51 buffers that
   placement's repair added, against the rule that nothing sits between a
   macro's DOUT and its register; the registers can lie up to 640 um from their
@@ -262,7 +359,12 @@ Open, and weaknesses known:
   first 32 patterns serially, so a fault whose shift effect needs an X path,
   or a later pattern, stays AU or UD. The fault verdict check runs the
   undetected faults serially only up to pattern 15, the last that the shift
-  grading credits on release 3.0, and ran on release 3.0's netlist alone.
+  grading credits on release 3.0, and it has a result for release 3.0's
+  netlist alone. On release 3.1's final netlist it was started with 100
+  faults of each kind, ran its chain test and 95 of its 201 capture and
+  undetected rows in 4 h 43 min on a shared machine, and was stopped there
+  to leave the cores to the closing runs, so it gives no verdict
+  (runs/fft2k_release.rst, section 6).
 - The registry's pattern generator does not build here, so its figure is no
   cross-check of the project's; the BENCH converter serves only a netlist cut
   to its logic.
@@ -282,6 +384,45 @@ Open, and weaknesses known:
   eco.tcl) repeat their procedures, because the frozen files must stay
   byte-identical.
 
+Closed in Sorata-FFT-2K 1.0:
+
+- The part is laid out from its first netlist to GDS in an outline of
+  5.979 mm2 (goal at most 6.1 mm2) with the banks in two flanks, and every
+  sign-off group but the mutant group passes on its final layout (runs T2
+  and T3): setup +0.631 ns, hold +0.116 ns, 3,676 cycles a slot (goal
+  3,700), 143.05 mW in the peak window, IR drop at most 0.78%, DRC and LVS.
+- Every own check of release 3.1 passes on the 2K layout, the SRAM clock
+  advance at least 1.108 ns slow and 0.475 ns fast (K5).
+- The read capture registers stand at their DOUT pins, 53.7 um away at
+  most, with no cell between, which `make fft2k-read-capture-check` holds
+  and its bad run shows failing (in release 3.1 the same check fails on 37
+  pins, which stay listed below).
+- The side-by-side run with release 3.1 gives equal output beats at equal
+  cycles and equal register reads, and fails with one odd twiddle word
+  changed (K2, K4, K8).
+- 98.37% stuck-at test coverage by scan alone on the final netlist, 1,098
+  patterns in 21.67 ms, the pattern bench passing on every pattern.
+- The review rows K1 to K8 have their covering runs in doc/design_review.rst.
+
+Open in Sorata-FFT-2K 1.0:
+
+- Not signed off: the mutant group catches 25 of 30 of its draw "all"
+  (83.3%, bar 85%), listed in signoff/pending, so the sign-off ends SIGNOFF
+  OPEN and `make fft2k-release` cannot pass. Of the five survivors, 9 is
+  shown harmless by `make fft2k-cmult-proof` and 8 by `make
+  fft2k-slot-gate-proof`, which rests on an assumption that it states; the
+  proof for 13 (`make fft2k-seq-gate-proof`) fails on a sequence that was
+  not shown to be reachable in the whole part, and 4 and 29 have no shown
+  reason (fft2k/bench.rst, section 6).
+- The fault verdict check of the 2K final netlist did not finish (above).
+- The 2K bench runs take 54 s together in sign-off's simulator, over the 40 s guide.
+- The kit's density rules and metal fill were not run on the 2K layout.
+  Its extra DRC rules pass (`make fft2k-drc-extra`, 2,716 s, in the
+  closing clone).
+- The tables' row and the converters were placed by the placer inside the
+  field, without regions of their own; channel 1 west's mouth is the most
+  crowded place (97% of one layer's tracks in its busiest 20 um).
+
 ## Repository
 
 | Folder | Content |
@@ -289,13 +430,14 @@ Open, and weaknesses known:
 | rtl/ | SystemVerilog RTL of release 1.0, one module per file, top `sorata_fft` |
 | tb/ | self-checking top-level testbench (twelve runs with the bench patches) and the SRAM models |
 | model/ | bit-exact reference model, schedule check, vector generator |
-| tests/ | generated vectors (tests/cases), unit tests, netlist-level testbenches, SRAM lockstep bench, scan view test |
+| tests/ | generated vectors (tests/cases), unit tests, netlist-level testbenches, SRAM lockstep bench, scan view test, the side-by-side run of Sorata-FFT-2K against release 3.1 (tests/side_by_side) |
 | constraints/ | SDC of the modes func, swoff, shift and capture, and those of release 3.0 in constraints/r30 |
 | upf/ | power intent |
-| flow/ | floorplan, macro and pin placement, power grid, scan, clock tree and routing hooks of release 1.0, and of releases 2.0, 2.1 and 3.0 in flow/r20, flow/r21 and flow/r30 |
+| flow/ | floorplan, macro and pin placement, power grid, scan, clock tree and routing hooks of release 1.0, of releases 2.0 to 3.1 in flow/r20, flow/r21, flow/r30 and flow/r31, and of Sorata-FFT-2K in flow/fft2k |
 | scripts/ | the project's own checks of what sign-off does not measure |
 | signoff/ | sign-off configurations of every release, the specification's limits, crossings, the ECO's frozen table |
-| eco/, r20/, r21/, r30/ | releases 1.1, 2.0, 2.1 and 3.0 as patches on the sources of the release before, with their edit lists, trials and bad RTL patches |
+| eco/, r20/, r21/, r30/, r31/ | releases 1.1, 2.0, 2.1, 3.0 and 3.1 as patches on the sources of the release before, with their edit lists, trials and bad RTL patches |
+| fft2k/ | Sorata-FFT-2K release 1.0 as RTL and bench patches on the 3.1 sources, with its bad patches and records |
 | doc/ | specification, interface, release plans, review table, integration notes |
 | runs/ | table of runs, run records and layout pictures |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
@@ -318,24 +460,45 @@ It runs the model's schedule check, the document check, the unit benches, the
 SRAM lockstep bench and its wrong-model check, the ECO's bench sweeps on both
 RTLs, the clock stop sweep on the 2.0 RTL (which must fail) and every bench run
 on the 2.1 RTL, and for release 3.0 every bench run, the bad RTL patches (each
-must fail its check), the 3.0 bench on the 2.1 RTL, the sign-off groups lock,
-design, bench, coverage and mutants, synthesis and the flow through placement
-with its floorplan check, equivalence of the placed netlist with the RTL, and
-the early sign-off run on the placed design. For release 3.1 it runs every
-bench run on the 3.1 RTL, the test logic check on its bad patches, the same
-sign-off groups, synthesis and the flow through placement with the same
-checks, and the bad-input checks of the fault simulation (`make dft-check`,
-on a small netlist) and of the netlist pattern bench (`make
-pattern-bench-small-bad`). The fault simulation of the final netlist (about
-17 minutes), the pattern bench on it (about 4 minutes) and the fault verdict
-check (several hours on a shared machine) run outside CI, by `make r31-test` and `make
-fault-check`. A rehearsal of `.ci/run` from a
-clean clone of commit 3553ad9, with an empty HOME and only the system folders
-on PATH, passed in 22 minutes 49 seconds on an otherwise idle machine, near
-the aim of 20 minutes; one of commit 3206336 took 43 minutes 14 seconds
-while the whole sign-off of release 3.1, the fault verdict check and the
-pattern runs of run R9 shared the machine. The lock group is not applicable
-there, since no lock folder lies beside such a clone.
+must fail its check) and the 3.0 bench on the 2.1 RTL. For release 3.1 it runs
+every bench run on the 3.1 RTL, the sign-off groups lock, design, bench,
+coverage and mutants, and the bad-input checks of the fault simulation (`make
+dft-check`, on a small netlist) and of the netlist pattern bench (`make
+pattern-bench-small-bad`). For Sorata-FFT-2K (`make fft2k-ci`) it runs every
+2K bench run and the bad patches that each must fail, the 2K unit benches and
+their bad patches, the side-by-side run against release 3.1 and its bad
+input, the test logic check on its bad patches, the same sign-off groups, and
+synthesis and the flow through placement with the floorplan check and its
+bad run, equivalence of the placed netlist with the RTL and the early
+sign-off run. Release 3.1's synthesis, flow through placement and test logic
+bad patches moved out of CI when the 2K flow joined it, to keep CI near its
+aim, and run by `make r31-ci`. The fault simulation of a final netlist (about
+20 minutes), the pattern bench on it (about 5 minutes) and the fault verdict
+check (several hours on a shared machine) run outside CI, by `make r31-test`,
+`make fft2k-test`, `make fault-check` and `make fft2k-fault-check`. A
+rehearsal of `.ci/run` from a clean clone of commit 313d098, with an empty
+HOME and only the system folders on PATH, passed in 58 minutes 27 seconds
+while the closing sign-off of the 2K part, the kit's extra DRC rules and other
+runs shared the machine (load 20 to 36 on 15 cores). No rehearsal was made on
+an idle machine, so whether CI still keeps near its 20-minute aim is not
+known; the one of commit 3553ad9, before the 2K part, took 22 minutes 49
+seconds idle. The 2K mutant group ends open in CI, as it is listed in
+signoff/pending. The lock group is not applicable in a clone with no lock
+folder beside it.
+
+`make fft2k` synthesizes the 2K part, lays it out, runs the whole sign-off of
+signoff/sorata_fft_2k.toml and then the project's own checks of the 2K
+layout (`make fft2k-checks`: scan shift, power-off, reset and clock
+simulations and reports, TopMetal2 spacing, the floorplan, read capture,
+spare, region and utilization checks), and `make fft2k-release` runs its
+release bars. `make fft2k-test` runs the fault simulation of the 2K final
+netlist, holds its test coverage to 98.0% and runs the netlist pattern bench;
+`make fft2k-handoff`, `make fft2k-shelf-power`, `make fft2k-test-power`,
+`make fft2k-trials` and `make fft2k-drc-extra` do for the 2K part what the
+targets below do for release 3.1. `make fft2k-side-by-side` compares the 2K
+part with release 3.1 on the same stimulus, and `make fft2k-cmult-proof`,
+`make fft2k-slot-gate-proof` and `make fft2k-seq-gate-proof` are the proofs
+for the mutant survivors (the last fails, see fft2k/bench.rst).
 
 `make r31` builds release 1.0 if its layout is missing, then the 3.1 sources,
 netlist and layout, runs the whole sign-off of release 3.1 and then the
