@@ -591,7 +591,10 @@ clean checkout as release 3.1.
 -------------------
 
 * The fault verdict check ran on release 3.0's final netlist (run A3), as
-  the specification's plan asks, and not on release 3.1's.
+  the specification's plan asks. On release 3.1's final netlist it was
+  started later with 100 faults of each kind and stopped unfinished, after
+  95 of its 201 capture and undetected rows (runs/fft2k_release.rst,
+  section 6).
 * Each layout weakness's new figures (section 6) come from sessions that are
   not make targets, so make does not repeat them.
 * The post-route repair's SRAM advance step (flow/r31/sram_advance.tcl)
