@@ -313,7 +313,8 @@ Register map
 ------------
 
 The register map is given in the following table. Every other address, a write
-to a read-only register and a read of a write-only register end with ERROR.
+to a read-only register and a read of a write-only register end with ERROR with
+no wait state.
 
 ===============  ============  ======  =============================================
 Offset           Name          Access  Content
@@ -342,7 +343,7 @@ ID is given in the following table.
 =======  ======  ===========  ===========  =====================================
 Bits     Field   Access       Reset        Meaning
 =======  ======  ===========  ===========  =====================================
-[31:0]   ID      R            0x5F0F3001   block identifier of the release
+[31:0]   ID      R            release ID   block identifier of the release
 =======  ======  ===========  ===========  =====================================
 
 The ID of each release is given in the following table. Bits [15:8] hold the
@@ -358,6 +359,7 @@ Release  ID
 2.0      0x5F0F2001
 2.1      0x5F0F2101
 3.0      0x5F0F3001
+3.1      0x5F0F3101
 =======  ==========
 
 CTRL
@@ -434,8 +436,9 @@ Bits     Field        Access  Reset  Meaning
 =======  ===========  ======  =====  =========================================
 
 CMD_BUSY is 1 during hresetn and falls within three hclk cycles after it while
-SW is off. A STATUS read whose address phase follows the end of a SW access, or
-of a CTRL or SCALE write, reads CMD_BUSY = 1 until SW has acknowledged that
+SW is off. A STATUS read whose address phase is taken at or after the edge that
+ends the data phase of a SW access, or of a CTRL or SCALE write, reads
+CMD_BUSY = 1 until SW has acknowledged that
 command and every command before it, or each of them that got no answer has
 been withdrawn and seen by SW. When CMD_BUSY reads 0 again, TW_LOADED,
 CMD_REFUSED and CMD_LOST already show the outcome of those commands. Release 1.0
@@ -514,14 +517,14 @@ is given in the following table, in order of priority.
      - Response
      - Effect
    * - SW not ready
-     - ERROR
+     - ERROR, no wait state
      - none
    * - TWIDDLE or BIST write with CTRL.ENABLE = 1 or STATUS.RUNNING = 1
-     - ERROR
+     - ERROR, no wait state
      - none
    * - a failure report is pending, because an earlier SW command was
        withdrawn or refused (section 4.2)
-     - ERROR
+     - ERROR, no wait state
      - none, and the report is cleared
    * - command channel free and no configuration change waiting to be sent
      - OKAY, no wait state
@@ -620,9 +623,10 @@ Writes to CTRL, SCALE, POWER and STATUS end at once with OKAY, whether SW is
 powered or not. The configuration is sent to SW as soon as the command channel
 is free and SW is ready, and always ahead of a SW access that follows the CTRL
 or SCALE write on the bus. PROFILE, PARITY_INJECT and the scale of the slot's
-direction are taken when a buffer's fill starts and stay with that frame
-through its transform and its drain. A change therefore applies first to the
-next frame whose fill starts after the change has reached SW. ENABLE = 0 takes
+direction are taken at the dsp_clk edge before the one at which the input's
+ready rises for the slot's frame, and stay with that frame through its
+transform and its drain. A change therefore applies first to the next frame
+whose values are taken after the change has reached SW. ENABLE = 0 takes
 effect at the next slot boundary, after which the engine idles, discards its
 buffers and lowers RUNNING. ENABLE is sampled only at slot boundaries, so a
 pulse to 0 within a slot has no effect. ENABLE = 1 starts the first slot once
@@ -674,7 +678,8 @@ first pass reads it, every beat gives exactly one parity error, which is
 corrupted words are used as read, and the results written by the pass carry
 correct parity again. DONE_COUNT counts each transform at its last write,
 FRAME_COUNT counts each input frame when its last beat has been written to the
-buffer, and PARITY_COUNT counts every word with a wrong parity bit that a pass
+buffer, at the fifth dsp_clk edge after the one that takes that beat at the
+port, and PARITY_COUNT counts every word with a wrong parity bit that a pass
 reads, up to four in a cycle.
 
 Mirrors
@@ -682,10 +687,10 @@ Mirrors
 
 STATUS.RUNNING, the BIST bits of STATUS, the BIST fail map and the three
 counters are copied from SW by a continuous snapshot, so each follows its SW
-value within 0.6 us while SW is powered and dsp_clk runs. The counters are
+value within 0.6 us while SW is powered and dsp_clk runs at its rated period. The counters are
 consistent with each other, because one snapshot carries them all. The status
-clamps close as soon as the sequencer leaves ON, so SW_READY falls then and the
-mirrors keep the last values copied before it.
+clamps close as soon as the sequencer leaves ON, so SW_READY falls two hclk
+edges later and the mirrors keep the last values copied before it.
 
 A supply fault closes the status clamps at once, between hclk edges. Each
 snapshot is therefore held in AON for three hclk edges before it reaches the
@@ -757,8 +762,10 @@ in the following table.
        is sent again and not reported
    * - dsp_clk stopped while a command is on the channel
      - a command whose answer rose before the stop is answered as usual, and
-       CMD_LOST stays 0. Any other command is withdrawn after 64 hclk cycles
-       and sets CMD_LOST, and SW may still carry it out after the restart.
+       CMD_LOST stays 0. Any other TWIDDLE, BIST or LOADED command is
+       withdrawn after 64 hclk cycles and sets CMD_LOST, and SW may still
+       carry it out after the restart. A configuration command sets no
+       CMD_LOST and reaches SW once dsp_clk runs again.
        In both cases the channel stays busy until dsp_clk runs again, so SW
        accesses wait and end with ERROR, and a late answer is dropped. No
        answer ever completes another command

@@ -449,11 +449,11 @@ two slots after ENABLE. Each stream moves at most one beat a cycle and only
 within its slot, and a beat is never dropped or repeated.
 
 The first slot starts once ENABLE has reached SW, the octant is marked as
-loaded and no BIST run is in progress. PROFILE and the scale of the buffer's direction are latched when a
-buffer's fill starts and travel with it through its transform and drain, so a
-configuration change applies first to the next frame filled. ENABLE = 0 takes
-effect at the next slot boundary, after which the engine idles and discards the
-contents of all buffers.
+loaded and no BIST run is in progress. PROFILE and the scale of the buffer's
+direction are latched at the edge that Sorata-FFT Interface, section 4.3,
+gives, and travel with the frame through its transform and drain. ENABLE = 0
+takes effect at the next slot boundary, after which the engine idles and
+discards the contents of all buffers.
 
 Throughput figure
 -----------------

@@ -153,8 +153,11 @@ test.
 
 The part is not signed off. Every sign-off group passes but the mutant
 group, which catches 25 of the 30 mutants of its draw "all" (83.3%, bar
-85%). None of the five survivors changes an output at the ports, and no
-better test was found (fft2k/bench.rst, section 6). The miss stands in
+85%). A reason is shown for two survivors, 9 (the multiplier proof) and 8
+(the slot-gate proof, on an assumption that it states), and for none of the
+other three: the proof for 13 fails, and 4 and 29, the lost resets of the
+butterfly mode and of rd_addr, were not examined (fft2k/bench.rst, section
+6). The miss stands in
 signoff/pending, so the sign-off ends SIGNOFF OPEN and the release bars
 fail on it.
 
