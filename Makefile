@@ -43,6 +43,7 @@ include tests/scan/test_power.mk
 include tools/fft2k_test.mk
 include tools/fft2k_bench.mk
 include tools/fft2k_side.mk
+include tools/mend_bench.mk
 
 .PHONY: ci model cases docs bench early floorplan-check tm2-spacing own-checks signoff release drc-extra clean \
         eco eco-own-checks eco-release eco-frozen eco-drc-extra \
@@ -88,7 +89,7 @@ floorplan-check: place
 # r31-test and make fft2k-test, outside CI, because they take about half
 # an hour.
 ci: tools-present model docs units sram-lockstep sram-lockstep-bad eco-bench r21-bench-old r21-bench r30-bench \
-    r31-bench r31-signoff-bench dft-check pattern-bench-small-bad fft2k-ci
+    r31-bench r31-sequencer-bad r31-signoff-bench dft-check pattern-bench-small-bad fft2k-ci fft2k-sequencer-bad
 
 # ==================================================================
 # Full sign-off from a clean build

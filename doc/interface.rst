@@ -408,7 +408,10 @@ STATUS
 STATUS is given in the following table. RUNNING and the BIST bits are mirrors
 of SW state (section 4.7). A write to STATUS ends with OKAY and zero wait
 states, clears CMD_REFUSED if bit 11 of the data is 1 and CMD_LOST if bit 12 is
-1, and changes nothing else.
+1, and changes nothing else. The hclk edge that enters ON after a power-up
+clears TW_LOADED, CMD_REFUSED and CMD_LOST, and the edge that sets FAULT
+clears TW_LOADED, so no read that shows PSTATE = ON after UP, or FAULT = 1,
+shows a 1 that those events clear.
 
 =======  ===========  ======  =====  =========================================
 Bits     Field        Access  Reset  Meaning
@@ -646,7 +649,7 @@ OFF         power-up starts, FAULT and the counter       no effect
             mirrors are cleared
 WAIT_OFF    stored, power-up starts once pwr_good is     a stored request is withdrawn
             seen at 0
-UP          no effect                                    power-down starts
+UP          no effect                                    power-down starts, with no fault
 ON          no effect                                    power-down starts
 DOWN        stored, power-up starts after the            a stored request is withdrawn
             power-down, once pwr_good is seen at 0
@@ -883,8 +886,9 @@ timeout stop sw_clk at once, and a power-down stops it before PSTATE leaves
 DOWN. hresetn is the one case in which sw_clk runs in WAIT_OFF. It puts
 PSTATE in WAIT_OFF at once, while the stream stop that it starts needs dsp_clk
 edges in SW until the stop has confirmed or timed out. sw_clk then stops
-within about 4 hclk cycles after hresetn ends while dsp_clk runs, and at the
-stop timeout when dsp_clk is stopped, and PSTATE reaches OFF only after that.
+within about 7 hclk cycles after hresetn ends while dsp_clk runs at its rated
+period and dsp_rst_n is high, and at the stop timeout when dsp_clk is stopped
+or dsp_rst_n is asserted, and PSTATE reaches OFF only after that.
 Under test_mode sw_clk always runs. The exact condition is given in
 Sorata-FFT Specification, section 10.3.
 

@@ -775,9 +775,10 @@ pwr_good left high by a rail that has not yet discharged is never taken for the
 new rail. hresetn enters WAIT_OFF for the same reason, and its pwr_good
 synchronizer starts at 1. In release 3.0 UP goes to ON or DOWN only once the
 fault synchronizer shows 0, because after a fault it still shows the cleared
-fault for two edges of the power-up. Entering ON opens the stream stop (section 7.3), and
-the SW reset is released two dsp_clk cycles after the clamps open. Entering ON
-also clears TW_LOADED, so the octant must be loaded after every power-up.
+fault for two edges of the power-up. Entering ON opens the stream stop
+(section 7.3), and the SW reset is released two dsp_clk cycles after the
+clamps open. The hclk edge that enters ON also clears TW_LOADED, CMD_REFUSED
+and CMD_LOST, so the octant must be loaded after every power-up.
 
 The timing of each step is given in the following table. A range of edges
 covers the phase at which a synchronizer samples its input.
@@ -805,12 +806,15 @@ fault flop set to FAULT                         3 or 4 hclk edges
 Fault
 -----
 
-The fault flop is armed in ON and DOWN. While it is armed, a fall of the raw
-pwr_good sets it asynchronously. A low pulse of 2 ns or longer is always
+The fault flop is armed in ON and in a DOWN entered from ON. A DOWN entered
+from UP leaves it unarmed, so a power-down written before pwr_good has risen
+ends in OFF with no fault. While it is armed, a fall of the raw pwr_good sets
+it asynchronously. A low pulse of 2 ns or longer is always
 recorded, also when it falls between two hclk edges. The fault flop closes the
 clamps, asserts the SW reset and drops pwr_req at once, without waiting for
-hclk or dsp_clk. The sequencer then enters FAULT, clears POWER.ON and sets the
-sticky STATUS.FAULT, and it moves to OFF once pwr_good has been seen at 0. The
+hclk or dsp_clk. The sequencer then enters FAULT, clears POWER.ON, sets the
+sticky STATUS.FAULT and clears TW_LOADED at the same edge, and it moves to OFF
+once pwr_good has been seen at 0. The
 fault flop and STATUS.FAULT are cleared only by the next power-up request in
 OFF. Under test_mode the fault flop is never set.
 
@@ -827,7 +831,7 @@ next power-up request. The condition is
 .. code-block:: text
 
    stop_armed = stop_pending & pwr_good_sync & (stop_count > 1)
-   armed     <= (state_next == ON) | (state_next == DOWN) | stop_armed
+   armed     <= (state_next == ON) | ((state_next == DOWN) & armed) | stop_armed
 
 Clamps and stream stop
 ----------------------
@@ -1416,10 +1420,10 @@ flops of the sequencer. The signals are given in the following table.
 Signal             Flop                            Reset value  Function
 =================  ==============================  ===========  ====================================
 root_open          u_aon.u_power_seq, hclk         1 (hresetn)  the sequencer's request for sw_clk
-root_acked         u_aon.u_power_seq, hclk         1 (hresetn)  the request has been seen answered
+root_acked         u_aon.u_power_seq, hclk         0 (hresetn)  the request has been seen answered
 root_enable_dsp    u_aon.u_root_sync, two flops    0            enable of the root gate, on dsp_clk
                    on aon_dsp_clk
-root_on_sync       u_aon.u_power_seq.              1 (hresetn)  root_enable_dsp seen on hclk
+root_on_sync       u_aon.u_power_seq.              0 (hresetn)  root_enable_dsp seen on hclk
                    u_root_on_sync, two flops on
                    hclk
 root_off_seen      u_aon.u_power_seq, hclk         0 (hresetn)  root_open and root_on_sync were
@@ -1480,7 +1484,7 @@ WAIT_OFF    pwr_good seen at 0, and root_closed or forced_close                 
 root_closed needs root_open and root_on_sync at 0 on two hclk edges in a row,
 because a dsp_rst_n that ends in the hclk cycle in which root_open falls can
 still pass the old request to the gate's enable after the hclk view has
-sampled it low.
+sampled it low. The two edges cover this for a dsp_clk at its rated period.
 
 The steps of a power-down in release 3.0 are given in the following table,
 with both clocks running.
@@ -1538,14 +1542,20 @@ handshake clamps are open on an aon_dsp_clk edge while root_enable_dsp is 0,
 because a gate that closed one edge before the stream stop would drop the
 last handshake edge in SW, which the ports do not show.
 
-hresetn sets root_open, root_acked, root_on_sync and data_open_sync to 1, so
-the stream stop that hresetn starts in mid-traffic completes with SW's clock
-running. The gate then closes as on a power-down, once data_open_sync reads 0,
-or at the stop timeout. While dsp_clk runs, sw_clk stops within about 4 hclk
-cycles after hresetn ends. If SW was already off, the request opens the gate
-for those cycles into SW held in reset, which changes nothing. If the load
-switch cuts VDD_SW during that stop, the fault flop closes the gate at once
-(section 7.2).
+hresetn sets root_open and data_open_sync to 1 and root_acked and
+root_on_sync to 0, so the request after hresetn is raised and not yet
+answered. The stream stop that hresetn starts in mid-traffic completes with
+SW's clock running, and the request falls only once the stop has confirmed
+and root_on_sync has shown 1, or at the stop timeout. The gate then closes as
+on a power-down. If SW was already off, the request opens the gate for a few
+cycles into SW held in reset, which changes nothing. With dsp_clk at its rated
+period and dsp_rst_n high, the last sw_clk edge comes about 7 hclk cycles after
+hresetn ends, root_closed rises at the ninth hclk edge and PSTATE reaches OFF
+at the tenth. While dsp_clk is stopped or dsp_rst_n is asserted the gate gives
+no answer, and the stop timeout ends the request and clears u_root_sync 64 to
+72 hclk cycles after hresetn, so a request that waits in u_root_sync never
+reaches the gate later. If the load switch cuts VDD_SW during that stop, the
+fault flop closes the gate at once (section 7.2).
 
 Under test_mode the gate is forced open, and the clear of u_root_sync and
 the stream stop's reset ignore the fault flop and the stop timeout, so every
