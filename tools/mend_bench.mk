@@ -1,0 +1,84 @@
+# ------------------------------------------------------------------
+# mend_bench.mk  Sequencer run with and without the 3.1 mend
+# ------------------------------------------------------------------
+
+# Needs eco_bench_tree and eco_bench_sim of eco_bench.mk, the patches of
+# r31.mk and fft2k.mk, and fft2k_sim_args and FFT2K_RUN of
+# fft2k_bench.mk. Every target builds its own tree below R31_DIR or
+# FFT2K_DIR, so the sources and benches of the main flow stay as they
+# are. The trees without the mend take every patch but R31_MEND_PATCH.
+MEND_RUN       = +test=sequencer
+MEND_R31_DIR   = $(R31_DIR)/sequencer
+MEND_FFT2K_DIR = $(FFT2K_DIR)/sequencer
+
+MEND_R31_BAD_PATCHES   = $(filter-out $(R31_MEND_PATCH),$(R31_PATCHES))
+MEND_FFT2K_BAD_PATCHES = $(filter-out $(R31_MEND_PATCH),$(FFT2K_PATCHES))
+
+# Fault and the message that shows it, with dots for spaces. The run
+# without the mend must give each of them. The third fault is seen by
+# two of the RTL's own assertions, named in the simulator's report.
+MEND_FAULTS = early.power-down.recorded.as.a.supply.fault:a.supply.fault.recorded.although.pwr_good.never.rose \
+              flags.kept.on.entering.ON:in.ON.at.[0-9.]*.ns,.the.power-up.left.[0-9a-f]*.set \
+              TW_LOADED.kept.on.entering.FAULT:TW_LOADED.still.1.with.FAULT.=.1 \
+              sw_clk.edge.after.the.root.gate.was.seen.closed:Scope:.sorata_fft_tb.dut.u_aon.sw_clock_stopped$$ \
+              sequencer.gate.closed.on.an.unsettled.input:Scope:.sorata_fft_tb.dut.u_aon.u_power_seq.sequencer_inputs_settled$$
+
+.PHONY: r31-sequencer r31-sequencer-bad fft2k-sequencer fft2k-sequencer-bad
+
+# $(call mend_faults,TARGET,LOG,FAULTS) needs a line of every fault in
+# LOG and prints the first of each
+define mend_faults
+status=0; \
+for entry in $(patsubst %,'%',$(3)); do \
+    name=$${entry%%:*}; pattern=$${entry#*:}; \
+    found=$$(grep -m1 -e "$$pattern" $(2)); \
+    if [ -z "$$found" ]; then echo "$(1): no line of the fault '$${name//./ }' in $(2)"; status=1; \
+    else echo "$${name//./ }:"; echo "  $$found"; fi; \
+done; \
+exit $$status
+endef
+
+# $(call mend_2k_run,FOLDER,PATCHES) builds the 2K tree in FOLDER and
+# runs the sequencer run there, leaving FOLDER.log and its verdict
+define mend_2k_run
+$(call eco_bench_tree,$(1),$(2))
+python3 scripts/eco_design.py $(1) $(1)/design_paths.json
+$(call fft2k_sim_args,$(1)/design_paths.json,$(1),$(1)/args.txt)
+$(FFT2K_RUN) $(1).log $(1)/args.txt $(MEND_RUN)
+endef
+
+# ==================================================================
+# Release 3.1
+# ==================================================================
+
+r31-sequencer:
+	$(call eco_bench_tree,$(MEND_R31_DIR)/mended,$(R31_PATCHES))
+	$(call eco_bench_sim,$(MEND_R31_DIR)/mended,$(MEND_RUN),$(MEND_R31_DIR)/mended.log) \
+	    && grep -q '^BENCH PASS' $(MEND_R31_DIR)/mended.log \
+	    || { tail -20 $(MEND_R31_DIR)/mended.log; echo "r31-sequencer: $(MEND_RUN) fails on the mended RTL"; exit 1; }
+	grep '^BENCH PASS' $(MEND_R31_DIR)/mended.log
+
+r31-sequencer-bad:
+	$(call eco_bench_tree,$(MEND_R31_DIR)/unmended,$(MEND_R31_BAD_PATCHES))
+	if $(call eco_bench_sim,$(MEND_R31_DIR)/unmended,$(MEND_RUN),$(MEND_R31_DIR)/unmended.log) \
+	       && grep -q '^BENCH PASS' $(MEND_R31_DIR)/unmended.log; then \
+	    echo "r31-sequencer-bad: $(MEND_RUN) passes without the mend"; exit 1; \
+	fi
+	$(call mend_faults,r31-sequencer-bad,$(MEND_R31_DIR)/unmended.log,$(MEND_FAULTS))
+
+# ==================================================================
+# Sorata-FFT-2K
+# ==================================================================
+
+fft2k-sequencer:
+	$(call mend_2k_run,$(MEND_FFT2K_DIR)/mended,$(FFT2K_PATCHES))
+	grep -q '^PASS' $(MEND_FFT2K_DIR)/mended.log.verdict \
+	    || { tail -20 $(MEND_FFT2K_DIR)/mended.log; echo "fft2k-sequencer: $(MEND_RUN) fails on the mended 2K RTL"; exit 1; }
+	grep '^BENCH PASS' $(MEND_FFT2K_DIR)/mended.log
+
+fft2k-sequencer-bad:
+	$(call mend_2k_run,$(MEND_FFT2K_DIR)/unmended,$(MEND_FFT2K_BAD_PATCHES))
+	if grep -q '^PASS' $(MEND_FFT2K_DIR)/unmended.log.verdict; then \
+	    echo "fft2k-sequencer-bad: $(MEND_RUN) passes without the mend"; exit 1; \
+	fi
+	$(call mend_faults,fft2k-sequencer-bad,$(MEND_FFT2K_DIR)/unmended.log,$(MEND_FAULTS))
