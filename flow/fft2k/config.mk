@@ -12,6 +12,11 @@ export FLOW_VARIANT    = base
 # Runs repeat exactly at this thread count and the flow's seed
 export NUM_CORES = 6
 
+# The repair after the clock tree ended on a destroyed net when it
+# rebuilt logic cones for pin swaps in the 2K netlist, so pins keep
+# their order
+export SKIP_PIN_SWAP = 1
+
 # ==================================================================
 # Macros and netlist
 # ==================================================================
