@@ -66,7 +66,7 @@ cases:
 	$(PYTHON) model/gen_cases.py
 
 docs:
-	$(PYTHON) scripts/check_docs.py doc/*.rst eco/*.rst r20/*.rst r21/*.rst r30/*.rst runs/*.rst tb/*.rst tests/unit/README.rst tests/side_by_side/README.rst fft2k/*.rst tools/README.rst
+	$(PYTHON) scripts/check_docs.py doc/*.rst eco/*.rst r20/*.rst r21/*.rst r30/*.rst r31/*.rst runs/*.rst tb/*.rst tests/unit/README.rst tests/side_by_side/README.rst fft2k/*.rst tools/README.rst
 
 # ==================================================================
 # Sign-off groups run at every landing
