@@ -132,6 +132,13 @@ SEQ_SETTLED = [
     ("root_enable_dsp", "u_root_on_sync.q"),
 ]
 
+# A supply fault or the stop timeout resets the stream gate and clears the
+# root gate's synchronizer in sfft_aon without a clock edge, so both of
+# the sequencer's dsp_clk inputs are 0 while either is set. sfft_aon is
+# left out of the unit, so this is assumed here. test_mode is held at 0,
+# because it opens the gate by itself and is a static pin in operation.
+SEQ_CLOSE_HELD = ["data_open", "root_enable_dsp"]
+
 if args.unit == "slot":
     unit_text, files = slot_unit()
     top = "slot_gate_unit"
@@ -331,6 +338,13 @@ else:
     for source, stage in SEQ_SETTLED:
         same, text_add = equal(wire_of(source), wire_of(stage), 1)
         added += text_add + cell("$assume", {}, {"A": same, "EN": closed_wire})
+    functional, text_add = logic("$logic_not", wire_of("test_mode"))
+    added += text_add + cell("$assume", {}, {"A": functional, "EN": "1'1"})
+    close_request, text_add = logic("$or", wire_of("fault"), wire_of("forced_close"))
+    added += text_add
+    for source in SEQ_CLOSE_HELD:
+        low, text_add = logic("$logic_not", wire_of(source))
+        added += text_add + cell("$assume", {}, {"A": low, "EN": close_request})
 
 text = text.replace(module.group(1), body + added, 1)
 (work / "proof.il").write_text(text)
