@@ -40,7 +40,9 @@ whole sign-off run. H1 and H2 are the 2K part's test, netlist checks and
 hand-off views, on T1's placed and final netlists. R11 and T3 are the
 closing runs of release 3.1 and of the 2K part in one clean clone, in which
 every release's final DEF was rebuilt; T3 ends SIGNOFF OPEN on its mutant
-group. Other records: kit_models.rst (the SRAM models
+group. R12 and T4 are the new layouts and sign-offs of release 3.1 and of
+the 2K part with the sequencer mend, in one clean clone; T4 ends SIGNOFF
+OPEN on its mutant group. Other records: kit_models.rst (the SRAM models
 against the kit's), shelf_power.rst (power with VDD_SW off and idle) and
 r30_trials.rst (the trials in metal on release 3.0).
 
@@ -90,4 +92,6 @@ H1     2026-12-27    test         n/a         n/a         n/a          n/a      
 H2     2026-12-27    test         n/a         n/a         n/a          n/a         n/a    1.010 mm2    fft2k_test.rst
 R11    2026-12-27    release 3.1  +0.613      0           +0.105       0           0      1.035 mm2    fft2k_release.rst
 T3     2026-12-27    sign-off     +0.631      0           +0.116       0           0      1.010 mm2    fft2k_release.rst
+R12    2026-12-27    release 3.1  +0.774      0           +0.095       0           0      1.039 mm2    mend_release.rst
+T4     2026-12-27    sign-off     +0.600      0           +0.097       0           0      1.012 mm2    mend_release.rst
 =====  ============  ===========  ==========  ==========  ===========  ==========  =====  ===========  =========================
