@@ -18,11 +18,15 @@ the clamps and the stream stop. The behaviour at the ports and registers is
 specified in Sorata-FFT Interface, and the design in Sorata-FFT Specification.
 
 The release handed off is 3.1. It has the function, clock gates, ports, pins,
-pin order and outline of release 3.0, so it drops in for every earlier release
-(section 10), and it adds the test logic and the stuck-at scan patterns that
-complete the block's test (section 7). Figures measured on a layout are those
-of run R5, release 3.1, named as in the table of runs, and are compared with
-run R3 of release 3.0 where that helps. Run R9 rebuilt R5's layout
+pin order and outline of release 3.0, with the sequencer mend (Sorata-FFT
+Specification, sections 7.2 and 10.3), so it drops in for every earlier
+release (section 10), and it adds the test logic and the stuck-at scan
+patterns that complete the block's test (section 7). The outline and the main
+figures below are those of run R12, the layout of release 3.1 with the mend.
+The other figures measured on a layout are those of run R5, release 3.1
+before the mend, named as in the table of runs, and are compared with run R3
+of release 3.0 where that helps. R12's figures of the same kinds differ from
+R5's by the amounts given in its run record. Run R9 rebuilt R5's layout
 byte-identical from a later commit and signed it off again, and every own
 check passed there, the clock report with the least SRAM clock advance on
 bank 8 (0.941 ns at the slow corner, 0.400 ns at the fast corner, against
@@ -35,38 +39,37 @@ run records. The test power was measured on R5's layout from the working
 tree with R5's pattern set (Sorata-FFT run record of release 3.1, section
 5).
 
-The outline of run R5 is given in the following table, beside run R3.
+The outline of run R12 is given in the following table, beside run R3.
 
 ==========================  ==============================  ==============================
-Item                        Run R3 (3.0)                    Run R5 (3.1)
+Item                        Run R3 (3.0)                    Run R12 (3.1)
 ==========================  ==============================  ==============================
 die                         3,762.24 x 2,362.50 um          3,762.24 x 2,362.50 um
 core                        3,742.08 x 2,339.82 um          3,742.08 x 2,339.82 um
 macros                      12 two-port and 3 single-port   12 two-port and 3 single-port
                             SRAMs of 1024x32                SRAMs of 1024x32
-placed instances            65,115                          69,005
-utilization                 52.3%                           52.8%
+placed instances            65,115                          67,864 in the final netlist
+utilization                 52.3%                           52.9%
 ==========================  ==============================  ==============================
 
-The main figures of run R5 are given in the following table.
+The main figures of run R12 are given in the following table.
 
 ==============================================  ==================  ==================
-Figure                                          Run R3 (3.0)        Run R5 (3.1)
+Figure                                          Run R3 (3.0)        Run R12 (3.1)
 ==============================================  ==================  ==================
-registers on hclk, on dsp_clk                   302, 6,796          304, 7,013
-scan flops                                      7,098 in 16 chains  7,317 in 16 chains
-setup slack, func, slow                         +0.830 ns           +0.613 ns
-hold slack, fast                                +0.118 ns           +0.105 ns
-setup slack, shift and capture, slow            +2.074 ns           +1.368 ns
-hresetn recovery (slow), removal (fast)         +8.22, +0.23 ns     +7.99, +0.21 ns
-hclk mean arrival slow, typ, fast               1.056, 0.664,       1.081, 0.686,
-                                                0.439 ns            0.456 ns
-output setup slack, func, slow                  +1.58 ns            +3.07 ns
-power, peak window                              173.89 mW           172.83 mW
-IR drop VDD_SW, VDD_AON, VSS                    0.90, 0.05,         0.90, 0.05,
-                                                1.05%               1.06%
-stuck-at test coverage                          96.85% (run A3)     98.33% (run R9)
-scan patterns, tester time at 25 MHz            none delivered      1,256, 25.18 ms
+registers on hclk, on dsp_clk                   302, 6,796          303, 7,013
+scan flops                                      7,098 in 16 chains  7,316 in 16 chains
+setup slack, func, slow                         +0.830 ns           +0.774 ns
+hold slack, fast                                +0.118 ns           +0.095 ns
+setup slack, shift and capture, slow            +2.074 ns           +2.082 ns
+hclk mean arrival slow, typ, fast               1.056, 0.664,       1.231, 0.780,
+                                                0.439 ns            0.516 ns
+output setup slack, func, slow                  +1.58 ns            +3.31 ns
+power, peak window                              173.89 mW           172.92 mW
+IR drop VDD_SW, VDD_AON, VSS                    0.90, 0.05,         0.92, 0.05,
+                                                1.05%               1.05%
+stuck-at test coverage                          96.85% (run A3)     98.37%
+scan patterns, tester time at 25 MHz            none delivered      1,236, 24.78 ms
 ==============================================  ==================  ==================
 
 Supplies and power sequencing
@@ -432,15 +435,15 @@ section 5.3). The stream handshake outputs change only on dsp_clk edges, except
 that they fall at once on dsp_rst_n and on a supply fault. After either, the
 neighbor restarts its frames with the first slot after ENABLE.
 
-The throughput figures measured by the testbench in the sign-off run of R5 are
-given in the following table. They equal those of run R3, since release 3.1
-keeps the function of release 3.0.
+The throughput figures measured by the testbench in the sign-off run of R12
+are given in the following table. The second is 3 cycles below R3's, because
+the mend moves the workload's start after hresetn.
 
 ===========================================  ===============  ===============
-Figure                                       Limit            Run R5
+Figure                                       Limit            Run R12
 ===========================================  ===============  ===============
 longest slot, neighbor at full rate          7,400 cycles     7,260 cycles
-two slots, neighbor at one beat in 12        26,496 cycles    24,586 cycles
+two slots, neighbor at one beat in 12        26,496 cycles    24,583 cycles
 ===========================================  ===============  ===============
 
 Power and IR drop
@@ -943,7 +946,7 @@ Release  ID          Change
 2.1      0x5F0F2101  metal-only ECO of the command channel on 2.0
 3.0      0x5F0F3001  new layout with clock gates, function of 2.1
 3.1      0x5F0F3101  new layout with test logic and scan patterns,
-                     function of 3.0
+                     function of 3.0 with the sequencer mend
 =======  ==========  ====================================================
 
 Release 2.0 is a drop-in for 1.0 and 1.1: its ports, pins, pin order and

@@ -2217,8 +2217,9 @@ Targets
 
 Every target of the requirements holds for the 2K part at its own sizes,
 with SIGNOFF PASS of its own sign-off configuration. The main targets are
-given in the following table beside the figures of release 3.1, which come
-from its sign-off and records. No 2K figure has been measured yet.
+given in the following table beside the figures of release 3.1 in run
+R12, which come from its sign-off and records. The 2K figures measured on
+its layout are given in its run records.
 
 =============================  ===============================  ==================  ====================
 Item                           2K target                        2K plan             Release 3.1
@@ -2228,18 +2229,18 @@ capture                        the budgets of section 11
 slot (transform_cycles)        at most 3,700 cycles             3,676 (*planned*)   7,260
 die                            at most 6.1 mm2                  6.00 to 6.05 mm2    8.89 mm2
                                                                 (*estimate*)
-cells after synthesis          under 64,000                     about 56,000        57,328
+cells after synthesis          under 64,000                     about 56,000        57,357
                                                                 (*estimate*)
-static IR drop, each rail      at most 1.6% at the peak                             0.90% VDD_SW,
+static IR drop, each rail      at most 1.6% at the peak                             0.92% VDD_SW,
                                window's power                                       0.05% VDD_AON,
-                                                                                    1.06% VSS
-peak window power              at most 179.0 mW                                     172.83 mW
+                                                                                    1.05% VSS
+peak window power              at most 179.0 mW                                     172.92 mW
 energy per symbol              reported                         at most 12.5 uJ     23.7 uJ
-shelf, idle and disabled at    at most 0.50, 0.55 and 6.0 mW,                       0.349, 0.355 and
-typ                            dsp_clk stopped reported                             4.065 mW, 0.250 mW
-stuck-at test coverage, scan   at least 98.0% of the final                          98.33%
+shelf, idle and disabled at    at most 0.50, 0.55 and 6.0 mW,                       0.389, 0.397 and
+typ                            dsp_clk stopped reported                             4.211 mW, 0.281 mW
+stuck-at test coverage, scan   at least 98.0% of the final                          98.37%
 alone                          netlist
-SRAM clock advance             at least 0.7 ns slow and                             0.941 and 0.400 ns
+SRAM clock advance             at least 0.7 ns slow and                             0.941 and 0.423 ns
                                0.3 ns fast
 =============================  ===============================  ==================  ====================
 
@@ -2250,7 +2251,7 @@ its power is reported beside release 3.1's. A slot takes about half the
 cycles of the full part's, so energy per symbol is reported as well. It is
 the peak window's power times the length of the symbol's two slots,
 2 x transform_cycles x 9.435 ns, which bounds it from above because fill and
-drain end before the transform. For release 3.1 that is 172.83 mW over
+drain end before the transform. For release 3.1 that is 172.92 mW over
 137.0 us, and for the 2K part the limits give at most 179.0 mW over 69.8 us.
 The shelf, idle and disabled figures are measured by the shelf-power method
 on the final layout, as for release 3.0 (section 10.5). The cell estimate is
