@@ -441,9 +441,8 @@ Bits     Field        Access  Reset  Meaning
 CMD_BUSY is 1 during hresetn and falls within three hclk cycles after it while
 SW is off. A STATUS read whose address phase is taken at or after the edge that
 ends the data phase of a SW access, or of a CTRL or SCALE write, reads
-CMD_BUSY = 1 until SW has acknowledged that
-command and every command before it, or each of them that got no answer has
-been withdrawn and seen by SW. When CMD_BUSY reads 0 again, TW_LOADED,
+CMD_BUSY = 1 until SW has acknowledged that command and every command before
+it, or each of them that got no answer has been withdrawn and seen by SW. When CMD_BUSY reads 0 again, TW_LOADED,
 CMD_REFUSED and CMD_LOST already show the outcome of those commands. Release 1.0
 has no CMD_LOST, and bit 12 reads 0 there. While dsp_clk is stopped with a
 command on the channel, CMD_BUSY stays 1 (section 4.2).
