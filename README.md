@@ -540,13 +540,10 @@ aim, and run by `make r31-ci`. The fault simulation of a final netlist (about
 20 minutes), the pattern bench on it (about 5 minutes) and the fault verdict
 check (several hours on a shared machine) run outside CI, by `make r31-test`,
 `make fft2k-test`, `make fault-check` and `make fft2k-fault-check`. A
-rehearsal of `.ci/run` from a clean clone of commit 313d098, with an empty
-HOME and only the system folders on PATH, passed in 58 minutes 27 seconds
-while the closing sign-off of the 2K part, the kit's extra DRC rules and other
-runs shared the machine (load 20 to 36 on 15 cores). No rehearsal was made on
-an idle machine, so whether CI still keeps near its 20-minute aim is not
-known; the one of commit 3553ad9, before the 2K part, took 22 minutes 49
-seconds idle. CI itself passed on commit 1bdf89e in 43 minutes. The 2K mutant group ends open in CI, as it is listed in
+rehearsal of `.ci/run` from a clean clone of commit cb23ce5, with an empty
+HOME and only the system folders on PATH, passed in 32 minutes 46 seconds
+with no other run on the machine, over CI's 20-minute aim. CI itself passed
+on commit 1bdf89e in 43 minutes. The 2K mutant group ends open in CI, as it is listed in
 signoff/pending. The lock group is not applicable in a clone with no lock
 folder beside it.
 
