@@ -1197,7 +1197,7 @@ hsel & htrans[1] & hready.
      - section 10.3
    * - u_aon.u_power_seq.u_seq_gate
      - hclk
-     - state, pwr_req_held, seq_open, armed, power_up, mirror_clear,
+     - state, pwr_req_held, seq_open, armed, mirror_clear,
        power_on, fault_status, supply_ok, stop_count, forced_close,
        root_open, root_acked, root_off_seen, and the synchronizers of
        pwr_good, data_open, fault and root_enable_dsp
@@ -1235,7 +1235,7 @@ hsel & htrans[1] & hready.
        cmd_addr, cmd_data, channel_from_bus, cmd_failed, cmd_refused,
        cmd_lost, tw_loaded, snap_req, snap_age
      - sw_powered | sw_commit | (channel_state != IDLE) | ~config_dirty |
-       write_phase | sw_error | power_up | (tw_loaded & fault_status) |
+       write_phase | sw_error | power_up | (tw_loaded & (fault_entry | fault_status)) |
        (~snap_req & ~snap_ack_sync) | (snap_age != 0)
      - ON with SW ready, and whenever a command, a bus write or a flag
        still has to change
@@ -1550,8 +1550,8 @@ and root_on_sync has shown 1, or at the stop timeout. The gate then closes as
 on a power-down. If SW was already off, the request opens the gate for a few
 cycles into SW held in reset, which changes nothing. With dsp_clk at its rated
 period and dsp_rst_n high, the last sw_clk edge comes about 7 hclk cycles after
-hresetn ends, root_closed rises at the ninth hclk edge and PSTATE reaches OFF
-at the tenth. While dsp_clk is stopped or dsp_rst_n is asserted the gate gives
+hresetn ends, and PSTATE reaches OFF by the tenth hclk edge after hresetn
+ends, or after dsp_rst_n ends if that is later. While dsp_clk is stopped or dsp_rst_n is asserted the gate gives
 no answer, and the stop timeout ends the request and clears u_root_sync 64 to
 72 hclk cycles after hresetn, so a request that waits in u_root_sync never
 reaches the gate later. If the load switch cuts VDD_SW during that stop, the
