@@ -75,7 +75,7 @@ def make_variants(source_30, source_31, out):
 
     # The AON strip and sequencer of release 3.0
     shutil.copytree(rtl["v2"], rtl["v1"])
-    for name in ("sfft_aon.sv", "sfft_power_seq.sv"):
+    for name in ("sfft_aon.sv", "sfft_power_seq.sv", "sfft_stream_gate.sv"):
         shutil.copy(source_30 / "rtl" / name, rtl["v1"] / name)
 
     shutil.copytree(source_30 / "rtl", rtl["v0"])
