@@ -1,18 +1,23 @@
 # ------------------------------------------------------------------
-# mend_bench.mk  Sequencer run with and without the 3.1 mend
+# mend_bench.mk  Sequencer run with and without the 3.1 mends
 # ------------------------------------------------------------------
 
 # Needs eco_bench_tree and eco_bench_sim of eco_bench.mk, the patches of
 # r31.mk and fft2k.mk, and fft2k_sim_args and FFT2K_RUN of
 # fft2k_bench.mk. Every target builds its own tree below R31_DIR or
 # FFT2K_DIR, so the sources and benches of the main flow stay as they
-# are. The trees without the mend take every patch but R31_MEND_PATCH.
+# are. The trees without the sequencer mend take every patch but
+# R31_MEND_PATCH and R31_HANDSHAKE_PATCH, whose context needs it. The
+# trees without the handshake mend take every patch but
+# R31_HANDSHAKE_PATCH.
 MEND_RUN       = +test=sequencer
 MEND_R31_DIR   = $(R31_DIR)/sequencer
 MEND_FFT2K_DIR = $(FFT2K_DIR)/sequencer
 
-MEND_R31_BAD_PATCHES   = $(filter-out $(R31_MEND_PATCH),$(R31_PATCHES))
-MEND_FFT2K_BAD_PATCHES = $(filter-out $(R31_MEND_PATCH),$(FFT2K_PATCHES))
+MEND_R31_BAD_PATCHES   = $(filter-out $(R31_MEND_PATCH) $(R31_HANDSHAKE_PATCH),$(R31_PATCHES))
+MEND_FFT2K_BAD_PATCHES = $(filter-out $(R31_MEND_PATCH) $(R31_HANDSHAKE_PATCH),$(FFT2K_PATCHES))
+HANDSHAKE_R31_BAD_PATCHES   = $(filter-out $(R31_HANDSHAKE_PATCH),$(R31_PATCHES))
+HANDSHAKE_FFT2K_BAD_PATCHES = $(filter-out $(R31_HANDSHAKE_PATCH),$(FFT2K_PATCHES))
 
 # Fault and the message that shows it, with dots for spaces. The run
 # without the mend must give each of them. The third fault is seen by
@@ -23,7 +28,15 @@ MEND_FAULTS = early.power-down.recorded.as.a.supply.fault:a.supply.fault.recorde
               sw_clk.edge.after.the.root.gate.was.seen.closed:Scope:.sorata_fft_tb.dut.u_aon.sw_clock_stopped$$ \
               sequencer.gate.closed.on.an.unsettled.input:Scope:.sorata_fft_tb.dut.u_aon.u_power_seq.sequencer_inputs_settled$$
 
-.PHONY: r31-sequencer r31-sequencer-bad fft2k-sequencer fft2k-sequencer-bad
+# The same for the handshake mend: the bench's dsp_rst_n stop check must
+# see a clamp open again after ON, and the RTL's assertions an sw_clk edge
+# after the power-down and a handshake clamp open while the root gate
+# closes
+HANDSHAKE_FAULTS = clamp.opened.again.after.ON:a.stream.port.opened.again.at.[0-9.]*.ns.after.the.sequencer.left.ON \
+                   sw_clk.edge.after.the.power-down:Scope:.sorata_fft_tb.dut.u_aon.sw_clock_stopped$$ \
+                   handshake.clamp.open.with.the.root.gate.closing:Scope:.sorata_fft_tb.dut.u_aon.sw_clock_handshake$$
+
+.PHONY: r31-sequencer r31-sequencer-bad fft2k-sequencer fft2k-sequencer-bad r31-handshake-bad fft2k-handshake-bad
 
 # $(call mend_faults,TARGET,LOG,FAULTS) needs a line of every fault in
 # LOG and prints the first of each
@@ -47,6 +60,24 @@ $(call fft2k_sim_args,$(1)/design_paths.json,$(1),$(1)/args.txt)
 $(FFT2K_RUN) $(1).log $(1)/args.txt $(MEND_RUN)
 endef
 
+# $(call mend_r31_bad,TARGET,FOLDER,PATCHES,FAULTS) runs the sequencer
+# run on the 3.1 tree in FOLDER, which must fail with every fault
+define mend_r31_bad
+$(call eco_bench_tree,$(2),$(3))
+if $(call eco_bench_sim,$(2),$(MEND_RUN),$(2).log) && grep -q '^BENCH PASS' $(2).log; then \
+    echo "$(1): $(MEND_RUN) passes without the mend"; exit 1; \
+fi
+$(call mend_faults,$(1),$(2).log,$(4))
+endef
+
+# $(call mend_2k_bad,TARGET,FOLDER,PATCHES,FAULTS) does the same on the
+# 2K tree
+define mend_2k_bad
+$(call mend_2k_run,$(2),$(3))
+if grep -q '^PASS' $(2).log.verdict; then echo "$(1): $(MEND_RUN) passes without the mend"; exit 1; fi
+$(call mend_faults,$(1),$(2).log,$(4))
+endef
+
 # ==================================================================
 # Release 3.1
 # ==================================================================
@@ -59,12 +90,10 @@ r31-sequencer:
 	grep '^BENCH PASS' $(MEND_R31_DIR)/mended.log
 
 r31-sequencer-bad:
-	$(call eco_bench_tree,$(MEND_R31_DIR)/unmended,$(MEND_R31_BAD_PATCHES))
-	if $(call eco_bench_sim,$(MEND_R31_DIR)/unmended,$(MEND_RUN),$(MEND_R31_DIR)/unmended.log) \
-	       && grep -q '^BENCH PASS' $(MEND_R31_DIR)/unmended.log; then \
-	    echo "r31-sequencer-bad: $(MEND_RUN) passes without the mend"; exit 1; \
-	fi
-	$(call mend_faults,r31-sequencer-bad,$(MEND_R31_DIR)/unmended.log,$(MEND_FAULTS))
+	$(call mend_r31_bad,r31-sequencer-bad,$(MEND_R31_DIR)/unmended,$(MEND_R31_BAD_PATCHES),$(MEND_FAULTS))
+
+r31-handshake-bad:
+	$(call mend_r31_bad,r31-handshake-bad,$(MEND_R31_DIR)/handshake_unmended,$(HANDSHAKE_R31_BAD_PATCHES),$(HANDSHAKE_FAULTS))
 
 # ==================================================================
 # Sorata-FFT-2K
@@ -77,8 +106,7 @@ fft2k-sequencer:
 	grep '^BENCH PASS' $(MEND_FFT2K_DIR)/mended.log
 
 fft2k-sequencer-bad:
-	$(call mend_2k_run,$(MEND_FFT2K_DIR)/unmended,$(MEND_FFT2K_BAD_PATCHES))
-	if grep -q '^PASS' $(MEND_FFT2K_DIR)/unmended.log.verdict; then \
-	    echo "fft2k-sequencer-bad: $(MEND_RUN) passes without the mend"; exit 1; \
-	fi
-	$(call mend_faults,fft2k-sequencer-bad,$(MEND_FFT2K_DIR)/unmended.log,$(MEND_FAULTS))
+	$(call mend_2k_bad,fft2k-sequencer-bad,$(MEND_FFT2K_DIR)/unmended,$(MEND_FFT2K_BAD_PATCHES),$(MEND_FAULTS))
+
+fft2k-handshake-bad:
+	$(call mend_2k_bad,fft2k-handshake-bad,$(MEND_FFT2K_DIR)/handshake_unmended,$(HANDSHAKE_FFT2K_BAD_PATCHES),$(HANDSHAKE_FAULTS))

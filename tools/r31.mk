@@ -8,6 +8,7 @@
 # apply on top of every 3.0 patch.
 R31_RTL_PATCH   ?= r31/rtl.patch
 R31_MEND_PATCH  ?= r31/mend.patch
+R31_HANDSHAKE_PATCH ?= r31/handshake.patch
 R31_BENCH_PATCH ?= r31/bench.patch
 R31_HOME        ?= build
 
@@ -17,7 +18,7 @@ R31_DESIGN    = $(R31_DIR)/design.json
 R31_SYNTH_DIR = $(R31_DIR)/synth
 R31_NETLIST   = $(R31_SYNTH_DIR)/sorata_fft.v
 R31_BENCH_DIR = $(R31_DIR)/bench
-R31_PATCHES   = $(R30_PATCHES) $(R31_RTL_PATCH) $(R31_MEND_PATCH) $(R31_BAD_PATCH) $(R31_BENCH_PATCH)
+R31_PATCHES   = $(R30_PATCHES) $(R31_RTL_PATCH) $(R31_MEND_PATCH) $(R31_HANDSHAKE_PATCH) $(R31_BAD_PATCH) $(R31_BENCH_PATCH)
 
 # A bad patch, applied after the RTL patch, for the runs that must fail,
 # and the makefile that those runs read
@@ -315,11 +316,11 @@ r31-bench:
 # ==================================================================
 
 # The 3.1 netlist against the 3.0 RTL with test_mode and scan_en held
-# at 0. The reference takes the 3.1 ID and the sequencer mend, the
-# intended changes of the function, so that every other output bit, the
+# at 0. The reference takes the 3.1 ID, the sequencer mend and the
+# handshake mend, the intended changes of the function, so that every other output bit, the
 # tied scan outputs included, must equal 3.0's and no test register may
-# reach an output. The mend's context differs by one line in 3.0, so it
-# applies there with a fuzz of 1.
+# reach an output. The first mend's context differs by one line in 3.0,
+# so both apply there with a fuzz of 1.
 # The checker refuses paths through links and inputs in its working
 # folder, so it runs in the real folder with its inputs one folder
 # below.
@@ -336,6 +337,8 @@ r31-equivalence-30: r30-src
 	    || { echo "r31-equivalence-30: the 3.0 ID was not replaced on one line"; exit 1; }
 	$(if $(R31_MEND_PATCH),patch -p2 --batch --forward --fuzz=1 --no-backup-if-mismatch -r - -d $(R31_EQ_GOLD) \
 	    -i $(abspath $(R31_MEND_PATCH)) || { echo "r31-equivalence-30: the mend does not apply to the 3.0 RTL"; exit 1; })
+	$(if $(R31_HANDSHAKE_PATCH),patch -p2 --batch --forward --fuzz=1 --no-backup-if-mismatch -r - -d $(R31_EQ_GOLD) \
+	    -i $(abspath $(R31_HANDSHAKE_PATCH)) || { echo "r31-equivalence-30: the handshake mend does not apply to the 3.0 RTL"; exit 1; })
 	cp $(EQ_LIBS) $(R31_EQ_DIR)/lib/
 	cp -r $(R31_SYNTH_DIR)/stages $(R31_EQ_DIR)/stages
 	cp $(R31_NETLIST) $(R31_EQ_DIR)/net/sorata_fft.v
