@@ -80,7 +80,9 @@ export POST_PDN_TCL        = flow/fft2k/post_pdn.tcl
 # Placement
 # ==================================================================
 
-# The 2K floorplan has no rib mouths, so only the strip's density cap
-# is removed ahead of legalization
+# The density caps of the channels' mouths and of the strip are removed
+# ahead of legalization, as release 3.1 removes its rib mouths' caps
 export POST_GLOBAL_PLACE_TCL = flow/fft2k/global_placed.tcl
-export PRE_DETAIL_PLACE_TCL  = flow/r20/detail_place_start.tcl
+export PRE_DETAIL_PLACE_TCL  = flow/r31/detail_place_start.tcl
+# Density caps that macros.tcl puts at the channels' mouths
+export FP_MOUTH_CAPS = 6

@@ -66,6 +66,21 @@ foreach box $keep_outs {
         [to_dbu [expr {min($x1, $core_ux)}]] [to_dbu [expr {min($y1, $core_uy)}]]
 }
 
+# The datapath and the stream converters crowd the field's edge at each
+# channel's mouth, where every wire between a bank pair and the field
+# turns across the flank's own north-south traffic. As at the full
+# part's rib mouths (flow/macros.tcl), a cap on cell density on the
+# field's side of each mouth spreads that logic in global placement.
+# flow/r31/detail_place_start.tcl removes them ahead of legalization.
+set mouth_reach   $::env(FP_MOUTH_REACH)
+set mouth_density $::env(FP_MOUTH_DENSITY)
+foreach channel {0 1 2} {
+    set low  [expr {[lindex $row_y [expr {2 * $channel}]] + $bank_h + $pin_halo}]
+    set high [expr {[lindex $row_y [expr {2 * $channel + 1}]] - $pin_halo}]
+    create_blockage -region [list $spine_lx $low [expr {$spine_lx + $mouth_reach}] $high] -max_density $mouth_density
+    create_blockage -region [list [expr {$spine_ux - $mouth_reach}] $low $spine_ux $high] -max_density $mouth_density
+}
+
 puts [format "Macros: field %.1f to %.1f um, channels of at least %.1f um, foot gap %.1f um" \
           $spine_lx $spine_ux $channel_h [expr {[lindex $row_y 0] - $strip_uy}]]
 

@@ -52,6 +52,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/r30/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL          = flow/r31/global_place_start.tcl
 export POST_GLOBAL_PLACE_TCL         = flow/r31/global_placed.tcl
 export PRE_DETAIL_PLACE_TCL          = flow/r31/detail_place_start.tcl
+# Density caps that flow/macros.tcl puts at the rib mouths
+export FP_MOUTH_CAPS = 4
 export POST_DETAIL_PLACE_TCL         = flow/r30/detail_placed.tcl
 
 # ==================================================================

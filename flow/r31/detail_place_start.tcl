@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-# detail_place_start.tcl  Rib mouth density caps removed, then 2.0's
+# detail_place_start.tcl  Mouth density caps removed, then 2.0's
 # ------------------------------------------------------------------
 
 # The caps on cell density across each rib's mouth spread the logic
@@ -9,7 +9,8 @@
 # along the cap's edges, the densest beside the lower right corner of
 # bank 1. There the spine's west corridor stood at its capacity. The
 # caps are removed here, as the strip's is, so that the legalizer
-# keeps the spread that the placement made.
+# keeps the spread that the placement made. The 2K part caps its
+# channels' mouths in the same way.
 set block   [ord::get_db_block]
 set removed 0
 foreach blockage [$block getBlockages] {
@@ -18,9 +19,9 @@ foreach blockage [$block getBlockages] {
         incr removed
     }
 }
-if {$removed != 4} {
-    error "detail_place_start: $removed density caps of the rib mouths found, 4 expected"
+if {$removed != $::env(FP_MOUTH_CAPS)} {
+    error "detail_place_start: $removed density caps of the mouths found, $::env(FP_MOUTH_CAPS) expected"
 }
-puts "Rib mouths: $removed density caps removed ahead of legalization"
+puts "Mouths: $removed density caps removed ahead of legalization"
 
 source flow/r20/detail_place_start.tcl
