@@ -887,7 +887,9 @@ PSTATE in WAIT_OFF at once, while the stream stop that it starts needs dsp_clk
 edges in SW until the stop has confirmed or timed out. sw_clk then stops
 within about 7 hclk cycles after hresetn ends while dsp_clk runs at its rated
 period and dsp_rst_n is high, and at the stop timeout when dsp_clk is stopped
-or dsp_rst_n is asserted, and PSTATE reaches OFF only after that.
+or dsp_rst_n is asserted, and PSTATE reaches OFF only after that. A
+dsp_rst_n released at any time in ON and a dsp_clk stop at any point after
+it keep this rule, and no clamp opens again once PSTATE has left ON.
 Under test_mode sw_clk always runs. The exact condition is given in
 Sorata-FFT Specification, section 10.3.
 

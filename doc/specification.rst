@@ -646,6 +646,11 @@ fault flop and stop timeout      ``u_aon.u_root_sync`` (clear,          release 
                                                                         by a power-up request or hresetn, and its
                                                                         release meets a two-flop synchronizer,
                                                                         so a late release costs one edge
+root_cancel and open_cancel      ``u_aon.u_root_sync`` and the stream   a request withdrawn while its answer is
+(hclk)                           stop's ``u_open_sync`` (clear)         not seen must not stay in its
+                                                                        synchronizer (sections 7.3 and 10.3).
+                                                                        The clear is released when the request
+                                                                        rises again, into a two-flop synchronizer
 ===============================  =====================================  ==========================================
 
 root_open, which feeds the root gate's synchronizer, takes the fault through the sequencer's fault synchronizer, so it adds no
@@ -860,6 +865,15 @@ case. In release 3.0 the timeout also counts while the root gate's request is
 held or the gate is still seen open, and it closes the root clock gate
 (section 10.3). dsp_rst_n clears the stream stop flops asynchronously, as it clears every
 other dsp_clk register, and so closes the clamps at once.
+
+When ON is left while data_open is not seen at 1 on hclk, the sequencer
+clears the open level's two synchronizer flops at once (open_cancel, an hclk
+flop, held until ON is entered again), and the handshake and data clamp
+flops close on the next dsp_clk edges as on any stop. The clamps therefore
+never open after the sequencer has left ON, also when a dsp_rst_n released
+in ON has let the open level enter the synchronizer again and dsp_clk stops
+for any length before it reaches the clamps. When data_open is seen at 1 the
+open level falls through the synchronizer, with the times given above.
 
 Power-off simulation
 --------------------
@@ -1199,7 +1213,8 @@ hsel & htrans[1] & hready.
      - hclk
      - state, pwr_req_held, seq_open, armed, mirror_clear,
        power_on, fault_status, supply_ok, stop_count, forced_close,
-       root_open, root_acked, root_off_seen, and the synchronizers of
+       root_open, root_acked, root_off_seen, root_cancel, open_cancel, and
+       the synchronizers of
        pwr_good, data_open, fault and root_enable_dsp
      - (state != OFF) | power_on | power_write | stop_pending | ~root_closed |
        test_mode
@@ -1434,6 +1449,10 @@ fault_sync         u_aon.u_power_seq.              0 (hresetn)  the fault flop s
                    u_fault_sync, two flops
 forced_close       u_aon.u_power_seq, hclk         0 (hresetn)  the stop timeout, cleared only when a
                                                                 power-up request leaves OFF
+root_cancel        u_aon.u_power_seq, hclk         0 (hresetn)  root_open fell with root_on_sync at
+                                                                0, until root_open rises again
+open_cancel        u_aon.u_power_seq, hclk         0 (hresetn)  ON was left with data_open_sync at
+                                                                0, until ON is entered again
 =================  ==============================  ===========  ====================================
 
 The request, the gate's clear and the stop timeout are given below.
@@ -1448,8 +1467,12 @@ The request, the gate's clear and the stop timeout are given below.
    root_off_seen  <= ~root_open & ~root_on_sync
    root_closed     = root_off_seen & ~root_open & ~root_on_sync
 
+   root_cancel    <= ~root_open_next & (root_cancel | (root_open & ~root_on_sync))
+   open_cancel    <= ~seq_open_next & (open_cancel | (seq_open & ~data_open_sync))
+
    u_root_sync D   = root_open & gate_rst_n
-   u_root_sync RN  = ~((fault | forced_close) & ~test_mode)
+   u_root_sync RN  = ~((fault | forced_close | root_cancel) & ~test_mode)
+   u_open_sync RN  = gate_rst_n & ~(open_cancel & ~test_mode)
 
    stop_waiting    = ~seq_open & (state != UP) & (data_open_sync | root_on_sync | root_open)
                      & ~forced_close
@@ -1481,10 +1504,18 @@ DOWN        fault_sync = 0, and (root_open = 0, data_open_sync = 0 and          
 WAIT_OFF    pwr_good seen at 0, and root_closed or forced_close                 OFF
 ==========  ==================================================================  ==========
 
-root_closed needs root_open and root_on_sync at 0 on two hclk edges in a row,
-because a dsp_rst_n that ends in the hclk cycle in which root_open falls can
-still pass the old request to the gate's enable after the hclk view has
-sampled it low. The two edges cover this for a dsp_clk at its rated period.
+root_closed needs root_open and root_on_sync at 0 on two hclk edges in a row.
+
+A dsp_rst_n clears root_enable_dsp and data_open under requests that stay
+raised, and its release lets both requests enter their synchronizers again
+without the hclk side. A request that the sequencer withdraws while its
+answer is not seen may therefore still be on its way, and with dsp_clk
+stopped it can wait there for any length. root_cancel and open_cancel clear
+such a request from its synchronizer at the edge that withdraws it, so it
+can never open the root gate or the clamps later, at any dsp_clk period and
+any stop. An answered request is withdrawn through the synchronizer as
+before. root_open falls with root_on_sync at 0 only on the way to OFF or
+FAULT, and VDD_SW goes off after it.
 
 The steps of a power-down in release 3.0 are given in the following table,
 with both clocks running.
@@ -1565,8 +1596,10 @@ Every input of the enable is an AON register, an AON synchronizer or
 test_mode, so no gate enable depends on a SW net. With test_mode at 0, sw_clk
 has no rising edge while PSTATE is OFF or FAULT, and none while PSTATE is
 WAIT_OFF once root_closed is 1. The stop that hresetn starts is the one case
-in which sw_clk runs in WAIT_OFF. The RTL assertion ``sw_clock_stopped`` on
-sw_clk in ``sfft_aon`` checks this rule in every bench run.
+in which sw_clk runs in WAIT_OFF. The rule holds for a dsp_rst_n released at
+any time in ON and a dsp_clk that stops at any point after it. The RTL
+assertion ``sw_clock_stopped`` on sw_clk in ``sfft_aon`` checks this rule in
+every bench run.
 
 Spare gates
 -----------
