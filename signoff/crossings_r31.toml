@@ -81,6 +81,11 @@ scheme = "reset"
 from   = ["dsp_rst_n", "u_aon.u_power_seq.supply_ok", "u_aon.u_power_seq.forced_close"]
 reason = "Asserted at once and released through the SW reset synchronizer and the stream stop's own. The fault flop and the stop timeout join dsp_rst_n ahead of the stream stop's synchronizer, so they close the clamps without a dsp_clk edge, and they also clear the root gate's enable synchronizer at once, which releases on a later dsp_clk edge with D at 0. dsp_rst_n reaches that synchronizer only through its D, so it closes the root gate on dsp_clk edges."
 
+[[crossing]]
+scheme = "reset"
+from   = ["u_aon.u_power_seq.root_cancel", "u_aon.u_power_seq.open_cancel"]
+reason = "A request that the sequencer withdraws while its answer is not seen on hclk is cleared from its synchronizer at once: root_cancel clears the root gate's enable synchronizer, and open_cancel the stream stop's open level synchronizer, so that a request that a dsp_rst_n release took again cannot act after the power-down while dsp_clk is stopped. Each is an hclk flop that holds until its request rises again; the release meets a synchronizer whose D rises with it, so a late release costs one edge. The clamp flops behind the open level keep their own reset and close on dsp_clk edges."
+
 # ==================================================================
 # Asynchronous by design
 # ==================================================================
