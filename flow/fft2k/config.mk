@@ -17,6 +17,12 @@ export NUM_CORES = 6
 # their order
 export SKIP_PIN_SWAP = 1
 
+# With the stitch of scan_stitch.tcl the repair after the clock tree,
+# with no setup violation left to mend, removed 1,127 buffers and left
+# an instance pin on a net that it had destroyed, on which the region
+# pass after it stopped. Repair keeps the buffers that placement made.
+export SKIP_BUFFER_REMOVAL = 1
+
 # ==================================================================
 # Macros and netlist
 # ==================================================================
@@ -84,5 +90,7 @@ export POST_PDN_TCL        = flow/fft2k/post_pdn.tcl
 # ahead of legalization, as release 3.1 removes its rib mouths' caps
 export POST_GLOBAL_PLACE_TCL = flow/fft2k/global_placed.tcl
 export PRE_DETAIL_PLACE_TCL  = flow/r31/detail_place_start.tcl
+# Release 3.0's stitching, with a tied D taken as constant data
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/fft2k/scan_stitch.tcl
 # Density caps that macros.tcl puts at the channels' mouths
 export FP_MOUTH_CAPS = 6
