@@ -351,10 +351,29 @@ build/drc_extra_r31.toml: $(R31_CONFIG)
 r31-drc-extra: build/drc_extra_r31.toml
 	$(SIGNOFF) run build/drc_extra_r31.toml --only drc --out build/signoff/r31_drc_extra
 
+# The P3 edit lists of release 3.0 name the root gate's synchronizer
+# flop as 3.0's synthesis named it. The handshake mend's clear of that
+# synchronizer changes the flop's name suffix, so
+# $(call trial_edit_lists,NETLIST,FOLDER) copies both lists into FOLDER
+# with the one name that NETLIST holds.
+TRIAL_EDIT_LISTS_30 = r30/trials/p3_edits.tcl r30/trials/p3_branch_edits.tcl
+
+define trial_edit_lists
+mkdir -p $(2)
+flop=$$(grep -o 'u_aon\.u_root_sync\.q\$$_DFF_[A-Z0-9]*_' $(1) | sort -u); \
+test $$(echo "$$flop" | wc -w) -eq 1 || { echo "trial edit lists: not one root synchronizer flop in $(1): $$flop"; exit 1; }; \
+for list in $(TRIAL_EDIT_LISTS_30); do \
+    sed "s/u_aon\.u_root_sync\.q\$$_DFF_PP0_/$$flop/g" $$list > $(2)/$$(basename $$list); \
+    grep -qF "$$flop/Q" $(2)/$$(basename $$list) || { echo "trial edit lists: $$list names no root synchronizer flop"; exit 1; }; \
+done
+endef
+
 # The trials in metal of release 3.0, on a copy of the 3.1 layout
 r31-trials:
+	$(call trial_edit_lists,$(R31_RESULTS)/6_final.v,build/r31_trials/edit_lists)
 	$(MAKE) --no-print-directory r30-trials r30-trial-pairs R30_RESULTS=$(R31_RESULTS) \
-	    R30_RTL_PATCH=$(R31_RTL_PATCH) TRIALS_HOME=build/r31_trials
+	    R30_RTL_PATCH=$(R31_RTL_PATCH) TRIALS_HOME=build/r31_trials \
+	    P3_EDITS=build/r31_trials/edit_lists/p3_edits.tcl P3_BRANCH_EDITS=build/r31_trials/edit_lists/p3_branch_edits.tcl
 
 # At every landing
 r31-signoff-bench: r31-src
