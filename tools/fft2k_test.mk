@@ -219,7 +219,9 @@ fft2k-shelf-power: fft2k-test-inputs
 # The P3 change, each revision bit and every tie pair of release 3.0's
 # trials, on a copy of the 2K layout
 fft2k-trials: fft2k-test-inputs
+	$(call trial_edit_lists,$(FFT2K_TEST_RESULTS)/6_final.v,$(FFT2K_DIR)/trials/edit_lists)
 	$(MAKE) --no-print-directory r30-trials r30-trial-pairs R30_RESULTS=$(FFT2K_TEST_RESULTS) TRIAL_ID=$(FFT2K_ID) \
+	    P3_EDITS=$(FFT2K_DIR)/trials/edit_lists/p3_edits.tcl P3_BRANCH_EDITS=$(FFT2K_DIR)/trials/edit_lists/p3_branch_edits.tcl \
 	    TRIALS_HOME=$(FFT2K_DIR)/trials TRIAL_CONFIG=flow/fft2k/config.mk TRIAL_DESIGN=$(FFT2K_TOP) TRIAL_VARIANT=base \
 	    TRIAL_THREADS=$(FFT2K_TEST_THREADS) BANK=$(FFT2K_BANK) TABLE=$(FFT2K_TABLE) GATE_BENCHES=$(FFT2K_BENCHES) \
 	    POWER_OFF_CASES=$(FFT2K_CASES)
