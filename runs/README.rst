@@ -42,7 +42,12 @@ closing runs of release 3.1 and of the 2K part in one clean clone, in which
 every release's final DEF was rebuilt; T3 ends SIGNOFF OPEN on its mutant
 group. R12 and T4 are the new layouts and sign-offs of release 3.1 and of
 the 2K part with the sequencer mend, in one clean clone; T4 ends SIGNOFF
-OPEN on its mutant group. Other records: kit_models.rst (the SRAM models
+OPEN on its mutant group. R13 and T7 are the layouts and sign-offs of
+release 3.1 and of the 2K part with the handshake mend as well, in one clean
+clone; T5 is the first 2K layout of that netlist, which stopped at global
+routing on one track over capacity, T6 a trial of the 2K flow's channel
+mouth caps in the working build, stopped in detailed routing, and T7 ends
+SIGNOFF OPEN on its mutant group. Other records: kit_models.rst (the SRAM models
 against the kit's), shelf_power.rst (power with VDD_SW off and idle) and
 r30_trials.rst (the trials in metal on release 3.0).
 
@@ -94,4 +99,8 @@ R11    2026-12-27    release 3.1  +0.613      0           +0.105       0        
 T3     2026-12-27    sign-off     +0.631      0           +0.116       0           0      1.010 mm2    fft2k_release.rst
 R12    2026-12-27    release 3.1  +0.774      0           +0.095       0           0      1.039 mm2    mend_release.rst
 T4     2026-12-27    sign-off     +0.600      0           +0.097       0           0      1.012 mm2    mend_release.rst
+T5     2026-12-28    routing      +0.578      0           n/a          1           n/a    n/a          handshake_release.rst
+T6     2026-12-28    trial        +0.123      0           n/a          0           n/a    n/a          handshake_release.rst
+R13    2026-12-28    release 3.1  +0.420      0           +0.094       0           0      1.033 mm2    handshake_release.rst
+T7     2026-12-28    sign-off     +0.699      0           +0.104       0           0      1.015 mm2    handshake_release.rst
 =====  ============  ===========  ==========  ==========  ===========  ==========  =====  ===========  =========================
