@@ -306,6 +306,9 @@ at 25 MHz. The netlist pattern bench compared every pattern in parallel and
 its STIL view equals that of ``make fft2k-test`` (sha256 1dc79f34...).
 ``make fft2k-equivalence`` proved the placed 2K netlist equal to the 2K RTL
 (EQUIVALENT, exit 0), and ``make fft2k-seq-gate-proof`` passed. ``make
+fft2k-side-by-side``, run by the CI rehearsal of cc462e7, gave 3,072
+rx_tone and 2,560 tx_samp beats and 153 register reads equal to release
+3.1's over 93,780 dsp_clk cycles, as before the mend. ``make
 fft2k-shelf-power`` gave the figures in the table, in mW at typ (slow
 beside).
 

@@ -13,64 +13,71 @@ The repository holds two parts. The full part is described first, and its
 current release is 3.1. Sorata-FFT-2K is a derivative for the 2048-point
 profiles alone, on twelve two-port and three single-port 512x32 SRAMs in a
 die of 5.98 mm2, whose release 1.0 is laid out and passes every sign-off
-group but the mutant group, so it is not signed off (see Sorata-FFT-2K
-release 1.0 below). Both parts carry the sequencer mend of r31/mend.patch:
+group but the mutant group, whose figure differs between runs, so it is not
+signed off (see Sorata-FFT-2K release 1.0 below). Both parts carry the sequencer mend of r31/mend.patch:
 a power-down written in UP before pwr_good has risen records no supply
 fault, the STATUS flags that a power-up or a fault clears read 0 from the
 edge that enters ON or FAULT, and the root gate's request after hresetn
 waits for the gate's answer, so sw_clk has no edge once the gate has been
-seen closed. Both were laid out again with it and signed off in one clean
-clone, runs R12 for release 3.1 and T4 for the 2K part
-(runs/mend_release.rst).
+seen closed. Both also carry the handshake mend of r31/handshake.patch: a
+request that the sequencer withdraws while its answer is not seen is
+cleared from its dsp_clk synchronizer at once, so a request that a
+dsp_rst_n release took again cannot open the root gate or the clamps after
+the power-down, with dsp_clk stopped for any length. Both were laid out
+again with both mends and signed off in one clean clone, runs R13 for
+release 3.1 and T7 for the 2K part (runs/handshake_release.rst).
 
 Release 3.1 is a new base with the function of release 3.0 and the mend,
 whose test logic lets scan patterns reach the logic in front of the SRAMs
 and the power-off clamps, and whose hand-off gains the stuck-at patterns as
-a STIL view. Its figures come from run R12, a clean clone of commit 002bf04
-(final DEF sha256 041b6bce...): `make r31 SIGNOFF_ARGS=--record` and `make
-r31-release`, with `make r31-test`, `make handoff`, `make shelf-power` and
-`make test-power` run in the working build of the same sources, whose final
-DEF is byte-identical. The layout of release 3.1 before the mend (runs R5, R9 and
-R11, DEF sha256 0bd978f7...) and its records stay in runs/r31_release.rst
-and runs/fft2k_release.rst.
+a STIL view. Its figures come from run R13, made in a clean clone that
+followed main up to commit fef3bf9 (final DEF sha256 7c0431e4...): the
+layout by `make r31-build`, the sign-off of `make r31` with `--record`, its
+own checks and `make r31-release`, and `make r31-test`, `make handoff`,
+`make shelf-power`, `make test-power`, `make r31-trials` and `make
+r31-drc-extra` on the same layout (runs/handshake_release.rst, section 2).
+The layouts before the handshake mend (run R12, DEF sha256 041b6bce...)
+and before the sequencer mend (runs R5, R9 and R11, DEF sha256
+0bd978f7...) and their records stay in runs/mend_release.rst,
+runs/r31_release.rst and runs/fft2k_release.rst.
 
-![Release 3.1 (run R12): clock gates and their branches, the always-clocked branch in green, bank and table gates in yellow, other SW gates in cyan, AON gates in magenta, spare gates in red](runs/layout_r12.png)
+![Release 3.1 (run R13): clock gates and their branches, the always-clocked branch in green, bank and table gates in yellow, other SW gates in cyan, AON gates in magenta, spare gates in red](runs/layout_r13.png)
 
 ## Targets and measured results
 
 The table gives each target of the requirements and of release 3.1 against
-the figure measured on run R12 (runs/README.rst lists every run).
+the figure measured on run R13 (runs/README.rst lists every run).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| dsp_clk setup, slow corner | 105.984 MHz, 0.28 ns uncertainty, 5% OCV | +0.774 ns slack | sign-off slack |
-| hold, every corner | 0.05 ns uncertainty | +0.095 ns slack | sign-off slack |
+| dsp_clk setup, slow corner | 105.984 MHz, 0.28 ns uncertainty, 5% OCV | +0.420 ns slack | sign-off slack |
+| hold, every corner | 0.05 ns uncertainty | +0.094 ns slack | sign-off slack |
 | hclk | 50 MHz, asynchronous | met (inside the slack above) | sign-off slack |
-| scan shift and capture | 25 MHz, tester budgets | met, +2.08 ns in shift and capture at slow | sign-off slack |
+| scan shift and capture | 25 MHz, tester budgets | met, +2.75 ns in shift and capture at slow | sign-off slack |
 | port budgets | 3.8 ns streams, 10 ns AHB | held by the constraints, sdc check passes | sign-off sdc |
 | modes | func, swoff, shift, capture | all four timed at slow, typical and fast | sign-off corners |
-| port registers | within 300 ps of the mean | 0.251 ns at worst | sign-off clocks |
+| port registers | within 300 ps of the mean | 0.319 ns at worst (bank 1's BIST compare flag on dsp_clk at slow), over the 300 ps; sign-off's own limit of 0.5 ns passes | sign-off clocks |
 | bank read to result write | at most 13 cycles | 13 cycles worst, every pass of both profiles | model's schedule check; RTL assertion in every bench run |
 | throughput | one real transform in at most 7,400 cycles | 7,260 cycles a slot | bench, workload |
-| static IR drop, each VDD | 2% at 1.25 times peak power (1.6% at peak) | 0.92% VDD_SW, 0.05% VDD_AON, 1.05% VSS at 172.9 mW | sign-off ir and power |
-| peak window power | at most 179.0 mW (release 3.0 target, kept) | 172.9 mW (172.8 mW before the mend, 173.9 mW in 3.0) | sign-off power, goals |
-| VDD_SW off, bus idle | at most 0.50 mW at typ | 0.389 mW (0.349 mW before the mend, 0.337 mW in 3.0) | shelf power |
-| VDD_SW off, STATUS read every 16 hclk | at most 0.55 mW at typ | 0.397 mW (0.355 mW, 0.344 mW) | shelf power |
-| VDD_SW off, dsp_clk stopped | reported | 0.281 mW (0.250 mW, 0.244 mW) | shelf power |
-| SW powered, transform disabled | at most 6.0 mW at typ | 4.211 mW (4.065 mW, 4.069 mW) | shelf power |
-| utilization | 52% | 52.9% | sign-off placement |
+| static IR drop, each VDD | 2% at 1.25 times peak power (1.6% at peak) | 0.93% VDD_SW, 0.05% VDD_AON, 1.10% VSS at 173.8 mW | sign-off ir and power |
+| peak window power | at most 179.0 mW (release 3.0 target, kept) | 173.8 mW (172.9 mW before the handshake mend, 172.8 mW before both mends, 173.9 mW in 3.0) | sign-off power, goals |
+| VDD_SW off, bus idle | at most 0.50 mW at typ | 0.403 mW (0.389 mW before the handshake mend, 0.349 mW before both, 0.337 mW in 3.0) | shelf power |
+| VDD_SW off, STATUS read every 16 hclk | at most 0.55 mW at typ | 0.412 mW (0.397 mW, 0.355 mW, 0.344 mW) | shelf power |
+| VDD_SW off, dsp_clk stopped | reported | 0.300 mW (0.281 mW, 0.250 mW, 0.244 mW) | shelf power |
+| SW powered, transform disabled | at most 6.0 mW at typ | 4.190 mW (4.211 mW, 4.065 mW, 4.069 mW) | shelf power |
+| utilization | 52% | 52.8% | sign-off placement |
 | outline | about 1.6:1, long edge south | 3,742.1 x 2,339.8 um core (1.60:1), die 8.89 mm2 | sign-off placement |
-| instances | about 32,000 (ceiling 64,000 after synthesis) | 57,357 after synthesis, 67,849 in the final netlist (macros aside) | see below |
+| instances | about 32,000 (ceiling 64,000 after synthesis) | 57,787 after synthesis, 68,151 in the final netlist (macros aside) | see below |
 | signal layers | Metal1 to Metal5 | routing check passes with Metal5 as top layer | sign-off routing |
-| DRC and LVS | clean, no waiver | both pass, and the kit's extra rules pass too (`make r31-drc-extra`, 2,763 s) | sign-off drc, lvs |
+| DRC and LVS | clean, no waiver | both pass, and the kit's extra rules pass too (`make r31-drc-extra`, 4,054 s on a loaded machine) | sign-off drc, lvs |
 | power-off simulation | no output or AON register unknown, then bit-exact | passes on the final netlist, clamp test bits at test_mode 0 | own checks |
 | memory BIST on the final netlist | passes, and sees a fault | passes from three random starts and all ones; a stuck cell in each macro is reported | sign-off gatesim, bench |
-| scan chains | full scan, chains within one domain | 16 chains, 7,316 flops, shift passes through every gate | own checks |
-| SRAM clock advance | at least 0.7 ns slow, 0.3 ns fast | 0.941 ns slow, 0.423 ns fast at the least (bank 10), with the extracted wires | clock report |
-| stuck-at test coverage, scan patterns alone | at least 98.0% of the final netlist | 98.37% (fault coverage 95.48%) | own fault simulation, `make r31-test` |
-| scan patterns | STIL view, chain test first, unknown bits masked | 1,236 patterns after the chain test, in `make handoff` | netlist pattern bench |
-| tester time | reported, at 25 MHz | 619,505 cycles, 24.78 ms | fault simulation's report |
-| scan test power | below the peak window's sign-off power | 31.7 mW in shift, 31.2 mW in capture at typ (highest cycle 41.4 mW), 8 patterns | test power, shelf-power method |
+| scan chains | full scan, chains within one domain | 16 chains, 7,318 flops, shift passes through every gate | own checks |
+| SRAM clock advance | at least 0.7 ns slow, 0.3 ns fast | 1.029 ns slow, 0.453 ns fast at the least (bank 11), with the extracted wires | clock report |
+| stuck-at test coverage, scan patterns alone | at least 98.0% of the final netlist | 98.42% (fault coverage 95.53%) | own fault simulation, `make r31-test` |
+| scan patterns | STIL view, chain test first, unknown bits masked | 1,287 patterns after the chain test, in `make handoff` | netlist pattern bench |
+| tester time | reported, at 25 MHz | 645,005 cycles, 25.80 ms | fault simulation's report |
+| scan test power | below the peak window's sign-off power | 31.9 mW in shift, 33.4 mW in capture at typ (highest cycle 42.6 mW), 8 patterns | test power, shelf-power method |
 
 The requirements estimate about 32,000 instances. The block has 55,246 after
 synthesis and 65,115 after layout in release 3.0, of which 1,545 are spare
@@ -85,44 +92,45 @@ was neither padded nor cut to move the count.
 
 The power of each state at the typical corner is given in the table, in mW,
 measured on the layouts of runs R2 (release 2.1), R3 (release 3.0), R9
-(release 3.1 before the mend, R5's layout) and R12 (release 3.1) by the
-shelf-power method (runs/r30_baseline.rst, runs/r30_release.rst,
-runs/r31_release.rst, runs/mend_release.rst). The peak window is sign-off's
+(release 3.1 before the mends, R5's layout), R12 (release 3.1 with the
+sequencer mend) and R13 (release 3.1) by the shelf-power method
+(runs/r30_baseline.rst, runs/r30_release.rst, runs/r31_release.rst,
+runs/mend_release.rst, runs/handshake_release.rst). The peak window is sign-off's
 figure. The observation flops of 3.1 sit behind gates that only test_mode
 opens, and the XOR cells of the observation trees, which read functional
 nets, are inside the 3.1 figures.
 
-| State | 2.1 (R2) | 3.0 (R3) | 3.1 (R9) | 3.1 (R12) | Target |
-|---|---|---|---|---|---|
-| VDD_SW off, bus idle, dsp_clk running | 1.825 | 0.337 | 0.349 | 0.389 | at most 0.50 |
-| VDD_SW off, STATUS read every 16 hclk cycles | 1.828 | 0.344 | 0.355 | 0.397 | at most 0.55 |
-| VDD_SW off, dsp_clk stopped | 1.116 | 0.244 | 0.250 | 0.281 | reported |
-| SW powered, transform disabled | 18.053 | 4.069 | 4.065 | 4.211 | at most 6.0 |
-| peak window | 180.82 | 173.89 | 172.83 | 172.92 | at most 179.0 |
+| State | 2.1 (R2) | 3.0 (R3) | 3.1 (R9) | 3.1 (R12) | 3.1 (R13) | Target |
+|---|---|---|---|---|---|---|
+| VDD_SW off, bus idle, dsp_clk running | 1.825 | 0.337 | 0.349 | 0.389 | 0.403 | at most 0.50 |
+| VDD_SW off, STATUS read every 16 hclk cycles | 1.828 | 0.344 | 0.355 | 0.397 | 0.412 | at most 0.55 |
+| VDD_SW off, dsp_clk stopped | 1.116 | 0.244 | 0.250 | 0.281 | 0.300 | reported |
+| SW powered, transform disabled | 18.053 | 4.069 | 4.065 | 4.211 | 4.190 | at most 6.0 |
+| peak window | 180.82 | 173.89 | 172.83 | 172.92 | 173.84 | at most 179.0 |
 
 ## Test of release 3.1
 
 The stuck-at figures of the final netlist are given in the table, from the
-project's own pin-level, three-valued fault simulation (`dft/`, runs R9 and R12) under
+project's own pin-level, three-valued fault simulation (`dft/`, runs R9, R12 and R13) under
 the protocol of the Sorata-FFT Specification, section 13. The baseline on
 release 3.0's final netlist is run A3 (runs/a3_shift.rst), the program of
 R9 on the pattern set of run A1 (runs/a1_baseline.rst), which gave 96.74%
 before the shift cycles of the loads were graded. Patterns pulse one clock
 each at 25 MHz, and the chain test comes first.
 
-| Figure | 3.0 (A3) | 3.1 (R9) | 3.1 (R12) |
-|---|---|---|---|
-| faults, uncollapsed (collapsed) | 453,620 (283,493) | 474,910 (294,536) | 470,214 (293,132) |
-| detected (DT), of which by the shift of a load | 425,992, 480 | 453,373, 465 | 448,940, 488 |
-| ATPG-untestable (AU) | 13,264 | 7,003 | 6,755 |
-| undetected (UD), of which possibly detected | 594, 497 | 698, 512 | 691, 525 |
-| tied (TI), unused (UU), blocked (BL) | 9,131, 4,623, 16 | 9,131, 4,691, 14 | 9,131, 4,683, 14 |
-| test coverage | 96.85% | 98.33% | 98.37% |
-| fault coverage | 93.91% | 95.47% | 95.48% |
-| patterns after the chain test | 1,212 | 1,256 | 1,236 |
-| tester time at 25 MHz | 23.52 ms | 25.18 ms | 24.78 ms |
-| masked unload bits | 517,376 | 533,088 | 527,200 |
-| shift and capture power, typ | 43.9 and 45.9 mW (8 patterns) | 31.5 and 30.2 mW (8 patterns) | 31.7 and 31.2 mW (8 patterns) |
+| Figure | 3.0 (A3) | 3.1 (R9) | 3.1 (R12) | 3.1 (R13) |
+|---|---|---|---|---|
+| faults, uncollapsed (collapsed) | 453,620 (283,493) | 474,910 (294,536) | 470,214 (293,132) | 471,782 (293,901) |
+| detected (DT), of which by the shift of a load | 425,992, 480 | 453,373, 465 | 448,940, 488 | 450,687, 489 |
+| ATPG-untestable (AU) | 13,264 | 7,003 | 6,755 | 6,535 |
+| undetected (UD), of which possibly detected | 594, 497 | 698, 512 | 691, 525 | 704, 521 |
+| tied (TI), unused (UU), blocked (BL) | 9,131, 4,623, 16 | 9,131, 4,691, 14 | 9,131, 4,683, 14 | 9,131, 4,711, 14 |
+| test coverage | 96.85% | 98.33% | 98.37% | 98.42% |
+| fault coverage | 93.91% | 95.47% | 95.48% | 95.53% |
+| patterns after the chain test | 1,212 | 1,256 | 1,236 | 1,287 |
+| tester time at 25 MHz | 23.52 ms | 25.18 ms | 24.78 ms | 25.80 ms |
+| masked unload bits | 517,376 | 533,088 | 527,200 | 552,064 |
+| shift and capture power, typ | 43.9 and 45.9 mW (8 patterns) | 31.5 and 30.2 mW (8 patterns) | 31.7 and 31.2 mW (8 patterns) | 31.9 and 33.4 mW (8 patterns) |
 
 The registry's pattern generator (quaigh 0.0.6) does not build on this
 machine, because its SAT solver binding clones the solver's source from a
@@ -147,75 +155,77 @@ Its sources are fft2k/rtl.patch and fft2k/bench.patch on the 3.1 patches
 (fft2k/README.rst, fft2k/bench.rst), its layout flow/fft2k/, and its sign-off
 configuration signoff/sorata_fft_2k.toml. The banks stand in two flanks of
 three pairs around horizontal channels that open onto the logic field, with
-the tables at the north of the field (runs/layout_t4.png, run T4). The 2K RTL was
+the tables at the north of the field (runs/layout_t7.png, run T7). The 2K RTL was
 frozen after the first full pass (runs T1 and T2, runs/fft2k_first_pass.rst),
 and a later RTL change needs a reason from a report, a review or a failing
 test.
 
-The part is not signed off. Every sign-off group passes but the mutant
-group, which catches 25 of the 30 mutants of its draw "all" (83.3%, bar
-85%) in runs T3 and T4. A reason is shown for three survivors, 9 (the
-multiplier proof), 8 (the slot-gate proof) and 13 (the sequencer-gate
-proof, which passes since the mend), the last two on assumptions that they
-state, and for neither of the other two, 4 and 29, the lost resets of the
-butterfly mode and of rd_addr, which were not examined (fft2k/bench.rst,
-section 6). The miss stands in
-signoff/pending, so the sign-off ends SIGNOFF OPEN and the release bars
-fail on it.
+The part is not signed off. In the whole sign-off of run T7, on the sources
+with the handshake mend, every group passes and the mutant group catches
+26 of the 30 mutants of its draw "all" (86.7%, bar 85%), because sign-off
+proves mutant 9 (the multiplier bit that `make fft2k-cmult-proof` shows
+harmless) equivalent; the row of the mutant group in signoff/pending then
+holds nothing, and the run ends SIGNOFF FAIL on that row. The sign-off
+subset that CI runs leaves mutant 9 a survivor, 25 of 30 (83.3%), as the
+whole runs T2 to T4 did, and without the row CI fails. The row stays, so
+the figure depends on whether the proof of mutant 9 ends in a run. `make fft2k-release`, run once with the row removed (commit fef3bf9), ended SIGNOFF FAIL on the mutant group alone, at 25 of 30, because the proof of mutant 9 did not end in that run. A reason is shown for survivors 8 and
+13 by proofs that rest on stated assumptions, and for neither of 4 and 29,
+the lost resets of the butterfly mode and of rd_addr (fft2k/bench.rst,
+section 6).
 
-The table gives the 2K targets against the figures of run T4, the 2K layout with the sequencer mend in R12's clean clone, with its patterns, power and trials made in the working build of the same commit on a byte-identical final DEF (runs/mend_release.rst).
+The table gives the 2K targets against the figures of run T7, the 2K layout with both mends in R13's clean clone, with its patterns, power and trials made in the same clone (runs/handshake_release.rst).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS of signoff/sorata_fft_2k.toml, with --record and then --release | SIGNOFF OPEN: every group passes but mutants, listed in signoff/pending | sign-off |
-| dsp_clk setup, slow corner | 105.984 MHz, 0.28 ns uncertainty, 5% OCV | +0.600 ns slack | sign-off slack |
-| hold, every corner | 0.05 ns uncertainty | +0.097 ns slack | sign-off slack |
-| scan shift and capture | 25 MHz, tester budgets | +3.121 ns at slow | sign-off slack |
+| Sign-off | SIGNOFF PASS of signoff/sorata_fft_2k.toml, with --record and then --release | not signed off: the whole sign-off of T7 fails only the pending row of the mutant group, whose draw reaches 26 of 30 there and 25 of 30 in CI's subset (see above) | sign-off |
+| dsp_clk setup, slow corner | 105.984 MHz, 0.28 ns uncertainty, 5% OCV | +0.699 ns slack | sign-off slack |
+| hold, every corner | 0.05 ns uncertainty | +0.104 ns slack | sign-off slack |
+| scan shift and capture | 25 MHz, tester budgets | +3.083 ns at slow | sign-off slack |
 | port budgets | the full part's | sdc check passes | sign-off sdc |
 | throughput | one 4096-point real transform a slot in at most 3,700 cycles | 3,676 cycles | bench, 2K workload |
-| die | at most 6.1 mm2, 52% utilization, 1.6:1, long edge south | 3,082.6 x 1,939.1 um, 5.978 mm2, 52.1% | sign-off placement and goals |
-| cells after synthesis | under 64,000, against an estimate of about 56,000 | 56,404 in sign-off's count (56,419 in synthesis's), 66,603 in the final netlist (macros aside) | sign-off size |
-| static IR drop, each VDD | 1.6% at the peak window's power | 0.66% VDD_SW, 0.06% VDD_AON, 0.79% VSS | sign-off ir |
-| peak window power | at most 179.0 mW, beside release 3.1's 172.92 mW | 144.12 mW | sign-off power and goals |
-| energy per symbol | reported | at most 10.00 uJ (peak window power over two slots), against 23.7 uJ for 3.1 | from the two figures above |
-| VDD_SW off, bus idle | at most 0.50 mW at typ | 0.366 mW | shelf power |
-| VDD_SW off, STATUS read every 16 hclk | at most 0.55 mW at typ | 0.376 mW | shelf power |
-| VDD_SW off, dsp_clk stopped | reported | 0.268 mW | shelf power |
-| SW powered, transform disabled | at most 6.0 mW at typ | 4.583 mW | shelf power |
+| die | at most 6.1 mm2, 52% utilization, 1.6:1, long edge south | 3,084.5 x 1,939.1 um, 5.981 mm2, 52.1% | sign-off placement and goals |
+| cells after synthesis | under 64,000, against an estimate of about 56,000 | 56,676 in sign-off's count (56,691 in synthesis's), 67,131 in the final netlist (macros aside) | sign-off size |
+| static IR drop, each VDD | 1.6% at the peak window's power | 0.66% VDD_SW, 0.06% VDD_AON, 0.78% VSS | sign-off ir |
+| peak window power | at most 179.0 mW, beside release 3.1's 173.84 mW | 142.90 mW | sign-off power and goals |
+| energy per symbol | reported | at most 9.92 uJ (peak window power over two slots), against 23.8 uJ for 3.1 | from the two figures above |
+| VDD_SW off, bus idle | at most 0.50 mW at typ | 0.356 mW | shelf power |
+| VDD_SW off, STATUS read every 16 hclk | at most 0.55 mW at typ | 0.364 mW | shelf power |
+| VDD_SW off, dsp_clk stopped | reported | 0.263 mW | shelf power |
+| SW powered, transform disabled | at most 6.0 mW at typ | 4.298 mW | shelf power |
 | function | every 2K bench run on the RTL and the final netlist | 16 of 16 bench items and 24 of 24 netlist items pass | sign-off bench and gatesim |
 | side-by-side run | equal to release 3.1 in the 2048-point profile | 5,632 output beats and 153 register reads equal over 93,780 cycles, and the run with one odd twiddle word changed differs | `make fft2k-side-by-side` |
 | power-off simulation | no output or AON register unknown with SW unknown, then bit-exact | passes on the final netlist, clamp test bits at test_mode 0 | own checks |
 | memory BIST | all 15 macros at once over 512 words, seeing a stuck cell in each | passes on the final netlist, and the stuck cell of each macro is reported | sign-off gatesim, bench |
 | read capture | no cell between a DOUT pin and its register | 480 of 480 read data pins drive their register alone | `make fft2k-read-capture-check` |
-| SRAM clock advance | at least 0.7 ns slow, 0.3 ns fast | 1.319 ns slow (bank 1), 0.558 ns fast (bank 8) | clock report |
-| stuck-at test coverage, scan alone | at least 98.0% of the final netlist | 98.35% (fault coverage 95.43%) | `make fft2k-test` |
-| scan patterns | STIL, pattern bench on every pattern and at least 32 serially | 1,082 patterns, 0 mismatches in parallel and on 32 serially | netlist pattern bench |
+| SRAM clock advance | at least 0.7 ns slow, 0.3 ns fast | 0.894 ns slow, 0.404 ns fast (twiddle table 0) | clock report |
+| stuck-at test coverage, scan alone | at least 98.0% of the final netlist | 98.40% (fault coverage 95.50%) | `make fft2k-test` |
+| scan patterns | STIL, pattern bench on every pattern and at least 32 serially | 1,340 patterns, 0 mismatches in parallel and on 32 serially | netlist pattern bench |
 | tester time | reported, at 25 MHz | 533,825 cycles, 21.35 ms | fault simulation's report |
-| test power | below the 2K peak window | 30.6 mW in shift, 26.7 mW in capture at typ | test power |
-| mutants | sign-off's mutant group in CI, every survivor with a better test or a shown reason | 25 of 30 (83.3%, bar 85%); survivor 9 shown harmless by a committed proof, survivors 8 and 13 by proofs that rest on stated assumptions; 4 and 29 without a shown reason | sign-off mutants, fft2k/bench.rst |
+| test power | below the 2K peak window | 30.2 mW in shift, 28.8 mW in capture at typ | test power |
+| mutants | sign-off's mutant group in CI, every survivor with a better test or a shown reason | 26 of 30 (86.7%) in T7's whole sign-off, where sign-off proves mutant 9 equivalent, and 25 of 30 (83.3%, bar 85%) in CI's subset; survivor 9 shown harmless by a committed proof, survivors 8 and 13 by proofs that rest on stated assumptions; 4 and 29 without a shown reason | sign-off mutants, fft2k/bench.rst |
 
 The stuck-at figures of the 2K final netlist are given in the table, from the
 project's fault simulation under release 3.1's protocol.
 
-| Figure | 2K (T3) | 2K (T4) |
-|---|---|---|
-| faults, uncollapsed (collapsed) | 462,468 (289,112) | 462,106 (288,788) |
-| detected (DT), of which by the shift of a load | 441,437, 507 | 440,999, 474 |
-| ATPG-untestable (AU) | 6,546 | 6,740 |
-| undetected (UD), of which possibly detected | 766, 550 | 660, 553 |
-| tied (TI), unused (UU), blocked (BL) | 9,044, 4,653, 22 | 9,044, 4,645, 18 |
-| test coverage | 98.37% | 98.35% |
-| fault coverage | 95.45% | 95.43% |
-| patterns after the chain test | 1,098 | 1,082 |
-| tester time at 25 MHz | 21.67 ms | 21.35 ms |
-| masked unload bits | 462,208 | 453,984 |
-| shift and capture power, typ | 30.3 and 25.7 mW (8 patterns, H2) | 30.6 and 26.7 mW (8 patterns) |
+| Figure | 2K (T3) | 2K (T4) | 2K (T7) |
+|---|---|---|---|
+| faults, uncollapsed (collapsed) | 462,468 (289,112) | 462,106 (288,788) | 464,328 (288,906) |
+| detected (DT), of which by the shift of a load | 441,437, 507 | 440,999, 474 | 443,422, 500 |
+| ATPG-untestable (AU) | 6,546 | 6,740 | 6,543 |
+| undetected (UD), of which possibly detected | 766, 550 | 660, 553 | 676, 549 |
+| tied (TI), unused (UU), blocked (BL) | 9,044, 4,653, 22 | 9,044, 4,645, 18 | 9,044, 4,625, 18 |
+| test coverage | 98.37% | 98.35% | 98.40% |
+| fault coverage | 95.45% | 95.43% | 95.50% |
+| patterns after the chain test | 1,098 | 1,082 | 1,340 |
+| tester time at 25 MHz | 21.67 ms | 21.35 ms | 26.43 ms |
+| masked unload bits | 462,208 | 453,984 | 571,584 |
+| shift and capture power, typ | 30.3 and 25.7 mW (8 patterns, H2) | 30.6 and 26.7 mW (8 patterns) | 30.2 and 28.8 mW (8 patterns) |
 
 The fault verdict check of the 2K final netlist (`make fft2k-fault-check`,
 100 faults of each kind as in run A3) was started twice on T3's netlist
 and did not finish in the session, since each capture fault takes five to
 ten minutes on a shared machine (runs/fft2k_release.rst, section 6). It was
-not run on T4's netlist, so no verdict of the 2K fault list is reported.
+not run on T4's or T7's netlist, so no verdict of the 2K fault list is reported.
 
 ## Releases
 
@@ -224,7 +234,7 @@ its source commit by the first make target, with `SIGNOFF_ARGS=--record`,
 and judged by the second. In R9's clean clone of 0db03f4 the final DEF files
 of releases 1.0 to 3.0, and of 3.1 before the mend, were rebuilt
 byte-identical to their release runs, and release 3.0 was signed off again
-there (run R10). In R12's clean clone release 1.0's DEF rebuilt equal to
+there (run R10). In the clean clones of R12 and of R13 release 1.0's DEF rebuilt equal to
 L5's. The repository carries no tags, so a release is
 named by that commit and by the sha256 of its final DEF, which identifies
 the layout. The digests are those of the final DEFs that were rebuilt in the
@@ -240,17 +250,25 @@ as byte-identical to those of the release runs. The release runs of 1.0 and
 | 2.0 | R1 | 5f0b502 | `make r20`, `make r20-release` | `57a908a8d38663d1b8c159a233a093615dee69db6e523b660a42082ee5012283` |
 | 2.1 | R2 | 146ac63 | `make r21`, `make r21-release` | `d01a2993ad2a17d6cb681f873e0acb77fdcafff1d5508d71036454ebc6e0afb5` |
 | 3.0 | R3 | d655cad | `make r30`, `make r30-release` | `981723773451336338f91e089356cfc7e0c82560295526261ce8db426e111fff` |
-| 3.1 | R12 | 002bf04 | `make r31`, `make r31-release`; `make r31-test`, `make handoff` | `041b6bce70ccc162146745a66ff1a477fcbd305931ca4a63d8fdd03e4634161f` |
-| 2K 1.0 | T4 (not signed off) | 002bf04 | `make fft2k`, `make fft2k-release`; `make fft2k-test`, `make fft2k-handoff` | `69d28066cb0952f80f0aa0bfbfbbeab6579b25db601de2189d4f10ca4777b8eb` |
+| 3.1 | R13 | fef3bf9 | `make r31`, `make r31-release`; `make r31-test`, `make handoff` | `7c0431e416ec651b11f21c5f29f24f65c7e211b2c519e8408d2b8e2c6f7163e5` |
+| 2K 1.0 | T7 (not signed off) | fef3bf9 | `make fft2k`, `make fft2k-release`; `make fft2k-test`, `make fft2k-handoff` | `6421d758ba8014bd3c36abc812f1223f94ea1351df20deb12e9b479ea44ea23d` |
 
-Release 3.1 and the 2K part were laid out again with the sequencer mend.
-Before it, release 3.1 was runs R5, R9 and R11 (commits f6b12ff, 0db03f4
+Release 3.1 and the 2K part were laid out again with the handshake mend.
+With the sequencer mend alone, release 3.1 was run R12 and the 2K part run
+T4 (commit 002bf04, final DEFs
+`041b6bce70ccc162146745a66ff1a477fcbd305931ca4a63d8fdd03e4634161f` and
+`69d28066cb0952f80f0aa0bfbfbbeab6579b25db601de2189d4f10ca4777b8eb`); before
+both mends, release 3.1 was runs R5, R9 and R11 (commits f6b12ff, 0db03f4
 and 19ff5f1, final DEF `0bd978f74d9c4801b1384850c4343660a34c795fea87b098218bc95aa5dbf27d`)
 and the 2K part run T3 (commit 8e0e7e1, final DEF
 `3014c16f96e49910dba76c11c3eb4c3973dec76a270976dc5be5650257f969ab`). Those
 layouts are made at those commits; no script or patch of an earlier ECO or
 metal change is applied to the new layouts, and the trials in metal run on
-a copy of each as before.
+a copy of each as before. The 2K flow gained density caps at its channels'
+mouths, a scan stitch that keeps a synchronizer's first stage off the
+chain ends also when its data is a tied net, and a repair that keeps its
+buffers (runs/handshake_release.rst, section 3); release 3.1's flow works
+as before, with the number of its rib mouths' caps now a setting.
 
 Release 3.1 is release 3.0 with the sequencer mend (r31/mend.patch,
 r31/README.rst, section 7) and test logic for the scan patterns (the
@@ -333,25 +351,50 @@ R12 and T4, runs/mend_release.rst):
 - Each fault has a check of the project's bench (the sequencer check in the
   power run of both parts) that fails without r31/mend.patch (`make
   r31-sequencer-bad`, `make fft2k-sequencer-bad`, both in CI) and passes
-  with it. Both parts were laid out again, release 3.1 is signed off again
+  with it. Both parts were laid out again, release 3.1 was signed off again
   (SIGNOFF PASS with `--record` and with `--release`) and the 2K part's
-  sign-off ends SIGNOFF OPEN on the mutant group alone, as before.
+  sign-off ended SIGNOFF OPEN on the mutant group alone, as before.
+
+Closed with the handshake mend, in release 3.1 and Sorata-FFT-2K 1.0 (runs
+R13 and T7, runs/handshake_release.rst):
+
+- A dsp_rst_n released at any time in ON, with dsp_clk stopped at any point
+  after it, no longer lets a request that the dsp_rst_n took again act after
+  the power-down: a request that the sequencer withdraws while its answer is
+  not seen is cleared from its dsp_clk synchronizer at once
+  (r31/handshake.patch, r31/README.rst, section 7), so sw_clk has no edge
+  in OFF, nor in WAIT_OFF once the gate has been seen closed, and no clamp
+  opens again after ON, at any dsp_clk period. The bench's dsp_rst_n stop
+  check (dsp_clk stopped after each of the first six edges after the
+  release, a power-down while it is stopped, and a restart in DOWN, WAIT_OFF
+  and OFF) fails on both parts without the patch (`make r31-handshake-bad`,
+  `make fft2k-handshake-bad`, both in CI) and passes with it, and every bench
+  run of both parts passes. An answered request is withdrawn through its
+  synchronizer as before, so no timing of a power-down, hresetn or
+  dsp_rst_n changed.
+- Both parts were laid out again with it. Release 3.1 is signed off again
+  (run R13: SIGNOFF PASS with `--record` and with `--release`, every own
+  check passing); the 2K part passes every group but the mutant group,
+  whose figure depends on the run (above).
 
 Closed in release 3.1:
 
-- Scan patterns at 98.37% stuck-at test coverage of the final netlist (target
-  98.0%), 1,236 patterns and 24.78 ms at 25 MHz, delivered as a STIL view of
+- Scan patterns at 98.42% stuck-at test coverage of the final netlist (target
+  98.0%), 1,287 patterns and 25.80 ms at 25 MHz, delivered as a STIL view of
   `make handoff`, and the netlist pattern bench passes on every pattern (run
-  R12; 98.33% on R9); the baseline on release 3.0 is 96.85% (run A3).
+  R13; 98.37% on R12, 98.33% on R9); the baseline on release 3.0 is 96.85%
+  (run A3).
 - The test logic costs 2,082 instances after synthesis (55,246 to 57,328
-  before the mend, 57,357 with it), under the ceiling of 64,000, and the
-  peak window power stays at 172.92 mW (R12), the shelf and idle figures
-  within their targets.
+  before the mends; 57,357 with the sequencer mend and 57,787 with both, in
+  sign-off's count), under the ceiling of 64,000, and the peak window power
+  stays at 173.84 mW (R13), the shelf and idle figures within their
+  targets.
 - The SRAM clock advance: the clock report had timed the tree without the
   extracted wires, since its session never gave the extraction to the timer.
-  With the wires the least advance of release 3.1 is 0.941 ns slow and
-  0.423 ns fast (bank 10, R12; 0.941 and 0.400 ns at bank 8 on R9) against
-  0.7 and 0.3 ns, and every own check passes on run R12. Releases 1.0 to 2.1 keep at least 0.993 ns slow and 0.429 ns
+  With the wires the least advance of release 3.1 is 1.029 ns slow and
+  0.453 ns fast (bank 11, R13; 0.941 and 0.423 ns at bank 10 on R12, 0.941
+  and 0.400 ns at bank 8 on R9) against 0.7 and 0.3 ns, and every own check
+  passes on run R13. Releases 1.0 to 2.1 keep at least 0.993 ns slow and 0.429 ns
   fast, measured again with the wires on R9's rebuilt layouts.
 - Release 3.0 signed off again from R9's clean clone (run R10): its final
   DEF equals R3's, the sign-off with `--record` and `make r30-release` end
@@ -365,7 +408,8 @@ Closed in release 3.1:
   section 6), which R9 rebuilt byte-identical: slot_transmit's worst stage
   from 1.11 ns to 0.41 ns of slew, no clock gate with a private repeater (16
   in R3), scan_en 6 levels (9), the free branch's routed balance within
-  0.07 ns of the mean. These were not measured again on R12's layout.
+  0.07 ns of the mean. These were not measured again on R12's or R13's
+  layout.
 - The integration notes' outline and main figures are R12's, their other
   layout figures R5's, each named with its run, and the repository's
   releases are named by commit and DEF digest in the table above.
@@ -373,17 +417,20 @@ Closed in release 3.1:
 Open, and weaknesses known:
 
 - The mutant draws of the mended 3.1 sources pass their bars (26 of 30 in
-  "all", 16 of 20 in "control", run R12), and none of their eight survivors
+  "all", 16 of 20 in "control", runs R12 and R13), and none of their eight survivors
   (4, 9, 13 and 29; 97, 105, 106 and 111) has a reason shown by a committed
   check on the 3.1 sources. In the draw before the mend the control mutants
   98 and 107 survived, and an earlier claim of property checks and a
   side-by-side run for them, whose scripts were never committed, is
   withdrawn (r31/bench.rst, section 7).
-- A dsp_rst_n that ends in the hclk cycle in which root_open falls, followed
-  at once by a dsp_clk stop, can still pass the old request to the root
-  gate after the hclk side has counted it closed. The two-edge guard covers
-  that case only for a dsp_clk at its rated period (Sorata-FFT
-  Specification, section 10.3), and no test drives it.
+- When ON is left just as the stream stop answers, after the entry into ON
+  or after a dsp_rst_n released in ON, so that data_open rises on the
+  dsp_clk edge at which open_cancel clears the open level's synchronizer,
+  the stream stop's clamp flops can
+  take either value at that edge, and so open the handshake clamps for one
+  edge and the data clamps for two in DOWN. It is the sampling uncertainty
+  of a crossing, within a flop's setup and hold window around one dsp_clk
+  edge; no test drives it.
 - The mirrors and counters are cleared one hclk edge after the entry into
   UP, so a STATUS or counter read in the first cycle of UP can still show
   the values of the last run. No rule in the interface states that edge,
@@ -394,16 +441,31 @@ Open, and weaknesses known:
 - Every clock report in the records before commit ab888f2 timed the tree
   without wires, so their SRAM advance figures are low; those of releases 1.0
   to 3.1 were measured again (above), the others were not.
-- R12 was made from a clean clone of commit 002bf04. Its patterns,
-  hand-off views, power, trials and extra DRC were made in the working
-  build of the same sources, whose final DEF is byte-identical and whose
-  GDS differs only in header dates.
-- On R12's layout one read data pin (bank 0, A_DOUT[2]) reaches its capture
-  register through a buffer that placement's repair added, against the rule
-  that nothing sits between a macro's DOUT and its register (37 pins on
-  R5's layout, where the registers lay up to 640 um from their pins inside
-  each wrapper's fence).
-- The coverage margin is 0.37 points (R12). About 2,700 faults lie in logic that no
+- R13 and T7 were made in one clean clone, which followed main from commit
+  0a05215 to fef3bf9 while the runs went on. R13's layout comes from the
+  sources of fcca049, and no later commit changes a file that 3.1's
+  synthesis or layout reads; its sign-off ran at 58e3787, after the
+  crossing entries of the mend. T7's layout and sign-off come from d902c7a
+  and later. No run was repeated from a checkout of the last commit.
+- On R13's layout two read data pins (bank 11, A_DOUT[1] and A_DOUT[7])
+  reach their capture register through a buffer that repair added, against
+  the rule that nothing sits between a macro's DOUT and its register (one on
+  R12's layout, 37 on R5's, where the registers lay up to 640 um from their
+  pins inside each wrapper's fence).
+- The port registers of dsp_clk spread 0.319 ns from their mean at the slow
+  corner on R13's layout (bank 1's BIST compare flag), over the 300 ps that
+  the specification (section 10.2) names; sign-off's clocks check passes
+  with its own limit of 0.5 ns. R12 spread 0.251 ns. The move was not
+  traced.
+- Release 3.1's flow keeps release 3.0's scan stitch, whose test of a
+  synchronizer's first stage misses one whose data is a tied net; the 2K
+  flow adds a test by name (runs/handshake_release.rst, section 3). No
+  chain of R13 ends on a first stage, which sign-off's crossings group
+  checks, but a later 3.1 layout could.
+- Synthesis of 3.1 with the handshake mend gives 430 cells more than with
+  the sequencer mend alone, of which the mend's two flops and few gates are
+  a small part; the rest was not traced (r31/README.rst, section 6).
+- The coverage margin is 0.42 points (R13). About 2,700 faults lie in logic that no
   input sensitizes in the stream converters and the datapath, and 360 tree
   nodes that join complementary BIST data pins stay at 1. No fault is
   credited to the memory BIST.
@@ -417,7 +479,7 @@ Open, and weaknesses known:
   capture and undetected rows in 4 h 43 min on a shared machine, and was
   stopped there to leave the cores to the closing runs, so it gives no
   verdict (runs/fft2k_release.rst, section 6). It was not run on R12's
-  netlist.
+  or R13's netlist.
 - The registry's pattern generator does not build here, so its figure is no
   cross-check of the project's; the BENCH converter serves only a netlist cut
   to its logic.
@@ -427,12 +489,12 @@ Open, and weaknesses known:
 - On R5's layout the west corridor beside bank 1 was the tightest
   global-routing area (111% guide usage, no edge over capacity), and chain
   14's longest hop grew to 611 um; neither cause was traced, and neither was
-  measured again on R12's layout.
-- Setup slack is +0.774 ns against +0.830 ns in release 3.0 (+0.613 ns on
-  R5's layout).
+  measured again on R12's or R13's layout.
+- Setup slack is +0.420 ns (R13) against +0.830 ns in release 3.0 (+0.774
+  ns on R12's layout, +0.613 ns on R5's).
 - The kit's density rules and metal fill are not done. The kit's extra DRC
-  rules pass on 3.1 (run R12, `make r31-drc-extra`).
-- The bench runs take 58 s together in sign-off's simulator in R12, over the
+  rules pass on 3.1 (run R13, `make r31-drc-extra`).
+- The bench runs take 58 s together in sign-off's simulator in R13, over the
   40 s guide.
 - The instance count misses the estimate of about 32,000 (see above).
 - Transition-delay faults, compression and IDDQ are not done.
@@ -442,48 +504,58 @@ Open, and weaknesses known:
 
 Closed in Sorata-FFT-2K 1.0:
 
-- The part is laid out from its netlist to GDS in an outline of 5.978 mm2
+- The part is laid out from its netlist to GDS in an outline of 5.981 mm2
   (goal at most 6.1 mm2) with the banks in two flanks, and every sign-off
-  group but the mutant group passes on its final layout (run T4, as in T2
-  and T3 before the mend): setup +0.600 ns, hold +0.097 ns, 3,676 cycles a
-  slot (goal 3,700), 144.12 mW in the peak window, IR drop at most 0.79%,
-  DRC and LVS.
+  group but the mutant group passes on its final layout (run T7, as in T2
+  to T4 before the handshake mend): setup +0.699 ns, hold +0.104 ns, 3,676
+  cycles a slot (goal 3,700), 142.90 mW in the peak window, IR drop at most
+  0.78%, DRC and LVS.
 - Every own check of release 3.1 passes on the 2K layout, the SRAM clock
-  advance at least 1.319 ns slow and 0.558 ns fast (K5).
+  advance at least 0.894 ns slow and 0.404 ns fast (K5).
 - The read capture registers stand at their DOUT pins (53.7 um away at
-  most on T1's layout), with no cell between on T4's, which `make fft2k-read-capture-check` holds
-  and its bad run shows failing (in release 3.1 the same check fails on one
-  pin, which stays listed above).
+  most on T1's layout), with no cell between on T7's, which `make fft2k-read-capture-check` holds
+  and its bad run shows failing (in release 3.1 the same check fails on two
+  pins, which stay listed above).
 - The side-by-side run with release 3.1 gives equal output beats at equal
   cycles and equal register reads, and fails with one odd twiddle word
   changed (K2, K4, K8).
-- 98.37% stuck-at test coverage by scan alone on the final netlist, 1,098
-  patterns in 21.67 ms, the pattern bench passing on every pattern.
+- 98.40% stuck-at test coverage by scan alone on the final netlist, 1,340
+  patterns in 26.43 ms, the pattern bench passing on every pattern (T7).
 - The review rows K1 to K8 have their covering runs in doc/design_review.rst.
 
 Open in Sorata-FFT-2K 1.0:
 
-- Not signed off: the mutant group catches 25 of 30 of its draw "all"
-  (83.3%, bar 85%), listed in signoff/pending, so the sign-off ends SIGNOFF
-  OPEN and `make fft2k-release` cannot pass. Of the five survivors, 9 is
-  shown harmless by `make fft2k-cmult-proof`, 8 by `make
-  fft2k-slot-gate-proof` and 13 by `make fft2k-seq-gate-proof`, the last
-  two on assumptions that they state and do not prove, and 4 and 29 have no
-  shown reason (fft2k/bench.rst, section 6).
+- Not signed off: the mutant group catches 26 of 30 of its draw "all" in
+  T7's whole sign-off, where sign-off proves mutant 9 equivalent, and 25 of
+  30 (83.3%, bar 85%) in CI's subset, where it does not. The row in
+  signoff/pending is needed for CI and fails the whole sign-off whenever the
+  proof ends, so neither `make fft2k` nor `make fft2k-release` passes with
+  it in place. Of the survivors, 9 is shown harmless by `make
+  fft2k-cmult-proof`, 8 by `make fft2k-slot-gate-proof` and 13 by `make
+  fft2k-seq-gate-proof`, the last two on assumptions that they state and do
+  not prove, and 4 and 29 have no shown reason (fft2k/bench.rst, section 6).
+  No better test was added, since one would change the RTL of both parts
+  and their draws after their layouts and sign-off.
 - The fault verdict check of the 2K final netlist did not finish on T3's
-  netlist and was not run on T4's (above).
-- The 2K bench runs take 42 s together in sign-off's simulator in T4, over
+  netlist and was not run on T4's or T7's (above).
+- The 2K bench runs take 48 s together in sign-off's simulator in T7, over
   the 40 s guide.
-- The shelf figures with VDD_SW off fell by 0.017 to 0.024 mW from T3 to T4,
-  and the powered idle figure rose by 0.20 mW; the changes were not broken
+- The shelf figures moved from T4 to T7 (0.005 to 0.012 mW lower with
+  VDD_SW off, 0.29 mW lower powered and idle); the changes were not broken
   down.
+- The 2K flow keeps repair's buffers after the clock tree (SKIP_BUFFER_REMOVAL),
+  because the repair that removed them left a pin on a destroyed net; the
+  cause inside the repair was not traced (runs/handshake_release.rst,
+  section 3).
 - The kit's density rules and metal fill were not run on the 2K layout.
-  Its extra DRC rules pass on T4's layout (`make fft2k-drc-extra`,
-  2,642 s).
+Its extra DRC rules pass on T7's layout (`make fft2k-drc-extra`,
+  4,527 s on a loaded machine).
 - The tables' row and the converters were placed by the placer inside the
   field, without regions of their own; channel 1 west's mouth is the most
   crowded place (97% of one layer's tracks in its busiest 20 um on T1's
-  layout, 86% on T4's).
+  layout, 86% on T4's); T5 stopped at global routing there, and with the
+  mouths' density caps of T6 and T7 the router's tightest area moved to the
+  east flank (115% at global routing in T6).
 
 ## Repository
 
@@ -525,7 +597,8 @@ on the 2.1 RTL, and for release 3.0 every bench run, the bad RTL patches (each
 must fail its check) and the 3.0 bench on the 2.1 RTL. For release 3.1 it runs
 every bench run on the 3.1 RTL, the bench's sequencer check on the 3.1 and
 2K RTL without the mend (`make r31-sequencer-bad`, `make
-fft2k-sequencer-bad`, which must fail with each fault), the sign-off groups lock, design, bench,
+fft2k-sequencer-bad`, which must fail with each fault) and without the
+handshake mend (`make r31-handshake-bad`, `make fft2k-handshake-bad`), the sign-off groups lock, design, bench,
 coverage and mutants, and the bad-input checks of the fault simulation (`make
 dft-check`, on a small netlist) and of the netlist pattern bench (`make
 pattern-bench-small-bad`). For Sorata-FFT-2K (`make fft2k-ci`) it runs every
@@ -540,10 +613,14 @@ aim, and run by `make r31-ci`. The fault simulation of a final netlist (about
 20 minutes), the pattern bench on it (about 5 minutes) and the fault verdict
 check (several hours on a shared machine) run outside CI, by `make r31-test`,
 `make fft2k-test`, `make fault-check` and `make fft2k-fault-check`. A
-rehearsal of `.ci/run` from a clean clone of commit cb23ce5, with an empty
-HOME and only the system folders on PATH, passed in 32 minutes 46 seconds
-with no other run on the machine, over CI's 20-minute aim. CI itself passed
-on commit 1bdf89e in 43 minutes. The 2K mutant group ends open in CI, as it is listed in
+Rehearsals of `.ci/run` from a clean clone, with an empty HOME and only the
+system folders on PATH, ran on a machine loaded with the closing runs. At
+commit fef3bf9 every step passed up to the 2K sign-off subset, which failed
+on the mutant row that that commit had removed (57 minutes 42 seconds to
+that point); at commit cc462e7, which restores the row, `make fft2k-ci
+fft2k-sequencer-bad fft2k-handshake-bad`, every step from that one on,
+passed in the same clone in 27 minutes 24 seconds. CI passed at the last
+landing in 1,843 seconds. The 2K mutant group ends open in CI, as it is listed in
 signoff/pending. The lock group is not applicable in a clone with no lock
 folder beside it.
 
