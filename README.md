@@ -410,7 +410,7 @@ Closed in release 3.1:
   in R3), scan_en 6 levels (9), the free branch's routed balance within
   0.07 ns of the mean. These were not measured again on R12's or R13's
   layout.
-- The integration notes' outline and main figures are R12's, their other
+- The integration notes' outline and main figures are R13's, their other
   layout figures R5's, each named with its run, and the repository's
   releases are named by commit and DEF digest in the table above.
 
