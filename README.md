@@ -619,8 +619,10 @@ commit fef3bf9 every step passed up to the 2K sign-off subset, which failed
 on the mutant row that that commit had removed (57 minutes 42 seconds to
 that point); at commit cc462e7, which restores the row, `make fft2k-ci
 fft2k-sequencer-bad fft2k-handshake-bad`, every step from that one on,
-passed in the same clone in 27 minutes 24 seconds. CI passed at the last
-landing in 1,843 seconds. The 2K mutant group ends open in CI, as it is listed in
+passed in the same clone in 27 minutes 24 seconds. A whole rehearsal from
+a clean clone of commit 1ae1793, with no other run on the machine, passed
+in 38 minutes 56 seconds, over CI's 20-minute aim; the later commits change
+only the README. CI passed at the last landing in 1,843 seconds. The 2K mutant group ends open in CI, as it is listed in
 signoff/pending. The lock group is not applicable in a clone with no lock
 folder beside it.
 
