@@ -6,18 +6,19 @@
 # r31.mk and fft2k.mk, and fft2k_sim_args and FFT2K_RUN of
 # fft2k_bench.mk. Every target builds its own tree below R31_DIR or
 # FFT2K_DIR, so the sources and benches of the main flow stay as they
-# are. The trees without the sequencer mend take every patch but
-# R31_MEND_PATCH and R31_HANDSHAKE_PATCH, whose context needs it. The
-# trees without the handshake mend take every patch but
-# R31_HANDSHAKE_PATCH.
+# are. Each mend's patch needs the one before it as context, so the
+# trees without a mend leave out that mend's patch and every later one:
+# R31_MEND_PATCH, R31_HANDSHAKE_PATCH and R31_ANSWER_PATCH in that order.
 MEND_RUN       = +test=sequencer
 MEND_R31_DIR   = $(R31_DIR)/sequencer
 MEND_FFT2K_DIR = $(FFT2K_DIR)/sequencer
 
-MEND_R31_BAD_PATCHES   = $(filter-out $(R31_MEND_PATCH) $(R31_HANDSHAKE_PATCH),$(R31_PATCHES))
-MEND_FFT2K_BAD_PATCHES = $(filter-out $(R31_MEND_PATCH) $(R31_HANDSHAKE_PATCH),$(FFT2K_PATCHES))
-HANDSHAKE_R31_BAD_PATCHES   = $(filter-out $(R31_HANDSHAKE_PATCH),$(R31_PATCHES))
-HANDSHAKE_FFT2K_BAD_PATCHES = $(filter-out $(R31_HANDSHAKE_PATCH),$(FFT2K_PATCHES))
+MEND_R31_BAD_PATCHES   = $(filter-out $(R31_MEND_PATCH) $(R31_HANDSHAKE_PATCH) $(R31_ANSWER_PATCH),$(R31_PATCHES))
+MEND_FFT2K_BAD_PATCHES = $(filter-out $(R31_MEND_PATCH) $(R31_HANDSHAKE_PATCH) $(R31_ANSWER_PATCH),$(FFT2K_PATCHES))
+HANDSHAKE_R31_BAD_PATCHES   = $(filter-out $(R31_HANDSHAKE_PATCH) $(R31_ANSWER_PATCH),$(R31_PATCHES))
+HANDSHAKE_FFT2K_BAD_PATCHES = $(filter-out $(R31_HANDSHAKE_PATCH) $(R31_ANSWER_PATCH),$(FFT2K_PATCHES))
+ANSWER_R31_BAD_PATCHES      = $(filter-out $(R31_ANSWER_PATCH),$(R31_PATCHES))
+ANSWER_FFT2K_BAD_PATCHES    = $(filter-out $(R31_ANSWER_PATCH),$(FFT2K_PATCHES))
 
 # Fault and the message that shows it, with dots for spaces. The run
 # without the mend must give each of them. The third fault is seen by
@@ -36,7 +37,14 @@ HANDSHAKE_FAULTS = clamp.opened.again.after.ON:a.stream.port.opened.again.at.[0-
                    sw_clk.edge.after.the.power-down:Scope:.sorata_fft_tb.dut.u_aon.sw_clock_stopped$$ \
                    handshake.clamp.open.with.the.root.gate.closing:Scope:.sorata_fft_tb.dut.u_aon.sw_clock_handshake$$
 
-.PHONY: r31-sequencer r31-sequencer-bad fft2k-sequencer fft2k-sequencer-bad r31-handshake-bad fft2k-handshake-bad
+# The same for the answer mend: the bench's answer check must see a
+# stream output other than 0 with pwr_req at 0, and the RTL's assertion a
+# handshake clamp open while the root gate is closed
+ANSWER_FAULTS = clamp.open.after.pwr_req.fell:a.stream.output.is.not.0.at.[0-9.]*.ns.with.pwr_req.at.0 \
+                handshake.clamp.open.with.the.root.gate.closed:Scope:.sorata_fft_tb.dut.u_aon.sw_clock_handshake$$
+
+.PHONY: r31-sequencer r31-sequencer-bad fft2k-sequencer fft2k-sequencer-bad r31-handshake-bad fft2k-handshake-bad \
+        r31-answer-bad fft2k-answer-bad
 
 # $(call mend_faults,TARGET,LOG,FAULTS) needs a line of every fault in
 # LOG and prints the first of each
@@ -95,6 +103,9 @@ r31-sequencer-bad:
 r31-handshake-bad:
 	$(call mend_r31_bad,r31-handshake-bad,$(MEND_R31_DIR)/handshake_unmended,$(HANDSHAKE_R31_BAD_PATCHES),$(HANDSHAKE_FAULTS))
 
+r31-answer-bad:
+	$(call mend_r31_bad,r31-answer-bad,$(MEND_R31_DIR)/answer_unmended,$(ANSWER_R31_BAD_PATCHES),$(ANSWER_FAULTS))
+
 # ==================================================================
 # Sorata-FFT-2K
 # ==================================================================
@@ -110,3 +121,6 @@ fft2k-sequencer-bad:
 
 fft2k-handshake-bad:
 	$(call mend_2k_bad,fft2k-handshake-bad,$(MEND_FFT2K_DIR)/handshake_unmended,$(HANDSHAKE_FFT2K_BAD_PATCHES),$(HANDSHAKE_FAULTS))
+
+fft2k-answer-bad:
+	$(call mend_2k_bad,fft2k-answer-bad,$(MEND_FFT2K_DIR)/answer_unmended,$(ANSWER_FFT2K_BAD_PATCHES),$(ANSWER_FAULTS))

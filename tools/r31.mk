@@ -9,6 +9,7 @@
 R31_RTL_PATCH   ?= r31/rtl.patch
 R31_MEND_PATCH  ?= r31/mend.patch
 R31_HANDSHAKE_PATCH ?= r31/handshake.patch
+R31_ANSWER_PATCH ?= r31/answer.patch
 R31_BENCH_PATCH ?= r31/bench.patch
 R31_HOME        ?= build
 
@@ -18,7 +19,7 @@ R31_DESIGN    = $(R31_DIR)/design.json
 R31_SYNTH_DIR = $(R31_DIR)/synth
 R31_NETLIST   = $(R31_SYNTH_DIR)/sorata_fft.v
 R31_BENCH_DIR = $(R31_DIR)/bench
-R31_PATCHES   = $(R30_PATCHES) $(R31_RTL_PATCH) $(R31_MEND_PATCH) $(R31_HANDSHAKE_PATCH) $(R31_BAD_PATCH) $(R31_BENCH_PATCH)
+R31_PATCHES   = $(R30_PATCHES) $(R31_RTL_PATCH) $(R31_MEND_PATCH) $(R31_HANDSHAKE_PATCH) $(R31_ANSWER_PATCH) $(R31_BAD_PATCH) $(R31_BENCH_PATCH)
 
 # A bad patch, applied after the RTL patch, for the runs that must fail,
 # and the makefile that those runs read
@@ -339,6 +340,8 @@ r31-equivalence-30: r30-src
 	    -i $(abspath $(R31_MEND_PATCH)) || { echo "r31-equivalence-30: the mend does not apply to the 3.0 RTL"; exit 1; })
 	$(if $(R31_HANDSHAKE_PATCH),patch -p2 --batch --forward --fuzz=1 --no-backup-if-mismatch -r - -d $(R31_EQ_GOLD) \
 	    -i $(abspath $(R31_HANDSHAKE_PATCH)) || { echo "r31-equivalence-30: the handshake mend does not apply to the 3.0 RTL"; exit 1; })
+	$(if $(R31_ANSWER_PATCH),patch -p2 --batch --forward --fuzz=1 --no-backup-if-mismatch -r - -d $(R31_EQ_GOLD) \
+	    -i $(abspath $(R31_ANSWER_PATCH)) || { echo "r31-equivalence-30: the answer mend does not apply to the 3.0 RTL"; exit 1; })
 	cp $(EQ_LIBS) $(R31_EQ_DIR)/lib/
 	cp -r $(R31_SYNTH_DIR)/stages $(R31_EQ_DIR)/stages
 	cp $(R31_NETLIST) $(R31_EQ_DIR)/net/sorata_fft.v
