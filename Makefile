@@ -90,7 +90,7 @@ floorplan-check: place
 # an hour.
 ci: tools-present model docs units sram-lockstep sram-lockstep-bad eco-bench r21-bench-old r21-bench r30-bench \
     r31-bench r31-sequencer-bad r31-handshake-bad r31-signoff-bench dft-check pattern-bench-small-bad fft2k-ci \
-    fft2k-sequencer-bad fft2k-handshake-bad
+    fft2k-sequencer-bad fft2k-handshake-bad r31-answer-bad fft2k-answer-bad
 
 # ==================================================================
 # Full sign-off from a clean build
