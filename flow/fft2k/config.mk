@@ -94,3 +94,4 @@ export PRE_DETAIL_PLACE_TCL  = flow/r31/detail_place_start.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = flow/fft2k/scan_stitch.tcl
 # Density caps that macros.tcl puts at the channels' mouths
 export FP_MOUTH_CAPS = 6
+export FP_MOUTH_SKIRT = 30

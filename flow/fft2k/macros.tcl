@@ -72,11 +72,15 @@ foreach box $keep_outs {
 # part's rib mouths (flow/macros.tcl), a cap on cell density on the
 # field's side of each mouth spreads that logic in global placement.
 # flow/r31/detail_place_start.tcl removes them ahead of legalization.
+# Each cap reaches a skirt beyond the channel, beside the corners of the
+# two banks, where logic pushed out of the mouth would otherwise gather
+# and run its wires along the bank's edge into the channel.
 set mouth_reach   $::env(FP_MOUTH_REACH)
 set mouth_density $::env(FP_MOUTH_DENSITY)
+set mouth_skirt   $::env(FP_MOUTH_SKIRT)
 foreach channel {0 1 2} {
-    set low  [expr {[lindex $row_y [expr {2 * $channel}]] + $bank_h + $pin_halo}]
-    set high [expr {[lindex $row_y [expr {2 * $channel + 1}]] - $pin_halo}]
+    set low  [expr {[lindex $row_y [expr {2 * $channel}]] + $bank_h - $mouth_skirt}]
+    set high [expr {[lindex $row_y [expr {2 * $channel + 1}]] + $mouth_skirt}]
     create_blockage -region [list $spine_lx $low [expr {$spine_lx + $mouth_reach}] $high] -max_density $mouth_density
     create_blockage -region [list [expr {$spine_ux - $mouth_reach}] $low $spine_ux $high] -max_density $mouth_density
 }
