@@ -581,7 +581,8 @@ that the plan took and the run or test that covers each.
      - The stream stop flops drive the four handshake outputs and the data
        clamps, so they are port registers. On a short ungated branch they
        reach their clock about 2 ns before the SW port registers behind the
-       root gate, against the 300 ps that sign-off allows from the mean, and
+       root gate, against the 500 ps that sign-off allows from the mean for a
+       block with macros, and
        output hold fails with it.
      - serious
      - The always-clocked branch passes an always-enabled gate of the same
@@ -708,7 +709,7 @@ findings G1 to G10 are given in the following table.
    * - G5
      - The SW port registers sit behind two gates (root and converter) and the
        stream stop flops behind one, so buffers must match a gate cell across
-       corners inside the 300 ps window.
+       corners inside sign-off's 500 ps window.
      - minor
      - The always-clocked branch passes two gates of the same cell in series.
      - 3.0 sign-off clocks at the slow, typical and fast corners

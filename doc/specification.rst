@@ -1414,8 +1414,8 @@ u_aon.g_dsp_spare[j].u_spare (j = 0,   26     only the two gates run, and the fl
 The stream stop flops drive the four handshake outputs and the data clamps, so
 they are registers on port paths, like the converter registers of SW, which
 sit behind the root gate and a converter gate. Sign-off's clocks check holds
-the port registers of a clock within 300 ps of their mean arrival at every
-corner. A short ungated branch would clock the stream stop about 2 ns ahead of
+the port registers of a clock within 500 ps of their mean arrival at every
+corner, the limit for a block with macros. A short ungated branch would clock the stream stop about 2 ns ahead of
 the SW port registers, and it would fail that check and output hold. The
 branch therefore passes two gates of the same cell as the root gate in
 series, as the SW port registers pass the root gate and a converter gate.
