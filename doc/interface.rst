@@ -889,7 +889,10 @@ within about 7 hclk cycles after hresetn ends while dsp_clk runs at its rated
 period and dsp_rst_n is high, and at the stop timeout when dsp_clk is stopped
 or dsp_rst_n is asserted, and PSTATE reaches OFF only after that. A
 dsp_rst_n released at any time in ON and a dsp_clk stop at any point after
-it keep this rule, and no clamp opens again once PSTATE has left ON.
+it keep this rule, and no clamp opens again once PSTATE has left ON. A clamp
+that the stream stop opens after such a release, as ON is left, holds PSTATE
+in DOWN until it has closed, or until the stop timeout closes it, so every
+stream output reads 0 once pwr_req has fallen.
 Under test_mode sw_clk always runs. The exact condition is given in
 Sorata-FFT Specification, section 10.3.
 

@@ -875,6 +875,17 @@ in ON has let the open level enter the synchronizer again and dsp_clk stops
 for any length before it reaches the clamps. When data_open is seen at 1 the
 open level falls through the synchronizer, with the times given above.
 
+The sequencer sees both clamp flops, hs_open | data_open, through
+``u_data_open_sync``. After a dsp_rst_n release the stream stop opens the
+clamps at the fifth dsp_clk edge without the hclk side, so a clamp can be
+open although data_open_sync, a sample two hclk edges old, still shows 0
+when ON is left. The sequencer therefore holds the root gate's request and
+DOWN until data_open_sync shows a sample taken after ON was left (section
+10.3). A clamp seen open in it holds DOWN until it has closed on dsp_clk
+edges, or, with dsp_clk stopped, until the stop timeout closes it. The
+clamps are therefore closed in WAIT_OFF and OFF after every power-down, and
+pwr_req falls only after they have closed.
+
 Power-off simulation
 --------------------
 
@@ -1213,9 +1224,9 @@ hsel & htrans[1] & hready.
      - hclk
      - state, pwr_req_held, seq_open, armed, mirror_clear,
        power_on, fault_status, supply_ok, stop_count, forced_close,
-       root_open, root_acked, root_off_seen, root_cancel, open_cancel, and
-       the synchronizers of
-       pwr_good, data_open, fault and root_enable_dsp
+       root_open, root_acked, root_off_seen, root_cancel, open_cancel,
+       open_check, and the synchronizers of
+       pwr_good, hs_open | data_open, fault and root_enable_dsp
      - (state != OFF) | power_on | power_write | stop_pending | ~root_closed |
        test_mode
      - every state but OFF, and OFF on a POWER write, with a stored request,
@@ -1443,8 +1454,8 @@ root_on_sync       u_aon.u_power_seq.              0 (hresetn)  root_enable_dsp 
                    hclk
 root_off_seen      u_aon.u_power_seq, hclk         0 (hresetn)  root_open and root_on_sync were
                                                                 both 0 at the last edge
-data_open_sync     u_aon.u_power_seq.              1 (hresetn)  the stream stop's data_open seen on
-                   u_data_open_sync, two flops                  hclk
+data_open_sync     u_aon.u_power_seq.              1 (hresetn)  the stream stop's clamp flops,
+                   u_data_open_sync, two flops                  hs_open | data_open, seen on hclk
 fault_sync         u_aon.u_power_seq.              0 (hresetn)  the fault flop seen on hclk
                    u_fault_sync, two flops
 forced_close       u_aon.u_power_seq, hclk         0 (hresetn)  the stop timeout, cleared only when a
@@ -1453,6 +1464,8 @@ root_cancel        u_aon.u_power_seq, hclk         0 (hresetn)  root_open fell w
                                                                 0, until root_open rises again
 open_cancel        u_aon.u_power_seq, hclk         0 (hresetn)  ON was left with data_open_sync at
                                                                 0, until ON is entered again
+open_check         u_aon.u_power_seq, two flops    0 (hresetn)  ON was left with data_open_sync at
+                   on hclk                                      0 at one of the last two edges
 =================  ==============================  ===========  ====================================
 
 The request, the gate's clear and the stop timeout are given below.
@@ -1462,7 +1475,10 @@ The request, the gate's clear and the stop timeout are given below.
    stop_pending    = data_open_sync & ~forced_close
    root_acked_next = root_open & (root_acked | root_on_sync)
    root_acked     <= root_acked_next
+   open_unseen     = seq_open & ~seq_open_next & ~data_open_sync
+   open_check     <= {open_check[0], open_unseen} & {2{~fault_sync}}
    root_open      <= ~fault_sync & ((state_next == UP) | (state_next == ON) | stop_pending
+                                    | open_unseen | open_check[0] | open_check[1]
                                     | (root_open & ~root_acked_next & ~forced_close))
    root_off_seen  <= ~root_open & ~root_on_sync
    root_closed     = root_off_seen & ~root_open & ~root_on_sync
@@ -1470,6 +1486,7 @@ The request, the gate's clear and the stop timeout are given below.
    root_cancel    <= ~root_open_next & (root_cancel | (root_open & ~root_on_sync))
    open_cancel    <= ~seq_open_next & (open_cancel | (seq_open & ~data_open_sync))
 
+   u_data_open_sync D = hs_open | data_open
    u_root_sync D   = root_open & gate_rst_n
    u_root_sync RN  = ~((fault | forced_close | root_cancel) & ~test_mode)
    u_open_sync RN  = gate_rst_n & ~(open_cancel & ~test_mode)
@@ -1493,6 +1510,18 @@ that has closed again. A POWER.ON written with 1 and then with 0 at once
 therefore holds DOWN until the gate has opened and closed, or until the stop
 timeout.
 
+When ON is left with data_open_sync at 0, the edge that leaves ON and the
+next two also hold the request (open_check). data_open_sync then shows a
+sample taken at the first hclk edge after ON was left before the request can
+fall, and DOWN cannot be left before the fourth edge. A clamp that the
+dsp_clk side opened as ON was left is seen in that sample and holds the
+request through stop_pending, with the stop timeout counting. DOWN is
+therefore left only once the stream stop is seen ended in a sample taken
+after ON was left, or at the stop timeout, and root_open cannot rise again
+after it. With both clocks running and dsp_rst_n asserted, a power-down
+drops pwr_req at the fifth hclk edge after the end of the POWER write's data
+phase in simulation.
+
 The sequencer waits for the gate in DOWN and in WAIT_OFF, as given in the
 following table, so SW takes no clock edge in OFF.
 
@@ -1515,7 +1544,9 @@ such a request from its synchronizer at the edge that withdraws it, so it
 can never open the root gate or the clamps later, at any dsp_clk period and
 any stop. An answered request is withdrawn through the synchronizer as
 before. root_open falls with root_on_sync at 0 only on the way to OFF or
-FAULT, and VDD_SW goes off after it.
+FAULT, and VDD_SW goes off after it. On the way to OFF it falls only once the
+clamps are seen closed in a sample taken after ON was left, and no clamp can
+open after that, so root_cancel never closes the gate under open clamps.
 
 The steps of a power-down in release 3.0 are given in the following table,
 with both clocks running.
