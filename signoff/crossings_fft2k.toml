@@ -34,6 +34,11 @@ reason = "Data clamp level of the stream stop, which tells the sequencer that th
 
 [[crossing]]
 scheme = "synchroniser"
+from   = ["u_aon.u_stream_gate.hs_open"]
+reason = "Handshake clamp level of the stream stop, which the sequencer also waits for, so that a handshake clamp left open alone is seen."
+
+[[crossing]]
+scheme = "synchroniser"
 from   = ["u_sw.sw_ready", "u_sw.u_cmd_rx.cmd_ack", "u_sw.u_cmd_rx.cmd_nak", "u_sw.u_cmd_rx.snap_ack"]
 reason = "SW ready level, the two command answers and the snapshot acknowledge. Each is a SW flop that reaches its first stage through one status clamp, whose enable is an hclk level."
 
