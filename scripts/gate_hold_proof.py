@@ -126,6 +126,8 @@ SLOT_ASSUMPTIONS = [
 # RTL states it for the output stage). They come from another clock, so
 # this is assumed and not proved here.
 SEQ_SETTLED = [
+    ("hs_open", "u_hs_open_sync.meta"),
+    ("hs_open", "u_hs_open_sync.q"),
     ("data_open", "u_data_open_sync.meta"),
     ("data_open", "u_data_open_sync.q"),
     ("root_enable_dsp", "u_root_on_sync.meta"),
@@ -133,11 +135,11 @@ SEQ_SETTLED = [
 ]
 
 # A supply fault or the stop timeout resets the stream gate and clears the
-# root gate's synchronizer in sfft_aon without a clock edge, so both of
+# root gate's synchronizer in sfft_aon without a clock edge, so all of
 # the sequencer's dsp_clk inputs are 0 while either is set. sfft_aon is
 # left out of the unit, so this is assumed here. test_mode is held at 0,
 # because it opens the gate by itself and is a static pin in operation.
-SEQ_CLOSE_HELD = ["data_open", "root_enable_dsp"]
+SEQ_CLOSE_HELD = ["hs_open", "data_open", "root_enable_dsp"]
 
 if args.unit == "slot":
     unit_text, files = slot_unit()
