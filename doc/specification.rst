@@ -629,6 +629,9 @@ with gate_rst_n, the stream stop's synchronized reset on aon_dsp_clk, so that
 dsp_rst_n closes the gate on dsp_clk edges (section 10.3). gate_rst_n falls
 at once on dsp_rst_n and rises on an aon_dsp_clk edge, so the AND can only
 move the first stage's sample by one edge, and only while SW is in reset.
+The stream stop's handshake clamp flop hs_open crosses to hclk through
+``u_aon.u_power_seq.u_hs_open_sync``, beside data_open through
+``u_data_open_sync`` (section 7.3).
 
 The asynchronous paths by design are given in the following table, each with
 its reason.
@@ -875,8 +878,11 @@ in ON has let the open level enter the synchronizer again and dsp_clk stops
 for any length before it reaches the clamps. When data_open is seen at 1 the
 open level falls through the synchronizer, with the times given above.
 
-The sequencer sees both clamp flops, hs_open | data_open, through
-``u_data_open_sync``. After a dsp_rst_n release the stream stop opens the
+The sequencer sees both clamp flops, each through its own synchronizer
+(``u_hs_open_sync`` and ``u_data_open_sync``), and counts the stream stop
+open while either shows 1 (data_open_sync). Where open_cancel's clear meets
+a dsp_clk edge the two flops may resolve apart, and a stopped dsp_clk could
+then hold the handshake clamps alone open. After a dsp_rst_n release the stream stop opens the
 clamps at the fifth dsp_clk edge without the hclk side, so a clamp can be
 open although data_open_sync, a sample two hclk edges old, still shows 0
 when ON is left. The sequencer therefore holds the root gate's request and
@@ -1226,7 +1232,7 @@ hsel & htrans[1] & hready.
        power_on, fault_status, supply_ok, stop_count, forced_close,
        root_open, root_acked, root_off_seen, root_cancel, open_cancel,
        open_check, and the synchronizers of
-       pwr_good, hs_open | data_open, fault and root_enable_dsp
+       pwr_good, hs_open, data_open, fault and root_enable_dsp
      - (state != OFF) | power_on | power_write | stop_pending | ~root_closed |
        test_mode
      - every state but OFF, and OFF on a POWER write, with a stored request,
@@ -1454,8 +1460,10 @@ root_on_sync       u_aon.u_power_seq.              0 (hresetn)  root_enable_dsp 
                    hclk
 root_off_seen      u_aon.u_power_seq, hclk         0 (hresetn)  root_open and root_on_sync were
                                                                 both 0 at the last edge
-data_open_sync     u_aon.u_power_seq.              1 (hresetn)  the stream stop's clamp flops,
-                   u_data_open_sync, two flops                  hs_open | data_open, seen on hclk
+data_open_sync     u_aon.u_power_seq.              1 (hresetn)  the stream stop's clamp flops seen
+                   u_hs_open_sync and                           on hclk, the OR of the two outputs
+                   u_data_open_sync, two flops
+                   each
 fault_sync         u_aon.u_power_seq.              0 (hresetn)  the fault flop seen on hclk
                    u_fault_sync, two flops
 forced_close       u_aon.u_power_seq, hclk         0 (hresetn)  the stop timeout, cleared only when a
@@ -1486,7 +1494,7 @@ The request, the gate's clear and the stop timeout are given below.
    root_cancel    <= ~root_open_next & (root_cancel | (root_open & ~root_on_sync))
    open_cancel    <= ~seq_open_next & (open_cancel | (seq_open & ~data_open_sync))
 
-   u_data_open_sync D = hs_open | data_open
+   data_open_sync  = u_hs_open_sync Q | u_data_open_sync Q
    u_root_sync D   = root_open & gate_rst_n
    u_root_sync RN  = ~((fault | forced_close | root_cancel) & ~test_mode)
    u_open_sync RN  = gate_rst_n & ~(open_cancel & ~test_mode)
