@@ -22,7 +22,12 @@ set tops {}
 dict for {region items} $loads {
     lappend tops {*}[grow_tree $root $items scan_en_$region [string toupper $region]]
 }
-grow_tree $root $tops scan_en_top SW
+# Where the two trees end in more tops than one buffer drives, a level
+# of buffers joins them. It sits in the AON strip beside the port, on
+# VDD_AON, since it drives the AON tree's tops as well; a level on
+# VDD_SW would also be placed among those tops in the strip, whose
+# rails are VDD_AON.
+grow_tree $root $tops scan_en_top AON
 freeze_tree scan_en
 
 puts [format "Scan enable tree: %d AON and %d SW loads" \
