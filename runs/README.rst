@@ -47,7 +47,15 @@ release 3.1 and of the 2K part with the handshake mend as well, in one clean
 clone; T5 is the first 2K layout of that netlist, which stopped at global
 routing on one track over capacity, T6 a trial of the 2K flow's channel
 mouth caps in the working build, stopped in detailed routing, and T7 ends
-SIGNOFF OPEN on its mutant group. Other records: kit_models.rst (the SRAM models
+SIGNOFF OPEN on its mutant group. R14, T8, T9 and R16 are trials of the
+answer mend in the working build, whose slacks are the layout flow's own:
+R14 and T8 of the mend's first form, T8 stopped at global routing on one
+track at channel 1 east's mouth, T9 the trial of the channel mouth skirt,
+and R16 the trials of the hresetn tree after R15's second start stopped.
+R15 and T10 are the layouts and sign-offs of release 3.1 and of the 2K part
+with all three mends, in one clean clone; R15 is signed off with SIGNOFF
+PASS, and T10 passes every group but the mutant group, whose verdict on
+mutant 9 depends on the load of the machine. Other records: kit_models.rst (the SRAM models
 against the kit's), shelf_power.rst (power with VDD_SW off and idle) and
 r30_trials.rst (the trials in metal on release 3.0).
 
@@ -103,4 +111,10 @@ T5     2026-12-28    routing      +0.578      0           n/a          1        
 T6     2026-12-28    trial        +0.123      0           n/a          0           n/a    n/a          handshake_release.rst
 R13    2026-12-28    release 3.1  +0.420      0           +0.094       0           0      1.033 mm2    handshake_release.rst
 T7     2026-12-28    sign-off     +0.699      0           +0.104       0           0      1.015 mm2    handshake_release.rst
+R14    2026-12-28    trial        +0.522      0           n/a          0           0      n/a          answer_release.rst
+T8     2026-12-28    routing      +0.447      0           n/a          1           n/a    n/a          answer_release.rst
+T9     2026-12-28    trial        +0.501      0           +0.091       0           0      n/a          answer_release.rst
+R16    2026-12-28    trial        +0.503      0           +0.127       0           0      n/a          answer_release.rst
+R15    2026-12-28    release 3.1  +0.359      0           +0.065       0           0      1.036 mm2    answer_release.rst
+T10    2026-12-28    sign-off     +0.620      0           +0.070       0           0      1.017 mm2    answer_release.rst
 =====  ============  ===========  ==========  ==========  ===========  ==========  =====  ===========  =========================

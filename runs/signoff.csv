@@ -20,19 +20,19 @@ sorata_fft_2k,bench_peak_end_ns,319908
 sorata_fft_2k,bench_peak_start_ns,315133
 sorata_fft_2k,bench_symbol_cycles,12299
 sorata_fft_2k,bench_transform_cycles,3676
-sorata_fft_2k,cell_area_um2,1.01502e+06
+sorata_fft_2k,cell_area_um2,1.01716e+06
 sorata_fft_2k,core_area_um2,5.87265e+06
 sorata_fft_2k,die_area_um2,5.98124e+06
-sorata_fft_2k,excepted_endpoints,6288
+sorata_fft_2k,excepted_endpoints,6296
 sorata_fft_2k,exceptions,17
-sorata_fft_2k,hold_slack_ns,0.103919
+sorata_fft_2k,hold_slack_ns,0.069734
 sorata_fft_2k,max_delays_ns,9.4
 sorata_fft_2k,period_ns,9.4354
-sorata_fft_2k,power_mw,142.899
-sorata_fft_2k,setup_slack_ns,0.698906
-sorata_fft_2k,synth_cells,56676
-sorata_fft_2k,timed_endpoints,64751
-sorata_fft_2k,wire_length_um,4.912e+06
+sorata_fft_2k,power_mw,142.75
+sorata_fft_2k,setup_slack_ns,0.619931
+sorata_fft_2k,synth_cells,56565
+sorata_fft_2k,timed_endpoints,64775
+sorata_fft_2k,wire_length_um,4.91034e+06
 sorata_fft_eco,bench_peak_end_ns,430866
 sorata_fft_eco,bench_peak_start_ns,421260
 sorata_fft_eco,bench_symbol_cycles,24586
@@ -105,16 +105,16 @@ sorata_fft_r31,bench_peak_end_ns,430904
 sorata_fft_r31,bench_peak_start_ns,421298
 sorata_fft_r31,bench_symbol_cycles,24583
 sorata_fft_r31,bench_transform_cycles,7260
-sorata_fft_r31,cell_area_um2,1.03318e+06
+sorata_fft_r31,cell_area_um2,1.03647e+06
 sorata_fft_r31,core_area_um2,8.75579e+06
 sorata_fft_r31,die_area_um2,8.88829e+06
-sorata_fft_r31,excepted_endpoints,6412
+sorata_fft_r31,excepted_endpoints,6420
 sorata_fft_r31,exceptions,17
-sorata_fft_r31,hold_slack_ns,0.093794
+sorata_fft_r31,hold_slack_ns,0.064599
 sorata_fft_r31,max_delays_ns,9.4
 sorata_fft_r31,period_ns,9.4354
-sorata_fft_r31,power_mw,173.843
-sorata_fft_r31,setup_slack_ns,0.419498
-sorata_fft_r31,synth_cells,57787
-sorata_fft_r31,timed_endpoints,65850
-sorata_fft_r31,wire_length_um,5.76698e+06
+sorata_fft_r31,power_mw,173.816
+sorata_fft_r31,setup_slack_ns,0.359113
+sorata_fft_r31,synth_cells,57330
+sorata_fft_r31,timed_endpoints,65890
+sorata_fft_r31,wire_length_um,5.75703e+06
