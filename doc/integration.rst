@@ -18,12 +18,14 @@ the clamps and the stream stop. The behaviour at the ports and registers is
 specified in Sorata-FFT Interface, and the design in Sorata-FFT Specification.
 
 The release handed off is 3.1. It has the function, clock gates, ports, pins,
-pin order and outline of release 3.0, with the sequencer and handshake
-mends (Sorata-FFT Specification, sections 7.2, 7.3 and 10.3), so it drops in for every earlier
+pin order and outline of release 3.0, with the sequencer, handshake and
+answer mends (Sorata-FFT Specification, sections 7.2, 7.3 and 10.3), so it drops in for every earlier
 release (section 10), and it adds the test logic and the stuck-at scan
 patterns that complete the block's test (section 7). The outline and the main
-figures below are those of run R13, the layout of release 3.1 with both
-mends. The other figures measured on a layout are those of run R5, release
+figures below are those of run R13, the layout of release 3.1 with the
+first two mends. Run R15 is the layout with all three, which is handed off;
+its figures are given in the Sorata-FFT run record of the answer mend and
+were not carried into these notes. The other figures measured on a layout are those of run R5, release
 3.1 before the mends, named as in the table of runs, and are compared with
 run R3 of release 3.0 where that helps. R13's figures of the same kinds
 differ from R5's by the amounts given in the run records of R12 and R13. Run R9 rebuilt R5's layout

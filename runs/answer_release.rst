@@ -160,8 +160,14 @@ IR drop VDD_SW, VDD_AON, VSS      0.93, 0.05,     0.89, 0.06,     0.66, 0.06,   
                                   1.10%           1.06%           0.78%           0.78%
 utilization                       52.8%           52.8%           52.1%           52.2%
 die                               8.89 mm2        8.89 mm2        5.981 mm2       5.981 mm2
-port register spread, dsp_clk     0.319 ns        0.172 ns        0.162 ns        0.292 ns
+port register spread, dsp_clk     0.319 ns        0.158, 0.172    0.162 ns        0.226, 0.292
 ================================  ==============  ==============  ==============  ==============
+
+For R15 and T10 the port register spread is given in func and in shift,
+whose limit is 1.2 ns; sign-off's figure port_skew_ns is the larger. The
+worst port register of R15 in func is the stream stop's ``hs_open`` flop
+(2.956 ns against a mean of 3.114 ns), and of T10 its ``data_open`` flop
+(2.568 ns against 2.794 ns).
 
 4. Release 3.1 (R15)
 --------------------
