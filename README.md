@@ -688,7 +688,10 @@ a clean clone of commit 1ae1793, with no other run on the machine, passed
 in 38 minutes 56 seconds, over CI's 20-minute aim; the later commits change
 only the README. CI passed at the landing of ffdd836 in 1,843 seconds and
 failed at b90507d after 1,812 seconds on the 2K mutant row (Sorata-FFT-2K
-release 1.0, above), which led to the 2K part of CI named here. The lock group is not applicable in a clone with no lock
+release 1.0, above), which led to the 2K part of CI named here. A whole
+rehearsal from a clean clone of commit 630a8d5, with an empty HOME and the
+system PATH, passed in 38 minutes 35 seconds with no other run on the
+machine; the later commits change only documents. The lock group is not applicable in a clone with no lock
 folder beside it.
 
 `make fft2k` synthesizes the 2K part, lays it out, runs the whole sign-off of
