@@ -22,13 +22,12 @@ pin order and outline of release 3.0, with the sequencer, handshake and
 answer mends (Sorata-FFT Specification, sections 7.2, 7.3 and 10.3), so it drops in for every earlier
 release (section 10), and it adds the test logic and the stuck-at scan
 patterns that complete the block's test (section 7). The outline and the main
-figures below are those of run R13, the layout of release 3.1 with the
-first two mends. Run R15 is the layout with all three, which is handed off;
-its figures are given in the Sorata-FFT run record of the answer mend and
-were not carried into these notes. The other figures measured on a layout are those of run R5, release
+figures below are those of run R15, the layout of release 3.1 with the
+three mends, which is handed off. The other figures measured on a layout are those of run R5, release
 3.1 before the mends, named as in the table of runs, and are compared with
-run R3 of release 3.0 where that helps. R13's figures of the same kinds
-differ from R5's by the amounts given in the run records of R12 and R13. Run R9 rebuilt R5's layout
+run R3 of release 3.0 where that helps. R15's figures of the same kinds
+differ from R5's by the amounts given in the run records of R12, R13 and
+R15. Run R9 rebuilt R5's layout
 byte-identical from a later commit and signed it off again, and every own
 check passed there, the clock report with the least SRAM clock advance on
 bank 8 (0.941 ns at the slow corner, 0.400 ns at the fast corner, against
@@ -41,37 +40,37 @@ run records. The test power was measured on R5's layout from the working
 tree with R5's pattern set (Sorata-FFT run record of release 3.1, section
 5).
 
-The outline of run R13 is given in the following table, beside run R3.
+The outline of run R15 is given in the following table, beside run R3.
 
 ==========================  ==============================  ==============================
-Item                        Run R3 (3.0)                    Run R13 (3.1)
+Item                        Run R3 (3.0)                    Run R15 (3.1)
 ==========================  ==============================  ==============================
 die                         3,762.24 x 2,362.50 um          3,762.24 x 2,362.50 um
 core                        3,742.08 x 2,339.82 um          3,742.08 x 2,339.82 um
 macros                      12 two-port and 3 single-port   12 two-port and 3 single-port
                             SRAMs of 1024x32                SRAMs of 1024x32
-placed instances            65,115                          68,166 in the final netlist
+placed instances            65,115                          68,378 in the final netlist
 utilization                 52.3%                           52.8%
 ==========================  ==============================  ==============================
 
-The main figures of run R13 are given in the following table.
+The main figures of run R15 are given in the following table.
 
 ==============================================  ==================  ==================
-Figure                                          Run R3 (3.0)        Run R13 (3.1)
+Figure                                          Run R3 (3.0)        Run R15 (3.1)
 ==============================================  ==================  ==================
-registers on hclk, on dsp_clk                   302, 6,796          305, 7,013
-scan flops                                      7,098 in 16 chains  7,318 in 16 chains
-setup slack, func, slow                         +0.830 ns           +0.420 ns
-hold slack, fast                                +0.118 ns           +0.094 ns
-setup slack, shift and capture, slow            +2.074 ns           +2.751 ns
-hclk mean arrival slow, typ, fast               1.056, 0.664,       1.220, 0.771,
-                                                0.439 ns            0.511 ns
-output setup slack, func, slow                  +1.58 ns            +2.44 ns
-power, peak window                              173.89 mW           173.84 mW
-IR drop VDD_SW, VDD_AON, VSS                    0.90, 0.05,         0.93, 0.05,
-                                                1.05%               1.10%
-stuck-at test coverage                          96.85% (run A3)     98.42%
-scan patterns, tester time at 25 MHz            none delivered      1,287, 25.80 ms
+registers on hclk, on dsp_clk                   302, 6,796          309, 7,013
+scan flops                                      7,098 in 16 chains  7,322 in 16 chains
+setup slack, func, slow                         +0.830 ns           +0.359 ns
+hold slack, fast                                +0.118 ns           +0.065 ns
+setup slack, shift and capture, slow            +2.074 ns           +2.346 ns
+hclk mean arrival slow, typ, fast               1.056, 0.664,       1.101, 0.695,
+                                                0.439 ns            0.458 ns
+output setup slack, func, slow                  +1.58 ns            +3.15 ns
+power, peak window                              173.89 mW           173.82 mW
+IR drop VDD_SW, VDD_AON, VSS                    0.90, 0.05,         0.89, 0.06,
+                                                1.05%               1.06%
+stuck-at test coverage                          96.85% (run A3)     98.38%
+scan patterns, tester time at 25 MHz            none delivered      1,145, 22.96 ms
 ==============================================  ==================  ==================
 
 Supplies and power sequencing
@@ -437,12 +436,12 @@ section 5.3). The stream handshake outputs change only on dsp_clk edges, except
 that they fall at once on dsp_rst_n and on a supply fault. After either, the
 neighbor restarts its frames with the first slot after ENABLE.
 
-The throughput figures measured by the testbench in the sign-off run of R13
-are given in the following table, the same as in R12. The second is 3 cycles below R3's, because
+The throughput figures measured by the testbench in the sign-off run of R15
+are given in the following table, the same as in R12 and R13. The second is 3 cycles below R3's, because
 the mend moves the workload's start after hresetn.
 
 ===========================================  ===============  ===============
-Figure                                       Limit            Run R13
+Figure                                       Limit            Run R15
 ===========================================  ===============  ===============
 longest slot, neighbor at full rate          7,400 cycles     7,260 cycles
 two slots, neighbor at one beat in 12        26,496 cycles    24,583 cycles

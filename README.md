@@ -465,15 +465,13 @@ Closed in release 3.1:
   in R3), scan_en 6 levels (9), the free branch's routed balance within
   0.07 ns of the mean. These were not measured again on R12's, R13's or
   R15's layout.
-- The repository's releases are named by commit and DEF digest in the
-  table above.
+- The integration notes' outline, main figures and throughput figures are
+  R15's, their other layout figures R5's, each named with its run, and the
+  repository's releases are named by commit and DEF digest in the table
+  above.
 
 Open, and weaknesses known:
 
-- The integration notes' outline and main figures are still R13's, the
-  layout before the answer mend, and their other layout figures R5's, each
-  named with its run; R15's figures stand in runs/answer_release.rst and
-  were not carried into the notes.
 - The mutant draws of the mended 3.1 sources pass their bars (26 of 30 in
   "all", 16 of 20 in "control", runs R12, R13 and R15), and none of R15's
   eight survivors (4, 9, 13 and 29; 98, 106, 107 and 112) has a reason
